@@ -1,0 +1,846 @@
+==========================================
+bajada-ccl specification
+==========================================
+
+===========================================
+1. Design
+===========================================
+
+bajada-ccl is a line-scan defect labeler in IHP SG13G2. It replaces the FPGA
+on a sorter's camera board, one chip per camera. It takes 2,048-pixel, 8-bit
+NIR lines from the camera on the west pads, labels the connected regions of
+three nested pixel classes (object, defect, severe defect), and keeps the
+totals of each open region in SRAM node records. When an object closes, its
+folded child totals are tested against programmable ratio rules, and a
+rejected object leaves the east pads as a two-beat event with its x-extent. A
+mode 0 SPI port on the north side sets thresholds and rules, reads counters
+and runs memory BIST. The core runs on CLK at 115 MHz (8.696 ns) and takes one
+pixel per cycle.
+
+The chip has three levels. The top level ``ccl_chip`` holds the pad ring and
+every unit outside the labelers. The labeler of each level is a hardened
+partition with four SRAM macros.
+The object level is ``object_labeler`` (instance ``u_object``). The defect and
+severe levels are two copies of ``defect_labeler`` (``u_defect`` and
+``u_severe``). Both partitions are built on one core, ``labeler_core``, and
+differ in the level-specific part of the node record and in the fold channel
+that only the object level has.
+
+The chip's targets are listed below. The ports and registers are specified in
+the interface specification (doc/interface.rst).
+
+============================== =================================== ==========================
+Target                         Value                               Shown by
+============================== =================================== ==========================
+Clock                          115 MHz at slow, 1.08 V, 125 C      sign-off timing, all modes
+Throughput                     2,100 CLK cycles per line at most   FIGURE line_cycles
+Close latency                  24 CLK cycles at most               FIGURE close_latency
+Memory BIST                    16,000 CLK cycles at most           FIGURE bist_cycles
+Size                           about 31,000 cells, 12 SRAM macros  first synthesis
+Core utilization               52% at the start                    floorplan check
+Static IR drop                 3% per rail (1% block, 2% top)      sign-off power grid
+Scan                           4 chains within 2% of each other    scan check
+Rules                          ``RULE_COUNT`` = 8, 4 to 12 allowed ``rtl/ccl_pkg.sv``
+============================== =================================== ==========================
+
+===========================================
+2. Function
+===========================================
+
+This section defines what the chip computes. The reference model and the
+testbench are written from it.
+
+2.1 Classes
+-----------
+
+Each of the three levels (object, defect, severe) has an 8-bit threshold T and
+a polarity bit P in its THRESH register. A pixel value v passes the compare of
+level k when v > T_k with P_k = 0, or when v < T_k with P_k = 1. The classes
+are nested:
+
+* object pixel: passes the object compare
+* defect pixel: passes the defect compare and is an object pixel
+* severe pixel: passes the severe compare and is a defect pixel
+
+The contrast of a pixel at level k is v - T_k with P_k = 0, and T_k - v with
+P_k = 1. It lies between 1 and 255 for the pixels of the class.
+
+2.2 Runs
+--------
+
+A run of a level is a maximal horizontal interval [s, e] of pixels of that
+class on one line. At most 256 runs per level and line are accepted. The 257th
+and later runs of a line at a level are dropped, each counts once in
+RUNS_DROPPED, and their pixels are ignored at that level.
+
+The object runs of a line are numbered 0, 1, 2 and so on in order of their
+start (the object run index). Every defect or severe run lies inside exactly
+one object run. A defect or severe run whose object run has an index of 256 or
+more is dropped and counted in CHILDREN_DROPPED, not in RUNS_DROPPED.
+
+2.3 Regions and totals
+----------------------
+
+A run [p, q] on one line and a run [s, e] of the same level on the next line
+connect when p <= e + 1 and q + 1 >= s (8-connectivity). A region is a
+connected set of runs of one level. The totals kept for each region are listed
+below, with the value at which each saturates.
+
+================ ============================================= ============
+Total            Definition                                    Saturates at
+================ ============================================= ============
+area             pixels of the region (all levels)             65,535
+x_min, x_max     horizontal extent (all levels)
+sum              contrast sum (defect and severe)              4,194,303
+peak             largest contrast (defect and severe)
+defect_area      sum of the areas of the object's defect       65,535
+                 regions
+severe_area      sum of the areas of the object's severe       65,535
+                 regions
+defect_count     number of the object's defect regions         15
+child peak       largest peak of the object's defect regions
+================ ============================================= ============
+
+A child region's totals are added to the object that contains its last run,
+at the moment the child closes. Every record update in which at least one
+field's true value exceeds its width counts once in SATURATED, so every later
+update of a saturated field counts again.
+
+2.4 Close and proving pixel
+---------------------------
+
+A region closes when no run of its level on line L + 1 connects to any of its
+runs on line L, where L is the last line on which it has runs. Let q be the
+largest run end of the region on line L. The close is proved by the pixel
+(L + 1, q + 1), or by (L + 1, 2047) when q = 2047. Closes of a level are
+reported in order of their proving pixels. Ties, which occur only at x = 2047,
+are reported in order of q.
+
+An object is evaluated only after every child close proved by the same or an
+earlier pixel has been added to it.
+
+2.5 Labels and capacity
+-----------------------
+
+Each level has 256 labels. A region takes a label when its first run arrives.
+When no label is free, that run stays unlabeled, LABELS_EXHAUSTED counts once,
+and its pixels are not counted. A later run that connects only to unlabeled
+runs starts a new region. A run that connects to labeled and unlabeled runs
+joins the labeled region, and the unlabeled pixels stay lost. An unlabeled
+object gives no event and no OBJECTS count. Child closes that would be added
+to it are dropped and counted in CHILDREN_DROPPED.
+
+A label given up during line M is free again from the start of line M + 2, at
+every level. A label is given up on line M when its region closes with a
+proving pixel on line M, or when its region is absorbed by a merge during line
+M. The labels in use during line M are therefore those of the open regions
+plus those given up on lines M - 1 and M. Which label a region takes cannot be
+seen at the ports.
+
+2.6 Rules and rejects
+---------------------
+
+Each rule r (r < 8) holds a kind and an 8-bit value V. An object of area A
+fires rule r when the condition of its kind holds, as listed below. The
+arithmetic is exact integer arithmetic on the saturated totals.
+
+==== ================ ===================================
+Kind Name             Fires when
+==== ================ ===================================
+0    defect ratio     defect_area x 256 > V x A
+1    severe ratio     severe_area x 256 > V x A
+2    defect count     defect_count > V
+3    peak contrast    child peak > V
+==== ================ ===================================
+
+The object is rejected when any rule that fires has its bit set in
+REJECT_MASK. Every labeled object close is evaluated and counted in OBJECTS.
+A rejected object is also counted in REJECTS and queues one event.
+
+===========================================
+3. Units and pipeline
+===========================================
+
+Data flows from west to east. Pixels are captured next to the camera pads, are
+coded into runs in the west strip, are labeled in the three partition bands,
+and leave as events from the east strip. The units are listed below in that
+order.
+
+====================== ============ =================================================
+Unit                   Level        Function
+====================== ============ =================================================
+``pixel_input``        top          pad capture, 16-entry FIFO to CLK, line framing
+``run_coder``          top          compares, runs and marks per level, run indices
+``run_dispatch``       top          one queue per level, drop of orphaned child runs
+``labeler_core``       partitions   matching, merges, aliases, closes, label release
+``object_payload``,    partitions   level-specific record fields
+``defect_payload``
+fold channel           ``u_object`` folds, index translation, EVAL record read
+``tree_manager``       top          folds, EVAL ordering, LINE_DONE
+``rule_evaluator``     top          ``RULE_COUNT`` rule units, reject mask
+``event_output``       top          32-entry event queue, ECLK divider, two beats
+``spi_port``,          top          SCK shifter, registers and counters on CLK
+``register_file``
+``bist_controller``,   top,         March C- sequencer, one collar per macro
+``bist_collar``        partitions
+====================== ============ =================================================
+
+Clock gates (``clock_gate``), synchronizers (``sync_2ff``), reset
+synchronizers (``reset_sync``), test clock multiplexers (``clock_mux``) and the
+SRAM macros each sit behind a wrapper.
+
+Each object run gets its index in start order, and each defect or severe run
+carries the index of the object run that contains it (``run_parent``). The
+containing object run starts at or before the child run, so the index is
+known when the child run starts, and no unit has to hold a child run back.
+
+===========================================
+4. Memories
+===========================================
+
+4.1 Macros
+----------
+
+The macros are kit two-port SRAMs with BIST pins, both ports on CLK. Each
+partition holds four of them, so the chip holds twelve. The macros of one
+partition are listed below.
+
+=============================== ===== ================ ==================== =============== ============
+Macro                           Count Size (um)        Use                  Port A          Port B
+=============================== ===== ================ ==================== =============== ============
+RM_IHPSG13_2P_512x32_c2_bm_bist 1     685.49 x 219.77  run buffer           previous-line   current-line
+                                                                            runs, fold      runs
+                                                                            translation
+RM_IHPSG13_2P_256x32_c2_bm_bist 3     702.83 x 136.97  node tables, words   read            write
+                                                       0 to 2
+=============================== ===== ================ ==================== =============== ============
+
+Word w of the record of label n lies at address n of node table w. The macro
+read data is slow. Clock to DOUT at the slow corner is 6.62 ns for the 512x32
+and 5.32 ns for the 256x32, and input hold is up to 1.03 ns. DOUT is captured
+in a register within about 50 um of the pins, with at most one 2:1 mux in
+front, and nothing else hangs on DOUT in that cycle.
+
+4.2 Run buffer
+--------------
+
+The run buffer holds two lines of up to 256 runs, one half for each line
+parity, and the entry of run i on a line lies at address {parity, i}. Port B
+writes the current line's runs in order. Port A reads the previous line's
+runs ahead of need into a short prefetch queue, and at the object level it
+also serves fold translations. An entry holds the fields below.
+
+=========== ======== =====================================================
+Field       Bits     Meaning
+=========== ======== =====================================================
+start       [10:0]   first pixel of the run
+end         [21:11]  last pixel of the run
+label       [29:22]  label given to the run's region when it was written
+labeled     [30]     0 when the run got no label
+spare       [31]
+=========== ======== =====================================================
+
+The label in an entry can go stale when its region is later absorbed by a
+merge. It is resolved through the alias chain when it is read (section 5.3).
+
+4.3 Node records
+----------------
+
+Each open region has a 96-bit record. Word w of the record holds bits
+32w + 31 to 32w and lies in node table w. The common fields take the low 50
+bits and the root flag the top bit. The 45 bits between them belong to the
+level, as listed below.
+
+============== ========== ========== ===============================================
+Field          Object     Defect     Meaning
+============== ========== ========== ===============================================
+area           [15:0]     [15:0]     pixels in the region
+x_min          [26:16]    [26:16]    leftmost pixel
+x_max          [37:27]    [37:27]    rightmost pixel
+reach          [48:38]    [48:38]    largest run end on the last line seen
+seen           [49]       [49]       parity of that line
+spare          [50]       [56:50]
+peak           [58:51]    [64:57]    largest folded defect peak (object),
+                                     largest contrast (defect)
+defect_count   [62:59]               folded defect regions
+severe_area    [78:63]               folded severe areas
+defect_area    [94:79]               folded defect areas
+parent                    [72:65]    object run index around the latest run
+sum                       [94:73]    contrast sum
+root           [95]       [95]       1 while the node is a root
+alias          [94:87]    [94:87]    label merged into, when root is 0
+============== ========== ========== ===============================================
+
+A node absorbed by a merge has root = 0 and stores the label it merged into
+(its alias) over the top 8 bits of defect_area at the object level, or of sum
+at the defect levels. The absorbed node no longer needs those totals, because
+the merge added them to the root. This keeps both folded areas at the full 16
+bits. Root and alias lie in word 2, so a merge marks the absorbed node with
+one write under a bit mask.
+
+===========================================
+5. Labeler operation
+===========================================
+
+5.1 Stream
+----------
+
+Each level receives one ordered stream. A run is sent when its last pixel is
+known. A progress mark for pixel x says that every run of that level starting
+at or before x has been sent. While a run is open the marks stop at the pixel
+before its start. Runs and marks share one queue, so a labeler never passes a
+previous-line run ahead of a current run that could still touch it. The coder
+emits at most one item per level and cycle, and a new mark replaces an older
+mark at the tail of the queue, so marks never pile up.
+
+Line tags are 8-bit counts of LINE_START items since reset and are compared
+modulo 256.
+
+5.2 Read-modify-write pipeline
+------------------------------
+
+Each labeler runs one read-modify-write pipeline over its three node tables,
+one operation per cycle, in four stages: issue (the label on port A of all
+three tables), read (macro access), capture and modify (DOUT registered with
+no logic in front, then the record update) and write (port B). Operations
+wait in a four-entry queue until they commit in the modify stage. They are
+RUN (which covers NEW, EXTEND and MERGE), RETIRE, and at the object level FOLD
+and EVAL.
+
+The macros have no conflict handling, so no result may depend on a read and a
+write of one address in the same cycle. A write reaches the macro at the
+fourth edge after its issue, so when a read is latched the writes of up to
+three older operations may still be on their way. The modify stage takes its
+operand youngest first from the held record (section 5.3), the write
+register, two history registers and the captured data. When the operation
+three ahead writes the same address in the cycle in which a read would be
+latched, the read is dropped (MEN low) and the history register supplies the
+record. An assertion in the node-table wrapper checks that no port A read
+meets a port B write to the same address in the same cycle.
+
+5.3 Run matching and merges
+---------------------------
+
+The overlap test compares the current run with the previous-line runs in the
+prefetch queue, so it never waits on the 6.62 ns run-buffer read. Runs connect
+as defined in section 2.3. The record of the current run's root is held in a
+register while the run is matched, so each previous run passed and each
+current run costs at most one pipeline slot.
+
+* A current run with no labeled overlap is a NEW run. It takes a label from
+  a two-entry queue of spares, which the free map fills with the lowest free
+  labels.
+* A current run that overlaps one root EXTENDs it (area, extent, reach, seen).
+* A current run that overlaps several roots MERGEs them into the leftmost
+  root. The totals of each absorbed node are added to the held record, and the
+  absorbed node is marked with its alias.
+
+A stale label is found in the modify stage, where an operand with root = 0
+sends its operation back to issue with the alias as its label. The younger
+operations in issue and read are issued again after it, so the order is kept
+and each hop costs two issue cycles. When a label resolves after two or more
+hops, the first node's alias is rewritten to the root in a free write cycle
+(path compression). Every operation whose resolved label equals the held root
+works on the held register itself. A FOLD or EVAL can therefore interleave
+with the run operations at any point, and the held record can never
+overwrite its update.
+
+5.4 Closes
+----------
+
+RETIRE is the check made as each previous-line run [p, q] is passed. It runs
+when the progress mark passes q + 1, or at LINE_END when q = 2047, and it
+reads the resolved root of the run's label. When ``seen`` equals the current
+line's parity, the region has a run on this line and continues. Otherwise the
+region closes when q equals ``reach``.
+
+The proof is as follows. ``reach`` is the largest run end of the region on its
+last line, so the run ending at ``reach`` is its rightmost run there, and its
+other runs on that line were passed earlier. The mark has passed q + 1, so
+every current run that starts at or before q + 1 has been matched, and none
+joined the region. A later run starts at q + 2 or beyond and cannot touch the
+region. The pixel (L + 1, q + 1) therefore proves the close.
+
+A close leaves on ``close_`` with its proving line and x. A defect close also
+carries its parent index and totals. Each partition reports on ``prog_`` the
+line and pixel up to which all its closes have been accepted on ``close_``.
+The report is monotonic, and prog_x = 2048 covers the whole line.
+
+5.5 Label release
+-----------------
+
+Each label has a 2-bit state: free, in use, given up on an even line, and
+given up on an odd line. A label is given up when its region closes with a
+proving pixel on the current line, or when it is absorbed by a merge. At the
+LINE_START of line M + 2 the labels given up on a line of M's parity become
+free. This implements the capacity rule of section 2.5.
+
+A label given up on line M must live through line M + 1, because line M's
+run-buffer half is read as the previous line during M + 1 and its entries may
+still name the label. From the LINE_START of M + 2 that half is overwritten.
+
+5.6 Folds and evaluation
+------------------------
+
+The object level has one in-order fold channel (``fold_``) from
+``tree_manager``. It carries four operations, listed below.
+
+============= ============================= ================================
+Operation     fold_index                    fold_line
+============= ============================= ================================
+FOLD_DEFECT   parent object run index       line of the parent run
+FOLD_SEVERE   parent object run index       line of the parent run
+EVAL          object label                  proving line
+LINE_DONE                                   line L
+============= ============================= ================================
+
+A child close becomes a FOLD with the child's parent index and the line before
+its proving line, which is the child's last line. The object labeler
+translates the index through the run-buffer entry of that line into a label.
+An unlabeled parent run drops the fold and counts it in CHILDREN_DROPPED.
+Otherwise the label is resolved through its alias chain (a redirect when it
+is stale), and the root's record is updated. FOLD_DEFECT adds the area to
+defect_area, adds 1 to defect_count and keeps the larger peak. FOLD_SEVERE
+adds the area to severe_area. A FOLD for line M waits until the object
+labeler has written line M, which it has finished at its LINE_END.
+
+``tree_manager`` issues an object's EVAL once both defect levels report
+progress past its proving pixel. By then every child close with the same or
+an earlier proving pixel has been put on the channel ahead of the EVAL. Every
+item of the channel, EVAL and LINE_DONE included, passes the same queue and
+the two run-buffer read stages, so no EVAL can overtake a FOLD during
+translation. A FOLD that is redirected in the pipeline is issued again with
+the EVAL behind it, so the EVAL reads a record that holds all folds ahead of
+it. EVAL reads the final record and sends it on ``rec_``, and the object's
+label is given up on the proving line.
+
+LINE_DONE(L) is sent once both defect levels report progress past the whole
+of line L. All folds for runs of line L - 1 have then been sent ahead of it.
+
+5.7 Line-start stall
+--------------------
+
+A LINE_START waits until the operation queue and the pipeline are empty and
+the last give-up has reached the free map, which costs a few cycles per line.
+The LINE_START of line M + 2 overwrites line M's run-buffer half. At the
+object level the folds of children proved on line M + 1 still translate
+through that half, so the object labeler also waits until LINE_DONE(M + 1)
+has arrived on the fold channel. The EVALs of closes proved on line M have
+then completed, and the labels given up on line M are freed in the cycle
+after that LINE_START. No fold in flight can name a label that is free
+again.
+
+===========================================
+6. Budgets
+===========================================
+
+6.1 Throughput
+--------------
+
+A full line is 2,048 pixels and at least 52 blanking cycles, so at one pixel
+per CLK cycle it takes 2,100 cycles. The densest input is the alternating
+speckle: a previous line of 256 single-pixel runs at even x from 0 to 510 and
+a current line of 256 single-pixel runs at odd x from 1 to 511. Every current
+run but the last then touches two previous runs and merges their regions.
+
+The matcher takes one decision per cycle, and each decision passes a previous
+run or joins a current run to one previous run. Each operation either
+consumes a previous run or ends a current run, so a line costs at most
+256 + 256 = 512 pipeline operations. A previous run that reaches past the end
+of the current run stays at the head of the prefetch queue with its root
+held, and the next current run continues it without a read. In the speckle
+each current run therefore costs one operation and two matcher cycles, which
+is exactly the arrival rate of one run per two pixels, so no queue grows.
+Without the held root the same pattern needed 767 operations in 512 cycles.
+
+The object level also carries the fold channel. Per line and level at most
+256 regions can close, since each close ends a region that had a run on the
+previous line. A line at the object level therefore costs at most 512 run
+operations, 512 FOLDs and 256 EVALs, 1,280 slots in all, against 2,100
+cycles. Folds that arrive while a dense stretch of runs fills all slots
+must wait. A full fold queue holds back ``tree_manager``, which holds back the
+``close_`` outputs of the defect partitions. A stalled defect labeler keeps
+its pending work in its run buffer, as previous-line runs not yet retired,
+and only new items of its stream queue up. The line-start stall of section
+5.7 limits how far any level can lag.
+
+The queues on the way and their depths in this release are listed below.
+
+============================== ===================== ==================================
+Queue                          Unit                  Depth
+============================== ===================== ==================================
+Pixel FIFO                     ``pixel_input``       16
+Object stream                  ``run_dispatch``      16, and the output register
+Defect and severe streams      ``run_dispatch``      8 each, and the output register
+Stream input                   each labeler          2
+Previous-line prefetch         each labeler          4
+Closes                         each labeler          2
+Closes per level               ``tree_manager``      2
+Fold channel                   ``u_object``          2, and 4 in translation
+Records for EVAL               ``u_object``          2
+Events                         ``event_output``      32
+============================== ===================== ==================================
+
+These depths cover the alternating speckle itself, in which each labeler
+keeps up item by item. They do not cover folds that arrive during a long
+dense stretch at the object level, because its runs then take every slot. An
+object speckle over 512 pixels, with a defect and a severe close and a new
+defect run every eight pixels, brings 128 folds in 512 cycles, while the
+queues between the defect labelers and the object pipeline hold a few tens of
+items. On this count such input overflows a queue and is counted in
+QUEUE_FULL. The sustained workload and the speckle run of the testbench
+check that no queue overflows at one pixel per cycle.
+
+6.2 Close latency
+-----------------
+
+The target is 24 CLK cycles without contention, from the PCLK edge that takes
+the proving pixel at the pads to the first event beat at the pads. With the
+camera's 80 MHz PCLK, the FIFO write one PCLK edge later costs up to
+12.5 / 8.696 = 1.44 CLK cycles. The registers on the path of an isolated
+object are listed below in order, as counted from the RTL.
+
+=========================================================== =================== ======
+Registers                                                   Unit                Cycles
+=========================================================== =================== ======
+Pad register, FIFO write and Gray pointer at the next PCLK  ``pixel_input``     1.44
+Two-flop pointer synchronizer and CLK phase                 ``pixel_fifo``      3
+FIFO read with threshold compare                            ``run_coder``       1
+Stream output register                                      ``run_dispatch``    1
+Run queue, issue, port A latch, DOUT capture, ``close_``    labeler             5
+Close queue and ``fold_`` register (EVAL)                   ``tree_manager``    2
+Fold queue, two run-buffer read stages, translated queue    ``u_object``        4
+Issue, port A latch, DOUT capture, record queue, ``rec_``   ``u_object``        5
+Product, compare and mask, event register                   ``rule_evaluator``  3
+ECLK phase and ED, ESTB register, queue bypassed            ``event_output``    2
+Total                                                                           27.44
+=========================================================== =================== ======
+
+With the slowest phases the total rounds up to 28 cycles, four over the
+target. The first budget of this path, made before the RTL, gave 22.44. The
+differences are the labeler's run queue (1 more), the fold channel's queue
+and translation stages, which every EVAL now passes to keep the channel in
+order (4 more), and the record queue and output register behind the EVAL
+read (2 more), against the event output, which bypasses its queue and needs
+2 cycles where 4 were allowed.
+
+A child and its object can be proved by the same pixel. The child's total no
+longer goes straight to the rule evaluator. Its FOLD enters the fold channel
+one slot ahead of the EVAL and is translated and issued first, which adds 1
+cycle and gives 28.44, or 29 cycles. A FOLD whose translated label is stale
+is issued again with the EVAL behind it, which costs 2 more cycles for each
+alias hop. The bench run ``test=latency`` includes a same-pixel child and
+reports the measured FIGURE close_latency, which decides.
+
+6.3 BIST time
+-------------
+
+March C- has ten operations per address: up(w0), up(r0, w1), up(r1, w0),
+down(r0, w1), down(r1, w0) and up(r0). Over 512 addresses and then over the
+second port that is 2 x 10 x 512 = 10,240 cycles. The 256-word macros act on
+addresses 0 to 255 and idle above. With no traffic the drain ends at once,
+and the entry, the command register stages, the exit and the 16-cycle
+datapath reset add a few tens of cycles. This leaves about 5,700 cycles of
+margin against 16,000. The bench run ``test=bist`` reports the measured
+FIGURE bist_cycles.
+
+===========================================
+7. Memory BIST
+===========================================
+
+One controller tests all twelve macros in parallel. A BIST run goes through
+the phases below.
+
+============ ==================================================================
+Phase        Action
+============ ==================================================================
+Stop         Pixel intake stops at the next line end, or at once when no line
+             is in progress.
+Drain        The controller waits until the run queues, the dispatch, the three
+             labelers, the tree manager, the rule evaluator and the event queue
+             are idle and the event port has sent its last beat.
+Entry        All MEN pins go low, and BIST_EN rises with MEN low for one
+             cycle on either side.
+March        March C- runs through port A and then port B over addresses 0 to
+             511. Each collar compares DOUT in the cycle after the read and
+             keeps a sticky fail bit.
+Exit         BIST_EN falls under the same MEN rule, and the CLK datapath is
+             reset as by SOFT_RESET.
+Report       BIST_OBJECTS_LOST and BIST_LINES_LOST are counted, BIST_FAIL and
+             BIST_PASS are set, BIST_DONE and IRQ bit 7 are raised, and intake
+             restarts at the next LVAL rise.
+============ ==================================================================
+
+A drain that takes more than 8,192 cycles refuses the request.
+STATUS.BIST_REFUSED and IRQ bit 8 are set and intake resumes at the next LVAL
+rise, with the datapath state kept. The drain makes sure that no EVAL reads
+March data and that no held operation acts on the tables after the run, and
+the reset after the run starts the labelers with all labels free. A collar
+whose macro is named by BIST_INJECT inverts its expected data, so that macro
+must fail.
+
+===========================================
+8. Error outcomes
+===========================================
+
+Every limit of the design has a defined outcome, which is counted and,
+except for dropped pixels, raised on IRQ. The outcomes are listed below.
+
+========================== ================================================= ==================
+Condition                  Outcome                                           Counter
+========================== ================================================= ==================
+257th run of a level in a  run dropped, its pixels ignored at that level     RUNS_DROPPED
+line
+Child run of object run    child run dropped at dispatch                     CHILDREN_DROPPED
+index 256 or more
+No free label for a NEW    run kept in the run buffer marked unlabeled, its  LABELS_EXHAUSTED
+run                        pixels not counted
+Fold into an unlabeled     fold dropped, the object gives no event           CHILDREN_DROPPED
+object
+Field beyond its width     field held at its maximum                         SATURATED
+Full event queue           event dropped, REJECTS still counts it            EVENTS_DROPPED
+Full pixel FIFO or run     pixel or item dropped, labeling not specified     QUEUE_FULL
+queue                      until the next datapath reset
+Pixel beyond x = 2047      pixel dropped                                     PIXELS_DROPPED
+Line shorter than 2,048    rest of the line taken as background              LINES_CUT
+BIST drain over 8,192      request refused, traffic goes on                  IRQ bit 8
+cycles
+========================== ================================================= ==================
+
+None of these stops the chip. A level that has run out of labels recovers as
+its given-up labels are freed two lines later, and the other levels work on
+meanwhile.
+
+===========================================
+9. Clocks, modes and resets
+===========================================
+
+9.1 Clocks
+----------
+
+Four clocks enter or leave the chip. Their SDC names are the same at all
+levels, and each partition takes CLK on its port ``clk``. The clocks are listed
+below.
+
+=========== ======================= =================== ====================================
+Clock       Source                  Period (ns)         Notes
+=========== ======================= =================== ====================================
+CLK         CLK pad (north)         8.696 func, mbist,  core clock, uncertainty 0.26 setup
+                                    40 shift            and 0.05 hold
+PCLK        PCLK pad (west)         8.696 in the SDC    asynchronous camera clock, timed at
+                                                        the core period so that the input
+                                                        takes one pixel per core cycle
+SCK         SCK pad (north)         80                  SPI, asynchronous, mode 0
+ECLK_DIV    divider gate output     17.391              CLK / 2 inside ``event_output``
+ECLK        ECLK pad (east)         17.391              forwarded copy of ECLK_DIV
+=========== ======================= =================== ====================================
+
+Three crossings join the domains, each through a wrapper.
+Pixels cross from PCLK to CLK through the 16-entry FIFO with Gray pointers.
+SPI requests cross from SCK to CLK as a toggle through ``sync_2ff``, with the
+address and data held stable until taken, and read data returns into a
+holding register that MISO shifts from. Resets are released through
+``reset_sync``.
+
+9.2 Modes
+---------
+
+The chip has three timing modes, and each partition uses the same names. In
+``func`` (TEST_MODE 0) the chip labels at 115 MHz. In ``shift`` (TEST_MODE and
+SCAN_EN 1) every flip-flop is clocked from CLK through the test clock
+multiplexers and CLK runs at 25 MHz. In ``mbist`` (TEST_MODE 0) the collars
+drive the macros at 115 MHz, and this mode is timed separately.
+
+9.3 Resets
+----------
+
+Each domain has a reset that can act alone.
+
+* RSTN resets all domains. It asserts asynchronously, and its release is
+  synchronized separately to CLK and to PCLK. The synchronizers are bypassed
+  when TEST_MODE is 1.
+* The SPI frame logic is reset asynchronously by RSTN low or CSN high, with no
+  SCK synchronizer. SCK is low whenever CSN changes in mode 0, so the first
+  SCK edge of a frame always finds the logic out of reset, and a frame works
+  from the first CLK cycle after RSTN rises. CSN is timed against SCK by
+  recovery and removal checks.
+* SOFT_RESET is a one-cycle pulse from CONTROL that holds the CLK datapath in
+  reset for 16 cycles. The register file, the counters and the SPI port stay
+  reachable, so a host cannot lock itself out.
+* CAM_EN = 0 holds the PCLK domain alone in reset. It resets to 0, so the
+  camera side stays quiet until the host has set up the thresholds.
+
+A reset of either side of the pixel FIFO resets both pointers through a
+handshake. Writing resumes at the first LVAL rise after both sides are out of
+reset, so no stale pointer pair can survive, and a line cut short reaches the
+labelers as an ended line. The behaviour seen at the ports in and after each
+reset is given in the interface specification, section 7.
+
+===========================================
+10. Floorplan and clocking
+===========================================
+
+10.1 Area and core
+------------------
+
+The cell area is estimated from the planned 31,000 cells, of which a quarter
+are flip-flops. A scan flip-flop with reset takes about 64 um2 and a gate about
+10 um2, so the cells take about 7,750 x 64 + 23,250 x 10 um2 = 0.73 mm2. The
+twelve macros take 3 x 150,650 + 9 x 96,267 um2 = 1.318 mm2. At the starting
+utilization of 52%, counting the cells of all levels and the macros over the
+top core, the core needs (0.73 + 1.318) / 0.52 = 3.94 mm2.
+
+The sizes that follow are listed below. They are recomputed from the first
+synthesis, and the outline is fixed at RTL freeze.
+
+============================ ===================== ==================================
+Item                         Size                  Derivation
+============================ ===================== ==================================
+Core                         2,215 x 1,780 um      3.94 mm2, width set by the strips
+                                                   and bands, 51.9% utilization
+Die                          2,935 x 2,500 um      core plus 360 um on each side,
+                                                   aspect 1.17
+Pad ring margin per side     360 um                70 seal ring, 70 bond pad, 180 pad
+                                                   cell, 40 core ring
+Band (each partition)        1,480 x 520 um        macro rows plus channel
+West strip                   250 x 1,780 um        ``pixel_input``, ``run_coder``,
+                                                   ``run_dispatch``
+East strip                   450 x 1,780 um        ``tree_manager``,
+                                                   ``rule_evaluator``,
+                                                   ``event_output``,
+                                                   ``bist_controller``
+Channels between bands       20 um at least        top-level signals
+============================ ===================== ==================================
+
+Across the core, 250 + 1,480 + 450 = 2,180 um leaves 35 um for the gaps
+between the strips and the bands. Down the core, 3 x 520 + 2 x 20 = 1,600 um
+leaves 180 um, which is split between the north and south edges for the
+top-level wiring from the north pads.
+
+10.2 Bands
+----------
+
+The three bands are stacked north to south in the order ``u_defect``,
+``u_object``, ``u_severe``, so the object band lies between the two levels
+that fold into it. In a band the run buffer and one node table form the upper
+row, unflipped with their pins facing down. The two other node tables form
+the lower row, mirrored with their pins facing up. The macros lie flush with
+the band's north and south edges, and the labeler datapath is placed in the
+channel between the rows, bit-sliced under the macro data pins.
+
+The upper row is 685.49 + 702.83 = 1,388 um wide and the lower row
+2 x 702.83 = 1,406 um, which leaves 74 um of the band's width for halos. The
+channel under the run buffer is 520 - 219.77 - 136.97 = 163 um high. A band
+has 0.330 mm2 outside its macros. The object level's 5,000 cells take about
+36% of that area (0.12 mm2) and each defect level's 4,500 cells about 32%
+(0.11 mm2), so the band's size is set by its macros and not by its logic. The top's
+own 17,000 cells take about 0.40 mm2, a third of the two strips.
+
+Runs enter each band on its west edge. Closes, progress, folds, records,
+status and BIST signals leave on its east edge. Top-level signals cannot cross
+a band below TopMetal1, so they run in the strips and in the channels between
+bands. ``spi_port`` and ``register_file`` lie at the north-east corner, next
+to the SPI pads.
+
+10.3 Pad ring
+-------------
+
+The pad cells are 80 um wide and 180 um deep, and the corner cells are 180 um
+square. Between the corners each side has 2,935 - 2 x (140 + 180) = 2,295 um
+on the north and south sides and 2,500 - 640 = 1,860 um on the east and west
+sides. The longest side, the east with 18 pads, needs 1,440 um of it. The pad
+order is given in the interface specification, section 1.
+
+10.4 Power
+----------
+
+Signals route on Metal1 to Metal5. Inside a partition the grid is Metal1
+rails, Metal5 straps over everything, which also cross the macros' Metal4
+supply stripes, and TopMetal1 straps that carry the partition's supply pins.
+The top has the core ring on TopMetal1 and TopMetal2, TopMetal2 straps over
+the core, and a macro grid that joins each partition's TopMetal1 pins. The
+static drop of 3% per rail is split into 1% inside each partition and 2% at
+the top, because the two drops add. At the nominal 1.2 V that is 12 mV and
+24 mV. The four VDD and four VSS pads feed the ring from all four sides.
+
+10.5 Clock tree
+---------------
+
+The CLK tree starts at the north pad and is balanced to the insertion delay
+that each partition's timing view gives at its ``clk`` pin, so that the
+partitions' registers and the top's registers see one arrival. Clock gates
+with a test enable stop each labeler pipeline when it has no work, the rule
+units between evaluations, and the BIST controller outside BIST.
+
+The macro clock pins lead the register leaves by 0.9 to 1.1 ns at the slow
+corner. The lead is needed because the macro inputs have a large hold time.
+With an input hold of up to 1.03 ns, a register clock to Q of about 0.35 ns
+and 0.05 ns of hold uncertainty, hold at a macro input needs a lead
+of 1.03 + 0.05 - 0.35 = 0.73 ns, and 0.9 ns leaves 0.17 ns for wire and derate
+spread. The same lead helps the read path, because DOUT then reaches its
+capture register 6.62 - 0.9 = 5.72 ns after that register's clock at most.
+Of the 8.696 ns period, after 0.26 ns of setup uncertainty 2.7 ns remain for
+the wire, the 2:1 mux and the register setup. The address and data paths into
+the macro lose the lead, but the kit gives them a negative setup time and
+they have more than 7 ns. DOUT changes at least 1.9 ns after the macro clock
+at the fast corner, so the 1.1 ns upper bound leaves the capture registers'
+hold intact. The lead and the hold at all macro inputs are checked at both
+corners in ``func`` and ``mbist``.
+
+ECLK leaves through the same pad type as ED and ESTB, so the data lags the
+forwarded clock's falling edge by nearly equal pad delays, well inside the
+1.696 ns that the receiver's setup allows.
+
+10.6 Scan and BIST wiring
+-------------------------
+
+Each level cuts its scan flip-flops into four segments ordered by placement
+and balanced to within one flip-flop. Chip chain k is the top's segment k
+followed by segment k of each partition, with a lockup latch wherever a
+segment ends on a different clock branch. No chain ends on a synchronizer's
+first stage. The four chains then differ by far less than 2%. The BIST
+command enters each band through one register stage from the east strip, and
+the fail bits return the same way.
+
+===========================================
+11. Partition interfaces
+===========================================
+
+Partition ports use fixed prefixes, so that the top, its SDC and the pin
+placement find them by pattern. Partition outputs are driven by registers,
+and inputs go to logic that fits in half the period. Streams
+use valid and ready, and items pass in order. The port groups are listed
+below. The port lists themselves are in ``rtl/object_labeler.sv`` and
+``rtl/defect_labeler.sv``.
+
+=============== ======= ============ ===========================================================
+Group           Dir     Partitions   Content
+=============== ======= ============ ===========================================================
+common          in, out both         ``clk``, ``rst_n`` (synchronized datapath reset),
+                                     ``test_mode``, ``scan_en``, ``scan_in[3:0]``,
+                                     ``scan_out[3:0]``
+``run_``        in      both         ``run_type`` (RUN, MARK, LINE_START, LINE_END),
+                                     ``run_start``, ``run_end`` (last pixel, or x of a MARK),
+                                     defect levels also ``run_sum``, ``run_peak``,
+                                     ``run_parent`` (object run index)
+``close_``      out     both         object: ``close_label``, ``close_line``, ``close_x``.
+                                     defect levels: ``close_line``, ``close_x``,
+                                     ``close_parent``, ``close_area``, ``close_sum``,
+                                     ``close_peak``
+``prog_``       out     both         ``prog_line``, ``prog_x`` (12 bits, 2048 = whole line)
+``fold_``       in      object       ``fold_op``, ``fold_index``, ``fold_line``,
+                                     ``fold_area``, ``fold_peak`` (section 5.6)
+``rec_``        out     object       ``rec_line``, ``rec_x``, ``rec_area``, ``rec_xmin``,
+                                     ``rec_xmax``, ``rec_defect_area``, ``rec_severe_area``,
+                                     ``rec_count``, ``rec_peak``
+``stat_``       out     both         one-cycle pulses ``stat_run_dropped``,
+                                     ``stat_label_exhausted``, ``stat_saturated``,
+                                     ``stat_idle``, object also ``stat_child_dropped``
+``bist_``       in, out both         ``bist_en``, ``bist_op`` (idle, write, read),
+                                     ``bist_port``, ``bist_addr[8:0]``, ``bist_data``,
+                                     ``bist_clear``, ``bist_inject[3:0]``, and the sticky
+                                     ``bist_fail[3:0]``
+=============== ======= ============ ===========================================================
+
+EVAL is issued only for labeled object closes, so each record on ``rec_``
+belongs to a labeled object.
