@@ -51,4 +51,125 @@ module defect_labeler
   input  logic [3:0]             bist_inject,
   output logic [3:0]             bist_fail
 );
+  // ==========================================================================
+  // Declarations
+  // ==========================================================================
+  logic                       node_read_enable;
+  logic [LABEL_BITS-1:0]      node_read_addr;
+  logic [RECORD_BITS-1:0]     node_read_data;
+  logic [2:0]                 node_write_enable;
+  logic [LABEL_BITS-1:0]      node_write_addr;
+  logic [RECORD_BITS-1:0]     node_write_data;
+  logic [RECORD_BITS-1:0]     node_write_mask;
+  logic                       buffer_read_enable;
+  logic [8:0]                 buffer_read_addr;
+  logic [31:0]                buffer_read_data;
+  logic                       buffer_write_enable;
+  logic [8:0]                 buffer_write_addr;
+  logic [31:0]                buffer_write_data;
+  logic                       core_idle;
+
+  assign scan_out = 4'b0000;
+
+  // ==========================================================================
+  // Labeler core
+  // ==========================================================================
+  labeler_core #(.OBJECT_LEVEL(1'b0)) u_core (
+    .clk                  (clk),
+    .rst_n                (rst_n),
+    .test_mode            (test_mode),
+    .run_valid            (run_valid),
+    .run_ready            (run_ready),
+    .run_type             (run_type),
+    .run_start            (run_start),
+    .run_end              (run_end),
+    .run_sum              (run_sum),
+    .run_peak             (run_peak),
+    .run_parent           (run_parent),
+    .close_valid          (close_valid),
+    .close_ready          (close_ready),
+    .close_label          (),
+    .close_line           (close_line),
+    .close_x              (close_x),
+    .close_area           (close_area),
+    .close_sum            (close_sum),
+    .close_peak           (close_peak),
+    .close_parent         (close_parent),
+    .prog_line            (prog_line),
+    .prog_x               (prog_x),
+    .tree_valid           (1'b0),
+    .tree_ready           (),
+    .tree_op              (OP_NULL),
+    .tree_label           ('0),
+    .tree_line            ('0),
+    .tree_area            ('0),
+    .tree_peak            ('0),
+    .line_done            (1'b0),
+    .line_done_line       ('0),
+    .finished_any         (),
+    .finished_line        (),
+    .eval_valid           (),
+    .eval_line            (),
+    .eval_x               (),
+    .eval_area            (),
+    .eval_xmin            (),
+    .eval_xmax            (),
+    .eval_defect_area     (),
+    .eval_severe_area     (),
+    .eval_count           (),
+    .eval_peak            (),
+    .side_request         (1'b0),
+    .side_addr            ('0),
+    .side_data            (),
+    .node_read_enable     (node_read_enable),
+    .node_read_addr       (node_read_addr),
+    .node_read_data       (node_read_data),
+    .node_write_enable    (node_write_enable),
+    .node_write_addr      (node_write_addr),
+    .node_write_data      (node_write_data),
+    .node_write_mask      (node_write_mask),
+    .buffer_read_enable   (buffer_read_enable),
+    .buffer_read_addr     (buffer_read_addr),
+    .buffer_read_data     (buffer_read_data),
+    .buffer_write_enable  (buffer_write_enable),
+    .buffer_write_addr    (buffer_write_addr),
+    .buffer_write_data    (buffer_write_data),
+    .stat_run_dropped     (stat_run_dropped),
+    .stat_label_exhausted (stat_label_exhausted),
+    .stat_saturated       (stat_saturated),
+    .idle                 (core_idle)
+  );
+
+  assign stat_idle = core_idle;
+
+  // ==========================================================================
+  // Macros and BIST collars
+  // ==========================================================================
+  labeler_memories u_memories (
+    .clk                 (clk),
+    .rst_n               (rst_n),
+    .test_mode           (test_mode),
+    .node_read_enable    (node_read_enable),
+    .node_read_addr      (node_read_addr),
+    .node_read_data      (node_read_data),
+    .node_write_enable   (node_write_enable),
+    .node_write_addr     (node_write_addr),
+    .node_write_data     (node_write_data),
+    .node_write_mask     (node_write_mask),
+    .buffer_read_enable  (buffer_read_enable),
+    .buffer_read_addr    (buffer_read_addr),
+    .buffer_read_data    (buffer_read_data),
+    .buffer_write_enable (buffer_write_enable),
+    .buffer_write_addr   (buffer_write_addr),
+    .buffer_write_data   (buffer_write_data),
+    .bist_en             (bist_en),
+    .bist_op             (bist_op),
+    .bist_port           (bist_port),
+    .bist_addr           (bist_addr),
+    .bist_data           (bist_data),
+    .bist_clear          (bist_clear),
+    .bist_inject         (bist_inject),
+    .bist_fail           (bist_fail)
+  );
+
 endmodule

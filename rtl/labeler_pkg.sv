@@ -37,4 +37,36 @@ package labeler_pkg;
   localparam logic [1:0] BIST_WRITE = 2'd1;
   localparam logic [1:0] BIST_READ  = 2'd2;
 
+  // ---- Node record, 96 bits over three 256x32 tables (word w = bits 32w+31:32w)
+  localparam int RECORD_BITS  = 96;
+  localparam int EXTRA_BITS   = 45;
+  localparam int ALIAS_LSB    = 87;   // alias of an absorbed node, over extra[44:37]
+
+  typedef struct packed {
+    logic                  root;
+    logic [EXTRA_BITS-1:0] extra;
+    logic                  seen;
+    logic [X_BITS-1:0]     reach;
+    logic [X_BITS-1:0]     x_max;
+    logic [X_BITS-1:0]     x_min;
+    logic [AREA_BITS-1:0]  area;
+  } node_record_t;
+
+  // ---- Run buffer entry, 32 bits at {line parity, run index} --------------
+  typedef struct packed {
+    logic                  spare;
+    logic                  labeled;
+    logic [LABEL_BITS-1:0] label;
+    logic [X_BITS-1:0]     run_end;
+    logic [X_BITS-1:0]     run_start;
+  } run_entry_t;
+
+  // ---- Node pipeline operations ------------------------------------------
+  localparam logic [2:0] OP_NULL        = 3'd0;
+  localparam logic [2:0] OP_RETIRE      = 3'd1;
+  localparam logic [2:0] OP_RUN         = 3'd2;
+  localparam logic [2:0] OP_FOLD_DEFECT = 3'd3;
+  localparam logic [2:0] OP_FOLD_SEVERE = 3'd4;
+  localparam logic [2:0] OP_EVAL        = 3'd5;
+
 endpackage

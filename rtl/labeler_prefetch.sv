@@ -1,0 +1,151 @@
+// ============================================================================
+// labeler_prefetch.sv : previous-line run fetch from the run buffer
+// ============================================================================
+module labeler_prefetch
+  import labeler_pkg::*;
+#(
+  parameter int DEPTH = 4
+) (
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  test_mode,
+
+  // ---- Line control --------------------------------------------------------------
+  input  logic                  line_start,
+  input  logic [8:0]            line_runs,
+  input  logic                  line_parity,
+
+  // ---- Run buffer port A ---------------------------------------------------------
+  output logic                  read_enable,
+  output logic [8:0]            read_addr,
+  input  logic [31:0]           read_data,
+  output logic [31:0]           captured,
+
+  // ---- Side read, granted ahead of the prefetch -----------------------------------
+  input  logic                  side_request,
+  input  logic [8:0]            side_addr,
+
+  // ---- Queue head and the run behind it ------------------------------------------
+  output logic                  head_valid,
+  output run_entry_t            head,
+  output logic                  head_final,
+  output logic                  next_valid,
+  output logic [X_BITS-1:0]     next_start,
+  output logic                  all_taken,
+  input  logic                  pop,
+
+  output logic                  idle
+);
+
+  localparam int PTR_BITS = $clog2(DEPTH);
+
+  run_entry_t          entries [DEPTH];
+  logic [PTR_BITS:0]   count;
+  logic [PTR_BITS:0]   store_index;
+  logic [8:0]          fetch_index;
+  logic [8:0]          taken;
+  logic [8:0]          runs;
+  logic                parity;
+  logic                access_q;
+  logic                capture_q;
+  logic                fetch;
+  logic [PTR_BITS:0]   in_flight;
+  logic                next_present;
+
+  // ---- Fetch ---------------------------------------------------------------------
+  assign in_flight   = {{PTR_BITS{1'b0}}, access_q} + {{PTR_BITS{1'b0}}, capture_q};
+  assign fetch       = !side_request
+                    && !line_start
+                    && fetch_index != runs
+                    && count + in_flight < (PTR_BITS+1)'(DEPTH);
+  assign read_enable = fetch || side_request;
+  assign read_addr   = side_request ? side_addr : {parity, fetch_index[7:0]};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      captured <= '0;
+    end else begin
+      captured <= read_data;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fetch_index <= '0;
+      taken       <= '0;
+      runs        <= '0;
+      parity      <= 1'b0;
+      access_q    <= 1'b0;
+      capture_q   <= 1'b0;
+    end else begin
+      access_q  <= fetch;
+      capture_q <= access_q;
+      if (line_start) begin
+        fetch_index <= '0;
+        taken       <= '0;
+        runs        <= line_runs;
+        parity      <= line_parity;
+      end else begin
+        if (fetch) begin
+          fetch_index <= fetch_index + 1'b1;
+        end
+        if (pop) begin
+          taken <= taken + 1'b1;
+        end
+      end
+    end
+  end
+
+  // ---- Queue ---------------------------------------------------------------------
+  // Entry 0 is the head and entry 1 the run behind it, both plain registers.
+  assign store_index = count - (PTR_BITS+1)'(pop);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      count <= '0;
+    end else begin
+      count <= count + (PTR_BITS+1)'(capture_q) - (PTR_BITS+1)'(pop);
+    end
+  end
+
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic entry_clk;
+    logic entry_store;
+    logic entry_shift;
+
+    assign entry_store = capture_q && store_index == (PTR_BITS+1)'(i);
+    assign entry_shift = pop && i < DEPTH - 1;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (entry_store || entry_shift),
+      .test_enable (test_mode),
+      .gated_clk   (entry_clk)
+    );
+
+    run_entry_t entry;
+
+    always_ff @(posedge entry_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        entry <= '0;
+      end else if (entry_store) begin
+        entry <= captured;
+      end else begin
+        entry <= entries[(i + 1) % DEPTH];
+      end
+    end
+
+    assign entries[i] = entry;
+  end
+
+  // ---- Head view -------------------------------------------------------------------
+  assign next_present = count > 1;
+  assign head_valid   = count != 0;
+  assign head         = entries[0];
+  assign head_final   = taken + 1'b1 == runs;
+  assign next_valid   = next_present;
+  assign next_start   = entries[1].run_start;
+  assign all_taken    = taken == runs;
+  assign idle         = count == 0 && !access_q && !capture_q;
+
+endmodule

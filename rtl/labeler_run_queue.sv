@@ -1,0 +1,116 @@
+// ============================================================================
+// labeler_run_queue.sv : input queue of the run stream
+// ============================================================================
+module labeler_run_queue
+  import labeler_pkg::*;
+#(
+  parameter int DEPTH = 4
+) (
+  input  logic                    clk,
+  input  logic                    rst_n,
+  input  logic                    test_mode,
+
+  // ---- Run stream --------------------------------------------------------------
+  input  logic                    run_valid,
+  output logic                    run_ready,
+  input  logic [1:0]              run_type,
+  input  logic [X_BITS-1:0]       run_start,
+  input  logic [X_BITS-1:0]       run_end,
+  input  logic [RUN_SUM_BITS-1:0] run_sum,
+  input  logic [PEAK_BITS-1:0]    run_peak,
+  input  logic [LABEL_BITS-1:0]   run_parent,
+
+  // ---- Head item ---------------------------------------------------------------
+  output logic                    head_valid,
+  output logic [1:0]              head_type,
+  output logic [X_BITS-1:0]       head_start,
+  output logic [X_BITS-1:0]       head_end,
+  output logic [RUN_SUM_BITS-1:0] head_sum,
+  output logic [PEAK_BITS-1:0]    head_peak,
+  output logic [LABEL_BITS-1:0]   head_parent,
+  input  logic                    pop,
+
+  output logic                    empty
+);
+
+  localparam int PTR_BITS   = $clog2(DEPTH);
+  localparam int ITEM_BITS  = 2 + 2 * X_BITS + RUN_SUM_BITS + PEAK_BITS + LABEL_BITS;
+
+  logic [ITEM_BITS-1:0] items [DEPTH];
+  logic [PTR_BITS:0]    count;
+  logic [PTR_BITS:0]    count_next;
+  logic [PTR_BITS:0]    tail;
+  logic [PTR_BITS:0]    store_index;
+  logic                 push;
+  logic                 overwrite;
+  logic [ITEM_BITS-1:0] incoming;
+
+  // The head always sits in entry 0, so the matcher starts from a register.
+  assign incoming = {run_type, run_start, run_end, run_sum, run_peak, run_parent};
+  assign {head_type, head_start, head_end, head_sum, head_peak, head_parent} = items[0];
+  assign head_valid = count != 0;
+  assign empty      = count == 0;
+  assign tail       = count - 1'b1;
+
+  // ---- Mark coalescing ---------------------------------------------------------
+  // A queued MARK is replaced by the item behind it: every later item implies
+  // at least as much progress, so the labeler never spends a slot on it.
+  assign push      = run_valid && run_ready;
+  assign overwrite = push
+                  && count != 0
+                  && items[tail[PTR_BITS-1:0]][ITEM_BITS-1 -: 2] == ITEM_MARK
+                  && run_type != ITEM_LINE_START
+                  && !(pop && count == 1);
+
+  always_comb begin
+    count_next = count;
+    if (push && !overwrite) begin
+      count_next = count_next + 1'b1;
+    end
+    if (pop) begin
+      count_next = count_next - 1'b1;
+    end
+    store_index = (overwrite ? tail : count) - (PTR_BITS+1)'(pop);
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      count     <= '0;
+      run_ready <= 1'b0;
+    end else begin
+      count     <= count_next;
+      run_ready <= count_next < (PTR_BITS+1)'(DEPTH);
+    end
+  end
+
+  for (genvar i = 0; i < DEPTH; i++) begin : g_item
+    logic item_clk;
+    logic item_store;
+    logic item_shift;
+
+    assign item_store = push && store_index == (PTR_BITS+1)'(i);
+    assign item_shift = pop && i < DEPTH - 1;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (item_store || item_shift),
+      .test_enable (test_mode),
+      .gated_clk   (item_clk)
+    );
+
+    logic [ITEM_BITS-1:0] item;
+
+    always_ff @(posedge item_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        item <= '0;
+      end else if (item_store) begin
+        item <= incoming;
+      end else begin
+        item <= items[(i + 1) % DEPTH];
+      end
+    end
+
+    assign items[i] = item;
+  end
+
+endmodule
