@@ -63,4 +63,26 @@ package ccl_pkg;
   localparam int MACROS             = 12;
   localparam int BIST_DRAIN_TIMEOUT = 8192;
 
+  // ==========================================================================
+  // Control units: SPI frame, resets, BIST sequence
+  // ==========================================================================
+
+  // ---- SPI frame -------------------------------------------------------------
+  localparam int         SPI_FRAME_BITS        = 32;
+  localparam int         SPI_COMMAND_BITS      = 8;
+  localparam int         SPI_DATA_START        = 16;
+  localparam logic [7:0] SPI_STATUS            = 8'h00;
+
+  // ---- Counters --------------------------------------------------------------
+  localparam int         COUNTER_BITS          = 16;
+  localparam int         COUNTER_ADD_BITS      = 3;
+
+  // ---- Datapath reset and BIST sequence --------------------------------------
+  localparam int         SOFT_RESET_CYCLES     = 16;
+  localparam int         BIST_PARTITIONS       = 3;
+  localparam int         BIST_PARTITION_MACROS = 4;
+  localparam int         BIST_ADDRESSES        = 512;
+  localparam int         BIST_IDLE_CONFIRM     = 16;
+  localparam int         BIST_SETTLE_CYCLES    = 8;
+
 endpackage
