@@ -1,0 +1,66 @@
+#!/usr/bin/env bash
+# ============================================================================
+# run.sh : flat setup and hold of the chip in every mode
+# ============================================================================
+# Usage: scripts/flat_timing/run.sh WORK_FOLDER, with FLAT_TOP, FLAT_NETLISTS,
+# FLAT_SDC_FOLDER, FLAT_MODES, FLAT_SPEF_slow and FLAT_SPEF_fast set.
+# FLAT_LIBERTY_slow and FLAT_LIBERTY_fast default to the kit's views.
+set -euo pipefail
+
+here=$(cd "$(dirname "$0")" && pwd)
+work=${1:?usage: $0 WORK_FOLDER}
+mkdir -p "$work"
+rm -f "$work"/*.log "$work"/annotation_*.txt
+
+kit=$PDK_ROOT/ihp-sg13g2/libs.ref
+sram=$kit/sg13g2_sram/lib
+: "${FLAT_LIBERTY_slow:=$kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+$sram/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib \
+$sram/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib \
+$kit/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib}"
+: "${FLAT_LIBERTY_fast:=$kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+$sram/RM_IHPSG13_2P_512x32_c2_bm_bist_fast_1p32V_m55C.lib \
+$sram/RM_IHPSG13_2P_256x32_c2_bm_bist_fast_1p32V_m55C.lib \
+$kit/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib}"
+export FLAT_LIBERTY_slow FLAT_LIBERTY_fast
+
+# ---- One session per mode and corner -----------------------------------------
+
+# Each corner runs in a session of its own, so that a generated clock never
+# mixes the latency of two corners.
+failed=0
+results=()
+for mode in $FLAT_MODES; do
+  for corner in slow fast; do
+    liberty=FLAT_LIBERTY_$corner
+    spef=FLAT_SPEF_$corner
+    log=$work/${mode}_$corner.log
+    status=0
+    FLAT_MODE=$mode FLAT_CORNER=$corner FLAT_WORK=$work FLAT_LIBERTY=${!liberty} FLAT_SPEF=${!spef:-} \
+    FLAT_SDC=$FLAT_SDC_FOLDER/$mode.sdc \
+      timeout 3600 sta -no_init -exit "$here/flat_timing.tcl" > "$log" 2>&1 || status=$?
+    line=$(grep -E "^FLAT $mode $corner " "$log" | tail -1 || true)
+    if [[ $status -ne 0 || -z $line || $line == *ERROR* ]]; then
+      results+=("$mode $corner ${line:-no result (status $status), see $log}")
+      failed=1
+      continue
+    fi
+    read -r _ _ _ _ setup setup_total _ hold hold_total <<< "$line"
+    verdict=met
+    if awk -v s="$setup" -v h="$hold" 'BEGIN { exit !(s < 0 || h < 0) }'; then
+      verdict=VIOLATED
+      failed=1
+    fi
+    results+=("$(printf '%-6s %-5s %9s %9s %9s %9s  %s' "$mode" "$corner" "$setup" "$setup_total" "$hold" "$hold_total" "$verdict")")
+  done
+done
+
+# ---- Verdict ------------------------------------------------------------------------
+
+printf '%-6s %-5s %9s %9s %9s %9s\n' mode corner setup_ns tns_ns hold_ns ths_ns
+printf '%s\n' "${results[@]}"
+if [[ $failed -ne 0 ]]; then
+  echo "FLAT TIMING FAIL"
+  exit 1
+fi
+echo "FLAT TIMING PASS"

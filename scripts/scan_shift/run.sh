@@ -1,0 +1,82 @@
+#!/usr/bin/env bash
+# ============================================================================
+# run.sh : scan shift simulation of a netlist with chains
+# ============================================================================
+# Usage: scripts/scan_shift/run.sh TOP WORK_FOLDER NETLIST...
+# The netlists are the level's own and those of the partitions it holds.
+set -euo pipefail
+
+if [[ $# -lt 3 ]]; then
+  echo "usage: $0 TOP WORK_FOLDER NETLIST..."
+  echo "SCAN FAIL: no netlist given"
+  exit 1
+fi
+here=$(cd "$(dirname "$0")" && pwd)
+top=$1
+work=$2
+shift 2
+netlists=("$@")
+kit=$PDK_ROOT/ihp-sg13g2/libs.ref
+stdcell=$kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+mkdir -p "$work"
+rm -f "$work"/flat.json "$work"/chains.txt "$work"/scan_*.svh "$work"/scan.vvp "$work"/sim.log
+
+for netlist in "${netlists[@]}"; do
+  [[ -f $netlist ]] || { echo "SCAN FAIL: netlist $netlist is missing"; exit 1; }
+done
+
+# ---- Flatten and trace the chains --------------------------------------------
+
+# Pad directions come from Liberty, since the Verilog models make every pad
+# pin inout. Corner and filler cells exist only in the Verilog models.
+if ! yosys -q -l "$work/flatten.log" -p "
+  read_liberty -lib $stdcell
+  read_liberty -lib $kit/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_typ_1p20V_25C.lib
+  read_liberty -lib $kit/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_typ_1p20V_25C.lib
+  read_verilog -lib $kit/sg13g2_io/verilog/sg13g2_io.v
+  read_liberty -lib -overwrite $kit/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib
+  read_verilog -lib $here/models/bondpad_70x70.v
+  read_verilog ${netlists[*]}
+  hierarchy -check -top $top
+  flatten
+  write_json $work/flat.json
+" > /dev/null 2>&1; then
+  grep ERROR "$work/flatten.log" | head -5
+  echo "SCAN FAIL: the netlists do not read, see $work/flatten.log"
+  exit 1
+fi
+
+python3 "$here/trace_chains.py" "$work/flat.json" "$top" "$work"
+cat "$work/chains.txt"
+
+# ---- Cell models from Liberty ------------------------------------------------
+
+# Flip-flops from read_liberty update through nonblocking assignments, so a
+# zero-delay clock tree cannot pass a bit on early. The clock gates have no
+# function in Liberty and come from the models folder.
+yosys -q -p "read_liberty -ignore_miss_func $stdcell; write_verilog -noattr $work/cells.v" > "$work/cells.log" 2>&1
+
+# ---- Compile and shift ---------------------------------------------------------
+
+if ! iverilog -g2012 -DFUNCTIONAL -s scan_shift_tb -I "$work" -o "$work/scan.vvp" \
+     "$here/scan_shift_tb.sv" \
+     "${netlists[@]}" \
+     "$work/cells.v" \
+     "$here/models/sg13g2_clock_gates.v" \
+     "$here/models/bondpad_70x70.v" \
+     "$kit/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v" \
+     "$kit/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v" \
+     "$kit/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
+     "$kit/sg13g2_io/verilog/sg13g2_io.v" > "$work/compile.log" 2>&1; then
+  head -10 "$work/compile.log"
+  echo "SCAN FAIL: Icarus could not compile, see $work/compile.log"
+  exit 1
+fi
+
+status=0
+timeout 3600 vvp -n "$work/scan.vvp" > "$work/sim.log" 2>&1 || status=$?
+cat "$work/sim.log"
+if [[ $status -ne 0 ]] || ! grep -q "^SCAN PASS" "$work/sim.log"; then
+  grep -q "^SCAN FAIL" "$work/sim.log" || echo "SCAN FAIL: simulation ended without a verdict (status $status)"
+  exit 1
+fi

@@ -1,0 +1,221 @@
+#!/usr/bin/env python3
+# ============================================================================
+# trace_chains.py : scan chain lengths from a flattened netlist
+# ============================================================================
+import argparse
+import json
+import re
+import sys
+
+ROLES = {
+    "clock": r"clk",
+    "reset": r"rst_?n",
+    "test_mode": r"test_mode",
+    "scan_enable": r"scan_en",
+    "scan_in": r"scan_in",
+    "scan_out": r"scan_out",
+}
+
+PASS_THROUGH = {"A", "c2p", "pad", "D"}
+INVERTING = re.compile(r"sg13g2_(inv|nand|nor|xnor|a21oi|a22oi|o21ai)")
+
+
+class TraceError(Exception):
+    pass
+
+
+def find_port(ports, role):
+    pattern = re.compile(ROLES[role] + r"$", re.IGNORECASE)
+    names = [name for name in ports if pattern.match(name)]
+    if len(names) != 1:
+        raise TraceError(f"no single {role} port (found {names or 'none'})")
+    return names[0]
+
+
+def load(path, top):
+    with open(path) as handle:
+        design = json.load(handle)
+    if top not in design["modules"]:
+        raise TraceError(f"top module {top} is not in {path}")
+    return design["modules"][top]
+
+
+def drivers_of(module):
+    drivers = {}
+    for name, port in module["ports"].items():
+        if port["direction"] == "input":
+            for index, bit in enumerate(port["bits"]):
+                drivers[bit] = ("port", name, index)
+    for name, cell in module["cells"].items():
+        directions = cell.get("port_directions", {})
+        for pin, bits in cell["connections"].items():
+            if directions.get(pin) == "output":
+                for bit in bits:
+                    drivers[bit] = ("cell", name, pin)
+    return drivers
+
+
+# Walk back from one scan-out bit to its scan-in port
+def follow(module, drivers, quiet_nets, start_bit, scan_in_port, chain):
+    length = 0
+    inversions = 0
+    bit = start_bit
+    visited = set()
+    while True:
+        if isinstance(bit, str):
+            raise TraceError(f"chain {chain} is tied to constant {bit}")
+        if bit in visited:
+            raise TraceError(f"chain {chain} loops after {length} flip-flops")
+        visited.add(bit)
+        driver = drivers.get(bit)
+        if driver is None:
+            raise TraceError(f"chain {chain} has an undriven net after {length} flip-flops")
+
+        if driver[0] == "port":
+            if driver[1] == scan_in_port and driver[2] == chain:
+                return length, inversions
+            raise TraceError(f"chain {chain} starts at {driver[1]}[{driver[2]}] after {length} flip-flops")
+
+        cell = module["cells"][driver[1]]
+        directions = cell.get("port_directions", {})
+        inputs = {pin: bits[0] for pin, bits in cell["connections"].items()
+                  if directions.get(pin) == "input" and len(bits) == 1}
+
+        # Scan flip-flop
+        if "SCD" in inputs:
+            length += 1
+            bit = inputs["SCD"]
+            continue
+
+        if "CLK" in inputs:
+            raise TraceError(f"chain {chain} passes {driver[1]} ({cell['type']}), "
+                             f"a clocked cell without scan input, after {length} flip-flops")
+
+        # Buffers, pads, lockup latches and scan-out gating
+        candidates = [pin for pin in inputs
+                      if pin in PASS_THROUGH or len(inputs) > 1]
+        candidates = [pin for pin in candidates
+                      if not isinstance(inputs[pin], str) and inputs[pin] not in quiet_nets]
+        if "D" in candidates and any(pin.startswith("GATE") for pin in inputs):
+            candidates = ["D"]
+        if len(candidates) != 1:
+            raise TraceError(f"chain {chain} cannot be followed through {driver[1]} "
+                             f"({cell['type']}, inputs {sorted(inputs)})")
+        if INVERTING.match(cell["type"]):
+            inversions += 1
+        bit = inputs[candidates[0]]
+
+
+# Nets that carry a test or clock port through buffers. A gating cell on the
+# chain is followed through its other input.
+def quiet_nets_of(module, port_names):
+    sources = set()
+    for name in port_names:
+        sources.update(module["ports"][name]["bits"])
+    quiet = set(sources)
+    changed = True
+    while changed:
+        changed = False
+        for name, cell in module["cells"].items():
+            directions = cell.get("port_directions", {})
+            inputs = [bits for pin, bits in cell["connections"].items() if directions.get(pin) == "input"]
+            outputs = [bits for pin, bits in cell["connections"].items() if directions.get(pin) == "output"]
+            if len(inputs) == 1 and len(inputs[0]) == 1 and inputs[0][0] in quiet:
+                for bits in outputs:
+                    for bit in bits:
+                        if bit not in quiet:
+                            quiet.add(bit)
+                            changed = True
+    return quiet
+
+
+def write_includes(folder, top, module, ports, lengths, inversions):
+    header = "// generated by scripts/scan_shift/trace_chains.py, do not edit"
+    lines = [
+        header,
+        f"localparam int CHAINS  = {len(lengths)};",
+        f"localparam int LONGEST = {max(lengths)};",
+        "",
+        "function automatic int chain_length(input int chain);",
+        "  case (chain)",
+        *[f"    {chain}: return {length};" for chain, length in enumerate(lengths)],
+        "    default: return 0;",
+        "  endcase",
+        "endfunction",
+        "",
+        "function automatic bit chain_inverted(input int chain);",
+        "  case (chain)",
+        *[f"    {chain}: return 1'b{count % 2};" for chain, count in enumerate(inversions)],
+        "    default: return 1'b0;",
+        "  endcase",
+        "endfunction",
+    ]
+    with open(f"{folder}/scan_chains.svh", "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+    signals = {
+        ports["clock"]: "clock",
+        ports["reset"]: "reset_n",
+        ports["test_mode"]: "test_mode",
+        ports["scan_enable"]: "scan_enable",
+        ports["scan_in"]: "scan_in",
+        ports["scan_out"]: "scan_out",
+    }
+    connections = []
+    for name, port in module["ports"].items():
+        if name in signals:
+            signal = signals[name]
+        elif port["direction"] == "input":
+            signal = "'0"
+        else:
+            signal = ""
+        connections.append(f"  .{name} ({signal})")
+    with open(f"{folder}/scan_dut.svh", "w") as handle:
+        handle.write(f"{header}\n{top} dut (\n" + ",\n".join(connections) + "\n);\n")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("netlist", help="flattened Yosys JSON netlist")
+    parser.add_argument("top")
+    parser.add_argument("work", help="folder for the chain table and the testbench includes")
+    arguments = parser.parse_args()
+
+    try:
+        module = load(arguments.netlist, arguments.top)
+        ports = {role: find_port(module["ports"], role) for role in ROLES}
+        drivers = drivers_of(module)
+        clocks = [name for name in module["ports"]
+                  if module["ports"][name]["direction"] == "input"
+                  and re.search(r"clk|sck", name, re.IGNORECASE)]
+        quiet = quiet_nets_of(module, [ports["test_mode"], ports["scan_enable"], *clocks])
+        scan_out_bits = module["ports"][ports["scan_out"]]["bits"]
+        scan_in_width = len(module["ports"][ports["scan_in"]]["bits"])
+        if len(scan_out_bits) != scan_in_width:
+            raise TraceError(f"{len(scan_out_bits)} scan outputs against {scan_in_width} scan inputs")
+        results = [follow(module, drivers, quiet, bit, ports["scan_in"], chain)
+                   for chain, bit in enumerate(scan_out_bits)]
+    except TraceError as error:
+        print(f"SCAN FAIL: {error}")
+        return 1
+
+    lengths = [length for length, _ in results]
+    inversions = [count for _, count in results]
+    with open(f"{arguments.work}/chains.txt", "w") as handle:
+        handle.write("# generated by scripts/scan_shift/trace_chains.py, do not edit\n")
+        handle.write(f"# top {arguments.top}\n")
+        handle.write(f"{'chain':<7}{'scan_in':<14}{'scan_out':<14}{'length':>8}{'inversions':>12}\n")
+        for chain, (length, count) in enumerate(results):
+            handle.write(f"{chain:<7}{ports['scan_in'] + f'[{chain}]':<14}"
+                         f"{ports['scan_out'] + f'[{chain}]':<14}{length:>8}{count:>12}\n")
+    write_includes(arguments.work, arguments.top, module, ports, lengths, inversions)
+    for chain, length in enumerate(lengths):
+        print(f"trace: chain {chain} holds {length} scan flip-flops")
+    if min(lengths) == 0:
+        print("SCAN FAIL: a chain holds no scan flip-flop")
+        return 1
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
