@@ -1,0 +1,200 @@
+# ============================================================================
+# Makefile : bajada-ccl flow, checks and tests
+# ============================================================================
+SHELL       := /bin/bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DEFAULT_GOAL := all
+
+FLOW_HOME  ?= /opt/orfs/flow
+PYTHON     ?= python3
+THREADS    ?= 4
+BUILD      ?= build
+PARTITIONS := object_labeler defect_labeler
+STAGES     := synth floorplan place cts grt route final
+
+export FLOW_HOME
+
+# ============================================================================
+# ORFS stages with content stamps
+# ============================================================================
+# Each stage reruns when the hash of its inputs changes, never on file dates:
+# build/LEVEL/stamps/STAGE.hash is rewritten only when its content differs,
+# and STAGE.done follows it. A stage whose database is missing always runs.
+
+orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+       DESIGN_CONFIG=flow/$(1)/config.mk WORK_HOME=$(CURDIR)/$(BUILD)/$(1) \
+       FLOW_VARIANT=base NUM_CORES=$(THREADS)
+
+results = $(BUILD)/$(1)/results/ihp-sg13g2/$(1)/base
+objects = $(BUILD)/$(1)/objects/ihp-sg13g2/$(1)/base
+logs    = $(BUILD)/$(1)/logs/ihp-sg13g2/$(1)/base
+
+steps_synth     := do-yosys-canonicalize do-yosys do-1_synth
+steps_floorplan := do-floorplan
+steps_place     := do-place
+steps_cts       := do-cts
+steps_grt       := do-5_1_grt
+steps_route     := do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+steps_final     := do-finish do-gds
+
+database_synth     := 1_synth.odb
+database_floorplan := 2_floorplan.odb
+database_place     := 3_place.odb
+database_cts       := 4_cts.odb
+database_grt       := 5_1_grt.odb
+database_route     := 5_route.odb
+database_final     := 6_final.gds
+
+previous_floorplan := synth
+previous_place     := floorplan
+previous_cts       := place
+previous_grt       := cts
+previous_route     := grt
+previous_final     := route
+
+define partition_rules
+.PHONY: vars-$(1)
+vars-$(1):
+	@mkdir -p $(BUILD)/$(1)/stamps
+	@$(call orfs,$(1)) vars > /dev/null
+	@rm -f $(call objects,$(1))/vars.tcl $(call objects,$(1))/vars.gdb
+	@$(PYTHON) flow/lib/settings.py $(call objects,$(1))/vars.sh $(BUILD)/$(1)/stamps/settings.tcl
+
+.PHONY: $(1)
+$(1): $(1)-final
+
+$(foreach stage,$(STAGES),$(eval $(call stage_rules,$(1),$(stage))))
+endef
+
+define stage_rules
+$(BUILD)/$(1)/stamps/$(2).hash: vars-$(1) $(if $(previous_$(2)),$(BUILD)/$(1)/stamps/$(previous_$(2)).hash) FORCE
+	@$(PYTHON) flow/lib/stamp.py --vars $(call objects,$(1))/vars.sh --config flow/$(1)/config.mk \
+	  --stage $(2) --out $$@ \
+	  $(if $(previous_$(2)),--previous $(BUILD)/$(1)/stamps/$(previous_$(2)).hash)
+
+$(BUILD)/$(1)/stamps/$(2).done: $(BUILD)/$(1)/stamps/$(2).hash $(if $(previous_$(2)),$(BUILD)/$(1)/stamps/$(previous_$(2)).done) \
+  $(if $(wildcard $(call results,$(1))/$(database_$(2))),,FORCE)
+	$(call orfs,$(1)) $(steps_$(2))
+	@touch $$@
+
+.PHONY: $(1)-$(2)
+$(1)-$(2): $(BUILD)/$(1)/stamps/$(2).done
+endef
+
+$(foreach level,$(PARTITIONS),$(eval $(call partition_rules,$(level))))
+
+.PHONY: all FORCE
+all: $(PARTITIONS)
+FORCE:
+
+# ============================================================================
+# Floorplan and scan check
+# ============================================================================
+
+define check_rules
+.PHONY: check-floorplan-$(1)
+check-floorplan-$(1): $(1)-place
+	CHECK_DB=$(call results,$(1))/3_place.odb CHECK_VARS=$(BUILD)/$(1)/stamps/settings.tcl \
+	  openroad -no_init -exit flow/check_floorplan.tcl 2>&1 | tee $(BUILD)/$(1)/check_floorplan.log
+endef
+
+$(foreach level,$(PARTITIONS),$(eval $(call check_rules,$(level))))
+
+.PHONY: check-floorplan
+check-floorplan: $(addprefix check-floorplan-,$(PARTITIONS))
+
+# One node table of a placed object_labeler turned by 180 degrees must fail
+# the orientation check, and the check as a whole.
+selftest := $(BUILD)/object_labeler/selftest
+
+.PHONY: check-floorplan-selftest
+check-floorplan-selftest: object_labeler-place
+	@mkdir -p $(selftest)
+	SOURCE_DB=$(call results,object_labeler)/3_place.odb TARGET_DB=$(selftest)/turned.odb \
+	  openroad -no_init -exit flow/lib/turn_macro.tcl > $(selftest)/turn.log 2>&1
+	if CHECK_DB=$(selftest)/turned.odb CHECK_VARS=$(BUILD)/object_labeler/stamps/settings.tcl \
+	  openroad -no_init -exit flow/check_floorplan.tcl > $(selftest)/check.log 2>&1; then \
+	  echo "selftest: the check passed a turned macro"; exit 1; fi
+	grep -q "^FAIL orientation" $(selftest)/check.log
+	@echo "selftest: the turned macro fails the check as expected"
+
+# ============================================================================
+# Log gate and early sign-off
+# ============================================================================
+
+define gate_rules
+.PHONY: flow-logs-$(1) early-$(1) early-$(1)-synth
+flow-logs-$(1): $(1)-place
+	$(PYTHON) flow/lib/check_flow_logs.py $(call logs,$(1))
+
+early-$(1): $(1)-place
+	signoff run signoff/$(1).toml --early $(call results,$(1))/3_place.odb --out $(BUILD)/$(1)/early -j $(THREADS)
+
+early-$(1)-synth: $(1)-synth
+	signoff run signoff/$(1).toml --early $(call results,$(1))/1_2_yosys.v --out $(BUILD)/$(1)/early-synth -j $(THREADS)
+endef
+
+$(foreach level,$(PARTITIONS),$(eval $(call gate_rules,$(level))))
+
+# ============================================================================
+# Hand-off views
+# ============================================================================
+# Each corner's Liberty view is written in a session of its own, because with
+# both corners loaded the fast view gets the slow clock-to-output. The views
+# come from the final database unless VIEW_STAGE and VIEW_SOURCE name an
+# earlier one (place and 3_place, say).
+
+VIEW_STAGE  ?= final
+VIEW_SOURCE ?= 6_final
+
+define view_rules
+.PHONY: $(1)-views
+$(1)-views: $(1)-$(VIEW_STAGE)
+	for corner in slow fast; do \
+	  $(call orfs,$(1)) do-generate_abstract CORNERS=$$$$corner ABSTRACT_SOURCE=$(VIEW_SOURCE); \
+	done
+endef
+
+$(foreach level,$(PARTITIONS),$(eval $(call view_rules,$(level))))
+
+# ============================================================================
+# Reports
+# ============================================================================
+# timing-LEVEL reports the slow corner after global and detailed placement,
+# image-LEVEL draws the placed band.
+
+define report_rules
+.PHONY: timing-$(1) image-$(1)
+timing-$(1): $(1)-place
+	for stage in 3_3_place_gp 3_5_place_dp; do \
+	  REPORT_SETTINGS=$(BUILD)/$(1)/stamps/settings.tcl REPORT_DB=$(call results,$(1))/$$$$stage.odb \
+	  REPORT_SDC=$(call results,$(1))/3_place.sdc \
+	  openroad -no_init -exit -threads $(THREADS) flow/lib/timing_report.tcl > $(BUILD)/$(1)/timing_$$$$stage.rpt 2>&1; \
+	  grep -A1 "^worst slack max" $(BUILD)/$(1)/timing_$$$$stage.rpt | sed "s/^/$(1) $$$$stage: /"; \
+	done
+
+image-$(1): $(1)-place
+	QT_QPA_PLATFORM=offscreen IMAGE_DB=$(call results,$(1))/3_place.odb IMAGE_PNG=$(CURDIR)/$(BUILD)/$(1)/$(1)_placed.png \
+	  openroad -no_init -exit flow/lib/layout_image.tcl > $(BUILD)/$(1)/image.log 2>&1
+	test -s $(BUILD)/$(1)/$(1)_placed.png
+endef
+
+$(foreach level,$(PARTITIONS),$(eval $(call report_rules,$(level))))
+
+# ============================================================================
+# Tests
+# ============================================================================
+
+# Both parts always run, and either one failing fails the target.
+.PHONY: test
+test:
+	status=0; \
+	signoff run signoff/ccl_chip.toml --only lock,design,bench --out $(BUILD)/test/ccl_chip -j $(THREADS) || status=1; \
+	$(PYTHON) -m pytest -q model || status=1; \
+	exit $$status
+
+# ============================================================================
+# Top level
+# ============================================================================
+# The top's flow, its early run (early-ccl_chip) and its hand-off targets.
+-include flow/ccl_chip/rules.mk

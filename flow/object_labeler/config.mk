@@ -1,0 +1,88 @@
+# ============================================================================
+# config.mk : ORFS settings of the object_labeler partition
+# ============================================================================
+export DESIGN_NAME     = object_labeler
+export DESIGN_NICKNAME = object_labeler
+export PLATFORM        = ihp-sg13g2
+
+PROJECT_ROOT    := $(abspath $(dir $(DESIGN_CONFIG))/../..)
+LEVEL_DIR       := $(PROJECT_ROOT)/flow/object_labeler
+export FLOW_LIB = $(PROJECT_ROOT)/flow/lib
+
+# ============================================================================
+# Libraries and corners
+# ============================================================================
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAMS    = RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+
+export ADDITIONAL_LEFS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef)
+export ADDITIONAL_GDS  = $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds)
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                         $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib)
+export FAST_LIB_FILES  = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                         $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_fast_1p32V_m55C.lib)
+export TYP_LIB_FILES   = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                         $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_typ_1p20V_25C.lib)
+export LIB_FILES       = $(SLOW_LIB_FILES)
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+export VERILOG_FILES          = $(shell python3 $(FLOW_LIB)/design_files.py object_labeler $(PROJECT_ROOT)/rtl)
+export SYNTH_HDL_FRONTEND     = slang
+export SDC_FILE               = $(LEVEL_DIR)/func.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 8696
+export ABC_AREA               = 1
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+# A band of 3084 sites by 195 rows, so core and die coincide on the row grid.
+export BAND_WIDTH       = 1480.32
+export BAND_HEIGHT      = 737.10
+export DIE_AREA         = 0 0 $(BAND_WIDTH) $(BAND_HEIGHT)
+export CORE_AREA        = $(DIE_AREA)
+export BAND_WEST_GAP    = 20.0
+export BAND_EAST_GAP    = 40.0
+export BAND_MACRO_HALO  = 10.0
+export BAND_MOUTH       = 15.0
+export BAND_RUN_BUFFER  = RM_IHPSG13_2P_512x32*
+export BAND_NODE_TABLE  = RM_IHPSG13_2P_256x32*
+export BAND_UTILIZATION = 40 65
+export BAND_WEST_PORTS  = run_*
+export BAND_EAST_PORTS  = close_* prog_* fold_* rec_* stat_* bist_*
+export BAND_NORTH_PORTS = clk rst_n test_mode scan_en scan_in*
+export BAND_SOUTH_PORTS = scan_out*
+
+export LOAD_ADDITIONAL_FILES = 0
+export FOOTPRINT_TCL         = $(FLOW_LIB)/band_floorplan.tcl
+export MACRO_PLACE_HALO      = $(BAND_MACRO_HALO) $(BAND_MACRO_HALO)
+export MAKE_TRACKS           = $(FLOW_LIB)/tracks.tcl
+export FASTROUTE_TCL         = $(FLOW_LIB)/fastroute.tcl
+export MIN_ROUTING_LAYER     = Metal2
+export MAX_ROUTING_LAYER     = Metal5
+export REMOVE_ABC_BUFFERS    = 1
+export POST_FLOORPLAN_TCL    = $(FLOW_LIB)/scan_replace.tcl
+export SCAN_CHAINS           = 4
+export PDN_TCL               = $(FLOW_LIB)/band_pdn.tcl
+export TAPCELL_TCL           = $(FLOW_LIB)/band_rows.tcl
+
+# ============================================================================
+# Placement
+# ============================================================================
+export PLACE_DENSITY         = 0.65
+export POST_GLOBAL_PLACE_TCL = $(FLOW_LIB)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_LIB)/check_placed.tcl
+
+# ============================================================================
+# Clock tree and repair
+# ============================================================================
+export CTS_CLUSTER_SIZE       = 8
+export CTS_BUF_DISTANCE       = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(FLOW_LIB)/macro_clock_split.tcl
+export POST_CTS_TCL           = $(FLOW_LIB)/band_cts.tcl
+export FLOW_SDC               = $(SDC_FILE)
+export HOLD_SLACK_MARGIN      = 0.05
+export SETUP_SLACK_MARGIN     = 0.0

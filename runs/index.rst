@@ -1,0 +1,24 @@
+=========
+Run table
+=========
+
+Each row is one run that decided something. Slack is at the slow corner with
+ideal clocks unless the stage says otherwise. Overflow is the global placer's
+final overflow, area is the standard cell area, and utilization is that area
+over the band outside the macros.
+
+The runs of the labeler partitions are listed below.
+
+============ ============== ============= ========= ========= ========= ======== ===== ============== =========================
+Run          Level          Stage         WNS (ns)  TNS (ns)  Hold (ns) Overflow DRC   Area (um2)     Record
+============ ============== ============= ========= ========= ========= ======== ===== ============== =========================
+flow-01      stand-in band  power grid    n/a       n/a       n/a       n/a      n/a   n/a            band_power_grid.rst
+flow-02      object_labeler detailed pl.  -0.363    -34.53    -0.649    0.193    n/a   377,207 (58%)  partition_placement.rst
+flow-03      object_labeler global pl.    +0.04     0.00      -0.640    0.194    n/a   348,327 (53%)  partition_placement.rst
+flow-03      object_labeler detailed pl.  -0.03     -0.09     -0.640    0.194    n/a   348,726 (54%)  partition_placement.rst
+flow-03      defect_labeler global pl.    -0.54     -16.39    -0.670    0.193    n/a   274,932 (42%)  partition_placement.rst
+flow-03      defect_labeler detailed pl.  -0.65     -26.30    -0.670    0.193    n/a   275,215 (42%)  partition_placement.rst
+flow-04      object_labeler clock tree    +0.01     0.00      +0.05     n/a      n/a   366,705 (56%)  macro_clock_lead.rst
+flow-04      defect_labeler clock tree    +0.01     0.00      +0.04     n/a      n/a   317,825 (49%)  macro_clock_lead.rst
+flow-05      object_labeler global route  -0.039    -0.32     +0.053    0        n/a   n/a            macro_clock_lead.rst
+============ ============== ============= ========= ========= ========= ======== ===== ============== =========================
