@@ -1,0 +1,111 @@
+# ============================================================================
+# config.mk : ORFS settings of the chip top
+# ============================================================================
+export DESIGN_NAME     = ccl_chip
+export DESIGN_NICKNAME = ccl_chip
+export PLATFORM        = ihp-sg13g2
+
+CHIP_FLOW_DIR  := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+CHIP_ROOT      := $(abspath $(CHIP_FLOW_DIR)/../..)
+CHIP_FLOW_LIB  := $(CHIP_ROOT)/flow/lib
+
+# ============================================================================
+# Libraries and corners
+# ============================================================================
+# Each labeler partition enters the top as a hardened block, with the LEF and
+# the slow and fast Liberty views that its own flow writes.
+OBJECT_LABELER_VIEWS ?= $(CHIP_ROOT)/build/object_labeler/results/ihp-sg13g2/object_labeler/base
+DEFECT_LABELER_VIEWS ?= $(CHIP_ROOT)/build/defect_labeler/results/ihp-sg13g2/defect_labeler/base
+
+export ADDITIONAL_LEFS      = $(OBJECT_LABELER_VIEWS)/object_labeler.lef \
+                              $(DEFECT_LABELER_VIEWS)/defect_labeler.lef
+export ADDITIONAL_SLOW_LIBS = $(OBJECT_LABELER_VIEWS)/object_labeler_slow.lib \
+                              $(DEFECT_LABELER_VIEWS)/defect_labeler_slow.lib
+export ADDITIONAL_FAST_LIBS = $(OBJECT_LABELER_VIEWS)/object_labeler_fast.lib \
+                              $(DEFECT_LABELER_VIEWS)/defect_labeler_fast.lib
+export ADDITIONAL_LIBS      = $(ADDITIONAL_SLOW_LIBS)
+export ADDITIONAL_GDS       = $(OBJECT_LABELER_VIEWS)/6_final.gds \
+                              $(DEFECT_LABELER_VIEWS)/6_final.gds
+
+export CORNERS         = slow fast
+export LIB_FILES       = $(SLOW_LIB_FILES)
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+# The partitions are black boxes from their Liberty views, so their own RTL
+# is left out. The files are those of the top and of each top-level unit.
+CHIP_UNITS := pixel_input run_coder run_dispatch tree_manager rule_evaluator \
+              event_output bist_controller spi_port register_file \
+              reset_sync clock_mux sync_2ff
+ifeq ($(origin CHIP_RTL), undefined)
+CHIP_RTL   := $(sort $(addprefix $(CHIP_ROOT)/rtl/,labeler_pkg.sv ccl_pkg.sv ccl_chip.sv) \
+                $(foreach unit,$(CHIP_UNITS), \
+                  $(shell python3 $(CHIP_FLOW_LIB)/design_files.py $(unit) $(CHIP_ROOT)/rtl)))
+endif
+
+export VERILOG_FILES          = $(CHIP_RTL)
+export SYNTH_HDL_FRONTEND     = slang
+export SDC_FILE               = $(CHIP_FLOW_DIR)/func.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 8696
+export ABC_AREA               = 1
+export REMOVE_ABC_BUFFERS     = 1
+
+# The units keep their hierarchy so that placement can be judged against the
+# strips by instance name. Smaller modules are flattened into them.
+export SYNTH_HIERARCHICAL      = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 1000000000
+export SYNTH_CANONICALIZE_TCL  = $(CHIP_FLOW_DIR)/synth_keep.tcl
+
+# Pads are instantiated in the RTL and are never used as buffers.
+export DONT_USE_CELLS    = sg13g2_IOPad*
+export DONT_BUFFER_PORTS = 1
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+# The core holds the three bands of 1480.32 x 737.10 um stacked with 40 um
+# channels, a west strip of 230 um and an east strip of 330 um, each 10 um
+# clear of the bands. Standard cells of all levels (1.20 mm2 at the first
+# synthesis) and the twelve SRAMs (1.318 mm2) then fill 52% of its 4.845 mm2.
+# The core starts about 360 um inside the die: 140 um of bond pad and seal
+# ring offset, 180 um of pad and 40 um for the core ring. Its corners lie on
+# the 0.48 x 3.78 um site grid.
+export DIE_AREA            = 0 0 2781 3075
+export CORE_AREA           = 360 362.88 2420.64 2714.04
+
+export FOOTPRINT_TCL       = $(CHIP_FLOW_DIR)/pads.tcl
+export MAKE_TRACKS         = $(CHIP_FLOW_LIB)/tracks.tcl
+export MACRO_PLACEMENT_TCL = $(CHIP_FLOW_DIR)/floorplan.tcl
+export POST_FLOORPLAN_TCL  = $(CHIP_FLOW_DIR)/scan.tcl
+export PDN_TCL             = $(CHIP_FLOW_DIR)/pdn.tcl
+
+# ============================================================================
+# Placement
+# ============================================================================
+# Timing-driven global placement stops on an assertion in the timer's
+# required-time search once ECLK_DIV exists, so the placer runs on wire
+# length and routability, and repair follows the clock tree.
+export PLACE_DENSITY          = 0.60
+export GPL_TIMING_DRIVEN      = 0
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL  = $(CHIP_FLOW_DIR)/place.tcl
+
+# ============================================================================
+# Clock tree and repair
+# ============================================================================
+export CTS_CLUSTER_SIZE       = 8
+export CTS_BUF_DISTANCE       = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(CHIP_FLOW_DIR)/cts.tcl
+export CHIP_SDC_FILE          = $(CHIP_FLOW_DIR)/func.sdc
+export HOLD_SLACK_MARGIN      = 0.05
+export SETUP_SLACK_MARGIN     = 0.0
+export SKIP_REPORT_METRICS   ?= 1
+
+# ============================================================================
+# Routing
+# ============================================================================
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export FASTROUTE_TCL     = $(CHIP_FLOW_LIB)/fastroute.tcl
