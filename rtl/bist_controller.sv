@@ -19,6 +19,7 @@ module bist_controller
   input  logic                                   intake_stopped,
   input  logic                                   datapath_idle,
   input  logic                                   datapath_in_reset,
+  input  logic [LABEL_BITS:0]                    open_objects,
 
   // ---- Datapath reset -----------------------------------------------------
   output logic                                   datapath_hold,
@@ -41,7 +42,8 @@ module bist_controller
   output logic                                   refused,
   output logic [MACROS-1:0]                      fail,
   output logic                                   done_pulse,
-  output logic                                   refused_pulse
+  output logic                                   refused_pulse,
+  output logic                                   cnt_objects_lost
 );
 
   typedef enum logic [3:0] {
@@ -73,6 +75,7 @@ module bist_controller
   logic [SETTLE_BITS-1:0]  settle_count;
   logic                    idle_sample;
   logic [MACROS-1:0]       fail_sample;
+  logic [LABEL_BITS:0]     lost_pending;
 
   // ==========================================================================
   // Clock gate
@@ -80,7 +83,8 @@ module bist_controller
 
   // Every register below runs on the gated clock. The pulses are part of
   // awake so that the edge which clears them still arrives.
-  assign awake       = state != IDLE || datapath_hold || done_pulse || refused_pulse;
+  assign awake       = state != IDLE || datapath_hold || done_pulse || refused_pulse
+                       || lost_pending != '0 || cnt_objects_lost;
   assign gate_enable = start || soft_reset || awake;
 
   clock_gate u_clock_gate (
@@ -218,6 +222,26 @@ module bist_controller
   end
 
   assign busy = state != IDLE;
+
+  // ==========================================================================
+  // Objects lost to the run
+  // ==========================================================================
+
+  // The open object count is taken as the drain ends, when intake has stopped
+  // and every unit is idle, and is paid out to BIST_OBJECTS_LOST one per
+  // cycle. At most 256 cycles are needed, far fewer than the March takes.
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lost_pending     <= '0;
+      cnt_objects_lost <= 1'b0;
+    end else begin
+      cnt_objects_lost <= lost_pending != '0;
+      if (state == DRAIN && idle_count == CONFIRM_BITS'(BIST_IDLE_CONFIRM))
+        lost_pending <= open_objects;
+      else if (lost_pending != '0)
+        lost_pending <= lost_pending - 1'b1;
+    end
+  end
 
   // ==========================================================================
   // March C- address and element counters

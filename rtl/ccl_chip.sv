@@ -225,6 +225,7 @@ module ccl_chip (
   logic [MACROS-1:0]       bist_fail_result;
   logic                    bist_done_pulse;
   logic                    bist_refused_pulse;
+  logic                    cnt_bist_objects_lost;
 
   register_file u_register_file (
     .clk                (clk),
@@ -271,6 +272,7 @@ module ccl_chip (
   logic [BIST_PARTITIONS-1:0]            bist_clear;
   logic [BIST_PARTITIONS-1:0][3:0]       bist_inject;
   logic [MACROS-1:0]                     bist_fail;
+  logic [LABEL_BITS:0]                   object_stat_open_objects;
 
   bist_controller u_bist_controller (
     .clk               (clk),
@@ -283,6 +285,7 @@ module ccl_chip (
     .intake_stopped    (intake_stopped),
     .datapath_idle     (datapath_idle),
     .datapath_in_reset (!datapath_rst_n),
+    .open_objects      (object_stat_open_objects),
     .datapath_hold     (datapath_hold),
     .bist_en           (bist_en),
     .bist_op           (bist_op),
@@ -298,7 +301,8 @@ module ccl_chip (
     .refused           (bist_refused),
     .fail              (bist_fail_result),
     .done_pulse        (bist_done_pulse),
-    .refused_pulse     (bist_refused_pulse)
+    .refused_pulse     (bist_refused_pulse),
+    .cnt_objects_lost  (cnt_bist_objects_lost)
   );
 
   // ==========================================================================
@@ -464,6 +468,7 @@ module ccl_chip (
     .stat_saturated       (object_stat_saturated),
     .stat_child_dropped   (object_stat_child_dropped),
     .stat_idle            (object_stat_idle),
+    .stat_open_objects    (object_stat_open_objects),
     .bist_en              (bist_en[1]),
     .bist_op              (bist_op[1]),
     .bist_port            (bist_port[1]),
@@ -591,6 +596,7 @@ module ccl_chip (
   run_dispatch u_run_dispatch (
     .clk                  (clk),
     .rst_n                (datapath_rst_n),
+    .test_mode            (test_mode),
     .item_valid           (item_valid),
     .item_type            (item_type),
     .item_start           (item_start),
@@ -633,6 +639,7 @@ module ccl_chip (
   tree_manager u_tree_manager (
     .clk                 (clk),
     .rst_n               (datapath_rst_n),
+    .test_mode           (test_mode),
     .defect_close_valid  (defect_close_valid),
     .defect_close_ready  (defect_close_ready),
     .defect_close_line   (defect_close_line),
@@ -668,6 +675,7 @@ module ccl_chip (
     .idle                (tree_idle)
   );
 
+  logic              event_load;
   logic              event_valid;
   logic [X_BITS-1:0] event_xmin;
   logic [X_BITS-1:0] event_xmax;
@@ -678,7 +686,6 @@ module ccl_chip (
   rule_evaluator u_rule_evaluator (
     .clk             (clk),
     .rst_n           (datapath_rst_n),
-    .test_mode       (test_mode),
     .rec_valid       (rec_valid),
     .rec_ready       (rec_ready),
     .rec_area        (rec_area),
@@ -691,6 +698,7 @@ module ccl_chip (
     .rule_kind       (rule_kind),
     .rule_value      (rule_value),
     .reject_mask     (reject_mask),
+    .event_load      (event_load),
     .event_valid     (event_valid),
     .event_xmin      (event_xmin),
     .event_xmax      (event_xmax),
@@ -708,6 +716,8 @@ module ccl_chip (
     .clk                (clk),
     .rst_n              (datapath_rst_n),
     .port_rst_n         (clk_rst_n),
+    .test_mode          (test_mode),
+    .event_load         (event_load),
     .event_valid        (event_valid),
     .event_xmin         (event_xmin),
     .event_xmax         (event_xmax),
@@ -726,7 +736,6 @@ module ccl_chip (
                          & defect_stat_idle & object_stat_idle & severe_stat_idle
                          & tree_idle & rule_idle & event_idle;
 
-  // BIST_OBJECTS_LOST has no source: no partition reports its open regions.
   always_comb begin
     counter_add                         = '0;
     counter_add[CNT_LINES]              = COUNTER_ADD_BITS'(cnt_lines);
@@ -752,6 +761,7 @@ module ccl_chip (
                                           + COUNTER_ADD_BITS'(cnt_dispatch_children_dropped[0])
                                           + COUNTER_ADD_BITS'(cnt_dispatch_children_dropped[1]);
     counter_add[CNT_BIST_LINES_LOST]    = COUNTER_ADD_BITS'(cnt_bist_lines_lost);
+    counter_add[CNT_BIST_OBJECTS_LOST]  = COUNTER_ADD_BITS'(cnt_bist_objects_lost);
   end
 
   // ==========================================================================

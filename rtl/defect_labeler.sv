@@ -137,6 +137,7 @@ module defect_labeler
     .stat_run_dropped     (stat_run_dropped),
     .stat_label_exhausted (stat_label_exhausted),
     .stat_saturated       (stat_saturated),
+    .stat_open            (),
     .idle                 (core_idle)
   );
 

@@ -13,8 +13,7 @@ module defect_payload
   input  logic [PEAK_BITS-1:0]    run_peak,
   input  logic [LABEL_BITS-1:0]   run_parent,
   output logic [EXTRA_BITS-1:0]   result,
-  output logic                    contribute_saturated,
-  output logic                    merge_saturated,
+  output logic                    saturated,
 
   // ---- Field view of a record ----------------------------------------------------
   input  logic [EXTRA_BITS-1:0]   view,
@@ -37,7 +36,6 @@ module defect_payload
   logic [SPARE_BITS-1:0] view_spare;
   logic [SUM_BITS-1:0]   run_addend;
   logic [SUM_BITS-1:0]   merge_addend;
-  logic [SUM_BITS+1:0]   sum_with_run;
   logic [SUM_BITS+1:0]   sum_with_all;
   logic [PEAK_BITS-1:0]  run_peak_masked;
   logic [PEAK_BITS-1:0]  merge_peak_masked;
@@ -51,16 +49,12 @@ module defect_payload
   assign {view_sum, view_parent, view_peak, view_spare}    = view;
 
   // ---- Contrast sum ---------------------------------------------------------------
-  // The run and the merged node are counted as separate updates, so both sums
-  // are formed and each one flags its own overflow.
   assign run_addend   = contribute ? SUM_BITS'(run_sum) : '0;
   assign merge_addend = merge ? other_sum : '0;
-  assign sum_with_run = {2'b00, base_sum} + {2'b00, run_addend};
   assign sum_with_all = {2'b00, base_sum} + {2'b00, run_addend} + {2'b00, merge_addend};
   assign new_sum      = sum_with_all[SUM_BITS+1:SUM_BITS] != 2'b00 ? SUM_MAX : sum_with_all[SUM_BITS-1:0];
 
-  assign contribute_saturated = contribute && sum_with_run[SUM_BITS];
-  assign merge_saturated      = merge && sum_with_all[SUM_BITS+1:SUM_BITS] != 2'b00;
+  assign saturated    = sum_with_all[SUM_BITS+1:SUM_BITS] != 2'b00;
 
   // ---- Peak and parent ----------------------------------------------------------
   assign run_peak_masked   = contribute ? run_peak : '0;

@@ -7,8 +7,10 @@ module event_output
   input  logic              clk,
   input  logic              rst_n,
   input  logic              port_rst_n,
+  input  logic              test_mode,
 
   // ---- Reject events -----------------------------------------------------
+  input  logic              event_load,
   input  logic              event_valid,
   input  logic [X_BITS-1:0] event_xmin,
   input  logic [X_BITS-1:0] event_xmax,
@@ -75,15 +77,38 @@ module event_output
   // Event queue
   // ==========================================================================
 
+  // An event goes straight to the pad registers when it arrives at an ECLK
+  // falling edge with the queue empty and no first beat pending. Otherwise it
+  // is queued and leaves at a later falling edge. event_valid settles late in
+  // the cycle, so the slot at the write pointer is written for every record
+  // that event_load marks, and only the pointers and the pad registers wait
+  // for event_valid. A full queue keeps its slots, because the free slot and
+  // the oldest entry are then the same.
   assign {head_xmin, head_xmax} = storage[read_pointer];
   assign start_stored = phase_edge && beat != BEAT_FIRST && count != '0;
   assign start_bypass = phase_edge && beat != BEAT_FIRST && count == '0 && event_valid;
   assign push         = event_valid && !start_bypass && count != FILL_BITS'(DEPTH);
   assign lost         = event_valid && !start_bypass && count == FILL_BITS'(DEPTH);
 
-  always_ff @(posedge clk) begin
-    if (push)
-      storage[write_pointer] <= {event_xmin, event_xmax};
+  // Each slot has its own clock gate in place of an enable multiplexer on
+  // every bit.
+  for (genvar slot = 0; slot < DEPTH; slot++) begin : g_slot
+    logic                slot_clk;
+    logic [2*X_BITS-1:0] slot_data;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (event_load && count != FILL_BITS'(DEPTH)
+                    && write_pointer == POINTER_BITS'(slot)),
+      .test_enable (test_mode),
+      .gated_clk   (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      slot_data <= {event_xmin, event_xmax};
+    end
+
+    assign storage[slot] = slot_data;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

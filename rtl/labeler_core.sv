@@ -84,6 +84,7 @@ module labeler_core
   output logic                       stat_run_dropped,
   output logic                       stat_label_exhausted,
   output logic                       stat_saturated,
+  output logic [LABEL_BITS:0]        stat_open,
   output logic                       idle
 );
 
@@ -96,7 +97,6 @@ module labeler_core
     logic                    labeled;
     logic [X_BITS-1:0]       x;
     logic [X_BITS-1:0]       y;
-    logic [X_BITS:0]         length;
     logic [RUN_SUM_BITS-1:0] sum;
     logic [PEAK_BITS-1:0]    peak;
     logic [LABEL_BITS-1:0]   parent;
@@ -104,8 +104,6 @@ module labeler_core
     logic                    carry;
     logic                    last;
     logic                    fresh;
-    logic                    fresh_valid;
-    logic [LABEL_BITS-1:0]   fresh_label;
     logic                    progress;
     logic [PROG_X_BITS-1:0]  progress_x;
     logic                    line_end;
@@ -118,6 +116,14 @@ module labeler_core
   localparam logic [X_BITS-1:0]  X_LAST   = X_BITS'(LINE_PIXELS - 1);
   localparam logic [8:0]         RUNS_MAX = 9'(RUNS_PER_LINE);
   localparam logic [RECORD_BITS-1:0] ALIAS_MASK = {1'b1, {LABEL_BITS{1'b1}}, {ALIAS_LSB{1'b0}}};
+  localparam logic [RECORD_BITS-1:0] LINK_MASK  = {{(RECORD_BITS-LINK_LSB-LINK_BITS){1'b0}},
+                                                   {LINK_BITS{1'b1}}, {LINK_LSB{1'b0}}};
+
+  // Port B writes: a whole record, the alias and link of an absorbed node, or
+  // the link of a given-up node
+  localparam logic [1:0] WRITE_FULL  = 2'd0;
+  localparam logic [1:0] WRITE_ALIAS = 2'd1;
+  localparam logic [1:0] WRITE_LINK  = 2'd2;
 
   // ==========================================================================
   // Declarations
@@ -127,6 +133,8 @@ module labeler_core
   logic [1:0]              item_type;
   logic [X_BITS-1:0]       item_start;
   logic [X_BITS-1:0]       item_end;
+  logic [X_BITS:0]         item_end_next;
+  logic [X_BITS:0]         item_start_gap;
   logic [RUN_SUM_BITS-1:0] item_sum;
   logic [PEAK_BITS-1:0]    item_peak;
   logic [LABEL_BITS-1:0]   item_parent;
@@ -158,6 +166,7 @@ module labeler_core
   logic                    run_held;
   logic [X_BITS-1:0]       held_start;
   logic [X_BITS-1:0]       held_end;
+  logic [X_BITS:0]         held_end_next;
   logic [RUN_SUM_BITS-1:0] held_sum;
   logic [PEAK_BITS-1:0]    held_peak;
   logic [LABEL_BITS-1:0]   held_parent;
@@ -170,7 +179,6 @@ module labeler_core
   logic [X_BITS-1:0]       view_start;
   logic [X_BITS-1:0]       view_end;
   logic [X_BITS:0]         end_plus;
-  logic [X_BITS:0]         prev_end_plus;
   logic                    overlaps;
   logic                    reaches;
   logic                    after_clear;
@@ -203,7 +211,16 @@ module labeler_core
   logic [LABEL_BITS-1:0]   spare_label;
   logic                    labels_exhausted;
   logic                    give_up;
-  logic [LABEL_BITS-1:0]   give_up_label;
+  logic                    give_up_parity;
+  logic [LINK_BITS-1:0]    give_up_link;
+  logic                    free_idle;
+  logic                    splice_valid;
+  logic [LABEL_BITS-1:0]   splice_label;
+  logic [LINK_BITS-1:0]    splice_link;
+  logic                    fetch_request;
+  logic [LABEL_BITS-1:0]   fetch_label;
+  logic                    fetch_go;
+  logic                    fetch_access;
 
   // ---- Operation queue -----------------------------------------------------------
   op_t                     ops [OPS];
@@ -230,29 +247,29 @@ module labeler_core
   logic [1:0]              issue_stage_slot;
   logic [LABEL_BITS-1:0]   issue_label;
   logic                    issue_read;
-  logic                    issue_closes;
+  logic                    read_request;
+  logic                    read_collide;
+  logic                    read_hold;
   logic                    read_valid;
   logic [1:0]              read_slot;
   logic [LABEL_BITS-1:0]   read_label;
-  logic                    read_closes;
+  op_t                     read_op;
   logic                    modify_valid;
   logic [1:0]              modify_slot;
   logic [LABEL_BITS-1:0]   modify_label;
-  logic                    modify_closes;
   logic                    forward_write;
   logic                    forward_last;
-  logic                    forward_older;
   logic                    forward_held;
+  logic                    root_from_write;
+  logic                    root_from_last;
+  logic                    operand_root;
   logic                    held_valid_after;
   logic [LABEL_BITS-1:0]   held_label_after;
-  logic                    give_up_q;
   logic                    release_q;
-  logic                    release_parity_q;
-  logic [LABEL_BITS-1:0]   give_up_label_q;
-  logic                    give_up_parity_q;
-  logic [1:0]              saturations_q;
-  logic [2:0]              closes_in_flight;
-  logic                    op_closes;
+  logic [1:0]              retires_pending;
+  logic                    retire_credit;
+  logic                    retire_push;
+  logic                    retire_commit;
 
   // ---- Records --------------------------------------------------------------------
   logic                    data_clk;
@@ -260,13 +277,10 @@ module labeler_core
   node_record_t            captured;
   node_record_t            write_data;
   node_record_t            last_data;
-  node_record_t            older_data;
   node_record_t            held_data;
   logic                    write_valid;
-  logic                    write_masked;
+  logic [1:0]              write_kind;
   logic [LABEL_BITS-1:0]   write_label;
-  logic                    last_valid;
-  logic [LABEL_BITS-1:0]   last_label;
   logic                    held_valid;
   logic [LABEL_BITS-1:0]   held_label;
   logic                    root_valid;
@@ -293,6 +307,12 @@ module labeler_core
   logic                    is_retire;
   logic                    is_fold;
   logic                    is_eval;
+  logic                    is_fold_defect;
+  logic                    run_labeled;
+  logic                    op_first;
+  logic                    op_carry;
+  logic                    op_last;
+  logic [X_BITS:0]         run_length;
   logic                    root_known;
   logic                    establish;
   logic                    merge;
@@ -303,32 +323,41 @@ module labeler_core
   logic                    closes;
   logic [X_BITS-1:0]       prove_x;
   logic                    held_load;
+  logic                    held_drop;
   node_record_t            held_next;
   logic [LABEL_BITS-1:0]   held_label_next;
   logic                    store;
-  logic                    store_masked;
+  logic [1:0]              store_kind;
   logic [LABEL_BITS-1:0]   store_label;
   node_record_t            store_data;
   logic                    rooted_after;
   logic [LABEL_BITS-1:0]   label_after;
   logic [LABEL_BITS-1:0]   written_runs;
   logic [X_BITS:0]         contribution;
-  logic [AREA_BITS+1:0]    area_with_run;
   logic [AREA_BITS+1:0]    area_with_all;
   logic [X_BITS-1:0]       min_other;
   logic [X_BITS-1:0]       min_run;
   logic [X_BITS-1:0]       max_other;
   logic [X_BITS-1:0]       max_run;
-  logic [X_BITS-1:0]       min_step;
-  logic [X_BITS-1:0]       max_step;
+  logic                    run_below_base;
+  logic                    run_below_other;
+  logic                    other_below_base;
+  logic                    run_above_base;
+  logic                    run_above_other;
+  logic                    other_above_base;
+  logic [X_BITS-1:0]       extent_min;
+  logic [X_BITS-1:0]       extent_max;
   logic [EXTRA_BITS-1:0]   extra_next;
-  logic                    payload_run_saturated;
-  logic                    payload_merge_saturated;
-  logic                    payload_fold_saturated;
-  logic                    run_saturated;
-  logic                    merge_saturated;
-  logic [1:0]              saturations;
-  logic [2:0]              saturation_backlog;
+  logic                    payload_saturated;
+  logic                    op_saturated;
+  logic                    run_saturation;
+  logic                    saturation;
+  logic                    counted_run;
+  logic                    counted_last;
+  logic                    counted_fold;
+  logic                    counted_saturated;
+  logic                    counted_open;
+  logic                    counted_end;
   logic [SUM_BITS-1:0]     view_sum;
   logic [PEAK_BITS-1:0]    view_peak;
   logic [LABEL_BITS-1:0]   view_parent;
@@ -346,26 +375,28 @@ module labeler_core
   // Run queue and previous-line prefetch
   // ==========================================================================
   labeler_run_queue #(.DEPTH(2)) u_run_queue (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .test_mode   (test_mode),
-    .run_valid   (run_valid),
-    .run_ready   (run_ready),
-    .run_type    (run_type),
-    .run_start   (run_start),
-    .run_end     (run_end),
-    .run_sum     (run_sum),
-    .run_peak    (run_peak),
-    .run_parent  (run_parent),
-    .head_valid  (item_valid),
-    .head_type   (item_type),
-    .head_start  (item_start),
-    .head_end    (item_end),
-    .head_sum    (item_sum),
-    .head_peak   (item_peak),
-    .head_parent (item_parent),
-    .pop         (item_pop),
-    .empty       (items_empty)
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .test_mode      (test_mode),
+    .run_valid      (run_valid),
+    .run_ready      (run_ready),
+    .run_type       (run_type),
+    .run_start      (run_start),
+    .run_end        (run_end),
+    .run_sum        (run_sum),
+    .run_peak       (run_peak),
+    .run_parent     (run_parent),
+    .head_valid     (item_valid),
+    .head_type      (item_type),
+    .head_start     (item_start),
+    .head_end       (item_end),
+    .head_end_next  (item_end_next),
+    .head_start_gap (item_start_gap),
+    .head_sum       (item_sum),
+    .head_peak      (item_peak),
+    .head_parent    (item_parent),
+    .pop            (item_pop),
+    .empty          (items_empty)
   );
 
   labeler_prefetch #(.DEPTH(4)) u_prefetch (
@@ -416,7 +447,7 @@ module labeler_core
                        && !modify_valid
                        && !write_valid
                        && !compress_valid
-                       && !give_up_q
+                       && free_idle
                        && !pending_progress
                        && !pending_line_end
                        && prefetch_idle;
@@ -453,8 +484,7 @@ module labeler_core
   // run ends with exactly one operation that carries its run-buffer write.
   assign view_start    = run_held ? held_start : item_start;
   assign view_end      = run_held ? held_end : item_end;
-  assign end_plus      = {1'b0, view_end} + 1'b1;
-  assign prev_end_plus = {1'b0, prev.run_end} + 1'b1;
+  assign end_plus      = run_held ? held_end_next : item_end_next;
   assign overlaps      = prev_valid && {1'b0, prev.run_start} <= end_plus;
   assign reaches       = prev_valid && {1'b0, prev.run_end} >= end_plus;
   assign after_clear   = after_valid && {1'b0, after_start} > end_plus;
@@ -463,8 +493,8 @@ module labeler_core
   always_comb begin
     unique case (item_type)
       ITEM_LINE_END: passable = prev_valid;
-      ITEM_MARK:     passable = prev_valid && prev_end_plus <= {1'b0, item_end};
-      default:       passable = prev_valid && prev_end_plus < {1'b0, item_start};
+      ITEM_MARK:     passable = prev_valid && prev.run_end < item_end;
+      default:       passable = prev_valid && !item_start_gap[X_BITS] && prev.run_end < item_start_gap[X_BITS-1:0];
     endcase
   end
 
@@ -489,7 +519,6 @@ module labeler_core
     match_op.kind   = OP_RUN;
     match_op.x      = view_start;
     match_op.y      = view_end;
-    match_op.length = {1'b0, view_end} - {1'b0, view_start} + 1'b1;
     match_op.sum    = run_held ? held_sum : item_sum;
     match_op.peak   = run_held ? held_peak : item_peak;
     match_op.parent = run_held ? held_parent : item_parent;
@@ -504,6 +533,7 @@ module labeler_core
       // ---- Pass a previous run ----
       match_pop_prev = 1'b1;
       if (prev.labeled && !head_joined) begin
+        match_stall    = !retire_credit;
         match_push     = 1'b1;
         match_op.kind  = OP_RETIRE;
         match_op.label = prev.label;
@@ -525,13 +555,13 @@ module labeler_core
       match_pop_item     = 1'b1;
       match_drop         = 1'b1;
       match_set_progress = item_start != '0;
-      match_progress_x   = PROG_X_BITS'(item_start) - 1'b1;
+      match_progress_x   = PROG_X_BITS'(item_start_gap[X_BITS-1:0]);
     end else begin
       // ---- Match the current run ----
       if (!run_held) begin
         match_pop_item     = 1'b1;
         match_set_progress = item_start != '0;
-        match_progress_x   = PROG_X_BITS'(item_start) - 1'b1;
+        match_progress_x   = PROG_X_BITS'(item_start_gap[X_BITS-1:0]);
         match_rooted       = 1'b0;
       end
       if (prev_valid && head_joined) begin
@@ -576,13 +606,15 @@ module labeler_core
         match_done     = 1'b1;
       end
 
+      // A NEW run carries its spare label in the label field, which it does
+      // not read. With no label left it stays unlabeled.
       if (match_op.fresh && !match_stall) begin
         if (spare_valid) begin
-          match_take_spare     = 1'b1;
-          match_op.fresh_valid = 1'b1;
-          match_op.fresh_label = spare_label;
+          match_take_spare = 1'b1;
+          match_op.label   = spare_label;
         end else if (labels_exhausted) begin
           match_exhausted = 1'b1;
+          match_op.fresh  = 1'b0;
         end else begin
           match_stall = 1'b1;
         end
@@ -655,16 +687,17 @@ module labeler_core
   // ---- Matcher state ----
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      run_held     <= 1'b0;
-      held_start   <= '0;
-      held_end     <= '0;
-      held_sum     <= '0;
-      held_peak    <= '0;
-      held_parent  <= '0;
-      held_started <= 1'b0;
-      held_rooted  <= 1'b0;
-      held_carry   <= 1'b0;
-      head_joined  <= 1'b0;
+      run_held      <= 1'b0;
+      held_start    <= '0;
+      held_end      <= '0;
+      held_end_next <= '0;
+      held_sum      <= '0;
+      held_peak     <= '0;
+      held_parent   <= '0;
+      held_started  <= 1'b0;
+      held_rooted   <= 1'b0;
+      held_carry    <= 1'b0;
+      head_joined   <= 1'b0;
     end else begin
       if (line_start_now) begin
         head_joined <= 1'b0;
@@ -676,21 +709,22 @@ module labeler_core
           head_joined <= 1'b1;
         end
         if (match_load) begin
-          run_held     <= 1'b1;
-          held_start   <= item_start;
-          held_end     <= item_end;
-          held_sum     <= item_sum;
-          held_peak    <= item_peak;
-          held_parent  <= item_parent;
-          held_started <= match_push;
-          held_rooted  <= match_rooted;
-          held_carry   <= match_carry_set;
+          run_held      <= 1'b1;
+          held_start    <= item_start;
+          held_end      <= item_end;
+          held_end_next <= item_end_next;
+          held_sum      <= item_sum;
+          held_peak     <= item_peak;
+          held_parent   <= item_parent;
+          held_started  <= match_push;
+          held_rooted   <= match_rooted;
+          held_carry    <= match_carry_set;
         end else if (match_done) begin
           run_held <= 1'b0;
         end else if (run_held) begin
-          held_started <= held_started || match_push;
-          held_rooted  <= match_rooted;
-          held_carry   <= match_push ? 1'b0 : (held_carry || match_carry_set);
+          held_started  <= held_started || match_push;
+          held_rooted   <= match_rooted;
+          held_carry    <= match_push ? 1'b0 : (held_carry || match_carry_set);
         end
       end
     end
@@ -720,14 +754,25 @@ module labeler_core
   // ==========================================================================
   // Free labels
   // ==========================================================================
+  // The free map links given-up labels through their records, so it writes
+  // one link at a line start and reads links on port A in idle cycles.
   labeler_free_map u_free_map (
     .clk            (clk),
     .rst_n          (rst_n),
+    .idle           (free_idle),
     .release_lines  (release_q),
-    .release_parity (release_parity_q),
-    .give_up        (give_up_q),
-    .give_up_label  (give_up_label_q),
-    .give_up_parity (give_up_parity_q),
+    .release_parity (parity),
+    .splice_valid   (splice_valid),
+    .splice_label   (splice_label),
+    .splice_link    (splice_link),
+    .give_up        (active && give_up),
+    .give_up_label  (modify_label),
+    .give_up_parity (give_up_parity),
+    .give_up_link   (give_up_link),
+    .fetch_request  (fetch_request),
+    .fetch_label    (fetch_label),
+    .fetch_grant    (fetch_go),
+    .fetch_link     (captured[LINK_LSB +: LINK_BITS]),
     .spare_valid    (spare_valid),
     .spare_label    (spare_label),
     .spare_take     (match_go && match_take_spare),
@@ -744,16 +789,25 @@ module labeler_core
   assign issue_bypass     = unissued == 3'd0 && push;
   assign issue_slot       = issue_from_queue ? issue_ptr : tail_ptr;
   assign issue_op         = issue_from_queue ? ops[issue_ptr] : push_op;
-  assign op_closes        = issue_op.kind == OP_RETIRE && issue_op.labeled;
-  assign issue_go         = (issue_from_queue || issue_bypass)
-                         && !replay
-                         && (!op_closes || 4'(close_used) + 4'(closes_in_flight) < 4'(CLOSE_DEPTH));
+  assign issue_go         = (issue_from_queue || issue_bypass) && !replay && !read_hold;
   assign commit           = modify_valid && !stale;
   assign replay           = modify_valid && stale;
 
-  assign closes_in_flight = 3'(issue_valid && issue_closes)
-                          + 3'(read_valid && read_closes)
-                          + 3'(modify_valid && modify_closes);
+  // ---- Close credit ----
+  // A labeled RETIRE takes a close-queue place when it is pushed, and gives it
+  // back at commit unless it closed. A RETIRE that waited in the queue for a
+  // place would block the FOLDs and EVALs that free the close queue.
+  assign retire_push   = match_go && match_push && match_op.kind == OP_RETIRE;
+  assign retire_commit = active && is_retire;
+  assign retire_credit = 3'(close_used) + 3'(retires_pending) < 3'(CLOSE_DEPTH);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      retires_pending <= '0;
+    end else begin
+      retires_pending <= retires_pending + 2'(retire_push) - 2'(retire_commit);
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -814,53 +868,59 @@ module labeler_core
   // ==========================================================================
   // Pipeline: issue, read, capture and modify, write
   // ==========================================================================
+  // A read that would meet the write of the same address in the same cycle
+  // waits one cycle in issue, so the write stage and the history register are
+  // the only older copies that the modify stage has to forward.
+  assign read_request = issue_valid && issue_read;
+  assign read_collide = read_request && write_valid && write_label == issue_label;
+  assign read_hold    = read_collide && !replay;
+  assign read_op      = ops[read_slot];
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       issue_valid      <= 1'b0;
       issue_stage_slot <= '0;
       issue_label      <= '0;
       issue_read       <= 1'b0;
-      issue_closes     <= 1'b0;
       read_valid       <= 1'b0;
       read_slot        <= '0;
       read_label       <= '0;
-      read_closes      <= 1'b0;
       modify_valid     <= 1'b0;
       modify_slot      <= '0;
       modify_label     <= '0;
-      modify_closes    <= 1'b0;
       forward_write    <= 1'b0;
       forward_last     <= 1'b0;
-      forward_older    <= 1'b0;
       forward_held     <= 1'b0;
+      root_from_write  <= 1'b0;
+      root_from_last   <= 1'b0;
     end else begin
       if (replay) begin
         issue_valid      <= 1'b1;
         issue_stage_slot <= modify_slot;
         issue_label      <= operand.extra[EXTRA_BITS-1 -: LABEL_BITS];
         issue_read       <= 1'b1;
-        issue_closes     <= modify_closes;
-      end else begin
+      end else if (!read_hold) begin
         issue_valid      <= issue_go;
         issue_stage_slot <= issue_slot;
         issue_label      <= issue_op.label;
         issue_read       <= needs_read(issue_op.kind, issue_op.labeled);
-        issue_closes     <= op_closes;
       end
-      read_valid    <= issue_valid && !replay;
+      read_valid    <= issue_valid && !replay && !read_hold;
       read_slot     <= issue_stage_slot;
       read_label    <= issue_label;
-      read_closes   <= issue_closes;
       modify_valid  <= read_valid && !replay;
       modify_slot   <= read_slot;
       modify_label  <= read_label;
-      modify_closes <= read_closes;
 
       // Forwarding selects for the modify stage, youngest write first
       forward_write <= store && store_label == read_label;
       forward_last  <= write_valid && write_label == read_label;
-      forward_older <= last_valid && last_label == read_label;
       forward_held  <= held_valid_after && held_label_after == read_label;
+
+      // The same selects for the root bit alone, kept apart from the wide
+      // record multiplexers, so that the stale check starts early.
+      root_from_write <= store && store_label == read_label && needs_read(read_op.kind, read_op.labeled);
+      root_from_last  <= write_valid && write_label == read_label && needs_read(read_op.kind, read_op.labeled);
     end
   end
 
@@ -868,14 +928,52 @@ module labeler_core
     return labeled || kind == OP_FOLD_DEFECT || kind == OP_FOLD_SEVERE || kind == OP_EVAL;
   endfunction
 
+  // ---- Operation decode ----
+  // The modify stage's controls are decoded from the queue entry one stage
+  // early and registered, to keep the slot multiplexer off its adders.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      is_run         <= 1'b0;
+      is_retire      <= 1'b0;
+      is_fold        <= 1'b0;
+      is_fold_defect <= 1'b0;
+      is_eval        <= 1'b0;
+      needs_root     <= 1'b0;
+      run_labeled    <= 1'b0;
+      op_first       <= 1'b0;
+      op_carry       <= 1'b0;
+      op_last        <= 1'b0;
+      carry_in       <= 1'b0;
+      fresh_ok       <= 1'b0;
+      run_length     <= '0;
+    end else begin
+      is_run         <= read_op.kind == OP_RUN;
+      is_retire      <= read_op.kind == OP_RETIRE;
+      is_fold        <= read_op.kind == OP_FOLD_DEFECT || read_op.kind == OP_FOLD_SEVERE;
+      is_fold_defect <= read_op.kind == OP_FOLD_DEFECT;
+      is_eval        <= read_op.kind == OP_EVAL;
+      needs_root     <= needs_read(read_op.kind, read_op.labeled);
+      run_labeled    <= read_op.kind == OP_RUN && read_op.labeled;
+      op_first       <= read_op.first;
+      op_carry       <= read_op.carry;
+      op_last        <= read_op.kind == OP_RUN && read_op.last;
+      carry_in       <= read_op.kind == OP_RUN && read_op.first && read_op.carry;
+      fresh_ok       <= read_op.kind == OP_RUN && read_op.last && read_op.fresh;
+      run_length     <= {1'b0, read_op.y} - {1'b0, read_op.x} + 1'b1;
+    end
+  end
+
   // ---- Node table port A ----
-  // A read that would meet a write of the same address in the same cycle is
-  // dropped, and the modify stage takes that record from the older write copy.
-  assign node_read_enable = issue_valid && issue_read && !(write_valid && write_label == issue_label);
-  assign node_read_addr   = issue_label;
+  // The free map reads the link of its top only in a cycle without a
+  // pipeline read, and not while a line start waits, so that no link read is
+  // in flight when the line start splices a list onto the stack. The grant
+  // depends on registers only, because it steers both macro ports.
+  assign fetch_go         = fetch_request && !read_request && !drain_wait;
+  assign node_read_enable = (read_request && !read_collide) || fetch_go;
+  assign node_read_addr   = fetch_go ? fetch_label : issue_label;
 
   // ---- Record registers on a gated clock ----
-  assign data_enable = read_valid || modify_valid || write_valid || last_valid;
+  assign data_enable = read_valid || modify_valid || write_valid || fetch_access || splice_valid;
 
   clock_gate u_data_gate (
     .clk         (clk),
@@ -889,15 +987,16 @@ module labeler_core
       captured   <= '0;
       write_data <= '0;
       last_data  <= '0;
-      older_data <= '0;
       held_data  <= '0;
     end else begin
       captured   <= node_read_data;
       write_data <= store_data;
       last_data  <= write_data;
-      older_data <= last_data;
       if (held_load) begin
         held_data <= held_next;
+      end
+      if (splice_valid) begin
+        write_data[LINK_LSB +: LINK_BITS] <= splice_link;
       end
     end
   end
@@ -905,25 +1004,25 @@ module labeler_core
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_valid  <= 1'b0;
-      write_masked <= 1'b0;
+      write_kind   <= WRITE_FULL;
       write_label  <= '0;
-      last_valid   <= 1'b0;
-      last_label   <= '0;
       held_valid   <= 1'b0;
       held_label   <= '0;
       root_valid   <= 1'b0;
+      fetch_access <= 1'b0;
     end else begin
-      write_valid  <= store;
-      write_masked <= store_masked;
-      write_label  <= store_label;
-      last_valid   <= write_valid;
-      last_label   <= write_label;
+      write_valid  <= store || splice_valid;
+      write_kind   <= splice_valid ? WRITE_LINK : store_kind;
+      write_label  <= splice_valid ? splice_label : store_label;
+      fetch_access <= fetch_go;
       if (held_load) begin
         held_valid <= 1'b1;
         held_label <= held_label_next;
+      end else if (held_drop) begin
+        held_valid <= 1'b0;
       end
       if (commit && is_run) begin
-        root_valid <= !op.last && (root_known || establish);
+        root_valid <= !op_last && (root_known || establish);
       end
     end
   end
@@ -939,8 +1038,19 @@ module labeler_core
     node_write_data   = write_data;
     node_write_mask   = '1;
     if (write_valid) begin
-      node_write_enable = write_masked ? 3'b100 : 3'b111;
-      node_write_mask   = write_masked ? ALIAS_MASK : '1;
+      unique case (write_kind)
+        WRITE_FULL: begin
+          node_write_enable = 3'b111;
+        end
+        WRITE_ALIAS: begin
+          node_write_enable = 3'b100;
+          node_write_mask   = ALIAS_MASK | LINK_MASK;
+        end
+        default: begin
+          node_write_enable = 3'b100;
+          node_write_mask   = LINK_MASK;
+        end
+      endcase
     end else if (compress_go) begin
       node_write_enable = 3'b100;
       node_write_addr   = compress_label;
@@ -970,45 +1080,28 @@ module labeler_core
   // ==========================================================================
   // Modify stage
   // ==========================================================================
-  assign op = ops[modify_slot];
-
-  always_comb begin
-    if (forward_write) begin
-      operand = write_data;
-    end else if (forward_last) begin
-      operand = last_data;
-    end else if (forward_older) begin
-      operand = older_data;
-    end else begin
-      operand = captured;
-    end
-  end
+  assign op      = ops[modify_slot];
+  assign operand = forward_write ? write_data : (forward_last ? last_data : captured);
 
   // The held-record match is formed a cycle early against the held label that
   // the operation ahead leaves behind, to keep the compare out of this stage.
-  assign held_valid_after = held_load || held_valid;
+  assign held_valid_after = held_load || (held_valid && !held_drop);
   assign held_label_after = held_load ? held_label_next : held_label;
   assign held_hit         = forward_held;
-  assign record    = held_hit ? held_data : operand;
-  assign is_run    = op.kind == OP_RUN;
-  assign is_retire = op.kind == OP_RETIRE;
-  assign is_fold   = op.kind == OP_FOLD_DEFECT || op.kind == OP_FOLD_SEVERE;
-  assign is_eval   = op.kind == OP_EVAL;
-  assign needs_root = ((is_run || is_retire) && op.labeled) || is_fold || is_eval;
-  assign stale     = needs_root && !held_hit && !operand.root;
-  assign active    = modify_valid && !stale;
+  assign record = held_hit ? held_data : operand;
+  assign operand_root = root_from_write ? write_data.root : (root_from_last ? last_data.root : captured.root);
+  assign stale        = needs_root && !held_hit && !operand_root;
+  assign active = modify_valid && !stale;
 
   // ---- Run operations ----
-  assign root_known = op.first ? op.carry : root_valid;
-  assign establish  = is_run && op.labeled && !root_known;
-  assign merge      = is_run && op.labeled && root_known && !held_hit;
-  assign carry_in   = is_run && op.first && op.carry;
-  assign fresh_ok   = is_run && op.last && op.fresh && op.fresh_valid;
+  assign root_known = op_first ? op_carry : root_valid;
+  assign establish  = run_labeled && !root_known;
+  assign merge      = run_labeled && root_known && !held_hit;
   assign contribute = carry_in || establish || fresh_ok;
   assign evict      = held_valid && ((establish && !held_hit) || fresh_ok);
 
   // ---- Close check ----
-  assign closes  = is_retire && op.labeled && record.seen != parity && record.reach == op.x;
+  assign closes  = is_retire && record.seen != parity && record.reach == op.x;
   assign prove_x = op.x == X_LAST ? X_LAST : op.x + 1'b1;
 
   // ---- Record update ----
@@ -1018,35 +1111,60 @@ module labeler_core
     empty_record.x_min = X_LAST;
   end
 
+  // A run adds to the held root once its root is known. Every other
+  // operation starts from the record it read, so for RETIRE and EVAL the
+  // update leaves that record as it was.
   always_comb begin
-    base  = held_data;
+    base  = record;
     other = '0;
     if (fresh_ok) begin
       base = empty_record;
-    end else if (establish || is_fold) begin
-      base = record;
+    end else if (is_run && root_known) begin
+      base = held_data;
     end
     if (merge) begin
       other = operand;
     end
   end
 
-  assign contribution  = contribute ? op.length : '0;
-  assign area_with_run = {2'b00, base.area} + (AREA_BITS+2)'(contribution);
+  assign contribution  = contribute ? run_length : '0;
   assign area_with_all = {2'b00, base.area} + (AREA_BITS+2)'(contribution) + {2'b00, other.area};
   assign min_other     = merge ? other.x_min : X_LAST;
   assign max_other     = merge ? other.x_max : '0;
   assign min_run       = contribute ? op.x : X_LAST;
   assign max_run       = contribute ? op.y : '0;
-  assign min_step      = min_other < base.x_min ? min_other : base.x_min;
-  assign max_step      = max_other > base.x_max ? max_other : base.x_max;
+
+  // Extent of three sources, with the comparisons side by side
+  assign run_below_base   = min_run < base.x_min;
+  assign run_below_other  = min_run < min_other;
+  assign other_below_base = min_other < base.x_min;
+  assign run_above_base   = max_run > base.x_max;
+  assign run_above_other  = max_run > max_other;
+  assign other_above_base = max_other > base.x_max;
+
+  always_comb begin
+    if (run_below_base && run_below_other) begin
+      extent_min = min_run;
+    end else if (other_below_base) begin
+      extent_min = min_other;
+    end else begin
+      extent_min = base.x_min;
+    end
+    if (run_above_base && run_above_other) begin
+      extent_max = max_run;
+    end else if (other_above_base) begin
+      extent_max = max_other;
+    end else begin
+      extent_max = base.x_max;
+    end
+  end
 
   always_comb begin
     updated       = base;
     updated.root  = 1'b1;
     updated.area  = area_with_all[AREA_BITS+1:AREA_BITS] != 2'b00 ? '1 : area_with_all[AREA_BITS-1:0];
-    updated.x_min = min_run < min_step ? min_run : min_step;
-    updated.x_max = max_run > max_step ? max_run : max_step;
+    updated.x_min = extent_min;
+    updated.x_max = extent_max;
     updated.extra = extra_next;
     if (contribute) begin
       updated.reach = op.y;
@@ -1054,8 +1172,7 @@ module labeler_core
     end
   end
 
-  assign run_saturated   = contribute && (area_with_run[AREA_BITS] || payload_run_saturated);
-  assign merge_saturated = merge && (area_with_all[AREA_BITS+1:AREA_BITS] != 2'b00 || payload_merge_saturated);
+  assign op_saturated = area_with_all[AREA_BITS+1:AREA_BITS] != 2'b00 || payload_saturated;
 
   // ---- Level payload ----
   if (OBJECT_LEVEL) begin : g_object
@@ -1063,41 +1180,37 @@ module labeler_core
       .base             (base.extra),
       .other            (other.extra),
       .merge            (merge),
-      .fold_defect      (op.kind == OP_FOLD_DEFECT),
-      .fold_severe      (op.kind == OP_FOLD_SEVERE),
+      .fold_defect      (is_fold_defect),
+      .fold_severe      (is_fold && !is_fold_defect),
       .fold_area        (op.sum[AREA_BITS-1:0]),
       .fold_peak        (op.peak),
       .result           (extra_next),
-      .merge_saturated  (payload_merge_saturated),
-      .fold_saturated   (payload_fold_saturated),
+      .saturated        (payload_saturated),
       .view             (record.extra),
       .view_defect_area (view_defect_area),
       .view_severe_area (view_severe_area),
       .view_count       (view_count),
       .view_peak        (view_child_peak)
     );
-    assign payload_run_saturated = 1'b0;
     assign view_sum    = '0;
     assign view_peak   = '0;
     assign view_parent = '0;
   end else begin : g_defect
     defect_payload u_payload (
-      .base                 (base.extra),
-      .other                (other.extra),
-      .merge                (merge),
-      .contribute           (contribute),
-      .run_sum              (op.sum),
-      .run_peak             (op.peak),
-      .run_parent           (op.parent),
-      .result               (extra_next),
-      .contribute_saturated (payload_run_saturated),
-      .merge_saturated      (payload_merge_saturated),
-      .view                 (record.extra),
-      .view_sum             (view_sum),
-      .view_peak            (view_peak),
-      .view_parent          (view_parent)
+      .base       (base.extra),
+      .other      (other.extra),
+      .merge      (merge),
+      .contribute (contribute),
+      .run_sum    (op.sum),
+      .run_peak   (op.peak),
+      .run_parent (op.parent),
+      .result     (extra_next),
+      .saturated  (payload_saturated),
+      .view       (record.extra),
+      .view_sum   (view_sum),
+      .view_peak  (view_peak),
+      .view_parent(view_parent)
     );
-    assign payload_fold_saturated = 1'b0;
     assign view_defect_area = '0;
     assign view_severe_area = '0;
     assign view_count       = '0;
@@ -1105,55 +1218,56 @@ module labeler_core
   end
 
   // ---- Held record, node write and label release ----
+  // A label is given up onto the free map's list of its line with a link
+  // write: an absorbed node at its merge, a defect region at its close, and an
+  // object at its EVAL, because the EVAL still reads the closed record.
   always_comb begin
     held_load       = 1'b0;
+    held_drop       = 1'b0;
     held_next       = updated;
     held_label_next = held_label;
     store           = 1'b0;
-    store_masked    = 1'b0;
+    store_kind      = WRITE_FULL;
     store_label     = modify_label;
-    store_data      = updated;
+    store_data      = evict ? held_data : updated;
     give_up         = 1'b0;
-    give_up_label   = modify_label;
+    give_up_parity  = parity;
 
     if (active && is_run) begin
       if (establish || merge || carry_in || fresh_ok) begin
         held_load = 1'b1;
       end
-      if (establish) begin
+      if (establish || fresh_ok) begin
         held_label_next = modify_label;
-      end
-      if (fresh_ok) begin
-        held_label_next = op.fresh_label;
       end
       if (evict) begin
         store       = 1'b1;
         store_label = held_label;
-        store_data  = held_data;
       end
+      // Only root, alias and link reach the absorbed node, and an operation
+      // that forwards this write looks at no other field.
       if (merge) begin
-        store        = 1'b1;
-        store_masked = 1'b1;
-        store_data   = operand;
+        store           = 1'b1;
+        store_kind      = WRITE_ALIAS;
         store_data.root = 1'b0;
         store_data.extra[EXTRA_BITS-1 -: LABEL_BITS] = held_label;
-        give_up      = 1'b1;
+        store_data[LINK_LSB +: LINK_BITS] = give_up_link;
+        give_up         = 1'b1;
       end
     end
 
+    // A closed region leaves the held register, so that no later eviction
+    // can write its record over the links of the free map.
     if (active && closes) begin
-      give_up = 1'b1;
+      store     = 1'b1;
+      held_drop = held_hit;
       if (OBJECT_LEVEL) begin
         // The proving x is kept in the reach field for the EVAL read.
-        if (held_hit) begin
-          held_load       = 1'b1;
-          held_next       = held_data;
-          held_next.reach = prove_x;
-        end else begin
-          store            = 1'b1;
-          store_data       = operand;
-          store_data.reach = prove_x;
-        end
+        store_data.reach = prove_x;
+      end else begin
+        store_kind = WRITE_LINK;
+        store_data[LINK_LSB +: LINK_BITS] = give_up_link;
+        give_up    = 1'b1;
       end
     end
 
@@ -1164,11 +1278,19 @@ module labeler_core
         store = 1'b1;
       end
     end
+
+    if (active && is_eval) begin
+      store          = 1'b1;
+      store_kind     = WRITE_LINK;
+      store_data[LINK_LSB +: LINK_BITS] = give_up_link;
+      give_up        = 1'b1;
+      give_up_parity = op.parent[0];
+    end
   end
 
   // ---- Run buffer write ----
   assign rooted_after = root_known || establish || fresh_ok;
-  assign label_after  = fresh_ok ? op.fresh_label : (establish ? modify_label : held_label);
+  assign label_after  = fresh_ok || establish ? modify_label : held_label;
 
   // Current runs reach this stage in order, so a count of the ones written
   // gives the run-buffer index.
@@ -1177,7 +1299,7 @@ module labeler_core
       written_runs <= '0;
     end else if (line_start_now) begin
       written_runs <= '0;
-    end else if (active && is_run && op.last) begin
+    end else if (active && is_run && op_last) begin
       written_runs <= written_runs + 1'b1;
     end
   end
@@ -1188,7 +1310,7 @@ module labeler_core
       buffer_write_addr   <= '0;
       buffer_write_data   <= '0;
     end else begin
-      buffer_write_enable <= active && is_run && op.last;
+      buffer_write_enable <= active && is_run && op_last;
       buffer_write_addr   <= {parity, written_runs};
       buffer_write_data   <= {1'b0, rooted_after, rooted_after ? label_after : 8'd0, op.y, op.x};
     end
@@ -1252,41 +1374,67 @@ module labeler_core
   assign eval_peak        = view_child_peak;
 
   // ---- Status pulses ----
-  // A run that both extends a region and absorbs another counts as two
-  // updates, so saturations queue up and leave one pulse per cycle.
-  assign saturations = 2'(active && (run_saturated || (is_fold && payload_fold_saturated)))
-                     + 2'(active && merge_saturated);
-
-  // Label releases reach the free map a cycle later, which only the next line
-  // start can observe, and it waits for them.
+  // The overflow flags and the operation's kind are registered first, and the
+  // counts are decided a cycle later, off the adder paths of this stage.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      give_up_q        <= 1'b0;
-      release_q        <= 1'b0;
-      release_parity_q <= 1'b0;
-      give_up_label_q  <= '0;
-      give_up_parity_q <= 1'b0;
-      saturations_q    <= '0;
+      counted_run       <= 1'b0;
+      counted_last      <= 1'b0;
+      counted_fold      <= 1'b0;
+      counted_saturated <= 1'b0;
+      counted_open      <= 1'b0;
+      counted_end       <= 1'b0;
     end else begin
-      give_up_q        <= active && give_up;
-      release_q        <= line_start_now;
-      release_parity_q <= ~parity;
-      give_up_label_q  <= give_up_label;
-      give_up_parity_q <= parity;
-      saturations_q    <= saturations;
+      counted_run       <= active && is_run;
+      counted_last      <= op_last;
+      counted_fold      <= active && is_fold;
+      counted_saturated <= op_saturated;
+      counted_open      <= active && fresh_ok;
+      counted_end       <= active && (closes || merge);
+    end
+  end
+
+  // A current run and every merge it makes are one record update, so a
+  // saturation seen by any of its operations counts once, at its last one.
+  // Each FOLD is an update of its own.
+  assign saturation = (counted_run && counted_last && (run_saturation || counted_saturated))
+                   || (counted_fold && counted_saturated);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      run_saturation <= 1'b0;
+    end else if (counted_run) begin
+      run_saturation <= !counted_last && (run_saturation || counted_saturated);
+    end
+  end
+
+  // ---- Open regions ----
+  // A NEW run opens a region, and a close or an absorbing merge ends one.
+  // Only the object level reads the count, so the defect levels drop it.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stat_open <= '0;
+    end else begin
+      stat_open <= stat_open + (LABEL_BITS+1)'(counted_open) - (LABEL_BITS+1)'(counted_end);
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      saturation_backlog   <= '0;
+      release_q <= 1'b0;
+    end else begin
+      release_q <= line_start_now;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       stat_saturated       <= 1'b0;
       stat_run_dropped     <= 1'b0;
       stat_label_exhausted <= 1'b0;
       idle                 <= 1'b0;
     end else begin
-      stat_saturated       <= saturation_backlog != 3'd0;
-      saturation_backlog   <= saturation_backlog - 3'(saturation_backlog != 3'd0) + 3'(saturations_q);
+      stat_saturated       <= saturation;
       stat_run_dropped     <= match_go && match_drop;
       stat_label_exhausted <= match_go && match_exhausted;
       idle                 <= items_empty
@@ -1301,9 +1449,12 @@ module labeler_core
                            && !pending_line_end
                            && prefetch_idle
                            && closes_empty
-                           && !give_up_q
-                           && saturations_q == 2'd0
-                           && saturation_backlog == 3'd0;
+                           && free_idle
+                           && !fetch_request
+                           && !counted_run
+                           && !counted_fold
+                           && !counted_open
+                           && !counted_end;
     end
   end
 

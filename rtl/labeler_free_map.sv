@@ -1,5 +1,5 @@
 // ============================================================================
-// labeler_free_map.sv : label states, free search and spare labels
+// labeler_free_map.sv : free label stack and given-up label lists
 // ============================================================================
 module labeler_free_map
   import labeler_pkg::*;
@@ -8,13 +8,27 @@ module labeler_free_map
   input  logic                  rst_n,
 
   // ---- Line start release ----------------------------------------------------------
+  // A line start must find no link read in flight, and the core grants none
+  // while a line start waits, so the splice always links the list to a
+  // settled top.
+  output logic                  idle,
   input  logic                  release_lines,
   input  logic                  release_parity,
+  output logic                  splice_valid,
+  output logic [LABEL_BITS-1:0] splice_label,
+  output logic [LINK_BITS-1:0]  splice_link,
 
   // ---- Labels given up by a close or a merge ---------------------------------------
   input  logic                  give_up,
   input  logic [LABEL_BITS-1:0] give_up_label,
   input  logic                  give_up_parity,
+  output logic [LINK_BITS-1:0]  give_up_link,
+
+  // ---- Link read of the stack top on node table port A ---------------------------
+  output logic                  fetch_request,
+  output logic [LABEL_BITS-1:0] fetch_label,
+  input  logic                  fetch_grant,
+  input  logic [LINK_BITS-1:0]  fetch_link,
 
   // ---- Spare labels for the next NEW ---------------------------------------------
   output logic                  spare_valid,
@@ -23,124 +37,138 @@ module labeler_free_map
   output logic                  exhausted
 );
 
-  localparam int GROUPS     = 16;
-  localparam int GROUP_SIZE = 16;
+  localparam int SPARES = 4;
 
-  // State per label in two vectors: 00 free, 01 in use, 1p given up on a line
-  // of parity p.
-  logic [LABELS-1:0]     given;
-  logic [LABELS-1:0]     marked;
-  logic [LABELS-1:0]     free;
-  logic [LABELS-1:0]     write_hit;
-  logic [LABELS-1:0]     released;
-  logic [LABELS-1:0]     given_next;
-  logic [LABELS-1:0]     marked_next;
-  logic [15:0]           write_high;
-  logic [15:0]           write_low;
-  logic                  release_even;
-  logic                  release_odd;
-  logic                  write_any;
-  logic [LABEL_BITS-1:0] write_label;
-  logic [1:0]            write_state;
-  logic [GROUPS-1:0]     group_found;
-  logic [3:0]            group_index [GROUPS];
-  logic                  pick_valid;
-  logic [3:0]            pick_group;
-  logic [LABEL_BITS-1:0] pick_label;
-  logic                  reserve;
-  logic                  changed_q;
-  logic [LABEL_BITS-1:0] spares [2];
+  // ==========================================================================
+  // Free labels
+  // ==========================================================================
+  // Labels never used since reset come from a counter. A label given up on
+  // line M joins the list of M's parity, linked through the link field of its
+  // own record, and the whole list is pushed onto the free stack at the start
+  // of line M + 2 with one write. The stack is popped by reading the link of
+  // its top, and the link that arrives addresses the next read at once, so it
+  // yields a label every second cycle, the densest rate of NEW runs.
+  logic [LABEL_BITS:0]   fresh_next;
+  logic                  fresh_left;
+  logic                  stack_valid;
+  logic [LABEL_BITS-1:0] stack_top;
+  logic [1:0]            list_valid;
+  logic [LABEL_BITS-1:0] list_head [2];
+  logic [LABEL_BITS-1:0] list_tail [2];
+  logic                  fetch_access;
+  logic                  fetch_capture;
+  logic                  fetch_busy;
+  logic                  top_ready;
+  logic                  settle_q;
+  logic                  refill;
+  logic                  take_fresh;
+  logic                  take_stack;
+  logic [LABEL_BITS-1:0] spares [SPARES];
   logic                  spare_read;
-  logic [1:0]            spare_count;
+  logic [2:0]            spare_count;
+  logic                  spare_write;
+  logic [LABEL_BITS-1:0] spare_in;
+  logic [2:0]            spare_slot;
 
-  // ---- Lowest set bit of 16 by halving ---------------------------------------------
-  function automatic logic [3:0] lowest_index(logic [15:0] bits);
-    logic [7:0] eight;
-    logic [3:0] four;
-    logic [1:0] two;
-    lowest_index[3] = bits[7:0] == 8'd0;
-    eight           = lowest_index[3] ? bits[15:8] : bits[7:0];
-    lowest_index[2] = eight[3:0] == 4'd0;
-    four            = lowest_index[2] ? eight[7:4] : eight[3:0];
-    lowest_index[1] = four[1:0] == 2'd0;
-    two             = lowest_index[1] ? four[3:2] : four[1:0];
-    lowest_index[0] = !two[0];
-  endfunction
+  assign fresh_left = !fresh_next[LABEL_BITS];
+  assign fetch_busy = fetch_access || fetch_capture;
+  assign idle       = !fetch_busy;
 
-  // ---- Lowest free label -----------------------------------------------------------
-  assign free = ~(given | marked);
+  // ---- Line start ------------------------------------------------------------------
+  // The list's last label is linked to the old top, unless the stack was empty,
+  // in which case its own end mark already closes the stack.
+  assign splice_valid = release_lines && list_valid[release_parity] && stack_valid;
+  assign splice_label = list_tail[release_parity];
+  assign splice_link  = {1'b0, stack_top};
 
-  always_comb begin
-    for (int g = 0; g < GROUPS; g++) begin
-      group_found[g] = free[g * GROUP_SIZE +: GROUP_SIZE] != '0;
-      group_index[g] = lowest_index(free[g * GROUP_SIZE +: GROUP_SIZE]);
-    end
-  end
-
-  assign pick_valid = group_found != '0;
-  assign pick_group = lowest_index(group_found);
-  assign pick_label = {pick_group, group_index[pick_group]};
-
-  // A give-up and a reservation share one decoder, so the search waits for a
-  // cycle without a give-up.
-  assign reserve     = pick_valid && spare_count != 2'd2 && !release_lines && !give_up;
-  assign write_any   = give_up || reserve;
-  assign write_label = give_up ? give_up_label : pick_label;
-  assign write_state = give_up ? {1'b1, give_up_parity} : 2'b01;
-
-  // ---- Label states ----------------------------------------------------------------
-  assign release_even = release_lines && !release_parity;
-  assign release_odd  = release_lines && release_parity;
-
-  always_comb begin
-    for (int k = 0; k < 16; k++) begin
-      write_high[k] = write_any && write_label[7:4] == 4'(k);
-      write_low[k]  = write_label[3:0] == 4'(k);
-    end
-    for (int i = 0; i < LABELS; i++) begin
-      write_hit[i]   = write_high[i / 16] && write_low[i % 16];
-      released[i]    = given[i] && (marked[i] ? release_odd : release_even);
-      given_next[i]  = !released[i] && (write_hit[i] ? write_state[1] : given[i]);
-      marked_next[i] = !released[i] && (write_hit[i] ? write_state[0] : marked[i]);
-    end
-  end
+  // ---- Give-up ---------------------------------------------------------------------
+  assign give_up_link = {!list_valid[give_up_parity], list_head[give_up_parity]};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      given  <= '0;
-      marked <= '0;
+      list_valid   <= '0;
+      list_head[0] <= '0;
+      list_head[1] <= '0;
+      list_tail[0] <= '0;
+      list_tail[1] <= '0;
     end else begin
-      given  <= given_next;
-      marked <= marked_next;
-    end
-  end
-
-  // ---- Spare labels ----------------------------------------------------------------
-  // Exhaustion is only claimed from a search that saw no state change.
-  assign spare_read  = spare_take && spare_count != 2'd0;
-  assign spare_valid = spare_count != 2'd0;
-  assign spare_label = spares[0];
-  assign exhausted   = spare_count == 2'd0 && !pick_valid && !changed_q && !release_lines;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      spares[0]   <= '0;
-      spares[1]   <= '0;
-      spare_count <= 2'd0;
-      changed_q   <= 1'b1;
-    end else begin
-      changed_q <= release_lines;
-      if (spare_read) begin
-        spares[0] <= spares[1];
+      if (release_lines) begin
+        list_valid[release_parity] <= 1'b0;
       end
-      if (reserve) begin
-        if (spare_count == 2'd0 || (spare_count == 2'd1 && spare_read)) begin
-          spares[0] <= pick_label;
-        end else begin
-          spares[1] <= pick_label;
+      if (give_up) begin
+        list_valid[give_up_parity] <= 1'b1;
+        list_head[give_up_parity]  <= give_up_label;
+        if (!list_valid[give_up_parity]) begin
+          list_tail[give_up_parity] <= give_up_label;
         end
       end
-      spare_count <= spare_count + 2'(reserve) - 2'(spare_read);
+    end
+  end
+
+  // ---- Stack top and its link read -------------------------------------------------
+  // No fetch in a release cycle or the one after it, because the splice write
+  // may still be on its way to the label that becomes the top.
+  assign refill        = spare_count != 3'(SPARES);
+  assign take_fresh    = refill && fresh_left;
+  assign top_ready     = fetch_capture ? !fetch_link[LINK_BITS-1] : stack_valid && !fetch_busy;
+  assign fetch_request = refill && !fresh_left && top_ready && !release_lines && !settle_q;
+  assign fetch_label   = fetch_capture ? fetch_link[LABEL_BITS-1:0] : stack_top;
+  assign take_stack    = fetch_request && fetch_grant;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fresh_next    <= '0;
+      stack_valid   <= 1'b0;
+      stack_top     <= '0;
+      fetch_access  <= 1'b0;
+      fetch_capture <= 1'b0;
+      settle_q      <= 1'b0;
+    end else begin
+      settle_q      <= release_lines;
+      fetch_access  <= take_stack;
+      fetch_capture <= fetch_access;
+      if (take_fresh) begin
+        fresh_next <= fresh_next + 1'b1;
+      end
+      if (fetch_capture) begin
+        stack_valid <= !fetch_link[LINK_BITS-1];
+        stack_top   <= fetch_link[LABEL_BITS-1:0];
+      end
+      if (release_lines && list_valid[release_parity]) begin
+        stack_valid <= 1'b1;
+        stack_top   <= list_head[release_parity];
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Spare labels
+  // ==========================================================================
+  // Exhaustion is only claimed while no label can still arrive.
+  assign spare_read  = spare_take && spare_count != 3'd0;
+  assign spare_valid = spare_count != 3'd0;
+  assign spare_label = spares[0];
+  assign spare_write = take_fresh || take_stack;
+  assign spare_in    = take_fresh ? fresh_next[LABEL_BITS-1:0] : fetch_label;
+  assign spare_slot  = spare_count - 3'(spare_read);
+  assign exhausted   = spare_count == 3'd0 && !fresh_left && !stack_valid && !fetch_busy
+                    && !release_lines && !settle_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      spare_count <= 3'd0;
+      for (int i = 0; i < SPARES; i++) begin
+        spares[i] <= '0;
+      end
+    end else begin
+      for (int i = 0; i < SPARES; i++) begin
+        if (spare_write && spare_slot == 3'(i)) begin
+          spares[i] <= spare_in;
+        end else if (spare_read && i < SPARES - 1) begin
+          spares[i] <= spares[(i + 1) % SPARES];
+        end
+      end
+      spare_count <= spare_count + 3'(spare_write) - 3'(spare_read);
     end
   end
 

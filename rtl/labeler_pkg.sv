@@ -41,6 +41,8 @@ package labeler_pkg;
   localparam int RECORD_BITS  = 96;
   localparam int EXTRA_BITS   = 45;
   localparam int ALIAS_LSB    = 87;   // alias of an absorbed node, over extra[44:37]
+  localparam int LINK_BITS    = 9;    // end mark and next label of a given-up or free node
+  localparam int LINK_LSB     = 78;   // link, over extra[36:28]
 
   typedef struct packed {
     logic                  root;

@@ -25,6 +25,8 @@ module labeler_run_queue
   output logic [1:0]              head_type,
   output logic [X_BITS-1:0]       head_start,
   output logic [X_BITS-1:0]       head_end,
+  output logic [X_BITS:0]         head_end_next,
+  output logic [X_BITS:0]         head_start_gap,
   output logic [RUN_SUM_BITS-1:0] head_sum,
   output logic [PEAK_BITS-1:0]    head_peak,
   output logic [LABEL_BITS-1:0]   head_parent,
@@ -34,7 +36,7 @@ module labeler_run_queue
 );
 
   localparam int PTR_BITS   = $clog2(DEPTH);
-  localparam int ITEM_BITS  = 2 + 2 * X_BITS + RUN_SUM_BITS + PEAK_BITS + LABEL_BITS;
+  localparam int ITEM_BITS  = 2 + 4 * X_BITS + 2 + RUN_SUM_BITS + PEAK_BITS + LABEL_BITS;
 
   logic [ITEM_BITS-1:0] items [DEPTH];
   logic [PTR_BITS:0]    count;
@@ -46,8 +48,13 @@ module labeler_run_queue
   logic [ITEM_BITS-1:0] incoming;
 
   // The head always sits in entry 0, so the matcher starts from a register.
-  assign incoming = {run_type, run_start, run_end, run_sum, run_peak, run_parent};
-  assign {head_type, head_start, head_end, head_sum, head_peak, head_parent} = items[0];
+  // The pixel after the end and the pixel before the start (with a borrow bit
+  // for x = 0) are formed on the way in, to keep two incrementers out of the
+  // matcher's decision.
+  assign incoming = {run_type, run_start, run_end, {1'b0, run_end} + 1'b1, {1'b0, run_start} - 1'b1,
+                     run_sum, run_peak, run_parent};
+  assign {head_type, head_start, head_end, head_end_next, head_start_gap,
+          head_sum, head_peak, head_parent} = items[0];
   assign head_valid = count != 0;
   assign empty      = count == 0;
   assign tail       = count - 1'b1;

@@ -57,6 +57,7 @@ module object_labeler
   output logic                   stat_saturated,
   output logic                   stat_child_dropped,
   output logic                   stat_idle,
+  output logic [LABEL_BITS:0]    stat_open_objects,
 
   // ---- Memory BIST ---------------------------------------------------------
   input  logic                   bist_en,
@@ -71,15 +72,13 @@ module object_labeler
   // ==========================================================================
   // Declarations
   // ==========================================================================
-  localparam int FOLD_DEPTH = 2;
-  localparam int READY_DEPTH = 4;
+  localparam int TREE_DEPTH = 4;
   localparam int REC_DEPTH  = 2;
 
   // ---- Core --------------------------------------------------------------------
   logic                       tree_valid;
   logic                       tree_ready;
   logic [2:0]                 tree_op;
-  logic [LABEL_BITS-1:0]      tree_label;
   logic                       line_done;
   logic                       finished_any;
   logic [LINE_BITS-1:0]       finished_line;
@@ -116,17 +115,13 @@ module object_labeler
   logic [8:0]                 buffer_write_addr;
   logic [31:0]                buffer_write_data;
 
-  // ---- Fold queue and translation -------------------------------------------------
+  // ---- Tree channel ----------------------------------------------------------------
+  // fold_index is replaced by the translated label, and ready marks an item
+  // that the core may take.
   typedef struct packed {
     logic [1:0]            op;
-    logic [LABEL_BITS-1:0] index;
-    logic [LINE_BITS-1:0]  line;
-    logic [AREA_BITS-1:0]  area;
-    logic [PEAK_BITS-1:0]  peak;
-  } fold_t;
-
-  typedef struct packed {
-    logic [1:0]            op;
+    logic                  ready;
+    logic                  asked;
     logic                  labeled;
     logic [LABEL_BITS-1:0] label;
     logic [LINE_BITS-1:0]  line;
@@ -134,30 +129,26 @@ module object_labeler
     logic [PEAK_BITS-1:0]  peak;
   } tree_item_t;
 
-  fold_t                      folds [FOLD_DEPTH];
-  logic                       fold_read_ptr;
-  logic                       fold_write_ptr;
-  logic [1:0]                 fold_count;
-  logic [1:0]                 fold_count_next;
-  logic                       fold_push;
-  logic                       fold_pop;
-  fold_t                      fold_head;
-  logic                       fold_head_valid;
-  logic                       fold_is_child;
+  tree_item_t                 items [TREE_DEPTH];
+  logic [1:0]                 head_ptr;
+  logic [1:0]                 tail_ptr;
+  logic [2:0]                 item_count;
+  logic                       item_push;
+  logic                       item_pop;
+  tree_item_t                 head;
+  logic                       head_valid;
+  logic                       head_ready;
+  logic                       head_labeled;
+  logic [LABEL_BITS-1:0]      head_label;
+  logic [TREE_DEPTH-1:0]      waiting;
+  logic                       ask_found;
+  logic [1:0]                 ask_slot;
+  tree_item_t                 ask_item;
   logic                       line_finished;
   logic                       access_valid;
-  fold_t                      access_item;
+  logic [1:0]                 access_slot;
   logic                       capture_valid;
-  fold_t                      capture_item;
-  tree_item_t                 translated;
-  tree_item_t                 ready_items [READY_DEPTH];
-  logic [1:0]                 ready_read_ptr;
-  logic [1:0]                 ready_write_ptr;
-  logic [2:0]                 ready_count;
-  tree_item_t                 ready_head;
-  logic                       ready_valid;
-  logic                       ready_pop;
-  logic [2:0]                 in_translation;
+  logic [1:0]                 capture_slot;
   logic                       eval_credit;
   logic [1:0]                 evals_out;
   logic                       eval_sent;
@@ -177,11 +168,9 @@ module object_labeler
   } record_t;
 
   record_t                    records [REC_DEPTH];
-  logic                       rec_read_ptr;
-  logic                       rec_write_ptr;
+  record_t                    record_in;
   logic [1:0]                 rec_used;
   logic                       rec_pop;
-  record_t                    rec_head;
 
   logic                       core_idle;
 
@@ -216,12 +205,12 @@ module object_labeler
     .tree_valid           (tree_valid),
     .tree_ready           (tree_ready),
     .tree_op              (tree_op),
-    .tree_label           (tree_label),
-    .tree_line            (ready_head.line),
-    .tree_area            (ready_head.area),
-    .tree_peak            (ready_head.peak),
+    .tree_label           (head_label),
+    .tree_line            (head.line),
+    .tree_area            (head.area),
+    .tree_peak            (head.peak),
     .line_done            (line_done),
-    .line_done_line       (ready_head.line),
+    .line_done_line       (head.line),
     .finished_any         (finished_any),
     .finished_line        (finished_line),
     .eval_valid           (eval_valid),
@@ -253,121 +242,108 @@ module object_labeler
     .stat_run_dropped     (stat_run_dropped),
     .stat_label_exhausted (stat_label_exhausted),
     .stat_saturated       (stat_saturated),
+    .stat_open            (stat_open_objects),
     .idle                 (core_idle)
   );
 
   // ==========================================================================
-  // Fold queue and index translation
+  // Tree channel: queue, index translation and hand-over
   // ==========================================================================
-  assign fold_push       = fold_valid && fold_ready;
-  assign fold_head       = folds[fold_read_ptr];
-  assign fold_head_valid = fold_count != 2'd0;
-  assign fold_count_next = fold_count + 2'(fold_push) - 2'(fold_pop);
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      fold_read_ptr  <= '0;
-      fold_write_ptr <= '0;
-      fold_count     <= '0;
-      fold_ready     <= 1'b0;
-    end else begin
-      if (fold_push) begin
-        fold_write_ptr <= !fold_write_ptr;
-      end
-      if (fold_pop) begin
-        fold_read_ptr <= !fold_read_ptr;
-      end
-      fold_count <= fold_count_next;
-      fold_ready <= fold_count_next < 2'(FOLD_DEPTH);
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int i = 0; i < FOLD_DEPTH; i++) begin
-        folds[i] <= '0;
-      end
-    end else if (fold_push) begin
-      folds[fold_write_ptr] <= {fold_op, fold_index, fold_line, fold_area, fold_peak};
-    end
-  end
-
-  // ---- Run-buffer read of the parent entry ----
-  // A fold names its parent by object run index, so it waits until that line
-  // has been written to the run buffer and then reads the entry there. Every
-  // item passes the two read stages, so the channel order is kept.
-  assign fold_is_child  = fold_head.op == TREE_FOLD_DEFECT || fold_head.op == TREE_FOLD_SEVERE;
-  assign line_finished  = finished_any && LINE_BITS'(finished_line - fold_head.line) < LINE_BITS'(128);
-  assign in_translation = 3'(access_valid) + 3'(capture_valid) + ready_count;
-  assign fold_pop       = fold_head_valid
-                       && (!fold_is_child || line_finished)
-                       && in_translation < 3'(READY_DEPTH);
-  assign side_request   = fold_pop && fold_is_child;
-  assign side_addr      = {fold_head.line[0], fold_head.index};
+  // Items keep the channel's order. An EVAL or LINE_DONE is ready when it
+  // arrives, so with nothing ahead of it an EVAL reaches the core in the next
+  // cycle. A FOLD names its parent by object run index, so it waits until the
+  // object labeler has finished that line, then reads the run-buffer entry
+  // there, and is ready two cycles later.
+  assign item_push  = fold_valid && fold_ready;
+  assign head       = items[head_ptr];
+  assign head_valid = item_count != 3'd0;
 
   always_comb begin
-    translated         = '0;
-    translated.op      = capture_item.op;
-    translated.labeled = side_data[30];
-    translated.label   = capture_item.op == TREE_EVAL ? capture_item.index : side_data[29:22];
-    translated.line    = capture_item.line;
-    translated.area    = capture_item.area;
-    translated.peak    = capture_item.peak;
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      access_valid  <= 1'b0;
-      access_item   <= '0;
-      capture_valid <= 1'b0;
-      capture_item  <= '0;
-    end else begin
-      access_valid  <= fold_pop;
-      access_item   <= fold_head;
-      capture_valid <= access_valid;
-      capture_item  <= access_item;
+    for (int i = 0; i < TREE_DEPTH; i++) begin
+      waiting[i] = 3'(2'(i - head_ptr)) < item_count && !items[i].ready && !items[i].asked;
     end
   end
 
-  // ---- Translated items ----
-  assign ready_head  = ready_items[ready_read_ptr];
-  assign ready_valid = ready_count != 3'd0;
+  // Oldest FOLD not yet sent to the run buffer
+  always_comb begin
+    ask_found = 1'b0;
+    ask_slot  = head_ptr;
+    for (int k = TREE_DEPTH - 1; k >= 0; k--) begin
+      if (waiting[2'(head_ptr + k)]) begin
+        ask_found = 1'b1;
+        ask_slot  = 2'(head_ptr + k);
+      end
+    end
+  end
+
+  assign ask_item      = items[ask_slot];
+  assign line_finished = finished_any && LINE_BITS'(finished_line - ask_item.line) < LINE_BITS'(128);
+  assign side_request  = ask_found && line_finished;
+  assign side_addr     = {ask_item.line[0], ask_item.label};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      ready_read_ptr  <= '0;
-      ready_write_ptr <= '0;
-      ready_count     <= '0;
-      for (int i = 0; i < READY_DEPTH; i++) begin
-        ready_items[i] <= '0;
+      head_ptr      <= '0;
+      tail_ptr      <= '0;
+      item_count    <= '0;
+      fold_ready    <= 1'b0;
+      access_valid  <= 1'b0;
+      access_slot   <= '0;
+      capture_valid <= 1'b0;
+      capture_slot  <= '0;
+      for (int i = 0; i < TREE_DEPTH; i++) begin
+        items[i] <= '0;
       end
     end else begin
+      access_valid  <= side_request;
+      access_slot   <= ask_slot;
+      capture_valid <= access_valid;
+      capture_slot  <= access_slot;
+      if (item_push) begin
+        tail_ptr                <= tail_ptr + 1'b1;
+        items[tail_ptr].op      <= fold_op;
+        items[tail_ptr].ready   <= !(fold_op == TREE_FOLD_DEFECT || fold_op == TREE_FOLD_SEVERE);
+        items[tail_ptr].asked   <= 1'b0;
+        items[tail_ptr].labeled <= 1'b1;
+        items[tail_ptr].label   <= fold_index;
+        items[tail_ptr].line    <= fold_line;
+        items[tail_ptr].area    <= fold_area;
+        items[tail_ptr].peak    <= fold_peak;
+      end
+      if (side_request) begin
+        items[ask_slot].asked <= 1'b1;
+      end
       if (capture_valid) begin
-        ready_items[ready_write_ptr] <= translated;
-        ready_write_ptr              <= ready_write_ptr + 1'b1;
+        items[capture_slot].ready   <= 1'b1;
+        items[capture_slot].labeled <= side_data[30];
+        items[capture_slot].label   <= side_data[29:22];
       end
-      if (ready_pop) begin
-        ready_read_ptr <= ready_read_ptr + 1'b1;
+      if (item_pop) begin
+        head_ptr <= head_ptr + 1'b1;
       end
-      ready_count <= ready_count + 3'(capture_valid) - 3'(ready_pop);
+      item_count <= item_count + 3'(item_push) - 3'(item_pop);
+      fold_ready <= item_count + 3'(item_push) - 3'(item_pop) < 3'(TREE_DEPTH);
     end
   end
 
   // ---- Hand-over to the core ----
-  assign eval_credit = 3'(rec_used) + 3'(evals_out) < 3'(REC_DEPTH);
+  // A FOLD at the head goes on in the cycle its translation arrives.
+  assign head_ready   = head.ready || (capture_valid && capture_slot == head_ptr);
+  assign head_labeled = head.ready ? head.labeled : side_data[30];
+  assign head_label   = head.ready ? head.label : side_data[29:22];
+  assign eval_credit  = 3'(rec_used) + 3'(evals_out) < 3'(REC_DEPTH);
 
   always_comb begin
     tree_valid = 1'b0;
     tree_op    = OP_EVAL;
-    tree_label = ready_head.label;
-    if (ready_valid) begin
-      unique case (ready_head.op)
+    if (head_valid && head_ready) begin
+      unique case (head.op)
         TREE_FOLD_DEFECT: begin
-          tree_valid = ready_head.labeled;
+          tree_valid = head_labeled;
           tree_op    = OP_FOLD_DEFECT;
         end
         TREE_FOLD_SEVERE: begin
-          tree_valid = ready_head.labeled;
+          tree_valid = head_labeled;
           tree_op    = OP_FOLD_SEVERE;
         end
         TREE_EVAL: begin
@@ -382,10 +358,10 @@ module object_labeler
   end
 
   assign eval_sent     = tree_valid && tree_ready && tree_op == OP_EVAL;
-  assign line_done     = ready_valid && ready_head.op == TREE_LINE_DONE;
-  assign child_dropped = ready_valid && !ready_head.labeled
-                      && (ready_head.op == TREE_FOLD_DEFECT || ready_head.op == TREE_FOLD_SEVERE);
-  assign ready_pop     = line_done || child_dropped || (tree_valid && tree_ready);
+  assign line_done     = head_valid && head.op == TREE_LINE_DONE;
+  assign child_dropped = head_valid && head_ready && !head_labeled
+                      && (head.op == TREE_FOLD_DEFECT || head.op == TREE_FOLD_SEVERE);
+  assign item_pop      = line_done || child_dropped || (tree_valid && tree_ready);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -400,50 +376,29 @@ module object_labeler
   // ==========================================================================
   // Evaluated records
   // ==========================================================================
-  assign rec_head = records[rec_read_ptr];
-  assign rec_pop  = rec_used != 2'd0 && (!rec_valid || rec_ready);
+  // The head entry drives rec_ directly.
+  assign record_in = {eval_line, eval_x, eval_area, eval_xmin, eval_xmax,
+                      eval_defect_area, eval_severe_area, eval_count, eval_peak};
+  assign rec_pop   = rec_valid && rec_ready;
+  assign {rec_line, rec_x, rec_area, rec_xmin, rec_xmax, rec_defect_area, rec_severe_area,
+          rec_count, rec_peak} = records[0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      rec_read_ptr  <= 1'b0;
-      rec_write_ptr <= 1'b0;
-      rec_used      <= '0;
+      rec_used  <= '0;
+      rec_valid <= 1'b0;
       for (int i = 0; i < REC_DEPTH; i++) begin
         records[i] <= '0;
       end
     end else begin
+      if (rec_pop) begin
+        records[0] <= records[1];
+      end
       if (eval_valid) begin
-        records[rec_write_ptr] <= {eval_line, eval_x, eval_area, eval_xmin, eval_xmax,
-                                   eval_defect_area, eval_severe_area, eval_count, eval_peak};
-        rec_write_ptr <= !rec_write_ptr;
+        records[1'(rec_used - 2'(rec_pop))] <= record_in;
       end
-      if (rec_pop) begin
-        rec_read_ptr <= !rec_read_ptr;
-      end
-      rec_used <= rec_used + 2'(eval_valid) - 2'(rec_pop);
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      rec_valid       <= 1'b0;
-      rec_line        <= '0;
-      rec_x           <= '0;
-      rec_area        <= '0;
-      rec_xmin        <= '0;
-      rec_xmax        <= '0;
-      rec_defect_area <= '0;
-      rec_severe_area <= '0;
-      rec_count       <= '0;
-      rec_peak        <= '0;
-    end else begin
-      if (!rec_valid || rec_ready) begin
-        rec_valid <= rec_pop;
-      end
-      if (rec_pop) begin
-        {rec_line, rec_x, rec_area, rec_xmin, rec_xmax, rec_defect_area, rec_severe_area,
-         rec_count, rec_peak} <= rec_head;
-      end
+      rec_used  <= rec_used + 2'(eval_valid) - 2'(rec_pop);
+      rec_valid <= rec_used + 2'(eval_valid) - 2'(rec_pop) != 2'd0;
     end
   end
 
@@ -485,11 +440,11 @@ module object_labeler
       stat_idle <= 1'b0;
     end else begin
       stat_idle <= core_idle
-                && fold_count == 2'd0
-                && in_translation == 3'd0
+                && item_count == 3'd0
+                && !access_valid
+                && !capture_valid
                 && evals_out == 2'd0
-                && rec_used == 2'd0
-                && !rec_valid;
+                && rec_used == 2'd0;
     end
   end
 

@@ -13,8 +13,7 @@ module object_payload
   input  logic [AREA_BITS-1:0]       fold_area,
   input  logic [PEAK_BITS-1:0]       fold_peak,
   output logic [EXTRA_BITS-1:0]      result,
-  output logic                       merge_saturated,
-  output logic                       fold_saturated,
+  output logic                       saturated,
 
   // ---- Field view of a record ----------------------------------------------------
   input  logic [EXTRA_BITS-1:0]      view,
@@ -45,7 +44,6 @@ module object_payload
   logic [CHILD_AREA_BITS:0]   sum_severe;
   logic [COUNT_BITS:0]        sum_count;
   logic [PEAK_BITS-1:0]       new_peak;
-  logic                       overflow;
   logic                       view_spare;
 
   // ---- Field layout --------------------------------------------------------------
@@ -78,7 +76,6 @@ module object_payload
   assign sum_severe = {1'b0, base_severe} + {1'b0, add_severe};
   assign sum_count  = {1'b0, base_count} + {1'b0, add_count};
   assign new_peak   = add_peak > base_peak ? add_peak : base_peak;
-  assign overflow   = sum_defect[CHILD_AREA_BITS] || sum_severe[CHILD_AREA_BITS] || sum_count[COUNT_BITS];
 
   assign result = {sum_defect[CHILD_AREA_BITS] ? AREA_MAX : sum_defect[CHILD_AREA_BITS-1:0],
                    sum_severe[CHILD_AREA_BITS] ? AREA_MAX : sum_severe[CHILD_AREA_BITS-1:0],
@@ -86,7 +83,6 @@ module object_payload
                    new_peak,
                    1'b0};
 
-  assign merge_saturated = merge && overflow;
-  assign fold_saturated  = (fold_defect || fold_severe) && overflow;
+  assign saturated = sum_defect[CHILD_AREA_BITS] || sum_severe[CHILD_AREA_BITS] || sum_count[COUNT_BITS];
 
 endmodule

@@ -7,7 +7,6 @@ module rule_evaluator
 (
   input  logic                        clk,
   input  logic                        rst_n,
-  input  logic                        test_mode,
 
   // ---- Evaluated records from the object partition --------------------------
   input  logic                        rec_valid,
@@ -26,6 +25,7 @@ module rule_evaluator
   input  logic [RULE_COUNT-1:0]       reject_mask,
 
   // ---- Reject events ---------------------------------------------------------
+  output logic                        event_load,
   output logic                        event_valid,
   output logic [X_BITS-1:0]           event_xmin,
   output logic [X_BITS-1:0]           event_xmax,
@@ -37,13 +37,6 @@ module rule_evaluator
 );
 
   logic                  load;
-  logic                  rule_clk;
-  logic                  stage1_valid;
-  logic                  stage2_valid;
-  logic [X_BITS-1:0]     stage1_xmin;
-  logic [X_BITS-1:0]     stage1_xmax;
-  logic [X_BITS-1:0]     stage2_xmin;
-  logic [X_BITS-1:0]     stage2_xmax;
   logic [RULE_COUNT-1:0] vote;
   logic                  reject;
 
@@ -51,8 +44,8 @@ module rule_evaluator
   // Record intake
   // ==========================================================================
 
-  // The pipeline never stalls, so the port is ready whenever it is out of
-  // reset. Rules and mask are sampled once, in the load cycle.
+  // Every record is decided in the cycle it is taken, so the port is ready
+  // whenever it is out of reset.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       rec_ready <= 1'b0;
@@ -66,19 +59,8 @@ module rule_evaluator
   // Rule units
   // ==========================================================================
 
-  // The units are clocked only in the two cycles of an evaluation.
-  clock_gate u_clock_gate (
-    .clk         (clk),
-    .enable      (load || stage1_valid),
-    .test_enable (test_mode),
-    .gated_clk   (rule_clk)
-  );
-
   for (genvar rule = 0; rule < RULE_COUNT; rule++) begin : g_rule
     rule_unit u_rule (
-      .clk          (rule_clk),
-      .rst_n        (rst_n),
-      .load         (load),
       .area         (rec_area),
       .defect_area  (rec_defect_area),
       .severe_area  (rec_severe_area),
@@ -91,46 +73,31 @@ module rule_evaluator
     );
   end
 
+  assign reject = vote != '0;
+
   // ==========================================================================
-  // Extent pipeline and event register
+  // Events and counts
   // ==========================================================================
 
-  assign reject = vote != '0;
+  // The votes come straight from the partition's record registers and go
+  // straight into the event port's registers. event_load marks every taken
+  // record early in the cycle, so the event port can write its queue slot
+  // without waiting for the late reject decision.
+  assign event_load  = load;
+  assign event_valid = load && reject;
+  assign event_xmin  = rec_xmin;
+  assign event_xmax  = rec_xmax;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      stage1_valid <= 1'b0;
-      stage2_valid <= 1'b0;
-      stage1_xmin  <= '0;
-      stage1_xmax  <= '0;
-      stage2_xmin  <= '0;
-      stage2_xmax  <= '0;
-      event_valid  <= 1'b0;
-      event_xmin   <= '0;
-      event_xmax   <= '0;
-      cnt_objects  <= 1'b0;
-      cnt_rejects  <= 1'b0;
+      cnt_objects <= 1'b0;
+      cnt_rejects <= 1'b0;
     end else begin
-      stage1_valid <= load;
-      stage2_valid <= stage1_valid;
-      if (load) begin
-        stage1_xmin <= rec_xmin;
-        stage1_xmax <= rec_xmax;
-      end
-      if (stage1_valid) begin
-        stage2_xmin <= stage1_xmin;
-        stage2_xmax <= stage1_xmax;
-      end
-      event_valid <= stage2_valid && reject;
-      cnt_objects <= stage2_valid;
-      cnt_rejects <= stage2_valid && reject;
-      if (stage2_valid) begin
-        event_xmin <= stage2_xmin;
-        event_xmax <= stage2_xmax;
-      end
+      cnt_objects <= load;
+      cnt_rejects <= load && reject;
     end
   end
 
-  assign idle = !stage1_valid && !stage2_valid && !event_valid;
+  assign idle = !cnt_objects;
 
 endmodule

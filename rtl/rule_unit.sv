@@ -1,13 +1,10 @@
 // ============================================================================
-// rule_unit.sv : one reject rule, pipelined over two cycles
+// rule_unit.sv : one reject rule on the evaluated record
 // ============================================================================
 module rule_unit
   import labeler_pkg::*;
+  import ccl_pkg::*;
 (
-  input  logic                       clk,
-  input  logic                       rst_n,
-
-  input  logic                       load,
   input  logic [AREA_BITS-1:0]       area,
   input  logic [CHILD_AREA_BITS-1:0] defect_area,
   input  logic [CHILD_AREA_BITS-1:0] severe_area,
@@ -21,107 +18,84 @@ module rule_unit
   output logic                       vote
 );
 
-  localparam int PRODUCT_BITS = AREA_BITS + 8;
-
-  typedef struct packed {
-    logic [PRODUCT_BITS-1:0] sum;
-    logic [PRODUCT_BITS-1:0] carry;
-  } carry_save_t;
-
-  function automatic carry_save_t compress(input logic [PRODUCT_BITS-1:0] a,
-                                           input logic [PRODUCT_BITS-1:0] b,
-                                           input logic [PRODUCT_BITS-1:0] c);
-    carry_save_t result;
-    logic [PRODUCT_BITS-2:0] majority;
-    majority     = (a[PRODUCT_BITS-2:0] & b[PRODUCT_BITS-2:0])
-                   | (a[PRODUCT_BITS-2:0] & c[PRODUCT_BITS-2:0])
-                   | (b[PRODUCT_BITS-2:0] & c[PRODUCT_BITS-2:0]);
-    result.sum   = a ^ b ^ c;
-    result.carry = {majority, 1'b0};
-    return result;
-  endfunction
+  localparam int TOTAL_BITS = AREA_BITS + 10;
+  localparam int DIGITS     = 4;
 
   // ==========================================================================
-  // Stage 1: rule value times object area in carry-save form
+  // Ratio rules: child_area * 256 > V * A
   // ==========================================================================
 
-  // The top carry bit can be dropped at every step because the whole product
-  // stays below 2**24, so no partial vector ever reaches bit 24.
-  logic [7:0][PRODUCT_BITS-1:0] partial;
-  carry_save_t                  level1_low;
-  carry_save_t                  level1_high;
-  carry_save_t                  level2_low;
-  carry_save_t                  level2_high;
-  carry_save_t                  level3;
-  carry_save_t                  product;
+  // V is recoded into radix-4 Booth digits, so V * A takes four partial
+  // products of A or 2A and a fifth for bit 7. Each partial enters the sum
+  // with the sign opposite to its digit, a negated one as its one's
+  // complement, and the ones this leaves out are added back in the
+  // correction word, except for the fifth partial. The total is therefore
+  // child_area * 256 - V * A - 1, which is not negative exactly when the
+  // rule fires. It lies within +-2**24, so 26 bits hold its sign.
+  logic [9:0]                        recoded;
+  logic [DIGITS-1:0][TOTAL_BITS-1:0] partial;
+  logic [TOTAL_BITS-1:0]             top_partial;
+  logic [TOTAL_BITS-1:0]             scaled;
+  logic [TOTAL_BITS-1:0]             correction;
 
-  for (genvar bit_index = 0; bit_index < 8; bit_index++) begin : g_partial
-    assign partial[bit_index] = rule_value[bit_index]
-                                ? PRODUCT_BITS'(area) << bit_index
-                                : '0;
-  end
+  assign recoded = {1'b0, rule_value, 1'b0};
 
-  assign level1_low  = compress(partial[0], partial[1], partial[2]);
-  assign level1_high = compress(partial[3], partial[4], partial[5]);
-  assign level2_low  = compress(level1_low.sum, level1_low.carry, level1_high.sum);
-  assign level2_high = compress(level1_high.carry, partial[6], partial[7]);
-  assign level3      = compress(level2_low.sum, level2_low.carry, level2_high.sum);
-  assign product     = compress(level3.sum, level3.carry, level2_high.carry);
-
-  logic                       ratio;
-  logic                       small_fire;
-  logic                       enabled;
-  logic [CHILD_AREA_BITS-1:0] child_area;
-  carry_save_t                product_held;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      ratio        <= 1'b0;
-      small_fire   <= 1'b0;
-      enabled      <= 1'b0;
-      child_area   <= '0;
-      product_held <= '0;
-    end else if (load) begin
-      ratio        <= !rule_kind[1];
-      enabled      <= rule_enabled;
-      child_area   <= rule_kind[0] ? severe_area : defect_area;
-      product_held <= product;
-      if (rule_kind[0])
-        small_fire <= peak > rule_value;
-      else
-        small_fire <= 8'(count) > rule_value;
+  always_comb begin
+    correction = '0;
+    for (int digit = 0; digit < DIGITS; digit++) begin
+      logic [TOTAL_BITS-1:0] magnitude;
+      logic                  subtract;
+      unique case (recoded[2*digit +: 3])
+        3'b001, 3'b010: begin
+          magnitude = TOTAL_BITS'(area);
+          subtract  = 1'b1;
+        end
+        3'b011: begin
+          magnitude = TOTAL_BITS'(area) << 1;
+          subtract  = 1'b1;
+        end
+        3'b100: begin
+          magnitude = TOTAL_BITS'(area) << 1;
+          subtract  = 1'b0;
+        end
+        3'b101, 3'b110: begin
+          magnitude = TOTAL_BITS'(area);
+          subtract  = 1'b0;
+        end
+        default: begin
+          magnitude = '0;
+          subtract  = 1'b0;
+        end
+      endcase
+      partial[digit] = (subtract ? ~magnitude : magnitude) << (2 * digit);
+      correction[2*digit] = subtract;
     end
   end
 
+  assign top_partial = ~(rule_value[7] ? TOTAL_BITS'(area) << 8 : TOTAL_BITS'(0));
+  assign scaled      = TOTAL_BITS'({rule_kind == RULE_SEVERE_RATIO ? severe_area : defect_area, 8'd0});
+
+  // Synthesis sums the seven terms in one carry-save tree.
+  logic [TOTAL_BITS-1:0] total;
+
+  assign total = scaled + partial[0] + partial[1] + partial[2] + partial[3]
+                 + top_partial + correction;
+
   // ==========================================================================
-  // Stage 2: child_area * 256 > product
+  // Vote
   // ==========================================================================
 
-  // lhs + ~sum + ~carry + 1 equals lhs - product - 1 + 2**25, so bit 25 of
-  // the total is set exactly when lhs exceeds the product. The +1 rides in
-  // the free low bit of the carry vector.
-  logic [PRODUCT_BITS-1:0] scaled;
-  logic [PRODUCT_BITS-1:0] inverse_sum;
-  logic [PRODUCT_BITS-1:0] inverse_carry;
-  logic [PRODUCT_BITS-1:0] final_sum;
-  logic [PRODUCT_BITS:0]   final_carry;
-  logic [PRODUCT_BITS+1:0] total;
-  logic                    ratio_fire;
+  logic fire;
 
-  assign scaled        = {child_area, 8'd0};
-  assign inverse_sum   = ~product_held.sum;
-  assign inverse_carry = ~product_held.carry;
-  assign final_sum     = scaled ^ inverse_sum ^ inverse_carry;
-  assign final_carry   = {(scaled & inverse_sum) | (scaled & inverse_carry)
-                          | (inverse_sum & inverse_carry), 1'b1};
-  assign total         = {2'b00, final_sum} + {1'b0, final_carry};
-  assign ratio_fire    = total[PRODUCT_BITS+1];
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
-      vote <= 1'b0;
-    else
-      vote <= enabled && (ratio ? ratio_fire : small_fire);
+  always_comb begin
+    unique case (rule_kind)
+      RULE_DEFECT_RATIO,
+      RULE_SEVERE_RATIO: fire = !total[TOTAL_BITS-1];
+      RULE_COUNT_ABOVE:  fire = 8'(count) > rule_value;
+      default:           fire = peak > rule_value;
+    endcase
   end
+
+  assign vote = rule_enabled && fire;
 
 endmodule

@@ -6,6 +6,7 @@ module run_dispatch
 (
   input  logic                         clk,
   input  logic                         rst_n,
+  input  logic                         test_mode,
 
   // ---- Items from the run coder (0 object, 1 defect, 2 severe) -------------
   input  logic [2:0]                   item_valid,
@@ -49,7 +50,11 @@ module run_dispatch
   output logic                         idle
 );
 
-  localparam int OBJECT_DEPTH = 16;
+  // A queue fills only while its labeler holds run_ready low, and marks
+  // coalesce, so the fill stays near the number of runs in such a stall. The
+  // densest input seen filled three entries, and eight leave six for runs and
+  // marks beside the two kept for line items.
+  localparam int OBJECT_DEPTH = 8;
   localparam int CHILD_DEPTH  = 8;
   localparam int OBJECT_WIDTH = 2 + 2 * X_BITS;
   localparam int CHILD_WIDTH  = OBJECT_WIDTH + RUN_SUM_BITS + PEAK_BITS + LABEL_BITS;
@@ -66,6 +71,7 @@ module run_dispatch
   ) u_object_queue (
     .clk       (clk),
     .rst_n     (rst_n),
+    .test_mode (test_mode),
     .in_valid  (item_valid[0]),
     .in_data   ({item_type[0], item_start[0], item_end[0]}),
     .in_mark   (item_type[0] == ITEM_MARK),
@@ -105,6 +111,7 @@ module run_dispatch
     ) u_queue (
       .clk       (clk),
       .rst_n     (rst_n),
+      .test_mode (test_mode),
       .in_valid  (child_valid[child]),
       .in_data   (child_data[child]),
       .in_mark   (item_type[LEVEL] == ITEM_MARK),

@@ -8,6 +8,7 @@ module run_dispatch_queue #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             test_mode,
 
   input  logic             in_valid,
   input  logic [WIDTH-1:0] in_data,
@@ -61,11 +62,28 @@ module run_dispatch_queue #(
   // Storage and pointers
   // ==========================================================================
 
-  always_ff @(posedge clk) begin
-    if (push)
-      storage[write_pointer] <= in_data;
-    else if (replace)
-      storage[tail_pointer] <= in_data;
+  // Each entry has its own clock gate in place of an enable multiplexer on
+  // every bit.
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
+    logic             entry_clk;
+    logic             entry_load;
+    logic [WIDTH-1:0] entry_data;
+
+    assign entry_load = (push && write_pointer == POINTER_BITS'(entry))
+                        || (replace && tail_pointer == POINTER_BITS'(entry));
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (entry_load),
+      .test_enable (test_mode),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_data <= in_data;
+    end
+
+    assign storage[entry] = entry_data;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

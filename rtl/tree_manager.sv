@@ -6,6 +6,7 @@ module tree_manager
 (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   test_mode,
 
   // ---- Defect partition closes and progress --------------------------------
   input  logic                   defect_close_valid,
@@ -87,17 +88,12 @@ module tree_manager
   logic [LINE_BITS-1:0]        object_line;
   logic [X_BITS-1:0]           object_x;
 
-  logic [LINE_BITS-1:0]        defect_line_seen;
-  logic [PROG_X_BITS-1:0]      defect_x_seen;
-  logic [LINE_BITS-1:0]        severe_line_seen;
-  logic [PROG_X_BITS-1:0]      severe_x_seen;
-  logic [LINE_BITS-1:0]        object_line_seen;
-  logic [PROG_X_BITS-1:0]      object_x_seen;
   logic [LINE_BITS-1:0]        done_line;
 
   tree_manager_queue #(.WIDTH(CHILD_WIDTH)) u_defect_queue (
     .clk        (clk),
     .rst_n      (rst_n),
+    .test_mode  (test_mode),
     .in_valid   (defect_close_valid),
     .in_ready   (defect_close_ready),
     .in_data    ({defect_close_line, defect_close_x, defect_close_parent,
@@ -110,6 +106,7 @@ module tree_manager
   tree_manager_queue #(.WIDTH(CHILD_WIDTH)) u_severe_queue (
     .clk        (clk),
     .rst_n      (rst_n),
+    .test_mode  (test_mode),
     .in_valid   (severe_close_valid),
     .in_ready   (severe_close_ready),
     .in_data    ({severe_close_line, severe_close_x, severe_close_parent,
@@ -122,6 +119,7 @@ module tree_manager
   tree_manager_queue #(.WIDTH(OBJECT_WIDTH)) u_object_queue (
     .clk        (clk),
     .rst_n      (rst_n),
+    .test_mode  (test_mode),
     .in_valid   (object_close_valid),
     .in_ready   (object_close_ready),
     .in_data    ({object_close_label, object_close_line, object_close_x}),
@@ -133,25 +131,6 @@ module tree_manager
   assign {child_line[0], child_x[0], child_parent[0], child_area[0], child_peak[0]} = child_data[0];
   assign {child_line[1], child_x[1], child_parent[1], child_area[1], child_peak[1]} = child_data[1];
   assign {object_label, object_line, object_x} = object_data;
-
-  // Progress is registered once, so every close it covers is already queued.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      defect_line_seen <= '0;
-      defect_x_seen    <= '0;
-      severe_line_seen <= '0;
-      severe_x_seen    <= '0;
-      object_line_seen <= '0;
-      object_x_seen    <= '0;
-    end else begin
-      defect_line_seen <= defect_prog_line;
-      defect_x_seen    <= defect_prog_x;
-      severe_line_seen <= severe_prog_line;
-      severe_x_seen    <= severe_prog_x;
-      object_line_seen <= object_prog_line;
-      object_x_seen    <= object_prog_x;
-    end
-  end
 
   // ==========================================================================
   // Order decision
@@ -181,16 +160,18 @@ module tree_manager
   end
 
   // An EVAL goes once both child levels have passed its proving pixel and
-  // every child close up to that pixel has been sent as a fold.
+  // every child close up to that pixel has been sent as a fold. A partition
+  // moves prog_ at the clock edge that hands over the last close it covers,
+  // so that close is already at a queue head or sent when prog_ is seen.
   assign eval_ready = object_valid
-                      && reached(defect_line_seen, defect_x_seen, object_line, object_x_wide)
-                      && reached(severe_line_seen, severe_x_seen, object_line, object_x_wide)
+                      && reached(defect_prog_line, defect_prog_x, object_line, object_x_wide)
+                      && reached(severe_prog_line, severe_prog_x, object_line, object_x_wide)
                       && child_early == '0;
 
   // LINE_DONE(L) follows every fold and EVAL proved on line L or earlier.
-  assign done_ready = reached(defect_line_seen, defect_x_seen, done_line, WHOLE_LINE)
-                      && reached(severe_line_seen, severe_x_seen, done_line, WHOLE_LINE)
-                      && reached(object_line_seen, object_x_seen, done_line, WHOLE_LINE)
+  assign done_ready = reached(defect_prog_line, defect_prog_x, done_line, WHOLE_LINE)
+                      && reached(severe_prog_line, severe_prog_x, done_line, WHOLE_LINE)
+                      && reached(object_prog_line, object_prog_x, done_line, WHOLE_LINE)
                       && !(object_valid && reached(done_line, WHOLE_LINE, object_line, object_x_wide))
                       && child_done == '0;
 

@@ -1,11 +1,12 @@
 // ============================================================================
-// tree_manager_queue.sv : two-entry close queue of the tree manager
+// tree_manager_queue.sv : two-entry close queue with bypass when empty
 // ============================================================================
 module tree_manager_queue #(
   parameter int WIDTH = 32
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             test_mode,
 
   input  logic             in_valid,
   output logic             in_ready,
@@ -22,16 +23,35 @@ module tree_manager_queue #(
   logic [1:0]       count;
   logic             awake;
   logic             push;
+  logic             stored_pop;
 
-  // The port refuses transfers while the queue is in reset.
+  // The port refuses transfers while the queue is in reset. An empty queue
+  // shows its input as the head, so a close can be sent in the cycle it
+  // arrives, and it is stored only when it is not taken at once.
   assign in_ready   = awake && count != 2'd2;
-  assign push       = in_valid && in_ready;
-  assign head_valid = count != 2'd0;
-  assign head_data  = storage[read_pointer];
+  assign head_valid = count != 2'd0 || (in_valid && awake);
+  assign head_data  = count != 2'd0 ? storage[read_pointer] : in_data;
+  assign stored_pop = pop && count != 2'd0;
+  assign push       = in_valid && in_ready && !(pop && count == 2'd0);
 
-  always_ff @(posedge clk) begin
-    if (push)
-      storage[write_pointer] <= in_data;
+  // Each entry has its own clock gate in place of an enable multiplexer on
+  // every bit.
+  for (genvar entry = 0; entry < 2; entry++) begin : g_entry
+    logic             entry_clk;
+    logic [WIDTH-1:0] entry_data;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (push && write_pointer == 1'(entry)),
+      .test_enable (test_mode),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_data <= in_data;
+    end
+
+    assign storage[entry] = entry_data;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -44,9 +64,9 @@ module tree_manager_queue #(
       awake <= 1'b1;
       if (push)
         write_pointer <= !write_pointer;
-      if (pop && head_valid)
+      if (stored_pop)
         read_pointer <= !read_pointer;
-      count <= count + 2'(push) - 2'(pop && head_valid);
+      count <= count + 2'(push) - 2'(stored_pop);
     end
   end
 

@@ -60,6 +60,8 @@ module control_tb;
   logic [MACROS-1:0]                bist_fail_result;
   logic                             bist_done_pulse;
   logic                             bist_refused_pulse;
+  logic [LABEL_BITS:0]              open_objects = '0;
+  logic                             cnt_objects_lost;
 
   always #(CLK_HALF_NS) clk = ~clk;
 
@@ -89,7 +91,11 @@ module control_tb;
     .bus_read_data  (bus_read_data)
   );
 
-  assign counter_add = bench_add;
+  always_comb begin
+    counter_add                        = bench_add;
+    counter_add[CNT_BIST_OBJECTS_LOST] = bench_add[CNT_BIST_OBJECTS_LOST]
+                                         + COUNTER_ADD_BITS'(cnt_objects_lost);
+  end
 
   register_file u_register_file (
     .clk                (clk),
@@ -132,6 +138,7 @@ module control_tb;
     .intake_stopped    (intake_stopped),
     .datapath_idle     (datapath_idle),
     .datapath_in_reset (datapath_hold),
+    .open_objects      (open_objects),
     .datapath_hold     (datapath_hold),
     .bist_en           (bist_en),
     .bist_op           (bist_op),
@@ -147,7 +154,8 @@ module control_tb;
     .refused           (bist_refused),
     .fail              (bist_fail_result),
     .done_pulse        (bist_done_pulse),
-    .refused_pulse     (bist_refused_pulse)
+    .refused_pulse     (bist_refused_pulse),
+    .cnt_objects_lost  (cnt_objects_lost)
   );
 
   // ==========================================================================
@@ -438,6 +446,7 @@ module control_tb;
     expect_read(REG_CONTROL, 16'h0001, "SOFT_RESET reads 0");
 
     // ---- BIST, clean ------------------------------------------------------
+    open_objects = 9'd256;
     run_bist(bist_cycles);
     $display("FIGURE bist_cycles %0d", bist_cycles);
     check(bist_cycles <= 16000, "BIST over 16,000 cycles");
@@ -449,6 +458,9 @@ module control_tb;
     expect_read(REG_STATUS, 16'h002C, "STATUS after a clean run");
     expect_read(REG_BIST_FAIL, 16'h0000, "BIST_FAIL after a clean run");
     expect_read(REG_IRQ_STATUS, 16'(1 << IRQ_BIST_DONE), "IRQ_STATUS after BIST");
+    expect_read(REG_COUNTER_BASE + 7'(CNT_BIST_OBJECTS_LOST), 16'd256, "all labels open at the stop");
+    spi_write(REG_COUNTER_BASE + 7'(CNT_BIST_OBJECTS_LOST), 16'h0000);
+    open_objects = '0;
     check(!intake_stop, "intake still stopped after BIST");
     spi_write(REG_IRQ_STATUS, 16'hFFFF);
 
@@ -482,13 +494,19 @@ module control_tb;
         check(intake_stop, "intake_stop not raised");
         intake_stopped = 1'b1;
         datapath_idle  = 1'b0;
+        open_objects   = 9'd7;
         clk_cycles(500);
         check(!bist_en[0], "BIST started before the datapath was idle");
+        open_objects   = 9'd3;
         datapath_idle  = 1'b1;
+        @(posedge clk iff bist_en[0]);
+        open_objects   = 9'd5;
       end
     join
     check(bist_cycles > 800, "BIST did not wait for the drain");
     expect_read(REG_STATUS, 16'h002C, "STATUS after a delayed drain");
+    expect_read(REG_COUNTER_BASE + 7'(CNT_BIST_OBJECTS_LOST), 16'd3,
+                "objects open when the drain ended");
 
     // ---- Soft reset during the March is dropped ---------------------------
     fork
@@ -503,10 +521,12 @@ module control_tb;
       end
     join
     expect_read(REG_STATUS, 16'h002C, "STATUS after a soft reset in the March");
+    expect_read(REG_COUNTER_BASE + 7'(CNT_BIST_OBJECTS_LOST), 16'd8, "five more objects lost");
 
     // ---- Refusal ----------------------------------------------------------
     spi_write(REG_IRQ_STATUS, 16'hFFFF);
     datapath_idle = 1'b0;
+    open_objects  = 9'd9;
     fork
       spi_write(REG_CONTROL, 16'h0005);
       begin
@@ -522,6 +542,7 @@ module control_tb;
     check(!intake_stop, "intake still stopped after a refusal");
     expect_read(REG_STATUS, 16'h0030, "STATUS after a refusal");
     expect_read(REG_IRQ_STATUS, 16'(1 << IRQ_BIST_REFUSED), "IRQ_STATUS after a refusal");
+    expect_read(REG_COUNTER_BASE + 7'(CNT_BIST_OBJECTS_LOST), 16'd8, "a refused request loses nothing");
     datapath_idle = 1'b1;
 
     // ---- RSTN in mid-frame, then a write as the first frame ---------------

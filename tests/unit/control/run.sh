@@ -10,7 +10,7 @@
 set -euo pipefail
 
 bench=${1:-}
-out=build/rtl_c/unit/$bench
+out=${UNIT_OUT:-build/unit/control}/$bench
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 
 case $bench in

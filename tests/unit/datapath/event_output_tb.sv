@@ -9,6 +9,8 @@ module event_output_tb;
   logic              clk = 1'b0;
   logic              rst_n = 1'b0;
   logic              port_rst_n = 1'b0;
+  logic              test_mode = 1'b0;
+  logic              event_load = 1'b0;
   logic              event_valid = 1'b0;
   logic [X_BITS-1:0] event_xmin = '0;
   logic [X_BITS-1:0] event_xmax = '0;
@@ -102,13 +104,26 @@ module event_output_tb;
   // ---- Stimulus helpers -----------------------------------------------------------
   task automatic send(input logic [X_BITS-1:0] xmin, input logic [X_BITS-1:0] xmax);
     @(negedge clk);
+    event_load  = 1'b1;
     event_valid = 1'b1;
     event_xmin  = xmin;
     event_xmax  = xmax;
     in_flight.push_back({xmin, xmax});
     sent++;
     @(negedge clk);
+    event_load  = 1'b0;
     event_valid = 1'b0;
+  endtask
+
+  // A record that is not rejected writes the free queue slot and must not show.
+  task automatic pass_record();
+    @(negedge clk);
+    event_load  = 1'b1;
+    event_valid = 1'b0;
+    event_xmin  = X_BITS'($urandom);
+    event_xmax  = X_BITS'($urandom);
+    @(negedge clk);
+    event_load  = 1'b0;
   endtask
 
   task automatic wait_idle();
@@ -128,6 +143,7 @@ module event_output_tb;
   task automatic isolated(input logic [X_BITS-1:0] xmin, input logic [X_BITS-1:0] xmax);
     int edges;
     @(negedge clk);
+    event_load  = 1'b1;
     event_valid = 1'b1;
     event_xmin  = xmin;
     event_xmax  = xmax;
@@ -137,6 +153,7 @@ module event_output_tb;
     do begin
       @(posedge clk);
       #1;
+      event_load  = 1'b0;
       event_valid = 1'b0;
       edges++;
     end while (!estb && edges < 8);
@@ -163,25 +180,32 @@ module event_output_tb;
     end
     wait_idle();
 
-    // Back-to-back events with no idle period
-    for (int trial = 0; trial < 20; trial++)
+    // Back-to-back events with no idle period, and records that pass between them
+    for (int trial = 0; trial < 20; trial++) begin
       send(X_BITS'($urandom), X_BITS'($urandom));
+      if ($urandom_range(0, 2) == 0)
+        pass_record();
+    end
     wait_idle();
     if (dropped != 0) begin
       $display("FAIL: %0d events dropped below the queue size", dropped);
       errors++;
     end
 
-    // Burst of one event per cycle: the queue fills and drops
+    // Burst of one record per cycle, most of them rejects: the queue fills and drops
     @(negedge clk);
     for (int trial = 0; trial < 200; trial++) begin
-      event_valid = 1'b1;
+      event_load  = 1'b1;
+      event_valid = $urandom_range(0, 4) != 0;
       event_xmin  = X_BITS'($urandom);
       event_xmax  = X_BITS'($urandom);
-      in_flight.push_back({event_xmin, event_xmax});
-      sent++;
+      if (event_valid) begin
+        in_flight.push_back({event_xmin, event_xmax});
+        sent++;
+      end
       @(negedge clk);
     end
+    event_load  = 1'b0;
     event_valid = 1'b0;
     wait_idle();
     repeat (8) @(posedge clk);

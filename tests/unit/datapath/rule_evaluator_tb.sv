@@ -11,7 +11,6 @@ module rule_evaluator_tb;
 
   logic                       clk = 1'b0;
   logic                       rst_n = 1'b0;
-  logic                       test_mode = 1'b0;
   logic                       rec_valid = 1'b0;
   logic                       rec_ready;
   logic [AREA_BITS-1:0]       rec_area = '0;
@@ -24,6 +23,7 @@ module rule_evaluator_tb;
   logic [RULE_COUNT-1:0][1:0] rule_kind = '0;
   logic [RULE_COUNT-1:0][7:0] rule_value = '0;
   logic [RULE_COUNT-1:0]      reject_mask = '0;
+  logic                       event_load;
   logic                       event_valid;
   logic [X_BITS-1:0]          event_xmin;
   logic [X_BITS-1:0]          event_xmax;
@@ -108,19 +108,28 @@ module rule_evaluator_tb;
   endfunction
 
   // ---- Output monitor ------------------------------------------------------
+  // The decision comes in the cycle of the record, the counts one cycle later.
+  logic last_load   = 1'b0;
+  logic last_reject = 1'b0;
+
   always @(posedge clk) begin
     if (rst_n) begin
-      if (cnt_rejects)
-        rejects_seen++;
-      if (cnt_rejects != event_valid || (cnt_rejects && !cnt_objects)) begin
-        $display("FAIL: pulses objects %0b rejects %0b event %0b", cnt_objects, cnt_rejects,
-                 event_valid);
+      if (cnt_objects !== last_load || cnt_rejects !== last_reject) begin
+        $display("FAIL: pulses objects %0b rejects %0b after record %0b reject %0b", cnt_objects,
+                 cnt_rejects, last_load, last_reject);
         errors++;
       end
-      if (cnt_objects) begin
+      if (cnt_objects)
         objects_seen++;
+      if (cnt_rejects)
+        rejects_seen++;
+      if (event_valid && !event_load) begin
+        $display("FAIL: event without a record");
+        errors++;
+      end
+      if (event_load) begin
         if (expected.size() == 0) begin
-          $display("FAIL: object pulse with no record");
+          $display("FAIL: record taken that was not offered");
           errors++;
         end else begin
           outcome_t want;
@@ -135,6 +144,8 @@ module rule_evaluator_tb;
           end
         end
       end
+      last_load   = event_load;
+      last_reject = event_valid;
     end
   end
 

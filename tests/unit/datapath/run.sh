@@ -2,21 +2,21 @@
 # ============================================================================
 # run.sh : build and run the datapath unit testbenches
 # ============================================================================
-# Usage: tests/unit/datapath/run.sh [bench ...]   (default: every *_tb.sv here)
+# Usage: [UNIT_OUT=<folder>] tests/unit/datapath/run.sh [bench ...]   (default: every *_tb.sv here)
 set -u
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 here=$root/tests/unit/datapath
-out=$root/build/rtl_b/unit
+out=${UNIT_OUT:-$root/build/unit/datapath}
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 mkdir -p "$out"
 
 # ---- Sources per bench ------------------------------------------------------
 declare -A sources
 sources[rule_evaluator_tb]="clock_gate.sv rule_unit.sv rule_evaluator.sv"
-sources[event_output_tb]="event_output_clock_buffer.sv event_output.sv"
-sources[tree_manager_tb]="tree_manager_queue.sv tree_manager.sv"
-sources[run_coder_tb]="run_coder.sv run_dispatch_queue.sv run_dispatch.sv"
+sources[event_output_tb]="clock_gate.sv event_output_clock_buffer.sv event_output.sv"
+sources[tree_manager_tb]="clock_gate.sv tree_manager_queue.sv tree_manager.sv"
+sources[run_coder_tb]="clock_gate.sv run_coder.sv run_dispatch_queue.sv run_dispatch.sv"
 sources[pixel_input_tb]="sync_2ff.sv pixel_fifo.sv pixel_input_capture.sv pixel_input_intake.sv pixel_input.sv"
 sources[x_check_tb]="sync_2ff.sv pixel_fifo.sv pixel_input_capture.sv pixel_input_intake.sv pixel_input.sv
   run_coder.sv run_dispatch_queue.sv run_dispatch.sv tree_manager_queue.sv tree_manager.sv

@@ -61,7 +61,7 @@ module run_coder_tb;
   );
 
   run_dispatch u_dispatch (
-    .clk, .rst_n, .item_valid, .item_type, .item_start, .item_end, .item_sum, .item_peak,
+    .clk, .rst_n, .test_mode (1'b0), .item_valid, .item_type, .item_start, .item_end, .item_sum, .item_peak,
     .item_parent, .object_run_valid, .object_run_ready, .object_run_type, .object_run_start,
     .object_run_end, .defect_run_valid, .defect_run_ready, .defect_run_type, .defect_run_start,
     .defect_run_end, .defect_run_sum, .defect_run_peak, .defect_run_parent, .severe_run_valid,

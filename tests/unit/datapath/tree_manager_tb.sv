@@ -11,6 +11,7 @@ module tree_manager_tb;
   // ---- Ports ---------------------------------------------------------------
   logic                   clk = 1'b0;
   logic                   rst_n = 1'b0;
+  logic                   test_mode = 1'b0;
   logic                   defect_close_valid = 1'b0;
   logic                   defect_close_ready;
   logic [LINE_BITS-1:0]   defect_close_line = '0;

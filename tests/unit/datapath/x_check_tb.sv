@@ -70,7 +70,7 @@ module x_check_tb;
   );
 
   run_dispatch u_run_dispatch (
-    .clk, .rst_n, .item_valid, .item_type, .item_start, .item_end, .item_sum, .item_peak,
+    .clk, .rst_n, .test_mode (1'b0), .item_valid, .item_type, .item_start, .item_end, .item_sum, .item_peak,
     .item_parent, .object_run_valid (run_valid[0]), .object_run_ready (1'b1),
     .object_run_type (run_type[0]), .object_run_start (object_start),
     .object_run_end (object_end), .defect_run_valid (run_valid[1]), .defect_run_ready (1'b1),
@@ -98,6 +98,7 @@ module x_check_tb;
   logic                   tree_idle;
   logic                   rec_valid = 1'b0;
   logic                   rec_ready;
+  logic                   event_load;
   logic                   event_valid;
   logic [X_BITS-1:0]      event_xmin;
   logic [X_BITS-1:0]      event_xmax;
@@ -111,7 +112,7 @@ module x_check_tb;
   logic                   event_idle;
 
   tree_manager u_tree_manager (
-    .clk, .rst_n, .defect_close_valid (close_valid), .defect_close_ready (close_ready[0]),
+    .clk, .rst_n, .test_mode (1'b0), .defect_close_valid (close_valid), .defect_close_ready (close_ready[0]),
     .defect_close_line (8'd0), .defect_close_x (11'd40), .defect_close_parent (8'd3),
     .defect_close_area (16'd9), .defect_close_peak (8'd20), .defect_prog_line (prog_line),
     .defect_prog_x (prog_x), .severe_close_valid (1'b0), .severe_close_ready (close_ready[1]),
@@ -125,16 +126,18 @@ module x_check_tb;
   );
 
   rule_evaluator u_rule_evaluator (
-    .clk, .rst_n, .test_mode (1'b0), .rec_valid, .rec_ready, .rec_area (16'd100), .rec_xmin (11'd10),
+    .clk, .rst_n, .rec_valid, .rec_ready, .rec_area (16'd100), .rec_xmin (11'd10),
     .rec_xmax (11'd70), .rec_defect_area (16'd30), .rec_severe_area (16'd0),
     .rec_count (4'd1), .rec_peak (8'd20),
     .rule_kind ({RULE_COUNT{2'd0}}), .rule_value ({RULE_COUNT{8'd64}}),
-    .reject_mask ({RULE_COUNT{1'b1}}), .event_valid, .event_xmin, .event_xmax, .cnt_objects,
+    .reject_mask ({RULE_COUNT{1'b1}}), .event_load, .event_valid, .event_xmin, .event_xmax,
+    .cnt_objects,
     .cnt_rejects, .idle (rule_idle)
   );
 
   event_output u_event_output (
-    .clk, .rst_n, .port_rst_n, .event_valid, .event_xmin, .event_xmax, .eclk, .estb, .ed,
+    .clk, .rst_n, .port_rst_n, .test_mode (1'b0), .event_load, .event_valid, .event_xmin, .event_xmax, .eclk, .estb,
+    .ed,
     .cnt_events_dropped, .idle (event_idle)
   );
 
@@ -150,7 +153,7 @@ module x_check_tb;
       if ($isunknown({intake_stopped, pixel_idle, pixel_valid, line_cut, pixel_counts,
                       item_valid, coder_idle, run_valid, queue_full, children_dropped,
                       dispatch_idle, close_ready, fold_valid, tree_idle, rec_ready,
-                      event_valid, cnt_objects, cnt_rejects, rule_idle, eclk, estb, ed,
+                      event_load, event_valid, cnt_objects, cnt_rejects, rule_idle, eclk, estb, ed,
                       cnt_events_dropped, event_idle})) begin
         $display("FAIL: unknown control output at %t", $time);
         errors = errors + 1;

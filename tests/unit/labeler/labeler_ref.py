@@ -83,8 +83,7 @@ class Level:
         region.x_max = max(region.x_max, e)
         region.reach = e
         region.last_line = line
-        if over:
-            self.saturated += 1
+        return over
 
     def _merge(self, root, other):
         over = (root.area + other.area > AREA_MAX or root.sum + other.sum > SUM_MAX
@@ -101,8 +100,7 @@ class Level:
         root.count = min(COUNT_MAX, root.count + other.count)
         root.child_peak = max(root.child_peak, other.child_peak)
         other.link = root
-        if over:
-            self.saturated += 1
+        return over
 
     def fold(self, kind, line, index, area, peak):
         node = self.run_nodes.get((line, index))
@@ -135,15 +133,17 @@ class Level:
                     if root not in roots:
                         roots.append(root)
             if roots:
+                # The run and its merges are one record update, counted once
                 region = roots[0]
-                self._contribute(region, run, line)
+                over = self._contribute(region, run, line)
                 for other in roots[1:]:
-                    self._merge(region, other)
+                    over = self._merge(region, other) or over
                     self._give_up(line)
+                self.saturated += int(over)
             elif self._in_use(line) < LABELS:
                 region = Region()
                 self.open += 1
-                self._contribute(region, run, line)
+                self.saturated += int(self._contribute(region, run, line))
             else:
                 region = None
                 self.exhausted += 1
@@ -305,6 +305,14 @@ def shape_lines(name, rng):
             lines.append([(offset + 2 * k, offset + 2 * k) for k in range(256)])
         lines.append([])
         return lines
+    if name == "recycle":
+        # a second field of 256 specks takes only labels freed by the first,
+        # one NEW every second pixel
+        lines = [[] for _ in range(9)]
+        lines[1] = [(2 * k, 2 * k) for k in range(256)]
+        lines[2] = [(2 * k + 1, 2 * k + 1) for k in range(256)]
+        lines[6] = [(1024 + 2 * k, 1024 + 2 * k) for k in range(256)]
+        return lines
     if name == "exhaust":
         # 200 specks joined by a scratch keep their labels given up for a line,
         # so a field of new specks exhausts the labels and recovers two lines on
@@ -361,7 +369,7 @@ def pack(fields, total):
     return value << (total - used)
 
 
-def write_case(outdir, name, lines, object_level, rng, mark_every=16, fold_share=0.3):
+def write_case(outdir, name, lines, object_level, rng, mark_every=16, fold_share=0.3, late_bound=0):
     level = Level(object_level)
     runs_per_line = [make_runs(spans, rng, [0] * len(spans)) for spans in lines]
     if not object_level:
@@ -407,7 +415,8 @@ def write_case(outdir, name, lines, object_level, rng, mark_every=16, fold_share
     fold_words = [pack([(pl, 16), (px, 12), (kind, 2), (fl % 256, 8), (index, 8), (area, 16), (peak, 8)], 72)
                   for pl, px, _q, kind, fl, index, area, peak in folds]
     header = [len(lines), len(items), len(events), len(folds),
-              level.runs_dropped, level.exhausted, level.saturated, level.child_dropped]
+              level.runs_dropped, level.exhausted, level.saturated, level.child_dropped, level.open,
+              late_bound]
     out = Path(outdir)
     write_hex(out / f"{name}.hdr.hex", header, 32)
     write_hex(out / f"{name}.items.hex", item_words or [0], 96)
@@ -415,19 +424,22 @@ def write_case(outdir, name, lines, object_level, rng, mark_every=16, fold_share
     write_hex(out / f"{name}.folds.hex", fold_words or [0], 72)
     print(f"{name}: lines {len(lines)} items {len(items)} closes {len(events)} folds {len(folds)} "
           f"dropped {level.runs_dropped} exhausted {level.exhausted} saturated {level.saturated} "
-          f"child_dropped {level.child_dropped}")
+          f"child_dropped {level.child_dropped} open {level.open}")
 
 
 def main():
     outdir = Path(sys.argv[1])
     outdir.mkdir(parents=True, exist_ok=True)
     for level_name, object_level in (("object", True), ("defect", False)):
-        for shape in ("shapes", "random", "dense", "speckle", "exhaust", "limits"):
+        for shape in ("shapes", "random", "dense", "speckle", "exhaust", "limits", "recycle"):
             rng = random.Random(f"{shape}-{level_name}")
             lines = shape_lines(shape, rng)
-            mark_every = 2 if shape == "speckle" else 16
-            fold_share = 1.0 if shape == "shapes" else 0.3
-            write_case(outdir, f"{level_name}_{shape}", lines, object_level, rng, mark_every, fold_share)
+            mark_every = 2 if shape in ("speckle", "recycle") else 16
+            fold_share = {"shapes": 1.0, "recycle": 0.0}.get(shape, 0.3)
+            # Paced runs of the recycle case must keep up with the stream
+            late_bound = 16 if shape == "recycle" else 0
+            write_case(outdir, f"{level_name}_{shape}", lines, object_level, rng, mark_every, fold_share,
+                       late_bound)
 
 
 if __name__ == "__main__":

@@ -14,7 +14,7 @@ module labeler_unit_tb;
   // ==========================================================================
   // Case data
   // ==========================================================================
-  logic [31:0]  header [8];
+  logic [31:0]  header [10];
   logic [95:0]  items [MAX_ITEMS];
   logic [159:0] events [MAX_EVENTS];
   logic [71:0]  folds [MAX_FOLDS];
@@ -71,6 +71,7 @@ module labeler_unit_tb;
   logic                       stat_saturated;
   logic                       stat_child_dropped;
   logic                       stat_idle;
+  logic [LABEL_BITS:0]        stat_open_objects;
   logic [3:0]                 scan_out;
   logic                       bist_en = 1'b0;
   logic [1:0]                 bist_op = BIST_IDLE;
@@ -96,6 +97,7 @@ module labeler_unit_tb;
       .rec_severe_area (rec_severe_area), .rec_count (rec_count), .rec_peak (rec_peak),
       .stat_run_dropped (stat_run_dropped), .stat_label_exhausted (stat_label_exhausted),
       .stat_saturated (stat_saturated), .stat_child_dropped (stat_child_dropped), .stat_idle (stat_idle),
+      .stat_open_objects (stat_open_objects),
       .bist_en (bist_en), .bist_op (bist_op), .bist_port (bist_port), .bist_addr (bist_addr), .bist_data (bist_data),
       .bist_clear (bist_clear), .bist_inject (bist_inject), .bist_fail (bist_fail)
     );
@@ -129,6 +131,7 @@ module labeler_unit_tb;
     assign rec_count          = '0;
     assign rec_peak           = '0;
     assign stat_child_dropped = 1'b0;
+    assign stat_open_objects  = '0;
   end
 
   // ==========================================================================
@@ -146,6 +149,16 @@ module labeler_unit_tb;
   int  stall_cycles = 0;
   bit  random_ready;
   bit  burst;
+  bit  coupled;
+
+  typedef struct {
+    logic [1:0] op;
+    logic [7:0] index;
+    logic [7:0] line;
+    logic [15:0] area;
+    logic [7:0] peak;
+  } tree_t;
+  tree_t tree_queue[$];
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
@@ -198,6 +211,11 @@ module labeler_unit_tb;
       close_ready <= ($urandom % 4) != 0;
       rec_ready   <= ($urandom % 3) != 0;
     end
+    // Closes wait while the tree channel is backed up, as in the chip, where
+    // an EVAL waits for the folds ahead of it.
+    if (coupled && OBJECT) begin
+      close_ready <= tree_queue.size() < 3 && (!random_ready || ($urandom % 4) != 0);
+    end
   end
 
   // ---- Progress is monotonic and never passes an unaccepted close ----
@@ -225,15 +243,6 @@ module labeler_unit_tb;
   // ==========================================================================
   // Tree operations (object level): folds in proving order, EVAL per close
   // ==========================================================================
-  typedef struct {
-    logic [1:0] op;
-    logic [7:0] index;
-    logic [7:0] line;
-    logic [15:0] area;
-    logic [7:0] peak;
-  } tree_t;
-
-  tree_t tree_queue[$];
   int    fold_sent = 0;
   int    done_line = -1;
   int    line_count;
@@ -306,6 +315,7 @@ module labeler_unit_tb;
     if (!$value$plusargs("cases=%s", folder)) folder = "build/rtl_a/cases";
     random_ready = $test$plusargs("random_ready");
     burst        = $test$plusargs("burst");
+    coupled      = $test$plusargs("coupled");
     $readmemh({folder, "/", name, ".hdr.hex"}, header);
     $readmemh({folder, "/", name, ".items.hex"}, items);
     $readmemh({folder, "/", name, ".events.hex"}, events);
@@ -346,6 +356,14 @@ module labeler_unit_tb;
       @(posedge clk);
       hold = (stat_idle && tree_queue.size() == 0 && !fold_valid) ? hold + 1 : 0;
     end
+    if (OBJECT && stat_open_objects != (LABEL_BITS+1)'(header[8])) begin
+      $display("ERROR open objects %0d, expected %0d", stat_open_objects, header[8]);
+      errors++;
+    end
+    if (!burst && header[9] != 0 && late_max > int'(header[9])) begin
+      $display("ERROR items accepted up to %0d cycles late, bound %0d", late_max, header[9]);
+      errors++;
+    end
     if (closes_seen != event_count) begin
       $display("ERROR closes %0d of %0d", closes_seen, event_count);
       errors++;
@@ -360,9 +378,9 @@ module labeler_unit_tb;
                dropped_seen, header[4], exhausted_seen, header[5], saturated_seen, header[6], child_seen, header[7]);
       errors++;
     end
-    $display("CASE %s closes %0d records %0d late_max %0d cycles %0d forward w/l/o %0d %0d %0d replays %0d two-hop %0d compress %0d same-cycle reads dropped %0d",
+    $display("CASE %s closes %0d records %0d late_max %0d cycles %0d forward w/l/held %0d %0d %0d replays %0d two-hop %0d compress %0d reads held %0d link reads %0d",
              name, closes_seen, records_seen, late_max, cycle, forward_write_hits, forward_last_hits,
-             forward_older_hits, replays, deep_hits, compress_writes, dropped_reads);
+             forward_held_hits, replays, deep_hits, compress_writes, held_reads, link_reads);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL errors %0d", errors);
     $finish;
@@ -372,31 +390,34 @@ module labeler_unit_tb;
   // ---- Internal counters for the debug report ----
   int forward_write_hits = 0;
   int forward_last_hits = 0;
-  int forward_older_hits = 0;
+  int forward_held_hits = 0;
   int replays = 0;
   int deep_hits = 0;
   int compress_writes = 0;
-  int dropped_reads = 0;
+  int held_reads = 0;
+  int link_reads = 0;
 
   if (OBJECT) begin : g_object_count
     always @(posedge clk) begin
       if (g_object.dut.u_core.modify_valid && g_object.dut.u_core.forward_write) forward_write_hits++;
       if (g_object.dut.u_core.modify_valid && g_object.dut.u_core.forward_last) forward_last_hits++;
-      if (g_object.dut.u_core.modify_valid && g_object.dut.u_core.forward_older) forward_older_hits++;
+      if (g_object.dut.u_core.modify_valid && g_object.dut.u_core.forward_held) forward_held_hits++;
       if (g_object.dut.u_core.replay) replays++;
       if (g_object.dut.u_core.commit && g_object.dut.u_core.op.hops >= 2) deep_hits++;
       if (g_object.dut.u_core.compress_go) compress_writes++;
-      if (g_object.dut.u_core.node_read_enable == 1'b0 && g_object.dut.u_core.issue_valid && g_object.dut.u_core.issue_read) dropped_reads++;
+      if (g_object.dut.u_core.read_hold) held_reads++;
+      if (g_object.dut.u_core.fetch_go) link_reads++;
     end
   end else begin : g_defect_count
     always @(posedge clk) begin
       if (g_defect.dut.u_core.modify_valid && g_defect.dut.u_core.forward_write) forward_write_hits++;
       if (g_defect.dut.u_core.modify_valid && g_defect.dut.u_core.forward_last) forward_last_hits++;
-      if (g_defect.dut.u_core.modify_valid && g_defect.dut.u_core.forward_older) forward_older_hits++;
+      if (g_defect.dut.u_core.modify_valid && g_defect.dut.u_core.forward_held) forward_held_hits++;
       if (g_defect.dut.u_core.replay) replays++;
       if (g_defect.dut.u_core.commit && g_defect.dut.u_core.op.hops >= 2) deep_hits++;
       if (g_defect.dut.u_core.compress_go) compress_writes++;
-      if (g_defect.dut.u_core.node_read_enable == 1'b0 && g_defect.dut.u_core.issue_valid && g_defect.dut.u_core.issue_read) dropped_reads++;
+      if (g_defect.dut.u_core.read_hold) held_reads++;
+      if (g_defect.dut.u_core.fetch_go) link_reads++;
     end
   end
 
