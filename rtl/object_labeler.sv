@@ -376,7 +376,8 @@ module object_labeler
   // ==========================================================================
   // Evaluated records
   // ==========================================================================
-  // The head entry drives rec_ directly.
+  // The head entry drives rec_ directly. Each entry has its own clock gate, so
+  // rec_ready only reaches the gate enables and not the record bits.
   assign record_in = {eval_line, eval_x, eval_area, eval_xmin, eval_xmax,
                       eval_defect_area, eval_severe_area, eval_count, eval_peak};
   assign rec_pop   = rec_valid && rec_ready;
@@ -387,18 +388,38 @@ module object_labeler
     if (!rst_n) begin
       rec_used  <= '0;
       rec_valid <= 1'b0;
-      for (int i = 0; i < REC_DEPTH; i++) begin
-        records[i] <= '0;
-      end
     end else begin
-      if (rec_pop) begin
-        records[0] <= records[1];
-      end
-      if (eval_valid) begin
-        records[1'(rec_used - 2'(rec_pop))] <= record_in;
-      end
       rec_used  <= rec_used + 2'(eval_valid) - 2'(rec_pop);
       rec_valid <= rec_used + 2'(eval_valid) - 2'(rec_pop) != 2'd0;
+    end
+  end
+
+  for (genvar i = 0; i < REC_DEPTH; i++) begin : g_record
+    logic    record_clk;
+    logic    record_load;
+    record_t record_next;
+
+    if (i == 0) begin : g_head
+      assign record_load = rec_pop || (eval_valid && rec_used == 2'd0);
+      assign record_next = rec_used == 2'd2 ? records[1] : record_in;
+    end else begin : g_tail
+      assign record_load = eval_valid && rec_used - 2'(rec_pop) == 2'd1;
+      assign record_next = record_in;
+    end
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (record_load),
+      .test_enable (test_mode),
+      .gated_clk   (record_clk)
+    );
+
+    always_ff @(posedge record_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        records[i] <= '0;
+      end else begin
+        records[i] <= record_next;
+      end
     end
   end
 
