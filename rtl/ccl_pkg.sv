@@ -6,7 +6,7 @@ package ccl_pkg;
   import labeler_pkg::*;
 
   // ---- Rule evaluator sizing ---------------------------------------------
-  localparam int RULE_COUNT   = 8;
+  localparam int RULE_COUNT   = 4;
 
   // ---- Rule kinds -----------------------------------------------------------
   localparam logic [1:0] RULE_DEFECT_RATIO = 2'd0;
