@@ -189,8 +189,8 @@ $(foreach level,$(PARTITIONS),$(eval $(call report_rules,$(level))))
 .PHONY: test
 test:
 	status=0; \
-	signoff run signoff/ccl_chip.toml --only lock,design,bench --out $(BUILD)/test/ccl_chip -j $(THREADS) || status=1; \
-	$(PYTHON) -m pytest -q model || status=1; \
+	signoff run signoff/ccl_chip.toml --only lock,design,bench,mutants --out $(BUILD)/test/ccl_chip -j $(THREADS) || status=1; \
+	$(PYTHON) -m pytest -q tests/model || status=1; \
 	exit $$status
 
 # ============================================================================
