@@ -60,7 +60,7 @@ module ccl_chip (
   sg13g2_IOPadIn      u_pad_csn        (.pad(CSN),       .p2c(csn_pin));
   sg13g2_IOPadIn      u_pad_mosi       (.pad(MOSI),      .p2c(mosi_pin));
   sg13g2_IOPadOut16mA u_pad_miso       (.pad(MISO),      .c2p(miso_core));
-  sg13g2_IOPadOut4mA  u_pad_irq        (.pad(IRQ),       .c2p(irq_core));
+  sg13g2_IOPadOut16mA u_pad_irq        (.pad(IRQ),       .c2p(irq_core));
 
   (* keep *) sg13g2_IOPadVdd    u_pad_vdd_north     ();
   (* keep *) sg13g2_IOPadVss    u_pad_vss_north     ();
@@ -207,6 +207,7 @@ module ccl_chip (
   spi_port u_spi_port (
     .sck            (sck),
     .pin_reset_n    (rstn_pin),
+    .test_mode      (test_mode),
     .csn            (csn_pin),
     .mosi           (mosi_pin),
     .miso           (miso_core),
@@ -686,6 +687,7 @@ module ccl_chip (
   rule_evaluator u_rule_evaluator (
     .clk             (clk),
     .rst_n           (datapath_rst_n),
+    .test_mode       (test_mode),
     .rec_valid       (rec_valid),
     .rec_ready       (rec_ready),
     .rec_area        (rec_area),

@@ -9,12 +9,20 @@ module reset_sync (
   output logic synced_reset_n
 );
 
+  logic stage_reset_n;
   logic stage_first;
   logic stage_last;
 
+  // ---- Test bypass --------------------------------------------------------
+  // In test mode the stages and the output both take the RSTN pad. reset_n
+  // may come from scan flip-flops (soft reset, CAM_EN), and shifting them
+  // must not reset anything.
+  assign stage_reset_n  = test_mode ? test_reset_n : reset_n;
+  assign synced_reset_n = test_mode ? test_reset_n : stage_last;
+
   // ---- Asynchronous assert, synchronous release ---------------------------
-  always_ff @(posedge clk or negedge reset_n) begin
-    if (!reset_n) begin
+  always_ff @(posedge clk or negedge stage_reset_n) begin
+    if (!stage_reset_n) begin
       stage_first <= 1'b0;
       stage_last  <= 1'b0;
     end else begin
@@ -22,10 +30,5 @@ module reset_sync (
       stage_last  <= stage_first;
     end
   end
-
-  // ---- Test bypass --------------------------------------------------------
-  // In test mode the reset comes straight from the RSTN pad, so that no scan
-  // flip-flop controls another flip-flop's reset.
-  assign synced_reset_n = test_mode ? test_reset_n : stage_last;
 
 endmodule

@@ -7,6 +7,7 @@ module rule_evaluator
 (
   input  logic                        clk,
   input  logic                        rst_n,
+  input  logic                        test_mode,
 
   // ---- Evaluated records from the object partition --------------------------
   input  logic                        rec_valid,
@@ -36,16 +37,25 @@ module rule_evaluator
   output logic                        idle
 );
 
-  logic                  load;
-  logic [RULE_COUNT-1:0] vote;
-  logic                  reject;
+  logic                        load;
+  logic                        record_clk;
+  logic                        record_valid;
+  logic [AREA_BITS-1:0]        record_area;
+  logic [X_BITS-1:0]           record_xmin;
+  logic [X_BITS-1:0]           record_xmax;
+  logic [CHILD_AREA_BITS-1:0]  record_defect_area;
+  logic [CHILD_AREA_BITS-1:0]  record_severe_area;
+  logic [COUNT_BITS-1:0]       record_count;
+  logic [PEAK_BITS-1:0]        record_peak;
+  logic [RULE_COUNT-1:0]       vote;
+  logic                        reject;
 
   // ==========================================================================
   // Record intake
   // ==========================================================================
 
-  // Every record is decided in the cycle it is taken, so the port is ready
-  // whenever it is out of reset.
+  // Every record is decided in the cycle after it is taken, so the port is
+  // ready whenever it is out of reset.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       rec_ready <= 1'b0;
@@ -55,17 +65,53 @@ module rule_evaluator
 
   assign load = rec_valid && rec_ready;
 
+  // The rec_ pins of the object band lie about 1 mm away, so the record is
+  // registered here as it arrives and evaluated in the next cycle.
+  clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (load),
+    .test_enable (test_mode),
+    .gated_clk   (record_clk)
+  );
+
+  always_ff @(posedge record_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      record_area        <= '0;
+      record_xmin        <= '0;
+      record_xmax        <= '0;
+      record_defect_area <= '0;
+      record_severe_area <= '0;
+      record_count       <= '0;
+      record_peak        <= '0;
+    end else begin
+      record_area        <= rec_area;
+      record_xmin        <= rec_xmin;
+      record_xmax        <= rec_xmax;
+      record_defect_area <= rec_defect_area;
+      record_severe_area <= rec_severe_area;
+      record_count       <= rec_count;
+      record_peak        <= rec_peak;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      record_valid <= 1'b0;
+    else
+      record_valid <= load;
+  end
+
   // ==========================================================================
   // Rule units
   // ==========================================================================
 
   for (genvar rule = 0; rule < RULE_COUNT; rule++) begin : g_rule
     rule_unit u_rule (
-      .area         (rec_area),
-      .defect_area  (rec_defect_area),
-      .severe_area  (rec_severe_area),
-      .count        (rec_count),
-      .peak         (rec_peak),
+      .area         (record_area),
+      .defect_area  (record_defect_area),
+      .severe_area  (record_severe_area),
+      .count        (record_count),
+      .peak         (record_peak),
       .rule_kind    (rule_kind[rule]),
       .rule_value   (rule_value[rule]),
       .rule_enabled (reject_mask[rule]),
@@ -79,25 +125,24 @@ module rule_evaluator
   // Events and counts
   // ==========================================================================
 
-  // The votes come straight from the partition's record registers and go
-  // straight into the event port's registers. event_load marks every taken
-  // record early in the cycle, so the event port can write its queue slot
-  // without waiting for the late reject decision.
-  assign event_load  = load;
-  assign event_valid = load && reject;
-  assign event_xmin  = rec_xmin;
-  assign event_xmax  = rec_xmax;
+  // The votes go straight into the event port's registers. event_load marks
+  // every captured record at the start of the cycle, so the event port can
+  // write its queue slot without waiting for the late reject decision.
+  assign event_load  = record_valid;
+  assign event_valid = record_valid && reject;
+  assign event_xmin  = record_xmin;
+  assign event_xmax  = record_xmax;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cnt_objects <= 1'b0;
       cnt_rejects <= 1'b0;
     end else begin
-      cnt_objects <= load;
-      cnt_rejects <= load && reject;
+      cnt_objects <= record_valid;
+      cnt_rejects <= record_valid && reject;
     end
   end
 
-  assign idle = !cnt_objects;
+  assign idle = !record_valid && !cnt_objects;
 
 endmodule

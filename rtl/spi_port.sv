@@ -7,6 +7,7 @@ module spi_port
   // ---- SPI pins, SCK domain -----------------------------------------------
   input  logic        sck,
   input  logic        pin_reset_n,
+  input  logic        test_mode,
   input  logic        csn,
   input  logic        mosi,
   output logic        miso,
@@ -46,8 +47,9 @@ module spi_port
 
   // ---- Frame shifter ------------------------------------------------------
   // SCK is low whenever CSN changes, so CSN high can clear the frame at once
-  // and release it without a synchronizer.
-  assign frame_reset_n = pin_reset_n & ~csn;
+  // and release it without a synchronizer. In test mode only RSTN resets the
+  // frame, so the chains through it do not depend on CSN.
+  assign frame_reset_n = test_mode ? pin_reset_n : pin_reset_n & ~csn;
   assign command       = {shift_in[6:0], mosi};
   assign command_done  = bit_count == 6'(SPI_COMMAND_BITS - 1);
   assign frame_done    = bit_count == 6'(SPI_FRAME_BITS - 1);
@@ -109,6 +111,8 @@ module spi_port
   end
 
   // ---- MISO on the falling edge -------------------------------------------
+  // In test mode sck is CLK, so this flip-flop takes the falling edge of CLK
+  // and must lead its scan chain, ahead of every rising-edge flip-flop.
   always_comb begin
     miso_next = 1'b0;
     if (bit_count >= 6'(SPI_COMMAND_BITS) && bit_count < 6'(SPI_DATA_START))

@@ -23,6 +23,7 @@ module chip_smoke_tb;
   logic        mosi      = 1'b0;
   logic        miso;
   logic        irq;
+  logic        test_mode = 1'b0;
   logic        lval      = 1'b0;
   logic [7:0]  pixel     = 8'd0;
   logic        eclk;
@@ -47,7 +48,7 @@ module chip_smoke_tb;
     .ECLK      (eclk),
     .ESTB      (estb),
     .ED        (ed),
-    .TEST_MODE (1'b0),
+    .TEST_MODE (test_mode),
     .SCAN_EN   (1'b0),
     .SCAN_IN   (4'b0000),
     .SCAN_OUT  (scan_out)
@@ -67,8 +68,25 @@ module chip_smoke_tb;
   endtask
 
   always @(posedge clk_pin)
-    if (rstn)
+    if (rstn && !test_mode)
       check(scan_out == 4'b0000, "SCAN_OUT not low in functional mode");
+
+  // In test mode no reset synchronizer stage may be reset while RSTN is high
+  int stages_cleared = 0;
+  always @(posedge clk_pin)
+    if (test_mode && rstn
+        && !(dut.u_datapath_reset.stage_first && dut.u_datapath_reset.stage_last
+             && dut.u_pclk_reset.stage_first && dut.u_pclk_reset.stage_last
+             && dut.datapath_rst_n && dut.pclk_rst_n))
+      stages_cleared++;
+
+  // In test mode MISO is clocked by the falling edge of CLK
+  int miso_changes = 0;
+  always @(miso)
+    if (test_mode && rstn) begin
+      miso_changes++;
+      check(clk_pin == 1'b0, "MISO changed while CLK was high in test mode");
+    end
 
   // ---- Event receiver on ECLK rising --------------------------------------
   int          events = 0;
@@ -245,6 +263,32 @@ module chip_smoke_tb;
     if (events >= 2)
       check(event_xmin[1] == 11'd300 && event_xmax[1] == 11'd340,
             $sformatf("event extent %0d..%0d after BIST", event_xmin[1], event_xmax[1]));
+
+    // ---- Test mode: SPI shifts on CLK with CSN high ----------------------
+    // A read frame shows the MISO edge. Test mode is then left for a cycle,
+    // so that CSN clears the frame, and a write frame sets SOFT_RESET and
+    // clears CAM_EN, which must not reset any flip-flop in test mode.
+    @(negedge clk_pin);
+    test_mode = 1'b1;
+    for (int index = 0; index < 32; index++) begin
+      mosi = 32'({1'b0, REG_ID, 8'h00, 16'h0000}) >> (31 - index);
+      @(negedge clk_pin);
+    end
+    check(miso_changes > 0, "MISO did not change in a read frame in test mode");
+    test_mode = 1'b0;
+    @(negedge clk_pin);
+    test_mode = 1'b1;
+    for (int index = 0; index < 32; index++) begin
+      mosi = 32'({1'b1, REG_CONTROL, 8'h00, 16'h0002}) >> (31 - index);
+      @(negedge clk_pin);
+    end
+    repeat (40) @(negedge clk_pin);
+    check(stages_cleared == 0, $sformatf("reset synchronizers cleared for %0d cycles in test mode", stages_cleared));
+    test_mode = 1'b0;
+    #(500);
+    expect_read(REG_CONTROL, 16'h0000, "CONTROL written by the frame shifted in test mode");
+    expect_read(REG_STATUS, 16'h0004, "STATUS after CAM_EN cleared in test mode");
+    spi_write(REG_CONTROL, 16'h0001);
 
     if (errors == 0)
       $display("BENCH PASS");

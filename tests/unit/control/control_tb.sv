@@ -18,6 +18,7 @@ module control_tb;
   logic        sck = 1'b0;
   logic        rst_n;
   logic        pin_reset_n = 1'b0;
+  logic        test_mode = 1'b0;
   logic        csn = 1'b1;
   logic        mosi = 1'b0;
   logic        miso;
@@ -80,6 +81,7 @@ module control_tb;
   spi_port u_spi_port (
     .sck            (sck),
     .pin_reset_n    (pin_reset_n),
+    .test_mode      (test_mode),
     .csn            (csn),
     .mosi           (mosi),
     .miso           (miso),
@@ -156,6 +158,31 @@ module control_tb;
     .done_pulse        (bist_done_pulse),
     .refused_pulse     (bist_refused_pulse),
     .cnt_objects_lost  (cnt_objects_lost)
+  );
+
+  // Datapath and PCLK reset synchronizers, wired as in the chip
+  logic datapath_reset_n;
+  logic pclk_reset_n;
+  logic datapath_rst_n;
+  logic pclk_rst_n;
+
+  assign datapath_reset_n = pin_reset_n & ~datapath_hold;
+  assign pclk_reset_n     = pin_reset_n & cam_enable;
+
+  reset_sync u_datapath_reset (
+    .clk            (clk),
+    .reset_n        (datapath_reset_n),
+    .test_mode      (test_mode),
+    .test_reset_n   (pin_reset_n),
+    .synced_reset_n (datapath_rst_n)
+  );
+
+  reset_sync u_pclk_reset (
+    .clk            (clk),
+    .reset_n        (pclk_reset_n),
+    .test_mode      (test_mode),
+    .test_reset_n   (pin_reset_n),
+    .synced_reset_n (pclk_rst_n)
   );
 
   // ==========================================================================
@@ -252,6 +279,19 @@ module control_tb;
     if (datapath_hold)
       hold_cycles <= hold_cycles + 1;
 
+  int datapath_reset_cycles = 0;
+  always_ff @(posedge clk)
+    if (!datapath_rst_n)
+      datapath_reset_cycles <= datapath_reset_cycles + 1;
+
+  // In test mode no synchronizer stage may be reset by the soft reset or CAM_EN
+  int stages_cleared = 0;
+  always_ff @(posedge clk)
+    if (test_mode && pin_reset_n
+        && !(u_datapath_reset.stage_first && u_datapath_reset.stage_last
+             && u_pclk_reset.stage_first && u_pclk_reset.stage_last))
+      stages_cleared <= stages_cleared + 1;
+
   // ==========================================================================
   // SPI master, mode 0
   // ==========================================================================
@@ -273,6 +313,16 @@ module control_tb;
     #(SCK_HALF_NS);
     csn = 1'b1;
     #(2 * SCK_HALF_NS);
+  endtask
+
+  task automatic spi_shift_csn_high(input logic [31:0] frame_out);
+    for (int index = 0; index < 32; index++) begin
+      mosi = frame_out[31 - index];
+      #(SCK_HALF_NS);
+      sck = 1'b1;
+      #(SCK_HALF_NS);
+      sck = 1'b0;
+    end
   endtask
 
   task automatic spi_write(input logic [6:0] address, input logic [15:0] data);
@@ -439,11 +489,38 @@ module control_tb;
     spi_write(REG_IRQ_STATUS, 16'hFFFF);
 
     // ---- Soft reset -------------------------------------------------------
-    hold_cycles = 0;
+    hold_cycles           = 0;
+    datapath_reset_cycles = 0;
     spi_write(REG_CONTROL, 16'h0003);
     clk_cycles(40);
     check(hold_cycles == SOFT_RESET_CYCLES, $sformatf("soft reset held %0d cycles", hold_cycles));
+    check(datapath_reset_cycles >= SOFT_RESET_CYCLES && datapath_reset_cycles <= SOFT_RESET_CYCLES + 3,
+          $sformatf("datapath reset low for %0d cycles", datapath_reset_cycles));
     expect_read(REG_CONTROL, 16'h0001, "SOFT_RESET reads 0");
+
+    // ---- Test mode: resets come from RSTN alone ---------------------------
+    // A write frame shifted with CSN high sets SOFT_RESET and clears CAM_EN,
+    // as shifting the chains through those flip-flops could.
+    @(negedge clk);
+    test_mode             = 1'b1;
+    hold_cycles           = 0;
+    datapath_reset_cycles = 0;
+    stages_cleared        = 0;
+    spi_shift_csn_high({1'b1, REG_CONTROL, 8'h00, 16'h0002});
+    clk_cycles(40);
+    check(hold_cycles == SOFT_RESET_CYCLES, "frame shifted with CSN high in test mode did not write");
+    check(!cam_enable, "CAM_EN not cleared by the frame shifted in test mode");
+    check(datapath_reset_cycles == 0 && pclk_rst_n, "synchronized reset low in test mode");
+    check(stages_cleared == 0, $sformatf("synchronizer stages reset for %0d cycles in test mode", stages_cleared));
+    test_mode = 1'b0;
+    clk_cycles(4);
+    check(!pclk_rst_n, "PCLK reset not asserted by CAM_EN low after test mode");
+    spi_shift_csn_high({1'b1, REG_CONTROL, 8'h00, 16'h0001});
+    clk_cycles(12);
+    expect_read(REG_CONTROL, 16'h0000, "frame shifted with CSN high must not write");
+    spi_write(REG_CONTROL, 16'h0001);
+    clk_cycles(4);
+    check(pclk_rst_n, "PCLK reset not released by CAM_EN");
 
     // ---- BIST, clean ------------------------------------------------------
     open_objects = 9'd256;

@@ -15,7 +15,7 @@ sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 
 case $bench in
   control_tb)
-    sources="rtl/sync_2ff.sv rtl/clock_gate.sv rtl/spi_port.sv rtl/register_file.sv rtl/bist_controller.sv" ;;
+    sources="rtl/sync_2ff.sv rtl/reset_sync.sv rtl/clock_gate.sv rtl/spi_port.sv rtl/register_file.sv rtl/bist_controller.sv" ;;
   chip_smoke_tb)
     sources=$(ls rtl/*.sv | grep -v '_pkg\.sv$') ;;
   *)

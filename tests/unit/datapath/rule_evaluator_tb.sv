@@ -11,6 +11,7 @@ module rule_evaluator_tb;
 
   logic                       clk = 1'b0;
   logic                       rst_n = 1'b0;
+  logic                       test_mode = 1'b0;
   logic                       rec_valid = 1'b0;
   logic                       rec_ready;
   logic [AREA_BITS-1:0]       rec_area = '0;
@@ -108,12 +109,18 @@ module rule_evaluator_tb;
   endfunction
 
   // ---- Output monitor ------------------------------------------------------
-  // The decision comes in the cycle of the record, the counts one cycle later.
+  // The decision comes in the cycle after the record is taken, the counts one
+  // cycle after the decision.
+  logic last_taken  = 1'b0;
   logic last_load   = 1'b0;
   logic last_reject = 1'b0;
 
   always @(posedge clk) begin
     if (rst_n) begin
+      if (event_load !== last_taken) begin
+        $display("FAIL: event_load %0b one cycle after record taken %0b", event_load, last_taken);
+        errors++;
+      end
       if (cnt_objects !== last_load || cnt_rejects !== last_reject) begin
         $display("FAIL: pulses objects %0b rejects %0b after record %0b reject %0b", cnt_objects,
                  cnt_rejects, last_load, last_reject);
@@ -144,6 +151,7 @@ module rule_evaluator_tb;
           end
         end
       end
+      last_taken  = rec_valid && rec_ready;
       last_load   = event_load;
       last_reject = event_valid;
     end

@@ -126,7 +126,7 @@ module x_check_tb;
   );
 
   rule_evaluator u_rule_evaluator (
-    .clk, .rst_n, .rec_valid, .rec_ready, .rec_area (16'd100), .rec_xmin (11'd10),
+    .clk, .rst_n, .test_mode (1'b0), .rec_valid, .rec_ready, .rec_area (16'd100), .rec_xmin (11'd10),
     .rec_xmax (11'd70), .rec_defect_area (16'd30), .rec_severe_area (16'd0),
     .rec_count (4'd1), .rec_peak (8'd20),
     .rule_kind ({RULE_COUNT{2'd0}}), .rule_value ({RULE_COUNT{8'd64}}),
