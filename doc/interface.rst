@@ -54,8 +54,8 @@ Pads                                            Dir    Pad cell
 =============================================== ====== ======================
 PCLK, LVAL, D, CLK, RSTN, SCK, CSN, MOSI,       in     sg13g2_IOPadIn
 TEST_MODE, SCAN_EN, SCAN_IN
-ECLK, ESTB, ED, MISO                            out    sg13g2_IOPadOut16mA
-IRQ, SCAN_OUT                                   out    sg13g2_IOPadOut4mA
+ECLK, ESTB, ED, MISO, IRQ                       out    sg13g2_IOPadOut16mA
+SCAN_OUT                                        out    sg13g2_IOPadOut4mA
 VDD                                             supply sg13g2_IOPadVdd
 VSS                                             supply sg13g2_IOPadVss
 IOVDD                                           supply sg13g2_IOPadIOVdd
@@ -125,9 +125,13 @@ idle   0     0
 ====== ===== ===================
 
 Events leave in the order in which the objects are evaluated, which is the
-order of their proving pixels (specification, section 2.4). The event queue holds 32 events. An event that
-finds it full is dropped and counted in EVENTS_DROPPED, and it is still
-counted in REJECTS.
+order of their proving pixels (specification, section 2.4). The event queue
+holds 32 events, and the port sends one event per four CLK cycles. An event
+that finds the queue full is dropped and counted in EVENTS_DROPPED, and it is
+still counted in REJECTS. An event is never dropped when at most 32 events,
+itself included, have their proving pixels within one line time (2,100 PCLK
+periods) up to its own. Beyond 32 events in such a window, whether an event
+is sent or dropped is free.
 
 3.2 Timing
 ----------
@@ -155,7 +159,9 @@ The close latency runs from the PCLK rising edge that takes the proving pixel
 at the pins to the CLK edge at which ESTB rises for the first beat of that
 object's event, counted in CLK cycles and rounded up. It must not exceed 24
 cycles for an object closing without contention, with PCLK at 80 MHz. The
-testbench reports it as FIGURE close_latency.
+testbench reports it as FIGURE close_latency. The registers on the path and
+the measured figure are given in the specification (doc/plan.rst), section
+6.2.
 
 3.4 Throughput
 --------------
@@ -235,15 +241,15 @@ Address Name             Access   Reset     Fields
 0x08    THRESH_OBJECT    RW       0x0000    [7:0] T, [8] P
 0x09    THRESH_DEFECT    RW       0x0000    [7:0] T, [8] P
 0x0A    THRESH_SEVERE    RW       0x0000    [7:0] T, [8] P
-0x0B    REJECT_MASK      RW       0x0000    [7:0] one bit per rule
-0x10+r  RULE r (r < 8)   RW       0x0000    [15:14] kind, [7:0] V
+0x0B    REJECT_MASK      RW       0x0000    [3:0] one bit per rule
+0x10+r  RULE r (r < 4)   RW       0x0000    [15:14] kind, [7:0] V
 0x20+n  counter n        R, W     0x0000    [15:0] count (see 6)
 ======= ================ ======== ========= =============================
 
 Registers, counters and IRQ bits are reset by RSTN alone. The rule count is
-the design's RULE_COUNT parameter, 8 in this release, and REJECT_MASK and the
-RULE addresses follow it (0x18 to 0x1F read 0). BIST_INJECT indices 12 to 15
-are reserved.
+the design's RULE_COUNT parameter, 4 in this release, and REJECT_MASK and the
+RULE addresses follow it (0x14 to 0x1F read 0 and ignore writes).
+BIST_INJECT indices 12 to 15 are reserved.
 
 5.2 CONTROL
 -----------
@@ -320,7 +326,7 @@ n  Name               Incremented by one for each
 4  RUNS_DROPPED       run dropped as the 257th or later of its level and line
 5  LABELS_EXHAUSTED   run that needs a new label and finds none free
 6  QUEUE_FULL         pixel or stream item that finds its queue full
-7  SATURATED          record update that saturates a field (specification,
+7  SATURATED          record write that saturates a field (specification,
                       section 2.3)
 8  PIXELS_DROPPED     pixel beyond x = 2047, or arriving while the CLK
                       datapath is in reset or intake is stopped for BIST
@@ -329,7 +335,8 @@ n  Name               Incremented by one for each
                       child close whose object is unlabeled
 11 BIST_LINES_LOST    line whose LVAL rise arrives while intake is stopped
                       for BIST
-12 BIST_OBJECTS_LOST  labeled object still open when the BIST drain ends
+12 BIST_OBJECTS_LOST  labeled object region with runs on the last line taken
+                      before a BIST run
 == ================== =======================================================
 
 Each level counts RUNS_DROPPED, LABELS_EXHAUSTED and SATURATED separately.
@@ -338,9 +345,11 @@ in the same cycle add 2. A clear and increments in the same cycle leave the
 number of that cycle's increments (1 for one increment). While CAM_EN is 0
 nothing is captured and nothing is counted on the camera side.
 
-The queues are sized so that QUEUE_FULL cannot count while PCLK is no faster
-than CLK. Labeling after a QUEUE_FULL count is not specified until the next
-datapath reset.
+QUEUE_FULL does not count on full lines of the sustained workload or of the
+alternating speckle at one pixel per CLK cycle. Long dense stretches of
+object runs with many child closes can still fill a queue (specification,
+section 6.1). Labeling after a QUEUE_FULL count is not specified until the
+next datapath reset.
 
 ===========================================
 7. Resets
@@ -365,7 +374,10 @@ The CLK datapath holds the pixel FIFO read side, the run coder, the dispatch
 queues, the three labelers, the tree manager, the rule evaluator and the event
 queue. The register file, the counters and the SPI port are reset by RSTN
 alone. The SPI frame logic is also reset, asynchronously, whenever CSN is
-high. The reset synchronizers are bypassed when TEST_MODE is 1.
+high. In test mode (TEST_MODE 1) every asynchronous reset comes from RSTN
+alone. The reset synchronizers then pass RSTN straight through, and CSN no
+longer resets the SPI frame logic. The reset nets are listed in the
+specification (doc/plan.rst), section 9.3.
 
 7.2 Behaviour in and after reset
 --------------------------------
@@ -384,8 +396,13 @@ CAM_EN = 0    nothing taken or counted,    unaffected                   unaffect
               line in progress cut
 ============= ============================ ============================ ====================
 
-A line cut by a reset counts in LINES and LINES_CUT, except under RSTN, which
-clears the counters.
+A line cut by CAM_EN = 0 counts in LINES and LINES_CUT. Whether a line cut by
+SOFT_RESET counts in LINES and LINES_CUT is free. RSTN clears every counter,
+the rest of the line in progress is lost, and counting starts again from 0.
+
+CAM_EN = 0 leaves the CLK datapath and its open regions in place. The
+labelers see the cut line followed directly by the next line captured after
+CAM_EN is set again, and label the two as neighbouring lines.
 
 Any reset of the CLK datapath loses the open regions and the queued events
 without counting them, except at a BIST run (section 8). A half-sent event is
@@ -405,21 +422,25 @@ of a line.
 
 One controller tests all twelve SRAM macros with March C-. A write of
 CONTROL.BIST_START requests a run. The controller stops pixel intake at the
-next line end, or at once when no line is in progress, and waits until all
-units of the datapath are idle and the event port has finished its last event.
-A request that cannot drain within 8,192 cycles is refused. STATUS.BIST_REFUSED
-and IRQ bit 8 are then set, intake resumes at the next LVAL rise, and nothing
-else changes. Lines that arrive while intake is stopped are not delivered to
-the labelers. They count in BIST_LINES_LOST and their pixels in
-PIXELS_DROPPED. After a refusal the next delivered line follows the last
-delivered one as its neighbour.
+end of the line in which the write takes effect, or at once when it takes
+effect in the line blanking. It then waits until all units of the datapath are
+idle and the event port has finished its last event, and the drain ends when
+they have stayed so for 16 consecutive cycles. A request that cannot drain
+within 8,192 cycles is refused. STATUS.BIST_REFUSED and IRQ bit 8 are then
+set, intake resumes at the next LVAL rise, and nothing else changes. Lines
+that arrive while intake is stopped are not delivered to the labelers. They
+count in BIST_LINES_LOST and their pixels in PIXELS_DROPPED. After a refusal
+the next delivered line follows the last delivered one as its neighbour.
 
 After a drain the March run takes all macros in parallel. When it ends, the CLK
 datapath is reset as by SOFT_RESET, STATUS.BIST_DONE is set, STATUS.BIST_PASS
 shows whether all macros passed, BIST_FAIL holds the per-macro results, and
 IRQ bit 7 is set. Intake restarts at the next LVAL rise. The run must end
 within 16,000 cycles of the BIST_START write taking effect, with no traffic
-(FIGURE bist_cycles).
+(FIGURE bist_cycles). The labeled object regions that have runs on the last
+line taken before the stop are lost with the run, because their closes would
+be proved on a line that is never delivered, and they count in
+BIST_OBJECTS_LOST.
 
 The BIST_FAIL bits follow the macro order below.
 
@@ -444,12 +465,15 @@ below. "Order free" means that either outcome is correct.
 ======================================= ============================================
 Requests                                Outcome
 ======================================= ============================================
-THRESH write and line start             A write whose 32nd SCK edge is more than
-                                        64 cycles before the PCLK edge that takes
-                                        a line's first pixel applies to that line.
-                                        One up to 16 cycles after that edge is
-                                        order free. A later one applies from the
-                                        next line.
+THRESH write and line start             A write applies from the line after the
+                                        one in which it takes effect, a line
+                                        lasting from its first pixel to the next
+                                        line's first pixel. When its 32nd SCK
+                                        edge is less than 64 cycles before or up
+                                        to 16 cycles after the PCLK edge that
+                                        takes a line's first pixel, it applies
+                                        to that line or to the next (order
+                                        free).
 RULE or REJECT_MASK write and an        Objects proved on the line of the write
 evaluation                              (with its blanking) or on the line before
                                         are order free. Earlier ones use the old
@@ -460,11 +484,12 @@ CAM_EN cleared during a line            The line is cut (LINES, LINES_CUT).
 BIST request and traffic                Intake stops at the line end, the drain
                                         or the refusal follows (section 8).
 BIST_START while BIST_BUSY              Ignored.
-SOFT_RESET while BIST_BUSY              Acts during the drain and the final
-                                        datapath reset. Ignored from the
-                                        entry to the end of the March, because
-                                        the run ends with its own datapath
-                                        reset.
+SOFT_RESET while BIST_BUSY              Acts during the drain, which then counts
+                                        its 16 idle cycles again, and during the
+                                        final datapath reset. Dropped from the
+                                        entry to the end of the settle cycles
+                                        after the March, because the run ends
+                                        with its own datapath reset.
 SOFT_RESET and BIST_START in one write  Both act. The datapath is reset and the
                                         drain then finds every unit idle.
 Counter write and increment             The counter holds the number of

@@ -36,11 +36,11 @@ Clock                          115 MHz at slow, 1.08 V, 125 C      sign-off timi
 Throughput                     2,100 CLK cycles per line at most   FIGURE line_cycles
 Close latency                  24 CLK cycles at most               FIGURE close_latency
 Memory BIST                    16,000 CLK cycles at most           FIGURE bist_cycles
-Size                           about 31,000 cells, 12 SRAM macros  first synthesis
+Size                           about 31,000 cells, 12 SRAM macros  synthesis (section 10.1)
 Core utilization               52% at the start                    floorplan check
 Static IR drop                 3% per rail (1% block, 2% top)      sign-off power grid
 Scan                           4 chains within 2% of each other    scan check
-Rules                          ``RULE_COUNT`` = 8, 4 to 12 allowed ``rtl/ccl_pkg.sv``
+Rules                          ``RULE_COUNT`` = 4, 4 to 12 allowed ``rtl/ccl_pkg.sv``
 ============================== =================================== ==========================
 
 ===========================================
@@ -101,10 +101,15 @@ defect_count     number of the object's defect regions         15
 child peak       largest peak of the object's defect regions
 ================ ============================================= ============
 
-A child region's totals are added to the object that contains its last run,
-at the moment the child closes. Every record update in which at least one
-field's true value exceeds its width counts once in SATURATED, so every later
-update of a saturated field counts again.
+A child region's totals are added to an object region when the child closes.
+The object region is the one that holds the object run containing the child's
+rightmost run on the child's last line.
+
+Every record write in which at least one field's true value exceeds its width
+counts once in SATURATED, however many fields saturate in it, and every later
+write that adds to a saturated field counts again. A current run together with
+all the merges it makes is one record write, and each fold of a child into an
+object is one.
 
 2.4 Close and proving pixel
 ---------------------------
@@ -140,9 +145,10 @@ seen at the ports.
 2.6 Rules and rejects
 ---------------------
 
-Each rule r (r < 8) holds a kind and an 8-bit value V. An object of area A
-fires rule r when the condition of its kind holds, as listed below. The
-arithmetic is exact integer arithmetic on the saturated totals.
+Each rule r (r < ``RULE_COUNT``, which is 4) holds a kind and an 8-bit value
+V. An object of area A fires rule r when the condition of its kind holds, as
+listed below. The arithmetic is exact integer arithmetic on the saturated
+totals.
 
 ==== ================ ===================================
 Kind Name             Fires when
@@ -177,7 +183,7 @@ Unit                   Level        Function
 ``defect_payload``
 fold channel           ``u_object`` folds, index translation, EVAL record read
 ``tree_manager``       top          folds, EVAL ordering, LINE_DONE
-``rule_evaluator``     top          ``RULE_COUNT`` rule units, reject mask
+``rule_evaluator``     top          input register, rule units, reject mask
 ``event_output``       top          32-entry event queue, ECLK divider, two beats
 ``spi_port``,          top          SCK shifter, registers and counters on CLK
 ``register_file``
@@ -227,8 +233,9 @@ front, and nothing else hangs on DOUT in that cycle.
 The run buffer holds two lines of up to 256 runs, one half for each line
 parity, and the entry of run i on a line lies at address {parity, i}. Port B
 writes the current line's runs in order. Port A reads the previous line's
-runs ahead of need into a short prefetch queue, and at the object level it
-also serves fold translations. An entry holds the fields below.
+runs ahead of need into a short prefetch queue. At the object level it also
+serves fold translations, which take the port ahead of the prefetch. An entry
+holds the fields below.
 
 =========== ======== =====================================================
 Field       Bits     Meaning
@@ -269,14 +276,21 @@ parent                    [72:65]    object run index around the latest run
 sum                       [94:73]    contrast sum
 root           [95]       [95]       1 while the node is a root
 alias          [94:87]    [94:87]    label merged into, when root is 0
+link           [86:78]    [86:78]    end mark [86] and next label [85:78] while
+                                     the label is given up or free
 ============== ========== ========== ===============================================
 
 A node absorbed by a merge has root = 0 and stores the label it merged into
 (its alias) over the top 8 bits of defect_area at the object level, or of sum
 at the defect levels. The absorbed node no longer needs those totals, because
 the merge added them to the root. This keeps both folded areas at the full 16
-bits. Root and alias lie in word 2, so a merge marks the absorbed node with
-one write under a bit mask.
+bits. Root, alias and link lie in word 2, so a merge marks the absorbed node
+and links it into a given-up list with one write under a bit mask.
+
+The link field chains given-up and free labels through their own records
+(section 5.5). It overlays totals that a given-up node no longer needs. When
+an object closes, its record keeps the proving x in ``reach`` until the EVAL
+reads it.
 
 ===========================================
 5. Labeler operation
@@ -309,14 +323,13 @@ and EVAL.
 
 The macros have no conflict handling, so no result may depend on a read and a
 write of one address in the same cycle. A write reaches the macro at the
-fourth edge after its issue, so when a read is latched the writes of up to
-three older operations may still be on their way. The modify stage takes its
-operand youngest first from the held record (section 5.3), the write
-register, two history registers and the captured data. When the operation
-three ahead writes the same address in the cycle in which a read would be
-latched, the read is dropped (MEN low) and the history register supplies the
-record. An assertion in the node-table wrapper checks that no port A read
-meets a port B write to the same address in the same cycle.
+fourth edge after its issue. A read that would be latched at the same edge as
+the write of its address waits one cycle in issue, so when a read is latched
+only the writes of the two operations ahead of it can still be on their way.
+The modify stage takes its operand youngest first from the held record
+(section 5.3), the write register, one history register and the captured
+data. An assertion in each SRAM wrapper checks that no port A read meets a
+port B write to the same address in the same cycle.
 
 5.3 Run matching and merges
 ---------------------------
@@ -328,8 +341,8 @@ register while the run is matched, so each previous run passed and each
 current run costs at most one pipeline slot.
 
 * A current run with no labeled overlap is a NEW run. It takes a label from
-  a two-entry queue of spares, which the free map fills with the lowest free
-  labels.
+  four spares, which are refilled first from a count of labels never used
+  since reset and then from the free stack of section 5.5.
 * A current run that overlaps one root EXTENDs it (area, extent, reach, seen).
 * A current run that overlaps several roots MERGEs them into the leftmost
   root. The totals of each absorbed node are added to the held record, and the
@@ -361,19 +374,38 @@ every current run that starts at or before q + 1 has been matched, and none
 joined the region. A later run starts at q + 2 or beyond and cannot touch the
 region. The pixel (L + 1, q + 1) therefore proves the close.
 
-A close leaves on ``close_`` with its proving line and x. A defect close also
-carries its parent index and totals. Each partition reports on ``prog_`` the
-line and pixel up to which all its closes have been accepted on ``close_``.
-The report is monotonic, and prog_x = 2048 covers the whole line.
+A close leaves on ``close_`` with its proving line and x through a two-entry
+close queue. A defect close also carries its parent index and totals, and
+gives up its label at once. An object close writes its proving x into
+``reach`` and keeps its label until its EVAL. A labeled RETIRE takes a place
+in the close queue when the matcher pushes it, and gives the place back at
+commit unless it closed. A RETIRE that waited inside the operation queue for
+a place would block the FOLDs and EVALs that empty the close queue.
+
+Each partition reports on ``prog_`` the line and pixel up to which all its
+closes have been accepted on ``close_``. The report is monotonic, and
+prog_x = 2048 covers the whole line.
 
 5.5 Label release
 -----------------
 
-Each label has a 2-bit state: free, in use, given up on an even line, and
-given up on an odd line. A label is given up when its region closes with a
-proving pixel on the current line, or when it is absorbed by a merge. At the
-LINE_START of line M + 2 the labels given up on a line of M's parity become
-free. This implements the capacity rule of section 2.5.
+Labels never used since reset come from a counter. A label that is given up
+joins a list for the parity of its line, linked through the link field of its
+own record. An absorbed node is given up at its merge and joins the list of
+the merge's line. A defect or severe region is given up at its close, and an
+object at its EVAL, because the EVAL still reads the closed record. Both join
+the list of the proving line, whichever line the EVAL falls in.
+
+At the LINE_START of line M + 2 the list of M's parity is pushed onto the free
+stack with one link write, which joins the list's last label to the old top of
+the stack. The stack is popped by reading the link of its top on node table
+port A in a cycle without a pipeline read. The link that arrives addresses the
+next read at once, so the stack yields a label every second cycle, which is
+the densest rate of NEW runs. This implements the capacity rule of section
+2.5. The label that a NEW run takes follows the order of the stack and is in
+general not the lowest free one (section 2.5). A run
+finds no label, and LABELS_EXHAUSTED counts, only when no spare is left, the
+counter is spent, the stack is empty and no link read or release is in flight.
 
 A label given up on line M must live through line M + 1, because line M's
 run-buffer half is read as the previous line during M + 1 and its entries may
@@ -395,38 +427,48 @@ LINE_DONE                                   line L
 ============= ============================= ================================
 
 A child close becomes a FOLD with the child's parent index and the line before
-its proving line, which is the child's last line. The object labeler
-translates the index through the run-buffer entry of that line into a label.
+its proving line, which is the child's last line. The channel is one queue of
+four items. An EVAL or LINE_DONE is ready when it arrives. A FOLD waits until
+the object labeler has finished its line (that line's LINE_END), then reads
+the run-buffer entry {parity, index} on port A, and two cycles later the label
+found there replaces the index in place. Only the head item goes on to the
+core, so the channel keeps its order, and a FOLD at the head goes on in the
+cycle in which its translation arrives. An EVAL with nothing ahead of it
+therefore reaches the pipeline in the cycle after it arrives.
+
 An unlabeled parent run drops the fold and counts it in CHILDREN_DROPPED.
 Otherwise the label is resolved through its alias chain (a redirect when it
 is stale), and the root's record is updated. FOLD_DEFECT adds the area to
 defect_area, adds 1 to defect_count and keeps the larger peak. FOLD_SEVERE
-adds the area to severe_area. A FOLD for line M waits until the object
-labeler has written line M, which it has finished at its LINE_END.
+adds the area to severe_area. Tree operations take the pipeline slots that
+the matcher leaves free, so a burst of folds never holds back the run stream,
+and at the latest they go in the line blanking.
 
 ``tree_manager`` issues an object's EVAL once both defect levels report
-progress past its proving pixel. By then every child close with the same or
-an earlier proving pixel has been put on the channel ahead of the EVAL. Every
-item of the channel, EVAL and LINE_DONE included, passes the same queue and
-the two run-buffer read stages, so no EVAL can overtake a FOLD during
-translation. A FOLD that is redirected in the pipeline is issued again with
-the EVAL behind it, so the EVAL reads a record that holds all folds ahead of
-it. EVAL reads the final record and sends it on ``rec_``, and the object's
-label is given up on the proving line.
+progress past its proving pixel and no child close at or before that pixel
+is still waiting. By then every child close with the same or an earlier
+proving pixel has been put on the channel ahead of the EVAL. A FOLD that is
+redirected in the pipeline is issued again with the EVAL behind it, so the
+EVAL reads a record that holds all folds ahead of it. An EVAL goes to the
+pipeline only while the two-entry record queue has room. The EVAL's record
+enters that queue, whose head drives ``rec_``, and the object's label is then
+given up (section 5.5).
 
-LINE_DONE(L) is sent once both defect levels report progress past the whole
-of line L. All folds for runs of line L - 1 have then been sent ahead of it.
+LINE_DONE(L) is sent once all three levels report progress past the whole of
+line L and every fold and EVAL proved on line L or earlier has been sent
+ahead of it.
 
 5.7 Line-start stall
 --------------------
 
-A LINE_START waits until the operation queue and the pipeline are empty and
-the last give-up has reached the free map, which costs a few cycles per line.
-The LINE_START of line M + 2 overwrites line M's run-buffer half. At the
-object level the folds of children proved on line M + 1 still translate
-through that half, so the object labeler also waits until LINE_DONE(M + 1)
-has arrived on the fold channel. The EVALs of closes proved on line M have
-then completed, and the labels given up on line M are freed in the cycle
+A LINE_START waits until the operation queue and the pipeline are empty,
+the last give-up has reached its list and no link read of the free stack is
+in flight, which costs a few cycles per line. The LINE_START of line M + 2
+overwrites line M's run-buffer half. At the object level the folds of
+children proved on line M + 1 still translate through that half, so the
+object labeler also waits until LINE_DONE(M + 1) has arrived on the fold
+channel. The EVALs of closes proved on line M have then completed, and the
+list of labels given up on line M is pushed onto the free stack in the cycle
 after that LINE_START. No fold in flight can name a label that is free
 again.
 
@@ -470,16 +512,24 @@ The queues on the way and their depths in this release are listed below.
 Queue                          Unit                  Depth
 ============================== ===================== ==================================
 Pixel FIFO                     ``pixel_input``       16
-Object stream                  ``run_dispatch``      16, and the output register
+Object stream                  ``run_dispatch``      8, and the output register
 Defect and severe streams      ``run_dispatch``      8 each, and the output register
 Stream input                   each labeler          2
 Previous-line prefetch         each labeler          4
-Closes                         each labeler          2
-Closes per level               ``tree_manager``      2
-Fold channel                   ``u_object``          2, and 4 in translation
-Records for EVAL               ``u_object``          2
+Operations                     each labeler          4
+Closes                         each labeler          2, and the ``close_`` register
+Closes per level               ``tree_manager``      2, bypassed when empty
+Fold channel                   ``u_object``          4, translated in place
+Records for EVAL               ``u_object``          2, the head driving ``rec_``
+Record input                   ``rule_evaluator``    1
 Events                         ``event_output``      32
 ============================== ===================== ==================================
+
+A dispatch queue fills only while its labeler holds ``run_ready`` low, and
+marks coalesce, so its fill stays near the number of runs in such a stall.
+The densest input tried filled three entries. Two of the eight
+entries are kept for line items, so an overflow loses runs and marks but
+keeps the line structure.
 
 These depths cover the alternating speckle itself, in which each labeler
 keeps up item by item. They do not cover folds that arrive during a long
@@ -498,39 +548,72 @@ The target is 24 CLK cycles without contention, from the PCLK edge that takes
 the proving pixel at the pads to the first event beat at the pads. With the
 camera's 80 MHz PCLK, the FIFO write one PCLK edge later costs up to
 12.5 / 8.696 = 1.44 CLK cycles. The registers on the path of an isolated
-object are listed below in order, as counted from the RTL.
+object close are listed below in order, as the RTL has them, with the slowest
+phases.
 
-=========================================================== =================== ======
-Registers                                                   Unit                Cycles
-=========================================================== =================== ======
-Pad register, FIFO write and Gray pointer at the next PCLK  ``pixel_input``     1.44
-Two-flop pointer synchronizer and CLK phase                 ``pixel_fifo``      3
-FIFO read with threshold compare                            ``run_coder``       1
-Stream output register                                      ``run_dispatch``    1
-Run queue, issue, port A latch, DOUT capture, ``close_``    labeler             5
-Close queue and ``fold_`` register (EVAL)                   ``tree_manager``    2
-Fold queue, two run-buffer read stages, translated queue    ``u_object``        4
-Issue, port A latch, DOUT capture, record queue, ``rec_``   ``u_object``        5
-Product, compare and mask, event register                   ``rule_evaluator``  3
-ECLK phase and ED, ESTB register, queue bypassed            ``event_output``    2
-Total                                                                           27.44
-=========================================================== =================== ======
+============================================================== ================== ======
+Registers                                                      Unit               Cycles
+============================================================== ================== ======
+Pad registers (``lval_pad``, ``data_pad``), then the FIFO word ``pixel_input``    1.44
+(``storage``) and Gray write pointer (``write_gray``) at the
+next PCLK edge
+Two-flop write pointer synchronizer (``u_sync_write_pointer``) ``pixel_fifo``     2
+on CLK
+Compare registers (``compare_*``), with the FIFO read and the  ``run_coder``      1
+threshold compare in the cycle before
+Stream output register (``out_valid``, ``out_data``), the      ``run_dispatch``   1
+queue bypassed
+Stream input queue head, issue (``issue_valid``), read with    ``u_object``       5
+the port A latch (``read_valid``), DOUT capture
+(``captured``), close queue output (``close_``)
+Pending progress (``pending_progress``), a null operation      ``u_defect``,      2
+through the issue, read and modify stages, the close queue's   ``u_severe``
+progress step (``first_valid``) and ``prog_``, counted beyond
+the object's ``close_``
+``fold_`` register with the EVAL, the close queues bypassed    ``tree_manager``   1
+Fold channel entry (``items``), issue, read with the port A    ``u_object``       5
+latch, DOUT capture, record queue head (``records``,
+``rec_valid``)
+Record input registers (``record_*``, ``record_valid``)        ``rule_evaluator`` 1
+ED and ESTB pad registers (``ed``, ``estb``) at the next ECLK  ``event_output``   2
+falling edge, after a cycle in the event queue when that edge
+is not the next one
+Total                                                                             21.44
+============================================================== ================== ======
 
-With the slowest phases the total rounds up to 28 cycles, four over the
-target. The first budget of this path, made before the RTL, gave 22.44. The
-differences are the labeler's run queue (1 more), the fold channel's queue
-and translation stages, which every EVAL now passes to keep the channel in
-order (4 more), and the record queue and output register behind the EVAL
-read (2 more), against the event output, which bypasses its queue and needs
-2 cycles where 4 were allowed.
+An isolated close therefore takes at most 22 cycles. The rule units, the
+reject mask, the event queue bypass and the queue slot write share the cycle
+after the record input register, and the EVAL with nothing ahead of it skips
+the FOLD translation (section 5.6).
 
-A child and its object can be proved by the same pixel. The child's total no
-longer goes straight to the rule evaluator. Its FOLD enters the fold channel
-one slot ahead of the EVAL and is translated and issued first, which adds 1
-cycle and gives 28.44, or 29 cycles. A FOLD whose translated label is stale
-is issued again with the EVAL behind it, which costs 2 more cycles for each
-alias hop. The bench run ``test=latency`` includes a same-pixel child and
-reports the measured FIGURE close_latency, which decides.
+Three cases add to the total. A close proved at x = 2047 waits for the
+LINE_END item behind the line's last pixel, which adds 1 cycle in the
+labeler. A child proved by the same pixel as its object moves its level's
+``prog_`` one cycle later, and a second such child puts a second FOLD ahead
+of the EVAL in the fold channel, so each of up to two same-pixel children
+adds 1 cycle. A FOLD whose translated label is stale is issued again with the
+EVAL behind it, which costs up to 3 more cycles for each alias hop.
+
+The bench run ``test=latency`` measures six object closes without
+contention at PCLK 80 MHz, listed below.
+
+========= ================= ========================================= ======
+Event     Proving pixel     Case                                      Cycles
+========= ================= ========================================= ======
+0         line 3, x 121     isolated object                           21
+1         line 5, x 1201    isolated object                           22
+2         line 7, x 2047    close at the line end                     22
+3         line 10, x 701    one same-pixel defect child               21
+4         line 12, x 31     isolated object                           21
+5         line 14, x 1601   same-pixel defect and severe children     23
+========= ================= ========================================= ======
+
+The run reports FIGURE close_latency 23 against the target of 24. Only six
+events are measured, so an untried phase of the same cases could reach 24.
+Counted from the table, an object closed at x = 2047 with a defect and a
+severe child proved by the same pixel takes 21.44 + 1 + 2 = 24.44 cycles, or
+25, which is one over the target. The bench's latency case has no such
+object.
 
 6.3 BIST time
 -------------
@@ -538,11 +621,11 @@ reports the measured FIGURE close_latency, which decides.
 March C- has ten operations per address: up(w0), up(r0, w1), up(r1, w0),
 down(r0, w1), down(r1, w0) and up(r0). Over 512 addresses and then over the
 second port that is 2 x 10 x 512 = 10,240 cycles. The 256-word macros act on
-addresses 0 to 255 and idle above. With no traffic the drain ends at once,
-and the entry, the command register stages, the exit and the 16-cycle
-datapath reset add a few tens of cycles. This leaves about 5,700 cycles of
-margin against 16,000. The bench run ``test=bist`` reports the measured
-FIGURE bist_cycles.
+addresses 0 to 255 and idle above. With no traffic the drain needs only its
+16 idle cycles. The bench run ``test=bist`` reports FIGURE bist_cycles 10365,
+so the drain, the entry, the command register stages, the exit, the settle
+cycles and the 16-cycle datapath reset add 125 cycles. This leaves 5,635
+cycles of margin against 16,000.
 
 ===========================================
 7. Memory BIST
@@ -554,18 +637,20 @@ the phases below.
 ============ ==================================================================
 Phase        Action
 ============ ==================================================================
-Stop         Pixel intake stops at the next line end, or at once when no line
-             is in progress.
+Stop         Pixel intake stops at the end of the line in progress when the
+             BIST_START write lands, or at once in the line blanking.
 Drain        The controller waits until the run queues, the dispatch, the three
              labelers, the tree manager, the rule evaluator and the event queue
-             are idle and the event port has sent its last beat.
+             are idle and the event port has sent its last beat, and stay so
+             for 16 consecutive cycles.
 Entry        All MEN pins go low, and BIST_EN rises with MEN low for one
              cycle on either side.
 March        March C- runs through port A and then port B over addresses 0 to
              511. Each collar compares DOUT in the cycle after the read and
              keeps a sticky fail bit.
-Exit         BIST_EN falls under the same MEN rule, and the CLK datapath is
-             reset as by SOFT_RESET.
+Exit         BIST_EN falls under the same MEN rule, the last compares reach
+             the sticky bits in 8 settle cycles, and the CLK datapath is reset
+             as by SOFT_RESET.
 Report       BIST_OBJECTS_LOST and BIST_LINES_LOST are counted, BIST_FAIL and
              BIST_PASS are set, BIST_DONE and IRQ bit 7 are raised, and intake
              restarts at the next LVAL rise.
@@ -578,6 +663,17 @@ March data and that no held operation acts on the tables after the run, and
 the reset after the run starts the labelers with all labels free. A collar
 whose macro is named by BIST_INJECT inverts its expected data, so that macro
 must fail.
+
+BIST_OBJECTS_LOST counts the labeled object regions that have runs on the
+last line taken before the stop. Their closes would be proved on the next
+line, which the run never delivers. The object labeler keeps this count on
+``stat_open_objects``, and the controller samples it as the drain ends.
+
+A BIST_START written while a run is busy is ignored. A SOFT_RESET during the
+drain resets the datapath, and the drain then counts its 16 idle cycles
+again, while the 8,192-cycle limit runs on from the request. A SOFT_RESET
+from the entry to the end of the settle cycles is dropped, because the macros
+are under test and the run ends with the same reset.
 
 ===========================================
 8. Error outcomes
@@ -657,8 +753,7 @@ drive the macros at 115 MHz, and this mode is timed separately.
 Each domain has a reset that can act alone.
 
 * RSTN resets all domains. It asserts asynchronously, and its release is
-  synchronized separately to CLK and to PCLK. The synchronizers are bypassed
-  when TEST_MODE is 1.
+  synchronized separately to CLK and to PCLK.
 * The SPI frame logic is reset asynchronously by RSTN low or CSN high, with no
   SCK synchronizer. SCK is low whenever CSN changes in mode 0, so the first
   SCK edge of a frame always finds the logic out of reset, and a frame works
@@ -669,6 +764,31 @@ Each domain has a reset that can act alone.
   reachable, so a host cannot lock itself out.
 * CAM_EN = 0 holds the PCLK domain alone in reset. It resets to 0, so the
   camera side stays quiet until the host has set up the thresholds.
+
+The reset nets that these sources drive are listed below.
+
+=================== ========================================= =============================================
+Net                 Source                                    Resets
+=================== ========================================= =============================================
+RSTN pad, direct    pad                                       SPI request registers and the read data
+                                                              return on the SCK side
+``frame_reset_n``   RSTN low or CSN high, RSTN alone in test  SPI frame shifter and MISO register
+                    mode
+``clk_rst_n``       RSTN through ``u_clk_reset``              register file, BIST controller, SPI CLK
+                                                              side, ECLK divider, ED and ESTB registers
+``datapath_rst_n``  RSTN, SOFT_RESET or the end of a BIST     the three partitions, pixel input read side,
+                    run, through ``u_datapath_reset``         run coder, dispatch, tree manager, rule
+                                                              evaluator, event queue
+``pclk_rst_n``      RSTN and CAM_EN, through                  PCLK side of the pixel input, FIFO write
+                    ``u_pclk_reset``                          side
+=================== ========================================= =============================================
+
+In test mode (TEST_MODE 1) every asynchronous reset comes from RSTN alone.
+Each reset synchronizer then passes the pad to its stages and its output,
+because its functional input can come from scan flip-flops (the datapath
+hold and CAM_EN) that must not reset anything while they shift. The SPI frame
+logic ignores CSN in test mode, so the scan chains through it do not depend
+on CSN.
 
 A reset of either side of the pixel FIFO resets both pointers through a
 handshake. Writing resumes at the first LVAL rise after both sides are out of
@@ -716,6 +836,14 @@ Across the core, 250 + 1,480 + 450 = 2,180 um leaves 35 um for the gaps
 between the strips and the bands. Down the core, 3 x 520 + 2 x 20 = 1,600 um
 leaves 180 um, which is split between the north and south edges for the
 top-level wiring from the north pads.
+
+The derivation rests on the planned 31,000 cells. Quick synthesis of the RTL
+(Yosys with the kit's typical library, pads and macros left out) gives about
+38,500 cells for all levels with ``RULE_COUNT`` = 4 and 41,100 with 8. Each
+rule costs about 670 cells, so no rule count from 4 to 12 reaches 31,000, and
+``RULE_COUNT`` is set to 4, the count that comes nearest. The flow recomputes
+the band size and the die from the synthesized cell area, so the band and die
+in the table above are the first cut and not the built outline.
 
 10.2 Bands
 ----------
@@ -768,9 +896,15 @@ the top, because the two drops add. At the nominal 1.2 V that is 12 mV and
 
 The CLK tree starts at the north pad and is balanced to the insertion delay
 that each partition's timing view gives at its ``clk`` pin, so that the
-partitions' registers and the top's registers see one arrival. Clock gates
-with a test enable stop each labeler pipeline when it has no work, the rule
-units between evaluations, and the BIST controller outside BIST.
+partitions' registers and the top's registers see one arrival.
+
+Clock gates (``clock_gate``, with a test enable) open the record registers of
+each labeler pipeline only while it moves a record, the rule evaluator's input
+register only when a record arrives, the BIST controller only around a run or
+a soft reset, and each BIST collar only around a run. Every entry of the
+dispatch, stream input, prefetch, operation, close, ``tree_manager``, record
+and event queues has its own gate, opened only in a cycle that loads the
+entry, in place of an enable multiplexer on every bit.
 
 The macro clock pins lead the register leaves by 0.9 to 1.1 ns at the slow
 corner. The lead is needed because the macro inputs have a large hold time.
@@ -835,7 +969,10 @@ common          in, out both         ``clk``, ``rst_n`` (synchronized datapath r
                                      ``rec_count``, ``rec_peak``
 ``stat_``       out     both         one-cycle pulses ``stat_run_dropped``,
                                      ``stat_label_exhausted``, ``stat_saturated``,
-                                     ``stat_idle``, object also ``stat_child_dropped``
+                                     and at the object level ``stat_child_dropped``.
+                                     The level ``stat_idle``. At the object level
+                                     also ``stat_open_objects[8:0]``, the count of
+                                     open labeled object regions
 ``bist_``       in, out both         ``bist_en``, ``bist_op`` (idle, write, read),
                                      ``bist_port``, ``bist_addr[8:0]``, ``bist_data``,
                                      ``bist_clear``, ``bist_inject[3:0]``, and the sticky
