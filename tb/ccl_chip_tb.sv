@@ -12,6 +12,7 @@ module ccl_chip_tb;
   // ==========================================================================
   // sizes
   localparam int  LINE_PIXELS       = 2048;
+  localparam int  MAX_LINE_PIXELS   = 4095;
   localparam int  MAX_LINES         = 1024;
   localparam int  MAX_WORDS         = 4096;
   localparam int  MAX_EVENTS        = 8192;
@@ -31,12 +32,14 @@ module ccl_chip_tb;
   localparam int  SOFT_RESET_WINDOW = 48;
 
   // action kinds of the header
-  localparam int  ACTION_SPI_WRITE  = 1;
-  localparam int  ACTION_SPI_CHECK  = 2;
-  localparam int  ACTION_RSTN_PULSE = 3;
-  localparam int  ACTION_CSN_CUT    = 4;
-  localparam int  ACTION_WAIT_BIST  = 5;
-  localparam int  ACTION_PAUSE      = 6;
+  localparam int  ACTION_SPI_WRITE   = 1;
+  localparam int  ACTION_SPI_CHECK   = 2;
+  localparam int  ACTION_RSTN_PULSE  = 3;
+  localparam int  ACTION_CSN_CUT     = 4;
+  localparam int  ACTION_WAIT_BIST   = 5;
+  localparam int  ACTION_PAUSE       = 6;
+  localparam int  ACTION_LINE_LENGTH = 7;
+  localparam int  ACTION_TEST_FRAME  = 8;
 
   // SPI frame kinds
   localparam logic [2:0] FRAME_WRITE       = 3'd0;
@@ -128,6 +131,7 @@ module ccl_chip_tb;
   int    action_count  = 0;
   int    setup_count   = 0;
   int    event_count   = 0;
+  int    line_length   [0:MAX_LINES-1];
   int    action_line   [0:MAX_WORDS-1];
   int    action_x      [0:MAX_WORDS-1];
   int    action_kind   [0:MAX_WORDS-1];
@@ -186,6 +190,7 @@ module ccl_chip_tb;
     foreach (expected[index])       expected[index]       = '1;
     foreach (counter_checks[index]) counter_checks[index] = '1;
     foreach (line_start_time[index]) line_start_time[index] = -1.0;
+    foreach (line_length[index])     line_length[index]     = LINE_PIXELS;
 
     path = case_path("hdr");
     require_file(path);
@@ -236,7 +241,7 @@ module ccl_chip_tb;
       action_x[index]        = int'(position[15:0]);
       action_kind[index]     = int'(kind[31:0]);
       action_argument[index] = argument[31:0];
-      if (action_kind[index] < ACTION_SPI_WRITE || action_kind[index] > ACTION_PAUSE)
+      if (action_kind[index] < ACTION_SPI_WRITE || action_kind[index] > ACTION_TEST_FRAME)
         fail($sformatf("action %0d has unknown kind %0d", index, action_kind[index]));
       if (action_kind[index] == ACTION_CSN_CUT && action_argument[index][31:24] > 8'd31)
         fail($sformatf("action %0d cuts a frame after %0d bits", index, action_argument[index][31:24]));
@@ -244,6 +249,14 @@ module ccl_chip_tb;
         fail($sformatf("action %0d waits for BIST with argument %08h", index, action_argument[index]));
       if (index > 0 && {action_line[index], action_x[index]} < {action_line[index - 1], action_x[index - 1]})
         fail($sformatf("action %0d is out of order", index));
+      if (action_kind[index] == ACTION_LINE_LENGTH) begin
+        if (action_x[index] != 0 || action_line[index] >= line_count)
+          fail($sformatf("action %0d sets the length of line %0d at x %0d", index, action_line[index],
+                         action_x[index]));
+        if (action_argument[index] < 1 || action_argument[index] > MAX_LINE_PIXELS)
+          fail($sformatf("action %0d sets a line of %0d pixels", index, action_argument[index]));
+        line_length[action_line[index]] = int'(action_argument[index]);
+      end
     end
 
     // writes after reset
@@ -287,10 +300,13 @@ module ccl_chip_tb;
 
   // A bound on the whole run from what the case asks for.
   task automatic set_watchdog();
-    watchdog_ns = $itor(line_count) * $itor(LINE_PIXELS + blanking) * pclk_period * 2.0;
+    watchdog_ns = 0.0;
+    for (int line = 0; line < line_count; line++)
+      watchdog_ns += $itor(line_length[line] + blanking) * pclk_period * 2.0;
     for (int index = 0; index < action_count; index++)
       case (action_kind[index])
         ACTION_RSTN_PULSE : watchdog_ns += $itor(action_argument[index]) * clk_period + 300000.0;
+        ACTION_TEST_FRAME : watchdog_ns += 400000.0;
         ACTION_WAIT_BIST  : watchdog_ns += $itor(BIST_POLL_LIMIT) * clk_period * 1.5;
         ACTION_PAUSE      : watchdog_ns += $itor(action_argument[index]) * clk_period;
         default           : watchdog_ns += 6000.0;
@@ -527,6 +543,41 @@ module ccl_chip_tb;
   int          reset_served    = 0;
   int          reset_cycles    = 0;
   int          reset_action    = 0;
+  bit          reset_in_test   = 1'b0;
+  logic [22:0] test_write      = '0;
+
+  // In test mode the SPI shifter runs on CLK, so a write frame is clocked in
+  // with MOSI moved at each falling edge, straight after RSTN rises.
+  task automatic test_mode_frame(input logic [6:0] address, input logic [15:0] data);
+    logic [31:0] word;
+    logic [15:0] value;
+    real         read_time;
+
+    word = {1'b1, address, 8'h00, data};
+    TEST_MODE = 1'b1;
+    CSN       = 1'b0;
+    repeat (RESET_CYCLES) @(posedge CLK);
+    MOSI = word[31];
+    #(clk_period / 4.0);
+    RSTN = 1'b1;
+    for (int position = 31; position >= 0; position--) begin
+      @(posedge CLK);
+      #(clk_period / 2.0);
+      MOSI = (position > 0) ? word[position - 1] : 1'b0;
+    end
+    repeat (WRITE_SETTLE) @(posedge CLK);
+    #(clk_period / 4.0);
+    CSN = 1'b1;
+    @(posedge CLK);
+    #(clk_period / 4.0);
+    TEST_MODE = 1'b0;
+    @(posedge CLK);
+    #1;
+
+    spi_transfer(FRAME_READ, address, 16'h0000, value, read_time);
+    if (value != (data & readback_mask(address)))
+      fail($sformatf("address %02h reads %04h after a test mode write of %04h", address, value, data));
+  endtask
 
   initial begin : reset_pulser
     wait (bench_started);
@@ -537,7 +588,10 @@ module ccl_chip_tb;
       RSTN = 1'b0;
       irq_enable_copy = 16'h0000;
       repeat (reset_cycles) @(posedge CLK);
-      release_reset();
+      if (reset_in_test)
+        test_mode_frame(test_write[22:16], test_write[15:0]);
+      else
+        release_reset();
       configure();
       reset_served++;
     end
@@ -560,10 +614,19 @@ module ccl_chip_tb;
       ACTION_SPI_CHECK : push_frame(FRAME_CHECK, argument[22:16], argument[15:0], 32, index);
       ACTION_CSN_CUT   : push_frame(FRAME_CUT, argument[22:16], argument[15:0], int'(argument[31:24]), index);
       ACTION_RSTN_PULSE : begin
-        reset_cycles = int'(argument);
-        reset_action = index;
+        reset_cycles  = int'(argument);
+        reset_action  = index;
+        reset_in_test = 1'b0;
         reset_requests++;
       end
+      ACTION_TEST_FRAME : begin
+        reset_cycles  = RESET_CYCLES;
+        reset_action  = index;
+        reset_in_test = 1'b1;
+        test_write    = argument[22:0];
+        reset_requests++;
+      end
+      ACTION_LINE_LENGTH : ;
       ACTION_WAIT_BIST : begin
         bist_hold   = 1'b1;
         bist_expect = argument;
@@ -639,17 +702,20 @@ module ccl_chip_tb;
       LVAL = 1'b1;
       D    = pixels[line * LINE_PIXELS][7:0];
 
-      for (int x = 0; x < LINE_PIXELS; x++) begin
+      // Pixels beyond x = 2047 of a long line are driven as zeros.
+      for (int x = 0; x < line_length[line]; x++) begin
         @(posedge PCLK);
         if (x == 0)
           line_start_time[line] = $realtime;
         start_actions(line, x, action_index);
         #(PIXEL_DELAY);
-        if (x < LINE_PIXELS - 1) begin
-          D = pixels[line * LINE_PIXELS + x + 1][7:0];
-        end else begin
+        if (x == line_length[line] - 1) begin
           LVAL = 1'b0;
           D    = 8'h00;
+        end else if (x < LINE_PIXELS - 1) begin
+          D = pixels[line * LINE_PIXELS + x + 1][7:0];
+        end else begin
+          D = 8'h00;
         end
       end
 
@@ -783,7 +849,7 @@ module ccl_chip_tb;
       if ($isunknown({IRQ, ECLK, ESTB, ED, MISO, SCAN_OUT}))
         fail($sformatf("unknown output: IRQ %b ECLK %b ESTB %b ED %03h MISO %b SCAN_OUT %h",
                        IRQ, ECLK, ESTB, ED, MISO, SCAN_OUT));
-      if (SCAN_OUT != 4'h0)
+      if (!TEST_MODE && SCAN_OUT != 4'h0)
         fail($sformatf("SCAN_OUT %h outside test mode", SCAN_OUT));
 
       // phase of the event port
