@@ -137,25 +137,32 @@ module spi_port
   logic request_seen;
   logic request_taken;
 
+  // ---- Request toggle, tracked through reset ------------------------------
+  // The toggle crossing runs through the CLK reset and only the bus cycle is
+  // held off. SCK is idle while RSTN is low, so request_toggle may keep its
+  // power-up value into the first frame, and a reset copy of it would see
+  // that value as a request.
   sync_2ff #(.WIDTH(1)) u_request_sync (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (1'b1),
     .d     (request_toggle),
     .q     (request_synced)
   );
+
+  always_ff @(posedge clk) begin
+    request_seen <= request_synced;
+  end
 
   assign request_taken = request_synced != request_seen;
 
   // ---- Request into bus cycle ---------------------------------------------
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      request_seen   <= 1'b0;
       bus_write      <= 1'b0;
       bus_read       <= 1'b0;
       bus_address    <= '0;
       bus_write_data <= '0;
     end else begin
-      request_seen <= request_synced;
       bus_write    <= request_taken & request_write;
       bus_read     <= request_taken & ~request_write;
       if (request_taken) begin

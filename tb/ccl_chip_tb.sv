@@ -71,9 +71,9 @@ module ccl_chip_tb;
   // Chip
   // ==========================================================================
   logic        CLK       = 1'b0;
-  logic        RSTN      = 1'b0;
+  logic        RSTN      = 1'b1;
   logic        SCK       = 1'b0;
-  logic        CSN       = 1'b1;
+  logic        CSN       = 1'b0;
   logic        MOSI      = 1'b0;
   logic        PCLK      = 1'b0;
   logic        LVAL      = 1'b0;
@@ -87,6 +87,14 @@ module ccl_chip_tb;
   wire         ESTB;
   wire  [11:0] ED;
   wire  [3:0]  SCAN_OUT;
+
+  // Both resets assert just after time zero, so that the asynchronous
+  // resets of an idle clock domain (SCK) see an edge from any power-up state.
+  initial begin
+    #1;
+    RSTN = 1'b0;
+    CSN  = 1'b1;
+  end
 
   ccl_chip dut (
     .CLK       (CLK),
