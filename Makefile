@@ -139,20 +139,30 @@ $(foreach level,$(PARTITIONS),$(eval $(call gate_rules,$(level))))
 # ============================================================================
 # Hand-off views
 # ============================================================================
-# Each corner's Liberty view is written in a session of its own, because with
-# both corners loaded the fast view gets the slow clock-to-output. The views
-# come from the final database unless VIEW_STAGE and VIEW_SOURCE name an
-# earlier one (place and 3_place, say).
+# The LEF abstract and the Liberty views at slow, typical and fast go to
+# build/LEVEL/views, each corner written in a session of its own. They come
+# from the final database unless VIEW_STAGE and VIEW_SOURCE name an earlier
+# clocked one (cts and 4_cts, say). A placed database has no clock tree, so
+# its views would carry the whole clock net on clk and are refused.
 
-VIEW_STAGE  ?= final
-VIEW_SOURCE ?= 6_final
+VIEW_STAGE   ?= final
+VIEW_SOURCE  ?= 6_final
+VIEW_CORNERS := slow typ fast
 
 define view_rules
 .PHONY: $(1)-views
 $(1)-views: $(1)-$(VIEW_STAGE)
-	for corner in slow fast; do \
-	  $(call orfs,$(1)) do-generate_abstract CORNERS=$$$$corner ABSTRACT_SOURCE=$(VIEW_SOURCE); \
+	@case "$(VIEW_SOURCE)" in [123]_*) echo "views: $(VIEW_SOURCE) has no clock tree"; exit 1;; esac
+	@mkdir -p $(BUILD)/$(1)/views
+	rm -f $(BUILD)/$(1)/views/*.lib $(BUILD)/$(1)/views/*.lef $(BUILD)/$(1)/views/source.txt
+	for corner in $(VIEW_CORNERS); do \
+	  VIEW_SETTINGS=$(BUILD)/$(1)/stamps/settings.tcl VIEW_CORNER=$$$$corner \
+	  VIEW_DB=$(call results,$(1))/$(VIEW_SOURCE).odb VIEW_SDC=flow/lib/views.sdc VIEW_FOLDER=$(BUILD)/$(1)/views \
+	  openroad -no_init -exit -threads $(THREADS) flow/lib/write_views.tcl > $(BUILD)/$(1)/views/$$$$corner.log 2>&1; \
+	  test -s $(BUILD)/$(1)/views/$(1)_$$$$corner.lib; \
 	done
+	test -s $(BUILD)/$(1)/views/$(1).lef
+	echo "$(VIEW_SOURCE)" > $(BUILD)/$(1)/views/source.txt
 endef
 
 $(foreach level,$(PARTITIONS),$(eval $(call view_rules,$(level))))
@@ -160,11 +170,12 @@ $(foreach level,$(PARTITIONS),$(eval $(call view_rules,$(level))))
 # ============================================================================
 # Reports
 # ============================================================================
-# timing-LEVEL reports the slow corner after global and detailed placement,
-# image-LEVEL draws the placed band.
+# timing-LEVEL reports the slow and fast corners after global and detailed
+# placement with ideal clocks, timing-LEVEL-cts the built tree. image-LEVEL
+# draws the placed band and image-LEVEL-routed the final one.
 
 define report_rules
-.PHONY: timing-$(1) image-$(1)
+.PHONY: timing-$(1) timing-$(1)-cts image-$(1) image-$(1)-routed
 timing-$(1): $(1)-place
 	for stage in 3_3_place_gp 3_5_place_dp; do \
 	  REPORT_SETTINGS=$(BUILD)/$(1)/stamps/settings.tcl REPORT_DB=$(call results,$(1))/$$$$stage.odb \
@@ -173,10 +184,22 @@ timing-$(1): $(1)-place
 	  grep -A1 "^worst slack max" $(BUILD)/$(1)/timing_$$$$stage.rpt | sed "s/^/$(1) $$$$stage: /"; \
 	done
 
+timing-$(1)-cts: $(1)-cts
+	REPORT_TREE=1 REPORT_SETTINGS=$(BUILD)/$(1)/stamps/settings.tcl REPORT_DB=$(call results,$(1))/4_cts.odb \
+	  REPORT_SDC=$(call results,$(1))/4_cts.sdc \
+	  openroad -no_init -exit -threads $(THREADS) flow/lib/timing_report.tcl > $(BUILD)/$(1)/timing_4_cts.rpt 2>&1
+	grep -A1 "^worst slack max" $(BUILD)/$(1)/timing_4_cts.rpt | sed "s/^/$(1) 4_cts: /"
+
 image-$(1): $(1)-place
 	QT_QPA_PLATFORM=offscreen IMAGE_DB=$(call results,$(1))/3_place.odb IMAGE_PNG=$(CURDIR)/$(BUILD)/$(1)/$(1)_placed.png \
 	  openroad -no_init -exit flow/lib/layout_image.tcl > $(BUILD)/$(1)/image.log 2>&1
 	test -s $(BUILD)/$(1)/$(1)_placed.png
+
+image-$(1)-routed: $(1)-final
+	QT_QPA_PLATFORM=offscreen IMAGE_ROUTING=1 IMAGE_DB=$(call results,$(1))/6_final.odb \
+	  IMAGE_PNG=$(CURDIR)/$(BUILD)/$(1)/$(1)_routed.png \
+	  openroad -no_init -exit flow/lib/layout_image.tcl > $(BUILD)/$(1)/image_routed.log 2>&1
+	test -s $(BUILD)/$(1)/$(1)_routed.png
 endef
 
 $(foreach level,$(PARTITIONS),$(eval $(call report_rules,$(level))))

@@ -4,10 +4,12 @@ design   = "designs/ccl_chip.json"
 patience = 4
 
 [vars]
-chip   = "build/ccl_chip/results/ihp-sg13g2/ccl_chip/base"
-object = "build/object_labeler/results/ihp-sg13g2/object_labeler/base"
-defect = "build/defect_labeler/results/ihp-sg13g2/defect_labeler/base"
-io     = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib"
+chip          = "build/ccl_chip/results/ihp-sg13g2/ccl_chip/base"
+object        = "build/object_labeler/views"
+defect        = "build/defect_labeler/views"
+object_layout = "build/object_labeler/results/ihp-sg13g2/object_labeler/base"
+defect_layout = "build/defect_labeler/results/ihp-sg13g2/defect_labeler/base"
+io            = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib"
 
 [files]
 synth = "$chip/1_2_yosys.v"
@@ -60,7 +62,7 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 [[macro]]
 name  = "object_labeler"
 lef   = "$object/object_labeler.lef"
-gds   = "$object/6_final.gds"
+gds   = "$object_layout/6_final.gds"
 lib   = { slow = "$object/object_labeler_slow.lib", fast = "$object/object_labeler_fast.lib", typical = "$object/object_labeler_typ.lib" }
 model = ["rtl/labeler_pkg.sv", "rtl/object_labeler.sv", "rtl/object_payload.sv", "rtl/labeler_core.sv",
          "rtl/labeler_close_queue.sv", "rtl/labeler_free_map.sv", "rtl/labeler_memories.sv",
@@ -70,7 +72,7 @@ model = ["rtl/labeler_pkg.sv", "rtl/object_labeler.sv", "rtl/object_payload.sv",
 [[macro]]
 name  = "defect_labeler"
 lef   = "$defect/defect_labeler.lef"
-gds   = "$defect/6_final.gds"
+gds   = "$defect_layout/6_final.gds"
 lib   = { slow = "$defect/defect_labeler_slow.lib", fast = "$defect/defect_labeler_fast.lib", typical = "$defect/defect_labeler_typ.lib" }
 model = ["rtl/labeler_pkg.sv", "rtl/defect_labeler.sv", "rtl/defect_payload.sv", "rtl/labeler_core.sv",
          "rtl/labeler_close_queue.sv", "rtl/labeler_free_map.sv", "rtl/labeler_memories.sv",

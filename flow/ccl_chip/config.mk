@@ -13,10 +13,12 @@ CHIP_FLOW_LIB  := $(CHIP_ROOT)/flow/lib
 # Libraries and corners
 # ============================================================================
 # Each labeler partition enters the top as a hardened block, with the LEF and
-# the slow and fast Liberty views that its own flow writes.
-OBJECT_LABELER_VIEWS ?= $(CHIP_ROOT)/build/object_labeler/results/ihp-sg13g2/object_labeler/base
-DEFECT_LABELER_VIEWS ?= $(CHIP_ROOT)/build/defect_labeler/results/ihp-sg13g2/defect_labeler/base
+# the slow and fast Liberty views that its own flow writes. The early variant
+# runs before any view exists and reads no partition file but its RTL.
+OBJECT_LABELER_VIEWS ?= $(CHIP_ROOT)/build/object_labeler/views
+DEFECT_LABELER_VIEWS ?= $(CHIP_ROOT)/build/defect_labeler/views
 
+ifneq ($(FLOW_VARIANT),early)
 export ADDITIONAL_LEFS      = $(OBJECT_LABELER_VIEWS)/object_labeler.lef \
                               $(DEFECT_LABELER_VIEWS)/defect_labeler.lef
 export ADDITIONAL_SLOW_LIBS = $(OBJECT_LABELER_VIEWS)/object_labeler_slow.lib \
@@ -24,8 +26,9 @@ export ADDITIONAL_SLOW_LIBS = $(OBJECT_LABELER_VIEWS)/object_labeler_slow.lib \
 export ADDITIONAL_FAST_LIBS = $(OBJECT_LABELER_VIEWS)/object_labeler_fast.lib \
                               $(DEFECT_LABELER_VIEWS)/defect_labeler_fast.lib
 export ADDITIONAL_LIBS      = $(ADDITIONAL_SLOW_LIBS)
-export ADDITIONAL_GDS       = $(OBJECT_LABELER_VIEWS)/6_final.gds \
-                              $(DEFECT_LABELER_VIEWS)/6_final.gds
+export ADDITIONAL_GDS       = $(CHIP_ROOT)/build/object_labeler/results/ihp-sg13g2/object_labeler/base/6_final.gds \
+                              $(CHIP_ROOT)/build/defect_labeler/results/ihp-sg13g2/defect_labeler/base/6_final.gds
+endif
 
 export CORNERS         = slow fast
 export LIB_FILES       = $(SLOW_LIB_FILES)
@@ -44,9 +47,23 @@ CHIP_RTL   := $(sort $(addprefix $(CHIP_ROOT)/rtl/,labeler_pkg.sv ccl_pkg.sv ccl
                   $(shell python3 $(CHIP_FLOW_LIB)/design_files.py $(unit) $(CHIP_ROOT)/rtl)))
 endif
 
+# Early variant without views: slang reads each partition's RTL for its port
+# list and keeps the partition a black box. Slang still resolves every module
+# inside it, so the SRAMs come in as Liberty cells.
+ifeq ($(FLOW_VARIANT),early)
+SRAM_LIB_DIR             := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+CHIP_RTL                 += $(shell python3 $(CHIP_FLOW_LIB)/design_files.py object_labeler $(CHIP_ROOT)/rtl) \
+                            $(shell python3 $(CHIP_FLOW_LIB)/design_files.py defect_labeler $(CHIP_ROOT)/rtl)
+CHIP_RTL                 := $(sort $(CHIP_RTL))
+export SYNTH_BLACKBOXES     = object_labeler defect_labeler
+export ADDITIONAL_SLOW_LIBS = $(SRAM_LIB_DIR)/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib \
+                              $(SRAM_LIB_DIR)/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+export ADDITIONAL_LIBS      = $(ADDITIONAL_SLOW_LIBS)
+endif
+
 export VERILOG_FILES          = $(CHIP_RTL)
 export SYNTH_HDL_FRONTEND     = slang
-export SDC_FILE               = $(CHIP_FLOW_DIR)/func.sdc
+export SDC_FILE               = $(CHIP_FLOW_DIR)/flow.sdc
 export ABC_CLOCK_PERIOD_IN_PS = 8696
 export ABC_AREA               = 1
 export REMOVE_ABC_BUFFERS     = 1
@@ -64,15 +81,15 @@ export DONT_BUFFER_PORTS = 1
 # ============================================================================
 # Floorplan
 # ============================================================================
-# The core holds the three bands of 1480.32 x 737.10 um stacked with 40 um
-# channels, a west strip of 230 um and an east strip of 330 um, each 10 um
-# clear of the bands. Standard cells of all levels (1.20 mm2 at the first
-# synthesis) and the twelve SRAMs (1.318 mm2) then fill 52% of its 4.845 mm2.
-# The core starts about 360 um inside the die: 140 um of bond pad and seal
-# ring offset, 180 um of pad and 40 um for the core ring. Its corners lie on
-# the 0.48 x 3.78 um site grid.
-export DIE_AREA            = 0 0 2781 3075
-export CORE_AREA           = 360 362.88 2420.64 2714.04
+# The core holds the three bands of 1480.32 x 589.68 um stacked with 40 um
+# channels and centred, with a west strip of 240 um and an east strip of
+# 340 um. Standard cells of all levels after scan replacement (0.98 mm2) and
+# the twelve SRAMs (1.318 mm2) fill 51.6% of its 2060.64 x 2162.16 um. The
+# core starts about 360 um inside the die: 140 um of bond pad and seal ring
+# offset, 180 um of pad and 40 um for the core ring. Its corners lie on the
+# 0.48 x 3.78 um site grid, and the die is 2781 x 2886 um (1.04:1).
+export DIE_AREA            = 0 0 2781 2886
+export CORE_AREA           = 360 362.88 2420.64 2525.04
 
 export FOOTPRINT_TCL       = $(CHIP_FLOW_DIR)/pads.tcl
 export MAKE_TRACKS         = $(CHIP_FLOW_LIB)/tracks.tcl
@@ -90,6 +107,7 @@ export PLACE_DENSITY          = 0.60
 export GPL_TIMING_DRIVEN      = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL  = $(CHIP_FLOW_DIR)/place.tcl
+export CHIP_SCAN_STITCH_TCL   = $(CHIP_FLOW_DIR)/scan_stitch.tcl
 
 # ============================================================================
 # Clock tree and repair
@@ -97,8 +115,11 @@ export POST_GLOBAL_PLACE_TCL  = $(CHIP_FLOW_DIR)/place.tcl
 export CTS_CLUSTER_SIZE       = 8
 export CTS_BUF_DISTANCE       = 100
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(CHIP_FLOW_DIR)/band_clock_split.tcl
 export POST_CTS_TCL           = $(CHIP_FLOW_DIR)/cts.tcl
-export CHIP_SDC_FILE          = $(CHIP_FLOW_DIR)/func.sdc
+export CHIP_BAND_CLOCK_TCL    = $(CHIP_FLOW_DIR)/band_clock.tcl
+export CHIP_SDC_FILE          = $(CHIP_FLOW_DIR)/flow.sdc
+export CHIP_FUNC_SDC          = $(CHIP_FLOW_DIR)/func.sdc
 export HOLD_SLACK_MARGIN      = 0.05
 export SETUP_SLACK_MARGIN     = 0.0
 export SKIP_REPORT_METRICS   ?= 1
@@ -108,4 +129,4 @@ export SKIP_REPORT_METRICS   ?= 1
 # ============================================================================
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
-export FASTROUTE_TCL     = $(CHIP_FLOW_LIB)/fastroute.tcl
+export FASTROUTE_TCL     = $(CHIP_FLOW_DIR)/fastroute.tcl

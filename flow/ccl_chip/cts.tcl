@@ -1,6 +1,8 @@
 # ============================================================================
-# cts.tcl : port budgets on the built tree, then repair
+# cts.tcl : band clock trunk, port budgets and repair on the built tree
 # ============================================================================
+
+source $::env(CHIP_BAND_CLOCK_TCL)
 
 # The constraints are read again once the tree exists, so that every port
 # delay counts from the mean clock arrival at its registers.
@@ -10,4 +12,17 @@ estimate_parasitics -placement
 
 repair_timing_helper
 detailed_placement
+estimate_parasitics -placement
+
+# Hold buffers and legalization slow some setup paths again, so setup gets a
+# second round and hold is checked once more after it.
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100
+detailed_placement
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+detailed_placement
 check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+report_leads repaired

@@ -71,6 +71,24 @@ foreach name $bands {
 }
 
 # ----------------------------------------------------------------------------
+# Channels
+# ----------------------------------------------------------------------------
+# Global placement would fill the channels between the bands with strip
+# logic, whose nets then cross the bands, which have no routing capacity
+# below TopMetal1. A soft blockage over each channel keeps the global placer
+# out and still lets the clock trunk, lockup latches and repair buffers in.
+set channels 0
+for {set index 0} {$index < [llength $bands] - 1} {incr index} {
+  set upper [[$block findInst [lindex $bands $index]] getBBox]
+  set lower [[$block findInst [lindex $bands [expr {$index + 1}]]] getBBox]
+  set blockage [odb::dbBlockage_create $block \
+    [$upper xMin] [$lower yMax] [$upper xMax] [$upper yMin]]
+  $blockage setSoft
+  incr channels
+}
+puts "Channels: $channels held free of global placement"
+
+# ----------------------------------------------------------------------------
 # Flow macro placer
 # ----------------------------------------------------------------------------
 # The flow runs its macro placer after this script. It counts the pad ring as

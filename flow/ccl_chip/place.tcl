@@ -1,6 +1,10 @@
 # ============================================================================
-# place.tcl : unit placement against the planned strips
+# place.tcl : scan chains and unit placement against the strips
 # ============================================================================
+
+# The chains are stitched once every flip-flop has its global placement, and
+# the detailed placer then legalizes the lockup latches and gates.
+source $::env(CHIP_SCAN_STITCH_TCL)
 
 # The units are not held in regions. The global placer charges every fixed
 # band to every region and diverges, and the detailed placer keeps all other

@@ -11,3 +11,19 @@ foreach unit {
   select -assert-min 1 "${unit}\$*"
   setattr -mod -set keep_hierarchy 1 "${unit}\$*"
 }
+
+# In the early variant the partitions are black boxes from their RTL. They
+# carry no Liberty area, which the hierarchy pass needs as a cost. Slang also
+# copies their local parameters onto each instance, which the timer's netlist
+# reader rejects, so those are removed.
+if {[info exists ::env(SYNTH_BLACKBOXES)]} {
+  foreach partition $::env(SYNTH_BLACKBOXES) {
+    select -assert-mod-count 1 "=$partition"
+    setattr -mod -set gate_cost_equivalent 1 "=$partition"
+
+    set header [tee -q -s result.string dump -m -n "=$partition"]
+    foreach {line name} [regexp -all -inline -line {^\s*parameter \\(\S+)} $header] {
+      setparam -unset $name "t:$partition"
+    }
+  }
+}

@@ -2,16 +2,33 @@
 # timing.tcl : one corner's timing of the placed or clocked top
 # ============================================================================
 
-source $::env(SCRIPTS_DIR)/load.tcl
-load_design $::env(STAGE_DB).odb $::env(STAGE_DB).sdc
-
-# After the tree, the port budgets count from this corner's mean arrival.
-if {[string match 4_* $::env(STAGE_DB)]} {
+# The stage's own constraints are the flow's, which leave SCAN_EN free and
+# the event port out, so the mode's own ones (func unless CHIP_MODE_SDC names
+# another) are read in their place. After the tree, the port budgets count
+# from this corner's mean arrival.
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/$::env(STAGE_DB).odb
+if {[regexp {^[45]_} $::env(STAGE_DB)]} {
   set ::clock_tree_built 1
-  read_sdc $::env(CHIP_SDC_FILE)
+}
+if {[info exists ::env(CHIP_MODE_SDC)]} {
+  read_sdc $::env(CHIP_MODE_SDC)
+} else {
+  read_sdc $::env(CHIP_FUNC_SDC)
+}
+if {[regexp {^[45]_} $::env(STAGE_DB)]} {
   set_propagated_clock [all_clocks]
 }
-estimate_parasitics -placement
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# At global route the parasitics come from the routing guides.
+if {[string match 5_* $::env(STAGE_DB)]} {
+  read_guides $::env(RESULTS_DIR)/route.guide
+  estimate_parasitics -global_routing
+} else {
+  estimate_parasitics -placement
+}
 
 # ----------------------------------------------------------------------------
 # Summary
@@ -30,5 +47,7 @@ report_checks -path_delay min -format slack_only
 report_checks -path_delay max -slack_max 0.0 -group_path_count 200 -endpoint_path_count 1 -format end
 report_checks -path_delay min -slack_max 0.0 -group_path_count 50 -endpoint_path_count 1 -format end
 report_checks -path_delay max -group_path_count 3 -fields {fanout cap slew} -digits 3
-report_checks -path_delay max -to [get_ports {ED[*] ESTB}] -format end -group_path_count 13
-report_checks -path_delay min -to [get_ports {ED[*] ESTB}] -format end -group_path_count 13
+if {![info exists ::env(CHIP_MODE_SDC)]} {
+  report_checks -path_delay max -to [get_ports {ED[*] ESTB}] -format end -group_path_count 13
+  report_checks -path_delay min -to [get_ports {ED[*] ESTB}] -format end -group_path_count 13
+}

@@ -46,6 +46,48 @@ foreach inst [$block getInsts] {
 }
 odb::dbNet_destroy $old
 
+# ---- Clock fanout ----------------------------------------------------------
+
+# The tree builder can leave a small gated branch with more than eight sinks
+# on one buffer, beyond the kit's fanout limit of 8. The sinks of such a net
+# are split west to east among new buffers of eight sinks each.
+set split 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend sinks [list $x $y $iterm]
+    }
+  }
+  if {[llength $sinks] <= 8} {
+    continue
+  }
+  set sinks [lsort -integer -index 0 $sinks]
+  for {set first 0} {$first < [llength $sinks]} {incr first 8} {
+    set group [lrange $sinks $first [expr {$first + 7}]]
+    set branch [odb::dbNet_create $block "[$net getName]_split_$first"]
+    $branch setSigType CLOCK
+    set x 0
+    set y 0
+    foreach sink $group {
+      lassign $sink sink_x sink_y iterm
+      $iterm disconnect
+      $iterm connect $branch
+      incr x $sink_x
+      incr y $sink_y
+    }
+    cts_buffer "[$net getName]_split_buffer_$first" sg13g2_buf_8 $net $branch \
+      [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+  }
+  puts "clock fanout: [$net getName] split, [llength $sinks] sinks"
+  incr split
+}
+puts "clock fanout: $split nets split"
+
 # ---- Port budgets ----------------------------------------------------------
 
 # Port delays count from the registers' mean clock arrival, which exists only
@@ -74,21 +116,10 @@ proc macro_lead {} {
   return [expr {1e9 * ([mean_arrival $registers slow] - [mean_arrival $macros slow])}]
 }
 
-# The lead must lie between 0.9 and 1.1 ns at the slow corner. A short lead
-# gets a delay cell ahead of the register tree, a long one on the trunk.
-for {set round 0} {$round < 4} {incr round} {
-  set lead [macro_lead]
-  puts [format "macro clock: lead %.3f ns at the slow corner" $lead]
-  if {$lead >= 0.9 && $lead <= 1.1} {
-    break
-  }
-  if {$lead < 0.9} {
-    set driven $port_net
-    set name "register_clock_delay_$round"
-  } else {
-    set driven $trunk
-    set name "macro_clock_delay_$round"
-  }
+# Moves the loads of one clock net behind a new cell of the given master and
+# returns the cell. The macro trunk root stays on the port net.
+proc insert_delay {driven name master location} {
+  set block   [ord::get_db_block]
   set delayed [odb::dbNet_create $block "${name}_net"]
   $delayed setSigType CLOCK
   foreach iterm [$driven getITerms] {
@@ -97,9 +128,68 @@ for {set round 0} {$round < 4} {incr round} {
       $iterm connect $delayed
     }
   }
-  cts_buffer $name sg13g2_dlygate4sd3_1 $driven $delayed [$pin_box xMin] [expr {[$pin_box yMin] - 60 * $dbu}]
+  set inst [cts_buffer $name $master $driven $delayed {*}$location]
+  estimate_parasitics -placement
+  return $inst
+}
+
+proc remove_delay {inst} {
+  set driven  [[$inst findITerm A] getNet]
+  set delayed [[$inst findITerm X] getNet]
+  odb::dbInst_destroy $inst
+  foreach iterm [$delayed getITerms] {
+    $iterm disconnect
+    $iterm connect $driven
+  }
+  odb::dbNet_destroy $delayed
   estimate_parasitics -placement
 }
+
+# The lead must lie between 0.9 and 1.1 ns at the slow corner, and it is
+# trimmed towards 1.0 ns so that the later repair moves it less than the
+# margin. A short lead gets a cell ahead of the register tree, a long one a
+# cell on the macro trunk. Each candidate is tried in place and the one that
+# lands nearest 1.0 ns is kept, because the delay of a cell at either root
+# depends mostly on the load and slew it leaves there (a buf_1 ahead of the
+# register tree adds 0.6 ns).
+proc trim_lead {tag port_net trunk location} {
+  set lead_cells {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1
+                  sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+  for {set round 0} {$round < 3} {incr round} {
+    set lead [macro_lead]
+    puts [format "macro clock: lead %.3f ns at the slow corner (%s)" $lead $tag]
+    if {abs($lead - 1.0) <= 0.05} {
+      return
+    }
+    if {$lead < 1.0} {
+      set driven $port_net
+      set name "register_clock_delay_${tag}_$round"
+    } else {
+      set driven $trunk
+      set name "macro_clock_delay_${tag}_$round"
+    }
+    set best ""
+    set best_error [expr {abs($lead - 1.0)}]
+    foreach master $lead_cells {
+      set trial [insert_delay $driven "${name}_trial" $master $location]
+      set trial_lead [macro_lead]
+      remove_delay $trial
+      puts [format "macro clock: %s would give %.3f ns" $master $trial_lead]
+      if {abs($trial_lead - 1.0) < $best_error} {
+        set best $master
+        set best_error [expr {abs($trial_lead - 1.0)}]
+      }
+    }
+    if {$best eq ""} {
+      return
+    }
+    insert_delay $driven $name $best $location
+    puts "macro clock: $name is $best"
+  }
+}
+
+set delay_location [list [$pin_box xMin] [expr {[$pin_box yMin] - 60 * $dbu}]]
+trim_lead tree $port_net $trunk $delay_location
 
 # ---- Repair ----------------------------------------------------------------
 
@@ -110,6 +200,23 @@ detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 
-puts [format "macro clock: final lead %.3f ns at the slow corner" [macro_lead]]
+# Repair resizes registers and so moves their clock arrival. A lead that has
+# left 0.95 to 1.05 ns is trimmed once more and hold is repaired again.
+set lead [macro_lead]
+if {abs($lead - 1.0) > 0.05} {
+  trim_lead repair $port_net $trunk $delay_location
+  detailed_placement
+  estimate_parasitics -placement
+  repair_timing_helper
+  detailed_placement
+  check_placement -verbose
+  estimate_parasitics -placement
+}
+
+set lead [macro_lead]
+puts [format "macro clock: final lead %.3f ns at the slow corner" $lead]
 report_worst_slack -max
 report_worst_slack -min
+if {$lead < 0.9 || $lead > 1.1} {
+  error [format "macro clock: lead %.3f ns lies outside 0.9 to 1.1 ns" $lead]
+}

@@ -20,6 +20,12 @@ proc draw_band {} {
   gui::set_display_controls "Misc/Instances/Blockages" visible true
   gui::set_display_controls "Misc/Scale bar" visible true
 
+  # A routed band also shows its signal wiring
+  if {[info exists ::env(IMAGE_ROUTING)]} {
+    gui::set_display_controls "Shape Types/Routing/*" visible true
+    gui::set_display_controls "Nets/Signal" visible true
+  }
+
   # About one micron per pixel
   set width [ord::dbu_to_microns [[[ord::get_db_block] getBBox] getDX]]
   save_image -resolution [expr {$width / 1600.0}] $::env(IMAGE_PNG)

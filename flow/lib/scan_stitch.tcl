@@ -94,4 +94,76 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   puts "scan: chain $chain [llength $members] flip-flops, [$head getName] to [$previous getName]"
 }
 
+# ---- Enable tree -----------------------------------------------------------
+
+# The functional modes hold scan_en at 0 by case analysis, so neither port
+# buffering nor repair_design touches its net, which reaches every scan
+# flip-flop. It gets a port buffer and a tree of its own instead, in which
+# every net drives at most eight pins. Each level cuts its pins into as few
+# strips across the longer side as the levels below can carry, and each strip
+# gets a buffer at its centre.
+proc enable_buffer {input output x y} {
+  set name "scan_enable_buffer_$::enable_count"
+  incr ::enable_count
+  set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster sg13g2_buf_4] $name]
+  [$inst findITerm A] connect $input
+  [$inst findITerm X] connect $output
+  $inst setLocation [expr {round($x)}] [expr {round($y)}]
+  $inst setPlacementStatus PLACED
+}
+
+proc enable_tree {net pins} {
+  set count [llength $pins]
+  if {$count <= 8} {
+    foreach pin $pins {
+      [lindex $pin 2] connect $net
+    }
+    return
+  }
+  set below 8
+  while {8 * $below < $count} {
+    set below [expr {8 * $below}]
+  }
+  set strips [expr {($count + $below - 1) / $below}]
+  set size   [expr {($count + $strips - 1) / $strips}]
+
+  set xs {}
+  set ys {}
+  foreach pin $pins {
+    lappend xs [lindex $pin 0]
+    lappend ys [lindex $pin 1]
+  }
+  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set pins   [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $pins]
+
+  for {set first 0} {$first < $count} {incr first $size} {
+    set strip [lrange $pins $first [expr {$first + $size - 1}]]
+    set x 0
+    set y 0
+    foreach pin $strip {
+      incr x [lindex $pin 0]
+      incr y [lindex $pin 1]
+    }
+    set branch [odb::dbNet_create [ord::get_db_block] "scan_enable_$::enable_count"]
+    enable_buffer $net $branch [expr {$x / [llength $strip]}] [expr {$y / [llength $strip]}]
+    enable_tree $branch $strip
+  }
+}
+
+set enable_net [[$block findBTerm scan_en] getNet]
+set enable_pins {}
+foreach iterm [$enable_net getITerms] {
+  lassign [$iterm getAvgXY] found x y
+  lappend enable_pins [list $x $y $iterm]
+  $iterm disconnect
+}
+
+set ::enable_count 0
+set enable_root [odb::dbNet_create $block scan_enable_root]
+set enable_box  [[lindex [[$block findBTerm scan_en] getBPins] 0] getBBox]
+enable_buffer $enable_net $enable_root [$enable_box xMin] [expr {[$enable_box yMin] - 10 * [$block getDbUnitsPerMicron]}]
+enable_tree $enable_root $enable_pins
+puts "scan: scan_en reaches [llength $enable_pins] pins through $::enable_count buffers"
+
 estimate_parasitics -placement

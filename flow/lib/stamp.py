@@ -5,9 +5,11 @@
 """Write the hash of a stage's inputs to its stamp file, only when it changed.
 
 A stage reads the ORFS variables that variables.yaml gives it, and the
-project's own variables of the ruled config.mk section for that stage. The
-hash covers their values, the project files that they name, the files that
-those name in turn, and the previous stage's stamp.
+project's own variables of the ruled config.mk section for that stage, or of
+every stage when config.mk sets them outside such a section. Other variables
+of the environment, such as a report's settings on make's command line, are
+left out. The hash covers their values, the project files that they name, the
+files that those name in turn, and the previous stage's stamp.
 """
 import argparse
 import hashlib
@@ -28,6 +30,7 @@ SECTION_STAGES = {
     "Clock tree and repair": ["cts"],
     "Routing": ["grt", "route"],
     "Finishing": ["final"],
+    "Checks": [],
 }
 VOLATILE = re.compile(r"^(RESULTS_(ODB|GDS|OAS|V|DEF)|NUM_CORES)$")
 REFERENCE = re.compile(r"([\w.-]+\.(?:tcl|sdc|py|mk))")
@@ -43,7 +46,7 @@ def config_sections(config):
             current = SECTION_STAGES[title]
             continue
         match = re.match(r"^(?:export\s+)?([A-Z_][A-Z0-9_]*)\s*[:?+]?=", line)
-        if match and current is not None:
+        if match:
             stages[match.group(1)] = current
     return stages
 
@@ -96,10 +99,16 @@ def main():
     for name in sorted(values):
         if VOLATILE.match(name):
             continue
-        stages = known.get(name, {}).get("stages") if name in known else sections.get(name)
-        if stages and "All stages" not in stages and args.stage not in stages:
+        if name in known:
+            stages = known[name].get("stages")
+        elif name in sections:
+            stages = sections[name]
+        else:
             continue
-        digest.update(f"{name}={values[name]}\n".encode())
+        if stages is not None and "All stages" not in stages and args.stage not in stages:
+            continue
+        # A clone elsewhere (CI's, say) shares build/ and must hash alike.
+        digest.update(f"{name}={values[name]}\n".replace(str(root), ".").encode())
         project_files(values[name], root, files, pathlib.Path(args.config).resolve())
     for path in sorted(files):
         digest.update(f"file {path.relative_to(root)}\n".encode())

@@ -38,9 +38,9 @@ export ABC_AREA               = 1
 # ============================================================================
 # Floorplan
 # ============================================================================
-# A band of 3084 sites by 195 rows, so core and die coincide on the row grid.
+# A band of 3084 sites by 156 rows, so core and die coincide on the row grid.
 export BAND_WIDTH       = 1480.32
-export BAND_HEIGHT      = 737.10
+export BAND_HEIGHT      = 589.68
 export DIE_AREA         = 0 0 $(BAND_WIDTH) $(BAND_HEIGHT)
 export CORE_AREA        = $(DIE_AREA)
 export BAND_WEST_GAP    = 20.0
@@ -49,7 +49,6 @@ export BAND_MACRO_HALO  = 10.0
 export BAND_MOUTH       = 15.0
 export BAND_RUN_BUFFER  = RM_IHPSG13_2P_512x32*
 export BAND_NODE_TABLE  = RM_IHPSG13_2P_256x32*
-export BAND_UTILIZATION = 40 65
 export BAND_WEST_PORTS  = run_*
 export BAND_EAST_PORTS  = close_* prog_* fold_* rec_* stat_* bist_*
 export BAND_NORTH_PORTS = clk rst_n test_mode scan_en scan_in*
@@ -71,9 +70,16 @@ export TAPCELL_TCL           = $(FLOW_LIB)/band_rows.tcl
 # ============================================================================
 # Placement
 # ============================================================================
-export PLACE_DENSITY         = 0.65
+export PLACE_DENSITY         = 0.70
 export POST_GLOBAL_PLACE_TCL = $(FLOW_LIB)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_LIB)/check_placed.tcl
+
+# Sign-off extracts the slow corner with 12% more capacitance than the flow
+# estimates, and with margins of 20% the SRAM data pins still read 4% over
+# their limits (0.595 ns slew at DIN, 64 fF at DOUT). Repair keeps 35% below
+# the slew limits and 30% below the capacitance limits.
+export CAP_MARGIN            = 30
+export SLEW_MARGIN           = 35
 
 # ============================================================================
 # Clock tree and repair
@@ -85,4 +91,18 @@ export PRE_CTS_TCL            = $(FLOW_LIB)/macro_clock_split.tcl
 export POST_CTS_TCL           = $(FLOW_LIB)/band_cts.tcl
 export FLOW_SDC               = $(SDC_FILE)
 export HOLD_SLACK_MARGIN      = 0.05
-export SETUP_SLACK_MARGIN     = 0.0
+# Sign-off reads setup 0.35 to 0.5 ns worse than the flow's estimates, so
+# setup is repaired to 0.55 ns above zero.
+export SETUP_SLACK_MARGIN     = 0.55
+
+# ============================================================================
+# Routing
+# ============================================================================
+# Fillers are the plain fill cells. The kit's decap cells, placed as fillers
+# after detailed routing, are not clean.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+
+# ============================================================================
+# Checks
+# ============================================================================
+export BAND_UTILIZATION = 50 60

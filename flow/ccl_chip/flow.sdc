@@ -1,0 +1,23 @@
+# ============================================================================
+# flow.sdc : functional constraints as the flow repairs against them
+# ============================================================================
+
+source flow/ccl_chip/func.sdc
+
+# The flow repairs with SCAN_EN left free, so that hold repair also covers
+# each scan flip-flop's path from its neighbour in the chain.
+unset_case_analysis [get_ports SCAN_EN]
+
+# With the slow and fast corners loaded together, the forwarded ECLK takes
+# the fast latency against slow data and the event outputs read about 3 ns
+# short, which stalls setup repair. The flow leaves them out, and they are
+# timed one corner at a time by timing.tcl and at sign-off by func.sdc.
+set_false_path -to [get_ports {ED[*] ESTB}]
+
+# In test mode the reset synchronizers are bypassed, and RSTN drives every
+# reset tree directly within the 8.696 ns bound of the shift constraints.
+# The flow repairs with test mode off, where those trees hang off the
+# synchronizers, so it holds each tree to 5 ns here to leave room for the
+# path from the RSTN pad to the bypass.
+set_max_delay 5.0 -ignore_clock_latency -from [get_cells *_reset.stage_last*] \
+  -to [get_pins -hierarchical */RESET_B]
