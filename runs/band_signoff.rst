@@ -74,3 +74,54 @@ pins still exceed their limits by at most 4%:
 The first line is the object band's and the others the defect band's. The
 margins were therefore raised once more, to 0.55 ns for setup, 35% for slew
 and 30% for capacitance (flow-11).
+
+4. Results of flow-11
+=====================
+
+With the wider margins both bands meet every timing and electrical check of
+the sign-off run in all three modes and all three corners. Repair after the
+tree reached +0.51 ns at the object level against the 0.55 ns it aimed at,
+and sign-off read +0.19 ns.
+
+Slack below is the flow's own at each stage and sign-off's at the end, setup
+at the slow corner and hold at the fast one. Overflow is that of the global
+router, and area is the cell area without the macros.
+
+The stages of both bands are listed below.
+
+=============== ============== ========= ========= ========= ======== ===== ========== ============
+Level           Stage          WNS (ns)  TNS (ns)  Hold (ns) Overflow DRC   Area (um2) Utilization
+=============== ============== ========= ========= ========= ======== ===== ========== ============
+object_labeler  det. placement n/a       n/a       n/a       n/a      n/a   245,410    56.6%
+object_labeler  clock tree     +0.51     0.00      +0.05     n/a      n/a   272,554    62.9%
+object_labeler  global route   +0.56     0.00      >= +0.05  0        n/a   274,198    63.3%
+object_labeler  final          +0.49     0.00      >= +0.05  0        0     274,214    63.3%
+object_labeler  sign-off       +0.190    0.00      +0.033    0        0     274,210    63.3%
+defect_labeler  det. placement n/a       n/a       n/a       n/a      n/a   214,776    49.5%
+defect_labeler  clock tree     +0.58     0.00      +0.06     n/a      n/a   237,409    54.8%
+defect_labeler  global route   +0.54     0.00      >= +0.05  0        n/a   238,487    55.0%
+defect_labeler  final          +0.82     0.00      >= +0.05  0        0     238,503    55.0%
+defect_labeler  sign-off       +0.511    0.00      +0.050    0        0     238,500    55.0%
+=============== ============== ========= ========= ========= ======== ===== ========== ============
+
+The slow-corner macro clock lead is 1.063 ns at the object level and
+1.049 ns at the defect level after repair. Detailed routing ended with no
+violation in 12 and 10 minutes. The sign-off checks of placement, routing,
+antennas, the grid, static drop, DRC, LVS, equivalence, crossings and the
+bench pass at both levels. The timing views for the top were written again
+from the final databases, with their extracted parasitics. Pictures of the
+routed bands are ``build/LEVEL/LEVEL_routed.png``.
+
+5. What remains
+===============
+
+In the runs of flow-09 to flow-11, gate simulation failed from one of its four
+starts (seed1) in every run: the bench read 0000 from THRESH_OBJECT right
+after a datapath reset that this start brought at 29 us and the others at
+411 us. The top's SPI request tracking and the bench's resets were changed
+after those runs, and the recorded run of the flow-11 databases
+(``--record``) passes gate simulation from every start at both levels. Its
+verdict is open on the mutant runs alone, which catch 70% (object) and 57%
+(defect) of the drawn mutants against 85%, and which stand in
+``signoff/pending`` with their survivors. Hold at the fast corner is
++0.033 ns at the object level, close to zero.

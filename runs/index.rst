@@ -3,9 +3,11 @@ Run table
 =========
 
 Each row is one run that decided something. Slack is at the slow corner with
-ideal clocks unless the stage says otherwise. Overflow is the global placer's
-final overflow, area is the standard cell area, and utilization is that area
-over the band outside the macros.
+ideal clocks unless the stage says otherwise. From the clock tree on, clocks
+are propagated and hold is at the fast corner. Overflow is the global
+placer's final overflow up to placement and the global router's after it,
+area is the standard cell area, and utilization is that area over the band
+outside the macros.
 
 The runs of the labeler partitions are listed below.
 
@@ -21,4 +23,16 @@ flow-03      defect_labeler detailed pl.  -0.65     -26.30    -0.670    0.193   
 flow-04      object_labeler clock tree    +0.01     0.00      +0.05     n/a      n/a   366,705 (56%)  macro_clock_lead.rst
 flow-04      defect_labeler clock tree    +0.01     0.00      +0.04     n/a      n/a   317,825 (49%)  macro_clock_lead.rst
 flow-05      object_labeler global route  -0.039    -0.32     +0.053    0        n/a   n/a            macro_clock_lead.rst
+flow-06      object_labeler detailed pl.  +0.62     0.00      -0.65     0.193    n/a   239,607 (55%)  band_floorplan.rst
+flow-06      defect_labeler detailed pl.  +0.69     0.00      -0.62     0.194    n/a   209,537 (48%)  band_floorplan.rst
+flow-07      object_labeler clock tree    +0.01     0.00      +0.05     n/a      n/a   266,673 (62%)  band_clock_route.rst
+flow-07      defect_labeler clock tree    +0.27     0.00      +0.05     n/a      n/a   232,359 (54%)  band_clock_route.rst
+flow-08      object_labeler global route  +0.07     0.00      >= +0.05  0        n/a   267,590 (62%)  band_clock_route.rst
+flow-08      defect_labeler global route  +0.06     0.00      >= +0.05  0        n/a   232,798 (54%)  band_clock_route.rst
+flow-09      object_labeler sign-off      -0.466    -3.78     +0.045    0        0     267,590 (62%)  band_signoff.rst
+flow-09      defect_labeler sign-off      -0.292    -2.33     +0.047    0        0     232,820 (54%)  band_signoff.rst
+flow-10      object_labeler sign-off      -0.024    -0.06     +0.045    0        0     272,830 (63%)  band_signoff.rst
+flow-10      defect_labeler sign-off      +0.372    0.00      +0.046    0        0     237,230 (55%)  band_signoff.rst
+flow-11      object_labeler sign-off      +0.190    0.00      +0.033    0        0     274,210 (63%)  band_signoff.rst
+flow-11      defect_labeler sign-off      +0.511    0.00      +0.050    0        0     238,500 (55%)  band_signoff.rst
 ============ ============== ============= ========= ========= ========= ======== ===== ============== =========================
