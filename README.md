@@ -8,8 +8,9 @@ leaves the east pads as a two-beat event with its x-extent. A mode 0 SPI port se
 and runs a March C- memory BIST over all twelve two-port SRAMs. The chip has three levels: the top `ccl_chip` with the
 pad ring, and the hardened labeler partitions `object_labeler` (u_object) and `defect_labeler` (u_defect, u_severe).
 
-The chip is not signed off. Every level is placed on its designed floorplan at 115 MHz, both partitions are routed to
-GDS, and the top is placed and clocked but not yet routed. What is open is listed in `signoff/pending` and below.
+The chip is not signed off. Every level is placed on its designed floorplan at 115 MHz. Both partitions are routed to
+GDS and their whole sign-off runs end SIGNOFF OPEN with mutant coverage the only miss (flow-11). The top is placed and
+clocked but not yet routed. What is open is listed in `signoff/pending` and below.
 
 ![ccl_chip at global route](doc/images/ccl_chip.png)
 
@@ -21,13 +22,13 @@ figures come from `signoff run signoff/ccl_chip.toml --only design,bench` at com
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, slow corner (1.08 V, 125 C) | 115 MHz (8.696 ns) in every mode | object_labeler +0.62 ns, defect_labeler +0.69 ns placed; routed and extracted: object_labeler -0.024 ns at four endpoints, defect_labeler met in every mode and corner; ccl_chip 0.00 ns after the clock tree | flow-06, flow-10, top-05 |
-| Hold, fast corner | no violation | object_labeler +0.045 ns, defect_labeler +0.047 ns (extracted); ccl_chip +0.05 ns after the clock tree | flow-09, top-05 |
+| Clock, slow corner (1.08 V, 125 C) | 115 MHz (8.696 ns) in every mode | object_labeler +0.62 ns, defect_labeler +0.69 ns placed; routed and extracted, every mode: object_labeler +0.190 ns, defect_labeler +0.511 ns; ccl_chip 0.00 ns after the clock tree | flow-06, flow-11, top-05 |
+| Hold, fast corner | no violation | object_labeler +0.033 ns, defect_labeler +0.050 ns (extracted); ccl_chip +0.05 ns after the clock tree | flow-11, top-05 |
 | Throughput | at most 2,100 CLK cycles per line | 2,100 with no loss counter moved | bench test=workload |
 | Close latency | at most 24 CLK cycles | 23 over the six measured events; 25 for a close at x = 2047 with two children proved by the same pixel, which the bench does not contain yet (specification, section 6.2) | bench test=latency |
 | Memory BIST | at most 16,000 CLK cycles, every macro clean | 10,365, all 12 macros clean, each injected fault reported on its own macro | bench test=bist |
 | Size | about 31,000 cells, RULE_COUNT 4 to 12 | 51,776 cells from the flow's synthesis with RULE_COUNT = 4 (top 19,023, object_labeler 11,945, defect_labeler 10,404 twice) | flow-06, top-03 |
-| Macro clock lead | 0.9 to 1.1 ns at the slow corner | 1.056 ns (object), 1.044 ns (defect) | flow-07 |
+| Macro clock lead | 0.9 to 1.1 ns at the slow corner | 1.063 ns (object), 1.049 ns (defect) | flow-11 |
 | Static IR drop | 1% in each partition, 2% at the top | 0.094% (object), 0.118% (defect); top not run | flow-09 |
 | DRC and LVS | clean | clean at both partitions; top not routed | flow-09 |
 | Scan | four chains within 2% | 567 or 568 flip-flops (object), 491 (defect); chip chains stitched through the bands, not yet flushed in simulation | flow-06, top-05 |
@@ -44,9 +45,10 @@ the scan flip-flops that every register becomes, take most of the difference (sp
 
 - ccl_chip is placed and clocked on the partitions' views but not routed: global routing still ends with congestion at
   the band corners, so there is no top GDS, seal ring or fill, and no top sign-off run.
-- object_labeler misses setup by 24 ps at four endpoints after extraction, and three SRAM data pins are up to 4% over
-  their slew or capacitance limit (flow-10). Both partitions fail gatesim on their first sign-off run.
-- Mutants: 25 of 30 caught; the five survivors change no output found at the pins (runs/bench_first_runs.rst).
+- Mutants: 25 of 30 caught at the top, where the five survivors change no output found at the pins
+  (runs/bench_first_runs.rst); the partitions' own draws, run on the same chip bench, catch 21 of 30 (object) and
+  17 of 30 (defect).
+- The top's `[[crossing]]` names are not yet matched on a final netlist.
 - The close latency case above, and the size above the estimate.
 - Not run yet: the chip-level scan flush, flat timing across the hierarchy, the top's IR drop and pad currents.
 
