@@ -36,3 +36,15 @@ flow-10      defect_labeler sign-off      +0.372    0.00      +0.046    0       
 flow-11      object_labeler sign-off      +0.190    0.00      +0.033    0        0     274,210 (63%)  band_signoff.rst
 flow-11      defect_labeler sign-off      +0.511    0.00      +0.050    0        0     238,500 (55%)  band_signoff.rst
 ============ ============== ============= ========= ========= ========= ======== ===== ============== =========================
+
+The runs of the chip top are listed below. Slack after the clock tree is at
+the slow corner in func mode, hold at the fast corner; the record is
+chip_placement.rst.
+
+============ ============== ============= ========= ========= ========= ======== ===== ============== =========================
+Run          Level          Stage         WNS (ns)  TNS (ns)  Hold (ns) Overflow DRC   Area (um2)     Record
+============ ============== ============= ========= ========= ========= ======== ===== ============== =========================
+top-03       ccl_chip       clock tree    -1.40     -5.00     +0.05     0.10     n/a   493,502        chip_placement.rst
+top-04       ccl_chip       global route  -0.80     -6.91     +0.28     congest. n/a   n/a            chip_placement.rst
+top-05       ccl_chip       clock tree    0.00      0.00      +0.05     n/a      n/a   n/a            chip_placement.rst
+============ ============== ============= ========= ========= ========= ======== ===== ============== =========================

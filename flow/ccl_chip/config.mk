@@ -108,6 +108,7 @@ export GPL_TIMING_DRIVEN      = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL  = $(CHIP_FLOW_DIR)/place.tcl
 export CHIP_SCAN_STITCH_TCL   = $(CHIP_FLOW_DIR)/scan_stitch.tcl
+export CHIP_BAND_PINS_TCL     = $(CHIP_FLOW_DIR)/band_pins.tcl
 
 # ============================================================================
 # Clock tree and repair
@@ -120,13 +121,14 @@ export POST_CTS_TCL           = $(CHIP_FLOW_DIR)/cts.tcl
 export CHIP_BAND_CLOCK_TCL    = $(CHIP_FLOW_DIR)/band_clock.tcl
 export CHIP_SDC_FILE          = $(CHIP_FLOW_DIR)/flow.sdc
 export CHIP_FUNC_SDC          = $(CHIP_FLOW_DIR)/func.sdc
-export HOLD_SLACK_MARGIN      = 0.05
-export SETUP_SLACK_MARGIN     = 0.0
+export HOLD_SLACK_MARGIN      = 0.15
+export SETUP_SLACK_MARGIN     = 0.3
 export SKIP_REPORT_METRICS   ?= 1
 
 # ============================================================================
 # Routing
 # ============================================================================
-export MIN_ROUTING_LAYER = Metal2
-export MAX_ROUTING_LAYER = Metal5
-export FASTROUTE_TCL     = $(CHIP_FLOW_DIR)/fastroute.tcl
+export MIN_ROUTING_LAYER     = Metal2
+export MAX_ROUTING_LAYER     = Metal5
+export FASTROUTE_TCL         = $(CHIP_FLOW_DIR)/fastroute.tcl
+export POST_GLOBAL_ROUTE_TCL = $(CHIP_FLOW_DIR)/grt.tcl

@@ -21,3 +21,11 @@ set_false_path -to [get_ports {ED[*] ESTB}]
 # path from the RSTN pad to the bypass.
 set_max_delay 5.0 -ignore_clock_latency -from [get_cells *_reset.stage_last*] \
   -to [get_pins -hierarchical */RESET_B]
+
+# In test mode the PCLK and SCK domains take CLK through the test clock
+# muxes, about 1.2 ns behind the CLK tree, so the crossings from CLK into
+# them become hold paths in shift. The flow gives each of them 2 ns of data
+# delay from its launching clock pin, which their synchronizers and the
+# 8.696 ns crossing bound leave room for.
+unset_path_exceptions -hold -from [get_clocks CLK] -to [get_clocks {PCLK SCK}]
+set_min_delay 2.0 -ignore_clock_latency -from [get_clocks CLK] -to [get_clocks {PCLK SCK}]

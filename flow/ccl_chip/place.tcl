@@ -2,9 +2,10 @@
 # place.tcl : scan chains and unit placement against the strips
 # ============================================================================
 
-# The chains are stitched once every flip-flop has its global placement, and
-# the detailed placer then legalizes the lockup latches and gates.
+# The chains are stitched and the band inputs buffered once every cell has
+# its global placement. The detailed placer then legalizes the new cells.
 source $::env(CHIP_SCAN_STITCH_TCL)
+source $::env(CHIP_BAND_PINS_TCL)
 
 # The units are not held in regions. The global placer charges every fixed
 # band to every region and diverges, and the detailed placer keeps all other

@@ -22,10 +22,10 @@ if {[regexp {^[45]_} $::env(STAGE_DB)]} {
 }
 source $::env(PLATFORM_DIR)/setRC.tcl
 
-# At global route the parasitics come from the routing guides.
+# At global route the parasitics are those that the global router wrote,
+# one file for each corner.
 if {[string match 5_* $::env(STAGE_DB)]} {
-  read_guides $::env(RESULTS_DIR)/route.guide
-  estimate_parasitics -global_routing
+  read_spef $::env(RESULTS_DIR)/$::env(STAGE_DB)_$::env(CORNERS).spef
 } else {
   estimate_parasitics -placement
 }
