@@ -107,24 +107,10 @@ marked 38% of its tiles as overflowed at the bands. Scan chains are replaced
 but not stitched at the top. The power grid was built but not analysed for
 drop. The object band's view is a rough abstract with assumed delays.
 
-6. Runs on the routed band views (top-04 global route, top-05)
-==============================================================
+6. Later runs
+=============
 
-The top was placed again on the LEF and Liberty views that the band flow wrote
-from its routed databases, with the top's scan chains stitched through the
-bands and IRQ on a 16 mA pad. Each mode and corner was timed in a session of
-its own (flow/ccl_chip/timing.tcl). The figures below are read from those
-reports.
-
-======= ================== ========= ========= ================ ==========================
-Run     Stage              WNS (ns)  TNS (ns)  Hold (ns)        Mode and corner
-======= ================== ========= ========= ================ ==========================
-top-04  global route       -0.80     -6.91     +0.28            func, slow
-top-05  clock tree         0.00      0.00      +0.26            func, slow
-top-05  clock tree         +0.94     0.00      +0.05            func, fast
-top-05  clock tree         +0.47     0.00      -0.98            shift, slow
-======= ================== ========= ========= ================ ==========================
-
-Global routing of both runs ended with congestion at the corners of the bands
-(GRT-0116), so neither was routed in detail. The shift-mode hold misses
-(TNS -11.89 ns) have not been diagnosed yet. Both are open items of the top.
+The top's runs on the bands' own views continue as top-05 to top-12 in the
+records *top-05: the chip top on the bands' own views*, *top-06 to top-08:
+global route overflow over the bands* and *top-09 to top-12: chip top timing
+at global route*.

@@ -37,14 +37,22 @@ flow-11      object_labeler sign-off      +0.190    0.00      +0.033    0       
 flow-11      defect_labeler sign-off      +0.511    0.00      +0.050    0        0     238,500 (55%)  band_signoff.rst
 ============ ============== ============= ========= ========= ========= ======== ===== ============== =========================
 
-The runs of the chip top are listed below. Slack after the clock tree is at
-the slow corner in func mode, hold at the fast corner; the record is
-chip_placement.rst.
+The runs of the chip top are listed below. WNS and TNS are at the slow
+corner in func mode and hold at the worse corner, each from the last stage
+that was timed, with estimated parasitics. Overflow is the global router's
+total, or the placer's estimate for runs that were not routed, and the top's
+utilization is its cell area over the core outside the bands.
 
-============ ============== ============= ========= ========= ========= ======== ===== ============== =========================
-Run          Level          Stage         WNS (ns)  TNS (ns)  Hold (ns) Overflow DRC   Area (um2)     Record
-============ ============== ============= ========= ========= ========= ======== ===== ============== =========================
-top-03       ccl_chip       clock tree    -1.40     -5.00     +0.05     0.10     n/a   493,502        chip_placement.rst
-top-04       ccl_chip       global route  -0.80     -6.91     +0.28     congest. n/a   n/a            chip_placement.rst
-top-05       ccl_chip       clock tree    0.00      0.00      +0.05     n/a      n/a   n/a            chip_placement.rst
-============ ============== ============= ========= ========= ========= ======== ===== ============== =========================
+============ ============== ============= ========= ========= ========= ========= ===== ============== =========================
+Run          Level          Stage         WNS (ns)  TNS (ns)  Hold (ns) Overflow  DRC   Area (um2)     Record
+============ ============== ============= ========= ========= ========= ========= ===== ============== =========================
+top-03       ccl_chip       clock tree    -1.40     -5.00     +0.05     0.10      n/a   493,502        chip_placement.rst
+top-05       ccl_chip       clock tree    -0.08     -0.24     +0.05     no access n/a   n/a            chip_band_views.rst
+top-06       ccl_chip       clock tree    -0.92     -6.65     +0.05     19,587    n/a   464,055 (25%)  chip_channels.rst
+top-07       ccl_chip       clock tree    -0.02     -0.02     +0.05     4,764     n/a   459,275 (25%)  chip_channels.rst
+top-08       ccl_chip       global route  -0.80     -6.91     -0.00     0         n/a   487,058 (27%)  chip_channels.rst
+top-09       ccl_chip       global route  +0.19     0.00      -0.24     0         n/a   469,071 (26%)  chip_global_route.rst
+top-10       ccl_chip       global route  -0.87     -2.95     0.00      0         n/a   498,858 (27%)  chip_global_route.rst
+top-11       ccl_chip       global route  +0.06     0.00      +0.02     0         n/a   493,689 (27%)  chip_global_route.rst
+top-12       ccl_chip       global route  -0.09     -0.09     -0.09     0         n/a   502,433 (27%)  chip_global_route.rst
+============ ============== ============= ========= ========= ========= ========= ===== ============== =========================

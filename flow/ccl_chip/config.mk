@@ -121,9 +121,13 @@ export POST_CTS_TCL           = $(CHIP_FLOW_DIR)/cts.tcl
 export CHIP_BAND_CLOCK_TCL    = $(CHIP_FLOW_DIR)/band_clock.tcl
 export CHIP_SDC_FILE          = $(CHIP_FLOW_DIR)/flow.sdc
 export CHIP_FUNC_SDC          = $(CHIP_FLOW_DIR)/func.sdc
+export SKIP_REPORT_METRICS   ?= 1
+
+# Setup read up to 0.9 ns and hold up to 0.3 ns worse at global route than
+# after the tree, and repair at global route left hold misses that it could
+# not mend. Both margins are taken up front at the tree instead.
 export HOLD_SLACK_MARGIN      = 0.15
 export SETUP_SLACK_MARGIN     = 0.3
-export SKIP_REPORT_METRICS   ?= 1
 
 # ============================================================================
 # Routing

@@ -46,19 +46,21 @@ flow-logs-$(CHIP): $(CHIP)-place
 # ============================================================================
 # Reports
 # ============================================================================
-# Each corner is timed in a session of its own, because a generated clock's
-# latency mixes the corners when both are loaded, which misjudges ED and ESTB
-# against ECLK.
+# Each mode and corner is timed in a session of its own, because a generated
+# clock's latency mixes the corners when both are loaded, which misjudges ED
+# and ESTB against ECLK. mbist reads the functional constraints unchanged.
 chip_report = $(BUILD)/$(CHIP)/reports
 
 .PHONY: timing-$(CHIP)
 timing-$(CHIP): $(CHIP)-grt
 	@mkdir -p $(chip_report)
 	for stage in 3_place 4_cts 5_1_grt; do \
-	  for corner in slow fast; do \
-	    $(call orfs,$(CHIP)) CORNERS=$$corner STAGE_DB=$$stage RUN_SCRIPT=$(CURDIR)/flow/ccl_chip/timing.tcl run \
-	      > $(chip_report)/timing_$${stage}_$$corner.rpt 2>&1; \
-	    grep "^worst slack\|^tns" $(chip_report)/timing_$${stage}_$$corner.rpt | sed "s/^/$$stage $$corner: /"; \
+	  for mode in func shift; do \
+	    for corner in slow fast; do \
+	      CHIP_MODE_SDC=$(CURDIR)/flow/$(CHIP)/$$mode.sdc $(call orfs,$(CHIP)) CORNERS=$$corner STAGE_DB=$$stage \
+	        RUN_SCRIPT=$(CURDIR)/flow/$(CHIP)/timing.tcl run > $(chip_report)/timing_$${stage}_$${mode}_$$corner.rpt 2>&1; \
+	      grep "^worst slack\|^tns" $(chip_report)/timing_$${stage}_$${mode}_$$corner.rpt | sed "s/^/$$stage $$mode $$corner: /"; \
+	    done; \
 	  done; \
 	done
 

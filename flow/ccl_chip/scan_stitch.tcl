@@ -102,10 +102,10 @@ foreach inst [$block getInsts] {
 }
 
 # The SPI port's MISO register is the only falling-edge flip-flop. It heads
-# a chain, where the tester's bit reaches it half a period after the rising
-# edge and the next flip-flop takes it at the following rising edge, so it
-# counts as one full stage. Anywhere else in a chain it would pass its bit on
-# within the same cycle and shorten the chain by one.
+# a chain: it takes the tester's bit at the falling edge after the bit was
+# applied, and the next flip-flop takes it at the following rising edge, so
+# it counts as one full stage. Behind a rising-edge flip-flop it would pass
+# the bit on within the same cycle and shorten the chain by one.
 if {[llength $falling] > 1} {
   error "scan: [llength $falling] falling-edge flip-flops, at most one can head a chain"
 }

@@ -1,5 +1,5 @@
 # ============================================================================
-# timing.tcl : one corner's timing of the placed or clocked top
+# timing.tcl : one corner's timing of the top at one stage
 # ============================================================================
 
 # The stage's own constraints are the flow's, which leave SCAN_EN free and

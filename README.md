@@ -10,7 +10,7 @@ pad ring, and the hardened labeler partitions `object_labeler` (u_object) and `d
 
 The chip is not signed off. Every level is placed on its designed floorplan at 115 MHz. Both partitions are routed to
 GDS and their whole sign-off runs end SIGNOFF OPEN with mutant coverage the only miss (flow-11). The top is placed and
-clocked but not yet routed. What is open is listed in `signoff/pending` and below.
+globally routed with no overflow, but not yet routed in detail. What is open is listed in `signoff/pending` and below.
 
 ![ccl_chip at global route](doc/images/ccl_chip.png)
 
@@ -22,8 +22,8 @@ figures come from `signoff run signoff/ccl_chip.toml --only design,bench` at com
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, slow corner (1.08 V, 125 C) | 115 MHz (8.696 ns) in every mode | object_labeler +0.62 ns, defect_labeler +0.69 ns placed; routed and extracted, every mode: object_labeler +0.190 ns, defect_labeler +0.511 ns; ccl_chip 0.00 ns after the clock tree | flow-06, flow-11, top-05 |
-| Hold, fast corner | no violation | object_labeler +0.033 ns, defect_labeler +0.050 ns (extracted); ccl_chip +0.05 ns after the clock tree | flow-11, top-05 |
+| Clock, slow corner (1.08 V, 125 C) | 115 MHz (8.696 ns) in every mode | object_labeler +0.62 ns, defect_labeler +0.69 ns placed; routed and extracted, every mode: object_labeler +0.190 ns, defect_labeler +0.511 ns; ccl_chip at global route -0.09 ns (top-12; +0.06 ns in top-11, before the shift-mode fixes) | flow-06, flow-11, top-11, top-12 |
+| Hold, fast corner | no violation | object_labeler +0.033 ns, defect_labeler +0.050 ns (extracted); ccl_chip -0.09 ns at global route, nine endpoints (top-12) | flow-11, top-12 |
 | Throughput | at most 2,100 CLK cycles per line | 2,100 with no loss counter moved | bench test=workload |
 | Close latency | at most 24 CLK cycles | 23 over the six measured events; 25 for a close at x = 2047 with two children proved by the same pixel, which the bench does not contain yet (specification, section 6.2) | bench test=latency |
 | Memory BIST | at most 16,000 CLK cycles, every macro clean | 10,365, all 12 macros clean, each injected fault reported on its own macro | bench test=bist |
@@ -31,7 +31,7 @@ figures come from `signoff run signoff/ccl_chip.toml --only design,bench` at com
 | Macro clock lead | 0.9 to 1.1 ns at the slow corner | 1.063 ns (object), 1.049 ns (defect) | flow-11 |
 | Static IR drop | 1% in each partition, 2% at the top | 0.094% (object), 0.118% (defect); top not run | flow-09 |
 | DRC and LVS | clean | clean at both partitions; top not routed | flow-09 |
-| Scan | four chains within 2% | 567 or 568 flip-flops (object), 491 (defect); chip chains stitched through the bands, not yet flushed in simulation | flow-06, top-05 |
+| Scan | four chains within 2% | 567 or 568 flip-flops (object), 491 (defect); chip: four chains of 2,427 to 2,429 stages (0.08% spread) through the bands with 14 lockup latches, not yet flushed in simulation | flow-06, top-12 |
 | Coverage | 90% of lines and branches | 99.3% of lines, 98.5% of branches | `--only coverage`, commit 6da3279 |
 | Mutants | 26 of 30 over all modules, 14 of 20 in control | 25 of 30, 16 of 20 | `--only mutants`, commit 4c1c76a |
 
@@ -43,8 +43,10 @@ the scan flip-flops that every register becomes, take most of the difference (sp
 
 ## Open items
 
-- ccl_chip is placed and clocked on the partitions' views but not routed: global routing still ends with congestion at
-  the band corners, so there is no top GDS, seal ring or fill, and no top sign-off run.
+- ccl_chip is globally routed on the partitions' views with no overflow (die 2,781 x 2,886 um, 51.6% core
+  utilization) but misses by 0.09 ns in setup and hold in func and by 0.41 ns on MISO in shift (top-12). It is not
+  routed in detail, so there is no top GDS, seal ring or fill, and no top sign-off run. The band LEF views bury their
+  pins under the obstruction, and top-12 was run on edited copies of them (runs/chip_band_views.rst).
 - Mutants: 25 of 30 caught at the top, where the five survivors change no output found at the pins
   (runs/bench_first_runs.rst); the partitions' own draws, run on the same chip bench, catch 21 of 30 (object) and
   17 of 30 (defect).
