@@ -33,6 +33,8 @@ module spi_port
   logic        command_done;
   logic        frame_done;
   logic        miso_next;
+  logic        miso_fall;
+  logic        miso_rise;
 
   logic        request_toggle;
   logic        request_write;
@@ -123,10 +125,26 @@ module spi_port
 
   always_ff @(negedge sck or negedge frame_reset_n) begin
     if (!frame_reset_n)
-      miso <= 1'b0;
+      miso_fall <= 1'b0;
     else
-      miso <= miso_next;
+      miso_fall <= miso_next;
   end
+
+  // ---- MISO in test mode ----------------------------------------------------
+  // The tester samples every output 12 ns before the rising edge of CLK. From
+  // the falling edge that leaves under 8 ns for the clock tree, the flip-flop
+  // and the output pad into 10 pF, which the slow corner does not meet. In
+  // test mode MISO therefore leaves a rising-edge copy of the falling-edge
+  // register, one half cycle later; in functional mode it is the falling-edge
+  // register itself, as SPI mode 0 wants.
+  always_ff @(posedge sck or negedge pin_reset_n) begin
+    if (!pin_reset_n)
+      miso_rise <= 1'b0;
+    else
+      miso_rise <= miso_fall;
+  end
+
+  assign miso = test_mode ? miso_rise : miso_fall;
 
   // ==========================================================================
   // CLK domain

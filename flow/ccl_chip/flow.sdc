@@ -34,8 +34,3 @@ set_max_delay 5.0 -ignore_clock_latency -from [get_cells *_reset.stage_last*] \
 # room for.
 unset_path_exceptions -hold -from [get_clocks CLK] -to [get_clocks {PCLK SCK}]
 set_min_delay 2.0 -ignore_clock_latency -from [get_clocks CLK] -to [get_clocks {PCLK SCK}]
-# In shift, MISO leaves the SPI shifter on the falling CLK edge through the
-# SCK test clock mux and must reach the pad 12 ns before the next rising
-# edge, which leaves 7.74 ns for the flip-flop, the wire and the pad into
-# 10 pF, against 22 ns in func. The flow repairs MISO to the shift budget.
-set_output_delay {*}$spi_clock -max 32.0 [get_ports MISO]

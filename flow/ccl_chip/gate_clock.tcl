@@ -101,29 +101,10 @@ foreach inst [$::gate_block getInsts] {
   }
 }
 
-# MISO leaves the SPI shifter on the falling edge, and in shift it must
-# reach the pin 12 ns before the next rising edge of CLK at its pad (7.74 ns
-# after the falling edge, less uncertainty). The SCK test mux therefore
-# takes CLK from a buffer beside the CLK pad rather than from the end of the
-# tree, and is not delayed. The SCK domain then runs early in shift, and the
-# ECO's shift pass repairs the hold of its crossings into CLK.
-set pad_net [[[$::gate_block findInst u_pad_clk] findITerm p2c] getNet]
-set sck_mux [$::gate_block findInst u_sck_mux.u_mux]
-set sck_test [odb::dbNet_create $::gate_block sck_test_clock]
-$sck_test setSigType CLOCK
-set sck_input [$sck_mux findITerm A1]
-$sck_input disconnect
-$sck_input connect $sck_test
-set sck_driver [odb::dbInst_create $::gate_block [[ord::get_db] findMaster sg13g2_buf_16] sck_test_clock_driver]
-[$sck_driver findITerm A] connect $pad_net
-[$sck_driver findITerm X] connect $sck_test
-set pad_box [[$::gate_block findInst u_pad_clk] getBBox]
-set core_box [$::gate_block getCoreArea]
-$sck_driver setLocation [expr {([$pad_box xMin] + [$pad_box xMax]) / 2}] [expr {[$core_box yMax] - [ord::microns_to_dbu 20.0]}]
-$sck_driver setPlacementStatus PLACED
-estimate_parasitics -placement
-
-foreach name {u_pclk_mux.u_mux} {
+# Both test clock muxes are branches of CLK in test mode. The SPI port
+# sends MISO from a rising-edge copy there, so its branch needs no early
+# clock and is balanced like the camera's.
+foreach name {u_pclk_mux.u_mux u_sck_mux.u_mux} {
   set inst [$::gate_block findInst $name]
   if {$inst eq "NULL"} {
     error "gate clock: no test clock mux $name"

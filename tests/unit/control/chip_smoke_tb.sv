@@ -80,12 +80,12 @@ module chip_smoke_tb;
              && dut.datapath_rst_n && dut.pclk_rst_n))
       stages_cleared++;
 
-  // In test mode MISO is clocked by the falling edge of CLK
+  // In test mode MISO leaves a copy taken on the rising edge of CLK
   int miso_changes = 0;
   always @(miso)
     if (test_mode && rstn) begin
       miso_changes++;
-      check(clk_pin == 1'b0, "MISO changed while CLK was high in test mode");
+      check(clk_pin == 1'b1, "MISO changed while CLK was low in test mode");
     end
 
   // ---- Event receiver on ECLK rising --------------------------------------
