@@ -4,7 +4,7 @@ design   = "designs/ccl_chip.json"
 patience = 4
 
 [vars]
-chip          = "build/ccl_chip/results/ihp-sg13g2/ccl_chip/base"
+chip          = "build/ccl_chip/results/ihp-sg13g2/ccl_chip/eco"
 object        = "build/object_labeler/views"
 defect        = "build/defect_labeler/views"
 object_layout = "build/object_labeler/results/ihp-sg13g2/object_labeler/base"
@@ -82,50 +82,67 @@ model = ["rtl/labeler_pkg.sv", "rtl/defect_labeler.sv", "rtl/defect_payload.sv",
 # Pixel FIFO between PCLK and CLK
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_pixel_input/*write_gray*", "u_pixel_input/*read_gray*"]
-reason = "Gray pointers of the pixel FIFO, each through its own two-flop synchronizer"
+from   = ["u_pixel_input.u_fifo.write_gray", "u_pixel_input.u_fifo.read_gray",
+          "u_pixel_input.u_fifo.write_binary", "u_pixel_input.u_fifo.read_binary"]
+reason = "Gray pointers of the pixel FIFO, each bit through its own two-flop synchronizer; synthesis merges each pointer's top Gray bit with the equal top bit of its binary count"
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_pixel_input/*reset_request*", "u_pixel_input/*reset_done*"]
-reason = "pointer reset handshake between the two sides of the pixel FIFO"
+from   = ["u_pixel_input.u_fifo.write_open", "u_pixel_input.u_fifo.reader_up",
+          "u_pixel_input.u_fifo.reader_waiting"]
+reason = "state flags of the FIFO's start handshake, each held for many cycles of either clock"
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_pixel_input/*memory*"]
+from   = ["u_pixel_input.u_fifo.storage"]
 reason = "FIFO words, read only behind the synchronized write pointer"
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["*camera_active*"]
-reason = "PCLK domain status bit shown in STATUS"
+from   = ["u_pclk_reset.stage_last"]
+to     = ["u_camera_active_sync.stage"]
+reason = "the PCLK domain's synchronized reset, shown in STATUS as camera_active"
 
 # SPI port between SCK and CLK
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_spi_port/*request_toggle*"]
-reason = "request toggle of a complete SPI frame"
+from   = ["u_spi_port.request_toggle", "u_spi_port.ack_toggle"]
+reason = "request toggle of a complete SPI frame, and its acknowledge back to SCK"
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_spi_port/*command*", "u_spi_port/*write_data*"]
-reason = "command and write data, held stable from the toggle until the CLK side has taken them"
+from   = ["u_spi_port.request_address", "u_spi_port.request_data", "u_spi_port.request_write"]
+reason = "frame fields, held from the request toggle until the CLK side has taken them"
 
 [[crossing]]
+scheme = "qualified"
+from   = ["u_spi_port.read_capture"]
+reason = "read data, held from the acknowledge toggle until the SCK side has loaded it"
+
+# Scan segment into a partition
+[[crossing]]
 scheme = "other"
-from   = ["u_spi_port/*read_data*"]
-reason = "read data is held in CLK registers from 8 CLK cycles after the address, and the SCK shifter loads it at the turnaround, many CLK cycles later"
+from   = ["scan_lockup_*"]
+modes  = ["func", "mbist"]
+reason = "a partition's scan input is read only while SCAN_EN is high, and SCAN_EN is held low outside scan shift"
 
 # Resets and static inputs
+[[crossing]]
+scheme = "other"
+from   = ["RSTN"]
+to     = ["u_spi_port.*"]
+modes  = ["func", "mbist"]
+reason = "the SCK domain has no clock while the host holds CSN high, so RSTN resets it directly; it is released before the host's first frame and no SCK edge meets the release"
+
 [[crossing]]
 scheme = "reset"
 from   = ["RSTN"]
 modes  = ["func", "mbist"]
-reason = "board reset, released through a synchronizer in each domain"
+reason = "board reset, released through a synchronizer in the CLK and PCLK domains"
 
 [[crossing]]
 scheme = "reset"
-from   = ["*cam_en*"]
+from   = ["u_register_file.cam_enable"]
 modes  = ["func", "mbist"]
 reason = "CAM_EN low holds the PCLK domain in reset through its reset synchronizer"
 
@@ -142,16 +159,22 @@ reason = "held for the whole functional or test session"
 
 [[crossing]]
 scheme = "static"
-from   = ["SCAN_EN", "SCAN_IN*"]
+from   = ["SCAN_EN"]
 modes  = ["func", "mbist"]
-reason = "scan ports are held low outside scan shift"
+reason = "held low outside scan shift"
 
 # Scan
 [[inserted]]
 hold   = { SCAN_EN = 0 }
-ports  = ["SCAN_IN*", "SCAN_OUT*"]
+ports  = ["SCAN_IN*", "SCAN_OUT*", "u_object/scan_in*", "u_defect/scan_in*", "u_severe/scan_in*"]
 stage  = "layout"
-reason = "the flow swaps in scan flip-flops at the floorplan and stitches four chains through the top and the partitions after global placement"
+reason = "the flow swaps in scan flip-flops at the floorplan and stitches four chains through the top and the partitions after global placement, which rewires each partition's scan inputs from the scan pads to the top's chain segments"
+
+# Scan lockup latches, one where a chain passes between clock trees
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "the scan stitch puts a lockup latch, open while its clock is low, wherever a chain segment passes to a flip-flop on another clock tree"
 
 # Supply pads feed the core ring
 [power]
