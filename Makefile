@@ -246,12 +246,12 @@ test:
 # check reads a netlist left from an earlier run.
 include scripts/rules.mk
 
-# The top's seal ring and fill follow its final stage whenever the flow has
-# that step (sealed_gds is set).
+# The top's ECO follows its final stage, and the seal ring and fill follow
+# the ECO whenever the flow has that step (sealed_gds is set).
 SIGNOFF_LEVELS := $(PARTITIONS) ccl_chip
 signoff_sealed := $(if $(sealed_gds),ccl_chip-sealed)
 SIGNOFF_STEPS  := $(addsuffix -final,$(PARTITIONS)) $(addsuffix -views,$(PARTITIONS)) ccl_chip-final \
-                  $(signoff_sealed) $(addprefix signoff-,$(SIGNOFF_LEVELS)) $(OWN_CHECKS)
+                  ccl_chip-eco $(signoff_sealed) $(addprefix signoff-,$(SIGNOFF_LEVELS)) $(OWN_CHECKS)
 signoff_folder := $(BUILD)/signoff/steps
 signoff_step   := scripts/steps/step.sh $(signoff_folder)
 
@@ -266,9 +266,11 @@ signoff:
 	done
 	+STEP_NEEDS="$(addsuffix -views,$(PARTITIONS))" \
 	  $(signoff_step) ccl_chip-final $(MAKE) --no-print-directory ccl_chip-final
-	$(if $(signoff_sealed),+STEP_NEEDS=ccl_chip-final $(signoff_step) ccl_chip-sealed $(MAKE) --no-print-directory ccl_chip-sealed)
+	+STEP_NEEDS=ccl_chip-final $(signoff_step) ccl_chip-eco $(MAKE) --no-print-directory ccl_chip-eco
+	$(if $(signoff_sealed),+STEP_NEEDS=ccl_chip-eco $(signoff_step) ccl_chip-sealed $(MAKE) --no-print-directory ccl_chip-sealed)
 	+for level in $(SIGNOFF_LEVELS); do \
-	  STEP_NEEDS=$$level-final $(signoff_step) signoff-$$level $(MAKE) --no-print-directory signoff-$$level; \
+	  STEP_NEEDS=$$([ $$level = ccl_chip ] && echo ccl_chip-eco || echo $$level-final) \
+	    $(signoff_step) signoff-$$level $(MAKE) --no-print-directory signoff-$$level; \
 	done
 	+for check in $(OWN_CHECKS); do \
 	  $(signoff_step) $$check $(MAKE) --no-print-directory $$check; \
@@ -292,8 +294,8 @@ $(addprefix signoff-,$(SIGNOFF_LEVELS)): signoff-%:
 # and filled one whenever the flow has that step (sealed_gds is set).
 HANDOFF          ?= $(BUILD)/handoff
 handoff_corners  := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
-handoff_chip_gds := $(if $(sealed_gds),$(sealed_gds),$(call results,ccl_chip)/6_final.gds)
-handoff_chip_dep := $(if $(sealed_gds),ccl_chip-sealed,ccl_chip-final)
+handoff_chip_gds := $(if $(sealed_gds),$(sealed_gds),$(chip_final)/6_final.gds)
+handoff_chip_dep := $(if $(sealed_gds),ccl_chip-sealed,ccl_chip-eco)
 
 define handoff_rules
 .PHONY: handoff-files-$(1)
@@ -301,7 +303,7 @@ handoff-files-$(1): $(2)
 	rm -rf $(HANDOFF)/$(1)
 	mkdir -p $(HANDOFF)/$(1)
 	cp $(3) $(HANDOFF)/$(1)/$(1).gds
-	cp $(call results,$(1))/6_final.v $(HANDOFF)/$(1)/$(1).v
+	cp $(4)/6_final.v $(HANDOFF)/$(1)/$(1).v
 	for corner in $(handoff_corners); do \
 	  spef=$(call own_signoff,$(1))/parasitics/$$$$corner.spef; \
 	  test -s $$$$spef || { echo "handoff: $$$$spef is missing, run make signoff-$(1)"; exit 1; }; \
@@ -310,8 +312,8 @@ handoff-files-$(1): $(2)
 	cp flow/$(1)/func.sdc flow/$(1)/shift.sdc flow/$(1)/mbist.sdc $(HANDOFF)/$(1)/
 endef
 
-$(foreach level,$(PARTITIONS),$(eval $(call handoff_rules,$(level),$(level)-views,$(call results,$(level))/6_final.gds)))
-$(eval $(call handoff_rules,ccl_chip,$(handoff_chip_dep),$(handoff_chip_gds)))
+$(foreach level,$(PARTITIONS),$(eval $(call handoff_rules,$(level),$(level)-views,$(call results,$(level))/6_final.gds,$(call results,$(level)))))
+$(eval $(call handoff_rules,ccl_chip,$(handoff_chip_dep),$(handoff_chip_gds),$(chip_final)))
 
 .PHONY: handoff
 handoff: $(addprefix handoff-files-,$(PARTITIONS) ccl_chip)
@@ -321,7 +323,7 @@ handoff: $(addprefix handoff-files-,$(PARTITIONS) ccl_chip)
 	done
 	for corner in slow fast; do \
 	  VIEW_SETTINGS=$(BUILD)/ccl_chip/stamps/settings.tcl VIEW_CORNER=$$corner \
-	  VIEW_DB=$(call results,ccl_chip)/6_final.odb VIEW_SDC=scripts/handoff/chip_views.sdc \
+	  VIEW_DB=$(chip_final)/6_final.odb VIEW_SDC=scripts/handoff/chip_views.sdc \
 	  VIEW_FOLDER=$(HANDOFF)/ccl_chip \
 	  openroad -no_init -exit -threads $(THREADS) flow/lib/write_views.tcl > $(HANDOFF)/ccl_chip/$$corner.log 2>&1; \
 	  test -s $(HANDOFF)/ccl_chip/ccl_chip_$$corner.lib; \

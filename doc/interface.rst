@@ -180,7 +180,9 @@ so that a line with its blanking takes at most 2,100 CLK cycles
 The port is an SPI slave in mode 0. MOSI is sampled on SCK rising and MISO
 changes on SCK falling, with its first bit driven when CSN falls. SCK is low
 whenever CSN changes. A frame is 32 SCK cycles, most significant bit first,
-laid out as below.
+laid out as below. In test mode (TEST_MODE 1) MISO is taken through a
+rising-edge register, so it changes half a clock later, on the rising edge of
+CLK, which the tester samples like every other output.
 
 ========= ============================== ================================
 Bits      MOSI                           MISO

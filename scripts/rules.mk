@@ -32,7 +32,7 @@ own_spef    = $(call own_signoff,$(1))/parasitics/$(2).spef
 CHIP_NETLIST      ?= $(call own_netlist,ccl_chip)
 CHIP_SPEF_slow    ?= $(call own_spef,ccl_chip,$(SLOW_CORNER))
 CHIP_SPEF_fast    ?= $(call own_spef,ccl_chip,$(FAST_CORNER))
-CHIP_DB           ?= $(call own_results,ccl_chip)/6_final.odb
+CHIP_DB           ?= $(BUILD)/ccl_chip/results/ihp-sg13g2/ccl_chip/eco/6_final.odb
 CHIP_FLOORPLAN_DB ?= $(call own_results,ccl_chip)/2_floorplan.odb
 CHIP_CURRENTS     ?= VDD=$(call own_signoff,ccl_chip)/ir/VDD.current.csv \
                      VSS=$(call own_signoff,ccl_chip)/ir/VSS.current.csv \

@@ -87,13 +87,14 @@ image-$(CHIP): $(CHIP)-grt
 chip_handoff := $(BUILD)/$(CHIP)/handoff
 
 .PHONY: handoff-$(CHIP)
-handoff-$(CHIP): $(CHIP)-final
+handoff-$(CHIP): $(CHIP)-eco
 	@mkdir -p $(chip_handoff)
-	cp $(call results,$(CHIP))/6_final.gds $(call results,$(CHIP))/6_final.v $(chip_handoff)/
-	cp $(call results,$(CHIP))/6_final.spef $(chip_handoff)/
+	cp $(chip_final)/6_final.gds $(chip_final)/6_final.v $(chip_handoff)/
+	cp $(chip_final)/6_final.spef $(chip_handoff)/
 	cp flow/$(CHIP)/func.sdc flow/$(CHIP)/shift.sdc flow/$(CHIP)/mbist.sdc $(chip_handoff)/
 
 # ============================================================================
-# Seal ring and fill
+# ECO, seal ring and fill
 # ============================================================================
+include flow/ccl_chip/eco.mk
 include flow/ccl_chip/seal_fill.mk

@@ -1,7 +1,7 @@
 # ============================================================================
 # seal_fill.mk : seal ring and fill of the chip top's GDS
 # ============================================================================
-sealed_results := $(call results,$(CHIP))
+sealed_results := $(chip_final)
 sealed_gds     := $(sealed_results)/6_sealed.gds
 sealed_work    := $(BUILD)/$(CHIP)/seal_fill
 sealed_stamp   := $(BUILD)/$(CHIP)/stamps/sealed.hash
@@ -18,7 +18,7 @@ seal_keepout   := RM_IHPSG13_2P_*_c2_bm_bist sg13g2_IOPad* sg13g2_Corner sg13g2_
 # ============================================================================
 # The sealed GDS is written again only when the final GDS or this step
 # changes.
-$(sealed_stamp): $(CHIP)-final FORCE
+$(sealed_stamp): $(CHIP)-eco FORCE
 	@mkdir -p $(@D)
 	@sha256sum $(sealed_results)/6_final.gds flow/lib/seal_fill.py flow/$(CHIP)/seal_fill.mk > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: final GDS or seal and fill step changed"; fi

@@ -1,0 +1,62 @@
+# ============================================================================
+# eco.mk : timing repair of the routed chip top
+# ============================================================================
+# The routed top of the base variant is repaired in two passes of eco.tcl,
+# each against sign-off's own extraction of its source: slew, setup and hold
+# in functional mode (flow.sdc), then hold in shift (shift.sdc). Each pass
+# routes again only the nets that it changed. The eco variant's final
+# database, netlist and GDS then follow as in the base flow, and everything
+# after the top's routing reads them.
+eco_results := $(BUILD)/$(CHIP)/results/ihp-sg13g2/$(CHIP)/eco
+eco_logs    := $(BUILD)/$(CHIP)/logs/ihp-sg13g2/$(CHIP)/eco
+eco_work    := $(BUILD)/$(CHIP)/eco
+eco_stamp   := $(BUILD)/$(CHIP)/stamps/eco.hash
+chip_final  := $(eco_results)
+
+ECO_SETUP_MARGIN ?= 0.05
+ECO_HOLD_MARGIN  ?= 0.05
+
+eco_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/$(CHIP)/config.mk \
+           WORK_HOME=$(CURDIR)/$(BUILD)/$(CHIP) FLOW_VARIANT=eco NUM_CORES=$(THREADS)
+
+# Sign-off's corner names against the flow's
+eco_spef = slow $(1)/parasitics/slow_1p08V_125C.spef fast $(1)/parasitics/fast_1p32V_m40C.spef
+
+# ============================================================================
+# Content stamp
+# ============================================================================
+$(eco_stamp): $(CHIP)-final FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(call results,$(CHIP))/6_final.odb flow/$(CHIP)/eco.tcl flow/$(CHIP)/eco.mk \
+	  flow/$(CHIP)/flow.sdc flow/$(CHIP)/func.sdc flow/$(CHIP)/shift.sdc flow/$(CHIP)/fastroute.tcl \
+	  flow/$(CHIP)/config.mk signoff/$(CHIP).toml signoff/$(CHIP).limits.toml > $@.new
+	@echo "ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)" >> $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: eco inputs changed"; fi
+
+# ============================================================================
+# Passes
+# ============================================================================
+$(eco_results)/6_final.gds: $(eco_stamp)
+	rm -rf $(eco_work) $(eco_results) $(eco_logs)
+	mkdir -p $(eco_work)/func $(eco_results) $(eco_logs)
+	cp $(call results,$(CHIP))/6_final.odb $(eco_results)/eco_source.odb
+	signoff run signoff/$(CHIP).toml --only parasitics -D chip=$(call results,$(CHIP)) \
+	  --out $(eco_work)/source_parasitics -j $(THREADS) > $(eco_logs)/6_eco_source_parasitics.log 2>&1
+	ECO_PASS=func ECO_SOURCE=eco_source.odb ECO_SDC=$(CURDIR)/flow/$(CHIP)/flow.sdc \
+	  ECO_REPAIR="design setup hold" ECO_SPEF="$(call eco_spef,$(eco_work)/source_parasitics)" \
+	  ECO_TARGET=6_eco_func.odb ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	  $(eco_orfs) RUN_SCRIPT=$(CURDIR)/flow/$(CHIP)/eco.tcl run > $(eco_logs)/6_eco_func.log 2>&1
+	cp $(eco_results)/6_eco_func.odb $(eco_work)/func/6_final.odb
+	signoff run signoff/$(CHIP).toml --only parasitics -D chip=$(eco_work)/func \
+	  --out $(eco_work)/func_parasitics -j $(THREADS) > $(eco_logs)/6_eco_func_parasitics.log 2>&1
+	ECO_PASS=shift ECO_SOURCE=6_eco_func.odb ECO_SDC=$(CURDIR)/flow/$(CHIP)/shift.sdc \
+	  ECO_REPAIR=hold ECO_SPEF="$(call eco_spef,$(eco_work)/func_parasitics)" \
+	  ECO_TARGET=6_1_fill.odb ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	  $(eco_orfs) RUN_SCRIPT=$(CURDIR)/flow/$(CHIP)/eco.tcl run > $(eco_logs)/6_eco_shift.log 2>&1
+	cp $(call results,$(CHIP))/6_final.sdc $(eco_results)/6_1_fill.sdc
+	cp $(call results,$(CHIP))/6_final.sdc $(eco_results)/6_final.sdc
+	$(eco_orfs) do-6_report do-gds
+	grep -h "^eco:" $(eco_logs)/6_eco_func.log $(eco_logs)/6_eco_shift.log
+
+.PHONY: $(CHIP)-eco
+$(CHIP)-eco: $(eco_results)/6_final.gds

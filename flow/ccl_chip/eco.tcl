@@ -1,0 +1,117 @@
+# ============================================================================
+# eco.tcl : timing repair on the routed chip top
+# ============================================================================
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/$::env(ECO_SOURCE)
+set ::clock_tree_built 1
+read_sdc $::env(ECO_SDC)
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# ---- Parasitics --------------------------------------------------------------
+
+# Sign-off's own extraction of the source database, one file a corner, so
+# that the repair sees the slack that sign-off reports.
+foreach {corner spef} $::env(ECO_SPEF) {
+  read_spef -corner $corner $spef
+}
+puts "eco: before"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# ---- Net signatures ------------------------------------------------------------
+
+# A net is routed again when any of its pins is new, gone or moved.
+set block [ord::get_db_block]
+proc net_signature {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [$inst getLocation] [[$inst getMaster] getName]]
+  }
+  return [lsort $pins]
+}
+
+set signatures [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set signatures [$net getName] [net_signature $net]
+  }
+}
+
+# ---- Repair ----------------------------------------------------------------------
+
+# Fillers come out so that buffers fit. Around legalization every cell that
+# the repair left as it was is locked, so that only new and resized cells
+# move.
+remove_fillers
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+if {"design" in $::env(ECO_REPAIR)} {
+  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+}
+if {"setup" in $::env(ECO_REPAIR)} {
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap
+}
+if {"hold" in $::env(ECO_REPAIR)} {
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_pin_swap
+}
+
+set locked {}
+set free 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED"} {
+    continue
+  }
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  } else {
+    incr free
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+puts "eco: $free new or resized cells legalized"
+
+set changed 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  if {![dict exists $signatures $name] || [dict get $signatures $name] ne [net_signature $net]} {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr changed
+  }
+}
+puts "eco: $changed nets to route again"
+global_route -end_incremental
+
+puts "eco: after repair, estimated"
+report_worst_slack -max
+report_worst_slack -min
+
+# ---- Routing -------------------------------------------------------------------
+
+# The first passes settle a small change, and a few markers that outlast
+# them are not worth the router's remaining 50 iterations.
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_$::env(ECO_PASS)_drc.rpt -droute_end_iter 20 -verbose 1
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_TARGET)
