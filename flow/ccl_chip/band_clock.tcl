@@ -9,21 +9,6 @@ set dbu   [$block getDbUnitsPerMicron]
 set ::band_names {u_defect u_object u_severe}
 set_propagated_clock [all_clocks]
 
-proc clock_buffer {name master input output location} {
-  set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
-  [$inst findITerm A] connect $input
-  [$inst findITerm X] connect $output
-  $inst setLocation {*}[lmap value $location {expr {round($value)}}]
-  $inst setPlacementStatus PLACED
-  return $inst
-}
-
-proc clock_net {name} {
-  set net [odb::dbNet_create [ord::get_db_block] $name]
-  $net setSigType CLOCK
-  return $net
-}
-
 # ----------------------------------------------------------------------------
 # Trunk
 # ----------------------------------------------------------------------------

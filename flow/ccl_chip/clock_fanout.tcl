@@ -3,28 +3,32 @@
 # ============================================================================
 
 # The tree builder can leave a gated branch with 16 sinks on one buffer
-# (u_bist_controller in top-17), beyond the kit's fanout limit of 8. Such a
-# net's sinks are split west to east among buffers of eight sinks each.
+# (u_bist_controller in top-17 and top-19, where they are the next level's
+# buffers), beyond the kit's fanout limit of 8. Such a net's sinks are split
+# west to east among buffers of eight sinks each, so every sink of the net
+# gets the same extra stage. This runs ahead of gate_clock.tcl, whose
+# balancing then counts that stage.
 set block [ord::get_db_block]
 set split 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
     continue
   }
-  # Only leaf nets, whose sinks are all flip-flops or latches, are split,
-  # so that no balanced trunk gets another stage.
+  # The partitions' clock pins are left to band_clock.tcl, and the pads'
+  # nets to the tree builder.
   set sinks {}
-  set leaf 1
+  set standard 1
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal]} {
       lassign [$iterm getAvgXY] found x y
       lappend sinks [list $x $y $iterm]
-      if {![regexp {^sg13g2_(s?df|dll)} [[[$iterm getInst] getMaster] getName]]} {
-        set leaf 0
+      set master [[[$iterm getInst] getMaster] getName]
+      if {![string match sg13g2_* $master] || [string match sg13g2_IOPad* $master]} {
+        set standard 0
       }
     }
   }
-  if {!$leaf || [llength $sinks] <= 8} {
+  if {!$standard || [llength $sinks] <= 8} {
     continue
   }
   set sinks [lsort -integer -index 0 $sinks]

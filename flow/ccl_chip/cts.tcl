@@ -2,9 +2,25 @@
 # cts.tcl : band clock trunk, port budgets and repair on the built tree
 # ============================================================================
 
+# ---- Clock cells added by hand ----------------------------------------------
+proc clock_buffer {name master input output location} {
+  set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
+  [$inst findITerm A] connect $input
+  [$inst findITerm X] connect $output
+  $inst setLocation {*}[lmap value $location {expr {round($value)}}]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+proc clock_net {name} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+source $::env(CHIP_CLOCK_FANOUT_TCL)
 source $::env(CHIP_GATE_CLOCK_TCL)
 source $::env(CHIP_BAND_CLOCK_TCL)
-source $::env(CHIP_CLOCK_FANOUT_TCL)
 source $::env(CHIP_PAD_DRIVERS_TCL)
 
 # The constraints are read again once the tree exists, so that every port
