@@ -33,6 +33,7 @@ CHIP_NETLIST      ?= $(call own_netlist,ccl_chip)
 CHIP_SPEF_slow    ?= $(call own_spef,ccl_chip,$(SLOW_CORNER))
 CHIP_SPEF_fast    ?= $(call own_spef,ccl_chip,$(FAST_CORNER))
 CHIP_DB           ?= $(BUILD)/ccl_chip/results/ihp-sg13g2/ccl_chip/eco/6_final.odb
+CHIP_DEF          ?= $(BUILD)/ccl_chip/results/ihp-sg13g2/ccl_chip/eco/6_final.def
 CHIP_FLOORPLAN_DB ?= $(call own_results,ccl_chip)/2_floorplan.odb
 CHIP_CURRENTS     ?= VDD=$(call own_signoff,ccl_chip)/ir/VDD.current.csv \
                      VSS=$(call own_signoff,ccl_chip)/ir/VSS.current.csv \
@@ -62,10 +63,11 @@ OWN_CHECKS := xprop \
               $(addprefix scan-shift-,$(own_levels) ccl_chip) scan-balance \
               target-utilization target-aspect-ratio \
               $(addprefix target-clock-lead-,$(own_levels) ccl_chip) \
-              target-pad-current flat-timing
+              target-pad-current target-top-layer flat-timing
 OWN_SELFTESTS := xprop-selftest scan-shift-selftest scan-balance-selftest \
                  target-utilization-selftest target-aspect-ratio-selftest \
-                 target-clock-lead-selftest target-pad-current-selftest flat-timing-selftest
+                 target-clock-lead-selftest target-pad-current-selftest \
+                 target-top-layer-selftest flat-timing-selftest
 
 own_steps     := $(OWN_BUILD)/steps
 own_selfsteps := $(OWN_BUILD)/selftest_steps
@@ -197,6 +199,12 @@ target-pad-current:
 	PAD_TOP_DB=$(CHIP_DB) PAD_TECH_LEF=$(own_platform)/lef/sg13g2_tech.lef PAD_CURRENTS="$(CHIP_CURRENTS)" \
 	  openroad -no_init -exit scripts/targets/pad_current.tcl
 
+# signoff's routing check counts the chip's ports, which are bond pads on
+# TopMetal2, so the top's signal wiring is held to Metal5 here as well.
+.PHONY: target-top-layer
+target-top-layer:
+	$(PYTHON) scripts/targets/top_layer.py $(CHIP_DEF) --above TopMetal1 TopMetal2 --limit Metal5
+
 # ---- Self-tests ------------------------------------------------------------------
 
 .PHONY: scan-balance-selftest target-utilization-selftest target-aspect-ratio-selftest \
@@ -283,6 +291,25 @@ target-pad-current-selftest:
 	grep "over its limit" $(pad_scratch)/over.log
 	grep "^FAIL pad_current" $(pad_scratch)/over.log
 	@echo "PASS pad_current_selftest: the check fails on an unread line and on 20 A"
+
+# One signal net's route continued on TopMetal2, and a DEF cut off before
+# its nets, must both fail.
+top_layer_scratch := $(OWN_BUILD)/top_layer_selftest
+target-top-layer-selftest:
+	rm -rf $(top_layer_scratch)
+	mkdir -p $(top_layer_scratch)
+	awk '/^NETS / { nets = 1 } nets && !done && /\+ ROUTED / { print; print "      NEW TopMetal2 ( 0 0 ) ( 1000 * )"; done = 1; next } { print }' \
+	  $(CHIP_DEF) > $(top_layer_scratch)/raised.def
+	! cmp -s $(CHIP_DEF) $(top_layer_scratch)/raised.def
+	sed '/^NETS /,$$d' $(CHIP_DEF) > $(top_layer_scratch)/cut.def
+	for def in raised cut; do \
+	  if $(PYTHON) scripts/targets/top_layer.py $(top_layer_scratch)/$$def.def --above TopMetal1 TopMetal2 --limit Metal5 \
+	       > $(top_layer_scratch)/$$def.log 2>&1; then \
+	    echo "FAIL target-top-layer-selftest: the check passed $$def.def"; exit 1; fi; \
+	done
+	grep "^FAIL top_layer: 1 of .* (TopMetal2)" $(top_layer_scratch)/raised.log
+	grep "^FAIL top_layer: no NETS section" $(top_layer_scratch)/cut.log
+	@echo "PASS top_layer_selftest: the check fails on a net raised to TopMetal2 and on a DEF without nets"
 
 # ============================================================================
 # Flat timing across the hierarchy

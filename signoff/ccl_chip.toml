@@ -5,6 +5,7 @@ patience = 4
 
 [vars]
 chip          = "build/ccl_chip/results/ihp-sg13g2/ccl_chip/eco"
+chip_synth    = "build/ccl_chip/results/ihp-sg13g2/ccl_chip/base"
 object        = "build/object_labeler/views"
 defect        = "build/defect_labeler/views"
 object_layout = "build/object_labeler/results/ihp-sg13g2/object_labeler/base"
@@ -12,7 +13,7 @@ defect_layout = "build/defect_labeler/results/ihp-sg13g2/defect_labeler/base"
 io            = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib"
 
 [files]
-synth = "$chip/1_2_yosys.v"
+synth = "$chip_synth/1_2_yosys.v"
 odb   = "$chip/6_final.odb"
 gds   = "$chip/6_sealed.gds"
 
@@ -165,10 +166,10 @@ reason = "held low outside scan shift"
 
 # Scan
 [[inserted]]
-hold   = { SCAN_EN = 0 }
-ports  = ["SCAN_IN*", "SCAN_OUT*", "u_object/scan_in*", "u_defect/scan_in*", "u_severe/scan_in*"]
+hold   = { SCAN_EN = 0, "u_object/scan_in[0]" = 0, "u_object/scan_in[1]" = 0, "u_object/scan_in[2]" = 0, "u_object/scan_in[3]" = 0, "u_defect/scan_in[0]" = 0, "u_defect/scan_in[1]" = 0, "u_defect/scan_in[2]" = 0, "u_defect/scan_in[3]" = 0, "u_severe/scan_in[0]" = 0, "u_severe/scan_in[1]" = 0, "u_severe/scan_in[2]" = 0, "u_severe/scan_in[3]" = 0 }
+ports  = ["SCAN_IN*", "SCAN_OUT*"]
 stage  = "layout"
-reason = "the flow swaps in scan flip-flops at the floorplan and stitches four chains through the top and the partitions after global placement, which rewires each partition's scan inputs from the scan pads to the top's chain segments"
+reason = "the flow swaps in scan flip-flops at the floorplan and stitches four chains through the top and the partitions after global placement; that rewires each partition's scan inputs from the scan pads to the top's chain segments, which the partitions read only while SCAN_EN is high"
 
 # Scan lockup latches, one where a chain passes between clock trees
 [[allow]]
