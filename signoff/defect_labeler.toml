@@ -76,6 +76,6 @@ top       = "labeler_tb"
 files     = ["tests/bench/labeler_tb.sv"]
 defines   = ["FUNCTIONAL"]
 timescale = "1ns/1ps"
-plusargs  = ["+test=defect_nuts", "+test=severe_nuts", "+test=defect_speckle", "+test=defect_exhaust",
+plusargs  = ["+test=defect_nuts", "+test=severe_nuts +hold=24", "+test=defect_speckle", "+test=defect_exhaust",
              "+test=defect_saturate", "+test=defect_stall", "+test=defect_timed", "+test=defect_pause",
              "+test=defect_bist", "+test=defect_alias", "+test=severe_alias", "+test=defect_reset"]

@@ -78,4 +78,4 @@ defines   = ["FUNCTIONAL", "OBJECT_LEVEL"]
 timescale = "1ns/1ps"
 plusargs  = ["+test=object_nuts", "+test=object_speckle", "+test=object_exhaust", "+test=object_saturate",
              "+test=object_stall", "+test=object_timed", "+test=object_pause", "+test=object_bist",
-             "+test=object_alias", "+test=object_reset", "+test=object_early"]
+             "+test=object_alias", "+test=object_reset", "+test=object_early", "+test=object_nuts +hold=24"]

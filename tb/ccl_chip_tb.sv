@@ -61,6 +61,10 @@ module ccl_chip_tb;
   localparam logic [6:0] REG_RULE_BASE     = 7'h10;
   localparam logic [6:0] REG_COUNTER_BASE  = 7'h20;
 
+  // ID value and the cut read of it
+  localparam logic [15:0] CHIP_ID           = 16'hCC10;
+  localparam int          ID_CUT_BITS       = 17;
+
   // STATUS bits
   localparam int  STATUS_BIST_BUSY    = 1;
   localparam int  STATUS_BIST_DONE    = 2;
@@ -90,10 +94,15 @@ module ccl_chip_tb;
 
   // Both resets assert just after time zero, so that the asynchronous
   // resets of an idle clock domain (SCK) see an edge from any power-up state.
+  // Registers start at random values in a gate-level run, so no output is
+  // judged before reset_applied is set.
+  bit          reset_applied = 1'b0;
+
   initial begin
     #1;
     RSTN = 1'b0;
     CSN  = 1'b1;
+    reset_applied = 1'b1;
   end
 
   ccl_chip dut (
@@ -199,6 +208,10 @@ module ccl_chip_tb;
     foreach (counter_checks[index]) counter_checks[index] = '1;
     foreach (line_start_time[index]) line_start_time[index] = -1.0;
     foreach (line_length[index])     line_length[index]     = LINE_PIXELS;
+    foreach (action_line[index])     action_line[index]     = 0;
+    foreach (action_x[index])        action_x[index]        = 0;
+    foreach (action_kind[index])     action_kind[index]     = 0;
+    foreach (action_argument[index]) action_argument[index] = '0;
 
     path = case_path("hdr");
     require_file(path);
@@ -435,13 +448,23 @@ module ccl_chip_tb;
     frame_request request;
     logic [31:0]  received;
     logic [15:0]  value;
+    foreach (frame_results[index])    frame_results[index]    = '0;
+    foreach (frame_read_times[index]) frame_read_times[index] = 0.0;
     wait (bench_started);
     forever begin
       wait (frames_issued != frames_completed);
       request = frame_queue.pop_front();
 
-      // cut frame, then CSN low again in the next CLK cycle
+      // cut frames, each followed by CSN low in the next CLK cycle
       if (request.kind == FRAME_CUT) begin
+        // A read of ID cut after bit 15 leaves ID bit 14, a one, on MISO, so
+        // the first bit of the cut write shows whether CSN high cleared it.
+        shift_frame(1'b0, REG_ID, 16'h0000, ID_CUT_BITS, received);
+        if (received[31:16] != 16'h0000 || received[15] != CHIP_ID[15])
+          fail($sformatf("MISO %08h in the cut ID read before %s", received, frame_origin(request)));
+        @(posedge CLK);
+        #1;
+
         shift_frame(1'b1, request.address, ~request.data, int'(request.cut_bits), received);
         if (received[31:24] != 8'h00 || received[23:16] != 8'h00)
           fail($sformatf("MISO %08h in the command or status byte of the cut frame of %s", received,
@@ -797,7 +820,7 @@ module ccl_chip_tb;
   always @(posedge ECLK or negedge RSTN) begin
     if (!RSTN) begin
       first_beat_held = 1'b0;
-    end else if (bench_started && !bench_over) begin
+    end else if (reset_applied && !bench_over) begin
       if (!ESTB) begin
         if (ED != 12'h000)
           fail($sformatf("ED %03h while ESTB is low", ED));
@@ -849,7 +872,7 @@ module ccl_chip_tb;
   always @(posedge CLK) begin
     clock_rise_time = $realtime;
     #(clk_period / 4.0);
-    cycles_run++;
+    cycles_run      = reset_applied ? cycles_run + 1 : 0;
     cycles_released = RSTN ? cycles_released + 1 : 0;
     cycles_in_reset = RSTN ? 0 : cycles_in_reset + 1;
 

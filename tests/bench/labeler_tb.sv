@@ -249,6 +249,7 @@ module labeler_tb;
   int           fold_stall   = 0;
   bit           bist_first   = 1'b0;
   int           ready_policy = 0;
+  int           hold_cycles  = 0;
   logic [31:0]  random_state = 32'h1;
 
   // unwrapped lines of the items and closes, and what each pause waits for
@@ -363,6 +364,8 @@ module labeler_tb;
         fail($sformatf("close %0d is proved by item %0d, beyond the stream", index, close_words[index][91:76]));
       close_line_abs[index] = item_line[int'(close_words[index][91:76])];
       close_segment[index]  = item_segment[int'(close_words[index][91:76])];
+      if (hold_cycles > 0 && close_words[index][92])
+        fail($sformatf("close %0d is timed, which a hold of the close port would delay", index));
 
       // A close that a reset cuts off lies beyond any progress of its segment.
       if (close_words[index][93])
@@ -446,8 +449,12 @@ module labeler_tb;
   endfunction
 
   // Ready of an output stream: random, only while valid is shown (lazy), or
-  // always while it is not (eager).
-  function automatic bit take_ready(input bit valid, input int percent);
+  // always while it is not (eager). A hold keeps ready high while nothing is
+  // shown and then takes each item only after it has waited that many cycles,
+  // which fills the queues behind the port.
+  function automatic bit take_ready(input bit valid, input int percent, input int rise);
+    if (hold_cycles > 0)
+      return !valid || cycle - rise >= hold_cycles;
     case (ready_policy)
       1       : return valid && !stalled(percent);
       2       : return !valid || !stalled(percent);
@@ -676,7 +683,7 @@ module labeler_tb;
     close_shown = close_valid;
     close_seen  = shown;
 
-    close_ready  = take_ready(close_valid, close_stall);
+    close_ready  = take_ready(close_valid, close_stall, close_rise);
     close_taking = close_valid && close_ready;
     if (!close_taking)
       return;
@@ -874,7 +881,7 @@ module labeler_tb;
     rec_shown = rec_valid;
     rec_seen  = shown;
 
-    rec_ready  = take_ready(rec_valid, rec_stall);
+    rec_ready  = take_ready(rec_valid, rec_stall, rec_rise);
     rec_taking = rec_valid && rec_ready;
     if (!rec_taking)
       return;
@@ -1026,10 +1033,15 @@ module labeler_tb;
     foreach (label_pending[index]) label_pending[index] = 1'b0;
     foreach (eval_item[index]) eval_item[index] = -1;
     foreach (pulses[index]) pulses[index] = 0;
+    foreach (item_cycle[index]) item_cycle[index] = 0;
+    foreach (close_cycle[index]) close_cycle[index] = 0;
+    foreach (close_labels[index]) close_labels[index] = '0;
+    foreach (tree_cycle[index]) tree_cycle[index] = 0;
     if (!$value$plusargs("test=%s", test_name))
       fail("no +test= given");
     void'($value$plusargs("cases=%s", case_dir));
     void'($value$plusargs("period_ns=%f", clk_period));
+    void'($value$plusargs("hold=%d", hold_cycles));
     if (clk_period < 1.0 || clk_period > 1000.0)
       fail($sformatf("CLK period %0.3f ns is not usable", clk_period));
     load_case();
