@@ -13,8 +13,11 @@ eco_work    := $(BUILD)/$(CHIP)/eco
 eco_stamp   := $(BUILD)/$(CHIP)/stamps/eco.hash
 chip_final  := $(eco_results)
 
-ECO_SETUP_MARGIN ?= 0.05
-ECO_HOLD_MARGIN  ?= 0.05
+# top-20 read 0.29 ns worse setup and 0.19 ns worse shift hold at sign-off
+# than the repair's estimate with margins of 0.05 ns.
+ECO_SETUP_MARGIN      ?= 0.3
+ECO_HOLD_MARGIN       ?= 0.1
+ECO_SHIFT_HOLD_MARGIN ?= 0.3
 
 eco_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/$(CHIP)/config.mk \
            WORK_HOME=$(CURDIR)/$(BUILD)/$(CHIP) FLOW_VARIANT=eco NUM_CORES=$(THREADS)
@@ -30,7 +33,8 @@ $(eco_stamp): $(CHIP)-final FORCE
 	@sha256sum $(call results,$(CHIP))/6_final.odb flow/$(CHIP)/eco.tcl flow/$(CHIP)/eco.mk \
 	  flow/$(CHIP)/flow.sdc flow/$(CHIP)/func.sdc flow/$(CHIP)/shift.sdc flow/$(CHIP)/fastroute.tcl \
 	  flow/$(CHIP)/config.mk signoff/$(CHIP).toml signoff/$(CHIP).limits.toml > $@.new
-	@echo "ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)" >> $@.new
+	@echo "ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)" \
+	  "ECO_SHIFT_HOLD_MARGIN=$(ECO_SHIFT_HOLD_MARGIN)" >> $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: eco inputs changed"; fi
 
 # ============================================================================
@@ -43,7 +47,7 @@ $(eco_results)/6_final.gds: $(eco_stamp)
 	signoff run signoff/$(CHIP).toml --only parasitics -D chip=$(call results,$(CHIP)) \
 	  --out $(eco_work)/source_parasitics -j $(THREADS) > $(eco_logs)/6_eco_source_parasitics.log 2>&1
 	ECO_PASS=func ECO_SOURCE=eco_source.odb ECO_SDC=$(CURDIR)/flow/$(CHIP)/flow.sdc \
-	  ECO_REPAIR="design setup hold" ECO_SPEF="$(call eco_spef,$(eco_work)/source_parasitics)" \
+	  ECO_REPAIR="clock design setup hold" ECO_SPEF="$(call eco_spef,$(eco_work)/source_parasitics)" \
 	  ECO_TARGET=6_eco_func.odb ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	  $(eco_orfs) RUN_SCRIPT=$(CURDIR)/flow/$(CHIP)/eco.tcl run > $(eco_logs)/6_eco_func.log 2>&1
 	cp $(eco_results)/6_eco_func.odb $(eco_work)/func/6_final.odb
@@ -51,7 +55,7 @@ $(eco_results)/6_final.gds: $(eco_stamp)
 	  --out $(eco_work)/func_parasitics -j $(THREADS) > $(eco_logs)/6_eco_func_parasitics.log 2>&1
 	ECO_PASS=shift ECO_SOURCE=6_eco_func.odb ECO_SDC=$(CURDIR)/flow/$(CHIP)/shift.sdc \
 	  ECO_REPAIR=hold ECO_SPEF="$(call eco_spef,$(eco_work)/func_parasitics)" \
-	  ECO_TARGET=6_1_fill.odb ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	  ECO_TARGET=6_1_fill.odb ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_SHIFT_HOLD_MARGIN) \
 	  $(eco_orfs) RUN_SCRIPT=$(CURDIR)/flow/$(CHIP)/eco.tcl run > $(eco_logs)/6_eco_shift.log 2>&1
 	cp $(call results,$(CHIP))/6_final.sdc $(eco_results)/6_1_fill.sdc
 	cp $(call results,$(CHIP))/6_final.sdc $(eco_results)/6_final.sdc

@@ -54,6 +54,52 @@ foreach inst [$block getInsts] {
 
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
+
+# ---- Far clock sinks -------------------------------------------------------------
+
+# The tree builder and its long-wire repair can leave a flip-flop on a
+# trunk net, beside the next level's buffers, whose driver lies hundreds of
+# microns away (u_run_coder in top-20, 1,046 um and 200 ps of clock slew at
+# the typical corner). Such a flip-flop gets a buffer of its own beside it,
+# and the timing repair below absorbs the shift.
+if {"clock" in $::env(ECO_REPAIR)} {
+  set far_limit [ord::microns_to_dbu 300.0]
+  set far 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver ""
+    set trunk 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {[string match sg13g2_buf* [[[$iterm getInst] getMaster] getName]]} {
+        set trunk 1
+      }
+    }
+    if {$driver eq "" || !$trunk} {
+      continue
+    }
+    lassign [$driver getLocation] driver_x driver_y
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![string match sg13g2_*df* [[$inst getMaster] getName]]} {
+        continue
+      }
+      lassign [$inst getLocation] x y
+      if {abs($x - $driver_x) + abs($y - $driver_y) > $far_limit} {
+        set pin "[$inst getName]/[[$iterm getMTerm] getName]"
+        insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins $pin] \
+          -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+          -buffer_name eco_clock_sink_$far -net_name eco_clock_sink_net_$far
+        incr far
+      }
+    }
+  }
+  puts "eco: $far far clock sinks buffered"
+}
+
 if {"design" in $::env(ECO_REPAIR)} {
   repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 }
@@ -109,7 +155,16 @@ report_worst_slack -min
 
 # The first passes settle a small change, and a few markers that outlast
 # them are not worth the router's remaining 50 iterations.
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_$::env(ECO_PASS)_drc.rpt -droute_end_iter 20 -verbose 1
+set route_args [list -output_drc $::env(REPORTS_DIR)/eco_$::env(ECO_PASS)_drc.rpt -droute_end_iter 20 -verbose 1]
+detailed_route {*}$route_args
+
+# Rerouted long nets and new buffers can break the antenna rules again, so
+# diodes are added and the router runs again up to three times.
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+  repair_antennas
+  detailed_route {*}$route_args
+}
+check_antennas -report_file $::env(REPORTS_DIR)/eco_$::env(ECO_PASS)_antennas.log
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
