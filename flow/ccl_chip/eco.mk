@@ -13,11 +13,12 @@ eco_work    := $(BUILD)/$(CHIP)/eco
 eco_stamp   := $(BUILD)/$(CHIP)/stamps/eco.hash
 chip_final  := $(eco_results)
 
-# top-20 read 0.29 ns worse setup and 0.19 ns worse shift hold at sign-off
-# than the repair's estimate with margins of 0.05 ns.
+# top-20 read 0.29 ns worse setup at sign-off than the repair's estimate
+# with a margin of 0.05 ns. Shift hold is repaired against earlier input
+# data instead (eco_shift.sdc).
 ECO_SETUP_MARGIN      ?= 0.3
 ECO_HOLD_MARGIN       ?= 0.1
-ECO_SHIFT_HOLD_MARGIN ?= 0.3
+ECO_SHIFT_HOLD_MARGIN ?= 0.1
 
 eco_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/$(CHIP)/config.mk \
            WORK_HOME=$(CURDIR)/$(BUILD)/$(CHIP) FLOW_VARIANT=eco NUM_CORES=$(THREADS)
@@ -31,7 +32,8 @@ eco_spef = slow $(1)/parasitics/slow_1p08V_125C.spef fast $(1)/parasitics/fast_1
 $(eco_stamp): $(CHIP)-final FORCE
 	@mkdir -p $(@D)
 	@sha256sum $(call results,$(CHIP))/6_final.odb flow/$(CHIP)/eco.tcl flow/$(CHIP)/eco.mk \
-	  flow/$(CHIP)/flow.sdc flow/$(CHIP)/func.sdc flow/$(CHIP)/shift.sdc flow/$(CHIP)/fastroute.tcl \
+	  flow/$(CHIP)/flow.sdc flow/$(CHIP)/func.sdc flow/$(CHIP)/shift.sdc flow/$(CHIP)/eco_shift.sdc \
+	  flow/$(CHIP)/fastroute.tcl \
 	  flow/$(CHIP)/config.mk signoff/$(CHIP).toml signoff/$(CHIP).limits.toml > $@.new
 	@echo "ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)" \
 	  "ECO_SHIFT_HOLD_MARGIN=$(ECO_SHIFT_HOLD_MARGIN)" >> $@.new
@@ -53,7 +55,7 @@ $(eco_results)/6_final.gds: $(eco_stamp)
 	cp $(eco_results)/6_eco_func.odb $(eco_work)/func/6_final.odb
 	signoff run signoff/$(CHIP).toml --only parasitics -D chip=$(eco_work)/func \
 	  --out $(eco_work)/func_parasitics -j $(THREADS) > $(eco_logs)/6_eco_func_parasitics.log 2>&1
-	ECO_PASS=shift ECO_SOURCE=6_eco_func.odb ECO_SDC=$(CURDIR)/flow/$(CHIP)/shift.sdc \
+	ECO_PASS=shift ECO_SOURCE=6_eco_func.odb ECO_SDC=$(CURDIR)/flow/$(CHIP)/eco_shift.sdc \
 	  ECO_REPAIR=hold ECO_SPEF="$(call eco_spef,$(eco_work)/func_parasitics)" \
 	  ECO_TARGET=6_1_fill.odb ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_SHIFT_HOLD_MARGIN) \
 	  $(eco_orfs) RUN_SCRIPT=$(CURDIR)/flow/$(CHIP)/eco.tcl run > $(eco_logs)/6_eco_shift.log 2>&1
