@@ -61,4 +61,6 @@ top-11       ccl_chip       global route  +0.06     0.00      +0.02     0       
 top-12       ccl_chip       global route  -0.09     -0.09     -0.09     0         n/a   502,433 (27%)  chip_global_route.rst
 top-13..18   ccl_chip       global route  see rec.  see rec.  see rec.  0         n/a   n/a            chip_clock_gates.rst
 top-19       ccl_chip       sign-off      -0.223    -1.145    -0.150    0         n/r   n/a            chip_signoff.rst
+top-20       ccl_chip       sign-off      -0.250    -0.250    -0.127    0         n/r   n/a            chip_eco.rst
+top-21       ccl_chip       sign-off      +0.136    0.00      +0.106    0         n/r   n/a            chip_eco.rst
 ============ ============== ============= ========= ========= ========= ========= ===== ============== =========================

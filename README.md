@@ -8,40 +8,44 @@ leaves the east pads as a two-beat event with its x-extent. A mode 0 SPI port se
 and runs a March C- memory BIST over all twelve two-port SRAMs. The chip has three levels: the top `ccl_chip` with the
 pad ring, and the hardened labeler partitions `object_labeler` (u_object) and `defect_labeler` (u_defect, u_severe).
 
-The chip is not signed off. Every level is routed to GDS from the committed files by `make` (flow-13, top-19). Both
-partitions' whole sign-off runs end SIGNOFF OPEN with mutant coverage the only miss. The top is routed with no
-violation, sealed and filled (`make ccl_chip-sealed`); its sign-off run passes the bench, grid, IR drop and LVS but
-fails setup by 0.223 ns, shift hold by 1.48 ns, and further checks listed in `signoff/pending` and
-runs/chip_signoff.rst.
+The chip is not signed off. Every level is routed to GDS from the committed files by `make` (flow-13 for the
+partitions; top-21 for the top, with a scripted ECO on its routed database and its seal ring and fill,
+`make ccl_chip-sealed`). Both partitions' sign-off runs end SIGNOFF OPEN with mutant coverage the only miss. The top's
+run on top-21 passes slack in every mode and corner, the electrical and clock checks, crossings, equivalence with the
+RTL, gate-level simulation, LVS and IR drop. It stays open on mutants and on one check that cannot serve a pad-ring
+chip (routing top_layer, see below), and two of the project's own checks fail (flat timing by 0.107 ns and the
+chip-level SRAM clock lead by 0.027 ns). The top's DRC on the sealed GDS has found pad exit and minimum-area markers.
+Details are in `signoff/pending` and runs/chip_eco.rst.
 
-RTL freeze: the RTL is frozen at commit 88a7617. Cells from the flow's synthesis: ccl_chip 19,063, object_labeler
-11,945, defect_labeler 10,404 (used twice), 51,816 in all, with 12 SRAMs. The outline that 52% core utilization gives:
-die 2,781 x 2,886 um, core 2,060.64 x 2,162.16 um, aspect ratio 1.04:1, utilization 51.6% at the floorplan
-(`make target-utilization`, flow-13). After freeze an RTL change needs a reason from a report, a review or a failing
-test.
+RTL freeze: the RTL was frozen at commit 88a7617. One change followed, in commit d573e2d, for a reason from the
+top-19 report: MISO missed its shift budget by 0.212 ns, so in test mode it now leaves a rising-edge copy of its
+falling-edge register. Cells from the flow's synthesis: ccl_chip 19,068, object_labeler 11,945, defect_labeler 10,404
+(used twice), 51,821 in all, with 12 SRAMs. The outline that 52% core utilization gives: die 2,781 x 2,886 um, core
+2,060.64 x 2,162.16 um, aspect ratio 1.04:1, utilization 51.6% at the floorplan (`make target-utilization`, top-21).
+After freeze an RTL change needs a reason from a report, a review or a failing test.
 
-![ccl_chip routed (top-19)](doc/images/ccl_chip.png)
+![ccl_chip routed (top-21)](doc/images/ccl_chip.png)
 
 ## Targets and results
 
 The targets of the specification are listed below against the measured figures, each with the run that gave it. Bench
-figures come from `signoff run signoff/ccl_chip.toml --only design,bench` at commit 6da3279. Flow runs are recorded in
+figures come from `signoff run signoff/ccl_chip.toml --only design,bench` with the bench of commit c45607c. Flow runs are recorded in
 `runs/`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, slow corner (1.08 V, 125 C) | 115 MHz (8.696 ns) in every mode | routed and extracted, every mode: object_labeler +0.280 ns, defect_labeler +0.494 ns (flow-12; flow-13 rebuilt them and passed slack again); ccl_chip -0.223 ns in func, MISO -0.212 ns in shift | flow-12, flow-13, top-19 |
-| Hold, fast corner | no violation | object_labeler +0.038 ns, defect_labeler +0.052 ns (flow-12; slack passed again in flow-13); ccl_chip -0.059 ns fast in func, -0.786 ns fast and -1.477 ns slow in shift | flow-12, flow-13, top-19 |
+| Clock, slow corner (1.08 V, 125 C) | 115 MHz (8.696 ns) in every mode | routed and extracted, every mode: object_labeler +0.280 ns, defect_labeler +0.494 ns (flow-12; flow-13 rebuilt them and passed slack again); ccl_chip +0.136 ns in func and mbist, +2.049 ns in shift; flat across the hierarchy -0.107 ns (own check) | flow-12, flow-13, top-21 |
+| Hold, fast corner | no violation | object_labeler +0.038 ns, defect_labeler +0.052 ns (flow-12; slack passed again in flow-13); ccl_chip +0.107 ns in func, +0.106 ns in shift; flat +0.011 ns (own check) | flow-12, flow-13, top-21 |
 | Throughput | at most 2,100 CLK cycles per line | 2,100 with no loss counter moved | bench test=workload |
 | Close latency | at most 24 CLK cycles | 24, with the worst case of 18 objects closing at x = 2047 in the bench | bench test=latency, commit 88a7617 |
 | Memory BIST | at most 16,000 CLK cycles, every macro clean | 10,365, all 12 macros clean, each injected fault reported on its own macro | bench test=bist |
-| Size | about 31,000 cells, RULE_COUNT 4 to 12 | 51,816 cells from the flow's synthesis with RULE_COUNT = 4 (top 19,063, object_labeler 11,945, defect_labeler 10,404 twice) | flow-13, top-19 |
-| Macro clock lead | 0.9 to 1.1 ns at the slow corner | 1.068 to 1.080 ns (object), 1.017 to 1.051 ns (defect); chip-level not run on top-19 | flow-13 |
-| Static IR drop | 1% in each partition, 2% at the top | partitions and top pass signoff's IR check (flow-13, top-19); figures in each run's ir folder | flow-13, top-19 |
-| DRC and LVS | clean | both partitions clean; top LVS clean, top DRC not finished | flow-13, top-19 |
-| Scan | four chains within 2% | 567 or 568 flip-flops (object), 491 (defect); chip: four chains of 2,427 to 2,429 stages (0.08% spread) through the bands with 14 lockup latches, partition chains flush in simulation (flow-13); chip chains not flushed on top-19 | flow-13, top-12 |
-| Coverage | 90% of lines and branches | object_labeler 99.8% / 98.9%, defect_labeler 99.7% / 98.8% (lines / branches) | flow-13 sign-off runs |
-| Mutants | 26 of 30 over all modules, 14 of 20 in control | 25 of 30 at the top; 24 and 23 of 30 in the partitions | top-19, flow-13 |
+| Size | about 31,000 cells, RULE_COUNT 4 to 12 | 51,821 cells from the flow's synthesis with RULE_COUNT = 4 (top 19,068, object_labeler 11,945, defect_labeler 10,404 twice) | flow-13, top-20 |
+| Macro clock lead | 0.9 to 1.1 ns at the slow corner | 1.068 to 1.080 ns (object), 1.017 to 1.051 ns (defect); across the chip 0.934 to 1.127 ns, u_object's 16 pins over | flow-13, top-21 |
+| Static IR drop | 1% in each partition, 2% at the top | partitions and top pass signoff's IR check; figures in each run's ir folder | flow-13, top-21 |
+| DRC and LVS | clean | both partitions clean; top LVS clean; top DRC: pad exit and minimum-area markers on top-20 (runs/chip_eco.rst) | flow-13, top-20, top-21 |
+| Scan | four chains within 2% | 567 or 568 flip-flops (object), 491 (defect); chip: four chains of 2,434 to 2,436 flip-flops (0.08% spread) through the bands with 14 lockup latches, every chain flushes in simulation | flow-13, top-21 |
+| Coverage | 90% of lines and branches | ccl_chip 99.3% / 98.5%, object_labeler 99.8% / 99.2%, defect_labeler 99.7% / 99.1% (lines / branches) | benches of commit c45607c |
+| Mutants | 26 of 30 over all modules, 14 of 20 in control | 25 of 30 at the top; 24 and 23 of 30 in the partitions | top-21, benches of commit c45607c |
 
 Cells at the first synthesis of each level were 18,399 (object_labeler), 14,586 (defect_labeler) and 29,743 (top,
 RULE_COUNT = 8). A free list linked through the node records, smaller queues and a shared rule datapath brought them to
@@ -51,21 +55,22 @@ the scan flip-flops that every register becomes, take most of the difference (sp
 
 ## Open items
 
-Every miss stands in `signoff/pending` with its figure. In short (top-19, runs/chip_signoff.rst):
+Every miss stands in `signoff/pending` with its figure. In short (top-21, runs/chip_eco.rst):
 
-- Top timing: setup -0.223 ns in func (defect queue count into fold_peak), MISO -0.212 ns in shift, hold -0.150 ns in
-  func and -1.48 ns in shift (SCK and CLK branches unbalanced in shift; port skew 1.8 ns). No ECO stage works yet:
-  repair_timing on the routed database stopped with RSZ-0074.
-- Top electrical: three pins at 2.82 ns of slew, fanout 16 under the BIST gated clock.
-- Top structure, crossings, equivalence and routing: lockup latches not listed, crossing names not matched on the
-  final netlist, band scan_in pins joined after synthesis, pad nets on TopMetal2.
-- Gate-level simulation of the top's synthesized netlist fails at 0 ns (ED while ESTB is low); not yet read.
-- Mutants: 25 of 30 at the top, 24 and 23 of 30 in the partitions (85% needed).
-- Not run on top-19: the top's DRC to its end, chip scan flush, scan balance, chip clock lead, flat timing, pad
-  currents and aspect ratio checks.
+- Mutants: 25 of 30 at the top, 24 and 23 of 30 in the partitions (85% needed). Each survivor is listed with the
+  reason that no port shows it under legal input.
+- Routing top_layer: signoff counts the chip's ports, which are the bond pads on TopMetal2, so the check cannot
+  pass on a pad-ring chip. The row is a tool row, and the own check `make target-top-layer` stands in for it: no
+  signal net of the top is wired above Metal5.
+- Top DRC: on top-20's sealed GDS the decks found 663 markers of the recommended pad rule Pad.fR, one M2.b and 925
+  minimum-area markers; two decks were not finished, and the cause is not yet found.
+- Flat timing: -0.107 ns from u_defect into u_run_dispatch through a chain of weak fanout buffers.
+- Chip-level SRAM clock lead: u_object's SRAMs lead the chip's mean register leaf by up to 1.127 ns (1.1 allowed).
 - Known weaknesses: the views target always rewrites the views; `make ccl_chip-*` rebuilds stale partitions, so
   partition targets must not run beside it; the partitions' fill is laid at the top over the bands; Metal2 density
-  passes by 0.5 points; antenna protection of band inputs at the top is not added.
+  passes by 0.5 points; antenna protection of band inputs at the top is not added; the ECO's timing estimates read
+  up to 0.3 ns better than sign-off, which its margins allow for; the partitions' sign-off runs predate the last
+  bench change.
 
 ## Using the repository
 
@@ -77,9 +82,9 @@ The commands below are the ones that a user of this repository needs.
 | `make LEVEL-place`, `LEVEL-cts`, `LEVEL-grt` | The flow of a partition up to that stage (LEVEL is object_labeler or defect_labeler; the top's targets are in flow/ccl_chip/rules.mk) |
 | `make check-floorplan-LEVEL` | The floorplan and scan targets of a placed level |
 | `make early-LEVEL` | `signoff run --early` on a level |
-| `make ccl_chip-final`, `make ccl_chip-sealed` | The top to GDS, and its seal ring and fill |
+| `make ccl_chip-final`, `make ccl_chip-eco`, `make ccl_chip-sealed` | The top to GDS, its timing ECO on the routed database, and its seal ring and fill |
 | `make signoff` | Every level from a clean checkout to GDS, `signoff run --record` on each level, and the own checks |
-| `make own-checks`, `make own-selftests` | The project's own checks (four-state reset check, scan shift, targets, flat timing), and each check failing on a bad input |
+| `make own-checks`, `make own-selftests` | The project's own checks (four-state reset check, scan shift, targets, top routing layer, flat timing), and each check failing on a bad input |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of every level in build/handoff |
 | `bash .ci/run` | Continuous integration (about 15 minutes) |
 
