@@ -19,7 +19,8 @@ repaired by the first version of the ECO stage (section 3). top-21 adds the
 clock fanout split at the tree and the ECO's second version, and was built
 from the tree onwards (``make ccl_chip-sealed THREADS=8``; the ECO took 21
 minutes). ``make signoff-ccl_chip THREADS=12`` judged both, and
-``make own-checks`` ran on top-21.
+``make own-checks`` ran on top-21. ``make handoff`` then wrote every level's
+GDS, LEF, Liberty, netlist, SPEF and constraints from top-21 and flow-13.
 
 .. image:: images/ccl_chip_top21.png
 
@@ -184,8 +185,11 @@ ones found 663 markers of the recommended pad rule Pad.fR (metal exit
 length under 7 um at the bond pads, Metal2 to TopMetal2), one M2.b marker,
 and 925 minimum-area markers (M2.d 730, M3.d 180, M4.d 14, M5.d 1) on
 shapes of about 0.2 by 0.6 um. The first ones read lie inside u_object's
-outline. Their cause is not yet found. The DRC of top-21 is part of the
-recorded run.
+outline. The one read lies on a Metal2 stub between stacked Via1 and Via2
+in u_object's own routing, and the same deck found nothing in u_object's
+own sign-off on the same GDS. The via cells of that name are the same in
+both GDS files. Their cause is not yet found. top-21's run found the same
+925 minimum-area markers.
 
 7. Not done
 ===========
