@@ -42,7 +42,7 @@ figures come from `signoff run signoff/ccl_chip.toml --only design,bench` with t
 | Size | about 31,000 cells, RULE_COUNT 4 to 12 | 51,821 cells from the flow's synthesis with RULE_COUNT = 4 (top 19,068, object_labeler 11,945, defect_labeler 10,404 twice) | flow-13, top-20 |
 | Macro clock lead | 0.9 to 1.1 ns at the slow corner | 1.068 to 1.080 ns (object), 1.017 to 1.051 ns (defect); across the chip 0.934 to 1.127 ns, u_object's 16 pins over | flow-13, top-21 |
 | Static IR drop | 1% in each partition, 2% at the top | partitions and top pass signoff's IR check; figures in each run's ir folder | flow-13, top-21 |
-| DRC and LVS | clean | both partitions clean; top LVS clean; top DRC: pad exit and minimum-area markers on top-20 (runs/chip_eco.rst) | flow-13, top-20, top-21 |
+| DRC and LVS | clean | both partitions clean; top LVS clean; top DRC: pad exit and minimum-area markers (runs/chip_eco.rst) | flow-13, top-21 |
 | Scan | four chains within 2% | 567 or 568 flip-flops (object), 491 (defect); chip: four chains of 2,434 to 2,436 flip-flops (0.08% spread) through the bands with 14 lockup latches, every chain flushes in simulation | flow-13, top-21 |
 | Coverage | 90% of lines and branches | ccl_chip 99.3% / 98.5%, object_labeler 99.8% / 99.2%, defect_labeler 99.7% / 99.1% (lines / branches) | benches of commit c45607c |
 | Mutants | 26 of 30 over all modules, 14 of 20 in control | 25 of 30 at the top; 24 and 23 of 30 in the partitions | top-21, benches of commit c45607c |
@@ -62,8 +62,8 @@ Every miss stands in `signoff/pending` with its figure. In short (top-21, runs/c
 - Routing top_layer: signoff counts the chip's ports, which are the bond pads on TopMetal2, so the check cannot
   pass on a pad-ring chip. The row is a tool row, and the own check `make target-top-layer` stands in for it: no
   signal net of the top is wired above Metal5.
-- Top DRC: on top-20's sealed GDS the decks found 663 markers of the recommended pad rule Pad.fR, one M2.b and 925
-  minimum-area markers; two decks were not finished, and the cause is not yet found.
+- Top DRC: on top-21's sealed GDS (and top-20's) the decks found 663 markers of the recommended pad rule Pad.fR, one
+  M2.b and 925 minimum-area markers, whose cause is not yet found; two decks had not finished after 70 minutes.
 - Flat timing: -0.107 ns from u_defect into u_run_dispatch through a chain of weak fanout buffers.
 - Chip-level SRAM clock lead: u_object's SRAMs lead the chip's mean register leaf by up to 1.127 ns (1.1 allowed).
 - Known weaknesses: the views target always rewrites the views; `make ccl_chip-*` rebuilds stale partitions, so
