@@ -189,8 +189,8 @@ outline. The one read lies on a Metal2 stub between stacked Via1 and Via2
 in u_object's own routing, and the same deck found nothing in u_object's
 own sign-off on the same GDS. The via cells of that name are the same in
 both GDS files. Their cause is not yet found. top-21's run found the same markers: 663
-Pad.fR, one M2.b and 925 minimum-area markers, with two decks still running
-after 70 minutes when this record was written.
+Pad.fR, one M2.b and 925 minimum-area markers, with two decks, the main rule
+set and latch-up, still running after 90 minutes when this record was written.
 
 7. Not done
 ===========

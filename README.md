@@ -63,7 +63,7 @@ Every miss stands in `signoff/pending` with its figure. In short (top-21, runs/c
   pass on a pad-ring chip. The row is a tool row, and the own check `make target-top-layer` stands in for it: no
   signal net of the top is wired above Metal5.
 - Top DRC: on top-21's sealed GDS (and top-20's) the decks found 663 markers of the recommended pad rule Pad.fR, one
-  M2.b and 925 minimum-area markers, whose cause is not yet found; two decks had not finished after 70 minutes.
+  M2.b and 925 minimum-area markers, whose cause is not yet found; two decks had not finished after 90 minutes.
 - Flat timing: -0.107 ns from u_defect into u_run_dispatch through a chain of weak fanout buffers.
 - Chip-level SRAM clock lead: u_object's SRAMs lead the chip's mean register leaf by up to 1.127 ns (1.1 allowed).
 - Known weaknesses: the views target always rewrites the views; `make ccl_chip-*` rebuilds stale partitions, so
