@@ -34,6 +34,7 @@ CHIP_SPEF_slow    ?= $(call own_spef,ccl_chip,$(SLOW_CORNER))
 CHIP_SPEF_fast    ?= $(call own_spef,ccl_chip,$(FAST_CORNER))
 CHIP_DB           ?= $(BUILD)/ccl_chip/results/ihp-sg13g2/ccl_chip/eco/6_final.odb
 CHIP_DEF          ?= $(BUILD)/ccl_chip/results/ihp-sg13g2/ccl_chip/eco/6_final.def
+CHIP_GDS          ?= $(BUILD)/ccl_chip/results/ihp-sg13g2/ccl_chip/eco/6_sealed.gds
 CHIP_FLOORPLAN_DB ?= $(call own_results,ccl_chip)/2_floorplan.odb
 CHIP_CURRENTS     ?= VDD=$(call own_signoff,ccl_chip)/ir/VDD.current.csv \
                      VSS=$(call own_signoff,ccl_chip)/ir/VSS.current.csv \
@@ -63,11 +64,11 @@ OWN_CHECKS := xprop \
               $(addprefix scan-shift-,$(own_levels) ccl_chip) scan-balance \
               target-utilization target-aspect-ratio \
               $(addprefix target-clock-lead-,$(own_levels) ccl_chip) \
-              target-pad-current target-top-layer flat-timing
+              target-pad-current target-top-layer partition-gds flat-timing
 OWN_SELFTESTS := xprop-selftest scan-shift-selftest scan-balance-selftest \
                  target-utilization-selftest target-aspect-ratio-selftest \
                  target-clock-lead-selftest target-pad-current-selftest \
-                 target-top-layer-selftest flat-timing-selftest
+                 target-top-layer-selftest partition-gds-selftest flat-timing-selftest
 
 own_steps     := $(OWN_BUILD)/steps
 own_selfsteps := $(OWN_BUILD)/selftest_steps
@@ -205,6 +206,16 @@ target-pad-current:
 target-top-layer:
 	$(PYTHON) scripts/targets/top_layer.py $(CHIP_DEF) --above TopMetal1 TopMetal2 --limit Metal5
 
+# signoff's DRC of the top keeps a partition's metal but not its vias, and
+# its rules then mark the stubs left over. Each partition in the chip's GDS is
+# held here to the GDS that its own signoff run passed DRC on.
+partition_gds_args = $(foreach level,$(own_levels),\
+                       $(level)=$(call own_results,$(level))/6_final.gds=$(call own_signoff,$(level))/report.json)
+
+.PHONY: partition-gds
+partition-gds:
+	$(PYTHON) scripts/targets/partition_gds.py $(CHIP_GDS) $(partition_gds_args)
+
 # ---- Self-tests ------------------------------------------------------------------
 
 .PHONY: scan-balance-selftest target-utilization-selftest target-aspect-ratio-selftest \
@@ -310,6 +321,45 @@ target-top-layer-selftest:
 	grep "^FAIL top_layer: 1 of .* (TopMetal2)" $(top_layer_scratch)/raised.log
 	grep "^FAIL top_layer: no NETS section" $(top_layer_scratch)/cut.log
 	@echo "PASS top_layer_selftest: the check fails on a net raised to TopMetal2 and on a DEF without nets"
+
+# A chip that places object_labeler's GDS as it is must pass. One Metal2
+# shape taken out of it, a report whose drc failed and a GDS that its report
+# did not sign off must each fail.
+partition_gds_scratch := $(OWN_BUILD)/partition_gds_selftest
+partition_gds_own     := $(call own_results,object_labeler)/6_final.gds
+partition_gds_report  := $(call own_signoff,object_labeler)/report.json
+partition_gds_wrap     = import klayout.db as db; \
+                         layout = db.Layout(); layout.read("$(partition_gds_own)"); \
+                         cell = layout.cell("object_labeler"); \
+                         layout.create_cell("chip").insert(db.CellInstArray(cell.cell_index(), db.Trans())); \
+                         shapes = cell.shapes(layout.layer(10, 0)); \
+                         $(1) \
+                         layout.write("$(partition_gds_scratch)/$(2).gds")
+
+.PHONY: partition-gds-selftest
+partition-gds-selftest:
+	rm -rf $(partition_gds_scratch)
+	mkdir -p $(partition_gds_scratch)
+	$(PYTHON) -c '$(call partition_gds_wrap,,placed)'
+	$(PYTHON) -c '$(call partition_gds_wrap,shapes.erase(next(iter(shapes.each())));,cut)'
+	$(PYTHON) -c 'import json; report = json.load(open("$(partition_gds_report)")); \
+	  report["checks"]["drc"]["status"] = "fail"; json.dump(report, open("$(partition_gds_scratch)/failed.json", "w"))'
+	cp $(partition_gds_own) $(partition_gds_scratch)/own.gds
+	printf '\0' >> $(partition_gds_scratch)/own.gds
+	$(PYTHON) scripts/targets/partition_gds.py $(partition_gds_scratch)/placed.gds \
+	  object_labeler=$(partition_gds_own)=$(partition_gds_report) > $(partition_gds_scratch)/placed.log 2>&1
+	for case in cut:$(partition_gds_own):$(partition_gds_report) \
+	            placed:$(partition_gds_own):$(partition_gds_scratch)/failed.json \
+	            placed:$(partition_gds_scratch)/own.gds:$(partition_gds_report); do \
+	  set -- $$(echo $$case | tr : ' '); \
+	  if $(PYTHON) scripts/targets/partition_gds.py $(partition_gds_scratch)/$$1.gds \
+	       object_labeler=$$2=$$3 > $(partition_gds_scratch)/$$1-$$(basename $$3 .json).log 2>&1; then \
+	    echo "FAIL partition-gds-selftest: the check passed $$case"; exit 1; fi; \
+	done
+	grep "^FAIL partition_gds: object_labeler: the chip's cell differs .* layer 10/0" $(partition_gds_scratch)/cut-report.log
+	grep "^FAIL partition_gds: object_labeler: drc did not pass" $(partition_gds_scratch)/placed-failed.log
+	grep "^FAIL partition_gds: object_labeler: .* is not the GDS that" $(partition_gds_scratch)/placed-report.log
+	@echo "PASS partition_gds_selftest: the check fails on a missing shape, a failed drc and a GDS that was not signed off"
 
 # ============================================================================
 # Flat timing across the hierarchy

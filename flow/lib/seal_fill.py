@@ -60,6 +60,76 @@ layout = pya.Layout()
 layout.read(input_gds)
 dbu = layout.dbu
 
+# ============================================================================
+# Repeated cells
+# ============================================================================
+# The flow's stream merge reads each partition's GDS into the top's layout,
+# and KLayout adds a cell whose name is already there to the cell. The via
+# cells, standard cells and SRAMs that a partition shares with the top thus
+# hold each shape and each child instance once for every GDS that brought
+# them (three times over two partitions). The copies lie on each other, so
+# the geometry is right, but every reader of the chip pays for them (top-21:
+# 28,592 shapes and 4 instances in 316 cells). Each cell is cut back to one
+# copy, as its own GDS has it.
+
+
+def shape_key(shape):
+    return (shape.type(), shape.prop_id, str(shape))
+
+
+def instance_key(instance):
+    return (instance.cell_index, instance.prop_id, str(instance.cell_inst))
+
+
+def drop_repeats(cell):
+    shapes_dropped = 0
+    for index in layout.layer_indexes():
+        shapes = cell.shapes(index)
+        if shapes.size() < 2:
+            continue
+        seen = set()
+        kept = pya.Shapes()
+        for shape in shapes.each():
+            key = shape_key(shape)
+            if key not in seen:
+                seen.add(key)
+                kept.insert(shape)
+        if kept.size() < shapes.size():
+            shapes_dropped += shapes.size() - kept.size()
+            shapes.clear()
+            shapes.insert(kept)
+    seen = set()
+    repeated = []
+    for instance in cell.each_inst():
+        key = instance_key(instance)
+        if key in seen:
+            repeated.append(instance)
+        else:
+            seen.add(key)
+    for instance in repeated:
+        instance.delete()
+    return shapes_dropped, len(repeated)
+
+
+repeat_tops = layout.top_cells()
+if len(repeat_tops) != 1:
+    raise RuntimeError(f"seal_fill: expected one top cell, found {[cell.name for cell in repeat_tops]}")
+repeated_cells = 0
+repeated_shapes = 0
+repeated_instances = 0
+for cell in layout.each_cell():
+    if cell.cell_index() == repeat_tops[0].cell_index():
+        continue
+    shapes_dropped, instances_dropped = drop_repeats(cell)
+    if shapes_dropped or instances_dropped:
+        repeated_cells += 1
+        repeated_shapes += shapes_dropped
+        repeated_instances += instances_dropped
+log(f"repeated cell content dropped: {repeated_shapes} shapes and {repeated_instances} instances in {repeated_cells} cells")
+for cell in layout.each_cell():
+    if cell.cell_index() != repeat_tops[0].cell_index() and drop_repeats(cell) != (0, 0):
+        raise RuntimeError(f"seal_fill: cell {cell.name} still repeats a shape or an instance")
+
 
 def layer(name):
     if name not in layer_numbers:
