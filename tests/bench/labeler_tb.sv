@@ -24,9 +24,9 @@ module labeler_tb;
   // Uncontended latencies in CLK cycles, counted as in the close latency
   // table of the plan: the stream input queue head, issue, read, DOUT
   // capture and the close_ register after the cycle that takes the proving
-  // item, the progress step two cycles behind the close at the defect
-  // levels, and the fold channel entry, issue, read, capture and record
-  // queue head after the cycle that takes an EVAL.
+  // item, the progress step two cycles behind the close, and the fold
+  // channel entry, issue, read, capture and record queue head after the
+  // cycle that takes an EVAL.
   localparam int CLOSE_CYCLES    = 5;
   localparam int PROGRESS_CYCLES = 2;
   localparam int RECORD_CYCLES   = 5;
@@ -755,8 +755,9 @@ module labeler_tb;
       fail($sformatf("prog_ at line %0d, x %0d before close %0d at line %0d, x %0d was taken", progress_line,
                      progress_x, closes_taken, close_line_abs[closes_taken], close_words[closes_taken][67:56]));
 
-    // At the defect levels the progress step follows an uncontended close.
-    if (!OBJECT && closes_taken > 0 && close_words[closes_taken - 1][92]
+    // The progress step follows an uncontended close at every level, since
+    // both partitions share the core's progress path.
+    if (closes_taken > 0 && close_words[closes_taken - 1][92]
         && cycle - close_cycle[closes_taken - 1] > PROGRESS_CYCLES && !close_covered(closes_taken - 1)
         && !(close_words[closes_taken - 1][67:56] == 12'd2047
              && stream_words[int'(close_words[closes_taken - 1][91:76])][63:60] != 4'(ITEM_LINE_END)))
