@@ -20,6 +20,13 @@ ECO_SETUP_MARGIN      ?= 0.3
 ECO_HOLD_MARGIN       ?= 0.1
 ECO_SHIFT_HOLD_MARGIN ?= 0.1
 
+# top-21: u_object's SRAMs led the chip's register leaves by 1.127 ns, and
+# flat timing read 0.24 ns less setup slack than the band views at u_defect's
+# run_ready (weak fanout buffers on the path).
+ECO_BAND_TRIM         ?= u_object sg13g2_buf_1
+ECO_UPSIZE_SLACK      ?= 0.45
+ECO_LONG_NET          ?= 200
+
 eco_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/$(CHIP)/config.mk \
            WORK_HOME=$(CURDIR)/$(BUILD)/$(CHIP) FLOW_VARIANT=eco NUM_CORES=$(THREADS)
 
@@ -36,7 +43,8 @@ $(eco_stamp): $(CHIP)-final FORCE
 	  flow/$(CHIP)/fastroute.tcl \
 	  flow/$(CHIP)/config.mk signoff/$(CHIP).toml signoff/$(CHIP).limits.toml > $@.new
 	@echo "ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)" \
-	  "ECO_SHIFT_HOLD_MARGIN=$(ECO_SHIFT_HOLD_MARGIN)" >> $@.new
+	  "ECO_SHIFT_HOLD_MARGIN=$(ECO_SHIFT_HOLD_MARGIN) ECO_BAND_TRIM=$(ECO_BAND_TRIM)" \
+	  "ECO_UPSIZE_SLACK=$(ECO_UPSIZE_SLACK) ECO_LONG_NET=$(ECO_LONG_NET)" >> $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: eco inputs changed"; fi
 
 # ============================================================================
@@ -49,7 +57,8 @@ $(eco_results)/6_final.gds: $(eco_stamp)
 	signoff run signoff/$(CHIP).toml --only parasitics -D chip=$(call results,$(CHIP)) \
 	  --out $(eco_work)/source_parasitics -j $(THREADS) > $(eco_logs)/6_eco_source_parasitics.log 2>&1
 	ECO_PASS=func ECO_SOURCE=eco_source.odb ECO_SDC=$(CURDIR)/flow/$(CHIP)/flow.sdc \
-	  ECO_REPAIR="clock design setup hold" ECO_SPEF="$(call eco_spef,$(eco_work)/source_parasitics)" \
+	  ECO_REPAIR="clock lead design upsize setup long hold" ECO_SPEF="$(call eco_spef,$(eco_work)/source_parasitics)" \
+	  ECO_BAND_TRIM="$(ECO_BAND_TRIM)" ECO_UPSIZE_SLACK=$(ECO_UPSIZE_SLACK) ECO_LONG_NET=$(ECO_LONG_NET) \
 	  ECO_TARGET=6_eco_func.odb ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	  $(eco_orfs) RUN_SCRIPT=$(CURDIR)/flow/$(CHIP)/eco.tcl run > $(eco_logs)/6_eco_func.log 2>&1
 	cp $(eco_results)/6_eco_func.odb $(eco_work)/func/6_final.odb

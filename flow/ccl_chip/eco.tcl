@@ -100,12 +100,120 @@ if {"clock" in $::env(ECO_REPAIR)} {
   puts "eco: $far far clock sinks buffered"
 }
 
+# ---- Band clock trim ---------------------------------------------------------------
+
+# In top-21 the SRAM clock pins of u_object led the register leaves of the
+# whole chip by up to 1.127 ns (limit 1.1), because that band's registers
+# are clocked about 0.1 ns ahead of the others. One buf_1 ahead of the
+# band's leaf driver delays its clock by 0.08 ns at the slow corner and
+# keeps the leaf's output slew. The repair below absorbs the shift.
+if {"lead" in $::env(ECO_REPAIR)} {
+  foreach {band buffer} $::env(ECO_BAND_TRIM) {
+    set leaf [$block findInst band_clock_leaf_$band]
+    if {$leaf eq "NULL"} {
+      error "eco: no band clock leaf for $band"
+    }
+    lassign [$leaf getLocation] x y
+    insert_buffer -buffer_cell $buffer -load_pins [get_pins band_clock_leaf_$band/A] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name band_clock_trim_$band -net_name band_clock_trim_$band
+    puts "eco: band clock of $band trimmed by $buffer"
+  }
+}
+
 if {"design" in $::env(ECO_REPAIR)} {
   repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 }
+# ---- Weak fanout buffers -----------------------------------------------------------
+
+# repair_timing leaves chains of buf_1 and buf_2 fanout buffers on paths
+# that it judges met. In top-21 seven of them carried u_defect's run_ready
+# into u_run_dispatch, which the band's Liberty view read at +0.136 ns and
+# flat timing at -0.107 ns. Every such buffer on a path within the upsize
+# slack is made a buf_4 before the repair.
+if {"upsize" in $::env(ECO_REPAIR)} {
+  set weak [dict create]
+  foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+                  -slack_max $::env(ECO_UPSIZE_SLACK)] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[$pin is_top_level_port] || [get_property $pin direction] ne "output"} {
+        continue
+      }
+      set inst [$pin instance]
+      if {[regexp {^sg13g2_buf_[12]$} [get_property $inst ref_name]]} {
+        set output [[$block findInst [get_full_name $inst]] findITerm X]
+        if {[[$output getNet] getSigType] ne "CLOCK"} {
+          dict set weak [get_full_name $inst] 1
+        }
+      }
+    }
+  }
+  foreach name [dict keys $weak] {
+    replace_cell [get_cells $name] sg13g2_buf_4
+  }
+  puts "eco: [dict size $weak] weak fanout buffers made buf_4"
+}
+
 if {"setup" in $::env(ECO_REPAIR)} {
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap
 }
+# ---- Long nets of the repair ---------------------------------------------------
+
+# The repair times the nets that it changes with wire load models, which see
+# no wire. In top-22 a buffer that repair_design placed among its loads left
+# a nand2_1 in u_tree_manager driving 640 um (197 fF, 1.8 ns of slew), and
+# setup missed by 0.169 ns. Every changed net that is longer than the limit
+# and driven by a cell of strength 1 or 2 gets a buf_4 beside its driver.
+if {"long" in $::env(ECO_REPAIR)} {
+  set long_limit [ord::microns_to_dbu $::env(ECO_LONG_NET)]
+  set long 0
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] > 0} {
+      continue
+    }
+    if {[dict exists $signatures $name] && [dict get $signatures $name] eq [net_signature $net]} {
+      continue
+    }
+    set driver ""
+    set loads {}
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } else {
+        lappend loads [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      }
+    }
+    if {$driver eq "" || [llength $xs] < 2} {
+      continue
+    }
+    set master [[$driver getMaster] getName]
+    if {![regexp {^sg13g2_.*_[12]$} $master] || [string match sg13g2_dlygate* $master]} {
+      continue
+    }
+    set length [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                      + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$length > $long_limit} {
+      if {"NULL" in $loads} {
+        error "eco: a load of $name is not in the timing graph"
+      }
+      lassign [$driver getLocation] x y
+      insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name eco_long_$long -net_name eco_long_net_$long
+      puts "eco: $name, [format %.0f [ord::dbu_to_microns $length]] um from $master [$driver getName], buffered"
+      incr long
+    }
+  }
+  puts "eco: $long long nets buffered at their drivers"
+}
+
 if {"hold" in $::env(ECO_REPAIR)} {
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_pin_swap
 }
