@@ -17,6 +17,14 @@ synth = "$chip_synth/1_2_yosys.v"
 odb   = "$chip/6_final.odb"
 gds   = "$chip/6_sealed.gds"
 
+# Rule decks, as at a release
+# The extra rule decks are left out, as signoff does at a release over 10,000
+# cells. On top-21 their minimum-area rules marked only partition metal whose
+# vias the deck's flattened copy no longer held, and two of them ran for over
+# 90 minutes on one thread each.
+[decks]
+extra_rules = false
+
 # Corners, with the pad ring's views
 [[corner]]
 name      = "slow_1p08V_125C"
