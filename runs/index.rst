@@ -63,4 +63,6 @@ top-13..18   ccl_chip       global route  see rec.  see rec.  see rec.  0       
 top-19       ccl_chip       sign-off      -0.223    -1.145    -0.150    0         n/r   n/a            chip_signoff.rst
 top-20       ccl_chip       sign-off      -0.250    -0.250    -0.127    0         n/r   n/a            chip_eco.rst
 top-21       ccl_chip       sign-off      +0.136    0.00      +0.106    0         n/r   n/a            chip_eco.rst
+top-22       ccl_chip       sign-off      -0.169    -0.379    +0.105    0         0     521,400        chip_top23.rst
+top-23       ccl_chip       sign-off      +0.114    0.00      +0.104    0         0     521,716        chip_top23.rst
 ============ ============== ============= ========= ========= ========= ========= ===== ============== =========================
