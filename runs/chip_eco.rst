@@ -188,7 +188,7 @@ shapes of about 0.2 by 0.6 um. The first ones read lie inside u_object's
 outline. The one read lies on a Metal2 stub between stacked Via1 and Via2
 in u_object's own routing, and the same deck found nothing in u_object's
 own sign-off on the same GDS. The via cells of that name are the same in
-both GDS files. Their cause is not yet found. top-21's run found the same markers: 663
+both GDS files in geometry, though the top's held three copies of each shape. Their cause was found later, in signoff's flattened copy of the chip (runs/chip_top23.rst, section 2). top-21's run found the same markers: 663
 Pad.fR, one M2.b and 925 minimum-area markers, with two decks, the main rule
 set and latch-up, still running after 90 minutes when this record was written.
 
