@@ -114,8 +114,9 @@ Hold, shift, fast               +0.106 ns        +0.106 ns        +0.104 ns
 DRC (main rules)                one M2.b         pass             pass
 LVS                             25 of 25         25 of 25         25 of 25
 Chip clock lead (own check)     0.934-1.127 ns   0.956-1.057 ns   0.955-1.056 ns
-Flat setup (own check)          -0.107 ns        -0.359 ns        -0.056 ns
-Flat hold (own check)           +0.011 ns        +0.011 ns        +0.011 ns
+Flat setup (own check, 0.1.4)   -0.107 ns        -0.359 ns        -0.056 ns
+Flat setup (own check, 0.1.3)   not run          not run          +0.114 ns
+Flat hold (own check, 0.1.3)    not run          not run          +0.042 ns
 Cell area                       not recorded     521,400 um2      521,716 um2
 =============================== ================ ================ ================
 
@@ -134,11 +135,19 @@ Every other own check passed on top-23 (``make own-checks``): xprop, the
 scan flush of all three levels (chip chains of 2,434 to 2,436 flip-flops),
 scan balance 0.08%, utilization 51.6%, aspect ratio 1.038, the clock lead of
 each level, pad currents 1.5% of their limit, the top layer and the new
-partition-gds check. Flat timing fails by 0.056 ns, now inside u_object
-(forward_held to held_data[7] through a clock gate), a path that
-u_object's own sign-off times at +0.280 ns. The flat run reads that data
-path 0.30 ns slower than the partition's sign-off with the same 5% derates
-and the same extraction, about 3% on each cell. The cause is not found.
+partition-gds check. Flat timing first failed by 0.056 ns inside u_object
+(forward_held to held_data[7] through a clock gate), a path that u_object's
+own sign-off times at +0.280 ns. Its data path read 0.30 ns slower, about
+3% on each cell, because the own checks read the kit's standard cell
+Liberty (revision 0.1.4), while the flow and signoff read the flow
+platform's copy (0.1.3). With the platform's views, as signoff uses them,
+flat timing and the clock lead read::
+
+   PASS flat_timing: worst setup 0.114 ns, worst hold 0.042 ns over 6 mode and corner sessions
+   PASS clock_lead: 48 SRAM clock pins lead the register leaves by 0.956 to 1.057 ns, limits 0.90 to 1.10 ns
+
+The own checks now read the platform's views. Against the kit's newer
+views the chip would miss setup by about 0.06 ns at the slow corner.
 
 The partitions with the current bench: object_labeler 25 of 30 mutants
 (the close queue acceptance is now caught), defect_labeler 23 of 30, and
@@ -147,9 +156,9 @@ with the chip bench alone, which is what binds at a release, 70% and 57%.
 5. Not done
 ===========
 
-The extra rule decks were not run on top-22 or top-23. The flat-timing
-difference inside u_object is not explained, and no partition was rebuilt
-for it. The stricter antenna deck of the kit's notes was not run, and the
+The extra rule decks were not run on top-22 or top-23. Nothing was timed
+or closed against the kit's 0.1.4 standard cell views beyond the flat run
+above. The stricter antenna deck of the kit's notes was not run, and the
 band inputs still have no antenna diodes. The ECO's long-net rule looks
 only at nets that the ECO changes, and 938 nets over 200 um with a weak
 driver remain from the base flow, most of them hold buffers.

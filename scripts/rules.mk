@@ -52,7 +52,8 @@ band_spef     = u_object=$(call own_spef,object_labeler,$(1)) \
                 u_severe=$(call own_spef,defect_labeler,$(1))
 
 sram_slow     = $(foreach size,512x32 256x32,$(own_kit)/sg13g2_sram/lib/RM_IHPSG13_2P_$(size)_c2_bm_bist_slow_1p08V_125C.lib)
-liberty_slow  = $(own_kit)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(sram_slow)
+# Standard cells as the flow and signoff read them (the platform's copy)
+liberty_slow  = $(own_platform)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(sram_slow)
 io_slow       = $(own_kit)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
 
 # ============================================================================

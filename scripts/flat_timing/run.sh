@@ -4,7 +4,8 @@
 # ============================================================================
 # Usage: scripts/flat_timing/run.sh WORK_FOLDER, with FLAT_TOP, FLAT_NETLISTS,
 # FLAT_SDC_FOLDER, FLAT_MODES, FLAT_SPEF_slow and FLAT_SPEF_fast set.
-# FLAT_LIBERTY_slow and FLAT_LIBERTY_fast default to the kit's views.
+# FLAT_LIBERTY_slow and FLAT_LIBERTY_fast default to the views that the flow
+# and signoff read.
 set -euo pipefail
 
 here=$(cd "$(dirname "$0")" && pwd)
@@ -18,13 +19,17 @@ done
 mkdir -p "$work"
 rm -f "$work"/*.log "$work"/annotation_*.txt
 
+# The standard cells' views are the flow platform's copy (revision 0.1.3),
+# which the flow and signoff time with. The kit's own copy (0.1.4) reads
+# about 3% more cell delay at the slow corner.
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 sram=$kit/sg13g2_sram/lib
-: "${FLAT_LIBERTY_slow:=$kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/ihp-sg13g2/lib
+: "${FLAT_LIBERTY_slow:=$cells/sg13g2_stdcell_slow_1p08V_125C.lib \
 $sram/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib \
 $sram/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib \
 $kit/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib}"
-: "${FLAT_LIBERTY_fast:=$kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+: "${FLAT_LIBERTY_fast:=$cells/sg13g2_stdcell_fast_1p32V_m40C.lib \
 $sram/RM_IHPSG13_2P_512x32_c2_bm_bist_fast_1p32V_m55C.lib \
 $sram/RM_IHPSG13_2P_256x32_c2_bm_bist_fast_1p32V_m55C.lib \
 $kit/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib}"
