@@ -331,7 +331,15 @@ only the writes of the two operations ahead of it can still be on their way.
 The modify stage takes its operand youngest first from the held record
 (section 5.3), the write register, one history register and the captured
 data. An assertion in each SRAM wrapper checks that no port A read meets a
-port B write to the same address in the same cycle.
+port B write to the same address in the same cycle. Netlist and mutant runs
+leave that assertion out, so the sign-off's simulations use the project's
+models of the two macros, which wrap the kit's behavioural core and check the
+macro pins. A run fails when both ports access one address at one edge and
+either of them writes, on the pin set that BIST_EN selects for each port
+(Introduction of the kit's RM_IHPSG13_2P_512x32_c2_bm_bist and
+RM_IHPSG13_2P_256x32_c2_bm_bist datasheets). It also fails when MEN or
+BIST_MEN is high at the edge before or after a change of BIST_EN (Operation
+Tables), or when A_DLY or B_DLY is not 1 (Introduction).
 
 5.3 Run matching and merges
 ---------------------------

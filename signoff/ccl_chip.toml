@@ -60,12 +60,16 @@ name   = ["u_pad_ed*/pad", "u_pad_estb/pad", "u_pad_eclk/pad", "u_pad_miso/pad",
           "u_pad_irq/pad", "u_pad_scan_out*/pad"]
 reason = "the board's 10 pF lies above the pads' Liberty limits of 0.7 to 2.6 pF, inside their delay tables"
 
-# SRAMs inside the partitions
+# SRAMs inside the partitions, simulated through models that check their port rules
 [[macro]]
-name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+name  = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+model = ["tb/sram_port_rules.sv", "tb/sram_macro_models.sv",
+         "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"]
 
 [[macro]]
-name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+name  = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+model = ["tb/sram_port_rules.sv", "tb/sram_macro_models.sv",
+         "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"]
 
 # Hardened partitions
 [[macro]]

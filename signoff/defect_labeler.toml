@@ -56,12 +56,16 @@ output_ns = [0.0, 20.0]
 driver    = "sg13g2_buf_4"
 load_ff   = 10
 
-# SRAM macros
+# SRAM macros, simulated through models that check their port rules
 [[macro]]
-name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+name  = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+model = ["tb/sram_port_rules.sv", "tb/sram_macro_models.sv",
+         "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"]
 
 [[macro]]
-name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+name  = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+model = ["tb/sram_port_rules.sv", "tb/sram_macro_models.sv",
+         "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"]
 
 # Scan
 [[inserted]]
