@@ -4,7 +4,8 @@
 # The routed top of the base variant is repaired in two passes of eco.tcl,
 # each against sign-off's own extraction of its source: slew, setup and hold
 # in functional mode (flow.sdc), then hold in shift (shift.sdc). Each pass
-# routes again only the nets that it changed. The eco variant's final
+# also puts antenna diodes at both ends of the nets that cross a band edge,
+# and routes again only the nets that it changed. The eco variant's final
 # database, netlist and GDS then follow as in the base flow, and everything
 # after the top's routing reads them.
 eco_results := $(BUILD)/$(CHIP)/results/ihp-sg13g2/$(CHIP)/eco
@@ -57,7 +58,7 @@ $(eco_results)/6_final.gds: $(eco_stamp)
 	signoff run signoff/$(CHIP).toml --only parasitics -D chip=$(call results,$(CHIP)) \
 	  --out $(eco_work)/source_parasitics -j $(THREADS) > $(eco_logs)/6_eco_source_parasitics.log 2>&1
 	ECO_PASS=func ECO_SOURCE=eco_source.odb ECO_SDC=$(CURDIR)/flow/$(CHIP)/flow.sdc \
-	  ECO_REPAIR="clock lead design upsize setup long hold" ECO_SPEF="$(call eco_spef,$(eco_work)/source_parasitics)" \
+	  ECO_REPAIR="clock lead design upsize weak setup long hold diodes" ECO_SPEF="$(call eco_spef,$(eco_work)/source_parasitics)" \
 	  ECO_BAND_TRIM="$(ECO_BAND_TRIM)" ECO_UPSIZE_SLACK=$(ECO_UPSIZE_SLACK) ECO_LONG_NET=$(ECO_LONG_NET) \
 	  ECO_TARGET=6_eco_func.odb ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	  $(eco_orfs) RUN_SCRIPT=$(CURDIR)/flow/$(CHIP)/eco.tcl run > $(eco_logs)/6_eco_func.log 2>&1
@@ -65,7 +66,7 @@ $(eco_results)/6_final.gds: $(eco_stamp)
 	signoff run signoff/$(CHIP).toml --only parasitics -D chip=$(eco_work)/func \
 	  --out $(eco_work)/func_parasitics -j $(THREADS) > $(eco_logs)/6_eco_func_parasitics.log 2>&1
 	ECO_PASS=shift ECO_SOURCE=6_eco_func.odb ECO_SDC=$(CURDIR)/flow/$(CHIP)/eco_shift.sdc \
-	  ECO_REPAIR=hold ECO_SPEF="$(call eco_spef,$(eco_work)/func_parasitics)" \
+	  ECO_REPAIR="hold diodes" ECO_SPEF="$(call eco_spef,$(eco_work)/func_parasitics)" \
 	  ECO_TARGET=6_1_fill.odb ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_SHIFT_HOLD_MARGIN) \
 	  $(eco_orfs) RUN_SCRIPT=$(CURDIR)/flow/$(CHIP)/eco.tcl run > $(eco_logs)/6_eco_shift.log 2>&1
 	cp $(call results,$(CHIP))/6_final.sdc $(eco_results)/6_1_fill.sdc

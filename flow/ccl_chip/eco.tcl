@@ -155,6 +155,67 @@ if {"upsize" in $::env(ECO_REPAIR)} {
   puts "eco: [dict size $weak] weak fanout buffers made buf_4"
 }
 
+# ---- Weak drivers of long nets -------------------------------------------------------
+
+# The base flow's repair_design left gates of strength 1 or 2 driving long
+# wires. In top-24 an o21ai_1 in u_tree_manager drove 126 fF with 1.9 ns of
+# slew, and setup at a clock gate missed by 0.053 ns once the diodes' nets
+# had been routed again beside it. Every such net over the long-net limit
+# on a path within the upsize slack gets a buf_4 beside its driver.
+if {"weak" in $::env(ECO_REPAIR)} {
+  set long_limit [ord::microns_to_dbu $::env(ECO_LONG_NET)]
+  set drivers [dict create]
+  foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+                  -slack_max $::env(ECO_UPSIZE_SLACK)] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[$pin is_top_level_port] || [get_property $pin direction] ne "output"} {
+        continue
+      }
+      set master [get_property [$pin instance] ref_name]
+      if {[regexp {^sg13g2_.*_[12]$} $master] && ![string match sg13g2_dlygate* $master]
+          && ![string match sg13g2_buf_* $master]} {
+        dict set drivers [get_full_name $pin] 1
+      }
+    }
+  }
+  set weak_long 0
+  foreach name [dict keys $drivers] {
+    set pin [sta::find_pin $name]
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] > 0} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    set loads {}
+    foreach load [$net getITerms] {
+      lassign [[$load getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+      if {[$load isInputSignal]} {
+        lappend loads [sta::find_pin "[[$load getInst] getName]/[[$load getMTerm] getName]"]
+      }
+    }
+    set length [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                      + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$length <= $long_limit || [llength $loads] == 0} {
+      continue
+    }
+    if {"NULL" in $loads} {
+      error "eco: a load of [$net getName] is not in the timing graph"
+    }
+    lassign [[$iterm getInst] getLocation] x y
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name eco_weak_$weak_long -net_name eco_weak_net_$weak_long
+    puts "eco: [$net getName], [format %.0f [ord::dbu_to_microns $length]] um from [get_property [$pin instance] ref_name] $name, buffered"
+    incr weak_long
+  }
+  puts "eco: $weak_long weak drivers of long nets buffered"
+}
+
 if {"setup" in $::env(ECO_REPAIR)} {
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap
 }
@@ -216,6 +277,106 @@ if {"long" in $::env(ECO_REPAIR)} {
 
 if {"hold" in $::env(ECO_REPAIR)} {
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_pin_swap
+}
+
+# ---- Band diodes ------------------------------------------------------------------
+
+# A band's abstract has no antenna values, so check_antennas does not see
+# the gates at either end of a net that crosses a band edge. The kit's deck,
+# with a diode counted only from the layer that joins it, read ratios of up
+# to 1,159 there on top-23 (limit 200). Each band input gets a diode just
+# outside its pin, and each top gate that a band drives gets one beside it.
+if {"diodes" in $::env(ECO_REPAIR)} {
+  set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+  set outside [ord::microns_to_dbu 2.0]
+  set near [ord::microns_to_dbu 20.0]
+  set diodes 0
+
+  proc has_diode {net x y near} {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] getName] eq "sg13g2_antennanp"} {
+        lassign [$inst getLocation] dx dy
+        if {abs($dx - $x) + abs($dy - $y) <= $near} {
+          return 1
+        }
+      }
+    }
+    return 0
+  }
+
+  # Each pin that a diode serves is marked, so that a later pass adds none
+  # for it, wherever legalization has moved its diode.
+  proc covered {iterm} {
+    return [expr {[odb::dbBoolProperty_find $iterm eco_diode] ne "NULL"}]
+  }
+
+  proc add_diode {block master net x y} {
+    upvar diodes diodes
+    while {[$block findInst eco_diode_$diodes] ne "NULL"} {
+      incr diodes
+    }
+    set diode [odb::dbInst_create $block $master eco_diode_$diodes]
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+    [$diode findITerm A] connect $net
+    incr diodes
+  }
+
+  set added 0
+  foreach band [$block getInsts] {
+    if {[[$band getMaster] getType] ne "BLOCK"} {
+      continue
+    }
+    set box [$band getBBox]
+    foreach iterm [$band getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      if {[$iterm isInputSignal]} {
+        set pin [$iterm getBBox]
+        set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+        set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+        if {[$pin xMin] <= [$box xMin]} {
+          set x [expr {[$box xMin] - $outside - [$diode_master getWidth]}]
+        } elseif {[$pin xMax] >= [$box xMax]} {
+          set x [expr {[$box xMax] + $outside}]
+        } elseif {[$pin yMin] <= [$box yMin]} {
+          set y [expr {[$box yMin] - $outside - [$diode_master getHeight]}]
+        } else {
+          set y [expr {[$box yMax] + $outside}]
+        }
+        if {[covered $iterm]} {
+          continue
+        }
+        if {![has_diode $net $x $y $near]} {
+          add_diode $block $diode_master $net $x $y
+          incr added
+        }
+        odb::dbBoolProperty_create $iterm eco_diode 1
+      } elseif {[$iterm isOutputSignal]} {
+        foreach load [$net getITerms] {
+          set inst [$load getInst]
+          set type [[$inst getMaster] getType]
+          if {![$load isInputSignal] || $type eq "BLOCK" || [string match PAD* $type]
+              || [[$inst getMaster] getName] eq "sg13g2_antennanp"} {
+            continue
+          }
+          if {[covered $load]} {
+            continue
+          }
+          lassign [$inst getLocation] x y
+          if {![has_diode $net $x $y $near]} {
+            add_diode $block $diode_master $net $x $y
+            incr added
+          }
+          odb::dbBoolProperty_create $load eco_diode 1
+        }
+      }
+    }
+  }
+  puts "eco: $added band diodes added"
 }
 
 set locked {}
