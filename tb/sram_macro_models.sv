@@ -50,69 +50,9 @@ module RM_IHPSG13_2P_512x32_c2_bm_bist (
   input  wire [31:0] B_BIST_BM
 );
 
-  SRAM_2P_behavioral_bm_bist #(
-    .P_DATA_WIDTH (32),
-    .P_ADDR_WIDTH (9)
-  ) u_core (
-    .A_CLK       (A_CLK),
-    .A_MEN       (A_MEN),
-    .A_WEN       (A_WEN),
-    .A_REN       (A_REN),
-    .A_ADDR      (A_ADDR),
-    .A_DIN       (A_DIN),
-    .A_DLY       (A_DLY),
-    .A_DOUT      (A_DOUT),
-    .A_BM        (A_BM),
-    .A_BIST_CLK  (A_BIST_CLK),
-    .A_BIST_EN   (A_BIST_EN),
-    .A_BIST_MEN  (A_BIST_MEN),
-    .A_BIST_WEN  (A_BIST_WEN),
-    .A_BIST_REN  (A_BIST_REN),
-    .A_BIST_ADDR (A_BIST_ADDR),
-    .A_BIST_DIN  (A_BIST_DIN),
-    .A_BIST_BM   (A_BIST_BM),
-    .B_CLK       (B_CLK),
-    .B_MEN       (B_MEN),
-    .B_WEN       (B_WEN),
-    .B_REN       (B_REN),
-    .B_ADDR      (B_ADDR),
-    .B_DIN       (B_DIN),
-    .B_DLY       (B_DLY),
-    .B_DOUT      (B_DOUT),
-    .B_BM        (B_BM),
-    .B_BIST_CLK  (B_BIST_CLK),
-    .B_BIST_EN   (B_BIST_EN),
-    .B_BIST_MEN  (B_BIST_MEN),
-    .B_BIST_WEN  (B_BIST_WEN),
-    .B_BIST_REN  (B_BIST_REN),
-    .B_BIST_ADDR (B_BIST_ADDR),
-    .B_BIST_DIN  (B_BIST_DIN),
-    .B_BIST_BM   (B_BIST_BM)
-  );
+  SRAM_2P_behavioral_bm_bist #(.P_DATA_WIDTH(32), .P_ADDR_WIDTH(9)) u_core (.*);
 
-  sram_port_rules #(.ADDR_BITS(9)) u_port_rules (
-    .A_CLK       (A_CLK),
-    .A_DLY       (A_DLY),
-    .A_MEN       (A_MEN),
-    .A_WEN       (A_WEN),
-    .A_REN       (A_REN),
-    .A_ADDR      (A_ADDR),
-    .A_BIST_EN   (A_BIST_EN),
-    .A_BIST_MEN  (A_BIST_MEN),
-    .A_BIST_WEN  (A_BIST_WEN),
-    .A_BIST_REN  (A_BIST_REN),
-    .A_BIST_ADDR (A_BIST_ADDR),
-    .B_DLY       (B_DLY),
-    .B_MEN       (B_MEN),
-    .B_WEN       (B_WEN),
-    .B_REN       (B_REN),
-    .B_ADDR      (B_ADDR),
-    .B_BIST_EN   (B_BIST_EN),
-    .B_BIST_MEN  (B_BIST_MEN),
-    .B_BIST_WEN  (B_BIST_WEN),
-    .B_BIST_REN  (B_BIST_REN),
-    .B_BIST_ADDR (B_BIST_ADDR)
-  );
+  sram_port_rules #(.ADDR_BITS(9)) u_port_rules (.*);
 
 endmodule
 
@@ -159,68 +99,8 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
   input  wire [31:0] B_BIST_BM
 );
 
-  SRAM_2P_behavioral_bm_bist #(
-    .P_DATA_WIDTH (32),
-    .P_ADDR_WIDTH (8)
-  ) u_core (
-    .A_CLK       (A_CLK),
-    .A_MEN       (A_MEN),
-    .A_WEN       (A_WEN),
-    .A_REN       (A_REN),
-    .A_ADDR      (A_ADDR),
-    .A_DIN       (A_DIN),
-    .A_DLY       (A_DLY),
-    .A_DOUT      (A_DOUT),
-    .A_BM        (A_BM),
-    .A_BIST_CLK  (A_BIST_CLK),
-    .A_BIST_EN   (A_BIST_EN),
-    .A_BIST_MEN  (A_BIST_MEN),
-    .A_BIST_WEN  (A_BIST_WEN),
-    .A_BIST_REN  (A_BIST_REN),
-    .A_BIST_ADDR (A_BIST_ADDR),
-    .A_BIST_DIN  (A_BIST_DIN),
-    .A_BIST_BM   (A_BIST_BM),
-    .B_CLK       (B_CLK),
-    .B_MEN       (B_MEN),
-    .B_WEN       (B_WEN),
-    .B_REN       (B_REN),
-    .B_ADDR      (B_ADDR),
-    .B_DIN       (B_DIN),
-    .B_DLY       (B_DLY),
-    .B_DOUT      (B_DOUT),
-    .B_BM        (B_BM),
-    .B_BIST_CLK  (B_BIST_CLK),
-    .B_BIST_EN   (B_BIST_EN),
-    .B_BIST_MEN  (B_BIST_MEN),
-    .B_BIST_WEN  (B_BIST_WEN),
-    .B_BIST_REN  (B_BIST_REN),
-    .B_BIST_ADDR (B_BIST_ADDR),
-    .B_BIST_DIN  (B_BIST_DIN),
-    .B_BIST_BM   (B_BIST_BM)
-  );
+  SRAM_2P_behavioral_bm_bist #(.P_DATA_WIDTH(32), .P_ADDR_WIDTH(8)) u_core (.*);
 
-  sram_port_rules #(.ADDR_BITS(8)) u_port_rules (
-    .A_CLK       (A_CLK),
-    .A_DLY       (A_DLY),
-    .A_MEN       (A_MEN),
-    .A_WEN       (A_WEN),
-    .A_REN       (A_REN),
-    .A_ADDR      (A_ADDR),
-    .A_BIST_EN   (A_BIST_EN),
-    .A_BIST_MEN  (A_BIST_MEN),
-    .A_BIST_WEN  (A_BIST_WEN),
-    .A_BIST_REN  (A_BIST_REN),
-    .A_BIST_ADDR (A_BIST_ADDR),
-    .B_DLY       (B_DLY),
-    .B_MEN       (B_MEN),
-    .B_WEN       (B_WEN),
-    .B_REN       (B_REN),
-    .B_ADDR      (B_ADDR),
-    .B_BIST_EN   (B_BIST_EN),
-    .B_BIST_MEN  (B_BIST_MEN),
-    .B_BIST_WEN  (B_BIST_WEN),
-    .B_BIST_REN  (B_BIST_REN),
-    .B_BIST_ADDR (B_BIST_ADDR)
-  );
+  sram_port_rules #(.ADDR_BITS(8)) u_port_rules (.*);
 
 endmodule
