@@ -65,4 +65,6 @@ top-20       ccl_chip       sign-off      -0.250    -0.250    -0.127    0       
 top-21       ccl_chip       sign-off      +0.136    0.00      +0.106    0         n/r   n/a            chip_eco.rst
 top-22       ccl_chip       sign-off      -0.169    -0.379    +0.105    0         0     521,400        chip_top23.rst
 top-23       ccl_chip       sign-off      +0.114    0.00      +0.104    0         0     521,716        chip_top23.rst
+top-24       ccl_chip       sign-off      -0.053    -0.072    +0.110    0         0     524,906        chip_top25.rst
+top-25       ccl_chip       sign-off      +0.175    0.00      +0.109    0         0     524,968        chip_top25.rst
 ============ ============== ============= ========= ========= ========= ========= ===== ============== =========================

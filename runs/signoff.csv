@@ -2,20 +2,20 @@ name,figure,value
 ccl_chip,bench_bist_cycles,10365
 ccl_chip,bench_close_latency,24
 ccl_chip,bench_line_cycles,2100
-ccl_chip,cell_area_um2,521716
+ccl_chip,cell_area_um2,524968
 ccl_chip,core_area_um2,4.45543e+06
 ccl_chip,die_area_um2,8.02597e+06
-ccl_chip,excepted_endpoints,3540
+ccl_chip,excepted_endpoints,3538
 ccl_chip,exceptions,23
-ccl_chip,hold_slack_ns,0.103525
+ccl_chip,hold_slack_ns,0.108851
 ccl_chip,max_delays_ns,17.3915
 ccl_chip,multicycles,1
 ccl_chip,period_ns,8.6955
-ccl_chip,power_mw,62.6439
-ccl_chip,setup_slack_ns,0.113723
+ccl_chip,power_mw,62.6591
+ccl_chip,setup_slack_ns,0.175101
 ccl_chip,synth_cells,19068
-ccl_chip,timed_endpoints,29706
-ccl_chip,wire_length_um,1.53445e+06
+ccl_chip,timed_endpoints,29705
+ccl_chip,wire_length_um,1.56038e+06
 defect_labeler,bench_bist_cycles,10365
 defect_labeler,bench_close_latency,24
 defect_labeler,bench_line_cycles,2100
