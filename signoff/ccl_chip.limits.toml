@@ -122,3 +122,9 @@ max = 24
 [[goal]]
 figure = "bench_bist_cycles"
 max = 16000
+
+# Outline fixed at RTL freeze: die 2,781 x 2,886 um (aspect ratio 1.04:1),
+# sized for 52% core utilization at the floorplan
+[[goal]]
+figure = "die_area_um2"
+max = 8025966
