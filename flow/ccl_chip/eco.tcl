@@ -286,6 +286,10 @@ if {"hold" in $::env(ECO_REPAIR)} {
 # with a diode counted only from the layer that joins it, read ratios of up
 # to 1,159 there on top-23 (limit 200). Each band input gets a diode just
 # outside its pin, and each top gate that a band drives gets one beside it.
+# A band output on the north or south edge leaves between two SRAMs, where
+# the band's own wire can run far on a lower metal (140 um of Metal2 behind
+# u_defect/scan_out[2], ratio 275 on top-25), so it gets one outside its pin
+# as well.
 if {"diodes" in $::env(ECO_REPAIR)} {
   set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
   set outside [ord::microns_to_dbu 2.0]
@@ -334,8 +338,9 @@ if {"diodes" in $::env(ECO_REPAIR)} {
       if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
         continue
       }
-      if {[$iterm isInputSignal]} {
-        set pin [$iterm getBBox]
+      set pin [$iterm getBBox]
+      set edge [expr {[$pin yMin] <= [$box yMin] || [$pin yMax] >= [$box yMax]}]
+      if {[$iterm isInputSignal] || ([$iterm isOutputSignal] && $edge)} {
         set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
         set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
         if {[$pin xMin] <= [$box xMin]} {
@@ -347,15 +352,15 @@ if {"diodes" in $::env(ECO_REPAIR)} {
         } else {
           set y [expr {[$box yMax] + $outside}]
         }
-        if {[covered $iterm]} {
-          continue
+        if {![covered $iterm]} {
+          if {![has_diode $net $x $y $near]} {
+            add_diode $block $diode_master $net $x $y
+            incr added
+          }
+          odb::dbBoolProperty_create $iterm eco_diode 1
         }
-        if {![has_diode $net $x $y $near]} {
-          add_diode $block $diode_master $net $x $y
-          incr added
-        }
-        odb::dbBoolProperty_create $iterm eco_diode 1
-      } elseif {[$iterm isOutputSignal]} {
+      }
+      if {[$iterm isOutputSignal]} {
         foreach load [$net getITerms] {
           set inst [$load getInst]
           set type [[$inst getMaster] getType]
