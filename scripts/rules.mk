@@ -65,11 +65,13 @@ OWN_CHECKS := xprop \
               $(addprefix scan-shift-,$(own_levels) ccl_chip) scan-balance \
               target-utilization target-aspect-ratio \
               $(addprefix target-clock-lead-,$(own_levels) ccl_chip) \
-              target-pad-current target-top-layer partition-gds flat-timing
+              target-pad-current target-top-layer partition-gds flat-timing \
+              $(addprefix antenna-strict-,$(own_levels) ccl_chip)
 OWN_SELFTESTS := xprop-selftest scan-shift-selftest scan-balance-selftest \
                  target-utilization-selftest target-aspect-ratio-selftest \
                  target-clock-lead-selftest target-pad-current-selftest \
-                 target-top-layer-selftest partition-gds-selftest flat-timing-selftest
+                 target-top-layer-selftest partition-gds-selftest flat-timing-selftest \
+                 antenna-strict-selftest
 
 own_steps     := $(OWN_BUILD)/steps
 own_selfsteps := $(OWN_BUILD)/selftest_steps
@@ -398,3 +400,36 @@ flat-timing-selftest:
 	grep "cells without a timing view: defect_labeler" $(flat_scratch)/netlist/func_slow.log
 	grep "^FAIL flat_timing" $(flat_scratch)/netlist.log
 	@echo "PASS flat_timing_selftest: the check fails on a band without parasitics and on one without its netlist"
+
+# ============================================================================
+# Antenna ratios with the strict deck
+# ============================================================================
+# signoff's antenna check, like the kit's deck, takes a small driver's drain
+# as protection even where only a higher metal joins it. Each level's final
+# GDS is also read with a copy of the kit's deck that counts a diode only
+# from the layer that joins it. A gate shape over 220 fails, and those between
+# 200 and 220 are listed.
+
+.PHONY: $(addprefix antenna-strict-,$(own_levels) ccl_chip) antenna-strict-selftest
+define antenna_rules
+antenna-strict-$(1):
+	scripts/antenna/run.sh $(1) $(call own_results,$(1))/6_final.gds $(1) $(OWN_BUILD)/antenna/$(1)
+endef
+$(foreach level,$(own_levels),$(eval $(call antenna_rules,$(level))))
+
+antenna-strict-ccl_chip:
+	scripts/antenna/run.sh ccl_chip $(CHIP_GDS) ccl_chip $(OWN_BUILD)/antenna/ccl_chip
+
+# A gate on 80 um of Metal1 (ratio 308) must fail, and one on 55 um (212)
+# must be listed beside it.
+antenna_scratch := $(OWN_BUILD)/antenna_selftest
+antenna-strict-selftest:
+	rm -rf $(antenna_scratch)
+	mkdir -p $(antenna_scratch)
+	$(PYTHON) scripts/antenna/selftest_gds.py $(antenna_scratch)/selftest.gds
+	if scripts/antenna/run.sh selftest $(antenna_scratch)/selftest.gds antenna_selftest $(antenna_scratch)/work \
+	   > $(antenna_scratch)/run.log 2>&1; then \
+	  echo "FAIL antenna-strict-selftest: the check passed a gate with a ratio of 308"; exit 1; fi
+	grep -q "^antenna_strict: between gate shape .*ratio 212 at Metal1" $(antenna_scratch)/run.log
+	grep "^FAIL antenna_strict selftest: 1 gate shapes over a ratio of 220 (worst 308)" $(antenna_scratch)/run.log
+	@echo "PASS antenna_strict_selftest: the check fails on a gate with a ratio of 308"
