@@ -21,52 +21,26 @@
   ],
   "reset": {"port": "rst_n", "active": "low", "sync": false},
   "bench": {
-    "top": "ccl_chip_tb",
-    "files": [
-      "rtl/ccl_pkg.sv",
-      "rtl/sync_2ff.sv",
-      "rtl/reset_sync.sv",
-      "rtl/clock_mux.sv",
-      "rtl/defect_payload.sv",
-      "rtl/defect_labeler.sv",
-      "rtl/pixel_fifo.sv",
-      "rtl/pixel_input_capture.sv",
-      "rtl/pixel_input_intake.sv",
-      "rtl/pixel_input.sv",
-      "rtl/run_coder.sv",
-      "rtl/run_dispatch_queue.sv",
-      "rtl/run_dispatch.sv",
-      "rtl/tree_manager_queue.sv",
-      "rtl/tree_manager.sv",
-      "rtl/rule_unit.sv",
-      "rtl/rule_evaluator.sv",
-      "rtl/event_output_clock_buffer.sv",
-      "rtl/event_output.sv",
-      "rtl/spi_port.sv",
-      "rtl/register_file.sv",
-      "rtl/bist_controller.sv",
-      "rtl/ccl_chip.sv",
-      "tb/ccl_chip_tb.sv"
-    ],
+    "top": "labeler_tb",
+    "files": ["tests/bench/labeler_tb.sv"],
     "inc": [],
-    "instance": "dut.u_object",
     "data": ["tests/cases"],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "defines": ["FUNCTIONAL"],
+    "defines": ["FUNCTIONAL", "OBJECT_LEVEL"],
     "plusargs": [
-      "+test=workload",
-      "+test=latency",
-      "+test=bist",
-      "+test=resets",
-      "+test=shapes",
-      "+test=hazards",
-      "+test=clean",
-      "+test=bist_traffic",
-      "+test=thresholds",
-      "+test=speckle",
-      "+test=limits",
-      "+test=registers"
+      "+test=object_nuts",
+      "+test=object_speckle",
+      "+test=object_exhaust",
+      "+test=object_saturate",
+      "+test=object_stall",
+      "+test=object_timed",
+      "+test=object_pause",
+      "+test=object_bist",
+      "+test=object_alias",
+      "+test=object_reset",
+      "+test=object_early",
+      "+test=object_nuts +hold=24"
     ]
   },
   "spec": "doc/plan.rst",

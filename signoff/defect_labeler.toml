@@ -74,12 +74,19 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "the flow swaps in scan flip-flops at the floorplan and stitches four chains by placement after global placement"
 
-# Partition bench
+# Chip bench, with the partition at dut.u_defect
 [[extra_bench]]
-top       = "labeler_tb"
-files     = ["tests/bench/labeler_tb.sv"]
+top       = "ccl_chip_tb"
+files     = ["rtl/ccl_pkg.sv", "rtl/sync_2ff.sv", "rtl/reset_sync.sv",
+             "rtl/clock_mux.sv", "rtl/object_payload.sv", "rtl/object_labeler.sv",
+             "rtl/pixel_fifo.sv", "rtl/pixel_input_capture.sv", "rtl/pixel_input_intake.sv",
+             "rtl/pixel_input.sv", "rtl/run_coder.sv", "rtl/run_dispatch_queue.sv",
+             "rtl/run_dispatch.sv", "rtl/tree_manager_queue.sv", "rtl/tree_manager.sv",
+             "rtl/rule_unit.sv", "rtl/rule_evaluator.sv", "rtl/event_output_clock_buffer.sv",
+             "rtl/event_output.sv", "rtl/spi_port.sv", "rtl/register_file.sv",
+             "rtl/bist_controller.sv", "rtl/ccl_chip.sv", "tb/ccl_chip_tb.sv"]
 defines   = ["FUNCTIONAL"]
 timescale = "1ns/1ps"
-plusargs  = ["+test=defect_nuts", "+test=severe_nuts +hold=24", "+test=defect_speckle", "+test=defect_exhaust",
-             "+test=defect_saturate", "+test=defect_stall", "+test=defect_timed", "+test=defect_pause",
-             "+test=defect_bist", "+test=defect_alias", "+test=severe_alias", "+test=defect_reset"]
+plusargs  = ["+test=workload", "+test=latency", "+test=bist", "+test=resets",
+             "+test=shapes", "+test=hazards", "+test=clean", "+test=bist_traffic",
+             "+test=thresholds", "+test=speckle", "+test=limits", "+test=registers"]

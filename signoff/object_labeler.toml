@@ -74,12 +74,19 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "the flow swaps in scan flip-flops at the floorplan and stitches four chains by placement after global placement"
 
-# Partition bench
+# Chip bench, with the partition at dut.u_object
 [[extra_bench]]
-top       = "labeler_tb"
-files     = ["tests/bench/labeler_tb.sv"]
-defines   = ["FUNCTIONAL", "OBJECT_LEVEL"]
+top       = "ccl_chip_tb"
+files     = ["rtl/ccl_pkg.sv", "rtl/sync_2ff.sv", "rtl/reset_sync.sv",
+             "rtl/clock_mux.sv", "rtl/defect_payload.sv", "rtl/defect_labeler.sv",
+             "rtl/pixel_fifo.sv", "rtl/pixel_input_capture.sv", "rtl/pixel_input_intake.sv",
+             "rtl/pixel_input.sv", "rtl/run_coder.sv", "rtl/run_dispatch_queue.sv",
+             "rtl/run_dispatch.sv", "rtl/tree_manager_queue.sv", "rtl/tree_manager.sv",
+             "rtl/rule_unit.sv", "rtl/rule_evaluator.sv", "rtl/event_output_clock_buffer.sv",
+             "rtl/event_output.sv", "rtl/spi_port.sv", "rtl/register_file.sv",
+             "rtl/bist_controller.sv", "rtl/ccl_chip.sv", "tb/ccl_chip_tb.sv"]
+defines   = ["FUNCTIONAL"]
 timescale = "1ns/1ps"
-plusargs  = ["+test=object_nuts", "+test=object_speckle", "+test=object_exhaust", "+test=object_saturate",
-             "+test=object_stall", "+test=object_timed", "+test=object_pause", "+test=object_bist",
-             "+test=object_alias", "+test=object_reset", "+test=object_early", "+test=object_nuts +hold=24"]
+plusargs  = ["+test=workload", "+test=latency", "+test=bist", "+test=resets",
+             "+test=shapes", "+test=hazards", "+test=clean", "+test=bist_traffic",
+             "+test=thresholds", "+test=speckle", "+test=limits", "+test=registers"]
