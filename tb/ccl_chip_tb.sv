@@ -689,6 +689,8 @@ module ccl_chip_tb;
     end while (!status[STATUS_BIST_DONE] && !status[STATUS_BIST_REFUSED]);
     seen_time = read_time;
     spi_transfer(FRAME_READ, REG_BIST_FAIL, 16'h0000, failures, read_time);
+    $display("bist: STATUS %04h BIST_FAIL %04h, %0d CLK cycles from the start to the poll that saw it",
+             status, failures, bist_start_time >= 0.0 ? cycles_between(bist_start_time, seen_time) : 0);
 
     if (status[STATUS_BIST_BUSY])
       fail($sformatf("STATUS %04h shows BIST busy with its result", status));
