@@ -289,8 +289,8 @@ $(addprefix signoff-,$(SIGNOFF_LEVELS)): signoff-%:
 # build/handoff/LEVEL holds the GDS, the LEF abstract, the Liberty views, the
 # netlist, the signoff run's extracted parasitics at each corner and the
 # constraints of the three modes, for both partitions and the chip. The
-# parasitics come from make signoff. The chip's LEF and Liberty describe its
-# functional mode and are written one corner a session. Its GDS is the sealed
+# parasitics come from make signoff. The chip's LEF and Liberty (slow, typical
+# and fast) describe its functional mode and are written one corner a session. Its GDS is the sealed
 # and filled one whenever the flow has that step (sealed_gds is set).
 HANDOFF          ?= $(BUILD)/handoff
 handoff_corners  := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
@@ -321,7 +321,7 @@ handoff: $(addprefix handoff-files-,$(PARTITIONS) ccl_chip)
 	  cp $(BUILD)/$$level/views/$$level.lef $(BUILD)/$$level/views/$${level}_slow.lib \
 	    $(BUILD)/$$level/views/$${level}_typ.lib $(BUILD)/$$level/views/$${level}_fast.lib $(HANDOFF)/$$level/; \
 	done
-	for corner in slow fast; do \
+	for corner in slow typ fast; do \
 	  VIEW_SETTINGS=$(BUILD)/ccl_chip/stamps/settings.tcl VIEW_CORNER=$$corner \
 	  VIEW_DB=$(chip_final)/6_final.odb VIEW_SDC=scripts/handoff/chip_views.sdc \
 	  VIEW_FOLDER=$(HANDOFF)/ccl_chip \

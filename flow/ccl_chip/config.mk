@@ -13,7 +13,7 @@ CHIP_FLOW_LIB  := $(CHIP_ROOT)/flow/lib
 # Libraries and corners
 # ============================================================================
 # Each labeler partition enters the top as a hardened block, with the LEF and
-# the slow and fast Liberty views that its own flow writes. The early variant
+# the slow, typical and fast Liberty views that its own flow writes. The early variant
 # runs before any view exists and reads no partition file but its RTL.
 OBJECT_LABELER_VIEWS ?= $(CHIP_ROOT)/build/object_labeler/views
 DEFECT_LABELER_VIEWS ?= $(CHIP_ROOT)/build/defect_labeler/views
@@ -25,6 +25,8 @@ export ADDITIONAL_SLOW_LIBS = $(OBJECT_LABELER_VIEWS)/object_labeler_slow.lib \
                               $(DEFECT_LABELER_VIEWS)/defect_labeler_slow.lib
 export ADDITIONAL_FAST_LIBS = $(OBJECT_LABELER_VIEWS)/object_labeler_fast.lib \
                               $(DEFECT_LABELER_VIEWS)/defect_labeler_fast.lib
+export ADDITIONAL_TYP_LIBS  = $(OBJECT_LABELER_VIEWS)/object_labeler_typ.lib \
+                              $(DEFECT_LABELER_VIEWS)/defect_labeler_typ.lib
 export ADDITIONAL_LIBS      = $(ADDITIONAL_SLOW_LIBS)
 export ADDITIONAL_GDS       = $(CHIP_ROOT)/build/object_labeler/results/ihp-sg13g2/object_labeler/base/6_final.gds \
                               $(CHIP_ROOT)/build/defect_labeler/results/ihp-sg13g2/defect_labeler/base/6_final.gds
