@@ -332,7 +332,7 @@ The modify stage takes its operand youngest first from the held record
 (section 5.3), the write register, one history register and the captured
 data. An assertion in each SRAM wrapper checks that no port A read meets a
 port B write to the same address in the same cycle. Netlist and mutant runs
-leave that assertion out, so the sign-off's simulations use the project's
+leave that assertion out, so the macros are simulated through the project's
 models of the two macros, which wrap the kit's behavioural core and check the
 macro pins. A run fails when both ports access one address at one edge and
 either of them writes, on the pin set that BIST_EN selects for each port
@@ -340,6 +340,35 @@ either of them writes, on the pin set that BIST_EN selects for each port
 RM_IHPSG13_2P_256x32_c2_bm_bist datasheets). It also fails when MEN or
 BIST_MEN is high at the edge before or after a change of BIST_EN (Operation
 Tables), or when A_DLY or B_DLY is not 1 (Introduction).
+
+Every simulation that holds a macro uses these models in place of the kit's
+RM_IHPSG13_2P_512x32 and RM_IHPSG13_2P_256x32 model files, as listed below.
+The datapath unit testbenches and ``control_tb`` hold no macro.
+
+=================================== ========= ===================================
+Simulation                          Simulator Design
+=================================== ========= ===================================
+sign-off bench, gate-level,         Verilator ``ccl_chip`` and both partitions,
+coverage and mutant runs                      RTL and netlists
+labeler unit testbenches            Verilator ``object_labeler``,
+                                              ``defect_labeler``
+``chip_smoke_tb`` unit testbench    Verilator ``ccl_chip`` RTL
+four-state reset check              Icarus    ``ccl_chip`` RTL after Yosys
+scan shift check                    Icarus    final netlists in ``shift``
+=================================== ========= ===================================
+
+Icarus reports a failed rule and carries on, so the four-state reset check
+and the scan shift check fail on any error message in their simulation log.
+The wrapper assertion and the port rule must both fire in the labeler
+testbench run that forces a same-address read and write.
+
+In test mode each wrapper holds MEN and BIST_MEN of both ports low. While
+the chains shift, the collar's enable flip-flop moves BIST_EN under the macro
+and the functional enables follow the shifted data, and the kit allows no
+change of BIST_EN while either select is high. The scan shift check with the
+port rules failed on exactly that on the top-25 and flow-13 netlists (1,144
+rule errors in object_labeler, 835 in defect_labeler) before the wrappers did
+so. The macros therefore take no part in scan capture.
 
 5.3 Run matching and merges
 ---------------------------

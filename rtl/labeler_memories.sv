@@ -89,6 +89,7 @@ module labeler_memories
 
   sram_2p_512x32 u_run_buffer (
     .clk           (clk),
+    .test_mode     (test_mode),
     .read_enable   (buffer_read_enable && functional),
     .read_addr     (buffer_read_addr),
     .read_data     (a_dout[0]),
@@ -145,6 +146,7 @@ module labeler_memories
 
     sram_2p_256x32 u_table (
       .clk           (clk),
+      .test_mode     (test_mode),
       .read_enable   (node_read_enable && functional),
       .read_addr     (node_read_addr),
       .read_data     (a_dout[w+1]),

@@ -3,6 +3,7 @@
 // ============================================================================
 module sram_2p_512x32 (
   input  logic        clk,
+  input  logic        test_mode,
 
   // ---- Functional read, port A ---------------------------------------------
   input  logic        read_enable,
@@ -30,9 +31,22 @@ module sram_2p_512x32 (
   output logic [31:0] port_b_data
 );
 
+  logic a_select;
+  logic b_select;
+  logic bist_a_enable;
+  logic bist_b_enable;
+
+  // In test mode every port stays deselected, because the scan chains move
+  // BIST_EN under the macro and the kit allows no BIST_EN change while MEN or
+  // BIST_MEN is high.
+  assign a_select      = read_enable && !test_mode;
+  assign b_select      = write_enable && !test_mode;
+  assign bist_a_enable = bist_a_select && !test_mode;
+  assign bist_b_enable = bist_b_select && !test_mode;
+
   RM_IHPSG13_2P_512x32_c2_bm_bist u_macro (
     .A_CLK       (clk),
-    .A_MEN       (read_enable),
+    .A_MEN       (a_select),
     .A_WEN       (1'b0),
     .A_REN       (read_enable),
     .A_ADDR      (read_addr),
@@ -42,14 +56,14 @@ module sram_2p_512x32 (
     .A_BM        (32'd0),
     .A_BIST_CLK  (clk),
     .A_BIST_EN   (bist_enable),
-    .A_BIST_MEN  (bist_a_select),
+    .A_BIST_MEN  (bist_a_enable),
     .A_BIST_WEN  (bist_a_write),
     .A_BIST_REN  (bist_a_read),
     .A_BIST_ADDR (bist_a_addr),
     .A_BIST_DIN  (bist_a_data),
     .A_BIST_BM   (32'hFFFF_FFFF),
     .B_CLK       (clk),
-    .B_MEN       (write_enable),
+    .B_MEN       (b_select),
     .B_WEN       (write_enable),
     .B_REN       (1'b0),
     .B_ADDR      (write_addr),
@@ -59,7 +73,7 @@ module sram_2p_512x32 (
     .B_BM        (write_mask),
     .B_BIST_CLK  (clk),
     .B_BIST_EN   (bist_enable),
-    .B_BIST_MEN  (bist_b_select),
+    .B_BIST_MEN  (bist_b_enable),
     .B_BIST_WEN  (bist_b_write),
     .B_BIST_REN  (bist_b_read),
     .B_BIST_ADDR (bist_b_addr),

@@ -145,7 +145,7 @@ scan-shift-selftest:
 	if scripts/scan_shift/run.sh object_labeler $(scan_scratch) $(scan_scratch)/broken.v \
 	     > $(scan_scratch)/run.log 2>&1; then \
 	  echo "FAIL scan-shift-selftest: the check passed a broken chain"; exit 1; fi
-	grep "^FAIL scan_shift" $(scan_scratch)/run.log
+	grep "^FAIL scan_shift: [0-9]* faults in" $(scan_scratch)/run.log
 	@echo "PASS scan_shift_selftest: the check fails on the broken chain"
 
 # ============================================================================

@@ -19,6 +19,7 @@ if [[ $# -lt 3 ]]; then
   exit 1
 fi
 here=$(cd "$(dirname "$0")" && pwd)
+root=$(cd "$here/../.." && pwd)
 top=$1
 work=$2
 shift 2
@@ -74,8 +75,8 @@ if ! iverilog -g2012 -DFUNCTIONAL -s scan_shift_tb -I "$work" -o "$work/scan.vvp
      "$work/cells.v" \
      "$here/models/sg13g2_clock_gates.v" \
      "$here/models/bondpad_70x70.v" \
-     "$kit/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v" \
-     "$kit/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v" \
+     "$root/tb/sram_port_rules.sv" \
+     "$root/tb/sram_macro_models.sv" \
      "$kit/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
      "$kit/sg13g2_io/verilog/sg13g2_io.v" > "$work/compile.log" 2>&1; then
   head -10 "$work/compile.log"
@@ -86,6 +87,12 @@ fi
 status=0
 timeout 3600 vvp -n "$work/scan.vvp" > "$work/sim.log" 2>&1 || status=$?
 cat "$work/sim.log"
+
+# Icarus reports a failed port rule and runs on, so its message fails the check.
+if grep -q "^ERROR: " "$work/sim.log"; then
+  echo "FAIL scan_shift: $(grep -c "^ERROR: " "$work/sim.log") errors in the simulation, see $work/sim.log"
+  exit 1
+fi
 if [[ $status -ne 0 ]] || ! grep -q "^PASS scan_shift" "$work/sim.log"; then
   grep -q "^FAIL scan_shift" "$work/sim.log" || echo "FAIL scan_shift: simulation ended without a verdict (status $status)"
   exit 1

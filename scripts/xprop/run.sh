@@ -6,6 +6,7 @@
 set -euo pipefail
 
 here=$(cd "$(dirname "$0")" && pwd)
+root=$(cd "$here/../.." && pwd)
 rtl=${1:-rtl}
 work=${2:-build/scripts/xprop}
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
@@ -21,15 +22,16 @@ if ! XPROP_RTL=$rtl XPROP_WORK=$work XPROP_WATCH=$here/watch.txt \
   exit 1
 fi
 
-# ---- Compile with the kit models -------------------------------------------
+# ---- Compile with the kit and macro models ----------------------------------
 
 # The standard cell models stay whole because the clock gate needs its UDPs.
 # Icarus prints a "sorry" for every ifnone path in them, which is harmless.
+# The SRAMs are the project's models, which check the kit's port rules.
 if ! iverilog -g2012 -DFUNCTIONAL -s xprop_tb -I "$work" -o "$work/xprop.vvp" \
      "$here/xprop_tb.sv" \
      "$work/ccl_chip_xprop.v" \
-     "$kit/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v" \
-     "$kit/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v" \
+     "$root/tb/sram_port_rules.sv" \
+     "$root/tb/sram_macro_models.sv" \
      "$kit/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
      "$kit/sg13g2_io/verilog/sg13g2_io.v" \
      "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v" \
@@ -44,6 +46,12 @@ fi
 status=0
 timeout 600 vvp -n "$work/xprop.vvp" > "$work/sim.log" 2>&1 || status=$?
 cat "$work/sim.log"
+
+# Icarus reports a failed port rule and runs on, so its message fails the check.
+if grep -q "^ERROR: " "$work/sim.log"; then
+  echo "FAIL xprop: $(grep -c "^ERROR: " "$work/sim.log") errors in the simulation, see $work/sim.log"
+  exit 1
+fi
 if [[ $status -ne 0 ]] || ! grep -q "^PASS xprop" "$work/sim.log"; then
   grep -q "^FAIL xprop" "$work/sim.log" || echo "FAIL xprop: simulation ended without a verdict (status $status)"
   exit 1

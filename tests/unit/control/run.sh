@@ -6,7 +6,8 @@
 #   CELL_MODELS=<folder> tests/unit/control/run.sh control_tb | chip_smoke_tb
 # CELL_MODELS holds simulation models of the kit cells that the RTL instantiates
 # (pads, sg13g2_mux2_1, sg13g2_slgcp_1, sg13g2_buf_4), because the PDK's own
-# cell models do not build in Verilator.
+# cell models do not build in Verilator. The SRAMs use the project's models,
+# which check the kit's port rules.
 set -euo pipefail
 
 bench=${1:-}
@@ -33,8 +34,7 @@ mkdir -p "$out"
 verilator --binary --timing --timescale 1ns/1ps -j 2 -Wno-fatal -DFUNCTIONAL \
   --top-module "$bench" -Mdir "$out/obj" \
   rtl/labeler_pkg.sv rtl/ccl_pkg.sv $sources "$CELL_MODELS"/*.sv \
-  -v "$sram/RM_IHPSG13_2P_512x32_c2_bm_bist.v" \
-  -v "$sram/RM_IHPSG13_2P_256x32_c2_bm_bist.v" \
+  tb/sram_port_rules.sv tb/sram_macro_models.sv \
   -v "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
   "tests/unit/control/$bench.sv" > "$out/build.log" 2>&1 || {
   tail -20 "$out/build.log"

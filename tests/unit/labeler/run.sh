@@ -9,7 +9,6 @@ root=$(cd "$(dirname "$0")/../../.." && pwd)
 here=$root/tests/unit/labeler
 out=${UNIT_OUT:-$root/build/unit/labeler}
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
-sram=$kit/sg13g2_sram/verilog
 mkdir -p "$out"
 
 rtl=""
@@ -18,9 +17,11 @@ for file in labeler_pkg clock_gate sram_2p_256x32 sram_2p_512x32 bist_collar lab
             object_payload defect_payload labeler_core object_labeler defect_labeler; do
   rtl="$rtl $root/rtl/$file.sv"
 done
+
+# The project's macro models check the kit's port rules around its own core.
 models="$kit/sg13g2_stdcell/verilog/sg13g2_udp.v $kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v
-  $sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v $sram/RM_IHPSG13_2P_256x32_c2_bm_bist.v
-  $sram/RM_IHPSG13_2P_512x32_c2_bm_bist.v"
+  $root/tb/sram_port_rules.sv $root/tb/sram_macro_models.sv
+  $kit/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
 
 cases="shapes random dense speckle exhaust limits recycle"
 modes=("" "+random_ready" "+burst +random_ready" "+burst +coupled")
@@ -65,17 +66,22 @@ for target in $targets; do
   fi
   for arguments in "${runs[@]}"; do
     label="$target ${arguments//+cases=$out\/cases /}"
-    result=$(timeout 900 "$out/obj_$target/$top" $arguments 2>&1)
+    # The collision run raises the error limit so that both the wrapper
+    # assertion and the macro model's port rule report the same edge.
+    limit=""
+    [ "$arguments" = "+collide" ] && limit="+verilator+error+limit+10"
+    result=$(timeout 900 "$out/obj_$target/$top" $arguments $limit 2>&1)
     status=$?
     verdict=$(echo "$result" | grep -E "^BENCH (PASS|FAIL)" | tail -1)
     summary=$(echo "$result" | grep -E "^CASE" | head -1)
     if [ "$arguments" = "+collide" ]; then
-      # The wrapper assertion must stop this run.
-      if echo "$result" | grep -q "Assertion failed"; then
-        echo "PASS $label: the collision assertion fired"
+      wrapper=$(echo "$result" | grep -c "sram_2p_256x32.sv:[0-9]*: Assertion failed")
+      rule=$(echo "$result" | grep -c "sram_port_rules.sv:[0-9]*: Assertion failed.*both at address 5")
+      if [ "$wrapper" -gt 0 ] && [ "$rule" -gt 0 ]; then
+        echo "PASS $label: the wrapper assertion and the port rule fired"
         passed=$((passed + 1))
       else
-        echo "FAIL $label: the collision assertion did not fire"
+        echo "FAIL $label: wrapper assertion $wrapper times, port rule $rule times, both must fire"
         failed=$((failed + 1))
       fi
     elif [ $status -eq 0 ] && [ "$verdict" = "BENCH PASS" ]; then
