@@ -330,3 +330,19 @@ handoff: $(addprefix handoff-files-,$(PARTITIONS) ccl_chip)
 	done
 	test -s $(HANDOFF)/ccl_chip/ccl_chip.lef
 	ls -l $(addprefix $(HANDOFF)/,$(PARTITIONS) ccl_chip)
+
+# ============================================================================
+# Hand-off reports
+# ============================================================================
+# The pad list from the chip's final database, the excepted endpoints of
+# every level and mode, the BIST results from signoff's bench and gatesim
+# logs, and a manifest of build/handoff with checksums.
+include scripts/handoff/rules.mk scripts/handoff/bist.mk
+
+.PHONY: handoff-reports
+handoff-reports:
+	status=0; \
+	for target in pad-list exception-table bist-report manifest; do \
+	  $(MAKE) --no-print-directory $$target || status=1; \
+	done; \
+	exit $$status

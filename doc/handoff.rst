@@ -1,0 +1,464 @@
+==========================================
+bajada-ccl hand-off notes
+==========================================
+
+===========================================
+1. Design
+===========================================
+
+bajada-ccl is a line-scan defect labeler in IHP SG13G2 for nut and fruit
+sorters, one chip per camera. It takes 2,048-pixel, 8-bit lines on the west
+pads, labels the connected regions of three nested pixel classes, tests each
+closed object against programmable ratio rules and sends a two-beat reject
+event on the east pads. A mode 0 SPI port on the north side sets it up and
+runs a March C- memory BIST over its twelve two-port SRAMs. The core runs on
+CLK at 115 MHz. The function, the pipeline and the floorplan are given in the
+bajada-ccl specification, and everything seen at the pads and registers in
+the bajada-ccl interface specification.
+
+The chip has three levels. The top ``ccl_chip`` holds the pad ring and every
+unit outside the labelers. The hardened partition ``object_labeler`` is
+placed once (``u_object``) and ``defect_labeler`` twice (``u_defect`` and
+``u_severe``). The die is 2,781 x 2,886 um with a core of
+2,060.64 x 2,162.16 um, in a 64-lead QFN with 55 pads.
+
+The chip is not signed off. The figures in these notes come from the routed
+top of run top-25 and the partitions of run flow-13, and each figure names
+the run that gave it.
+
+===========================================
+2. Deliverables
+===========================================
+
+2.1 Files
+---------
+
+``make handoff`` writes the views of every level into build/handoff/LEVEL,
+with LEVEL one of object_labeler, defect_labeler and ccl_chip. The files of
+one level are listed below.
+
+============================ ============================================ =============================================
+File                         Content                                      Source
+============================ ============================================ =============================================
+LEVEL.gds                    layout                                       the final GDS, for ccl_chip the one with
+                                                                          seal ring and fill
+LEVEL.lef                    abstract                                     written from the final database
+LEVEL_slow.lib,              timing views at 1.08 V 125 C, 1.2 V 25 C     written from the final database, one corner
+LEVEL_typ.lib,               and 1.32 V -40 C                             per session
+LEVEL_fast.lib
+LEVEL.v                      routed netlist                               the final stage
+LEVEL_CORNER.spef            parasitics at slow_1p08V_125C,               signoff's extraction in make signoff
+                             typ_1p20V_25C and fast_1p32V_m40C
+func.sdc, shift.sdc,         constraints of the three modes               flow/LEVEL
+mbist.sdc
+============================ ============================================ =============================================
+
+The chip's LEF and Liberty describe its functional mode, with clocks alone
+and no board delays. The chip's Liberty is written at the slow and fast
+corners only, so the hand-off has no ccl_chip_typ.lib, and the manifest
+reports it as missing.
+
+The reports and the run records that go with the views are listed below.
+
+============================ ============================================ =============================================
+Item                         Made by                                      Where
+============================ ============================================ =============================================
+Pad list                     ``make pad-list``                            build/scripts/handoff
+Scan test results            ``make atpg``                                build/scripts/atpg
+BIST results                 ``make bist-report``                         build/scripts/handoff/bist_report.rst
+Manifest                     ``make manifest``                            build/scripts/handoff/manifest.rst and
+                                                                          manifest.csv
+Run records                  written for each run that decided something  runs/, with the run table, and signoff's
+                                                                          recorded figures in runs/signoff.csv
+============================ ============================================ =============================================
+
+The manifest lists every file under build/handoff and each report that has
+been written, with its size and SHA-256. It fails when a GDS, LEF, Liberty
+view of any corner, netlist, SPEF of any corner or SDC of any mode of a
+level is missing or empty.
+
+2.2 Constraint files
+--------------------
+
+The SDC files are read from the repository's root. The chip's mbist.sdc
+sources flow/ccl_chip/func.sdc by that relative path, and every partition
+SDC sources the installed sign-off's /opt/signoff/sdc.tcl, which sets the
+port delays against the partition's mean clock arrival. A reader outside
+the repository needs both files.
+
+===========================================
+3. Rebuilding
+===========================================
+
+3.1 Tools
+---------
+
+The build machine must have the tools listed below.
+
+============================ ======================================================
+Tool                         Use
+============================ ======================================================
+``signoff`` (1.6d)           the project's sign-off, configured in signoff/
+OpenROAD with                synthesis to GDS, ECO, views and the own timing checks
+OpenROAD-flow-scripts        (``$FLOW_HOME``, default /opt/orfs/flow)
+Yosys 0.69 with read_slang   synthesis
+Verilator 5                  testbench, gate-level and mutant runs
+Icarus Verilog 13            four-state reset check
+KLayout                      seal ring, fill, DRC and the partition GDS check
+Python 3.11 with pytest      scripts and the reference model's tests
+IHP SG13G2 kit               in ``$PDK_ROOT``
+============================ ======================================================
+
+3.2 From a clean checkout
+-------------------------
+
+``make signoff THREADS=N`` builds every level from the committed files. Both
+partitions run to GDS side by side, then their views, the top to GDS, its
+ECO on the routed database and its seal ring and fill. signoff then judges
+each level with ``--record``, which writes runs/signoff.csv, and the
+project's own checks follow. The run ends with a table of the verdicts and
+the time of each step, and fails unless every level gives SIGNOFF PASS and
+every own check passes. ``make handoff`` follows it, because it takes the
+SPEF files from signoff's folders. ``make bist-report``, ``make pad-list``,
+``make atpg`` and ``make manifest`` then write the reports.
+
+The partition targets must not run beside a ``make ccl_chip-*`` target,
+because the top's targets rebuild stale partitions. The views target always
+rewrites the views.
+
+3.3 Stage times
+---------------
+
+The stage times of earlier runs are listed below, each with the run whose
+record gives it, until a release run is recorded.
+
+================================== ============================================ ======= ============= ==========
+Stage                              Command                                      Threads Time          Run
+================================== ============================================ ======= ============= ==========
+Both partitions to GDS, side by    ``make object_labeler-views`` and            7 each  about 14 min  flow-13
+side                               ``make defect_labeler-views``
+Both partitions to GDS, rebuilt    the same                                     7 each  about 20 min  top-20
+after a cache loss
+Top, synthesis to sealed GDS       ``make ccl_chip-sealed``                     8       about 35 min  top-20
+Top detailed routing               part of ``make ccl_chip-sealed``             8       13 min 56 s   top-19
+Seal ring and fill                 part of ``make ccl_chip-sealed``             8       251 s         top-19
+ECO on the routed top              part of ``make ccl_chip-sealed``             8       21 min        top-21
+ECO, seal ring and fill on the     ``make ccl_chip-sealed`` with the final      8       about 30 min  top-25
+routed base                        stage held by ``-o``
+Partition sign-off, side by side   ``make signoff-object_labeler`` and          3 each  about 25 min  top-25
+                                   ``make signoff-defect_labeler``
+Top sign-off                       ``make signoff-ccl_chip``                    12      not recorded  top-25
+Own checks                         ``make own-checks``                          8       not recorded  top-25
+Hand-off views                     ``make handoff``                                     not recorded  top-21
+================================== ============================================ ======= ============= ==========
+
+The kit's DRC decks with the extra rules are not part of the top's sign-off.
+Run on top-21, two of them were still running after 90 minutes.
+
+===========================================
+4. Sign-off state
+===========================================
+
+4.1 Verdicts
+------------
+
+The verdict of each level is listed below.
+
+================ ============== ========================================================= ==========
+Level            Verdict        Open                                                      Run
+================ ============== ========================================================= ==========
+object_labeler   SIGNOFF PASS   none                                                      flow-13
+defect_labeler   SIGNOFF OPEN   mutants, 24 of 30 caught against 26 needed                flow-13
+ccl_chip         SIGNOFF OPEN   routing top_layer (a tool row) and levels                 top-25
+                                (defect_labeler's verdict), 28 checks passed
+================ ============== ========================================================= ==========
+
+The partitions' sign-off was run again on the flow-13 layouts with the SRAM
+models of top-25. Every own check passes on top-25.
+
+4.2 Timing
+----------
+
+Setup slack at the slow corner (1.08 V, 125 C) and hold slack at the fast
+corner (1.32 V, -40 C), with signoff's extracted parasitics and 5% OCV, are
+listed below per level and mode.
+
+================ =============== ================ =============== ==========
+Level            Mode            Setup (ns)       Hold (ns)       Run
+================ =============== ================ =============== ==========
+object_labeler   func, mbist,    +0.280           +0.038          flow-13
+                 shift (worst)
+defect_labeler   func, mbist,    +0.494           +0.052          flow-13
+                 shift (worst)
+ccl_chip         func            +0.175           +0.109          top-25
+ccl_chip         mbist           +0.175           +0.109          top-25
+ccl_chip         shift           +2.107           +0.112          top-25
+flat, all levels func, shift,    +0.162           +0.042          top-25,
+(own check)      mbist                                            own check
+================ =============== ================ =============== ==========
+
+The mbist mode of the top reads the functional constraints, so it gives the
+functional figures. The top's worst setup path runs into a clock gate in
+``u_tree_manager``. The SRAM clock pins lead the register leaves by 0.953 to
+1.054 ns across the chip (0.9 to 1.1 ns required, top-25).
+
+4.3 Other results
+-----------------
+
+The other results of sign-off are listed below.
+
+====================================== ================================================ ==================
+Result                                 Figure                                           Run
+====================================== ================================================ ==================
+Cells from synthesis                   ccl_chip 19,068, object_labeler 11,945,          top-20, flow-13
+                                       defect_labeler 10,404 (twice), 51,821 in all
+Standard cell area                     ccl_chip 524,968 um2, object_labeler             top-25, flow-13
+                                       274,169 um2, defect_labeler 238,472 um2
+Utilization at the floorplan           51.6% (52% at most)                              top-21
+Throughput                             FIGURE line_cycles 2,100 (2,100 at most)         bench, top-25
+Close latency                          FIGURE close_latency 24 (24 at most)             bench, top-25
+Memory BIST                            FIGURE bist_cycles 10,365 (16,000 at most)       bench and final
+                                                                                        netlist, top-25
+Scan chains                            four of 2,434 to 2,436 flip-flops, 0.08% apart   top-25, own check
+                                       (2% at most), 14 lockup latches
+DRC                                    clean, the top with the main rules alone         top-25, flow-13
+LVS                                    25 of 25 items at the top, partitions clean      top-25, flow-13
+Coverage, lines and branches           ccl_chip 99.3% and 98.5%, object_labeler 99.8%   top-25, flow-13
+                                       and 99.2%, defect_labeler 99.7% and 99.1%
+Mutants, all and control               ccl_chip 26 of 30 and 15 of 20, object_labeler   top-25, flow-13
+                                       26 and 18, defect_labeler 24 and 19
+Timed and excepted endpoints           29,705 and 3,538 at the top                      top-25
+====================================== ================================================ ==================
+
+The design is about 21,000 cells over the estimate of 31,000 with
+``RULE_COUNT`` at 4, the count nearest to it. The bench figures come from
+``signoff run`` on the RTL and the final netlist, and the BIST results per
+macro are given in section 6.2.
+
+===========================================
+5. Integration
+===========================================
+
+5.1 Supplies and power
+----------------------
+
+The core supply VDD is 1.2 V, and 1.08 V at the slow corner. The pad supply
+IOVDD is 3.3 V. Four VDD, four VSS, three IOVDD and three IOVSS pads are
+spread over all four sides, and the pad order is given in the interface
+specification, section 1. The power and supply figures are listed below.
+
+====================================== ================================================ ==================
+Item                                   Figure                                           Run
+====================================== ================================================ ==================
+Power, sustained workload, typical     62.7 mW for the chip, each partition counted     top-25, flow-13
+corner                                 with its own run (object_labeler 11.63 mW,
+                                       defect_labeler 11.31 mW)
+I/O supply current                     15 mA, estimated from the output pads switching  estimate
+                                       into 10 pF at 3.3 V
+Supply pad current                     worst pad at 1.50% of its DC limit               top-21, own check
+Static IR drop, top                    VDD 0.51%, VSS 0.64% (2% allowed)                top-25
+Static IR drop, partitions             0.08% to 0.12% (1% allowed)                      flow-13
+====================================== ================================================ ==================
+
+The power comes from activity without cell delays, so glitch power is left
+out. signoff solves the core supplies alone, and the I/O current is the
+project's own estimate. No order of VDD and IOVDD at power-up is specified.
+
+5.2 Clocks
+----------
+
+The clocks are listed below. CLK, PCLK and SCK are asynchronous to each
+other, and ECLK is derived from CLK.
+
+=========== ============ ==================== ========================================================
+Clock       Pad          Period               Relation
+=========== ============ ==================== ========================================================
+CLK         north        8.696 ns (func,      core clock, 8.6955 ns in the SDC so that ECLK stays
+                         mbist), 40 ns        within 17.391 ns
+                         (shift)
+PCLK        west         12.5 ns (camera),    asynchronous, timed at the core period so that one pixel
+                         8.696 ns at least    per CLK cycle is taken
+SCK         north        80 ns at least       asynchronous, SPI mode 0, low whenever CSN changes
+ECLK        east         17.391 ns            CLK divided by 2, forwarded, free-running out of RSTN
+                                              reset and low in it
+=========== ============ ==================== ========================================================
+
+ED and ESTB change only at the CLK rising edge at which ECLK falls, and the
+receiver samples them at ECLK rising.
+
+5.3 Port timing
+---------------
+
+The port budgets below are those of flow/ccl_chip/func.sdc, mbist.sdc (the
+same) and shift.sdc. Every input is driven by an sg13g2_buf_4 in the
+constraints, every output carries 10 pF, and delays are derated by 5%.
+
+=========================== =========== ========================= ==============================================
+Ports                       Modes       Reference                 Budget at the pins
+=========================== =========== ========================= ==============================================
+D[7:0], LVAL                func, mbist PCLK rising               input delay 1.0 ns min, 5.6 ns max
+MOSI, CSN                   func, mbist SCK falling               input delay 0 min, 18.0 ns max
+MISO                        func, mbist SCK rising                output delay 0 min, 18.0 ns max
+ED[11:0], ESTB              func, mbist ECLK rising               setup 7.0 ns, hold 2.0 ns (output delay
+                                                                  -2.0 ns min, 7.0 ns max)
+RSTN, IRQ                   all         none                      bounded at 8.696 ns (8.6955 ns in func),
+                                                                  no hold requirement
+SCAN_IN[3:0]                func, mbist none                      bounded at 8.6955 ns, no hold requirement
+SCAN_IN[3:0], SCAN_EN and   shift       CLK rising                input delay 2.0 ns min, 12.0 ns max
+the other inputs
+SCAN_OUT[3:0], ECLK, ESTB,  shift       CLK rising                output delay 0 min, 12.0 ns max
+ED[11:0], MISO
+=========================== =========== ========================= ==============================================
+
+The hold check of ED and ESTB is moved from the ECLK rising edge that shares
+a CLK edge with no launch to the one a CLK period earlier. This relies on ED
+and ESTB changing only when ECLK falls, which the testbench checks. Every
+port is timed against its clock at the pad.
+
+5.4 Reset and power-up
+----------------------
+
+RSTN low resets every domain asynchronously. Its release is synchronized to
+CLK and to PCLK, so each side leaves reset only on its own clock edges after
+RSTN rises. The testbench holds RSTN low for 16 CLK cycles with CLK running.
+An SPI frame may start in the first CLK cycle after RSTN rises. CAM_EN resets
+to 0, so no pixel is taken until the host sets it, and pixel intake then
+starts at the next LVAL rise. TEST_MODE and SCAN_EN must be held low in
+functional use, and SCAN_OUT is then driven low. The soft reset, CAM_EN and
+the outcome of each reset at the ports are given in the interface
+specification, section 7.
+
+===========================================
+6. Test
+===========================================
+
+6.1 Scan
+--------
+
+The tester shifts the four chains with TEST_MODE and SCAN_EN at 1 and CLK at
+25 MHz. Chain k runs from SCAN_IN[k] through the top's segment k and segment k
+of each band to SCAN_OUT[k]. The chains hold 2,434 to 2,436 flip-flops
+(top-25), so a full load takes 2,436 CLK cycles, or 97.4 us. The tester drives
+every synchronous input 2.0 to 12.0 ns after the CLK rising edge and samples
+every output 12.0 ns before the next one, so SCAN_OUT is valid at most 28.0 ns
+after CLK. In test mode RSTN resets the flip-flops directly, because the reset
+synchronizers pass it through, so RSTN must stay high while a pattern is
+shifted. The SPI frame logic then ignores CSN, and MISO leaves a rising-edge
+register.
+
+The project's scan shift simulation passes a pattern unchanged through all
+four chains of the final netlist (top-25). The patterns and their fault
+coverage are given in the scan test report that ``make atpg`` writes.
+
+6.2 Memory BIST
+---------------
+
+The BIST runs in functional mode (TEST_MODE and SCAN_EN at 0) with CLK at
+115 MHz, and SCK at up to 12.5 MHz. All twelve macros are tested in
+parallel by one March C- run that the host starts over SPI. The run ends
+within 16,000 CLK cycles of the BIST_START write taking effect, which is at
+most 8 CLK cycles after the write's 32nd SCK rising edge. The bench measures
+10,365 cycles from that edge to the IRQ rise, on the RTL and on the final
+netlist from each of four starting states (top-25).
+
+A frame is 32 SCK cycles, with MOSI bit 31 at 1 for a write, bits 30 to 24
+the address, bits 23 to 16 ignored and bits 15 to 0 the write data. MISO
+returns 0 in bits 31 to 16 and the read data in bits 15 to 0. The sequence
+below starts a run and reads its result. It follows the testbench's, without
+the labeling setup and with IRQ_ENABLE limited to the two BIST sources.
+
+==== ====== ============ ============= ============ ======================================= ==========================
+Step Frame  Address      Data          MOSI word    Meaning                                 Wait before the next step
+==== ====== ============ ============= ============ ======================================= ==========================
+1    none   none         none          none         RSTN low with CLK running, then high    16 CLK cycles low, then
+                                                                                            none
+2    read   0x00 ID      0xCC10 read   0x00000000   the SPI link works                      none
+3    write  0x04         0x0180        0x84000180   IRQ on BIST_DONE and BIST_REFUSED       none
+            IRQ_ENABLE
+4    write  0x06         0x0000        0x86000000   no fault injected (the reset value)     none
+            BIST_INJECT
+5    write  0x01         0x0005        0x81000005   BIST_START, with CAM_EN at 1            IRQ high, or 16,008 CLK
+            CONTROL                                                                         cycles (139.2 us)
+6    read   0x02 STATUS  0x000C after  0x02000000   BIST_DONE 1 and BIST_PASS 1, BIST_BUSY  none
+                         mask 0x001E                and BIST_REFUSED 0
+7    read   0x05         0x0000 read   0x05000000   no macro failed                         none
+            BIST_FAIL
+8    write  0x03         0x0180        0x83000180   clears the two IRQ bits, so IRQ falls   none
+            IRQ_STATUS
+==== ====== ============ ============= ============ ======================================= ==========================
+
+A write takes effect within 8 CLK cycles after its 32nd SCK rising edge, and
+a frame may start in the first CLK cycle after CSN rose, so the frames can
+follow each other without a gap. Instead of waiting at step 5, the host may
+read STATUS until BIST_DONE or BIST_REFUSED is set, as the testbench does.
+STATUS bits 0 and 5 show the datapath reset and the camera side, and they
+are not part of the result. A write to CONTROL sets all three of its bits.
+The testbench writes CAM_EN at 1 with BIST_START, and while PCLK is idle no
+pixel is taken.
+
+Each set bit of BIST_FAIL names a failed macro, in the order below.
+
+======= ========== ========================================================================
+Bits    Partition  Macros, in bit order
+======= ========== ========================================================================
+3:0     u_defect   run buffer (512x32), node tables 0, 1 and 2 (256x32)
+7:4     u_object   run buffer (512x32), node tables 0, 1 and 2 (256x32)
+11:8    u_severe   run buffer (512x32), node tables 0, 1 and 2 (256x32)
+======= ========== ========================================================================
+
+The fault path of each macro is tested by naming it in BIST_INJECT, which
+inverts its expected data. The host writes 0x0010 plus the bit number to
+BIST_INJECT, clears the IRQ bits and repeats steps 5 to 7. STATUS then reads
+BIST_DONE 1 and BIST_PASS 0 (0x0004 after the mask), and BIST_FAIL has that
+macro's bit alone. A write of 0x0000 to BIST_INJECT ends the injection. The
+testbench runs this for all twelve macros after one clean run, on the RTL
+and on the final netlist, and each simulation passes (top-25). The bench
+checks STATUS and BIST_FAIL after each run but prints neither, so the BIST
+report gives the values that the bench required and the verdict of each
+simulation, and not the register readings.
+
+===========================================
+7. Risks and open items
+===========================================
+
+The open items and known weaknesses are listed below with their figures.
+
+============================ ======================================================================= ===============
+Item                         State                                                                   Run
+============================ ======================================================================= ===============
+Mutants of defect_labeler    24 of 30 caught with its own bench (85% needed). The six survivors      flow-13,
+                             change no port under legal input. The chip bench alone, which binds at  top-25
+                             a release, catches 73% in object_labeler and 60% in defect_labeler.
+Routing top_layer            signoff counts the 41 signal ports, which are bond pads on TopMetal2.   top-25,
+                             The own check finds none of 28,481 signal nets wired above Metal5.      top-20
+Top extra rule decks         Not run at the top. On top-21 they marked 925 minimum-area stubs in     top-21,
+                             signoff's flattened copy of the chip, which keeps no partition vias,    top-25
+                             and none in the sealed GDS. The own partition GDS check holds each
+                             partition in the chip to the GDS that passed its own DRC with the
+                             extra rules. The 663 markers of the recommended pad rule, where bond
+                             pads meet their I/O cells, lie inside the kit's cells and are not
+                             counted.
+Standard cell views          The flow, signoff and the own checks read the platform's Liberty,       top-23
+                             revision 0.1.3. The kit's 0.1.4 reads about 3% more cell delay at the
+                             slow corner, and flat setup against it is -0.056 ns. Nothing has been
+                             closed against 0.1.4.
+Antenna ratios               signoff's antenna check passes, but the band LEF has no gate areas.     top-25
+                             The kit's deck with diodes counted only from the layer that joins
+                             them marks one top gate on a band output (hold8311 at
+                             u_defect/scan_out[2], ratio 275) and the address nets of node tables
+                             0 and 2 inside both partitions (up to 244 in object_labeler and 269
+                             in defect_labeler). The limit is 200.
+Density                      Metal2 density passes by 0.5 points. The partitions' fill is laid at    top-25
+                             the top over the bands.
+Setup margin                 +0.175 ns in func at the slow corner, 2% of the period. The ECO's       top-25,
+                             timing estimates read up to 0.3 ns better than sign-off, and its        top-23
+                             long-net rule covers only the nets that it changes, which leaves 938
+                             nets over 200 um with a weak driver from the base flow.
+Close latency                24 CLK cycles against 24, with no margin for a further register on the  bench, top-25
+                             path.
+Parasitic corners            The kit's extraction rules are nominal only. signoff takes the slow and top-25
+                             fast corners as their capacitance times 1.12 and 0.88.
+BIST readings                The bench does not print STATUS or BIST_FAIL after its BIST runs, so    top-25
+                             the per-macro results rest on its pass verdict.
+Chip typical Liberty         ``make handoff`` writes no ccl_chip_typ.lib, so the manifest fails.     top-25
+============================ ======================================================================= ===============
