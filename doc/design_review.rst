@@ -90,3 +90,46 @@ was brought to its targets. These are the label free list linked through the
 node records (5.5), the fold channel as one queue that translates in place
 (5.6), the record input register of the rule evaluator (6.2) and
 ``RULE_COUNT`` = 4 (10.1).
+
+Findings during implementation
+------------------------------
+
+The findings of the implementation runs that changed the design or its flow,
+or that stay open, are listed below in the same form.
+
+===== ============================================= ====== ========================================== ======================
+Id    Failing case                                  Sev.   Fix                                        Covered by
+===== ============================================= ====== ========================================== ======================
+IM-1  While the chains shift, the collar's enable   high   Each SRAM wrapper holds MEN and BIST_MEN   scan shift check with
+      flip-flop moves BIST_EN under each SRAM and          of both ports low in test mode (5.2).      the port rules
+      MEN follows the shifted data, which the kit
+      forbids (1,144, 835 and 5,135 port-rule
+      errors in the flow-13 and top-25 netlists).
+IM-2  Node tables 0 and 2 share their address and   medium A diode in front of each SRAM pin of such  own check
+      enable nets across the band on about 285 um          a net before global routing.               antenna-strict-LEVEL
+      of Metal4. The strict antenna deck reads
+      ratios up to 244 and 269 at the SRAM gates,
+      which signoff's antenna check passes.
+IM-3  A band output between two SRAMs leaves the    medium The ECO puts a diode outside each band     own check antenna-stri
+      partition on 140 um of Metal2, and the top           output on a north or south edge.           ct-ccl_chip
+      gate behind it reads a ratio of 275
+      (u_defect/scan_out[2], top-25).
+IM-4  At a release only a level's design bench      medium Each partition's own testbench is its      signoff mutants on
+      counts for the mutant bars, and the chip             design bench, the chip bench an extra      each partition
+      bench alone catches 73% and 60% of the               bench.
+      partitions' mutants.
+IM-5  Six timing exceptions have no proof or        medium None in this release. Listed in the        none
+      testbench assertion: the Gray-coded FIFO             exception table (doc/exceptions.rst,
+      pointers, the SPI request and read data held         section 6).
+      across their crossings, TEST_MODE and SCAN_EN
+      held low, the disabled test clock mux arcs,
+      SCK low at a CSN or RSTN change, and the IRQ
+      bound.
+IM-6  The partitions' delivered SDC files source    low    None in this release. Stated in the        none
+      the sign-off tool's clock arrival helper by          hand-off notes.
+      its installed path, so they do not stand
+      alone outside this machine.
+IM-7  The chip's hand-off views had no typical      low    The top's typical library list holds the   make manifest
+      Liberty file.                                        partitions' typical views, and make
+                                                           handoff writes all three corners.
+===== ============================================= ====== ========================================== ======================
