@@ -385,17 +385,9 @@ def alias_comb(case, top, left, periods, value):
 # Cases
 # ============================================================================
 
-def workload():
-    """Sustained nut traffic on a dark belt, with a fair share of rejects."""
-    case = Case("workload", 56)
-    rng = np.random.default_rng(1001)
+def draw_workload(case, rng):
+    """Four waves of touching and spotted nuts on a dark belt, with a V and a U."""
     case.image[:] = rng.integers(12, 41, size=case.image.shape)
-    case.configure(STANDARD,
-                   [rule(RULE_DEFECT_RATIO, 12), rule(RULE_SEVERE_RATIO, 3),
-                    rule(RULE_COUNT_ABOVE, 2), rule(RULE_PEAK_ABOVE, 45),
-                    rule(RULE_DEFECT_RATIO, 128), rule(RULE_COUNT_ABOVE, 8),
-                    rule(RULE_SEVERE_RATIO, 64), rule(RULE_PEAK_ABOVE, 200)], 0x0F)
-
     for wave, centre in enumerate((7, 20, 33, 46)):
         x = int(rng.integers(4, 40))
         shaped = False
@@ -420,6 +412,17 @@ def workload():
             # Every fourth gap or so is closed, so those nuts touch and form one object
             x += int(rng.integers(-12, -2)) if rng.random() < 0.25 else int(rng.integers(8, 60))
 
+
+def workload():
+    """Sustained nut traffic on a dark belt, with a fair share of rejects."""
+    case = Case("workload", 56)
+    rng = np.random.default_rng(1001)
+    case.configure(STANDARD,
+                   [rule(RULE_DEFECT_RATIO, 12), rule(RULE_SEVERE_RATIO, 3),
+                    rule(RULE_COUNT_ABOVE, 2), rule(RULE_PEAK_ABOVE, 45),
+                    rule(RULE_DEFECT_RATIO, 128), rule(RULE_COUNT_ABOVE, 8),
+                    rule(RULE_SEVERE_RATIO, 64), rule(RULE_PEAK_ABOVE, 200)], 0x0F)
+    draw_workload(case, rng)
     case.override("QUEUE_FULL", EXACT, 0,
                   "the specification's one pixel per cycle leaves no queue full on these lines")
     return case
@@ -1493,6 +1496,15 @@ def scene_bist():
     return scene
 
 
+def scene_workload():
+    """The chip's sustained workload at the partition ports with no stall, whose activity gives power."""
+    scene = Scene("workload", 56, 1001)
+    draw_workload(scene, scene.rng)
+    scene.stalls = {"run": 0, "close": 0, "rec": 0, "fold": 0}
+    scene.ready_policy = READY_EAGER
+    return scene
+
+
 def partitions():
     """Partition cases, written from the same model passes as the chip cases."""
     both = (("object", "object"), ("defect", "defect"))
@@ -1511,6 +1523,7 @@ def partitions():
     partition_cases(scene_alias(), both + (("severe", "severe"),))
     partition_cases(scene_reset(), both)
     partition_cases(scene_early(), (("object", "object"),))
+    partition_cases(scene_workload(), both)
 
 
 def main():

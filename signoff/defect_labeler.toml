@@ -56,6 +56,11 @@ output_ns = [0.0, 20.0]
 driver    = "sg13g2_buf_4"
 load_ff   = 10
 
+# Power and IR drop with the chip's sustained workload at the partition's
+# ports, which no run of the partition bench gives
+[power]
+workload = "+test=defect_workload"
+
 # SRAM macros, simulated through models that check their port rules
 [[macro]]
 name  = "RM_IHPSG13_2P_512x32_c2_bm_bist"
