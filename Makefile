@@ -336,13 +336,14 @@ handoff: $(addprefix handoff-files-,$(PARTITIONS) ccl_chip)
 # ============================================================================
 # The pad list from the chip's final database, the excepted endpoints of
 # every level and mode, the BIST results from signoff's bench and gatesim
-# logs, and a manifest of build/handoff with checksums.
-include scripts/handoff/rules.mk scripts/handoff/bist.mk
+# logs, the stuck-at patterns and their coverage on the final netlists, and a
+# manifest of build/handoff with checksums.
+include scripts/handoff/rules.mk scripts/handoff/bist.mk scripts/atpg/rules.mk
 
 .PHONY: handoff-reports
 handoff-reports:
 	status=0; \
-	for target in pad-list exception-table bist-report manifest; do \
+	for target in pad-list exception-table bist-report atpg manifest; do \
 	  $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
 	exit $$status
