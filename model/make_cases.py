@@ -34,6 +34,11 @@ WAIT_BIST   = 5
 LINE_LENGTH = 7
 TEST_FRAME  = 8
 
+# ---- TEST_MODE windows of a BIST wait, argument bits 5:4 ----------------------
+WINDOW_PORT_A = 1
+WINDOW_PORT_B = 2
+ALL_MACROS    = 0xFFF
+
 # ---- SPI frame timing, in ns from the frame's first pixel --------------------
 # The bench runs one frame at a time, so frames of one line queue up behind each other.
 # A write lands within 8 CLK cycles of the 32nd SCK edge, a read samples after the 8th.
@@ -816,8 +821,9 @@ def bist_traffic():
 
 
 def bist():
-    """One clean BIST run, then one with each macro's expected data inverted."""
-    case = Case("bist", 21)
+    """One clean BIST run, one with each macro's expected data inverted, two with TEST_MODE raised over one
+    port's March phase, and a clean run after them."""
+    case = Case("bist", 24)
     case.configure(STANDARD, [rule(RULE_COUNT_ABOVE, 0)], 0x01)
     case.box(1, 2, 300, 500, BODY)
     case.box(1, 1, 400, 410, SPOT)
@@ -835,8 +841,17 @@ def bist():
     case.spi_check(16, 600, 0x05)
     case.spi_check(16, 1000, 0x02)
     case.spi_check(17, 100, REG_BIST_INJECT)
-    case.box(17, 19, 1000, 1300, BODY)
-    case.box(18, 18, 1100, 1120, CORE)
+
+    # Every wrapper deselects both ports of its macro in test mode, so every macro fails
+    for window in (WINDOW_PORT_A, WINDOW_PORT_B):
+        line = 16 + window
+        case.spi_write(line, 1700, REG_CONTROL, CONTROL_CAM_EN | CONTROL_BIST_START)
+        case.act(line, 1701, WAIT_BIST, ALL_MACROS << 16 | window << 4 | 2)
+    case.spi_write(19, 1700, REG_CONTROL, CONTROL_CAM_EN | CONTROL_BIST_START)
+    case.act(19, 1701, WAIT_BIST, 1)
+
+    case.box(20, 22, 1000, 1300, BODY)
+    case.box(21, 21, 1100, 1120, CORE)
     return case
 
 

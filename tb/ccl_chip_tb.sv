@@ -31,6 +31,13 @@ module ccl_chip_tb;
   localparam int  WRITE_SETTLE      = 12;
   localparam int  SOFT_RESET_WINDOW = 48;
 
+  // March C- phases, CLK cycles. Each port takes ten operations on each of
+  // 512 addresses, and a TEST_MODE window covers the middle 80% of one port's
+  // phase, so entry, drain and exit move neither end out of that phase.
+  localparam int  MARCH_PORT_CYCLES = 10 * 512;
+  localparam int  WINDOW_LEAD       = MARCH_PORT_CYCLES / 10;
+  localparam int  WINDOW_CYCLES     = MARCH_PORT_CYCLES * 8 / 10;
+
   // action kinds of the header
   localparam int  ACTION_SPI_WRITE   = 1;
   localparam int  ACTION_SPI_CHECK   = 2;
@@ -70,6 +77,11 @@ module ccl_chip_tb;
   localparam int  STATUS_BIST_DONE    = 2;
   localparam int  STATUS_BIST_PASS    = 3;
   localparam int  STATUS_BIST_REFUSED = 4;
+
+  // TEST_MODE windows of a BIST wait
+  localparam logic [1:0] WINDOW_NONE   = 2'd0;
+  localparam logic [1:0] WINDOW_PORT_A = 2'd1;
+  localparam logic [1:0] WINDOW_PORT_B = 2'd2;
 
   // ==========================================================================
   // Chip
@@ -198,6 +210,13 @@ module ccl_chip_tb;
     $fclose(handle);
   endtask
 
+  // A TEST_MODE window goes only with a run that expects failures.
+  function automatic bit bist_wait_known(input logic [31:0] argument);
+    if (argument[1:0] == 2'd0 || argument[5:4] == 2'd3)
+      return 1'b0;
+    return argument[5:4] == WINDOW_NONE || argument[1:0] == 2'd2;
+  endfunction
+
   task automatic load_case();
     string path;
 
@@ -266,7 +285,7 @@ module ccl_chip_tb;
         fail($sformatf("action %0d has unknown kind %0d", index, action_kind[index]));
       if (action_kind[index] == ACTION_CSN_CUT && action_argument[index][31:24] > 8'd31)
         fail($sformatf("action %0d cuts a frame after %0d bits", index, action_argument[index][31:24]));
-      if (action_kind[index] == ACTION_WAIT_BIST && action_argument[index][1:0] == 2'd0)
+      if (action_kind[index] == ACTION_WAIT_BIST && !bist_wait_known(action_argument[index]))
         fail($sformatf("action %0d waits for BIST with argument %08h", index, action_argument[index]));
       if (index > 0 && {action_line[index], action_x[index]} < {action_line[index - 1], action_x[index - 1]})
         fail($sformatf("action %0d is out of order", index));
@@ -674,12 +693,42 @@ module ccl_chip_tb;
     end
   endtask
 
+  real         bist_checked_time = -1.0;
+
+  // TEST_MODE rises over one port's March phase, counted from the 32nd SCK
+  // edge of the BIST_START write, with no SPI frame in flight.
+  task automatic test_mode_window(input logic [1:0] window);
+    real opens;
+
+    wait (frames_issued == frames_completed);
+    if (bist_start_time <= bist_checked_time)
+      fail("TEST_MODE window without a BIST_START write since the last BIST result");
+    opens = bist_start_time + $itor((window == WINDOW_PORT_B ? MARCH_PORT_CYCLES : 0) + WINDOW_LEAD) * clk_period;
+    if ($realtime >= opens)
+      fail($sformatf("TEST_MODE window of the port %s phase opens at %0.3f ns, before the bench reached it",
+                     window == WINDOW_PORT_B ? "B" : "A", opens));
+    #(opens - $realtime);
+
+    // Edges land a quarter period after a falling edge, away from every rising edge.
+    @(negedge CLK);
+    #(clk_period / 4.0);
+    TEST_MODE = 1'b1;
+    repeat (WINDOW_CYCLES) @(negedge CLK);
+    #(clk_period / 4.0);
+    TEST_MODE = 1'b0;
+    note($sformatf("TEST_MODE high for %0d CLK cycles of the port %s phase", WINDOW_CYCLES,
+                   window == WINDOW_PORT_B ? "B" : "A"));
+  endtask
+
   task automatic check_bist(input logic [31:0] expect_bits);
     logic [15:0] status;
     logic [15:0] failures;
     real         read_time;
     real         poll_start;
     real         seen_time;
+
+    if (expect_bits[5:4] != WINDOW_NONE)
+      test_mode_window(expect_bits[5:4]);
 
     poll_start = $realtime;
     do begin
@@ -691,6 +740,7 @@ module ccl_chip_tb;
     spi_transfer(FRAME_READ, REG_BIST_FAIL, 16'h0000, failures, read_time);
     $display("bist: STATUS %04h BIST_FAIL %04h, %0d CLK cycles from the start to the poll that saw it",
              status, failures, bist_start_time >= 0.0 ? cycles_between(bist_start_time, seen_time) : 0);
+    bist_checked_time = $realtime;
 
     if (status[STATUS_BIST_BUSY])
       fail($sformatf("STATUS %04h shows BIST busy with its result", status));

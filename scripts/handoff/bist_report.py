@@ -8,6 +8,8 @@ import sys
 import tomllib
 from pathlib import Path
 
+from rst_table import table
+
 TEST           = "bist"
 NETLIST_STARTS = ["seed1", "seed2", "seed3", "ones"]
 
@@ -16,6 +18,10 @@ ACTION_WAIT_BIST = 5
 REG_BIST_INJECT  = 0x06
 WAIT_CLEAN       = 1
 WAIT_FAILURE     = 2
+ALL_MACROS       = 0xFFF
+
+# TEST_MODE window of a BIST wait
+WINDOWS = {0: "", 1: "port A phase", 2: "port B phase"}
 
 # STATUS bits
 STATUS_BIST_BUSY    = 1
@@ -87,16 +93,24 @@ def read_case(path):
         if kind != ACTION_WAIT_BIST:
             continue
         outcome = argument & 0x3
+        window = (argument >> 4) & 0x3
         expected = (argument >> 16) & 0xFFF
         enabled = bool(inject & 0x10)
         if outcome not in (WAIT_CLEAN, WAIT_FAILURE):
             raise ReportError(f"{path}: the run of line {line} expects a refusal, which this report does not cover")
-        if outcome == WAIT_CLEAN and enabled:
-            raise ReportError(f"{path}: the clean run of line {line} has BIST_INJECT {inject:#06x}")
-        if outcome == WAIT_FAILURE and (not enabled or expected != 1 << (inject & 0xF)):
+        if window not in WINDOWS:
+            raise ReportError(f"{path}: the run of line {line} has an unknown TEST_MODE window {window}")
+        if outcome == WAIT_CLEAN and (enabled or window):
+            raise ReportError(f"{path}: the clean run of line {line} has BIST_INJECT {inject:#06x} "
+                              f"or a TEST_MODE window")
+        if outcome == WAIT_FAILURE and window and (enabled or expected != ALL_MACROS):
+            raise ReportError(f"{path}: the test mode run of line {line} expects BIST_FAIL {expected:#06x} "
+                              f"with BIST_INJECT {inject:#06x}")
+        if outcome == WAIT_FAILURE and not window and (not enabled or expected != 1 << (inject & 0xF)):
             raise ReportError(f"{path}: the run of line {line} expects BIST_FAIL {expected:#06x} "
                               f"with BIST_INJECT {inject:#06x}")
-        runs.append({"line": line, "inject": inject, "clean": outcome == WAIT_CLEAN, "expected": expected})
+        runs.append({"line": line, "inject": inject, "clean": outcome == WAIT_CLEAN, "expected": expected,
+                     "window": window})
 
     if not any(run["clean"] for run in runs):
         raise ReportError(f"{path}: no clean BIST run")
@@ -177,14 +191,6 @@ def read_limit(path):
 # Report
 # ============================================================================
 
-def table(header, rows):
-    widths = [max(len(str(cell)) for cell in column) for column in zip(header, *rows)]
-    rule = " ".join("=" * width for width in widths)
-    lines = [rule, " ".join(str(cell).ljust(width) for cell, width in zip(header, widths)).rstrip(), rule]
-    lines += [" ".join(str(cell).ljust(width) for cell, width in zip(row, widths)).rstrip() for row in rows]
-    return lines + [rule, ""]
-
-
 def section(title):
     return [title, "=" * len(title), ""]
 
@@ -192,6 +198,13 @@ def section(title):
 def reading_of(log, index):
     readings = log["readings"]
     return readings[index] if index < len(readings) else None
+
+
+def reading_cell(log, index):
+    reading = reading_of(log, index)
+    if reading is None:
+        return "none"
+    return f"PASS={reading['status'] >> STATUS_BIST_PASS & 1} BIST_FAIL={reading['fail']:#06x}"
 
 
 def mismatches(case, log):
@@ -246,41 +259,38 @@ def write_report(path, signoff, case, runs, limit):
 
     lines += section("3. Macros")
     clean = [index for index, run in enumerate(case["runs"]) if run["clean"]]
+    windowed = [index for index, run in enumerate(case["runs"]) if run["window"]]
     lines += ["The case runs March C- on all twelve macros with no fault (line "
               + ", ".join(str(case["runs"][index]["line"]) for index in clean)
-              + "), and then once with each macro's expected data inverted through BIST_INJECT. After each run "
-              "the bench reads STATUS and BIST_FAIL over SPI, prints both, and fails the simulation unless they "
-              "hold exactly the case's values. The readings of each simulation are listed below, BIST_FAIL "
-              "for each fault run and STATUS.BIST_PASS for the clean ones.", ""]
+              + "), once with each macro's expected data inverted through BIST_INJECT, and once with TEST_MODE "
+              "raised over each port's March phase (line "
+              + ", ".join(str(case["runs"][index]["line"]) for index in windowed)
+              + "), in which every wrapper deselects its macro, so every macro must fail. After each run the "
+              "bench reads STATUS and BIST_FAIL over SPI, prints both, and fails the simulation unless they hold "
+              "exactly the case's values. The readings of each simulation are listed below.", ""]
     rows = []
-    for index in clean:
+    for index in clean + windowed:
         run = case["runs"][index]
-        cells = []
-        for log in logs:
-            reading = reading_of(log, index)
-            cells.append("none" if reading is None else
-                         f"PASS={reading['status'] >> STATUS_BIST_PASS & 1} BIST_FAIL={reading['fail']:#06x}")
-        rows.append(["all", "all", "all", run["line"], "0x0000", "0x0000"] + cells)
+        cells = [reading_cell(log, index) for log in logs]
+        what = f"TEST_MODE over the {WINDOWS[run['window']]}" if run["window"] else "no fault"
+        rows.append(["all", "all", what, run["line"], f"{run['inject']:#06x}", f"{run['expected']:#06x}"] + cells)
     for bit, partition, macro in MACROS:
-        found = [index for index, run in enumerate(case["runs"]) if not run["clean"] and run["inject"] & 0xF == bit]
+        found = [index for index, run in enumerate(case["runs"])
+                 if not run["clean"] and not run["window"] and run["inject"] & 0xF == bit]
         if not found:
             rows.append([bit, partition, macro, "none", "none", "none"] + ["not tested"] * len(logs))
             continue
         index = found[0]
         run = case["runs"][index]
-        cells = []
-        for log in logs:
-            reading = reading_of(log, index)
-            cells.append("none" if reading is None else
-                         f"PASS={reading['status'] >> STATUS_BIST_PASS & 1} BIST_FAIL={reading['fail']:#06x}")
+        cells = [reading_cell(log, index) for log in logs]
         rows.append([bit, partition, macro, run["line"], f"{run['inject']:#06x}", f"{run['expected']:#06x}"]
                     + cells)
     lines += table(["Bit", "Partition", "Macro", "Line", "BIST_INJECT", "Expected BIST_FAIL"] + names, rows)
 
     lines += section("4. Not in the logs")
-    lines += [f"The bench measures bist_cycles on the first clean run alone, so the cycle count of the "
-              f"{len(case['runs']) - len(clean)} runs with an injected fault is known only from the STATUS poll "
-              "that saw each end, which the logs give with the poll's granularity.", ""]
+    lines += [f"The bench measures bist_cycles on the first clean run alone, so the cycle count of the other "
+              f"{len(case['runs']) - 1} runs is known only from the STATUS poll that saw each end, which the logs "
+              "give with the poll's granularity.", ""]
     Path(path).parent.mkdir(parents=True, exist_ok=True)
     Path(path).write_text("\n".join(lines))
 

@@ -9,6 +9,8 @@ import hashlib
 import sys
 from pathlib import Path
 
+from rst_table import table
+
 LEVELS  = ["object_labeler", "defect_labeler", "ccl_chip"]
 CORNERS = ["slow_1p08V_125C", "typ_1p20V_25C", "fast_1p32V_m40C"]
 MODES   = ["func", "shift", "mbist"]
@@ -31,14 +33,6 @@ def digest(path):
         for block in iter(lambda: handle.read(1 << 20), b""):
             hasher.update(block)
     return hasher.hexdigest()
-
-
-def table(header, rows):
-    widths = [max(len(str(cell)) for cell in column) for column in zip(header, *rows)]
-    rule = " ".join("=" * width for width in widths)
-    lines = [rule, " ".join(str(cell).ljust(width) for cell, width in zip(header, widths)).rstrip(), rule]
-    lines += [" ".join(str(cell).ljust(width) for cell, width in zip(row, widths)).rstrip() for row in rows]
-    return lines + [rule, ""]
 
 
 def main():

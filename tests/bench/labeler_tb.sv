@@ -38,11 +38,18 @@ module labeler_tb;
   localparam int STUCK_CYCLES    = 20000;
   localparam int MARCH_ADDRESSES = 512;
 
+  // A TEST_MODE window covers the middle 80% of one port's ten March C-
+  // operations per address.
+  localparam int PORT_OPERATIONS = 10 * MARCH_ADDRESSES;
+  localparam int WINDOW_LEAD     = PORT_OPERATIONS / 10;
+  localparam int WINDOW_LENGTH   = PORT_OPERATIONS * 8 / 10;
+
   // ==========================================================================
   // Partition
   // ==========================================================================
   logic                       clk        = 1'b0;
   logic                       rst_n      = 1'b1;
+  logic                       test_mode  = 1'b0;
   logic [3:0]                 scan_out;
 
   logic                       run_valid  = 1'b0;
@@ -109,7 +116,7 @@ module labeler_tb;
   object_labeler dut (
     .clk                  (clk),
     .rst_n                (rst_n),
-    .test_mode            (1'b0),
+    .test_mode            (test_mode),
     .scan_en              (1'b0),
     .scan_in              (4'h0),
     .scan_out             (scan_out),
@@ -169,7 +176,7 @@ module labeler_tb;
   defect_labeler dut (
     .clk                  (clk),
     .rst_n                (rst_n),
-    .test_mode            (1'b0),
+    .test_mode            (test_mode),
     .scan_en              (1'b0),
     .scan_in              (4'h0),
     .scan_out             (scan_out),
@@ -959,7 +966,11 @@ module labeler_tb;
   // ==========================================================================
   // Memory BIST
   // ==========================================================================
-  // One broadcast operation per cycle, driven at the falling edge.
+  int window_port      = -1;
+  int phase_operations = 0;
+
+  // One broadcast operation per cycle, driven at the falling edge, with
+  // TEST_MODE inside the window of the port that window_port names.
   task automatic bist_operation(input logic [1:0] operation, input logic port, input int address,
                                 input logic value);
     @(negedge clk);
@@ -967,6 +978,10 @@ module labeler_tb;
     bist_port = port;
     bist_addr = 9'(address);
     bist_data = value;
+    test_mode = window_port == int'(port) && operation != BIST_IDLE && phase_operations >= WINDOW_LEAD
+                && phase_operations < WINDOW_LEAD + WINDOW_LENGTH;
+    if (operation != BIST_IDLE)
+      phase_operations++;
   endtask
 
   task automatic march_element(input logic port, input bit up, input int reads, input logic read_value,
@@ -981,6 +996,25 @@ module labeler_tb;
     end
   endtask
 
+  task automatic march_c_minus(input logic port);
+    phase_operations = 0;
+    march_element(port, 1'b1, 0, 1'b0, 1, 1'b0);
+    march_element(port, 1'b1, 1, 1'b0, 1, 1'b1);
+    march_element(port, 1'b1, 1, 1'b1, 1, 1'b0);
+    march_element(port, 1'b0, 1, 1'b0, 1, 1'b1);
+    march_element(port, 1'b0, 1, 1'b1, 1, 1'b0);
+    march_element(port, 1'b1, 1, 1'b0, 0, 1'b0);
+    if (phase_operations != PORT_OPERATIONS)
+      fail($sformatf("%0d March operations on port %0d, expected %0d", phase_operations, port, PORT_OPERATIONS));
+  endtask
+
+  task automatic bist_clear_pulse();
+    @(negedge clk);
+    bist_clear = 1'b1;
+    @(negedge clk);
+    bist_clear = 1'b0;
+  endtask
+
   task automatic bist_settle(input logic [3:0] expect_fail, input string stage);
     bist_operation(BIST_IDLE, 1'b0, 0, 1'b0);
     repeat (8) @(negedge clk);
@@ -993,12 +1027,7 @@ module labeler_tb;
     @(negedge clk);
     bist_en = 1'b1;
     for (int port = 0; port < 2; port++) begin
-      march_element(port[0], 1'b1, 0, 1'b0, 1, 1'b0);
-      march_element(port[0], 1'b1, 1, 1'b0, 1, 1'b1);
-      march_element(port[0], 1'b1, 1, 1'b1, 1, 1'b0);
-      march_element(port[0], 1'b0, 1, 1'b0, 1, 1'b1);
-      march_element(port[0], 1'b0, 1, 1'b1, 1, 1'b0);
-      march_element(port[0], 1'b1, 1, 1'b0, 0, 1'b0);
+      march_c_minus(port[0]);
       bist_settle(4'h0, $sformatf("March C- on port %0d", port));
     end
 
@@ -1009,11 +1038,27 @@ module labeler_tb;
       bist_inject = 4'h0;
       march_element(macro[0], 1'b1, 1, 1'b0, 0, 1'b0);
       bist_settle(4'(1 << macro), $sformatf("clean reads after macro %0d failed", macro));
-      @(negedge clk);
-      bist_clear = 1'b1;
-      @(negedge clk);
-      bist_clear = 1'b0;
+      bist_clear_pulse();
       bist_settle(4'h0, $sformatf("the clear after macro %0d", macro));
+    end
+
+    // Test mode deselects both ports of every macro, so every macro fails
+    for (int window = 0; window < 2; window++) begin
+      window_port = window;
+      for (int port = 0; port < 2; port++)
+        march_c_minus(port[0]);
+      window_port = -1;
+      bist_settle(4'hF, $sformatf("March C- with test mode over the port %0d phase", window));
+      if (test_mode !== 1'b0)
+        fail("test mode still high after its window");
+      bist_clear_pulse();
+      bist_settle(4'h0, $sformatf("the clear after test mode on port %0d", window));
+    end
+
+    // recovery
+    for (int port = 0; port < 2; port++) begin
+      march_c_minus(port[0]);
+      bist_settle(4'h0, $sformatf("March C- on port %0d after the test mode runs", port));
     end
     @(negedge clk);
     bist_en = 1'b0;
