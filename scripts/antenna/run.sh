@@ -8,16 +8,20 @@ set -euo pipefail
 level=$1
 gds=$2
 topcell=$3
-work=$4
 here=$(cd "$(dirname "$0")" && pwd)
 decks=$PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
-mkdir -p "$work"
+
+# KLayout takes a relative report path from the layout's folder, so both
+# paths are made absolute.
+mkdir -p "$4"
+work=$(cd "$4" && pwd)
 rm -f "$work/strict.drc" "$work/antenna.lyrdb" "$work/antenna.log"
 
 if [ ! -s "$gds" ]; then
   echo "FAIL antenna_strict: $gds is missing"
   exit 1
 fi
+gds=$(realpath "$gds")
 
 # ---- Strict deck -------------------------------------------------------------
 
