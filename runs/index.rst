@@ -39,6 +39,8 @@ flow-12      object_labeler sign-off      +0.280    0.00      +0.038    0       
 flow-12      defect_labeler sign-off      +0.494    0.00      +0.052    0        0     238,472 (55%)  band_macro_lead.rst
 flow-13      object_labeler sign-off      rebuilt   n/a       n/a       0        0     n/a            chip_signoff.rst
 flow-13      defect_labeler sign-off      rebuilt   n/a       n/a       0        0     n/a            chip_signoff.rst
+flow-14      object_labeler sign-off      +0.080    0.00      +0.044    0        0     278,556 (64%)  chip_release.rst
+flow-14      defect_labeler sign-off      +0.441    0.00      +0.059    0        0     237,960 (55%)  chip_release.rst
 ============ ============== ============= ========= ========= ========= ======== ===== ============== =========================
 
 The runs of the chip top are listed below. WNS and TNS are at the slow
@@ -67,4 +69,12 @@ top-22       ccl_chip       sign-off      -0.169    -0.379    +0.105    0       
 top-23       ccl_chip       sign-off      +0.114    0.00      +0.104    0         0     521,716        chip_top23.rst
 top-24       ccl_chip       sign-off      -0.053    -0.072    +0.110    0         0     524,906        chip_top25.rst
 top-25       ccl_chip       sign-off      +0.175    0.00      +0.109    0         0     524,968        chip_top25.rst
+top-26       ccl_chip       sign-off      +0.012    0.00      +0.098    0         0     523,168        chip_release.rst
 ============ ============== ============= ========= ========= ========= ========= ===== ============== =========================
+
+The release run's hand-off reports are kept in runs/release, as their
+generators wrote them: the pad list (pads.rst and pads.csv, by
+scripts/handoff/pad_check.py), the BIST results (bist.rst, by
+scripts/handoff/bist_report.py), the stuck-at coverage (scan.rst, by
+scripts/atpg/atpg.py) and the manifest of build/handoff with checksums
+(manifest.rst and manifest.csv, by scripts/handoff/manifest.py).

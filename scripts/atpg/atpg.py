@@ -235,6 +235,8 @@ def write_report(folder, figures, missed, started):
     second = max(len(row[1]) for row in table)
     rule = f"{'=' * first} {'=' * second}"
     rst = [
+        ".. Written by scripts/atpg/atpg.py (make atpg) from the final netlists.",
+        "",
         "The collapsed stuck-at faults of the chip's final netlists are counted below.",
         "",
         rule,

@@ -1,0 +1,20 @@
+.. Written by scripts/atpg/atpg.py (make atpg) from the final netlists.
+
+The collapsed stuck-at faults of the chip's final netlists are counted below.
+
+================================ =======
+Item                              Faults
+================================ =======
+all collapsed faults             269,305
+detected by the capture patterns 210,161
+detected in shift only            33,196
+untestable, macro shadow           8,565
+untestable, clock gating             607
+untestable, scan lockups              14
+untestable, asynchronous resets    8,877
+untestable, tied logic             6,235
+untestable, other                  1,649
+aborted                                1
+================================ =======
+
+Fault coverage is 90.36% and test coverage 100.00% (86.36% from the capture patterns alone). The 2,917 patterns take 2,436 x (2,917 + 1) + 2,917 = 7,111,165 tester cycles, 284.45 ms at 25 MHz.
