@@ -127,24 +127,24 @@ not part of the delivered constraints and are not counted here.
 
 .. Counts of ccl_chip from here on are written by make exception-table.
 
-The counts of ccl_chip come from the top-25 netlist (final.v, SHA-256 db1924a2ac2e) and its
+The counts of ccl_chip come from the top-26 netlist (final.v, SHA-256 8aa850d3843b) and its
 slow-corner parasitics. They are listed below.
 
 ================= =================== =========== ======= ======= ===== ====
 SDC line          Command             Modes       Matched Changed Setup Hold
 ================= =================== =========== ======= ======= ===== ====
-func.sdc line 35  set_case_analysis   func, mbist -       1212    1211  1
-func.sdc line 38  set_case_analysis   func, mbist -       3720    2241  1779
-func.sdc line 42  set_disable_timing  func, mbist -       0       0     0
+func.sdc line 35  set_case_analysis   func, mbist -       1217    1216  1
+func.sdc line 38  set_case_analysis   func, mbist -       3654    2270  1672
+func.sdc line 42  set_disable_timing  func, mbist -       16      13    3
 func.sdc line 86  set_multicycle_path func, mbist 13      13      0     13
 func.sdc line 92  set_max_delay       func, mbist 71      69      69    0
 func.sdc line 94  set_false_path      func, mbist 71      0       0     0
 func.sdc line 97  set_max_delay       func, mbist 1       1       1     0
 func.sdc line 99  set_false_path      func, mbist 1       0       0     0
-func.sdc line 103 set_max_delay       func, mbist 15      15      15    0
-func.sdc line 105 set_false_path      func, mbist 15      0       0     0
+func.sdc line 103 set_max_delay       func, mbist 14      14      14    0
+func.sdc line 105 set_false_path      func, mbist 14      0       0     0
 func.sdc line 113 set_max_delay       func, mbist 99      8       8     0
-func.sdc line 115 set_false_path      func, mbist 99      83      0     83
+func.sdc line 115 set_false_path      func, mbist 99      84      0     84
 func.sdc line 119 set_max_delay       func, mbist 9       9       9     0
 func.sdc line 121 set_false_path      func, mbist 9       9       0     9
 func.sdc line 125 set_max_delay       func, mbist 23      23      23    0
@@ -152,16 +152,16 @@ func.sdc line 127 set_false_path      func, mbist 23      23      0     23
 func.sdc line 131 set_max_delay       func, mbist 18      18      18    0
 func.sdc line 133 set_false_path      func, mbist 18      2       0     2
 shift.sdc line 23 set_case_analysis   shift       -       1233    1     1232
-shift.sdc line 55 set_max_delay       shift       1283    1283    1283  0
-shift.sdc line 57 set_false_path      shift       1283    0       0     0
+shift.sdc line 55 set_max_delay       shift       1288    1288    1288  0
+shift.sdc line 57 set_false_path      shift       1288    0       0     0
 shift.sdc line 60 set_max_delay       shift       1       1       1     0
 shift.sdc line 62 set_false_path      shift       1       0       0     0
 ================= =================== =========== ======= ======= ===== ====
 
-Over the three modes 29,705 endpoints are timed for setup, and signoff's run reports 29,705. The
-path exceptions match 3,538 endpoints, counted once for each exception and mode, and signoff's run
-reports 3,538 excepted endpoints. Summed in the same way, the exceptions of every kind change the
-worst slack of 12,927 endpoints.
+Over the three modes 29,708 endpoints are timed for setup, and signoff's run reports 29,708. The
+path exceptions match 3,544 endpoints, counted once for each exception and mode, and signoff's run
+reports 3,544 excepted endpoints. Summed in the same way, the exceptions of every kind change the
+worst slack of 12,842 endpoints.
 
 .. End of the counts of ccl_chip.
 
@@ -201,43 +201,43 @@ shift.sdc line 19 shift  ``set_case_analysis 1``          Test mode is high whil
 
 .. Counts of object_labeler from here on are written by make exception-table.
 
-The counts of object_labeler come from the flow-13 netlist (final.v, SHA-256 c9f65cb0c6f8) and its
+The counts of object_labeler come from the flow-14 netlist (final.v, SHA-256 0608018250f1) and its
 slow-corner parasitics. They are listed below.
 
 ================= ================= ===== ======= ======= ===== ====
 SDC line          Command           Modes Matched Changed Setup Hold
 ================= ================= ===== ======= ======= ===== ====
-func.sdc line 19  set_case_analysis func  -       5307    5103  2700
-shift.sdc line 19 set_case_analysis shift -       19      19    19
-mbist.sdc line 19 set_case_analysis mbist -       5024    4831  2589
+func.sdc line 19  set_case_analysis func  -       4693    4493  2641
+shift.sdc line 19 set_case_analysis shift -       669     669   669
+mbist.sdc line 19 set_case_analysis mbist -       4416    4222  2560
 mbist.sdc line 20 set_case_analysis mbist -       320     320   312
 ================= ================= ===== ======= ======= ===== ====
 
-Over the three modes 24,917 endpoints are timed for setup, and signoff's run reports 24,917. The
+Over the three modes 24,267 endpoints are timed for setup, and signoff's run reports 24,267. The
 path exceptions match 0 endpoints, counted once for each exception and mode, and signoff's run
 reports 0 excepted endpoints. Summed in the same way, the exceptions of every kind change the worst
-slack of 10,670 endpoints.
+slack of 10,098 endpoints.
 
 .. End of the counts of object_labeler.
 
 .. Counts of defect_labeler from here on are written by make exception-table.
 
-The counts of defect_labeler come from the flow-13 netlist (final.v, SHA-256 e85e7affb70c) and its
+The counts of defect_labeler come from the flow-14 netlist (final.v, SHA-256 0ee991999918) and its
 slow-corner parasitics. They are listed below.
 
 ================= ================= ===== ======= ======= ===== ====
 SDC line          Command           Modes Matched Changed Setup Hold
 ================= ================= ===== ======= ======= ===== ====
-func.sdc line 19  set_case_analysis func  -       4012    3766  2283
-shift.sdc line 19 set_case_analysis shift -       17      17    17
-mbist.sdc line 19 set_case_analysis mbist -       3895    3728  2190
+func.sdc line 19  set_case_analysis func  -       4351    4139  2319
+shift.sdc line 19 set_case_analysis shift -       661     661   661
+mbist.sdc line 19 set_case_analysis mbist -       4173    4042  2194
 mbist.sdc line 20 set_case_analysis mbist -       314     314   306
 ================= ================= ===== ======= ======= ===== ====
 
-Over the three modes 21,638 endpoints are timed for setup, and signoff's run reports 21,638. The
+Over the three modes 20,994 endpoints are timed for setup, and signoff's run reports 20,994. The
 path exceptions match 0 endpoints, counted once for each exception and mode, and signoff's run
 reports 0 excepted endpoints. Summed in the same way, the exceptions of every kind change the worst
-slack of 8,238 endpoints.
+slack of 9,499 endpoints.
 
 .. End of the counts of defect_labeler.
 
@@ -268,8 +268,8 @@ putting it back. Two counts are kept for each exception.
 The totals add the counts of every exception and mode, so an endpoint is
 counted once for a bound, once more for its hold false path, and again in
 ``mbist`` for every line of ``func.sdc``. That is how signoff's figure
-excepted_endpoints adds up, and the top's matched total equals it (3,538 of
-29,705 on top-25). The distinct endpoints under an exception are far fewer.
+excepted_endpoints adds up, and the top's matched total equals it (3,544 of
+29,708 on top-26, 3,538 of 29,705 on top-25). The distinct endpoints under an exception are far fewer.
 Only the slow corner is counted.
 
 ===========================================
@@ -281,8 +281,10 @@ Several exceptions match endpoints but change no slack, as listed below.
 ================================== ============================================================
 Exception                          Observation
 ================================== ============================================================
-``func.sdc`` line 42               Taking out the disabled mux arcs changes no endpoint, because
-                                   TEST_MODE at 0 already blocks the A1 arc in OpenSTA.
+``func.sdc`` line 42               Taking out the disabled mux arcs changed no endpoint on top-25,
+                                   because TEST_MODE at 0 already blocks the A1 arc in OpenSTA,
+                                   and 16 endpoints (13 setup, 3 hold) on top-26. The cause of
+                                   the difference was not traced.
 ``func.sdc`` lines 94, 99, 105 and RSTN, IRQ and SCAN_IN have no clocked port delay, so the
 ``shift.sdc`` lines 57, 62         timer has no hold check on their paths with or without the
                                    false path. They still count in signoff's total.

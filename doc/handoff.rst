@@ -22,9 +22,10 @@ placed once (``u_object``) and ``defect_labeler`` twice (``u_defect`` and
 ``u_severe``). The die is 2,781 x 2,886 um with a core of
 2,060.64 x 2,162.16 um, in a 64-lead QFN with 55 pads.
 
-The chip is not signed off. The figures in these notes come from the routed
-top of run top-25 and the partitions of run flow-13, and each figure names
-the run that gave it.
+The chip is not signed off. The figures in these notes come from release 1.0,
+one ``make signoff THREADS=7`` on an empty build folder that built the
+partitions as run flow-14 and the top as run top-26 (runs/chip_release.rst),
+and each figure names the run that gave it.
 
 ===========================================
 2. Deliverables
@@ -54,9 +55,7 @@ mbist.sdc
 ============================ ============================================ =============================================
 
 The chip's LEF and Liberty describe its functional mode, with clocks alone
-and no board delays. The chip's Liberty is written at the slow and fast
-corners only, so the hand-off has no ccl_chip_typ.lib, and the manifest
-reports it as missing.
+and no board delays.
 
 The reports and the run records that go with the views are listed below.
 
@@ -64,7 +63,9 @@ The reports and the run records that go with the views are listed below.
 Item                         Made by                                      Where
 ============================ ============================================ =============================================
 Pad list                     ``make pad-list``                            build/scripts/handoff
-Scan test results            ``make atpg``                                build/scripts/atpg
+Scan test results            ``make atpg``                                build/scripts/atpg/report.txt and
+                                                                          report.rst
+Timing exceptions            ``make exception-table``                     doc/exceptions.rst
 BIST results                 ``make bist-report``                         build/scripts/handoff/bist_report.rst
 Manifest                     ``make manifest``                            build/scripts/handoff/manifest.rst and
                                                                           manifest.csv
@@ -106,6 +107,8 @@ Verilator 5                  testbench, gate-level and mutant runs
 Icarus Verilog 13            four-state reset check
 KLayout                      seal ring, fill, DRC and the partition GDS check
 Python 3.11 with pytest      scripts and the reference model's tests
+python-sat                   the stuck-at test generator (``make atpg``)
+g++                          the fault simulator of ``make atpg``
 IHP SG13G2 kit               in ``$PDK_ROOT``
 ============================ ======================================================
 
@@ -129,28 +132,30 @@ rewrites the views.
 3.3 Stage times
 ---------------
 
-The stage times of earlier runs are listed below, each with the run whose
-record gives it, until a release run is recorded.
+The stage times of the release run are listed below (``make signoff
+THREADS=7`` on an empty build folder, flow-14 and top-26).
 
-================================== ============================================ ======= ============= ==========
-Stage                              Command                                      Threads Time          Run
-================================== ============================================ ======= ============= ==========
-Both partitions to GDS, side by    ``make object_labeler-views`` and            7 each  about 14 min  flow-13
-side                               ``make defect_labeler-views``
-Both partitions to GDS, rebuilt    the same                                     7 each  about 20 min  top-20
-after a cache loss
-Top, synthesis to sealed GDS       ``make ccl_chip-sealed``                     8       about 35 min  top-20
-Top detailed routing               part of ``make ccl_chip-sealed``             8       13 min 56 s   top-19
-Seal ring and fill                 part of ``make ccl_chip-sealed``             8       251 s         top-19
-ECO on the routed top              part of ``make ccl_chip-sealed``             8       21 min        top-21
-ECO, seal ring and fill on the     ``make ccl_chip-sealed`` with the final      8       about 30 min  top-25
-routed base                        stage held by ``-o``
-Partition sign-off, side by side   ``make signoff-object_labeler`` and          3 each  about 25 min  top-25
-                                   ``make signoff-defect_labeler``
-Top sign-off                       ``make signoff-ccl_chip``                    12      not recorded  top-25
-Own checks                         ``make own-checks``                          8       not recorded  top-25
-Hand-off views                     ``make handoff``                                     not recorded  top-21
-================================== ============================================ ======= ============= ==========
+================================== ============================================ ======= =============
+Stage                              Step of ``make signoff``                     Threads Time (min)
+================================== ============================================ ======= =============
+Both partitions to GDS, side by    object_labeler-final, defect_labeler-final   7 each  18 and 13
+side
+Partition views                    LEVEL-views                                  7       1 each
+Top, synthesis to routed GDS       ccl_chip-final                               7       30
+ECO on the routed top              ccl_chip-eco                                 7       23
+Seal ring and fill                 ccl_chip-sealed                              7       5
+Partition sign-off                 signoff-object_labeler,                      7       10 and 11
+                                   signoff-defect_labeler
+Top sign-off                       signoff-ccl_chip                             7       21
+Own checks                         the 18 own checks                            1       42, of which
+                                                                                        16 the chip's
+                                                                                        strict antenna
+                                                                                        deck
+Whole run                          ``make signoff``                             7       144
+================================== ============================================ ======= =============
+
+``make handoff THREADS=2`` took under 2 minutes and ``make atpg`` 9 minutes
+at four threads on the same build.
 
 The kit's DRC decks with the extra rules are not part of the top's sign-off.
 Run on top-21, two of them were still running after 90 minutes.
@@ -167,14 +172,15 @@ The verdict of each level is listed below.
 ================ ============== ========================================================= ==========
 Level            Verdict        Open                                                      Run
 ================ ============== ========================================================= ==========
-object_labeler   SIGNOFF PASS   none                                                      flow-13
-defect_labeler   SIGNOFF OPEN   mutants, 24 of 30 caught against 26 needed                flow-13
-ccl_chip         SIGNOFF OPEN   routing top_layer (a tool row) and levels                 top-25
-                                (defect_labeler's verdict), 28 checks passed
+object_labeler   SIGNOFF PASS   none, also at the release bars                            flow-14
+defect_labeler   SIGNOFF OPEN   mutants, 24 of 30 caught against 26 needed                flow-14
+ccl_chip         SIGNOFF OPEN   routing top_layer (a tool row) and levels                 top-26
+                                (defect_labeler's verdict), 27 checks passed
 ================ ============== ========================================================= ==========
 
-The partitions' sign-off was run again on the flow-13 layouts with the SRAM
-models of top-25. Every own check passes on top-25.
+Of the project's own checks, 17 pass on the release build and one fails:
+the SRAM clock pins of u_object lead the chip's register mean by 0.793 to
+0.840 ns (section 7).
 
 4.2 Timing
 ----------
@@ -186,21 +192,23 @@ listed below per level and mode.
 ================ =============== ================ =============== ==========
 Level            Mode            Setup (ns)       Hold (ns)       Run
 ================ =============== ================ =============== ==========
-object_labeler   func, mbist,    +0.280           +0.038          flow-13
+object_labeler   func, mbist,    +0.080           +0.044          flow-14
                  shift (worst)
-defect_labeler   func, mbist,    +0.494           +0.052          flow-13
+defect_labeler   func, mbist,    +0.441           +0.059          flow-14
                  shift (worst)
-ccl_chip         func            +0.175           +0.109          top-25
-ccl_chip         mbist           +0.175           +0.109          top-25
-ccl_chip         shift           +2.107           +0.112          top-25
-flat, all levels func, shift,    +0.162           +0.042          top-25,
+ccl_chip         func            +0.012           +0.100          top-26
+ccl_chip         mbist           +0.012           +0.100          top-26
+ccl_chip         shift           +2.008           +0.098 (slow)   top-26
+flat, all levels func, shift,    +0.012           +0.049          top-26,
 (own check)      mbist                                            own check
 ================ =============== ================ =============== ==========
 
 The mbist mode of the top reads the functional constraints, so it gives the
-functional figures. The top's worst setup path runs into a clock gate in
-``u_tree_manager``. The SRAM clock pins lead the register leaves by 0.953 to
-1.054 ns across the chip (0.9 to 1.1 ns required, top-25).
+functional figures. The top's worst setup path runs from the defect queue
+count of ``u_tree_manager`` into the clock gates of its first entries. The
+SRAM clock pins lead the registers of their own level by 0.993 to 1.069 ns,
+and the chip's register mean by 0.793 to 1.068 ns (0.9 to 1.1 ns required,
+top-26).
 
 4.3 Other results
 -----------------
@@ -210,27 +218,31 @@ The other results of sign-off are listed below.
 ====================================== ================================================ ==================
 Result                                 Figure                                           Run
 ====================================== ================================================ ==================
-Cells from synthesis                   ccl_chip 19,068, object_labeler 11,945,          top-20, flow-13
-                                       defect_labeler 10,404 (twice), 51,821 in all
-Standard cell area                     ccl_chip 524,968 um2, object_labeler             top-25, flow-13
-                                       274,169 um2, defect_labeler 238,472 um2
-Utilization at the floorplan           51.6% (52% at most)                              top-21
-Throughput                             FIGURE line_cycles 2,100 (2,100 at most)         bench, top-25
-Close latency                          FIGURE close_latency 24 (24 at most)             bench, top-25
+Cells from synthesis                   ccl_chip 19,068, object_labeler 11,939,          top-26, flow-14
+                                       defect_labeler 10,213 (twice), 51,433 in all
+Standard cell area                     ccl_chip 523,168 um2, object_labeler             top-26, flow-14
+                                       278,556 um2, defect_labeler 237,960 um2
+Utilization at the floorplan           51.5% (52% at most)                              top-26
+Throughput                             FIGURE line_cycles 2,100 (2,100 at most)         bench, top-26
+Close latency                          FIGURE close_latency 24 (24 at most)             bench, top-26
 Memory BIST                            FIGURE bist_cycles 10,365 (16,000 at most)       bench and final
-                                                                                        netlist, top-25
-Scan chains                            four of 2,434 to 2,436 flip-flops, 0.08% apart   top-25, own check
+                                                                                        netlist, top-26
+Scan chains                            four of 2,434 to 2,436 flip-flops, 0.08% apart   top-26, own check
                                        (2% at most), 14 lockup latches
-DRC                                    clean, the top with the main rules alone         top-25, flow-13
-LVS                                    25 of 25 items at the top, partitions clean      top-25, flow-13
-Coverage, lines and branches           ccl_chip 99.3% and 98.5%, object_labeler 99.8%   top-25, flow-13
+DRC                                    clean, the top with the main rules alone         top-26, flow-14
+LVS                                    25 of 25 items at the top, partitions clean      top-26, flow-14
+Antenna, strict deck                   no gate shape over 220 at any level, 4 in        top-26, flow-14,
+                                       defect_labeler at 200 and 201                    own check
+Coverage, lines and branches           ccl_chip 99.3% and 98.5%, object_labeler 99.8%   top-26, flow-14
                                        and 99.2%, defect_labeler 99.7% and 99.1%
-Mutants, all and control               ccl_chip 26 of 30 and 15 of 20, object_labeler   top-25, flow-13
-                                       26 and 18, defect_labeler 24 and 19
-Timed and excepted endpoints           29,705 and 3,538 at the top                      top-25
+Mutants, all and control               ccl_chip 26 of 30 and 15 of 20; with their own   top-26, flow-14
+                                       bench alone object_labeler 26 and 17,
+                                       defect_labeler 24 and 17 (26 and 18, 24 and 19
+                                       with the chip bench beside it)
+Timed and excepted endpoints           29,708 and 3,544 at the top                      top-26
 ====================================== ================================================ ==================
 
-The design is about 21,000 cells over the estimate of 31,000 with
+The design is about 20,000 cells over the estimate of 31,000 with
 ``RULE_COUNT`` at 4, the count nearest to it. The bench figures come from
 ``signoff run`` on the RTL and the final netlist, and the BIST results per
 macro are given in section 6.2.
@@ -250,14 +262,17 @@ specification, section 1. The power and supply figures are listed below.
 ====================================== ================================================ ==================
 Item                                   Figure                                           Run
 ====================================== ================================================ ==================
-Power, sustained workload, typical     62.7 mW for the chip, each partition counted     top-25, flow-13
-corner                                 with its own run (object_labeler 11.63 mW,
-                                       defect_labeler 11.31 mW)
+Power, sustained workload, typical     73.5 mW for the chip (pads 7.2 mW), each         top-26, flow-14
+corner                                 partition counted with its own workload run
+                                       (object_labeler 18.17 mW, defect_labeler
+                                       13.50 mW)
 I/O supply current                     15 mA, estimated from the output pads switching  estimate
                                        into 10 pF at 3.3 V
-Supply pad current                     worst pad at 1.50% of its DC limit               top-21, own check
-Static IR drop, top                    VDD 0.51%, VSS 0.64% (2% allowed)                top-25
-Static IR drop, partitions             0.08% to 0.12% (1% allowed)                      flow-13
+Supply pad current                     worst VDD pad 49.2 mA and worst VSS pad 48.5 mA, top-26, own check
+                                       1.80% of the 2,730 mA DC limit at most
+Static IR drop, top                    VDD 0.562%, VSS 0.768% (2% allowed)              top-26
+Static IR drop, object_labeler         VDD 0.077%, VSS 0.123% (1% allowed)              flow-14
+Static IR drop, defect_labeler         VDD 0.077%, VSS 0.097% (1% allowed)              flow-14
 ====================================== ================================================ ==================
 
 The power comes from activity without cell delays, so glitch power is left
@@ -338,7 +353,7 @@ specification, section 7.
 The tester shifts the four chains with TEST_MODE and SCAN_EN at 1 and CLK at
 25 MHz. Chain k runs from SCAN_IN[k] through the top's segment k and segment k
 of each band to SCAN_OUT[k]. The chains hold 2,434 to 2,436 flip-flops
-(top-25), so a full load takes 2,436 CLK cycles, or 97.4 us. The tester drives
+(top-26), so a full load takes 2,436 CLK cycles, or 97.4 us. The tester drives
 every synchronous input 2.0 to 12.0 ns after the CLK rising edge and samples
 every output 12.0 ns before the next one, so SCAN_OUT is valid at most 28.0 ns
 after CLK. In test mode RSTN resets the flip-flops directly, because the reset
@@ -347,8 +362,43 @@ shifted. The SPI frame logic then ignores CSN, and MISO leaves a rising-edge
 register.
 
 The project's scan shift simulation passes a pattern unchanged through all
-four chains of the final netlist (top-25). The patterns and their fault
-coverage are given in the scan test report that ``make atpg`` writes.
+four chains of the final netlist (top-26), with the SRAM models checking the
+kit's port rules. In test mode every SRAM wrapper holds MEN and BIST_MEN low,
+so the macros take no part in a pattern.
+
+``make atpg`` generates stuck-at patterns for the final netlists of all three
+levels, flattened, with the SRAM outputs unknown and their inputs
+unobserved, TEST_MODE at 1 and SCAN_EN at 0 at the capture edge on CLK, and
+RSTN held high. Its figures on top-26 and flow-14 are listed below.
+
+==================================================== ============
+Item                                                 Figure
+==================================================== ============
+Collapsed stuck-at faults outside the macros and     269,305
+pads
+Detected by the capture patterns                     210,161
+Detected only while the chains shift                 33,196
+Untestable: macro shadow                             8,565
+Untestable: clock gating                             607
+Untestable: scan lockups                             14
+Untestable: asynchronous resets (RSTN held high)     8,877
+Untestable: tied logic                               6,235
+Untestable: other (740 on clock tree loads)          1,649
+Aborted                                              1
+Fault coverage, capture patterns alone               78.04%
+Test coverage, capture patterns alone                86.36%
+Test coverage with the chain flush credited          100.00%
+Patterns                                             2,917
+Tester cycles, 2,436 x (patterns + 1) + patterns     7,111,165
+Tester time at 25 MHz                                284.4 ms
+==================================================== ============
+
+The faults that only the shift shows are credited to the chain flush
+without a simulation of their own, so the second test coverage is an
+estimate. The capture patterns alone fall short of the usual 95%, and the
+asynchronous resets and the SRAMs' shadow are the largest untested classes.
+Eight sample patterns with their expected responses passed a gate-level
+simulation of the final netlists.
 
 6.2 Memory BIST
 ---------------
@@ -359,7 +409,7 @@ parallel by one March C- run that the host starts over SPI. The run ends
 within 16,000 CLK cycles of the BIST_START write taking effect, which is at
 most 8 CLK cycles after the write's 32nd SCK rising edge. The bench measures
 10,365 cycles from that edge to the IRQ rise, on the RTL and on the final
-netlist from each of four starting states (top-25).
+netlist from each of four starting states (top-26).
 
 A frame is 32 SCK cycles, with MOSI bit 31 at 1 for a write, bits 30 to 24
 the address, bits 23 to 16 ignored and bits 15 to 0 the write data. MISO
@@ -411,11 +461,12 @@ inverts its expected data. The host writes 0x0010 plus the bit number to
 BIST_INJECT, clears the IRQ bits and repeats steps 5 to 7. STATUS then reads
 BIST_DONE 1 and BIST_PASS 0 (0x0004 after the mask), and BIST_FAIL has that
 macro's bit alone. A write of 0x0000 to BIST_INJECT ends the injection. The
-testbench runs this for all twelve macros after one clean run, on the RTL
-and on the final netlist, and each simulation passes (top-25). The bench
-checks STATUS and BIST_FAIL after each run but prints neither, so the BIST
-report gives the values that the bench required and the verdict of each
-simulation, and not the register readings.
+testbench runs this for all twelve macros after one clean run, then twice
+with TEST_MODE raised over one port's March phase (every macro fails, 0x0FFF)
+and once clean again, on the RTL and on the final netlist from four starting
+states. Each simulation passes, and ``make bist-report`` tabulates the STATUS
+and BIST_FAIL readings that the bench prints after each run: each injected
+fault reads on its own macro's bit alone (top-26).
 
 ===========================================
 7. Risks and open items
@@ -426,13 +477,18 @@ The open items and known weaknesses are listed below with their figures.
 ============================ ======================================================================= ===============
 Item                         State                                                                   Run
 ============================ ======================================================================= ===============
-Mutants of defect_labeler    24 of 30 caught with its own bench (85% needed). The six survivors      flow-13,
-                             change no port under legal input. The chip bench alone, which binds at  top-25
-                             a release, catches 73% in object_labeler and 60% in defect_labeler.
-Routing top_layer            signoff counts the 41 signal ports, which are bond pads on TopMetal2.   top-25,
-                             The own check finds none of 28,481 signal nets wired above Metal5.      top-20
-Top extra rule decks         Not run at the top. On top-21 they marked 925 minimum-area stubs in     top-21,
-                             signoff's flattened copy of the chip, which keeps no partition vias,    top-25
+Mutants of defect_labeler    24 of 30 caught with its own bench, which binds at a release, alone    flow-14
+                             and with the chip bench beside it (85% needed). The six survivors
+                             change no port under legal input.
+Routing top_layer            signoff counts the 41 signal ports, which are bond pads on TopMetal2.   top-26
+                             The own check finds none of 28,395 signal nets wired above Metal5.
+SRAM clock lead of u_object  The rebuilt top clocks u_object's registers 0.20 ns after the chip's    top-26
+                             register mean, and the ECO's fixed band trim delays that band further,
+                             so its SRAM clock pins lead the chip's mean by 0.793 to 0.840 ns (0.9
+                             required). Against u_object's own registers they lead by 0.993 to
+                             1.039 ns.
+Top extra rule decks         Not run at the top. On top-21 they marked 925 minimum-area stubs in     top-21
+                             signoff's flattened copy of the chip, which keeps no partition vias,
                              and none in the sealed GDS. The own partition GDS check holds each
                              partition in the chip to the GDS that passed its own DRC with the
                              extra rules. The 663 markers of the recommended pad rule, where bond
@@ -440,25 +496,27 @@ Top extra rule decks         Not run at the top. On top-21 they marked 925 minim
                              counted.
 Standard cell views          The flow, signoff and the own checks read the platform's Liberty,       top-23
                              revision 0.1.3. The kit's 0.1.4 reads about 3% more cell delay at the
-                             slow corner, and flat setup against it is -0.056 ns. Nothing has been
-                             closed against 0.1.4.
-Antenna ratios               signoff's antenna check passes, but the band LEF has no gate areas.     top-25
-                             The kit's deck with diodes counted only from the layer that joins
-                             them marks one top gate on a band output (hold8311 at
-                             u_defect/scan_out[2], ratio 275) and the address nets of node tables
-                             0 and 2 inside both partitions (up to 244 in object_labeler and 269
-                             in defect_labeler). The limit is 200.
-Density                      Metal2 density passes by 0.5 points. The partitions' fill is laid at    top-25
-                             the top over the bands.
-Setup margin                 +0.175 ns in func at the slow corner, 2% of the period. The ECO's       top-25,
-                             timing estimates read up to 0.3 ns better than sign-off, and its        top-23
-                             long-net rule covers only the nets that it changes, which leaves 938
-                             nets over 200 um with a weak driver from the base flow.
-Close latency                24 CLK cycles against 24, with no margin for a further register on the  bench, top-25
+                             slow corner, and flat setup against it was -0.056 ns on top-23. The
+                             top's 0.012 ns of setup slack on top-26 does not cover it. Nothing has
+                             been closed against 0.1.4.
+Antenna ratios               signoff's antenna check passes, but the band LEF has no gate areas.     top-26,
+                             The kit's deck with diodes counted only from the layer that joins       flow-14
+                             them marks no gate shape over 220 at any level, and 4 in
+                             defect_labeler at ratios of 200 and 201. The limit is 200, and up to
+                             220 may stand.
+Density                      Metal2 density passed by 0.5 points on top-25 (not read again on        top-25
+                             top-26). The partitions' fill is laid at the top over the bands.
+Setup margin                 +0.012 ns in func at the slow corner. The ECO's timing estimates read   top-26,
+                             up to 0.3 ns better than sign-off, and its long-net rule covers only    top-23
+                             the nets that it changes.
+Close latency                24 CLK cycles against 24, with no margin for a further register on the  bench, top-26
                              path.
-Parasitic corners            The kit's extraction rules are nominal only. signoff takes the slow and top-25
+Parasitic corners            The kit's extraction rules are nominal only. signoff takes the slow and top-26
                              fast corners as their capacitance times 1.12 and 0.88.
-BIST readings                The bench does not print STATUS or BIST_FAIL after its BIST runs, so    top-25
-                             the per-macro results rest on its pass verdict.
-Chip typical Liberty         ``make handoff`` writes no ccl_chip_typ.lib, so the manifest fails.     top-25
+Stuck-at coverage            86.36% test coverage with the capture patterns alone, against the usual top-26
+                             95%. The credit for faults that only the chain flush shows is an
+                             estimate.
+Timing exceptions            Six exceptions have no proof or testbench assertion (doc/exceptions.rst top-26
+                             section 6), and the partitions' SDC files source the sign-off tool's
+                             clock arrival helper by its installed path.
 ============================ ======================================================================= ===============
