@@ -21,15 +21,26 @@ ECO_SETUP_MARGIN      ?= 0.3
 ECO_HOLD_MARGIN       ?= 0.1
 ECO_SHIFT_HOLD_MARGIN ?= 0.1
 
-# top-21: u_object's SRAMs led the chip's register leaves by 1.127 ns, and
-# flat timing read 0.24 ns less setup slack than the band views at u_defect's
-# run_ready (weak fanout buffers on the path).
-ECO_BAND_TRIM         ?= u_object sg13g2_buf_1
+# The bands' clocks are trimmed so that each band's SRAM clock leads come
+# out centred in the limits of 0.9 to 1.1 ns, from flat timing of the
+# source; a band whose shift would be under the tolerance is left alone.
+ECO_LEAD_CENTRE       ?= 1.0
+ECO_LEAD_TOLERANCE    ?= 0.03
+
+# top-21: flat timing read 0.24 ns less setup slack than the band views at
+# u_defect's run_ready (weak fanout buffers on the path).
 ECO_UPSIZE_SLACK      ?= 0.45
 ECO_LONG_NET          ?= 200
 
 eco_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/$(CHIP)/config.mk \
            WORK_HOME=$(CURDIR)/$(BUILD)/$(CHIP) FLOW_VARIANT=eco NUM_CORES=$(THREADS)
+
+# Flat timing of the source for the band clock trim: the top's netlist and
+# parasitics with each band's own, at the slow corner
+eco_band_spef = u_object=$(eco_work)/object_labeler_parasitics/parasitics/slow_1p08V_125C.spef \
+                u_defect=$(eco_work)/defect_labeler_parasitics/parasitics/slow_1p08V_125C.spef \
+                u_severe=$(eco_work)/defect_labeler_parasitics/parasitics/slow_1p08V_125C.spef
+eco_lead_liberty = $(liberty_slow) $(io_slow)
 
 # Sign-off's corner names against the flow's
 eco_spef = slow $(1)/parasitics/slow_1p08V_125C.spef fast $(1)/parasitics/fast_1p32V_m40C.spef
@@ -40,11 +51,14 @@ eco_spef = slow $(1)/parasitics/slow_1p08V_125C.spef fast $(1)/parasitics/fast_1
 $(eco_stamp): $(CHIP)-final FORCE
 	@mkdir -p $(@D)
 	@sha256sum $(call results,$(CHIP))/6_final.odb flow/$(CHIP)/eco.tcl flow/$(CHIP)/eco.mk \
+	  $(foreach level,$(PARTITIONS),$(call results,$(level))/6_final.odb) \
+	  scripts/targets/clock_lead.tcl scripts/lib/flat_design.tcl \
 	  flow/$(CHIP)/flow.sdc flow/$(CHIP)/func.sdc flow/$(CHIP)/shift.sdc flow/$(CHIP)/eco_shift.sdc \
 	  flow/$(CHIP)/fastroute.tcl \
 	  flow/$(CHIP)/config.mk signoff/$(CHIP).toml signoff/$(CHIP).limits.toml > $@.new
 	@echo "ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)" \
-	  "ECO_SHIFT_HOLD_MARGIN=$(ECO_SHIFT_HOLD_MARGIN) ECO_BAND_TRIM=$(ECO_BAND_TRIM)" \
+	  "ECO_SHIFT_HOLD_MARGIN=$(ECO_SHIFT_HOLD_MARGIN) ECO_LEAD_CENTRE=$(ECO_LEAD_CENTRE)" \
+	  "ECO_LEAD_TOLERANCE=$(ECO_LEAD_TOLERANCE)" \
 	  "ECO_UPSIZE_SLACK=$(ECO_UPSIZE_SLACK) ECO_LONG_NET=$(ECO_LONG_NET)" >> $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: eco inputs changed"; fi
 
@@ -57,9 +71,20 @@ $(eco_results)/6_final.gds: $(eco_stamp)
 	cp $(call results,$(CHIP))/6_final.odb $(eco_results)/eco_source.odb
 	signoff run signoff/$(CHIP).toml --only parasitics -D chip=$(call results,$(CHIP)) \
 	  --out $(eco_work)/source_parasitics -j $(THREADS) > $(eco_logs)/6_eco_source_parasitics.log 2>&1
+	for level in $(PARTITIONS); do \
+	  signoff run signoff/$$level.toml --only parasitics --out $(eco_work)/$${level}_parasitics -j $(THREADS) \
+	    > $(eco_logs)/6_eco_$${level}_parasitics.log 2>&1 || exit 1; \
+	done
+	LEAD_TOP=$(CHIP) LEAD_NETLISTS="$(eco_work)/source_parasitics/layout/final.v $(foreach level,$(PARTITIONS),$(eco_work)/$(level)_parasitics/layout/final.v)" \
+	LEAD_SPEF="$(eco_work)/source_parasitics/parasitics/slow_1p08V_125C.spef $(eco_band_spef)" \
+	LEAD_SDC=flow/$(CHIP)/func.sdc LEAD_LIBERTY="$(eco_lead_liberty)" LEAD_CLOCK=CLK LEAD_RANGE_NS="0.9 1.1" \
+	LEAD_WORK=$(eco_work)/lead sta -no_init -exit scripts/targets/clock_lead.tcl > $(eco_logs)/6_eco_lead.log 2>&1 || true
+	grep -h "^PASS clock_lead\|^FAIL clock_lead" $(eco_logs)/6_eco_lead.log
+	test -s $(eco_work)/lead/levels.tsv && test -s $(eco_work)/lead/macro_pins.tsv
 	ECO_PASS=func ECO_SOURCE=eco_source.odb ECO_SDC=$(CURDIR)/flow/$(CHIP)/flow.sdc \
 	  ECO_REPAIR="clock lead design upsize weak setup long hold diodes" ECO_SPEF="$(call eco_spef,$(eco_work)/source_parasitics)" \
-	  ECO_BAND_TRIM="$(ECO_BAND_TRIM)" ECO_UPSIZE_SLACK=$(ECO_UPSIZE_SLACK) ECO_LONG_NET=$(ECO_LONG_NET) \
+	  ECO_LEAD=$(CURDIR)/$(eco_work)/lead ECO_LEAD_CENTRE=$(ECO_LEAD_CENTRE) ECO_LEAD_TOLERANCE=$(ECO_LEAD_TOLERANCE) \
+	  ECO_UPSIZE_SLACK=$(ECO_UPSIZE_SLACK) ECO_LONG_NET=$(ECO_LONG_NET) \
 	  ECO_TARGET=6_eco_func.odb ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	  $(eco_orfs) RUN_SCRIPT=$(CURDIR)/flow/$(CHIP)/eco.tcl run > $(eco_logs)/6_eco_func.log 2>&1
 	cp $(eco_results)/6_eco_func.odb $(eco_work)/func/6_final.odb

@@ -102,22 +102,155 @@ if {"clock" in $::env(ECO_REPAIR)} {
 
 # ---- Band clock trim ---------------------------------------------------------------
 
-# In top-21 the SRAM clock pins of u_object led the register leaves of the
-# whole chip by up to 1.127 ns (limit 1.1), because that band's registers
-# are clocked about 0.1 ns ahead of the others. One buf_1 ahead of the
-# band's leaf driver delays its clock by 0.08 ns at the slow corner and
-# keeps the leaf's output slew. The repair below absorbs the shift.
-if {"lead" in $::env(ECO_REPAIR)} {
-  foreach {band buffer} $::env(ECO_BAND_TRIM) {
-    set leaf [$block findInst band_clock_leaf_$band]
-    if {$leaf eq "NULL"} {
-      error "eco: no band clock leaf for $band"
+# The SRAM clock pins of each band must lead the mean of all the chip's
+# register leaves by 0.9 to 1.1 ns at the slow corner. The routed tree moves
+# the bands' clocks against each other (top-26: u_object's registers 0.20 ns
+# after the chip's mean, where the tree step had balanced them to 0.02 ns),
+# so the trim is taken from flat timing of this pass's source: ECO_LEAD
+# holds the tables that the clock lead check wrote from the source's
+# netlists and sign-off's parasitics (levels.tsv, macro_pins.tsv).
+#
+# Shifting band b's clock by d_b moves its SRAM pins and its registers
+# alike, and the chip's mean by N_b d_b / N. Each shifted band's range of
+# leads is centred on the middle of the limits: d_b = M - mid_b - centre,
+# with M = (M0 - sum N_b (mid_b + centre) / N) / (1 - sum N_b / N) over the
+# shifted bands. A band whose shift comes out under ECO_LEAD_TOLERANCE keeps
+# its clock, and the others are solved again without it.
+proc read_table {path} {
+  if {![file exists $path]} {
+    error "eco: no clock lead table $path"
+  }
+  set handle [open $path]
+  set lines [lrange [split [string trim [read $handle]] \n] 1 end]
+  close $handle
+  return [lmap line $lines {split $line \t}]
+}
+
+proc band_shifts {levels pins centre tolerance} {
+  set total 0
+  set sum 0.0
+  set counts [dict create]
+  foreach row $levels {
+    lassign $row level count mean
+    incr total $count
+    set sum [expr {$sum + $count * $mean}]
+    dict set counts $level $count
+  }
+  if {$total == 0} {
+    error "eco: the clock lead table has no register leaves"
+  }
+  set mean0 [expr {$sum / $total}]
+  set middles [dict create]
+  foreach row $pins {
+    lassign $row pin level time
+    if {$time eq "-"} {
+      error "eco: $pin has no clock arrival in the clock lead table"
     }
-    lassign [$leaf getLocation] x y
-    insert_buffer -buffer_cell $buffer -load_pins [get_pins band_clock_leaf_$band/A] \
-      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-      -buffer_name band_clock_trim_$band -net_name band_clock_trim_$band
-    puts "eco: band clock of $band trimmed by $buffer"
+    dict lappend middles $level $time
+  }
+  dict for {level times} $middles {
+    if {![dict exists $counts $level]} {
+      error "eco: SRAM pins of $level but no register leaves in the clock lead table"
+    }
+    dict set middles $level [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2.0}]
+  }
+  set free [dict keys $middles]
+  while {1} {
+    set share 0.0
+    set offset 0.0
+    foreach level $free {
+      set share [expr {$share + double([dict get $counts $level]) / $total}]
+      set offset [expr {$offset + [dict get $counts $level] * ([dict get $middles $level] + $centre) / $total}]
+    }
+    set shifts [dict create]
+    if {[llength $free] == 0} {
+      return $shifts
+    }
+    set mean [expr {($mean0 - $offset) / (1.0 - $share)}]
+    set kept {}
+    foreach level $free {
+      set shift [expr {$mean - [dict get $middles $level] - $centre}]
+      dict set shifts $level $shift
+      if {abs($shift) >= $tolerance} {
+        lappend kept $level
+      }
+    }
+    if {[llength $kept] == [llength $free]} {
+      puts [format "eco: clock lead, chip register mean %.3f ns now, %.3f ns once trimmed" $mean0 $mean]
+      return $shifts
+    }
+    set free $kept
+  }
+}
+
+# Slow-corner arrival at a band's clk pin, in ns. The property reads the
+# arrivals as last found, so they are updated after each change first.
+proc band_arrival {band} {
+  sta::worst_slack_cmd max
+  return [get_property [get_pins $band/clk] arrival_max_rise]
+}
+
+# Tries every choice of master for the band's delay cells (named by the tree
+# step band_clock_delay_BAND_ROUND) and keeps the one whose shift of the
+# band's clk pin comes nearest the wanted one.
+set ::trim_masters {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1
+                    sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+proc trim_choices {cells} {
+  if {[llength $cells] == 0} {
+    return [list {}]
+  }
+  set choices {}
+  foreach rest [trim_choices [lrange $cells 1 end]] {
+    foreach master $::trim_masters {
+      lappend choices [concat [list $master] $rest]
+    }
+  }
+  return $choices
+}
+
+proc apply_masters {cells masters} {
+  foreach cell $cells master $masters {
+    if {[get_property [get_cells $cell] ref_name] ne $master} {
+      replace_cell [get_cells $cell] $master
+    }
+  }
+}
+
+if {"lead" in $::env(ECO_REPAIR)} {
+  set levels [read_table $::env(ECO_LEAD)/levels.tsv]
+  set pins [read_table $::env(ECO_LEAD)/macro_pins.tsv]
+  set shifts [band_shifts $levels $pins $::env(ECO_LEAD_CENTRE) $::env(ECO_LEAD_TOLERANCE)]
+  dict for {band shift} $shifts {
+    if {abs($shift) < $::env(ECO_LEAD_TOLERANCE)} {
+      puts [format "eco: band clock of %s kept, shift %+.3f ns wanted" $band $shift]
+      continue
+    }
+    set cells {}
+    foreach inst [$block getInsts] {
+      if {[string match "band_clock_delay_${band}_*" [$inst getName]]} {
+        lappend cells [$inst getName]
+      }
+    }
+    if {[llength $cells] == 0} {
+      error "eco: band $band has no delay cell to trim"
+    }
+    # The last two, nearest the leaf, bound the trials at 64.
+    set cells [lrange [lsort -dictionary $cells] end-1 end]
+    set original [lmap cell $cells {get_property [get_cells $cell] ref_name}]
+    set start [band_arrival $band]
+    set best $original
+    set best_error [expr {abs($shift)}]
+    foreach masters [trim_choices $cells] {
+      apply_masters $cells $masters
+      set error [expr {abs([band_arrival $band] - $start - $shift)}]
+      if {$error < $best_error - 1e-4} {
+        set best $masters
+        set best_error $error
+      }
+    }
+    apply_masters $cells $best
+    puts [format "eco: band clock of %s shifted %+.3f ns (%+.3f wanted): %s from %s" \
+            $band [expr {[band_arrival $band] - $start}] $shift $best $original]
   }
 }
 

@@ -135,6 +135,18 @@ dict for {level times} $level_times {
   }
 }
 
+# The measure is also written as tables in LEAD_WORK, for the top's ECO,
+# which trims each band's clock from them: levels.tsv (level, register
+# leaves, mean latency) and macro_pins.tsv (pin, level, latency).
+set table [open $::env(LEAD_WORK)/levels.tsv w]
+puts $table "level\tregisters\tmean_ns"
+dict for {level times} $level_times {
+  puts $table [format "%s\t%d\t%.4f" $level [llength $times] [dict get $level_means $level]]
+}
+close $table
+set pin_table [open $::env(LEAD_WORK)/macro_pins.tsv w]
+puts $pin_table "pin\tlevel\tlatency_ns"
+
 # ---- Macro clock pins ------------------------------------------------------------
 
 set failed 0
@@ -150,6 +162,8 @@ foreach cell [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13*"] {
     }
     set time [latency $pin]
     incr checked
+    puts $pin_table [format "%s\t%s\t%s" [get_full_name $pin] [lindex [split [get_full_name $pin] /] 0] \
+                       [expr {$time eq "" ? "-" : [format %.4f $time]}]]
     if {$time eq ""} {
       puts [format "%-60s %12s %9s %13s  no arrival of %s" [get_full_name $pin] - - - $clock_name]
       incr failed
@@ -169,6 +183,8 @@ foreach cell [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13*"] {
     puts [format "%-60s %12.3f %9.3f %13.3f%s" [get_full_name $pin] $time $lead $level_lead $mark]
   }
 }
+
+close $pin_table
 
 # ---- Verdict -------------------------------------------------------------------
 
