@@ -132,4 +132,9 @@ IM-6  The partitions' delivered SDC files source    low    None in this release.
 IM-7  The chip's hand-off views had no typical      low    The top's typical library list holds the   make manifest
       Liberty file.                                        partitions' typical views, and make
                                                            handoff writes all three corners.
+IM-8  The ECO's fixed band clock trim (a buf_1      medium The ECO trims each band's tree-step delay  own check
+      ahead of u_object's band clock, chosen for           cells from flat timing of its source,      target-clock-lead-
+      top-21) delayed u_object on the rebuilt tree,        centring each band's SRAM clock leads      ccl_chip
+      whose SRAM pins then led the chip's register         against the chip's register mean.
+      mean by 0.793 ns (top-26, 0.9 required).
 ===== ============================================= ====== ========================================== ======================

@@ -217,10 +217,10 @@ proc apply_masters {cells masters} {
 }
 
 if {"lead" in $::env(ECO_REPAIR)} {
-  set levels [read_table $::env(ECO_LEAD)/levels.tsv]
-  set pins [read_table $::env(ECO_LEAD)/macro_pins.tsv]
-  set shifts [band_shifts $levels $pins $::env(ECO_LEAD_CENTRE) $::env(ECO_LEAD_TOLERANCE)]
-  dict for {band shift} $shifts {
+  set lead_levels [read_table $::env(ECO_LEAD)/levels.tsv]
+  set lead_pins [read_table $::env(ECO_LEAD)/macro_pins.tsv]
+  set lead_shifts [band_shifts $lead_levels $lead_pins $::env(ECO_LEAD_CENTRE) $::env(ECO_LEAD_TOLERANCE)]
+  dict for {band shift} $lead_shifts {
     if {abs($shift) < $::env(ECO_LEAD_TOLERANCE)} {
       puts [format "eco: band clock of %s kept, shift %+.3f ns wanted" $band $shift]
       continue
@@ -240,11 +240,13 @@ if {"lead" in $::env(ECO_REPAIR)} {
     set start [band_arrival $band]
     set best $original
     set best_error [expr {abs($shift)}]
-    foreach masters [trim_choices $cells] {
-      apply_masters $cells $masters
+    # The loop's variable must not be 'masters', the dict of the masters
+    # before the repair that decides which cells stay locked below.
+    foreach choice [trim_choices $cells] {
+      apply_masters $cells $choice
       set error [expr {abs([band_arrival $band] - $start - $shift)}]
       if {$error < $best_error - 1e-4} {
-        set best $masters
+        set best $choice
         set best_error $error
       }
     }
