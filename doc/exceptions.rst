@@ -127,15 +127,15 @@ not part of the delivered constraints and are not counted here.
 
 .. Counts of ccl_chip from here on are written by make exception-table.
 
-The counts of ccl_chip come from the top-26 netlist (final.v, SHA-256 8aa850d3843b) and its
+The counts of ccl_chip come from the top-27 netlist (final.v, SHA-256 d5dfc463e30a) and its
 slow-corner parasitics. They are listed below.
 
 ================= =================== =========== ======= ======= ===== ====
 SDC line          Command             Modes       Matched Changed Setup Hold
 ================= =================== =========== ======= ======= ===== ====
 func.sdc line 35  set_case_analysis   func, mbist -       1217    1216  1
-func.sdc line 38  set_case_analysis   func, mbist -       3654    2270  1672
-func.sdc line 42  set_disable_timing  func, mbist -       16      13    3
+func.sdc line 38  set_case_analysis   func, mbist -       3680    2295  1676
+func.sdc line 42  set_disable_timing  func, mbist -       11      11    0
 func.sdc line 86  set_multicycle_path func, mbist 13      13      0     13
 func.sdc line 92  set_max_delay       func, mbist 71      69      69    0
 func.sdc line 94  set_false_path      func, mbist 71      0       0     0
@@ -144,7 +144,7 @@ func.sdc line 99  set_false_path      func, mbist 1       0       0     0
 func.sdc line 103 set_max_delay       func, mbist 14      14      14    0
 func.sdc line 105 set_false_path      func, mbist 14      0       0     0
 func.sdc line 113 set_max_delay       func, mbist 99      8       8     0
-func.sdc line 115 set_false_path      func, mbist 99      84      0     84
+func.sdc line 115 set_false_path      func, mbist 99      85      0     85
 func.sdc line 119 set_max_delay       func, mbist 9       9       9     0
 func.sdc line 121 set_false_path      func, mbist 9       9       0     9
 func.sdc line 125 set_max_delay       func, mbist 23      23      23    0
@@ -161,7 +161,7 @@ shift.sdc line 62 set_false_path      shift       1       0       0     0
 Over the three modes 29,708 endpoints are timed for setup, and signoff's run reports 29,708. The
 path exceptions match 3,544 endpoints, counted once for each exception and mode, and signoff's run
 reports 3,544 excepted endpoints. Summed in the same way, the exceptions of every kind change the
-worst slack of 12,842 endpoints.
+worst slack of 12,886 endpoints.
 
 .. End of the counts of ccl_chip.
 
@@ -269,7 +269,7 @@ The totals add the counts of every exception and mode, so an endpoint is
 counted once for a bound, once more for its hold false path, and again in
 ``mbist`` for every line of ``func.sdc``. That is how signoff's figure
 excepted_endpoints adds up, and the top's matched total equals it (3,544 of
-29,708 on top-26, 3,538 of 29,705 on top-25). The distinct endpoints under an exception are far fewer.
+29,708 on top-27 and top-26, 3,538 of 29,705 on top-25). The distinct endpoints under an exception are far fewer.
 Only the slow corner is counted.
 
 ===========================================
@@ -283,8 +283,8 @@ Exception                          Observation
 ================================== ============================================================
 ``func.sdc`` line 42               Taking out the disabled mux arcs changed no endpoint on top-25,
                                    because TEST_MODE at 0 already blocks the A1 arc in OpenSTA,
-                                   and 16 endpoints (13 setup, 3 hold) on top-26. The cause of
-                                   the difference was not traced.
+                                   16 endpoints (13 setup, 3 hold) on top-26 and 11 (all setup)
+                                   on top-27. The cause of the difference was not traced.
 ``func.sdc`` lines 94, 99, 105 and RSTN, IRQ and SCAN_IN have no clocked port delay, so the
 ``shift.sdc`` lines 57, 62         timer has no hold check on their paths with or without the
                                    false path. They still count in signoff's total.

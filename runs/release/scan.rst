@@ -13,8 +13,8 @@ untestable, clock gating             607
 untestable, scan lockups              14
 untestable, asynchronous resets    8,877
 untestable, tied logic             6,235
-untestable, other                  1,649
-aborted                                1
+untestable, other                  1,650
+aborted                                0
 ================================ =======
 
-Fault coverage is 90.36% and test coverage 100.00% (86.36% from the capture patterns alone). The 2,917 patterns take 2,436 x (2,917 + 1) + 2,917 = 7,111,165 tester cycles, 284.45 ms at 25 MHz.
+Fault coverage is 90.36% and test coverage 100.00% (86.36% from the capture patterns alone). The 2,953 patterns take 2,436 x (2,953 + 1) + 2,953 = 7,198,897 tester cycles, 287.96 ms at 25 MHz.
