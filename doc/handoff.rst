@@ -22,10 +22,10 @@ placed once (``u_object``) and ``defect_labeler`` twice (``u_defect`` and
 ``u_severe``). The die is 2,781 x 2,886 um with a core of
 2,060.64 x 2,162.16 um, in a 64-lead QFN with 55 pads.
 
-The chip is not signed off. The figures in these notes come from release 1.0,
-one ``make signoff THREADS=7`` on an empty build folder that built the
-partitions as run flow-14 and the top as run top-26 (runs/chip_release.rst),
-and each figure names the run that gave it.
+The chip is not signed off. The figures in these notes come from release 1.1,
+one ``make signoff THREADS=7`` on an empty build folder at commit e221637
+that built the partitions as run flow-14 and the top as run top-27
+(runs/chip_release_1_1.rst), and each figure names the run that gave it.
 
 ===========================================
 2. Deliverables
@@ -133,29 +133,29 @@ rewrites the views.
 ---------------
 
 The stage times of the release run are listed below (``make signoff
-THREADS=7`` on an empty build folder, flow-14 and top-26).
+THREADS=7`` on an empty build folder, flow-14 and top-27).
 
 ================================== ============================================ ======= =============
 Stage                              Step of ``make signoff``                     Threads Time (min)
 ================================== ============================================ ======= =============
-Both partitions to GDS, side by    object_labeler-final, defect_labeler-final   7 each  18 and 13
+Both partitions to GDS, side by    object_labeler-final, defect_labeler-final   7 each  21 and 17
 side
 Partition views                    LEVEL-views                                  7       1 each
-Top, synthesis to routed GDS       ccl_chip-final                               7       30
-ECO on the routed top              ccl_chip-eco                                 7       23
-Seal ring and fill                 ccl_chip-sealed                              7       5
-Partition sign-off                 signoff-object_labeler,                      7       10 and 11
+Top, synthesis to routed GDS       ccl_chip-final                               7       39
+ECO on the routed top              ccl_chip-eco                                 7       28
+Seal ring and fill                 ccl_chip-sealed                              7       7
+Partition sign-off                 signoff-object_labeler,                      7       10 and 10
                                    signoff-defect_labeler
-Top sign-off                       signoff-ccl_chip                             7       21
-Own checks                         the 18 own checks                            1       42, of which
-                                                                                        16 the chip's
+Top sign-off                       signoff-ccl_chip                             7       20
+Own checks                         the 18 own checks                            1       33, of which
+                                                                                        21 the chip's
                                                                                         strict antenna
                                                                                         deck
-Whole run                          ``make signoff``                             7       144
+Whole run                          ``make signoff``                             7       168
 ================================== ============================================ ======= =============
 
 ``make handoff THREADS=2`` took under 2 minutes and ``make atpg`` 9 minutes
-at four threads on the same build.
+at four threads on release 1.0's build.
 
 The kit's DRC decks with the extra rules are not part of the top's sign-off.
 Run on top-21, two of them were still running after 90 minutes.
@@ -174,13 +174,12 @@ Level            Verdict        Open                                            
 ================ ============== ========================================================= ==========
 object_labeler   SIGNOFF PASS   none, also at the release bars                            flow-14
 defect_labeler   SIGNOFF OPEN   mutants, 24 of 30 caught against 26 needed                flow-14
-ccl_chip         SIGNOFF OPEN   routing top_layer (a tool row) and levels                 top-26
+ccl_chip         SIGNOFF OPEN   routing top_layer (a tool row) and levels                 top-27
                                 (defect_labeler's verdict), 27 checks passed
 ================ ============== ========================================================= ==========
 
-Of the project's own checks, 17 pass on the release build and one fails:
-the SRAM clock pins of u_object lead the chip's register mean by 0.793 to
-0.840 ns (section 7).
+All 18 of the project's own checks pass on the release build, the chip's
+SRAM clock lead among them (section 4.2).
 
 4.2 Timing
 ----------
@@ -196,10 +195,10 @@ object_labeler   func, mbist,    +0.080           +0.044          flow-14
                  shift (worst)
 defect_labeler   func, mbist,    +0.441           +0.059          flow-14
                  shift (worst)
-ccl_chip         func            +0.012           +0.100          top-26
-ccl_chip         mbist           +0.012           +0.100          top-26
-ccl_chip         shift           +2.008           +0.098 (slow)   top-26
-flat, all levels func, shift,    +0.012           +0.049          top-26,
+ccl_chip         func            +0.011           +0.100          top-27
+ccl_chip         mbist           +0.011           +0.100          top-27
+ccl_chip         shift           +2.000           +0.087 (slow)   top-27
+flat, all levels func, shift,    +0.011           +0.049          top-27,
 (own check)      mbist                                            own check
 ================ =============== ================ =============== ==========
 
@@ -207,8 +206,9 @@ The mbist mode of the top reads the functional constraints, so it gives the
 functional figures. The top's worst setup path runs from the defect queue
 count of ``u_tree_manager`` into the clock gates of its first entries. The
 SRAM clock pins lead the registers of their own level by 0.993 to 1.069 ns,
-and the chip's register mean by 0.793 to 1.068 ns (0.9 to 1.1 ns required,
-top-26).
+and the chip's register mean by 0.949 to 1.049 ns (0.9 to 1.1 ns required,
+top-27). The top's ECO trims the bands' clocks to that end (runs/chip_release_1_1.rst,
+section 2).
 
 4.3 Other results
 -----------------
@@ -218,28 +218,28 @@ The other results of sign-off are listed below.
 ====================================== ================================================ ==================
 Result                                 Figure                                           Run
 ====================================== ================================================ ==================
-Cells from synthesis                   ccl_chip 19,068, object_labeler 11,939,          top-26, flow-14
+Cells from synthesis                   ccl_chip 19,068, object_labeler 11,939,          top-27, flow-14
                                        defect_labeler 10,213 (twice), 51,433 in all
-Standard cell area                     ccl_chip 523,168 um2, object_labeler             top-26, flow-14
+Standard cell area                     ccl_chip 523,090 um2, object_labeler             top-27, flow-14
                                        278,556 um2, defect_labeler 237,960 um2
-Utilization at the floorplan           51.5% (52% at most)                              top-26
-Throughput                             FIGURE line_cycles 2,100 (2,100 at most)         bench, top-26
-Close latency                          FIGURE close_latency 24 (24 at most)             bench, top-26
+Utilization at the floorplan           51.5% (52% at most)                              top-27
+Throughput                             FIGURE line_cycles 2,100 (2,100 at most)         bench, top-27
+Close latency                          FIGURE close_latency 24 (24 at most)             bench, top-27
 Memory BIST                            FIGURE bist_cycles 10,365 (16,000 at most)       bench and final
-                                                                                        netlist, top-26
-Scan chains                            four of 2,434 to 2,436 flip-flops, 0.08% apart   top-26, own check
+                                                                                        netlist, top-27
+Scan chains                            four of 2,434 to 2,436 flip-flops, 0.08% apart   top-27, own check
                                        (2% at most), 14 lockup latches
-DRC                                    clean, the top with the main rules alone         top-26, flow-14
-LVS                                    25 of 25 items at the top, partitions clean      top-26, flow-14
-Antenna, strict deck                   no gate shape over 220 at any level, 4 in        top-26, flow-14,
+DRC                                    clean, the top with the main rules alone         top-27, flow-14
+LVS                                    25 of 25 items at the top, partitions clean      top-27, flow-14
+Antenna, strict deck                   no gate shape over 220 at any level, 4 in        top-27, flow-14,
                                        defect_labeler at 200 and 201                    own check
-Coverage, lines and branches           ccl_chip 99.3% and 98.5%, object_labeler 99.8%   top-26, flow-14
+Coverage, lines and branches           ccl_chip 99.3% and 98.5%, object_labeler 99.8%   top-27, flow-14
                                        and 99.2%, defect_labeler 99.7% and 99.1%
-Mutants, all and control               ccl_chip 26 of 30 and 15 of 20; with their own   top-26, flow-14
+Mutants, all and control               ccl_chip 26 of 30 and 15 of 20; with their own   top-27, flow-14
                                        bench alone object_labeler 26 and 17,
                                        defect_labeler 24 and 17 (26 and 18, 24 and 19
                                        with the chip bench beside it)
-Timed and excepted endpoints           29,708 and 3,544 at the top                      top-26
+Timed and excepted endpoints           29,708 and 3,544 at the top                      top-27
 ====================================== ================================================ ==================
 
 The design is about 20,000 cells over the estimate of 31,000 with
@@ -262,15 +262,15 @@ specification, section 1. The power and supply figures are listed below.
 ====================================== ================================================ ==================
 Item                                   Figure                                           Run
 ====================================== ================================================ ==================
-Power, sustained workload, typical     73.5 mW for the chip (pads 7.2 mW), each         top-26, flow-14
+Power, sustained workload, typical     73.5 mW for the chip (pads 7.2 mW), each         top-27, flow-14
 corner                                 partition counted with its own workload run
                                        (object_labeler 18.17 mW, defect_labeler
                                        13.50 mW)
 I/O supply current                     15 mA, estimated from the output pads switching  estimate
                                        into 10 pF at 3.3 V
-Supply pad current                     worst VDD pad 49.2 mA and worst VSS pad 48.5 mA, top-26, own check
+Supply pad current                     worst VDD pad 49.2 mA and worst VSS pad 48.4 mA, top-27, own check
                                        1.80% of the 2,730 mA DC limit at most
-Static IR drop, top                    VDD 0.562%, VSS 0.768% (2% allowed)              top-26
+Static IR drop, top                    VDD 0.562%, VSS 0.768% (2% allowed)              top-27
 Static IR drop, object_labeler         VDD 0.077%, VSS 0.123% (1% allowed)              flow-14
 Static IR drop, defect_labeler         VDD 0.077%, VSS 0.097% (1% allowed)              flow-14
 ====================================== ================================================ ==================
@@ -353,7 +353,7 @@ specification, section 7.
 The tester shifts the four chains with TEST_MODE and SCAN_EN at 1 and CLK at
 25 MHz. Chain k runs from SCAN_IN[k] through the top's segment k and segment k
 of each band to SCAN_OUT[k]. The chains hold 2,434 to 2,436 flip-flops
-(top-26), so a full load takes 2,436 CLK cycles, or 97.4 us. The tester drives
+(top-27), so a full load takes 2,436 CLK cycles, or 97.4 us. The tester drives
 every synchronous input 2.0 to 12.0 ns after the CLK rising edge and samples
 every output 12.0 ns before the next one, so SCAN_OUT is valid at most 28.0 ns
 after CLK. In test mode RSTN resets the flip-flops directly, because the reset
@@ -362,14 +362,14 @@ shifted. The SPI frame logic then ignores CSN, and MISO leaves a rising-edge
 register.
 
 The project's scan shift simulation passes a pattern unchanged through all
-four chains of the final netlist (top-26), with the SRAM models checking the
+four chains of the final netlist (top-27), with the SRAM models checking the
 kit's port rules. In test mode every SRAM wrapper holds MEN and BIST_MEN low,
 so the macros take no part in a pattern.
 
 ``make atpg`` generates stuck-at patterns for the final netlists of all three
 levels, flattened, with the SRAM outputs unknown and their inputs
 unobserved, TEST_MODE at 1 and SCAN_EN at 0 at the capture edge on CLK, and
-RSTN held high. Its figures on top-26 and flow-14 are listed below.
+RSTN held high. Its figures on top-27 and flow-14 are listed below.
 
 ==================================================== ============
 Item                                                 Figure
@@ -383,14 +383,14 @@ Untestable: clock gating                             607
 Untestable: scan lockups                             14
 Untestable: asynchronous resets (RSTN held high)     8,877
 Untestable: tied logic                               6,235
-Untestable: other (740 on clock tree loads)          1,649
-Aborted                                              1
+Untestable: other (740 on clock tree loads)          1,650
+Aborted                                              0
 Fault coverage, capture patterns alone               78.04%
 Test coverage, capture patterns alone                86.36%
 Test coverage with the chain flush credited          100.00%
-Patterns                                             2,917
-Tester cycles, 2,436 x (patterns + 1) + patterns     7,111,165
-Tester time at 25 MHz                                284.4 ms
+Patterns                                             2,953
+Tester cycles, 2,436 x (patterns + 1) + patterns     7,198,897
+Tester time at 25 MHz                                288.0 ms
 ==================================================== ============
 
 The faults that only the shift shows are credited to the chain flush
@@ -409,7 +409,7 @@ parallel by one March C- run that the host starts over SPI. The run ends
 within 16,000 CLK cycles of the BIST_START write taking effect, which is at
 most 8 CLK cycles after the write's 32nd SCK rising edge. The bench measures
 10,365 cycles from that edge to the IRQ rise, on the RTL and on the final
-netlist from each of four starting states (top-26).
+netlist from each of four starting states (top-27).
 
 A frame is 32 SCK cycles, with MOSI bit 31 at 1 for a write, bits 30 to 24
 the address, bits 23 to 16 ignored and bits 15 to 0 the write data. MISO
@@ -466,7 +466,7 @@ with TEST_MODE raised over one port's March phase (every macro fails, 0x0FFF)
 and once clean again, on the RTL and on the final netlist from four starting
 states. Each simulation passes, and ``make bist-report`` tabulates the STATUS
 and BIST_FAIL readings that the bench prints after each run: each injected
-fault reads on its own macro's bit alone (top-26).
+fault reads on its own macro's bit alone (top-27).
 
 ===========================================
 7. Risks and open items
@@ -480,13 +480,8 @@ Item                         State                                              
 Mutants of defect_labeler    24 of 30 caught with its own bench, which binds at a release, alone    flow-14
                              and with the chip bench beside it (85% needed). The six survivors
                              change no port under legal input.
-Routing top_layer            signoff counts the 41 signal ports, which are bond pads on TopMetal2.   top-26
-                             The own check finds none of 28,395 signal nets wired above Metal5.
-SRAM clock lead of u_object  The rebuilt top clocks u_object's registers 0.20 ns after the chip's    top-26
-                             register mean, and the ECO's fixed band trim delays that band further,
-                             so its SRAM clock pins lead the chip's mean by 0.793 to 0.840 ns (0.9
-                             required). Against u_object's own registers they lead by 0.993 to
-                             1.039 ns.
+Routing top_layer            signoff counts the 41 signal ports, which are bond pads on TopMetal2.   top-27
+                             The own check finds none of 28,391 signal nets wired above Metal5.
 Top extra rule decks         Not run at the top. On top-21 they marked 925 minimum-area stubs in     top-21
                              signoff's flattened copy of the chip, which keeps no partition vias,
                              and none in the sealed GDS. The own partition GDS check holds each
@@ -497,26 +492,26 @@ Top extra rule decks         Not run at the top. On top-21 they marked 925 minim
 Standard cell views          The flow, signoff and the own checks read the platform's Liberty,       top-23
                              revision 0.1.3. The kit's 0.1.4 reads about 3% more cell delay at the
                              slow corner, and flat setup against it was -0.056 ns on top-23. The
-                             top's 0.012 ns of setup slack on top-26 does not cover it. Nothing has
+                             top's 0.011 ns of setup slack on top-27 does not cover it. Nothing has
                              been closed against 0.1.4.
-Antenna ratios               signoff's antenna check passes, but the band LEF has no gate areas.     top-26,
+Antenna ratios               signoff's antenna check passes, but the band LEF has no gate areas.     top-27,
                              The kit's deck with diodes counted only from the layer that joins       flow-14
                              them marks no gate shape over 220 at any level, and 4 in
                              defect_labeler at ratios of 200 and 201. The limit is 200, and up to
                              220 may stand.
-Density                      Metal2 density passed by 0.5 points on top-25 (not read again on        top-25
-                             top-26). The partitions' fill is laid at the top over the bands.
-Setup margin                 +0.012 ns in func at the slow corner. The ECO's timing estimates read   top-26,
+Density                      Metal2 density passed by 0.5 points on top-25 (not read again since).   top-25
+                             The partitions' fill is laid at the top over the bands.
+Setup margin                 +0.011 ns in func at the slow corner. The ECO's timing estimates read   top-27,
                              up to 0.3 ns better than sign-off, and its long-net rule covers only    top-23
                              the nets that it changes.
-Close latency                24 CLK cycles against 24, with no margin for a further register on the  bench, top-26
+Close latency                24 CLK cycles against 24, with no margin for a further register on the  bench, top-27
                              path.
-Parasitic corners            The kit's extraction rules are nominal only. signoff takes the slow and top-26
+Parasitic corners            The kit's extraction rules are nominal only. signoff takes the slow and top-27
                              fast corners as their capacitance times 1.12 and 0.88.
-Stuck-at coverage            86.36% test coverage with the capture patterns alone, against the usual top-26
+Stuck-at coverage            86.36% test coverage with the capture patterns alone, against the usual top-27
                              95%. The credit for faults that only the chain flush shows is an
                              estimate.
-Timing exceptions            Six exceptions have no proof or testbench assertion (doc/exceptions.rst top-26
+Timing exceptions            Six exceptions have no proof or testbench assertion (doc/exceptions.rst top-27
                              section 6), and the partitions' SDC files source the sign-off tool's
                              clock arrival helper by its installed path.
 ============================ ======================================================================= ===============

@@ -70,10 +70,11 @@ top-23       ccl_chip       sign-off      +0.114    0.00      +0.104    0       
 top-24       ccl_chip       sign-off      -0.053    -0.072    +0.110    0         0     524,906        chip_top25.rst
 top-25       ccl_chip       sign-off      +0.175    0.00      +0.109    0         0     524,968        chip_top25.rst
 top-26       ccl_chip       sign-off      +0.012    0.00      +0.098    0         0     523,168        chip_release.rst
+top-27       ccl_chip       sign-off      +0.011    0.00      +0.087    0         0     523,090        chip_release_1_1.rst
 ============ ============== ============= ========= ========= ========= ========= ===== ============== =========================
 
-The release run's hand-off reports are kept in runs/release, as their
-generators wrote them: the pad list (pads.rst and pads.csv, by
+The hand-off reports of release 1.1's run (top-27) are kept in runs/release,
+as their generators wrote them: the pad list (pads.rst and pads.csv, by
 scripts/handoff/pad_check.py), the BIST results (bist.rst, by
 scripts/handoff/bist_report.py), the stuck-at coverage (scan.rst, by
 scripts/atpg/atpg.py) and the manifest of build/handoff with checksums

@@ -8,48 +8,48 @@ leaves the east pads as a two-beat event with its x-extent. A mode 0 SPI port se
 and runs a March C- memory BIST over all twelve two-port SRAMs. The chip has three levels: the top `ccl_chip` with the
 pad ring, and the hardened labeler partitions `object_labeler` (u_object) and `defect_labeler` (u_defect, u_severe).
 
-The chip is not signed off. Release 1.0 (section below) is every level rebuilt from an empty build folder by
-`make signoff THREADS=7` in 2 hours 24 minutes: flow-14 for the partitions, top-26 for the top, with its scripted ECO on
-the routed database and its seal ring and fill. object_labeler signs off (SIGNOFF PASS, also with `--release`).
-defect_labeler ends SIGNOFF OPEN with mutant coverage the only miss. The top ends SIGNOFF OPEN on defect_labeler's
-verdict and on one check that cannot serve a pad-ring chip (routing top_layer). Of the project's 18 own checks, 17 pass and
-one fails: the chip-wide SRAM clock lead of u_object (0.793 to 0.840 ns against 0.9). The three strict antenna checks
-failed in the run on a report path fault of their own and pass on the same build with the fix (commit 9dd9934). Details are in `signoff/pending`
-and runs/chip_release.rst.
+The chip is not signed off. Release 1.1 (section below) is every level rebuilt from an empty build folder by
+`make signoff THREADS=7` on commit e221637 in 2 hours 48 minutes: flow-14 for the partitions (again, with the same figures), top-27
+for the top, with its scripted ECO on the routed database and its seal ring and fill. object_labeler signs off
+(SIGNOFF PASS, also with `--release`). defect_labeler ends SIGNOFF OPEN with mutant coverage the only miss. The top
+ends SIGNOFF OPEN on defect_labeler's verdict and on one check that cannot serve a pad-ring chip (routing top_layer).
+All 18 of the project's own checks pass. The ECO now trims each band's clock from flat timing of the routed top, which brought the chip-wide SRAM
+clock lead of u_object from 0.793 ns (release 1.0, top-26) to 1.003 ns. Details are in `signoff/pending` and
+runs/chip_release_1_1.rst.
 
 RTL freeze: the RTL was frozen at commit 88a7617. Two changes followed, each for a reason from a report or a failing
 check. In commit d573e2d MISO leaves a rising-edge copy of its falling-edge register in test mode, since it missed its
 shift budget by 0.212 ns on top-19. In commit 46ca947 every SRAM wrapper holds MEN and BIST_MEN low in test mode,
 since the scan shift check with the kit's port rules failed on BIST_EN moving under selected macros while the chains
-shift. Cells from the flow's synthesis (flow-14, top-26): ccl_chip 19,068, object_labeler 11,939, defect_labeler
+shift. Cells from the flow's synthesis (flow-14, top-27): ccl_chip 19,068, object_labeler 11,939, defect_labeler
 10,213 (used twice), 51,433 in all, with 12 SRAMs. The outline fixed at RTL freeze, now a goal of the locked limits:
 die 2,781 x 2,886 um (8,025,966 um2), core 2,060.64 x 2,162.16 um, aspect ratio 1.04:1, utilization 51.5%
-(`make target-utilization`, top-26).
+(`make target-utilization`, top-27).
 
-![ccl_chip routed (top-26)](doc/images/ccl_chip.png)
+![ccl_chip routed (top-27)](doc/images/ccl_chip.png)
 
 ## Targets and results
 
 The targets of the specification are listed below against the measured figures of the release run (flow-14 and
-top-26, make signoff on commit 46ca947 with the checkout moved to 1413841 before the first sign-off step, see
-runs/chip_release.rst). Bench figures are signoff's bench check in that run.
+top-27, make signoff on commit e221637, see runs/chip_release_1_1.rst). Bench figures are signoff's bench check in that
+run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, slow corner (1.08 V, 125 C) | 115 MHz (8.696 ns) in every mode | routed and extracted setup slack: object_labeler +0.080 ns, defect_labeler +0.441 ns (func), ccl_chip +0.012 ns in func and mbist and +2.008 ns in shift; flat across the hierarchy +0.012 ns (own check) | flow-14, top-26 |
-| Hold, fast corner | no violation | object_labeler +0.044 ns, defect_labeler +0.059 ns; ccl_chip +0.100 ns in func and mbist, +0.098 ns in shift (slow corner); flat +0.049 ns (own check) | flow-14, top-26 |
-| Throughput | at most 2,100 CLK cycles per line | 2,100 with no loss counter moved | top-26, bench test=workload |
-| Close latency | at most 24 CLK cycles | 24, with the worst case of 18 objects closing at x = 2047 in the bench | top-26, bench test=latency |
-| Memory BIST | at most 16,000 CLK cycles, every macro clean | 10,365 cycles, all 12 macros clean, each injected fault reported on its own BIST_FAIL bit, on the RTL and on the final netlist from four starting states (`make bist-report`) | top-26 |
-| Size | about 31,000 cells, RULE_COUNT 4 to 12 | 51,433 cells from the flow's synthesis with RULE_COUNT = 4 | flow-14, top-26 |
-| Macro clock lead | 0.9 to 1.1 ns at the slow corner | against the registers of their own level: 0.993 to 1.039 ns (object), 1.060 to 1.069 ns (defect); against all register leaves of the chip: 0.793 to 1.068 ns, u_object's 16 pins short (**miss**) | flow-14, top-26 |
-| Static IR drop, sustained workload | 3% per rail, shared as 1% in each partition and 2% at the top | VDD: top 0.562%, object_labeler 0.077%, defect_labeler 0.077%; VSS: top 0.768%, object_labeler 0.123%, defect_labeler 0.097%; worst rail with its partition 0.891% (VSS) | flow-14, top-26 |
-| Supply pads | within DC electromigration limits | worst VDD pad 49.2 mA (1.80% of its 2,730 mA limit), worst VSS pad 48.5 mA (1.77%); I/O pads 5 mA each from the output load estimate (`make target-pad-current`) | top-26 |
-| DRC and LVS | clean | both partitions clean, extra rules included; top clean with the main rules, the extra rules left out as at a release (see below) | flow-14, top-26 |
-| Antenna, kit deck counting a diode from the layer that joins it | ratio 200, up to 220 may stand | no gate shape over 220 at any level; 4 gate shapes in defect_labeler at 200 and 201, none in object_labeler (`make antenna-strict-LEVEL`) | flow-14, top-26 |
-| Scan | four chains within 2% | 567 or 568 flip-flops (object), 491 (defect); chip: 2,434 to 2,436 flip-flops (0.08% spread), every chain flushes in simulation with the SRAM port rules | flow-14, top-26 |
-| Coverage | 90% of lines and branches | ccl_chip 99.3% / 98.5%, object_labeler 99.8% / 99.2%, defect_labeler 99.7% / 99.1% (lines / branches) | flow-14, top-26 |
-| Mutants | 26 of 30 over all modules, 14 of 20 in control | see the table below | flow-14, top-26 |
+| Clock, slow corner (1.08 V, 125 C) | 115 MHz (8.696 ns) in every mode | routed and extracted setup slack: object_labeler +0.080 ns, defect_labeler +0.441 ns (func), ccl_chip +0.011 ns in func and mbist and +2.000 ns in shift; flat across the hierarchy +0.011 ns (own check) | flow-14, top-27 |
+| Hold, fast corner | no violation | object_labeler +0.044 ns, defect_labeler +0.059 ns; ccl_chip +0.100 ns in func and mbist, +0.087 ns in shift (slow corner); flat +0.049 ns (own check) | flow-14, top-27 |
+| Throughput | at most 2,100 CLK cycles per line | 2,100 with no loss counter moved | top-27, bench test=workload |
+| Close latency | at most 24 CLK cycles | 24, with the worst case of 18 objects closing at x = 2047 in the bench | top-27, bench test=latency |
+| Memory BIST | at most 16,000 CLK cycles, every macro clean | 10,365 cycles, all 12 macros clean, each injected fault reported on its own BIST_FAIL bit, on the RTL and on the final netlist from four starting states (`make bist-report`) | top-27 |
+| Size | about 31,000 cells, RULE_COUNT 4 to 12 | 51,433 cells from the flow's synthesis with RULE_COUNT = 4 | flow-14, top-27 |
+| Macro clock lead | 0.9 to 1.1 ns at the slow corner | against the registers of their own level: 0.993 to 1.039 ns (object), 1.060 to 1.069 ns (defect); against all register leaves of the chip: 0.949 to 1.049 ns (`make target-clock-lead-ccl_chip`) | flow-14, top-27 |
+| Static IR drop, sustained workload | 3% per rail, shared as 1% in each partition and 2% at the top | VDD: top 0.562%, object_labeler 0.077%, defect_labeler 0.077%; VSS: top 0.768%, object_labeler 0.123%, defect_labeler 0.097%; worst rail with its partition 0.891% (VSS) | flow-14, top-27 |
+| Supply pads | within DC electromigration limits | worst VDD pad 49.2 mA (1.80% of its 2,730 mA limit), worst VSS pad 48.4 mA (1.77%); I/O pads 5 mA each from the output load estimate (`make target-pad-current`) | top-27 |
+| DRC and LVS | clean | both partitions clean, extra rules included; top clean with the main rules, the extra rules left out as at a release (see below) | flow-14, top-27 |
+| Antenna, kit deck counting a diode from the layer that joins it | ratio 200, up to 220 may stand | no gate shape over 220 at any level; 4 gate shapes in defect_labeler at 200 and 201, none in object_labeler (`make antenna-strict-LEVEL`) | flow-14, top-27 |
+| Scan | four chains within 2% | 567 or 568 flip-flops (object), 491 (defect); chip: 2,434 to 2,436 flip-flops (0.08% spread), every chain flushes in simulation with the SRAM port rules | flow-14, top-27 |
+| Coverage | 90% of lines and branches | ccl_chip 99.3% / 98.5%, object_labeler 99.8% / 99.2%, defect_labeler 99.7% / 99.1% (lines / branches) | flow-14, top-27 |
+| Mutants | 26 of 30 over all modules, 14 of 20 in control | see the table below | flow-14, top-27 |
 
 The mutant figures of each level are listed below. At a release only a level's own design bench counts. Each
 partition's design bench is the partition testbench (tests/bench/labeler_tb.sv), with the chip bench as an extra bench.
@@ -71,40 +71,38 @@ the figures above. Each rule costs about 670 cells, so RULE_COUNT = 4 is the cou
 the design is still about 20,000 cells over it. The queues and the node-record forwarding network of the labelers, and
 the scan flip-flops that every register becomes, take most of the difference (specification, section 10.1).
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit 1413841 for the design, its benches and its sign-off configuration, with the fix of the strict
-antenna check's report path in commit 9dd9934 and the records and documents that follow it. Its figures are those of
-the table above, from one `make signoff THREADS=7` on an empty build folder (runs/chip_release.rst), and
-`signoff run --release` on each level of that build gave:
+Release 1.1 is commit e221637 for the design, its benches, its flow and its sign-off configuration, with the records
+and documents that follow it. It differs from release 1.0 (commit 1413841, runs/chip_release.rst) in the top's ECO
+alone: the ECO measures its routed source flat with each band's netlist and parasitics, as the clock lead check does,
+and trims each band's tree-step delay cells so that the band's SRAM clock leads come out centred in their limits
+(section 2 of runs/chip_release_1_1.rst). Its figures are those of the table above, from one
+`make signoff THREADS=7` on an empty build folder, and `signoff run --release` on each level of that build gave:
 
 | Level | `--record` (make signoff) | `--release` | What keeps it open |
 |---|---|---|---|
 | object_labeler | SIGNOFF PASS, 27 passed | SIGNOFF PASS, 28 passed | nothing |
 | defect_labeler | SIGNOFF OPEN, mutants | SIGNOFF FAIL, mutants | 24 of 30 mutants caught by its own bench, six survivors that no legal input at its ports shows |
-| ccl_chip | SIGNOFF OPEN, routing and levels | SIGNOFF FAIL, 28 passed, routing and levels | routing top_layer (a tool row), defect_labeler's verdict |
+| ccl_chip | SIGNOFF OPEN, 27 passed, routing and levels | SIGNOFF FAIL, 28 passed, routing and levels | routing top_layer (a tool row), defect_labeler's verdict |
 
-Closed in 1.0: timing in every mode and corner at every level with positive slack, flat timing across the hierarchy,
-DRC (main rules at the top, all rules in the partitions), LVS, static IR drop and supply pad currents, the strict
-antenna deck, scan chains and their flush, the BIST results on RTL and netlist, coverage, equivalence, crossings and
-the hand-off package (`make handoff`, `make handoff-reports`). Open in 1.0: defect_labeler's mutants, the routing
-top_layer row of signoff, u_object's SRAM clock lead against the chip's register mean, the top's setup margin of
-0.012 ns, and the items below.
+Closed in 1.1: timing in every mode and corner at every level with positive slack, flat timing across the hierarchy,
+the SRAM clock lead against the chip's register mean, DRC (main rules at the top, all rules in the partitions), LVS,
+static IR drop and supply pad currents, the strict antenna deck, scan chains and their flush, the BIST results on RTL
+and netlist, coverage, equivalence, crossings and the hand-off package (`make handoff`, `make handoff-reports`). Open
+in 1.1: defect_labeler's mutants, the routing top_layer row of signoff, the top's setup margin of 0.011 ns, and the
+items below.
 
 ## Open items
 
-Every miss stands in `signoff/pending` with its figure. In short (top-26 and flow-14, runs/chip_release.rst):
+Every miss stands in `signoff/pending` with its figure. In short (top-27 and flow-14, runs/chip_release_1_1.rst):
 
 - Mutants: defect_labeler catches 24 of 30 (85% needed) with its own bench alone and with the chip bench beside it.
   Each survivor is listed with the reason that no port shows it under legal input.
 - Routing top_layer: signoff counts the chip's ports, which are the bond pads on TopMetal2, so the check cannot
-  pass on a pad-ring chip (again so on signoff 1.6d). The row is a tool row, and the own check
-  `make target-top-layer` stands in for it: none of 28,395 signal nets of the top is wired above Metal5.
-- SRAM clock lead across the chip: the rebuilt top clocks u_object's registers 0.20 ns after the chip's register
-  mean (4.067 against 3.868 ns), and the ECO's band trim, a fixed buf_1 ahead of u_object's band clock chosen for
-  top-21's tree, delays that band further. u_object's SRAM clock pins then lead the chip's register mean by 0.793 to
-  0.840 ns. Against the registers of u_object itself, which launch every SRAM input and capture every SRAM output, the
-  same pins lead by 0.993 to 1.039 ns. The trim must follow the built tree.
+  pass on a pad-ring chip (tried again with signoff 1.6d on top-26 and top-27: the same 41 ports). The row is a tool
+  row, and the own check `make target-top-layer` stands in for it: none of 28,391 signal nets of the top is wired
+  above Metal5.
 - Top DRC: signoff's flattened copy of the chip keeps a partition's metal but not its vias, and the kit's extra rule
   decks then mark the stubs left inside the partitions. The top's run therefore leaves the extra rules out, as signoff
   does at a release over 10,000 cells (`extra_rules = false` in signoff/ccl_chip.toml), and the own check
@@ -112,16 +110,19 @@ Every miss stands in `signoff/pending` with its figure. In short (top-26 and flo
   the GDS that its own sign-off passed DRC on, extra rules included.
 - Standard cell views: the flow and signoff time with the flow platform's copy of the standard cell Liberty
   (revision 0.1.3), and so do the own timing checks. The kit's own copy (0.1.4) reads about 3% more cell delay at
-  the slow corner, which the top's 0.012 ns of setup slack does not cover. Nothing was closed against 0.1.4.
-- Stuck-at test: 2,917 patterns reach 86.36% test coverage with the capture patterns alone (95% is the usual aim).
+  the slow corner, which the top's 0.011 ns of setup slack does not cover. Nothing was closed against 0.1.4.
+- Stuck-at test: 2,953 patterns reach 86.36% test coverage with the capture patterns alone (95% is the usual aim).
   Faults that only the chain flush shows are credited to it without a simulation of their own, which gives 100.00%
-  (one fault aborted). Asynchronous resets (8,877 faults) and the SRAMs' shadow (8,565) are the largest untestable
+  (no fault aborted). Asynchronous resets (8,877 faults) and the SRAMs' shadow (8,565) are the largest untestable
   classes (`make atpg`).
 - Known weaknesses: six timing exceptions have no proof or assertion (doc/exceptions.rst, section 6); the partitions'
   delivered SDC files source the sign-off tool's clock arrival helper by its installed path; the views target always
   rewrites the views; `make ccl_chip-*` rebuilds stale partitions, so partition targets must not run beside it; the
   partitions' fill is laid at the top over the bands; the ECO's timing estimates read up to 0.3 ns better than
-  sign-off, which its margins allow for; the ECO's long-net rule covers only the nets that it changes.
+  sign-off, which its margins allow for; the ECO's long-net rule covers only the nets that it changes; the ECO's band
+  clock trim has the steps of the delay cells that it may choose (u_object shifted by -0.148 ns for -0.114 wanted,
+  u_defect's -0.060 ns not reached by any choice and left as it was), and it is measured on the ECO's source, before
+  the repair that follows it.
 
 ## Using the repository
 
