@@ -14,6 +14,8 @@ STAGES     := synth floorplan place cts grt route final
 
 export FLOW_HOME
 
+kit_cell = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell
+
 # ============================================================================
 # ORFS stages with content stamps
 # ============================================================================
@@ -163,7 +165,7 @@ $(1)-views: $(1)-$(VIEW_STAGE)
 	  test -s $(BUILD)/$(1)/views/$(1)_$$$$corner.lib; \
 	done
 	test -s $(BUILD)/$(1)/views/$(1).lef
-	PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 MAKE_TRACKS=flow/lib/tracks.tcl \
+	TECH_LEF=$(kit_cell)/lef/sg13g2_tech.lef SC_LEF=$(kit_cell)/lef/sg13g2_stdcell.lef MAKE_TRACKS=flow/lib/tracks.tcl \
 	  CHECK_LEF=$(BUILD)/$(1)/views/$(1).lef CHECK_MASTER=$(1) \
 	  openroad -no_init -exit flow/lib/check_view_pins.tcl > $(BUILD)/$(1)/views/pins.log 2>&1 \
 	  || { tail -3 $(BUILD)/$(1)/views/pins.log; exit 1; }

@@ -11,7 +11,6 @@ FLOW_HOME ?= /opt/orfs/flow
 own_make     := $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 OWN_BUILD    ?= $(BUILD)/scripts
 own_levels   := object_labeler defect_labeler
-own_platform  = $(FLOW_HOME)/platforms/ihp-sg13g2
 own_kit       = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 own_results   = $(BUILD)/$(1)/results/ihp-sg13g2/$(1)/base
 
@@ -52,8 +51,8 @@ band_spef     = u_object=$(call own_spef,object_labeler,$(1)) \
                 u_severe=$(call own_spef,defect_labeler,$(1))
 
 sram_slow     = $(foreach size,512x32 256x32,$(own_kit)/sg13g2_sram/lib/RM_IHPSG13_2P_$(size)_c2_bm_bist_slow_1p08V_125C.lib)
-# Standard cells as the flow and signoff read them (the platform's copy)
-liberty_slow  = $(own_platform)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(sram_slow)
+# Standard cells as the flow and signoff read them (the kit's copy)
+liberty_slow  = $(own_kit)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(sram_slow)
 io_slow       = $(own_kit)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
 
 # ============================================================================
@@ -200,7 +199,7 @@ target-clock-lead-ccl_chip:
 target-clock-lead: $(addprefix target-clock-lead-,$(own_levels) ccl_chip)
 
 target-pad-current:
-	PAD_TOP_DB=$(CHIP_DB) PAD_TECH_LEF=$(own_platform)/lef/sg13g2_tech.lef PAD_CURRENTS="$(CHIP_CURRENTS)" \
+	PAD_TOP_DB=$(CHIP_DB) PAD_TECH_LEF=$(own_kit)/sg13g2_stdcell/lef/sg13g2_tech.lef PAD_CURRENTS="$(CHIP_CURRENTS)" \
 	  openroad -no_init -exit scripts/targets/pad_current.tcl
 
 # signoff's routing check counts the chip's ports, which are bond pads on

@@ -4,6 +4,7 @@ design   = "designs/ccl_chip.json"
 patience = 4
 
 [vars]
+cell          = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib"
 chip          = "build/ccl_chip/results/ihp-sg13g2/ccl_chip/eco"
 chip_synth    = "build/ccl_chip/results/ihp-sg13g2/ccl_chip/base"
 object        = "build/object_labeler/views"
@@ -28,16 +29,19 @@ extra_rules = false
 # Corners, with the pad ring's views
 [[corner]]
 name      = "slow_1p08V_125C"
+lib       = "$cell/sg13g2_stdcell_slow_1p08V_125C.lib"
 role      = "slow"
 extra_lib = ["$io/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
 
 [[corner]]
 name      = "typ_1p20V_25C"
+lib       = "$cell/sg13g2_stdcell_typ_1p20V_25C.lib"
 role      = "typical"
 extra_lib = ["$io/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
 
 [[corner]]
 name      = "fast_1p32V_m40C"
+lib       = "$cell/sg13g2_stdcell_fast_1p32V_m40C.lib"
 role      = "fast"
 extra_lib = ["$io/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
 

@@ -3,7 +3,8 @@ include = "signoff/object_labeler.limits.toml"
 design  = "designs/object_labeler.json"
 
 [vars]
-io = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib"
+cell = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib"
+io   = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib"
 
 [files]
 synth = "build/object_labeler/results/ihp-sg13g2/object_labeler/base/1_2_yosys.v"
@@ -13,16 +14,19 @@ gds   = "build/object_labeler/results/ihp-sg13g2/object_labeler/base/6_final.gds
 # Corners, with the pad ring's views for the chip bench
 [[corner]]
 name      = "slow_1p08V_125C"
+lib       = "$cell/sg13g2_stdcell_slow_1p08V_125C.lib"
 role      = "slow"
 extra_lib = ["$io/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
 
 [[corner]]
 name      = "typ_1p20V_25C"
+lib       = "$cell/sg13g2_stdcell_typ_1p20V_25C.lib"
 role      = "typical"
 extra_lib = ["$io/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
 
 [[corner]]
 name      = "fast_1p32V_m40C"
+lib       = "$cell/sg13g2_stdcell_fast_1p32V_m40C.lib"
 role      = "fast"
 extra_lib = ["$io/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
 

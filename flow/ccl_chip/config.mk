@@ -32,7 +32,18 @@ export ADDITIONAL_GDS       = $(CHIP_ROOT)/build/object_labeler/results/ihp-sg13
                               $(CHIP_ROOT)/build/defect_labeler/results/ihp-sg13g2/defect_labeler/base/6_final.gds
 endif
 
+# The pad ring comes from the kit here, in place of the platform's copies
+# that it adds to every design with a footprint script.
+include $(CHIP_FLOW_LIB)/kit.mk
+
+export LOAD_ADDITIONAL_FILES = 0
+export ADDITIONAL_LEFS      += $(KIT_IO_LEF) $(FLOW_HOME)/platforms/ihp-sg13g2/lef/bondpad_70x70.lef
+export ADDITIONAL_GDS       += $(KIT_IO_GDS) $(FLOW_HOME)/platforms/ihp-sg13g2/gds/bondpad_70x70.gds
+
 export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(KIT_CELL_SLOW) $(ADDITIONAL_SLOW_LIBS) $(KIT_IO_SLOW)
+export FAST_LIB_FILES  = $(KIT_CELL_FAST) $(ADDITIONAL_FAST_LIBS) $(KIT_IO_FAST)
+export TYP_LIB_FILES   = $(KIT_CELL_TYP) $(ADDITIONAL_TYP_LIBS) $(KIT_IO_TYP)
 export LIB_FILES       = $(SLOW_LIB_FILES)
 
 # ============================================================================

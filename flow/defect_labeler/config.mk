@@ -12,17 +12,19 @@ export FLOW_LIB = $(PROJECT_ROOT)/flow/lib
 # ============================================================================
 # Libraries and corners
 # ============================================================================
-SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+include $(FLOW_LIB)/kit.mk
+
+SRAM_DIR = $(KIT_SRAM)
 SRAMS    = RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
 
 export ADDITIONAL_LEFS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef)
 export ADDITIONAL_GDS  = $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds)
 export CORNERS         = slow fast
-export SLOW_LIB_FILES  = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+export SLOW_LIB_FILES  = $(KIT_CELL_SLOW) \
                          $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib)
-export FAST_LIB_FILES  = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+export FAST_LIB_FILES  = $(KIT_CELL_FAST) \
                          $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_fast_1p32V_m55C.lib)
-export TYP_LIB_FILES   = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+export TYP_LIB_FILES   = $(KIT_CELL_TYP) \
                          $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_typ_1p20V_25C.lib)
 export LIB_FILES       = $(SLOW_LIB_FILES)
 

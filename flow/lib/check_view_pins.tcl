@@ -2,9 +2,8 @@
 # check_view_pins.tcl : router pin access on a partition's LEF view
 # ============================================================================
 
-set platform $::env(PLATFORM_DIR)
-read_lef $platform/lef/sg13g2_tech.lef
-read_lef $platform/lef/sg13g2_stdcell.lef
+read_lef $::env(TECH_LEF)
+read_lef $::env(SC_LEF)
 read_lef $::env(CHECK_LEF)
 
 # ---- Test block ------------------------------------------------------------

@@ -11,7 +11,7 @@ atpg_netlist   = $(or $(SIGNOFF_OUT_$(1)),$(BUILD)/signoff/$(1))/layout/final.v
 ATPG_BUILD    ?= $(BUILD)/scripts/atpg
 ATPG_NETLISTS ?= $(or $(CHIP_NETLIST),$(call atpg_netlist,ccl_chip)) \
                  $(call atpg_netlist,object_labeler) $(call atpg_netlist,defect_labeler)
-ATPG_LIBERTY  ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+ATPG_LIBERTY  ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 ATPG_THREADS  ?= 4
 ATPG_SAMPLE   ?= 8
 ATPG_SEED     ?= 1

@@ -19,12 +19,10 @@ done
 mkdir -p "$work"
 rm -f "$work"/*.log "$work"/annotation_*.txt
 
-# The standard cells' views are the flow platform's copy (revision 0.1.3),
-# which the flow and signoff time with. The kit's own copy (0.1.4) reads
-# about 3% more cell delay at the slow corner.
+# Every view is the kit's own copy, as the flow and signoff read them.
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 sram=$kit/sg13g2_sram/lib
-cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/ihp-sg13g2/lib
+cells=$kit/sg13g2_stdcell/lib
 : "${FLAT_LIBERTY_slow:=$cells/sg13g2_stdcell_slow_1p08V_125C.lib \
 $sram/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib \
 $sram/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib \

@@ -64,7 +64,7 @@ exception_signoff = $(or $(SIGNOFF_OUT_$(1)),$(BUILD)/signoff/$(1))
 exception_run     = $(patsubst $(1)=%,%,$(filter $(1)=%,$(EXCEPTION_RUNS)))
 
 exception_liberty_partition := \
-  $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(exception_kit)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(foreach size,512x32 256x32,$(exception_kit)/sg13g2_sram/lib/RM_IHPSG13_2P_$(size)_c2_bm_bist_slow_1p08V_125C.lib)
 exception_liberty_ccl_chip := $(exception_liberty_partition) \
   $(exception_kit)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
