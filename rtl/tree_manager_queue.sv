@@ -24,6 +24,7 @@ module tree_manager_queue #(
   logic             awake;
   logic             push;
   logic             stored_pop;
+  logic             offered;
 
   // The port refuses transfers while the queue is in reset. An empty queue
   // shows its input as the head, so a close can be sent in the cycle it
@@ -33,16 +34,19 @@ module tree_manager_queue #(
   assign head_data  = count != 2'd0 ? storage[read_pointer] : in_data;
   assign stored_pop = pop && count != 2'd0;
   assign push       = in_valid && in_ready && !(pop && count == 2'd0);
+  assign offered    = in_valid && count != 2'd2;
 
   // Each entry has its own clock gate in place of an enable multiplexer on
-  // every bit.
+  // every bit. The free entry at the write pointer loads any offered input,
+  // whether it is pushed or taken at once, so the gate enable comes from the
+  // count register and not through the pop decision downstream.
   for (genvar entry = 0; entry < 2; entry++) begin : g_entry
     logic             entry_clk;
     logic [WIDTH-1:0] entry_data;
 
     clock_gate u_gate (
       .clk         (clk),
-      .enable      (push && write_pointer == 1'(entry)),
+      .enable      (offered && write_pointer == 1'(entry)),
       .test_enable (test_mode),
       .gated_clk   (entry_clk)
     );
