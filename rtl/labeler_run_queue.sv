@@ -90,6 +90,15 @@ module labeler_run_queue
     end
   end
 
+  // The items' clock runs whenever the queue holds an item or one is
+  // offered, and each item keeps its value unless it is stored or shifted.
+  // The gate enable then comes from the count register and the port alone,
+  // since pop comes late out of the matcher and a clock gate must see its
+  // enable ahead of the flip-flops' clock.
+  logic items_awake;
+
+  assign items_awake = run_valid || count != 0;
+
   for (genvar i = 0; i < DEPTH; i++) begin : g_item
     logic item_clk;
     logic item_store;
@@ -100,7 +109,7 @@ module labeler_run_queue
 
     clock_gate u_gate (
       .clk         (clk),
-      .enable      (item_store || item_shift),
+      .enable      (items_awake),
       .test_enable (test_mode),
       .gated_clk   (item_clk)
     );
@@ -112,7 +121,7 @@ module labeler_run_queue
         item <= '0;
       end else if (item_store) begin
         item <= incoming;
-      end else begin
+      end else if (item_shift) begin
         item <= items[(i + 1) % DEPTH];
       end
     end
