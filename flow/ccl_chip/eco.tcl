@@ -201,19 +201,66 @@ proc trim_choices {cells} {
   }
   set choices {}
   foreach rest [trim_choices [lrange $cells 1 end]] {
-    foreach master $::trim_masters {
+    foreach master [concat $::trim_masters bypass] {
       lappend choices [concat [list $master] $rest]
     }
   }
   return $choices
 }
 
+# A band that must move earlier than its fastest delay cells allow can also
+# lose a cell: 'bypass' hands the cell's loads to its input net, and a
+# bypassed cell that the trial keeps is removed once the trial is done.
+set ::bypassed [dict create]
+proc bypass_cell {cell} {
+  set inst [[ord::get_db_block] findInst $cell]
+  set input [[$inst findITerm A] getNet]
+  set loads {}
+  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $input
+      lappend loads $iterm
+    }
+  }
+  dict set ::bypassed $cell $loads
+}
+
+proc restore_cell {cell} {
+  set output [[[[ord::get_db_block] findInst $cell] findITerm X] getNet]
+  foreach iterm [dict get $::bypassed $cell] {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  dict unset ::bypassed $cell
+}
+
+# Bypassed cells are restored last one first before each choice, so that a
+# chain of them gets back its order.
 proc apply_masters {cells masters} {
+  foreach cell [lreverse [dict keys $::bypassed]] {
+    restore_cell $cell
+  }
   foreach cell $cells master $masters {
+    if {$master eq "bypass"} {
+      bypass_cell $cell
+      continue
+    }
     if {[get_property [get_cells $cell] ref_name] ne $master} {
       replace_cell [get_cells $cell] $master
     }
   }
+}
+
+proc remove_bypassed {} {
+  dict for {cell loads} $::bypassed {
+    set inst [[ord::get_db_block] findInst $cell]
+    set output [[$inst findITerm X] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    puts "eco: $cell removed"
+  }
+  set ::bypassed [dict create]
 }
 
 if {"lead" in $::env(ECO_REPAIR)} {
@@ -234,7 +281,7 @@ if {"lead" in $::env(ECO_REPAIR)} {
     if {[llength $cells] == 0} {
       error "eco: band $band has no delay cell to trim"
     }
-    # The last two, nearest the leaf, bound the trials at 64.
+    # The last two, nearest the leaf, bound the trials at 81.
     set cells [lrange [lsort -dictionary $cells] end-1 end]
     set original [lmap cell $cells {get_property [get_cells $cell] ref_name}]
     set start [band_arrival $band]
@@ -253,6 +300,7 @@ if {"lead" in $::env(ECO_REPAIR)} {
     apply_masters $cells $best
     puts [format "eco: band clock of %s shifted %+.3f ns (%+.3f wanted): %s from %s" \
             $band [expr {[band_arrival $band] - $start}] $shift $best $original]
+    remove_bypassed
   }
 }
 
