@@ -141,6 +141,7 @@ module object_labeler
   logic                       head_labeled;
   logic [LABEL_BITS-1:0]      head_label;
   logic [TREE_DEPTH-1:0]      waiting;
+  logic [TREE_DEPTH-1:0]      line_finished_at;
   logic                       ask_found;
   logic [1:0]                 ask_slot;
   tree_item_t                 ask_item;
@@ -276,8 +277,17 @@ module object_labeler
     end
   end
 
+  // Each item's line is compared with the finished line beside the search,
+  // so that only a select follows the search on the way to the run buffer's
+  // read enable.
+  always_comb begin
+    for (int i = 0; i < TREE_DEPTH; i++) begin
+      line_finished_at[i] = LINE_BITS'(finished_line - items[i].line) < LINE_BITS'(128);
+    end
+  end
+
   assign ask_item      = items[ask_slot];
-  assign line_finished = finished_any && LINE_BITS'(finished_line - ask_item.line) < LINE_BITS'(128);
+  assign line_finished = finished_any && line_finished_at[ask_slot];
   assign side_request  = ask_found && line_finished;
   assign side_addr     = {ask_item.line[0], ask_item.label};
 
