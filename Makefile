@@ -301,7 +301,7 @@ handoff_chip_dep := $(if $(sealed_gds),ccl_chip-sealed,ccl_chip-eco)
 
 define handoff_rules
 .PHONY: handoff-files-$(1)
-handoff-files-$(1): $(2)
+handoff-files-$(1): $(2) $(addprefix delivered-sdc-$(1)-,func shift mbist)
 	rm -rf $(HANDOFF)/$(1)
 	mkdir -p $(HANDOFF)/$(1)
 	cp $(3) $(HANDOFF)/$(1)/$(1).gds
@@ -311,7 +311,7 @@ handoff-files-$(1): $(2)
 	  test -s $$$$spef || { echo "handoff: $$$$spef is missing, run make signoff-$(1)"; exit 1; }; \
 	  cp $$$$spef $(HANDOFF)/$(1)/$(1)_$$$$corner.spef; \
 	done
-	cp flow/$(1)/func.sdc flow/$(1)/shift.sdc flow/$(1)/mbist.sdc $(HANDOFF)/$(1)/
+	for mode in func shift mbist; do cp $(sdc_work)/$(1)/$$$$mode.sdc $(HANDOFF)/$(1)/$$$$mode.sdc; done
 endef
 
 $(foreach level,$(PARTITIONS),$(eval $(call handoff_rules,$(level),$(level)-views,$(call results,$(level))/6_final.gds,$(call results,$(level)))))

@@ -123,3 +123,118 @@ exception-table-selftest:
 	  echo "FAIL exception-table-selftest: the count ran without its netlist"; exit 1; fi
 	grep "^FAIL exception_endpoints func: .*final.v is missing" $(exception_scratch)/missing.log
 	@echo "PASS exception_table_selftest: the counts fail on a cut count file and on a missing netlist"
+
+# ============================================================================
+# Delivered constraints
+# ============================================================================
+# Each level's SDC of each mode, with the files it sources inlined and the
+# port budgets' reference pins resolved on the routed netlist, is read back
+# alone in a fresh session and must give the committed SDC's worst slacks.
+# A partition is resolved with its three corners loaded, so that one
+# reference pin serves all of them. The top has generated clocks, whose
+# latency mixes corners in one session, and is read one corner a session.
+sdc_kit       = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+sdc_work      = $(HANDOFF_BUILD)/sdc
+sdc_corners   = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+sdc_sram      = $(foreach size,512x32 256x32,$(sdc_kit)/sg13g2_sram/lib/RM_IHPSG13_2P_$(size)_c2_bm_bist_$(1).lib)
+sdc_cells     = $(sdc_kit)/sg13g2_stdcell/lib/sg13g2_stdcell_$(1).lib
+sdc_sram_slow_1p08V_125C := $(call sdc_sram,slow_1p08V_125C)
+sdc_sram_typ_1p20V_25C   := $(call sdc_sram,typ_1p20V_25C)
+sdc_sram_fast_1p32V_m40C := $(call sdc_sram,fast_1p32V_m55C)
+sdc_io_slow_1p08V_125C   := $(sdc_kit)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
+sdc_io_typ_1p20V_25C     := $(sdc_kit)/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib
+sdc_io_fast_1p32V_m40C   := $(sdc_kit)/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib
+sdc_view_slow_1p08V_125C := slow
+sdc_view_typ_1p20V_25C   := typ
+sdc_view_fast_1p32V_m40C := fast
+sdc_signoff   = $(or $(SIGNOFF_OUT_$(1)),$(BUILD)/signoff/$(1))
+sdc_libs_partition = $(call sdc_cells,$(1)) $(sdc_sram_$(1))
+sdc_libs_ccl_chip  = $(call sdc_libs_partition,$(1)) $(sdc_io_$(1)) \
+                     $(foreach level,object_labeler defect_labeler,$(BUILD)/$(level)/views/$(level)_$(sdc_view_$(1)).lib)
+sdc_entry     = $(1) {$(2)} $(call sdc_signoff,$(3))/parasitics/$(1).spef
+
+# resolve_sdc LEVEL MODE SDC_CORNERS OUT SOURCE
+define resolve_sdc
+	SDC_LEVEL=$(1) SDC_SOURCE=$(5) SDC_NETLIST=$(call sdc_signoff,$(1))/layout/final.v \
+	  SDC_CORNERS="$(3)" SDC_OUT=$(4) SDC_STEP=write sta -no_init -exit scripts/handoff/resolve_sdc.tcl
+	SDC_LEVEL=$(1) SDC_SOURCE=$(5) SDC_NETLIST=$(call sdc_signoff,$(1))/layout/final.v \
+	  SDC_CORNERS="$(3)" SDC_OUT=$(4) SDC_STEP=check sta -no_init -exit scripts/handoff/resolve_sdc.tcl \
+	  | tee $(4).check
+	grep -q "^PASS resolve_sdc" $(4).check
+endef
+
+define sdc_partition_rules
+.PHONY: delivered-sdc-$(1)-$(2)
+delivered-sdc-$(1)-$(2):
+	mkdir -p $(sdc_work)/$(1)
+	rm -f $(sdc_work)/$(1)/$(2).sdc*
+	$(call resolve_sdc,$(1),$(2),$(foreach corner,$(sdc_corners),$(call sdc_entry,$(corner),$(call sdc_libs_partition,$(corner)),$(1))),$(sdc_work)/$(1)/$(2).sdc,flow/$(1)/$(2).sdc)
+endef
+
+# sdc_chip_corner MODE CORNER
+define sdc_chip_corner
+$(call resolve_sdc,ccl_chip,$(1),$(call sdc_entry,$(2),$(call sdc_libs_ccl_chip,$(2)),ccl_chip),$(sdc_work)/ccl_chip/$(1).sdc,flow/ccl_chip/$(1).sdc)
+	mv $(sdc_work)/ccl_chip/$(1).sdc.check $(sdc_work)/ccl_chip/$(1).sdc.check_$(2)
+endef
+
+define sdc_chip_rules
+.PHONY: delivered-sdc-ccl_chip-$(1)
+delivered-sdc-ccl_chip-$(1):
+	mkdir -p $(sdc_work)/ccl_chip
+	rm -f $(sdc_work)/ccl_chip/$(1).sdc*
+$(call sdc_chip_corner,$(1),slow_1p08V_125C)
+$(call sdc_chip_corner,$(1),typ_1p20V_25C)
+$(call sdc_chip_corner,$(1),fast_1p32V_m40C)
+endef
+
+$(foreach level,object_labeler defect_labeler,$(foreach mode,func shift mbist,$(eval $(call sdc_partition_rules,$(level),$(mode)))))
+$(foreach mode,func shift mbist,$(eval $(call sdc_chip_rules,$(mode))))
+
+.PHONY: delivered-sdc delivered-sdc-selftest
+delivered-sdc: $(foreach level,object_labeler defect_labeler ccl_chip,$(addprefix delivered-sdc-$(level)-,func shift mbist))
+
+# A delivered file whose reference pin names another register must fail the
+# read-back, and so must one that still sources the helper.
+SDC_SELFTEST_LEVEL ?= object_labeler
+sdc_scratch := $(HANDOFF_BUILD)/sdc_selftest
+delivered-sdc-selftest: delivered-sdc-$(SDC_SELFTEST_LEVEL)-func
+	rm -rf $(sdc_scratch)
+	mkdir -p $(sdc_scratch)
+	other=$$(grep -m1 -oE 'sg13g2_sdfrbpq_1 +\\[^ ]+' $(call sdc_signoff,$(SDC_SELFTEST_LEVEL))/layout/final.v | sed 's/.*\\//'); \
+	sed -E "s|-reference_pin \[get_pins \{[^}]*\}\]|-reference_pin [get_pins {$$other/CLK}]|" \
+	  $(sdc_work)/$(SDC_SELFTEST_LEVEL)/func.sdc > $(sdc_scratch)/moved.sdc
+	! cmp -s $(sdc_work)/$(SDC_SELFTEST_LEVEL)/func.sdc $(sdc_scratch)/moved.sdc
+	cp $(sdc_work)/$(SDC_SELFTEST_LEVEL)/func.sdc.slack $(sdc_scratch)/moved.sdc.slack
+	if SDC_LEVEL=$(SDC_SELFTEST_LEVEL) SDC_SOURCE=flow/$(SDC_SELFTEST_LEVEL)/func.sdc \
+	     SDC_NETLIST=$(call sdc_signoff,$(SDC_SELFTEST_LEVEL))/layout/final.v \
+	     SDC_CORNERS="$(foreach corner,$(sdc_corners),$(call sdc_entry,$(corner),$(call sdc_libs_partition,$(corner)),$(SDC_SELFTEST_LEVEL)))" \
+	     SDC_OUT=$(sdc_scratch)/moved.sdc SDC_STEP=check sta -no_init -exit scripts/handoff/resolve_sdc.tcl \
+	     > $(sdc_scratch)/moved.log 2>&1; then \
+	  echo "FAIL delivered-sdc-selftest: the read-back passed a moved reference pin"; exit 1; fi
+	grep "^FAIL resolve_sdc .*worst slacks" $(sdc_scratch)/moved.log
+	{ echo "source /opt/signoff/sdc.tcl"; cat $(sdc_work)/$(SDC_SELFTEST_LEVEL)/func.sdc; } > $(sdc_scratch)/helper.sdc
+	cp $(sdc_work)/$(SDC_SELFTEST_LEVEL)/func.sdc.slack $(sdc_scratch)/helper.sdc.slack
+	if SDC_LEVEL=$(SDC_SELFTEST_LEVEL) SDC_SOURCE=flow/$(SDC_SELFTEST_LEVEL)/func.sdc \
+	     SDC_NETLIST=$(call sdc_signoff,$(SDC_SELFTEST_LEVEL))/layout/final.v \
+	     SDC_CORNERS="$(foreach corner,$(sdc_corners),$(call sdc_entry,$(corner),$(call sdc_libs_partition,$(corner)),$(SDC_SELFTEST_LEVEL)))" \
+	     SDC_OUT=$(sdc_scratch)/helper.sdc SDC_STEP=check sta -no_init -exit scripts/handoff/resolve_sdc.tcl \
+	     > $(sdc_scratch)/helper.log 2>&1; then \
+	  echo "FAIL delivered-sdc-selftest: the read-back passed a file that sources the helper"; exit 1; fi
+	grep "^FAIL resolve_sdc .*sources another file" $(sdc_scratch)/helper.log
+	@echo "PASS delivered_sdc_selftest: the read-back fails on a moved reference pin and on a sourced helper"
+
+# ============================================================================
+# Test clock mux arcs in func
+# ============================================================================
+# Which endpoints the disabled A1 to X arcs of func.sdc change, and through
+# which mux pin, on the top's signoff netlist and slow-corner parasitics.
+.PHONY: mux-arc-trace
+mux-arc-trace:
+	mkdir -p $(HANDOFF_BUILD)
+	rm -f $(HANDOFF_BUILD)/mux_arc_trace.tsv
+	TRACE_NETLIST=$(call exception_signoff,ccl_chip)/layout/final.v \
+	TRACE_SPEF=$(call exception_signoff,ccl_chip)/parasitics/slow_1p08V_125C.spef \
+	TRACE_LIBERTY="$(exception_liberty_ccl_chip)" TRACE_OUT=$(HANDOFF_BUILD)/mux_arc_trace.tsv \
+	  sta -no_init -no_splash -exit -threads 1 scripts/handoff/mux_arc_trace.tcl \
+	  > $(HANDOFF_BUILD)/mux_arc_trace.log 2>&1 || { tail -3 $(HANDOFF_BUILD)/mux_arc_trace.log; exit 1; }
+	grep "^PASS mux_arc_trace" $(HANDOFF_BUILD)/mux_arc_trace.log

@@ -21,7 +21,12 @@ RTL freeze: the RTL was frozen at commit 88a7617. Two changes followed, each for
 check. In commit d573e2d MISO leaves a rising-edge copy of its falling-edge register in test mode, since it missed its
 shift budget by 0.212 ns on top-19. In commit 46ca947 every SRAM wrapper holds MEN and BIST_MEN low in test mode,
 since the scan shift check with the kit's port rules failed on BIST_EN moving under selected macros while the chains
-shift. Cells from the flow's synthesis (flow-14, top-27): ccl_chip 19,068, object_labeler 11,939, defect_labeler
+shift. Two more came with the kit's 0.1.4 cell views. In commit b0bef1d the tree manager's close queues enable each
+entry's clock gate from the queue's count and the offered close alone, since top-27's worst path (+0.011 ns) ran from
+the defect queue's count through the pop decision into those gates. In commit a658b81 the labeler run queue's item
+clock gates open whenever the queue holds or is offered an item, and each item holds its value unless stored or
+shifted, since object_labeler's worst path at the tree (-0.48 ns before repair, 0.1.4 views) ran from the matcher
+through pop into those gates. Cells from the flow's synthesis (flow-14, top-27): ccl_chip 19,068, object_labeler 11,939, defect_labeler
 10,213 (used twice), 51,433 in all, with 12 SRAMs. The outline fixed at RTL freeze, now a goal of the locked limits:
 die 2,781 x 2,886 um (8,025,966 um2), core 2,060.64 x 2,162.16 um, aspect ratio 1.04:1, utilization 51.5%
 (`make target-utilization`, top-27).
