@@ -50,8 +50,8 @@ LEVEL_fast.lib
 LEVEL.v                      routed netlist                               the final stage
 LEVEL_CORNER.spef            parasitics at slow_1p08V_125C,               signoff's extraction in make signoff
                              typ_1p20V_25C and fast_1p32V_m40C
-func.sdc, shift.sdc,         constraints of the three modes               flow/LEVEL
-mbist.sdc
+func.sdc, shift.sdc,         constraints of the three modes, standing     flow/LEVEL, resolved by
+mbist.sdc                    alone                                        ``make delivered-sdc``
 ============================ ============================================ =============================================
 
 The chip's LEF and Liberty describe its functional mode, with clocks alone
@@ -81,11 +81,26 @@ level is missing or empty.
 2.2 Constraint files
 --------------------
 
-The SDC files are read from the repository's root. The chip's mbist.sdc
-sources flow/ccl_chip/func.sdc by that relative path, and every partition
-SDC sources the installed sign-off's /opt/signoff/sdc.tcl, which sets the
-port delays against the partition's mean clock arrival. A reader outside
-the repository needs both files.
+The committed SDC files are read from the repository's root. The chip's
+mbist.sdc sources flow/ccl_chip/func.sdc by that relative path, and every
+partition SDC sources the installed sign-off tool's clock arrival helper,
+which sets the port delays against the partition's mean clock arrival.
+The delivered files need neither. ``make delivered-sdc`` writes each one
+with the project files that it sources inlined, and with each partition's
+mean clock arrival replaced by the register clock pin that the helper
+chose on the routed netlist, with all three corners loaded so that one pin
+serves each of them (``-reference_pin``). The delivered files end with
+``set_propagated_clock [all_clocks]``.
+
+Each delivered file is then read alone in a fresh timing session on the
+routed netlist and its parasitics. Its worst setup and hold slack at each
+corner, over all paths, from the inputs and to the outputs, must equal
+those of the committed file, or the target fails. A partition is read with
+its three corners in one session, and the top one corner a session,
+because the latency of its generated clocks mixes corners in one session.
+``make delivered-sdc-selftest`` shows the read-back failing on a file whose
+reference pin names another register and on one that still sources the
+helper.
 
 ===========================================
 3. Rebuilding

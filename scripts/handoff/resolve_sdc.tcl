@@ -68,7 +68,11 @@ proc worst_slack {corner side args} {
   if {[llength $paths] == 0} {
     fail "no $side path at $corner $args"
   }
-  return [format %.6f [get_property [lindex $paths 0] slack]]
+  set worst [get_property [lindex $paths 0] slack]
+  foreach path $paths {
+    set worst [expr {min($worst, [get_property $path slack])}]
+  }
+  return [format %.6f $worst]
 }
 
 proc worst_slacks {} {
