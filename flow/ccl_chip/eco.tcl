@@ -100,6 +100,108 @@ if {"clock" in $::env(ECO_REPAIR)} {
   puts "eco: $far far clock sinks buffered"
 }
 
+# ---- Gated branches --------------------------------------------------------------
+
+# The tree step balances every clock gate's branch to the register tree on
+# placement estimates, which read the long wires of the gate tree up to
+# 0.7 ns slower than sign-off extracts them once routed. Gated registers then
+# capture up to 0.8 ns early (rel12a base: u_rule_evaluator's record clock,
+# -1.21 ns of setup). Here each branch's mean arrival is taken from
+# sign-off's parasitics against the register tree's, and a branch that is
+# early by the tolerance or more gets a chain of delay cells ahead of its
+# gate, from the gate clock step's nominal slow delays, approached from
+# below. A late branch is left as it is.
+proc branch_is_buffer {inst} {
+  set master [[$inst getMaster] getName]
+  return [expr {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]}]
+}
+
+proc branch_sinks {net} {
+  set sinks {}
+  set nets [list $net]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets current]
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[branch_is_buffer $inst]} {
+        set output [[$inst findITerm X] getNet]
+        if {$output ne "NULL"} {
+          lappend nets $output
+        }
+      } elseif {[[$iterm getMTerm] getName] eq "CLK" && [string match sg13g2_*df* [[$inst getMaster] getName]]} {
+        lappend sinks "[$inst getName]/CLK"
+      }
+    }
+  }
+  return $sinks
+}
+
+proc branch_mean {sinks} {
+  set total 0.0
+  foreach pin $sinks {
+    set total [expr {$total + [get_property [get_pins $pin] arrival_max_rise]}]
+  }
+  return [expr {$total / max(1, [llength $sinks])}]
+}
+
+if {"branches" in $::env(ECO_REPAIR)} {
+  set nominal {sg13g2_dlygate4sd3_1 0.85 sg13g2_dlygate4sd2_1 0.55 sg13g2_dlygate4sd1_1 0.35 sg13g2_buf_4 0.12}
+  set tolerance 0.10
+  set register_root [$block findInst clkbuf_regs_0_CLK]
+  if {$register_root eq "NULL"} {
+    error "eco: no register tree root clkbuf_regs_0_CLK"
+  }
+  sta::worst_slack_cmd max
+  set register_mean [branch_mean [branch_sinks [[$register_root findITerm X] getNet]]]
+  set plans {}
+  foreach inst [$block getInsts] {
+    if {![string match sg13g2_slgcp* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set sinks [branch_sinks [[$inst findITerm GCLK] getNet]]
+    if {[llength $sinks] == 0} {
+      continue
+    }
+    set left [expr {$register_mean - [branch_mean $sinks]}]
+    set chain {}
+    foreach {master delay} $nominal {
+      while {$left >= $tolerance && $delay <= $left + 0.05} {
+        lappend chain $master
+        set left [expr {$left - $delay}]
+      }
+    }
+    if {[llength $chain] > 0} {
+      lappend plans [list $inst $chain [expr {$register_mean - [branch_mean $sinks]}]]
+    }
+  }
+  set cells 0
+  foreach plan $plans {
+    lassign $plan inst chain early
+    set iterm [$inst findITerm CLK]
+    lassign [$inst getLocation] x y
+    foreach master $chain {
+      set name "eco_branch_delay_$cells"
+      set delayed [odb::dbNet_create $block "${name}_net"]
+      $delayed setSigType CLOCK
+      set input [$iterm getNet]
+      $iterm disconnect
+      $iterm connect $delayed
+      set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+      [$cell findITerm A] connect $input
+      [$cell findITerm X] connect $delayed
+      $cell setLocation $x $y
+      $cell setPlacementStatus PLACED
+      set iterm [$cell findITerm A]
+      incr cells
+    }
+    puts [format "eco: branch of %s %.3f ns early, %s ahead of its gate" [$inst getName] $early $chain]
+  }
+  puts [format "eco: register tree at %.3f ns, %d gated branches delayed with %d cells" $register_mean [llength $plans] $cells]
+}
+
 # ---- Band clock trim ---------------------------------------------------------------
 
 # The SRAM clock pins of each band must lead the mean of all the chip's
