@@ -82,7 +82,7 @@ $(eco_results)/6_final.gds: $(eco_stamp)
 	grep -h "^PASS clock_lead\|^FAIL clock_lead" $(eco_logs)/6_eco_lead.log
 	test -s $(eco_work)/lead/levels.tsv && test -s $(eco_work)/lead/macro_pins.tsv
 	ECO_PASS=func ECO_SOURCE=eco_source.odb ECO_SDC=$(CURDIR)/flow/$(CHIP)/flow.sdc \
-	  ECO_REPAIR="clock branches lead design upsize weak setup long hold diodes" ECO_SPEF="$(call eco_spef,$(eco_work)/source_parasitics)" \
+	  ECO_REPAIR="clock branches lead design upsize weak unhold setup long hold diodes" ECO_SPEF="$(call eco_spef,$(eco_work)/source_parasitics)" \
 	  ECO_LEAD=$(CURDIR)/$(eco_work)/lead ECO_LEAD_CENTRE=$(ECO_LEAD_CENTRE) ECO_LEAD_TOLERANCE=$(ECO_LEAD_TOLERANCE) \
 	  ECO_UPSIZE_SLACK=$(ECO_UPSIZE_SLACK) ECO_LONG_NET=$(ECO_LONG_NET) \
 	  ECO_TARGET=6_eco_func.odb ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \

@@ -501,6 +501,38 @@ if {"weak" in $::env(ECO_REPAIR)} {
   puts "eco: $weak_long weak drivers of long nets buffered"
 }
 
+# ---- Hold buffers on setup paths ---------------------------------------------
+
+# The flow repairs hold on its own estimates, and on the first 0.1.4 top it
+# left two dlygate4sd3_1 (1.4 ns at the slow corner) between u_defect's
+# close_line output and u_tree_manager, on a path that then missed setup by
+# 0.95 ns. The flow's hold buffers on every path that misses setup here are
+# taken out before the setup repair, and the hold repair below puts back
+# only what sign-off's parasitics call for, within the setup margin.
+if {"unhold" in $::env(ECO_REPAIR)} {
+  set unhold {}
+  foreach path [find_timing_paths -path_delay max -slack_max 0.0 -group_path_count 10000 -endpoint_path_count 1] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin is_port]} {
+        continue
+      }
+      set cell [get_cells -of_objects $pin]
+      set name [get_full_name $cell]
+      set master [get_property $cell ref_name]
+      if {[regexp {(^|/)hold[0-9]+$} $name]
+          && ([string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master])} {
+        dict set unhold $name 1
+      }
+    }
+  }
+  set names [dict keys $unhold]
+  if {[llength $names] > 0} {
+    remove_buffers {*}$names
+  }
+  puts "eco: [llength $names] hold buffers of the flow taken off paths that miss setup"
+}
+
 if {"setup" in $::env(ECO_REPAIR)} {
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap
 }
