@@ -41,7 +41,10 @@ module event_output
   logic [2*X_BITS-1:0]     storage [DEPTH];
   logic [POINTER_BITS-1:0] read_pointer;
   logic [POINTER_BITS-1:0] write_pointer;
-  logic [FILL_BITS-1:0]   count;
+  logic [FILL_BITS-1:0]    count;
+  logic                    can_push;
+  logic [FILL_BITS-1:0]    count_pushed;
+  logic [FILL_BITS-1:0]    count_kept;
   logic [X_BITS-1:0]       head_xmin;
   logic [X_BITS-1:0]       head_xmax;
 
@@ -90,6 +93,12 @@ module event_output
   assign push         = event_valid && !start_bypass && count != FILL_BITS'(DEPTH);
   assign lost         = event_valid && !start_bypass && count == FILL_BITS'(DEPTH);
 
+  // The count is formed both ways ahead of event_valid, which then selects
+  // one, so the late reject decision meets no adder on its way in.
+  assign can_push     = !(phase_edge && beat != BEAT_FIRST && count == '0) && count != FILL_BITS'(DEPTH);
+  assign count_pushed = count + FILL_BITS'(can_push) - FILL_BITS'(start_stored);
+  assign count_kept   = count - FILL_BITS'(start_stored);
+
   // Each slot has its own clock gate in place of an enable multiplexer on
   // every bit.
   for (genvar slot = 0; slot < DEPTH; slot++) begin : g_slot
@@ -122,7 +131,7 @@ module event_output
         read_pointer <= read_pointer + POINTER_BITS'(1);
       if (push)
         write_pointer <= write_pointer + POINTER_BITS'(1);
-      count              <= count + FILL_BITS'(push) - FILL_BITS'(start_stored);
+      count              <= event_valid ? count_pushed : count_kept;
       cnt_events_dropped <= lost;
     end
   end
