@@ -526,11 +526,25 @@ if {"unhold" in $::env(ECO_REPAIR)} {
       }
     }
   }
-  set names [dict keys $unhold]
-  if {[llength $names] > 0} {
-    remove_buffers {*}$names
+  # The buffers are bypassed by moving their loads to their input nets, as
+  # remove_buffers stops inside the incremental global route (GRT-0703,
+  # top-30). The empty cells and nets go once that route has ended.
+  set ::unheld {}
+  foreach name [dict keys $unhold] {
+    set inst [$block findInst $name]
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm X] getNet]
+    foreach iterm [$output getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm disconnect
+        $iterm connect $input
+      }
+    }
+    [$inst findITerm A] disconnect
+    [$inst findITerm X] disconnect
+    lappend ::unheld [list $name [$output getName]]
   }
-  puts "eco: [llength $names] hold buffers of the flow taken off paths that miss setup"
+  puts "eco: [llength $::unheld] hold buffers of the flow taken off paths that miss setup"
 }
 
 if {"setup" in $::env(ECO_REPAIR)} {
@@ -737,6 +751,14 @@ foreach net [$block getNets] {
 }
 puts "eco: $changed nets to route again"
 global_route -end_incremental
+
+if {[info exists ::unheld]} {
+  foreach pair $::unheld {
+    lassign $pair name net
+    odb::dbInst_destroy [$block findInst $name]
+    odb::dbNet_destroy [$block findNet $net]
+  }
+}
 
 puts "eco: after repair, estimated"
 report_worst_slack -max
