@@ -79,7 +79,7 @@ $(eco_results)/6_final.gds: $(eco_stamp)
 	LEAD_SPEF="$(eco_work)/source_parasitics/parasitics/slow_1p08V_125C.spef $(eco_band_spef)" \
 	LEAD_SDC=flow/$(CHIP)/func.sdc LEAD_LIBERTY="$(eco_lead_liberty)" LEAD_CLOCK=CLK LEAD_RANGE_NS="0.9 1.1" \
 	LEAD_WORK=$(eco_work)/lead sta -no_init -exit scripts/targets/clock_lead.tcl > $(eco_logs)/6_eco_lead.log 2>&1 || true
-	grep -h "^PASS clock_lead\|^FAIL clock_lead" $(eco_logs)/6_eco_lead.log
+	grep -h "^PASS clock_lead\|^FAIL clock_lead" $(eco_logs)/6_eco_lead.log | sed 's/^/eco: source /'
 	test -s $(eco_work)/lead/levels.tsv && test -s $(eco_work)/lead/macro_pins.tsv
 	ECO_PASS=func ECO_SOURCE=eco_source.odb ECO_SDC=$(CURDIR)/flow/$(CHIP)/flow.sdc \
 	  ECO_REPAIR="clock branches lead design upsize weak unhold setup long hold diodes" ECO_SPEF="$(call eco_spef,$(eco_work)/source_parasitics)" \
