@@ -311,7 +311,7 @@ handoff-files-$(1): $(2) $(addprefix delivered-sdc-$(1)-,func shift mbist)
 	  test -s $$$$spef || { echo "handoff: $$$$spef is missing, run make signoff-$(1)"; exit 1; }; \
 	  cp $$$$spef $(HANDOFF)/$(1)/$(1)_$$$$corner.spef; \
 	done
-	for mode in func shift mbist; do cp $(sdc_work)/$(1)/$$$$mode.sdc $(HANDOFF)/$(1)/$$$$mode.sdc; done
+	for mode in func shift mbist; do cp $$(sdc_work)/$(1)/$$$$mode.sdc $(HANDOFF)/$(1)/$$$$mode.sdc; done
 endef
 
 $(foreach level,$(PARTITIONS),$(eval $(call handoff_rules,$(level),$(level)-views,$(call results,$(level))/6_final.gds,$(call results,$(level)))))
