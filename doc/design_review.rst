@@ -125,10 +125,10 @@ IM-5  Six timing exceptions have no proof or        medium None in this release.
       held low, the disabled test clock mux arcs,
       SCK low at a CSN or RSTN change, and the IRQ
       bound.
-IM-6  The partitions' delivered SDC files source    low    None in this release. Stated in the        none
-      the sign-off tool's clock arrival helper by          hand-off notes.
-      its installed path, so they do not stand
-      alone outside this machine.
+IM-6  The partitions' delivered SDC files source    low    make delivered-sdc resolves the helper's   make delivered-sdc
+      the sign-off tool's clock arrival helper by          reference pin on the routed netlist,       and its selftest
+      its installed path, so they do not stand             inlines sourced files and reads each file
+      alone outside this machine.                          back alone against the committed slacks.
 IM-7  The chip's hand-off views had no typical      low    The top's typical library list holds the   make manifest
       Liberty file.                                        partitions' typical views, and make
                                                            handoff writes all three corners.
@@ -137,4 +137,28 @@ IM-8  The ECO's fixed band clock trim (a buf_1      medium The ECO trims each ba
       top-21) delayed u_object on the rebuilt tree,        centring each band's SRAM clock leads      ccl_chip
       whose SRAM pins then led the chip's register         against the chip's register mean.
       mean by 0.793 ns (top-26, 0.9 required).
+IM-9  Every level was timed with the platform's     high   Every flow stage, view, own check and      signoff corners (lib),
+      standard cell Liberty 0.1.3, while the kit           signoff corner reads the kit's views.      release 1.2 run
+      carries 0.1.4 with about 3% more cell delay
+      at the slow corner (flat -0.056 ns, top-23).
+IM-10 A clock gate enable formed through the pop    medium Queue entries and run queue items load     signoff slack,
+      decision: the tree manager's close queues            from the count and the offered input, and  release 1.2 run
+      (+0.011 ns, top-27) and the labeler run              hold their value otherwise, so the gate
+      queue (-0.48 ns at the tree, flow-15).               enables come from registers and ports.
+IM-11 object_labeler's FOLD search fed one          medium Each item's line is compared beside the    signoff slack on
+      selected item's line into a subtract and             search and the result selected.            object_labeler
+      compare ahead of the run buffer's A_MEN
+      (-0.077 ns, flow-15).
+IM-12 The tree step balances gated clock branches   high   The ECO measures each branch on sign-off's signoff slack on
+      on placement estimates, which read the gate          parasitics and puts delay cells ahead of   ccl_chip
+      tree's long wires up to 0.7 ns slow. Gated           every gate 0.10 ns or more early.
+      registers captured up to 0.77 ns early once
+      extracted (-1.21 ns setup, top-28).
+IM-13 The flow's hold buffers on partition output   medium The ECO removes the flow's hold buffers on signoff slack on
+      paths (1.4 ns from u_defect into                     setup-failing paths before its setup       ccl_chip
+      u_tree_manager) made them miss setup by              repair, and its hold repair on sign-off's
+      0.95 ns (top-29 base).                               parasitics puts back what hold needs.
+IM-14 The event queue's count took event_valid      medium Both next counts are formed ahead and      signoff slack on
+      through its adder (-0.364 ns after the ECO,          event_valid selects one.                   ccl_chip
+      top-29).
 ===== ============================================= ====== ========================================== ======================
