@@ -200,8 +200,9 @@ def cell_types(liberty):
         elif "latch" in cell:
             state = cell["latch"]
             clear = f"!({state['clear']})" if state["clear"] else "1"
-            # The enable pin carries a clock pulse, so its polarity drops out.
-            enable = tokens(state["enable"])[0]
+            # The enable pin carries a clock pulse, so its polarity drops out,
+            # whether written as GATE_N' (cells 0.1.3) or !GATE_N (0.1.4).
+            enable = next(token for token in tokens(state["enable"]) if re.match(r"[A-Za-z_]", token))
             expression = f"{clear} * (({enable} * ({state['data_in']})) + (!{enable} * IQ))"
             types[name] = {"kind": "latch", "inputs": inputs + ["IQ"], "output": outputs[0],
                            "program": compile_tree(parse(expression), inputs + ["IQ"]), "clocks": [enable]}
