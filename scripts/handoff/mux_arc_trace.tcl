@@ -32,6 +32,8 @@ set ::clock_tree_built 1
 source flow/ccl_chip/func.sdc
 set_propagated_clock [all_clocks]
 set_operating_conditions -analysis_type on_chip_variation
+sta::set_recovery_removal_checks_enabled 1
+sta::set_gated_clk_checks_enabled 1
 
 set muxes {u_pclk_mux.u_mux u_sck_mux.u_mux}
 set handle [open $::env(TRACE_OUT) w]
@@ -61,9 +63,8 @@ proc endpoint_slacks {} {
 }
 
 set with_cut [endpoint_slacks]
-foreach mux $muxes {
-  unset_disable_timing -from A1 -to X [get_cells $mux]
-}
+unset_disable_timing -from A1 -to X [get_cells $muxes]
+report_disabled_edges
 set without_cut [endpoint_slacks]
 
 set changed {}
