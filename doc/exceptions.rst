@@ -127,41 +127,41 @@ not part of the delivered constraints and are not counted here.
 
 .. Counts of ccl_chip from here on are written by make exception-table.
 
-The counts of ccl_chip come from the top-27 netlist (final.v, SHA-256 d5dfc463e30a) and its
+The counts of ccl_chip come from the top-30 netlist (final.v, SHA-256 8fc9ad3f7db5) and its
 slow-corner parasitics. They are listed below.
 
 ================= =================== =========== ======= ======= ===== ====
 SDC line          Command             Modes       Matched Changed Setup Hold
 ================= =================== =========== ======= ======= ===== ====
-func.sdc line 35  set_case_analysis   func, mbist -       1217    1216  1
-func.sdc line 38  set_case_analysis   func, mbist -       3680    2295  1676
-func.sdc line 42  set_disable_timing  func, mbist -       11      11    0
+func.sdc line 35  set_case_analysis   func, mbist -       1210    1209  1
+func.sdc line 38  set_case_analysis   func, mbist -       3588    2053  1849
+func.sdc line 42  set_disable_timing  func, mbist -       8       5     3
 func.sdc line 86  set_multicycle_path func, mbist 13      13      0     13
-func.sdc line 92  set_max_delay       func, mbist 71      69      69    0
+func.sdc line 92  set_max_delay       func, mbist 71      67      67    0
 func.sdc line 94  set_false_path      func, mbist 71      0       0     0
 func.sdc line 97  set_max_delay       func, mbist 1       1       1     0
 func.sdc line 99  set_false_path      func, mbist 1       0       0     0
-func.sdc line 103 set_max_delay       func, mbist 14      14      14    0
-func.sdc line 105 set_false_path      func, mbist 14      0       0     0
+func.sdc line 103 set_max_delay       func, mbist 16      16      16    0
+func.sdc line 105 set_false_path      func, mbist 16      0       0     0
 func.sdc line 113 set_max_delay       func, mbist 99      8       8     0
-func.sdc line 115 set_false_path      func, mbist 99      85      0     85
+func.sdc line 115 set_false_path      func, mbist 99      92      0     92
 func.sdc line 119 set_max_delay       func, mbist 9       9       9     0
 func.sdc line 121 set_false_path      func, mbist 9       9       0     9
 func.sdc line 125 set_max_delay       func, mbist 23      23      23    0
 func.sdc line 127 set_false_path      func, mbist 23      23      0     23
 func.sdc line 131 set_max_delay       func, mbist 18      18      18    0
 func.sdc line 133 set_false_path      func, mbist 18      2       0     2
-shift.sdc line 23 set_case_analysis   shift       -       1233    1     1232
-shift.sdc line 55 set_max_delay       shift       1288    1288    1288  0
-shift.sdc line 57 set_false_path      shift       1288    0       0     0
+shift.sdc line 23 set_case_analysis   shift       -       1232    1     1231
+shift.sdc line 55 set_max_delay       shift       1281    1281    1281  0
+shift.sdc line 57 set_false_path      shift       1281    0       0     0
 shift.sdc line 60 set_max_delay       shift       1       1       1     0
 shift.sdc line 62 set_false_path      shift       1       0       0     0
 ================= =================== =========== ======= ======= ===== ====
 
-Over the three modes 29,708 endpoints are timed for setup, and signoff's run reports 29,708. The
-path exceptions match 3,544 endpoints, counted once for each exception and mode, and signoff's run
-reports 3,544 excepted endpoints. Summed in the same way, the exceptions of every kind change the
-worst slack of 12,886 endpoints.
+Over the three modes 29,699 endpoints are timed for setup, and signoff's run reports 29,699. The
+path exceptions match 3,538 endpoints, counted once for each exception and mode, and signoff's run
+reports 3,538 excepted endpoints. Summed in the same way, the exceptions of every kind change the
+worst slack of 12,688 endpoints.
 
 .. End of the counts of ccl_chip.
 
@@ -201,43 +201,43 @@ shift.sdc line 19 shift  ``set_case_analysis 1``          Test mode is high whil
 
 .. Counts of object_labeler from here on are written by make exception-table.
 
-The counts of object_labeler come from the flow-14 netlist (final.v, SHA-256 0608018250f1) and its
+The counts of object_labeler come from the flow-16 netlist (final.v, SHA-256 693bbb2324ac) and its
 slow-corner parasitics. They are listed below.
 
 ================= ================= ===== ======= ======= ===== ====
 SDC line          Command           Modes Matched Changed Setup Hold
 ================= ================= ===== ======= ======= ===== ====
-func.sdc line 19  set_case_analysis func  -       4693    4493  2641
+func.sdc line 19  set_case_analysis func  -       4671    4500  2539
 shift.sdc line 19 set_case_analysis shift -       669     669   669
-mbist.sdc line 19 set_case_analysis mbist -       4416    4222  2560
+mbist.sdc line 19 set_case_analysis mbist -       4390    4229  2436
 mbist.sdc line 20 set_case_analysis mbist -       320     320   312
 ================= ================= ===== ======= ======= ===== ====
 
-Over the three modes 24,267 endpoints are timed for setup, and signoff's run reports 24,267. The
+Over the three modes 23,307 endpoints are timed for setup, and signoff's run reports 23,307. The
 path exceptions match 0 endpoints, counted once for each exception and mode, and signoff's run
 reports 0 excepted endpoints. Summed in the same way, the exceptions of every kind change the worst
-slack of 10,098 endpoints.
+slack of 10,050 endpoints.
 
 .. End of the counts of object_labeler.
 
 .. Counts of defect_labeler from here on are written by make exception-table.
 
-The counts of defect_labeler come from the flow-14 netlist (final.v, SHA-256 0ee991999918) and its
+The counts of defect_labeler come from the flow-16 netlist (final.v, SHA-256 c83ad43abf2a) and its
 slow-corner parasitics. They are listed below.
 
 ================= ================= ===== ======= ======= ===== ====
 SDC line          Command           Modes Matched Changed Setup Hold
 ================= ================= ===== ======= ======= ===== ====
-func.sdc line 19  set_case_analysis func  -       4351    4139  2319
+func.sdc line 19  set_case_analysis func  -       4364    4193  2297
 shift.sdc line 19 set_case_analysis shift -       661     661   661
-mbist.sdc line 19 set_case_analysis mbist -       4173    4042  2194
+mbist.sdc line 19 set_case_analysis mbist -       4098    3938  2220
 mbist.sdc line 20 set_case_analysis mbist -       314     314   306
 ================= ================= ===== ======= ======= ===== ====
 
 Over the three modes 20,994 endpoints are timed for setup, and signoff's run reports 20,994. The
 path exceptions match 0 endpoints, counted once for each exception and mode, and signoff's run
 reports 0 excepted endpoints. Summed in the same way, the exceptions of every kind change the worst
-slack of 9,499 endpoints.
+slack of 9,437 endpoints.
 
 .. End of the counts of defect_labeler.
 
@@ -268,8 +268,8 @@ putting it back. Two counts are kept for each exception.
 The totals add the counts of every exception and mode, so an endpoint is
 counted once for a bound, once more for its hold false path, and again in
 ``mbist`` for every line of ``func.sdc``. That is how signoff's figure
-excepted_endpoints adds up, and the top's matched total equals it (3,544 of
-29,708 on top-27 and top-26, 3,538 of 29,705 on top-25). The distinct endpoints under an exception are far fewer.
+excepted_endpoints adds up, and the top's matched total equals it (3,538 of
+29,699 on top-30, 3,544 of 29,708 on top-27 and top-26, 3,538 of 29,705 on top-25). The distinct endpoints under an exception are far fewer.
 Only the slow corner is counted.
 
 ===========================================
@@ -283,8 +283,11 @@ Exception                          Observation
 ================================== ============================================================
 ``func.sdc`` line 42               Taking out the disabled mux arcs changed no endpoint on top-25,
                                    because TEST_MODE at 0 already blocks the A1 arc in OpenSTA,
-                                   16 endpoints (13 setup, 3 hold) on top-26 and 11 (all setup)
-                                   on top-27. The cause of the difference was not traced.
+                                   16 endpoints (13 setup, 3 hold) on top-26, 11 (all setup)
+                                   on top-27 and 8 (5 setup, 3 hold) on top-30. On top-30 the
+                                   timer lists both A1 arcs as disabled by the constant S=0 once
+                                   the line is out, and ``make mux-arc-trace`` finds no endpoint
+                                   that moves. Why this table counts 8 was not found.
 ``func.sdc`` lines 94, 99, 105 and RSTN, IRQ and SCAN_IN have no clocked port delay, so the
 ``shift.sdc`` lines 57, 62         timer has no hold check on their paths with or without the
                                    false path. They still count in signoff's total.

@@ -2,41 +2,41 @@ name,figure,value
 ccl_chip,bench_bist_cycles,10365
 ccl_chip,bench_close_latency,24
 ccl_chip,bench_line_cycles,2100
-ccl_chip,cell_area_um2,523090
+ccl_chip,cell_area_um2,541838
 ccl_chip,core_area_um2,4.45543e+06
 ccl_chip,die_area_um2,8.02597e+06
-ccl_chip,excepted_endpoints,3544
+ccl_chip,excepted_endpoints,3538
 ccl_chip,exceptions,23
-ccl_chip,hold_slack_ns,0.087206
+ccl_chip,hold_slack_ns,0.103167
 ccl_chip,max_delays_ns,17.3915
 ccl_chip,multicycles,1
 ccl_chip,period_ns,8.6955
-ccl_chip,power_mw,73.5116
-ccl_chip,setup_slack_ns,0.010895
-ccl_chip,synth_cells,19068
-ccl_chip,timed_endpoints,29708
-ccl_chip,wire_length_um,1.55054e+06
-defect_labeler,cell_area_um2,237960
+ccl_chip,power_mw,75.6636
+ccl_chip,setup_slack_ns,-0.747152
+ccl_chip,synth_cells,19190
+ccl_chip,timed_endpoints,29699
+ccl_chip,wire_length_um,1.64448e+06
+defect_labeler,cell_area_um2,241001
 defect_labeler,core_area_um2,872915
 defect_labeler,die_area_um2,872915
 defect_labeler,excepted_endpoints,0
 defect_labeler,exceptions,4
-defect_labeler,hold_slack_ns,0.058818
+defect_labeler,hold_slack_ns,0.045192
 defect_labeler,period_ns,8.696
-defect_labeler,power_mw,13.5014
-defect_labeler,setup_slack_ns,0.440656
-defect_labeler,synth_cells,10213
+defect_labeler,power_mw,14.7246
+defect_labeler,setup_slack_ns,0.142227
+defect_labeler,synth_cells,10533
 defect_labeler,timed_endpoints,20994
-defect_labeler,wire_length_um,690274
-object_labeler,cell_area_um2,278556
+defect_labeler,wire_length_um,696950
+object_labeler,cell_area_um2,264589
 object_labeler,core_area_um2,872915
 object_labeler,die_area_um2,872915
 object_labeler,excepted_endpoints,0
 object_labeler,exceptions,4
-object_labeler,hold_slack_ns,0.04388
+object_labeler,hold_slack_ns,0.027043
 object_labeler,period_ns,8.696
-object_labeler,power_mw,18.1744
-object_labeler,setup_slack_ns,0.079624
-object_labeler,synth_cells,11939
-object_labeler,timed_endpoints,24267
-object_labeler,wire_length_um,861376
+object_labeler,power_mw,17.6532
+object_labeler,setup_slack_ns,0.049106
+object_labeler,synth_cells,11770
+object_labeler,timed_endpoints,23307
+object_labeler,wire_length_um,805945

@@ -55,7 +55,7 @@ pad-list-selftest:
 # ============================================================================
 # Each level's routed netlist and slow-corner parasitics come from its
 # signoff run. EXCEPTION_RUNS names those runs in the document.
-EXCEPTION_RUNS ?= ccl_chip=top-27 object_labeler=flow-14 defect_labeler=flow-14
+EXCEPTION_RUNS ?= ccl_chip=top-30 object_labeler=flow-16 defect_labeler=flow-16
 
 exception_levels := ccl_chip object_labeler defect_labeler
 exception_modes  := func shift mbist
