@@ -22,10 +22,12 @@ placed once (``u_object``) and ``defect_labeler`` twice (``u_defect`` and
 ``u_severe``). The die is 2,781 x 2,886 um with a core of
 2,060.64 x 2,162.16 um, in a 64-lead QFN with 55 pads.
 
-The chip is not signed off. The figures in these notes come from release 1.1,
-one ``make signoff THREADS=7`` on an empty build folder at commit e221637
-that built the partitions as run flow-14 and the top as run top-27
-(runs/chip_release_1_1.rst), and each figure names the run that gave it.
+The chip is not signed off. The verdicts and timing below come from the
+release 1.2 run, which built the partitions as run flow-16 and the top as
+run top-30 with the kit's 0.1.4 cell views (runs/chip_release_1_2.rst). The
+other results (section 4.3) are those of release 1.1 (run flow-14 and
+top-27, runs/chip_release_1_1.rst, 0.1.3 views) where their row names that
+run. Each figure names the run that gave it.
 
 ===========================================
 2. Deliverables
@@ -187,14 +189,15 @@ The verdict of each level is listed below.
 ================ ============== ========================================================= ==========
 Level            Verdict        Open                                                      Run
 ================ ============== ========================================================= ==========
-object_labeler   SIGNOFF PASS   none, also at the release bars                            flow-14
-defect_labeler   SIGNOFF OPEN   mutants, 24 of 30 caught against 26 needed                flow-14
-ccl_chip         SIGNOFF OPEN   routing top_layer (a tool row) and levels                 top-27
-                                (defect_labeler's verdict), 27 checks passed
+object_labeler   SIGNOFF PASS   none, also at the release bars                            flow-16
+defect_labeler   SIGNOFF OPEN   mutants, 25 of 30 caught against 26 needed                flow-16
+ccl_chip         SIGNOFF FAIL   slack (setup, func and mbist) and clocks (one lockup      top-30
+                                latch's clock slew); open: routing top_layer (a tool
+                                row) and levels (defect_labeler's verdict)
 ================ ============== ========================================================= ==========
 
-All 18 of the project's own checks pass on the release build, the chip's
-SRAM clock lead among them (section 4.2).
+17 of the project's 18 own checks pass on the release build. Flat timing
+fails with the top's setup miss.
 
 4.2 Timing
 ----------
@@ -206,24 +209,24 @@ listed below per level and mode.
 ================ =============== ================ =============== ==========
 Level            Mode            Setup (ns)       Hold (ns)       Run
 ================ =============== ================ =============== ==========
-object_labeler   func, mbist,    +0.080           +0.044          flow-14
-                 shift (worst)
-defect_labeler   func, mbist,    +0.441           +0.059          flow-14
-                 shift (worst)
-ccl_chip         func            +0.011           +0.100          top-27
-ccl_chip         mbist           +0.011           +0.100          top-27
-ccl_chip         shift           +2.000           +0.087 (slow)   top-27
-flat, all levels func, shift,    +0.011           +0.049          top-27,
+object_labeler   func            +0.049           +0.027          flow-16
+object_labeler   mbist           +0.291           +0.027          flow-16
+defect_labeler   func            +0.142           +0.045          flow-16
+defect_labeler   mbist           +0.540           +0.045          flow-16
+ccl_chip         func            -0.747           +0.104          top-30
+ccl_chip         mbist           -0.747           +0.104          top-30
+ccl_chip         shift           +1.933           +0.103          top-30
+flat, all levels func, shift,    -0.747           +0.040          top-30,
 (own check)      mbist                                            own check
 ================ =============== ================ =============== ==========
 
 The mbist mode of the top reads the functional constraints, so it gives the
-functional figures. The top's worst setup path runs from the defect queue
-count of ``u_tree_manager`` into the clock gates of its first entries. The
-SRAM clock pins lead the registers of their own level by 0.993 to 1.069 ns,
-and the chip's register mean by 0.949 to 1.049 ns (0.9 to 1.1 ns required,
-top-27). The top's ECO trims the bands' clocks to that end (runs/chip_release_1_1.rst,
-section 2).
+functional figures. The top's worst setup path runs from the record
+registers of ``u_rule_evaluator`` through the reject decision into the pad
+registers of ``u_event_output`` (runs/chip_release_1_2.rst, section 5).
+The SRAM clock pins lead the registers of their own level by 1.011 to
+1.057 ns, and the chip's register mean by 1.015 to 1.091 ns (0.9 to 1.1 ns
+required, top-30).
 
 4.3 Other results
 -----------------
@@ -504,11 +507,12 @@ Top extra rule decks         Not run at the top. On top-21 they marked 925 minim
                              extra rules. The 663 markers of the recommended pad rule, where bond
                              pads meet their I/O cells, lie inside the kit's cells and are not
                              counted.
-Standard cell views          The flow, signoff and the own checks read the platform's Liberty,       top-23
-                             revision 0.1.3. The kit's 0.1.4 reads about 3% more cell delay at the
-                             slow corner, and flat setup against it was -0.056 ns on top-23. The
-                             top's 0.011 ns of setup slack on top-27 does not cover it. Nothing has
-                             been closed against 0.1.4.
+Standard cell views          Every level, its views and its sign-off are made with the kit's         top-30,
+                             standard cell views, revision 0.1.4 (flow/lib/kit.mk). Release 1.1      flow-16
+                             (top-27, flow-14) was made with the flow platform's 0.1.3.
+Top setup                    -0.747 ns in func and mbist at the slow corner (top-30), from           top-30
+                             u_rule_evaluator's record registers through the reject decision
+                             into u_event_output's pad registers. The top is not signed off.
 Antenna ratios               signoff's antenna check passes, but the band LEF has no gate areas.     top-27,
                              The kit's deck with diodes counted only from the layer that joins       flow-14
                              them marks no gate shape over 220 at any level, and 4 in
@@ -526,7 +530,6 @@ Parasitic corners            The kit's extraction rules are nominal only. signof
 Stuck-at coverage            86.36% test coverage with the capture patterns alone, against the usual top-27
                              95%. The credit for faults that only the chain flush shows is an
                              estimate.
-Timing exceptions            Six exceptions have no proof or testbench assertion (doc/exceptions.rst top-27
-                             section 6), and the partitions' SDC files source the sign-off tool's
-                             clock arrival helper by its installed path.
+Timing exceptions            Six exceptions have no proof or testbench assertion (doc/exceptions.rst top-30
+                             section 6).
 ============================ ======================================================================= ===============

@@ -41,6 +41,9 @@ flow-13      object_labeler sign-off      rebuilt   n/a       n/a       0       
 flow-13      defect_labeler sign-off      rebuilt   n/a       n/a       0        0     n/a            chip_signoff.rst
 flow-14      object_labeler sign-off      +0.080    0.00      +0.044    0        0     278,556 (64%)  chip_release.rst
 flow-14      defect_labeler sign-off      +0.441    0.00      +0.059    0        0     237,960 (55%)  chip_release.rst
+flow-15      object_labeler sign-off      -0.077    -0.106    +0.041    0        n/r   n/r            chip_release_1_2.rst
+flow-16      object_labeler sign-off      +0.049    0.00      +0.027    0        0     264,589 (61%)  chip_release_1_2.rst
+flow-16      defect_labeler sign-off      +0.142    0.00      +0.045    0        0     241,001 (56%)  chip_release_1_2.rst
 ============ ============== ============= ========= ========= ========= ======== ===== ============== =========================
 
 The runs of the chip top are listed below. WNS and TNS are at the slow
@@ -71,6 +74,9 @@ top-24       ccl_chip       sign-off      -0.053    -0.072    +0.110    0       
 top-25       ccl_chip       sign-off      +0.175    0.00      +0.109    0         0     524,968        chip_top25.rst
 top-26       ccl_chip       sign-off      +0.012    0.00      +0.098    0         0     523,168        chip_release.rst
 top-27       ccl_chip       sign-off      +0.011    0.00      +0.087    0         0     523,090        chip_release_1_1.rst
+top-28       ccl_chip       routed base   -1.208    -16.29    -1.188    0         n/r   n/r            chip_release_1_2.rst
+top-29       ccl_chip       ECO estimate  -0.364    -12.4     n/r       n/r       n/r   n/r            chip_release_1_2.rst
+top-30       ccl_chip       sign-off      -0.747    -10.31    +0.103    0         0     541,838        chip_release_1_2.rst
 ============ ============== ============= ========= ========= ========= ========= ===== ============== =========================
 
 The hand-off reports of release 1.1's run (top-27) are kept in runs/release,

@@ -8,66 +8,73 @@ leaves the east pads as a two-beat event with its x-extent. A mode 0 SPI port se
 and runs a March C- memory BIST over all twelve two-port SRAMs. The chip has three levels: the top `ccl_chip` with the
 pad ring, and the hardened labeler partitions `object_labeler` (u_object) and `defect_labeler` (u_defect, u_severe).
 
-The chip is not signed off. Release 1.1 (section below) is every level rebuilt from an empty build folder by
-`make signoff THREADS=7` on commit e221637 in 2 hours 48 minutes: flow-14 for the partitions (again, with the same figures), top-27
-for the top, with its scripted ECO on the routed database and its seal ring and fill. object_labeler signs off
-(SIGNOFF PASS, also with `--release`). defect_labeler ends SIGNOFF OPEN with mutant coverage the only miss. The top
-ends SIGNOFF OPEN on defect_labeler's verdict and on one check that cannot serve a pad-ring chip (routing top_layer).
-All 18 of the project's own checks pass. The ECO now trims each band's clock from flat timing of the routed top, which brought the chip-wide SRAM
-clock lead of u_object from 0.793 ns (release 1.0, top-26) to 1.003 ns. Details are in `signoff/pending` and
-runs/chip_release_1_1.rst.
+The chip is not signed off. Release 1.2 (section below) re-closes the levels on the kit's own standard cell views
+(revision 0.1.4), which every flow stage, the ECO, the partition views, the own checks and signoff now read in place
+of the flow platform's 0.1.3 copy. Its run built flow-16 for the partitions and top-30 for the top from an empty build
+folder, as runs/chip_release_1_2.rst tells step by step. The run was stopped and resumed on later commits, so
+it is not one `make signoff` on one commit. object_labeler signs off (SIGNOFF PASS, also with `--release`), with
++0.049 ns of setup slack. defect_labeler ends SIGNOFF OPEN with mutant coverage its only miss, with +0.142 ns of setup
+slack. The top fails. Its setup slack is -0.747 ns in func and mbist, on the path from u_rule_evaluator's record
+registers through the reject decision into u_event_output's pad registers. One lockup latch's clock pin also reads
+230 ps of slew at the typical corner. Hold is positive in every mode at every level. 17 of the project's 18 own
+checks pass, and flat timing misses with the top. Release 1.1 (commit e221637, top-27 and flow-14) remains the last
+release with positive setup slack at every level, measured with the 0.1.3 views.
 
 RTL freeze: the RTL was frozen at commit 88a7617. Two changes followed, each for a reason from a report or a failing
 check. In commit d573e2d MISO leaves a rising-edge copy of its falling-edge register in test mode, since it missed its
 shift budget by 0.212 ns on top-19. In commit 46ca947 every SRAM wrapper holds MEN and BIST_MEN low in test mode,
 since the scan shift check with the kit's port rules failed on BIST_EN moving under selected macros while the chains
-shift. Two more came with the kit's 0.1.4 cell views. In commit b0bef1d the tree manager's close queues enable each
+shift. Four more came with the kit's 0.1.4 cell views. In commit b0bef1d the tree manager's close queues enable each
 entry's clock gate from the queue's count and the offered close alone, since top-27's worst path (+0.011 ns) ran from
 the defect queue's count through the pop decision into those gates. In commit a658b81 the labeler run queue's item
 clock gates open whenever the queue holds or is offered an item, and each item holds its value unless stored or
 shifted, since object_labeler's worst path at the tree (-0.48 ns before repair, 0.1.4 views) ran from the matcher
-through pop into those gates. Cells from the flow's synthesis (flow-14, top-27): ccl_chip 19,068, object_labeler 11,939, defect_labeler
-10,213 (used twice), 51,433 in all, with 12 SRAMs. The outline fixed at RTL freeze, now a goal of the locked limits:
+through pop into those gates. In commit da1e249 object_labeler's tree channel compares every item's line with the
+finished line beside its FOLD search, since flow-15 missed setup by 0.077 ns from head_ptr through the search and
+one compare into the run buffer's A_MEN. In commit 34c02fa the event queue's count is selected by event_valid,
+since top-29's ECO left -0.364 ns at u_event_output/count[5] through the count's adder. Cells from the flow's synthesis (flow-16, top-30): ccl_chip 19,190, object_labeler 11,770, defect_labeler
+10,533 (used twice), 52,026 in all, with 12 SRAMs. The outline fixed at RTL freeze, now a goal of the locked limits:
 die 2,781 x 2,886 um (8,025,966 um2), core 2,060.64 x 2,162.16 um, aspect ratio 1.04:1, utilization 51.5%
-(`make target-utilization`, top-27).
+(`make target-utilization`, top-30).
 
-![ccl_chip routed (top-27)](doc/images/ccl_chip.png)
+![ccl_chip routed (top-30)](doc/images/ccl_chip.png)
 
 ## Targets and results
 
-The targets of the specification are listed below against the measured figures of the release run (flow-14 and
-top-27, make signoff on commit e221637, see runs/chip_release_1_1.rst). Bench figures are signoff's bench check in that
-run.
+The targets of the specification are listed below against the measured figures of the release 1.2 run (flow-16 and
+top-30, see runs/chip_release_1_2.rst, with the kit's 0.1.4 cell views). Bench figures are signoff's bench check in
+that run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, slow corner (1.08 V, 125 C) | 115 MHz (8.696 ns) in every mode | routed and extracted setup slack: object_labeler +0.080 ns, defect_labeler +0.441 ns (func), ccl_chip +0.011 ns in func and mbist and +2.000 ns in shift; flat across the hierarchy +0.011 ns (own check) | flow-14, top-27 |
-| Hold, fast corner | no violation | object_labeler +0.044 ns, defect_labeler +0.059 ns; ccl_chip +0.100 ns in func and mbist, +0.087 ns in shift (slow corner); flat +0.049 ns (own check) | flow-14, top-27 |
-| Throughput | at most 2,100 CLK cycles per line | 2,100 with no loss counter moved | top-27, bench test=workload |
-| Close latency | at most 24 CLK cycles | 24, with the worst case of 18 objects closing at x = 2047 in the bench | top-27, bench test=latency |
-| Memory BIST | at most 16,000 CLK cycles, every macro clean | 10,365 cycles, all 12 macros clean, each injected fault reported on its own BIST_FAIL bit, on the RTL and on the final netlist from four starting states (`make bist-report`) | top-27 |
-| Size | about 31,000 cells, RULE_COUNT 4 to 12 | 51,433 cells from the flow's synthesis with RULE_COUNT = 4 | flow-14, top-27 |
-| Macro clock lead | 0.9 to 1.1 ns at the slow corner | against the registers of their own level: 0.993 to 1.039 ns (object), 1.060 to 1.069 ns (defect); against all register leaves of the chip: 0.949 to 1.049 ns (`make target-clock-lead-ccl_chip`) | flow-14, top-27 |
-| Static IR drop, sustained workload | 3% per rail, shared as 1% in each partition and 2% at the top | VDD: top 0.562%, object_labeler 0.077%, defect_labeler 0.077%; VSS: top 0.768%, object_labeler 0.123%, defect_labeler 0.097%; worst rail with its partition 0.891% (VSS) | flow-14, top-27 |
-| Supply pads | within DC electromigration limits | worst VDD pad 49.2 mA (1.80% of its 2,730 mA limit), worst VSS pad 48.4 mA (1.77%); I/O pads 5 mA each from the output load estimate (`make target-pad-current`) | top-27 |
-| DRC and LVS | clean | both partitions clean, extra rules included; top clean with the main rules, the extra rules left out as at a release (see below) | flow-14, top-27 |
-| Antenna, kit deck counting a diode from the layer that joins it | ratio 200, up to 220 may stand | no gate shape over 220 at any level; 4 gate shapes in defect_labeler at 200 and 201, none in object_labeler (`make antenna-strict-LEVEL`) | flow-14, top-27 |
-| Scan | four chains within 2% | 567 or 568 flip-flops (object), 491 (defect); chip: 2,434 to 2,436 flip-flops (0.08% spread), every chain flushes in simulation with the SRAM port rules | flow-14, top-27 |
-| Coverage | 90% of lines and branches | ccl_chip 99.3% / 98.5%, object_labeler 99.8% / 99.2%, defect_labeler 99.7% / 99.1% (lines / branches) | flow-14, top-27 |
-| Mutants | 26 of 30 over all modules, 14 of 20 in control | see the table below | flow-14, top-27 |
+| Clock, slow corner (1.08 V, 125 C) | 115 MHz (8.696 ns) in every mode | routed and extracted setup slack: object_labeler +0.049 ns, defect_labeler +0.142 ns (func); ccl_chip **-0.747 ns** in func and mbist (**miss**), +1.933 ns in shift; flat across the hierarchy: see the own checks in the run record | flow-16, top-30 |
+| Hold, fast corner | no violation | object_labeler +0.027 ns, defect_labeler +0.045 ns; ccl_chip +0.104 ns in func and mbist, +0.103 ns in shift | flow-16, top-30 |
+| Throughput | at most 2,100 CLK cycles per line | 2,100 with no loss counter moved | top-30, bench test=workload |
+| Close latency | at most 24 CLK cycles | 24, with the worst case of 18 objects closing at x = 2047 in the bench | top-30, bench test=latency |
+| Memory BIST | at most 16,000 CLK cycles, every macro clean | 10,365 cycles, all 12 macros clean, on the RTL and the final netlist (signoff bench and gatesim) | top-30 |
+| Size | about 31,000 cells, RULE_COUNT 4 to 12 | 52,026 cells from the flow's synthesis with RULE_COUNT = 4 | flow-16, top-30 |
+| Macro clock lead | 0.9 to 1.1 ns at the slow corner | against the registers of their own level: 1.011 to 1.057 ns (object), 1.025 to 1.035 ns (defect); against all register leaves of the chip: 1.015 to 1.091 ns (`make target-clock-lead-ccl_chip`) | flow-16, top-30 |
+| Static IR drop, sustained workload | 3% per rail, shared as 1% in each partition and 2% at the top | VDD: top 0.693%, object_labeler 0.106%, defect_labeler 0.093%; VSS: top 0.993%, object_labeler 0.103%, defect_labeler 0.107%; worst rail with its partition 1.100% (VSS) | flow-16, top-30 |
+| Supply pads | within DC electromigration limits | worst VSS pad 51.0 mA (1.87% of its 2,730 mA limit), worst VDD pad 46.5 mA (1.70%); I/O pads 5 mA each from the output load estimate (`make target-pad-current`) | top-30 |
+| DRC and LVS | clean | both partitions clean, extra rules included; top clean with the main rules, the extra rules left out as at a release (see below) | flow-16, top-30 |
+| Antenna, kit deck counting a diode from the layer that joins it | ratio 200, up to 220 may stand | object_labeler none over 200, defect_labeler 2 gate shapes between 200 and 220 (worst 201); top: see the run record (`make antenna-strict-LEVEL`) | flow-16, top-30 |
+| Scan | four chains within 2% | 543 or 544 flip-flops (object), 491 (defect); chip: 2,410 to 2,412 flip-flops (0.08% spread), every chain flushes in simulation with the SRAM port rules | flow-16, top-30 |
+| Coverage | 90% of lines and branches | ccl_chip 99.3% / 98.5%, object_labeler 99.8% / 99.2%, defect_labeler 99.7% / 99.1% (lines / branches) | flow-16, top-30 |
+| Mutants | 85% over all modules, 70% in control | see the table below | flow-16, top-30 |
 
-The mutant figures of each level are listed below. At a release only a level's own design bench counts. Each
-partition's design bench is the partition testbench (tests/bench/labeler_tb.sv), with the chip bench as an extra bench.
+The mutant figures of each level are listed below, from signoff's record run of each level (flow-16, top-30). At a
+release only a level's own design bench counts. Each partition's design bench is the partition testbench
+(tests/bench/labeler_tb.sv), with the chip bench as an extra bench.
 
-| Level | Binding bench alone, all | Binding bench alone, control | All benches, all | All benches, control | Chip bench alone, all |
-|---|---|---|---|---|---|
-| ccl_chip | 26 of 30 (86.7%) | 15 of 20 (75%) | the same (one bench) | the same | the same |
-| object_labeler | 26 of 30 (86.7%) | 17 of 20 (85%) | 26 of 30 (86.7%) | 18 of 20 (90%) | 73% (top-25 draw) |
-| defect_labeler | 24 of 30 (80%, **miss**) | 17 of 20 (85%) | 24 of 30 (80%) | 19 of 20 (95%) | 60% (top-25 draw) |
+| Level | Binding bench alone, all | Binding bench alone, control |
+|---|---|---|
+| ccl_chip | 27 of 30 (90%) | 15 of 20 (75%) |
+| object_labeler | 27 of 30 (90%) | 18 of 20 (90%) |
+| defect_labeler | 25 of 30 (83.3%, **miss**) | 19 of 20 (95%) |
 
-Power with the chip bench's sustained workload (test=workload, typical corner, func) is 73.5 mW for the chip, of
-which the pads take 7.2 mW and the partitions are counted with their own workload runs: object_labeler 18.2 mW and
-defect_labeler 13.5 mW, each from the chip's workload scene at its ports with no stall (+test=object_workload and
+Power with the chip bench's sustained workload (test=workload, typical corner, func) is 75.7 mW for the chip, of
+which the pads take 7.2 mW and the partitions are counted with their own workload runs: object_labeler 17.7 mW and
+defect_labeler 14.7 mW, each from the chip's workload scene at its ports with no stall (+test=object_workload and
 +test=defect_workload of the partition testbench).
 
 Cells at the first synthesis of each level were 18,399 (object_labeler), 14,586 (defect_labeler) and 29,743 (top,
@@ -75,6 +82,41 @@ RULE_COUNT = 8). A free list linked through the node records, smaller queues and
 the figures above. Each rule costs about 670 cells, so RULE_COUNT = 4 is the count nearest to 31,000 cells in all, and
 the design is still about 20,000 cells over it. The queues and the node-record forwarding network of the labelers, and
 the scan flip-flops that every register becomes, take most of the difference (specification, section 10.1).
+
+## Release 1.2
+
+Release 1.2 re-closes the levels on the kit's own standard cell views (revision 0.1.4, about 3% slower at the slow
+corner than the platform's 0.1.3 that release 1.1 was timed with). flow/lib/kit.mk points the flow, the ECO and the
+partition views at the kit's cell Liberty of every corner, its technology and cell LEF and its pad ring, and the own
+checks and signoff's corners (`lib` in each level's `[[corner]]`) read the same files. Its run (runs/chip_release_1_2.rst)
+built flow-16 and top-30 from an empty build folder between 23:38 and 03:10 UTC. It was stopped and resumed on
+later commits twice, and its last steps were run as their own targets (commits 32b5fb6 to 6da2456; the record
+tells which step ran on which commit). signoff and `signoff run --release` on that build gave:
+
+| Level | signoff | `--release` | What keeps it open |
+|---|---|---|---|
+| object_labeler | SIGNOFF PASS, 27 passed | SIGNOFF PASS, 28 passed | nothing |
+| defect_labeler | SIGNOFF OPEN, mutants | SIGNOFF FAIL, mutants | 25 of 30 mutants caught by its own bench |
+| ccl_chip | SIGNOFF FAIL, 25 passed | @TOPRELEASE@ | setup -0.747 ns (func, mbist), one lockup latch's clock slew, routing top_layer (a tool row), defect_labeler's verdict |
+
+Slack against release 1.1, with signoff's extracted parasitics and 5% OCV (setup at the slow corner, hold at the
+fast one):
+
+| Level and mode | Setup 1.1 | Setup 1.2 | Hold 1.1 | Hold 1.2 |
+|---|---|---|---|---|
+| object_labeler, worst of func, mbist, shift | +0.080 | +0.049 (func) | +0.044 | +0.027 |
+| defect_labeler, worst | +0.441 | +0.142 (func) | +0.059 | +0.045 |
+| ccl_chip, func and mbist | +0.011 | **-0.747** | +0.100 | +0.104 |
+| ccl_chip, shift | +2.000 | +1.933 | +0.087 (slow) | +0.103 |
+| flat across the hierarchy (own check) | +0.011 | **-0.747** | +0.049 | +0.040 |
+
+Closed in 1.2: every reader on the kit's 0.1.4 views, the partitions' timing on them, hold in every mode at every
+level and flat, the chip's SRAM clock lead (1.015 to 1.091 ns), DRC (main rules at the top, all rules in the
+partitions), LVS, static IR drop (worst rail with its partition 1.100%), supply pads, scan and BIST, and delivered
+SDC files that stand alone (`make delivered-sdc`). Four RTL changes and three ECO steps came from the worst paths
+(RTL freeze paragraph above, and section 3 of the record). Open in 1.2: the top's setup, on the path from
+u_rule_evaluator's record registers through the reject decision into u_event_output's pad registers, and the items
+below.
 
 ## Release 1.1
 
@@ -100,34 +142,38 @@ items below.
 
 ## Open items
 
-Every miss stands in `signoff/pending` with its figure. In short (top-27 and flow-14, runs/chip_release_1_1.rst):
+Every miss stands in `signoff/pending` with its figure. In short (top-30 and flow-16, runs/chip_release_1_2.rst):
 
-- Mutants: defect_labeler catches 24 of 30 (85% needed) with its own bench alone and with the chip bench beside it.
-  Each survivor is listed with the reason that no port shows it under legal input.
+- Mutants: defect_labeler catches 25 of 30 (85% needed) with its own bench. Four survivors are listed with the
+  reason that no port shows them under legal input; the fifth, new with this draw, was not analysed.
 - Routing top_layer: signoff counts the chip's ports, which are the bond pads on TopMetal2, so the check cannot
-  pass on a pad-ring chip (tried again with signoff 1.6d on top-26 and top-27: the same 41 ports). The row is a tool
-  row, and the own check `make target-top-layer` stands in for it: none of 28,391 signal nets of the top is wired
-  above Metal5.
+  pass on a pad-ring chip (tried again with signoff 1.6d on top-26, top-27 and top-30: the same 41 ports). The row is a tool
+  row, and the own check `make target-top-layer` stands in for it: none of 29,268 signal nets of the top is wired
+  above Metal5 (top-30).
 - Top DRC: signoff's flattened copy of the chip keeps a partition's metal but not its vias, and the kit's extra rule
   decks then mark the stubs left inside the partitions. The top's run therefore leaves the extra rules out, as signoff
   does at a release over 10,000 cells (`extra_rules = false` in signoff/ccl_chip.toml), and the own check
   `make partition-gds` stands in for the partitions: each partition in the chip's GDS must equal, shape for shape,
   the GDS that its own sign-off passed DRC on, extra rules included.
-- Standard cell views: the flow and signoff time with the flow platform's copy of the standard cell Liberty
-  (revision 0.1.3), and so do the own timing checks. The kit's own copy (0.1.4) reads about 3% more cell delay at
-  the slow corner, which the top's 0.011 ns of setup slack does not cover. Nothing was closed against 0.1.4.
-- Stuck-at test: 2,953 patterns reach 86.36% test coverage with the capture patterns alone (95% is the usual aim).
-  Faults that only the chain flush shows are credited to it without a simulation of their own, which gives 100.00%
-  (no fault aborted). Asynchronous resets (8,877 faults) and the SRAMs' shadow (8,565) are the largest untestable
-  classes (`make atpg`).
-- Known weaknesses: six timing exceptions have no proof or assertion (doc/exceptions.rst, section 6); the partitions'
-  delivered SDC files source the sign-off tool's clock arrival helper by its installed path; the views target always
+- Top setup: -0.747 ns in func and mbist at the slow corner (top-30), 24 endpoints behind u_rule_evaluator's reject
+  decision. The next fix is at that path (runs/chip_release_1_2.rst, section 5). Flat timing fails with it.
+- Clock slew: the lockup latch scan_lockup_3_11 reads 230 ps at its GATE_N pin at the typical corner (150 allowed);
+  it passed on top-27 and was not traced.
+- Stuck-at test: 2,923 patterns reach 86.44% test coverage with the capture patterns alone (95% is the usual aim,
+  top-30). Faults that only the chain flush shows are credited to it without a simulation of their own, which gives
+  100.00% (one fault aborted). Asynchronous resets (8,774 faults) and the SRAMs' shadow (8,575) are the largest
+  untestable classes (`make atpg`).
+- Known weaknesses: six timing exceptions have no proof or assertion (doc/exceptions.rst, section 6); for func.sdc line 42 the
+  exception table counts 8 changed endpoints on top-30 where `make mux-arc-trace` finds none, and the two scripts'
+  disagreement was not resolved; the views target always
   rewrites the views; `make ccl_chip-*` rebuilds stale partitions, so partition targets must not run beside it; the
   partitions' fill is laid at the top over the bands; the ECO's timing estimates read up to 0.3 ns better than
   sign-off, which its margins allow for; the ECO's long-net rule covers only the nets that it changes; the ECO's band
-  clock trim has the steps of the delay cells that it may choose (u_object shifted by -0.148 ns for -0.114 wanted,
-  u_defect's -0.060 ns not reached by any choice and left as it was), and it is measured on the ECO's source, before
-  the repair that follows it.
+  clock trim has the steps of the delay cells that it may choose or bypass (u_defect's -0.064 ns on top-30 not reached
+  and left as it was), and it is measured on the ECO's source, before the repair that follows it; the ECO's gated
+  branch step balances each branch's mean against the register tree's, not the pairs of registers that a path joins;
+  `make handoff` reruns the ECO whenever the ECO's files have changed since the build, which deleted top-30's routed
+  database once in the release run (runs/chip_release_1_2.rst, section 7).
 
 ## Using the repository
 
@@ -142,7 +188,9 @@ The commands below are the ones that a user of this repository needs.
 | `make ccl_chip-final`, `make ccl_chip-eco`, `make ccl_chip-sealed` | The top to GDS, its timing ECO on the routed database, and its seal ring and fill |
 | `make signoff` | Every level from a clean checkout to GDS, `signoff run --record` on each level, and the own checks |
 | `make own-checks`, `make own-selftests` | The project's own checks (four-state reset check, scan shift, targets, top routing layer, partitions in the chip GDS, flat timing, strict antenna deck), and each check failing on a bad input |
-| `make handoff` | GDS, LEF, Liberty (slow, typical, fast), netlist, SPEF and SDC of every level in build/handoff |
+| `make handoff` | GDS, LEF, Liberty (slow, typical, fast), netlist, SPEF and delivered SDC of every level in build/handoff |
+| `make delivered-sdc`, `make delivered-sdc-selftest` | Each level's SDC of each mode made to stand alone on the routed netlist and read back against the committed slacks (part of `make handoff`), and the read-back failing on a bad file |
+| `make mux-arc-trace` | The endpoints that func.sdc's disabled test clock mux arcs change on the top's signoff netlist |
 | `make handoff-reports` | The pad list (`make pad-list`), the excepted endpoints (`make exception-table`), the BIST results (`make bist-report`), the stuck-at patterns and coverage (`make atpg`) and the manifest with checksums (`make manifest`), in build/scripts |
 | `bash .ci/run` | Continuous integration (about 15 minutes) |
 
