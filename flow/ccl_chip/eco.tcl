@@ -111,41 +111,7 @@ if {"clock" in $::env(ECO_REPAIR)} {
 # early by the tolerance or more gets a chain of delay cells ahead of its
 # gate, from the gate clock step's nominal slow delays, approached from
 # below. A late branch is left as it is.
-proc branch_is_buffer {inst} {
-  set master [[$inst getMaster] getName]
-  return [expr {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]}]
-}
-
-proc branch_sinks {net} {
-  set sinks {}
-  set nets [list $net]
-  while {[llength $nets] > 0} {
-    set nets [lassign $nets current]
-    foreach iterm [$current getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      if {[branch_is_buffer $inst]} {
-        set output [[$inst findITerm X] getNet]
-        if {$output ne "NULL"} {
-          lappend nets $output
-        }
-      } elseif {[[$iterm getMTerm] getName] eq "CLK" && [string match sg13g2_*df* [[$inst getMaster] getName]]} {
-        lappend sinks "[$inst getName]/CLK"
-      }
-    }
-  }
-  return $sinks
-}
-
-proc branch_mean {sinks} {
-  set total 0.0
-  foreach pin $sinks {
-    set total [expr {$total + [get_property [get_pins $pin] arrival_max_rise]}]
-  }
-  return [expr {$total / max(1, [llength $sinks])}]
-}
+source [file join [file dirname [info script]] .. lib clock_sinks.tcl]
 
 if {"branches" in $::env(ECO_REPAIR)} {
   set nominal {sg13g2_dlygate4sd3_1 0.85 sg13g2_dlygate4sd2_1 0.55 sg13g2_dlygate4sd1_1 0.35 sg13g2_buf_4 0.12}
@@ -155,17 +121,17 @@ if {"branches" in $::env(ECO_REPAIR)} {
     error "eco: no register tree root clkbuf_regs_0_CLK"
   }
   sta::worst_slack_cmd max
-  set register_mean [branch_mean [branch_sinks [[$register_root findITerm X] getNet]]]
+  set register_mean [clock_mean [clock_sinks [[$register_root findITerm X] getNet]]]
   set plans {}
   foreach inst [$block getInsts] {
     if {![string match sg13g2_slgcp* [[$inst getMaster] getName]]} {
       continue
     }
-    set sinks [branch_sinks [[$inst findITerm GCLK] getNet]]
+    set sinks [clock_sinks [[$inst findITerm GCLK] getNet]]
     if {[llength $sinks] == 0} {
       continue
     }
-    set left [expr {$register_mean - [branch_mean $sinks]}]
+    set left [expr {$register_mean - [clock_mean $sinks]}]
     set chain {}
     foreach {master delay} $nominal {
       while {$left >= $tolerance && $delay <= $left + 0.05} {
@@ -174,7 +140,7 @@ if {"branches" in $::env(ECO_REPAIR)} {
       }
     }
     if {[llength $chain] > 0} {
-      lappend plans [list $inst $chain [expr {$register_mean - [branch_mean $sinks]}]]
+      lappend plans [list $inst $chain [expr {$register_mean - [clock_mean $sinks]}]]
     }
   }
   set cells 0

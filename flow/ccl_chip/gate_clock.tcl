@@ -22,43 +22,7 @@ unset_disable_timing -from A1 -to X $test_muxes
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-proc gate_is_buffer {inst} {
-  set master [[$inst getMaster] getName]
-  return [expr {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]}]
-}
-
-# Clock pins of the flip-flops below a net, through buffers only.
-proc gate_sinks {net} {
-  set sinks {}
-  set nets [list $net]
-  while {[llength $nets] > 0} {
-    set nets [lassign $nets current]
-    foreach iterm [$current getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      if {[gate_is_buffer $inst]} {
-        set output [[$inst findITerm X] getNet]
-        if {$output ne "NULL"} {
-          lappend nets $output
-        }
-      } elseif {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "CLK"
-                && [string match sg13g2_*df* [[$inst getMaster] getName]]} {
-        lappend sinks "[$inst getName]/CLK"
-      }
-    }
-  }
-  return $sinks
-}
-
-proc gate_mean {sinks} {
-  set total 0.0
-  foreach pin $sinks {
-    set total [expr {$total + [get_property [get_pins $pin] arrival_max_rise]}]
-  }
-  return [expr {$total / max(1, [llength $sinks])}]
-}
+source [file join [file dirname [info script]] .. lib clock_sinks.tcl]
 
 # A cell ahead of one input pin, placed beside it.
 proc gate_delay_before {iterm name master} {
@@ -89,12 +53,12 @@ foreach iterm [$pad_net getITerms] {
 if {$register_root eq ""} {
   error "gate clock: no register tree on the CLK pad net"
 }
-set register_sinks [gate_sinks [[$register_root findITerm X] getNet]]
+set register_sinks [clock_sinks [[$register_root findITerm X] getNet]]
 
 set gates {}
 foreach inst [$::gate_block getInsts] {
   if {[string match sg13g2_slgcp* [[$inst getMaster] getName]]} {
-    set sinks [gate_sinks [[$inst findITerm GCLK] getNet]]
+    set sinks [clock_sinks [[$inst findITerm GCLK] getNet]]
     if {[llength $sinks] > 0} {
       lappend gates [list $inst $sinks CLK]
     }
@@ -109,16 +73,16 @@ foreach name {u_pclk_mux.u_mux u_sck_mux.u_mux} {
   if {$inst eq "NULL"} {
     error "gate clock: no test clock mux $name"
   }
-  set sinks [gate_sinks [[$inst findITerm X] getNet]]
+  set sinks [clock_sinks [[$inst findITerm X] getNet]]
   lappend gates [list $inst $sinks A1]
 }
 
 proc gate_report {tag register_sinks gates} {
-  set register [gate_mean $register_sinks]
+  set register [clock_mean $register_sinks]
   set latest $register
   set earliest $register
   foreach gate $gates {
-    set mean [gate_mean [lindex $gate 1]]
+    set mean [clock_mean [lindex $gate 1]]
     if {[lindex $gate 2] eq "CLK"} {
       set latest [expr {max($latest, $mean)}]
     }
@@ -160,7 +124,7 @@ foreach gate $gates {
 # Every branch is measured before any cell of the round goes in, since each
 # edit invalidates the arrivals until the parasitics are estimated again.
 for {set round 0} {$round < 6} {incr round} {
-  set lefts [lmap branch $branches {expr {$target - [gate_mean [lindex $branch 1]]}}]
+  set lefts [lmap branch $branches {expr {$target - [clock_mean [lindex $branch 1]]}}]
   set inserted 0
   set next {}
   foreach branch $branches left $lefts {
@@ -188,7 +152,7 @@ sta::arrivals_invalid
 gate_report balanced $register_sinks $gates
 foreach gate $gates {
   lassign $gate inst sinks pin
-  set mean [gate_mean $sinks]
+  set mean [clock_mean $sinks]
   if {$pin ne "CLK" || abs($mean - $target) > 0.15} {
     puts [format "gate clock: %s branch at %.3f ns" [$inst getName] $mean]
   }

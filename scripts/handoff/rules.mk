@@ -197,6 +197,11 @@ delivered-sdc: $(foreach level,object_labeler defect_labeler ccl_chip,$(addprefi
 # read-back, and so must one that still sources the helper.
 SDC_SELFTEST_LEVEL ?= object_labeler
 sdc_scratch := $(HANDOFF_BUILD)/sdc_selftest
+sdc_selftest_check = SDC_LEVEL=$(SDC_SELFTEST_LEVEL) SDC_SOURCE=flow/$(SDC_SELFTEST_LEVEL)/func.sdc \
+  SDC_NETLIST=$(call sdc_signoff,$(SDC_SELFTEST_LEVEL))/layout/final.v \
+  SDC_CORNERS="$(foreach corner,$(sdc_corners),$(call sdc_entry,$(corner),$(call sdc_libs_partition,$(corner)),$(SDC_SELFTEST_LEVEL)))" \
+  SDC_OUT=$(sdc_scratch)/$(1).sdc SDC_STEP=check sta -no_init -exit scripts/handoff/resolve_sdc.tcl \
+  > $(sdc_scratch)/$(1).log 2>&1
 delivered-sdc-selftest: delivered-sdc-$(SDC_SELFTEST_LEVEL)-func
 	rm -rf $(sdc_scratch)
 	mkdir -p $(sdc_scratch)
@@ -205,20 +210,12 @@ delivered-sdc-selftest: delivered-sdc-$(SDC_SELFTEST_LEVEL)-func
 	  $(sdc_work)/$(SDC_SELFTEST_LEVEL)/func.sdc > $(sdc_scratch)/moved.sdc
 	! cmp -s $(sdc_work)/$(SDC_SELFTEST_LEVEL)/func.sdc $(sdc_scratch)/moved.sdc
 	cp $(sdc_work)/$(SDC_SELFTEST_LEVEL)/func.sdc.slack $(sdc_scratch)/moved.sdc.slack
-	if SDC_LEVEL=$(SDC_SELFTEST_LEVEL) SDC_SOURCE=flow/$(SDC_SELFTEST_LEVEL)/func.sdc \
-	     SDC_NETLIST=$(call sdc_signoff,$(SDC_SELFTEST_LEVEL))/layout/final.v \
-	     SDC_CORNERS="$(foreach corner,$(sdc_corners),$(call sdc_entry,$(corner),$(call sdc_libs_partition,$(corner)),$(SDC_SELFTEST_LEVEL)))" \
-	     SDC_OUT=$(sdc_scratch)/moved.sdc SDC_STEP=check sta -no_init -exit scripts/handoff/resolve_sdc.tcl \
-	     > $(sdc_scratch)/moved.log 2>&1; then \
+	if $(call sdc_selftest_check,moved); then \
 	  echo "FAIL delivered-sdc-selftest: the read-back passed a moved reference pin"; exit 1; fi
 	grep "^FAIL resolve_sdc .*worst slacks" $(sdc_scratch)/moved.log
 	{ echo "source /opt/signoff/sdc.tcl"; cat $(sdc_work)/$(SDC_SELFTEST_LEVEL)/func.sdc; } > $(sdc_scratch)/helper.sdc
 	cp $(sdc_work)/$(SDC_SELFTEST_LEVEL)/func.sdc.slack $(sdc_scratch)/helper.sdc.slack
-	if SDC_LEVEL=$(SDC_SELFTEST_LEVEL) SDC_SOURCE=flow/$(SDC_SELFTEST_LEVEL)/func.sdc \
-	     SDC_NETLIST=$(call sdc_signoff,$(SDC_SELFTEST_LEVEL))/layout/final.v \
-	     SDC_CORNERS="$(foreach corner,$(sdc_corners),$(call sdc_entry,$(corner),$(call sdc_libs_partition,$(corner)),$(SDC_SELFTEST_LEVEL)))" \
-	     SDC_OUT=$(sdc_scratch)/helper.sdc SDC_STEP=check sta -no_init -exit scripts/handoff/resolve_sdc.tcl \
-	     > $(sdc_scratch)/helper.log 2>&1; then \
+	if $(call sdc_selftest_check,helper); then \
 	  echo "FAIL delivered-sdc-selftest: the read-back passed a file that sources the helper"; exit 1; fi
 	grep "^FAIL resolve_sdc .*sources another file" $(sdc_scratch)/helper.log
 	@echo "PASS delivered_sdc_selftest: the read-back fails on a moved reference pin and on a sourced helper"
