@@ -477,19 +477,26 @@ their SHA-256: e0bfe8e9... for 6_final.odb, 6f073c92... for 6_sealed.gds),
 and the own checks and the release runs had loaded them before. Only the
 antenna check, which had the GDS loaded, ran on across the deletion.
 
-``make ccl_chip-sealed`` was then run again on commit 304c9b4, to make
-the ECO and the seal ring and fill anew from the same routed base and
-compare them by SHA-256 with the files that signoff read. It had not ended
-when this record was written, so the top's part of the hand-off package
-(GDS, LEF, Liberty views, netlist, delivered SDC) and the pad list and
-manifest of this build were not made. runs/release/pads.* and
-manifest.* are still release 1.0's and 1.1's. The partitions' part of the
-package was made (GDS, netlist, SPEF of three corners and delivered SDC
-of three modes in build/handoff/LEVEL); their Liberty views and LEF are
-those of build/LEVEL/views, made with the 0.1.4 cells.
+``make ccl_chip-sealed`` was then run again on commit 304c9b4 (03:09 to
+03:46 UTC), so that the ECO and the seal ring and fill were made anew from
+the same routed base. Its 6_final.odb has the SHA-256 that signoff
+recorded (e0bfe8e9...), so the ECO gave the same database bit for bit.
+The new 6_sealed.gds has another SHA-256 (8fcba966... against
+6f073c92...); whether only the GDS header's dates differ was not checked,
+so the delivered chip GDS is the regenerated one, not byte for byte the
+file that signoff's DRC and LVS read. ``make handoff`` and the pad list
+and manifest then ran on that build (section 7.1).
 
-The delivered SDC files of the partitions were resolved and read back
-(``make delivered-sdc``): each mode's worst setup and hold slack at each
+7.1 Hand-off package
+--------------------
+
+``make handoff`` wrote the GDS, LEF, Liberty views of three corners,
+netlist, SPEF of three corners and delivered SDC of three modes of every
+level into build/handoff. Every partition view was written from the 0.1.4
+cells, one corner a session. ``make pad-list`` matched the 55 pads to the
+pinout, and ``make manifest`` listed the package with checksums; both are
+copied to runs/release. The delivered SDC files of every level were
+resolved and read back (``make delivered-sdc``): each mode's worst setup and hold slack at each
 corner, over all paths, from the inputs and to the outputs, equals that of
 the committed file. object_labeler's func.sdc, for example, now reads::
 

@@ -79,7 +79,7 @@ top-29       ccl_chip       ECO estimate  -0.364    -12.4     n/r       n/r     
 top-30       ccl_chip       sign-off      -0.747    -10.31    +0.103    0         0     541,838        chip_release_1_2.rst
 ============ ============== ============= ========= ========= ========= ========= ===== ============== =========================
 
-The hand-off reports of release 1.1's run (top-27) are kept in runs/release,
+The hand-off reports of release 1.2's run (top-30, flow-16) are kept in runs/release,
 as their generators wrote them: the pad list (pads.rst and pads.csv, by
 scripts/handoff/pad_check.py), the BIST results (bist.rst, by
 scripts/handoff/bist_report.py), the stuck-at coverage (scan.rst, by

@@ -97,7 +97,7 @@ tells which step ran on which commit). signoff and `signoff run --release` on th
 |---|---|---|---|
 | object_labeler | SIGNOFF PASS, 27 passed | SIGNOFF PASS, 28 passed | nothing |
 | defect_labeler | SIGNOFF OPEN, mutants | SIGNOFF FAIL, mutants | 25 of 30 mutants caught by its own bench |
-| ccl_chip | SIGNOFF FAIL, 25 passed | @TOPRELEASE@ | setup -0.747 ns (func, mbist), one lockup latch's clock slew, routing top_layer (a tool row), defect_labeler's verdict |
+| ccl_chip | SIGNOFF FAIL, 25 passed | SIGNOFF FAIL, 26 passed | setup -0.747 ns (func, mbist), one lockup latch's clock slew, routing top_layer (a tool row), defect_labeler's verdict |
 
 Slack against release 1.1, with signoff's extracted parasitics and 5% OCV (setup at the slow corner, hold at the
 fast one):
@@ -113,7 +113,8 @@ fast one):
 Closed in 1.2: every reader on the kit's 0.1.4 views, the partitions' timing on them, hold in every mode at every
 level and flat, the chip's SRAM clock lead (1.015 to 1.091 ns), DRC (main rules at the top, all rules in the
 partitions), LVS, static IR drop (worst rail with its partition 1.100%), supply pads, scan and BIST, and delivered
-SDC files that stand alone (`make delivered-sdc`). Four RTL changes and three ECO steps came from the worst paths
+SDC files that stand alone (`make delivered-sdc`), and the hand-off package of this build with its manifest
+(`make handoff`, 50 files; the chip GDS is the seal ring and fill made again from the same ECO database). Four RTL changes and three ECO steps came from the worst paths
 (RTL freeze paragraph above, and section 3 of the record). Open in 1.2: the top's setup, on the path from
 u_rule_evaluator's record registers through the reject decision into u_event_output's pad registers, and the items
 below.
