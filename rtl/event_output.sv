@@ -50,10 +50,25 @@ module event_output
 
   beat_t                   beat;
   logic [X_BITS-1:0]       held_xmax;
+  logic                    open_edge;
   logic                    start_stored;
-  logic                    start_bypass;
-  logic                    push;
-  logic                    lost;
+  logic                    bypass_ready;
+
+  // Next state of the registers behind event_valid, formed for either value
+  // of it, and the one that event_valid selects.
+  localparam int LATE_BITS = POINTER_BITS + FILL_BITS + 1 + 2 + 1 + 12;
+  typedef struct packed {
+    logic [POINTER_BITS-1:0] write_pointer;
+    logic [FILL_BITS-1:0]    count;
+    logic                    lost;
+    beat_t                   beat;
+    logic                    estb;
+    logic [11:0]             ed;
+  } late_state_t;
+
+  late_state_t             if_event;
+  late_state_t             if_none;
+  late_state_t             next;
 
   // ==========================================================================
   // ECLK divider
@@ -88,14 +103,17 @@ module event_output
   // for event_valid. A full queue keeps its slots, because the free slot and
   // the oldest entry are then the same.
   assign {head_xmin, head_xmax} = storage[read_pointer];
-  assign start_stored = phase_edge && beat != BEAT_FIRST && count != '0;
-  assign start_bypass = phase_edge && beat != BEAT_FIRST && count == '0 && event_valid;
-  assign push         = event_valid && !start_bypass && count != FILL_BITS'(DEPTH);
-  assign lost         = event_valid && !start_bypass && count == FILL_BITS'(DEPTH);
+  assign open_edge    = phase_edge && beat != BEAT_FIRST;
+  assign start_stored = open_edge && count != '0;
+  assign bypass_ready = open_edge && count == '0;
 
-  // The count is formed both ways ahead of event_valid, which then selects
-  // one, so the late reject decision meets no adder on its way in.
-  assign can_push     = !(phase_edge && beat != BEAT_FIRST && count == '0) && count != FILL_BITS'(DEPTH);
+  // Every register that event_valid reaches takes its next state from
+  // event_output_select, a multiplexer kept as a unit of its own through
+  // synthesis, so that the late reject decision passes one multiplexer on
+  // its way in. Both inputs are formed from early signals only. Left to
+  // itself, synthesis had folded event_valid into the start decision and
+  // the enables, eight gates ahead of held_xmax (top-30: -0.747 ns).
+  assign can_push     = !bypass_ready && count != FILL_BITS'(DEPTH);
   assign count_pushed = count + FILL_BITS'(can_push) - FILL_BITS'(start_stored);
   assign count_kept   = count - FILL_BITS'(start_stored);
 
@@ -120,43 +138,80 @@ module event_output
     assign storage[slot] = slot_data;
   end
 
+  // ==========================================================================
+  // Beat sequence and pad values
+  // ==========================================================================
+
+  always_comb begin
+    if_none.write_pointer = write_pointer;
+    if_none.count         = count_kept;
+    if_none.lost          = 1'b0;
+    if_none.beat          = beat;
+    if_none.estb          = estb;
+    if_none.ed            = ed;
+    if (phase_edge) begin
+      if (beat == BEAT_FIRST) begin
+        if_none.beat = BEAT_SECOND;
+        if_none.estb = 1'b1;
+        if_none.ed   = {1'b0, held_xmax};
+      end else if (start_stored) begin
+        if_none.beat = BEAT_FIRST;
+        if_none.estb = 1'b1;
+        if_none.ed   = {1'b1, head_xmin};
+      end else begin
+        if_none.beat = BEAT_NONE;
+        if_none.estb = 1'b0;
+        if_none.ed   = '0;
+      end
+    end
+
+    // An event arriving when it may start at once goes straight to the pad
+    // registers, otherwise into the queue, or is lost if the queue is full.
+    if_event               = if_none;
+    if_event.write_pointer = write_pointer + POINTER_BITS'(can_push);
+    if_event.count         = count_pushed;
+    if_event.lost          = !bypass_ready && count == FILL_BITS'(DEPTH);
+    if (bypass_ready) begin
+      if_event.beat = BEAT_FIRST;
+      if_event.estb = 1'b1;
+      if_event.ed   = {1'b1, event_xmin};
+    end
+  end
+
+  event_output_select #(
+    .WIDTH (LATE_BITS)
+  ) u_select (
+    .select   (event_valid),
+    .when_set (if_event),
+    .when_clr (if_none),
+    .out      (next)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_pointer       <= '0;
       write_pointer      <= '0;
       count              <= '0;
       cnt_events_dropped <= 1'b0;
+      beat               <= BEAT_NONE;
     end else begin
       if (start_stored)
         read_pointer <= read_pointer + POINTER_BITS'(1);
-      if (push)
-        write_pointer <= write_pointer + POINTER_BITS'(1);
-      count              <= event_valid ? count_pushed : count_kept;
-      cnt_events_dropped <= lost;
+      write_pointer      <= next.write_pointer;
+      count              <= next.count;
+      cnt_events_dropped <= next.lost;
+      beat               <= next.beat;
     end
   end
 
-  // ==========================================================================
-  // Beat sequence
-  // ==========================================================================
-
+  // The second beat's x_max is read only in BEAT_FIRST, and every move into
+  // BEAT_FIRST loads it. It is therefore loaded at every edge where a start
+  // may happen, whether or not one does, and needs no event_valid.
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      beat      <= BEAT_NONE;
+    if (!rst_n)
       held_xmax <= '0;
-    end else if (phase_edge) begin
-      if (beat == BEAT_FIRST) begin
-        beat <= BEAT_SECOND;
-      end else if (start_stored) begin
-        beat      <= BEAT_FIRST;
-        held_xmax <= head_xmax;
-      end else if (start_bypass) begin
-        beat      <= BEAT_FIRST;
-        held_xmax <= event_xmax;
-      end else begin
-        beat <= BEAT_NONE;
-      end
-    end
+    else if (open_edge)
+      held_xmax <= start_stored ? head_xmax : event_xmax;
   end
 
   // ==========================================================================
@@ -167,23 +222,30 @@ module event_output
     if (!port_rst_n) begin
       estb <= 1'b0;
       ed   <= '0;
-    end else if (phase_edge) begin
-      if (beat == BEAT_FIRST) begin
-        estb <= 1'b1;
-        ed   <= {1'b0, held_xmax};
-      end else if (start_stored) begin
-        estb <= 1'b1;
-        ed   <= {1'b1, head_xmin};
-      end else if (start_bypass) begin
-        estb <= 1'b1;
-        ed   <= {1'b1, event_xmin};
-      end else begin
-        estb <= 1'b0;
-        ed   <= '0;
-      end
+    end else begin
+      estb <= next.estb;
+      ed   <= next.ed;
     end
   end
 
   assign idle = count == '0 && beat == BEAT_NONE && !estb;
+
+endmodule
+
+// ============================================================================
+// event_output_select : the late multiplexer ahead of the event registers
+// ============================================================================
+// Kept as its own unit through synthesis (flow/ccl_chip/synth_keep.tcl), so
+// that select reaches every output through one multiplexer.
+module event_output_select #(
+  parameter int WIDTH = 1
+) (
+  input  logic             select,
+  input  logic [WIDTH-1:0] when_set,
+  input  logic [WIDTH-1:0] when_clr,
+  output logic [WIDTH-1:0] out
+);
+
+  assign out = select ? when_set : when_clr;
 
 endmodule

@@ -47,13 +47,10 @@ module rule_evaluator
   logic                        load;
   logic                        record_clk;
   logic                        record_valid;
-  logic [AREA_BITS-1:0]        record_area;
   logic [X_BITS-1:0]           record_xmin;
   logic [X_BITS-1:0]           record_xmax;
   logic [CHILD_AREA_BITS-1:0]  record_defect_area;
   logic [CHILD_AREA_BITS-1:0]  record_severe_area;
-  logic [COUNT_BITS-1:0]       record_count;
-  logic [PEAK_BITS-1:0]        record_peak;
   logic [RULE_COUNT-1:0]       vote;
   logic                        reject;
 
@@ -131,7 +128,8 @@ module rule_evaluator
   assign severe_sum = {1'b0, rec_severe_area} + {1'b0, apply ? held_area : AREA_BITS'(0)};
 
   // The rec_ pins of the object band lie about 1 mm away, so the record is
-  // registered here as it arrives and evaluated in the next cycle.
+  // registered here as it arrives and evaluated in the next cycle. The rule
+  // units take their products in the arrival cycle and keep them beside it.
   clock_gate u_clock_gate (
     .clk         (clk),
     .enable      (load),
@@ -141,21 +139,15 @@ module rule_evaluator
 
   always_ff @(posedge record_clk or negedge rst_n) begin
     if (!rst_n) begin
-      record_area        <= '0;
       record_xmin        <= '0;
       record_xmax        <= '0;
       record_defect_area <= '0;
       record_severe_area <= '0;
-      record_count       <= '0;
-      record_peak        <= '0;
     end else begin
-      record_area        <= rec_area;
       record_xmin        <= rec_xmin;
       record_xmax        <= rec_xmax;
       record_defect_area <= rec_defect_area;
       record_severe_area <= severe_sum[CHILD_AREA_BITS] ? '1 : severe_sum[CHILD_AREA_BITS-1:0];
-      record_count       <= rec_count;
-      record_peak        <= rec_peak;
     end
   end
 
@@ -172,11 +164,13 @@ module rule_evaluator
 
   for (genvar rule = 0; rule < RULE_COUNT; rule++) begin : g_rule
     rule_unit u_rule (
-      .area         (record_area),
+      .record_clk   (record_clk),
+      .rst_n        (rst_n),
+      .rec_area     (rec_area),
+      .rec_count    (rec_count),
+      .rec_peak     (rec_peak),
       .defect_area  (record_defect_area),
       .severe_area  (record_severe_area),
-      .count        (record_count),
-      .peak         (record_peak),
       .rule_kind    (rule_kind[rule]),
       .rule_value   (rule_value[rule]),
       .rule_enabled (reject_mask[rule]),

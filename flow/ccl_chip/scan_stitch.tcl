@@ -280,6 +280,7 @@ proc pin_location {inst pin} {
 # ----------------------------------------------------------------------------
 # Stitch
 # ----------------------------------------------------------------------------
+set clk_root [[pin_net [$block findInst u_pad_clk] p2c] getName]
 for {set chain 0} {$chain < $chains} {incr chain} {
   set members [lindex $segments $chain]
   set scan_in [pin_net [$block findInst "u_pad_scan_in$chain"] p2c]
@@ -312,11 +313,25 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   # Top segment into the bands, each band's segment into the next. The latch
   # ahead of a band sits at the band's scan_in pin, so that the long wire
   # lies on the full-cycle path into the latch and not on the half cycle
-  # from the latch into the band.
+  # from the latch into the band. CLK's tree reaches every band's pins. The
+  # SPI port's and the camera's trees stay beside their ports, so a latch
+  # behind one of their flip-flops sits by that flip-flop instead: at the
+  # band's pin it stretched the SCK tree over u_defect, whose buffers were
+  # then legalized along the channel below it, and the latch's clock pin
+  # read 230 ps of slew against 150 (top-30). The half cycle into the band
+  # had 16.6 ns to spare in shift there.
   set clock_net [pin_net $previous CLK]
+  set location  [$previous getLocation]
+  if {[dict get $source [$previous getName]] eq $clk_root} {
+    set location ""
+  }
   foreach band $bands {
     set inst [$block findInst $band]
-    set net [lockup $chain $net $clock_net [pin_location $inst "scan_in\[$chain\]"]]
+    if {$location eq ""} {
+      set location [pin_location $inst "scan_in\[$chain\]"]
+    }
+    set net [lockup $chain $net $clock_net $location]
+    set location ""
     input_pin $inst "scan_in\[$chain\]" $net
     set net [output_net $inst "scan_out\[$chain\]"]
     set clock_net [pin_net $inst clk]

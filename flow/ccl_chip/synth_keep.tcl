@@ -6,7 +6,7 @@
 # pixel_input$ccl_chip.u_pixel_input, so a unit is found by its prefix.
 foreach unit {
   pixel_input run_coder run_dispatch tree_manager rule_evaluator
-  event_output bist_controller spi_port register_file
+  event_output event_output_select bist_controller spi_port register_file
 } {
   select -assert-min 1 "${unit}\$*"
   setattr -mod -set keep_hierarchy 1 "${unit}\$*"
