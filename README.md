@@ -32,7 +32,7 @@ shifted, since object_labeler's worst path at the tree (-0.48 ns before repair, 
 through pop into those gates. In commit da1e249 object_labeler's tree channel compares every item's line with the
 finished line beside its FOLD search, since flow-15 missed setup by 0.077 ns from head_ptr through the search and
 one compare into the run buffer's A_MEN. In commit 34c02fa the event queue's count is selected by event_valid,
-since top-29's ECO left -0.364 ns at u_event_output/count[5] through the count's adder. Cells from the flow's synthesis (flow-16, top-30): ccl_chip 19,190, object_labeler 11,770, defect_labeler
+since top-29's ECO left -0.364 ns at u_event_output/count[5] through the count's adder. In commit 568e45a each rule unit sums its ratio product V x A in carry-save form in the cycle the record arrives and keeps the two rows, so that the evaluation cycle holds one carry-save sum and one compare, and every register of the event port that event_valid reaches takes its next state through one kept multiplexer, since top-30 missed setup by 0.747 ns from u_rule_evaluator/record_area through the product's compare and the reject decision into u_event_output/held_xmax (the record's inputs had 5.7 ns to spare). Cells from the flow's synthesis (flow-16, top-30): ccl_chip 19,190, object_labeler 11,770, defect_labeler
 10,533 (used twice), 52,026 in all, with 12 SRAMs. The outline fixed at RTL freeze, now a goal of the locked limits:
 die 2,781 x 2,886 um (8,025,966 um2), core 2,060.64 x 2,162.16 um, aspect ratio 1.04:1, utilization 51.5%
 (`make target-utilization`, top-30).
