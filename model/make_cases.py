@@ -433,6 +433,26 @@ def workload():
     return case
 
 
+def rule_slots():
+    """Nut traffic judged by a peak rule in the third slot alone, the other slots holding the other kinds."""
+    case = Case("rule_slots", 24)
+    rng = np.random.default_rng(1002)
+    case.configure(STANDARD,
+                   [rule(RULE_COUNT_ABOVE, 2), rule(RULE_DEFECT_RATIO, 12),
+                    rule(RULE_PEAK_ABOVE, 30), rule(RULE_SEVERE_RATIO, 3)], 0x04)
+    case.image[:] = rng.integers(12, 41, size=case.image.shape)
+    for centre in (6, 17):
+        x = int(rng.integers(4, 40))
+        while True:
+            half_width = int(rng.integers(30, 160))
+            if x + 2 * half_width >= LINE_PIXELS - 4:
+                break
+            nut(case, rng, centre + int(rng.integers(-1, 2)), x + half_width, int(rng.integers(3, 5)),
+                half_width, rng.random() < 0.8)
+            x += 2 * half_width + int(rng.integers(8, 60))
+    return case
+
+
 def latency():
     """Isolated rejects at PCLK 12.5 ns, some closed by the same pixel as their children."""
     case = Case("latency", 70, pclk_ps=12500)
@@ -1544,7 +1564,7 @@ def partitions():
 def main():
     OUTPUT.mkdir(parents=True, exist_ok=True)
     builders = [workload, latency, shapes, hazards, clean, speckle, thresholds, limits,
-                bist_traffic, bist, resets, registers]
+                bist_traffic, bist, resets, registers, rule_slots]
     wanted = set(sys.argv[1:])
     for builder in builders:
         if wanted and builder.__name__ not in wanted:

@@ -193,6 +193,14 @@ what   = "latch"
 names  = ["scan_lockup_*"]
 reason = "the scan stitch puts a lockup latch, open while its clock is low, wherever a chain segment passes to a flip-flop on another clock tree"
 
+# Rule slots beyond the bench's twelve runs
+[[extra_bench]]
+top       = "ccl_chip_tb"
+files     = ["tb/ccl_chip_tb.sv"]
+defines   = ["FUNCTIONAL"]
+timescale = "1ns/1ps"
+plusargs  = ["+test=rule_slots"]
+
 # Supply pads feed the core ring
 [power]
 mode = "func"
