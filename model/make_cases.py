@@ -434,22 +434,35 @@ def workload():
 
 
 def rule_slots():
-    """Nut traffic judged by a peak rule in the third slot alone, the other slots holding the other kinds."""
-    case = Case("rule_slots", 24)
+    """The third rule slot alone, first as a peak rule on nut traffic, then as a ratio rule at its edge."""
+    case = Case("rule_slots", 26)
     rng = np.random.default_rng(1002)
     case.configure(STANDARD,
                    [rule(RULE_COUNT_ABOVE, 2), rule(RULE_DEFECT_RATIO, 12),
                     rule(RULE_PEAK_ABOVE, 30), rule(RULE_SEVERE_RATIO, 3)], 0x04)
     case.image[:] = rng.integers(12, 41, size=case.image.shape)
-    for centre in (6, 17):
+
+    def wave(centre, shift):
         x = int(rng.integers(4, 40))
         while True:
             half_width = int(rng.integers(30, 160))
             if x + 2 * half_width >= LINE_PIXELS - 4:
                 break
-            nut(case, rng, centre + int(rng.integers(-1, 2)), x + half_width, int(rng.integers(3, 5)),
-                half_width, rng.random() < 0.8)
+            nut(case, rng, centre + int(rng.integers(-shift, shift + 1)), x + half_width, 3, half_width,
+                rng.random() < 0.8)
             x += 2 * half_width + int(rng.integers(8, 60))
+
+    # Every nut of the first wave is proved by line 8, two lines before the rule changes
+    wave(4, 0)
+    case.spi_write(10, 100, REG_RULE_BASE + 2, rule(RULE_DEFECT_RATIO, 160))
+
+    # 1,000-pixel objects whose defect area x 256 falls just under and just over 160 x area
+    for index, area in enumerate((624, 626, 622, 628)):
+        left = 520 * index
+        case.box(13, 14, left, left + 499, BODY)
+        case.box(13, 13, left, left + min(area, 500) - 1, SPOT)
+        case.box(14, 14, left, left + area - 501, SPOT)
+    wave(19, 1)
     return case
 
 
