@@ -458,11 +458,11 @@ def rule_slots():
 
     # 1,000-pixel objects whose defect area x 256 falls just under and just over 160 x area
     for index, area in enumerate((624, 626, 622, 628)):
-        left = 520 * index
-        case.box(13, 14, left, left + 499, BODY)
-        case.box(13, 13, left, left + min(area, 500) - 1, SPOT)
-        case.box(14, 14, left, left + area - 501, SPOT)
-    wave(19, 1)
+        left = 510 * index
+        case.box(12, 13, left, left + 499, BODY)
+        case.box(12, 12, left, left + min(area, 500) - 1, SPOT)
+        case.box(13, 13, left, left + area - 501, SPOT)
+    wave(20, 1)
     return case
 
 
