@@ -161,4 +161,20 @@ IM-13 The flow's hold buffers on partition output   medium The ECO removes the f
 IM-14 The event queue's count took event_valid      medium Both next counts are formed ahead and      signoff slack on
       through its adder (-0.364 ns after the ECO,          event_valid selects one.                   ccl_chip
       top-29).
+IM-15 The reject decision took each rule's Booth   high   Each rule unit sums V x A in carry-save    signoff slack on
+      products, their sum and a 26-bit compare in          form as the record arrives and keeps two   ccl_chip
+      the evaluation cycle, and u_event_output             rows; every event register behind
+      folded event_valid into its start decision           event_valid takes its next state through
+      (-0.747 ns, top-30).                                 one kept multiplexer.
+IM-16 A lockup latch behind an SPI port flip-flop   medium A latch behind a flip-flop of the SPI or   signoff clocks on
+      sat at u_defect's scan input, 1.1 mm away,           camera tree sits beside that flip-flop.    ccl_chip
+      and stretched the SCK tree over the band
+      (230 ps of clock slew, top-30).
+IM-17 No chip case held a peak or ratio rule in     medium Bench case rule_slots judges the third    signoff mutants on
+      the third rule slot, so a mutant of that             slot alone, as a peak rule and then as a   ccl_chip (extra
+      slot's kind or product survived.                     ratio rule at its edge.                    bench)
+IM-18 The run queue's item gates open whenever      low    None. No power target binds it, and the    signoff power on
+      the queue holds an item, so defect_labeler           the trace is in section 6.4 of the         defect_labeler
+      draws 1.07 mW more than with 1.1's gates             release 1.2 record.
+      (13.50 to 14.72 mW with the 0.1.4 views).
 ===== ============================================= ====== ========================================== ======================
