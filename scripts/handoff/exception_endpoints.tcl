@@ -188,7 +188,7 @@ proc endpoint_slacks {} {
   foreach side {max min} {
     foreach end [find_timing_paths -path_delay $side -group_path_count 100000000 -endpoint_path_count 1] {
       set key [list $side [get_full_name [$end pin]]]
-      set slack [expr {round([$end slack] * 1e13) / 10.0}]
+      set slack [expr {[$end slack] * 1e12}]
       if {![dict exists $slacks $key] || $slack < [dict get $slacks $key]} {
         dict set slacks $key $slack
       }
@@ -197,11 +197,12 @@ proc endpoint_slacks {} {
   return $slacks
 }
 
-# Endpoints whose worst slack on a side moved, appeared or went away
+# Endpoints whose worst slack on a side moved by 0.1 ps or more, appeared or
+# went away
 proc changed_endpoints {before after} {
   set changed [dict create]
   dict for {key slack} $before {
-    if {![dict exists $after $key] || [dict get $after $key] != $slack} {
+    if {![dict exists $after $key] || abs([dict get $after $key] - $slack) >= 0.1} {
       dict set changed $key 1
     }
   }

@@ -52,11 +52,12 @@ foreach mux $muxes {
 
 # ---- Endpoint slacks with and without the arcs ---------------------------------
 
+# The timer gives slack in seconds; it is kept in ps.
 proc endpoint_slacks {} {
   set slacks [dict create]
   foreach side {max min} {
     foreach end [find_timing_paths -path_delay $side -group_path_count 100000000 -endpoint_path_count 1] {
-      dict set slacks [list $side [get_full_name [$end pin]]] [format %.4f [$end slack]]
+      dict set slacks [list $side [get_full_name [$end pin]]] [expr {[$end slack] * 1e12}]
     }
   }
   return $slacks
@@ -67,10 +68,24 @@ unset_disable_timing -from A1 -to X [get_cells $muxes]
 report_disabled_edges
 set without_cut [endpoint_slacks]
 
+# A side counts as changed when its slack moves by the exception table's
+# 0.1 ps or more. Smaller moves come from the arc's slew at the mux output
+# and are counted apart.
+set minimum [expr {[info exists ::env(TRACE_MIN_PS)] ? $::env(TRACE_MIN_PS) : 0.1}]
 set changed {}
+set nudged 0
+set largest_nudge 0.0
 dict for {key slack} $without_cut {
-  if {![dict exists $with_cut $key] || [dict get $with_cut $key] ne $slack} {
+  if {![dict exists $with_cut $key]} {
     lappend changed $key
+    continue
+  }
+  set move [expr {abs($slack - [dict get $with_cut $key])}]
+  if {$move >= $minimum && $move > 0} {
+    lappend changed $key
+  } elseif {$move > 0} {
+    incr nudged
+    set largest_nudge [expr {max($largest_nudge, $move)}]
   }
 }
 dict for {key slack} $with_cut {
@@ -79,7 +94,8 @@ dict for {key slack} $with_cut {
   }
 }
 puts $handle "changed [llength [lsort -unique [lmap key $changed {lindex $key 1}]]] endpoints,\
-  [llength $changed] endpoint sides"
+  [llength $changed] endpoint sides by $minimum ps or more"
+puts $handle [format "moved by less than %s ps: %d endpoint sides, at most %.3f ps" $minimum $nudged $largest_nudge]
 
 # ---- The path behind each change ---------------------------------------------------
 
@@ -89,8 +105,8 @@ set through_a1 0
 set report $::env(TRACE_OUT).path
 foreach key [lsort $changed] {
   lassign $key side pin
-  set before [expr {[dict exists $with_cut $key] ? [dict get $with_cut $key] : "-"}]
-  set after  [expr {[dict exists $without_cut $key] ? [dict get $without_cut $key] : "-"}]
+  set before [expr {[dict exists $with_cut $key] ? [format %.3f [dict get $with_cut $key]] : "-"}]
+  set after  [expr {[dict exists $without_cut $key] ? [format %.3f [dict get $without_cut $key]] : "-"}]
   report_checks -path_delay $side -to [get_pins $pin] -format full_clock_expanded > $report
   set text [read [set file [open $report]]]
   close $file
@@ -119,4 +135,5 @@ close $handle
 if {$through_a1 != [llength $changed]} {
   stop "[expr {[llength $changed] - $through_a1}] of [llength $changed] moved endpoint sides have no path through A1, see $::env(TRACE_OUT)"
 }
-puts "PASS mux_arc_trace: [llength $changed] endpoint sides moved, each on a path through a mux's A1 pin, see $::env(TRACE_OUT)"
+puts [format "PASS mux_arc_trace: %d endpoint sides moved by %s ps or more, each on a path through a mux's A1 pin; %d moved by less, at most %.3f ps; see %s" \
+  [llength $changed] $minimum $nudged $largest_nudge $::env(TRACE_OUT)]
