@@ -127,41 +127,41 @@ not part of the delivered constraints and are not counted here.
 
 .. Counts of ccl_chip from here on are written by make exception-table.
 
-The counts of ccl_chip come from the top-30 netlist (final.v, SHA-256 8fc9ad3f7db5) and its
+The counts of ccl_chip come from the top-31 netlist (final.v, SHA-256 b38ebeffd882) and its
 slow-corner parasitics. They are listed below.
 
 ================= =================== =========== ======= ======= ===== ====
 SDC line          Command             Modes       Matched Changed Setup Hold
 ================= =================== =========== ======= ======= ===== ====
-func.sdc line 35  set_case_analysis   func, mbist -       1210    1209  1
-func.sdc line 38  set_case_analysis   func, mbist -       3588    2053  1849
-func.sdc line 42  set_disable_timing  func, mbist -       8       5     3
+func.sdc line 35  set_case_analysis   func, mbist -       1323    1322  1
+func.sdc line 38  set_case_analysis   func, mbist -       1440    1434  6
+func.sdc line 42  set_disable_timing  func, mbist -       0       0     0
 func.sdc line 86  set_multicycle_path func, mbist 13      13      0     13
 func.sdc line 92  set_max_delay       func, mbist 71      67      67    0
 func.sdc line 94  set_false_path      func, mbist 71      0       0     0
 func.sdc line 97  set_max_delay       func, mbist 1       1       1     0
 func.sdc line 99  set_false_path      func, mbist 1       0       0     0
-func.sdc line 103 set_max_delay       func, mbist 16      16      16    0
-func.sdc line 105 set_false_path      func, mbist 16      0       0     0
+func.sdc line 103 set_max_delay       func, mbist 10      10      10    0
+func.sdc line 105 set_false_path      func, mbist 10      0       0     0
 func.sdc line 113 set_max_delay       func, mbist 99      8       8     0
-func.sdc line 115 set_false_path      func, mbist 99      92      0     92
+func.sdc line 115 set_false_path      func, mbist 99      81      0     81
 func.sdc line 119 set_max_delay       func, mbist 9       9       9     0
 func.sdc line 121 set_false_path      func, mbist 9       9       0     9
 func.sdc line 125 set_max_delay       func, mbist 23      23      23    0
 func.sdc line 127 set_false_path      func, mbist 23      23      0     23
 func.sdc line 131 set_max_delay       func, mbist 18      18      18    0
 func.sdc line 133 set_false_path      func, mbist 18      2       0     2
-shift.sdc line 23 set_case_analysis   shift       -       1232    1     1231
-shift.sdc line 55 set_max_delay       shift       1281    1281    1281  0
-shift.sdc line 57 set_false_path      shift       1281    0       0     0
+shift.sdc line 23 set_case_analysis   shift       -       1344    1     1343
+shift.sdc line 55 set_max_delay       shift       1397    1397    1397  0
+shift.sdc line 57 set_false_path      shift       1397    0       0     0
 shift.sdc line 60 set_max_delay       shift       1       1       1     0
 shift.sdc line 62 set_false_path      shift       1       0       0     0
 ================= =================== =========== ======= ======= ===== ====
 
-Over the three modes 29,699 endpoints are timed for setup, and signoff's run reports 29,699. The
-path exceptions match 3,538 endpoints, counted once for each exception and mode, and signoff's run
-reports 3,538 excepted endpoints. Summed in the same way, the exceptions of every kind change the
-worst slack of 12,688 endpoints.
+Over the three modes 30,802 endpoints are timed for setup, and signoff's run reports 30,802. The
+path exceptions match 3,746 endpoints, counted once for each exception and mode, and signoff's run
+reports 3,746 excepted endpoints. Summed in the same way, the exceptions of every kind change the
+worst slack of 8,796 endpoints.
 
 .. End of the counts of ccl_chip.
 
@@ -207,16 +207,16 @@ slow-corner parasitics. They are listed below.
 ================= ================= ===== ======= ======= ===== ====
 SDC line          Command           Modes Matched Changed Setup Hold
 ================= ================= ===== ======= ======= ===== ====
-func.sdc line 19  set_case_analysis func  -       4671    4500  2539
+func.sdc line 19  set_case_analysis func  -       3987    3986  2194
 shift.sdc line 19 set_case_analysis shift -       669     669   669
-mbist.sdc line 19 set_case_analysis mbist -       4390    4229  2436
+mbist.sdc line 19 set_case_analysis mbist -       3726    3726  2193
 mbist.sdc line 20 set_case_analysis mbist -       320     320   312
 ================= ================= ===== ======= ======= ===== ====
 
 Over the three modes 23,307 endpoints are timed for setup, and signoff's run reports 23,307. The
 path exceptions match 0 endpoints, counted once for each exception and mode, and signoff's run
 reports 0 excepted endpoints. Summed in the same way, the exceptions of every kind change the worst
-slack of 10,050 endpoints.
+slack of 8,702 endpoints.
 
 .. End of the counts of object_labeler.
 
@@ -228,16 +228,16 @@ slow-corner parasitics. They are listed below.
 ================= ================= ===== ======= ======= ===== ====
 SDC line          Command           Modes Matched Changed Setup Hold
 ================= ================= ===== ======= ======= ===== ====
-func.sdc line 19  set_case_analysis func  -       4364    4193  2297
+func.sdc line 19  set_case_analysis func  -       3665    3655  1991
 shift.sdc line 19 set_case_analysis shift -       661     661   661
-mbist.sdc line 19 set_case_analysis mbist -       4098    3938  2220
+mbist.sdc line 19 set_case_analysis mbist -       3410    3402  1989
 mbist.sdc line 20 set_case_analysis mbist -       314     314   306
 ================= ================= ===== ======= ======= ===== ====
 
 Over the three modes 20,994 endpoints are timed for setup, and signoff's run reports 20,994. The
 path exceptions match 0 endpoints, counted once for each exception and mode, and signoff's run
 reports 0 excepted endpoints. Summed in the same way, the exceptions of every kind change the worst
-slack of 9,437 endpoints.
+slack of 8,050 endpoints.
 
 .. End of the counts of defect_labeler.
 

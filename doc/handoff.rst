@@ -24,7 +24,7 @@ placed once (``u_object``) and ``defect_labeler`` twice (``u_defect`` and
 
 The chip is not signed off. The verdicts and timing below come from the
 release 1.2 run, which built the partitions as run flow-16 and the top as
-run top-30 with the kit's 0.1.4 cell views (runs/chip_release_1_2.rst). The
+run top-31 with the kit's 0.1.4 cell views (runs/chip_release_1_2.rst). The
 other results (section 4.3) are those of release 1.1 (run flow-14 and
 top-27, runs/chip_release_1_1.rst, 0.1.3 views) where their row names that
 run. Each figure names the run that gave it.
@@ -191,12 +191,12 @@ Level            Verdict        Open                                            
 ================ ============== ========================================================= ==========
 object_labeler   SIGNOFF PASS   none, also at the release bars                            flow-16
 defect_labeler   SIGNOFF OPEN   mutants, 25 of 30 caught against 26 needed                flow-16
-ccl_chip         SIGNOFF FAIL   slack (setup, func and mbist) and clocks (one lockup      top-30
-                                latch's clock slew); open: routing top_layer (a tool
-                                row) and levels (defect_labeler's verdict)
+ccl_chip         SIGNOFF FAIL   slack (setup, func and mbist), open with the pending      top-31
+                                list; routing top_layer (a tool row) and levels
+                                (defect_labeler's verdict)
 ================ ============== ========================================================= ==========
 
-17 of the project's 18 own checks pass on the release build. Flat timing
+18 of the project's 19 own checks pass on the release build. Flat timing
 fails with the top's setup miss.
 
 4.2 Timing
@@ -213,20 +213,21 @@ object_labeler   func            +0.049           +0.027          flow-16
 object_labeler   mbist           +0.291           +0.027          flow-16
 defect_labeler   func            +0.142           +0.045          flow-16
 defect_labeler   mbist           +0.540           +0.045          flow-16
-ccl_chip         func            -0.747           +0.104          top-30
-ccl_chip         mbist           -0.747           +0.104          top-30
-ccl_chip         shift           +1.933           +0.103          top-30
-flat, all levels func, shift,    -0.747           +0.040          top-30,
+ccl_chip         func            -0.310           +0.078          top-31
+ccl_chip         mbist           -0.310           +0.078          top-31
+ccl_chip         shift           +2.479           +0.025 (slow)   top-31
+flat, all levels func, shift,    -0.310           +0.025          top-31,
 (own check)      mbist                                            own check
 ================ =============== ================ =============== ==========
 
 The mbist mode of the top reads the functional constraints, so it gives the
-functional figures. The top's worst setup path runs from the record
-registers of ``u_rule_evaluator`` through the reject decision into the pad
-registers of ``u_event_output`` (runs/chip_release_1_2.rst, section 5).
+functional figures. The top's worst setup path runs from the pixel FIFO's
+read pointer through its read multiplexer into ``u_run_coder``, on hold
+delay cells of the ECO's shift-mode hold pass (runs/chip_release_1_2.rst,
+section 3).
 The SRAM clock pins lead the registers of their own level by 1.011 to
-1.057 ns, and the chip's register mean by 1.015 to 1.091 ns (0.9 to 1.1 ns
-required, top-30).
+1.057 ns, and the chip's register mean by 1.007 to 1.060 ns (0.9 to 1.1 ns
+required, top-31).
 
 4.3 Other results
 -----------------
@@ -507,12 +508,12 @@ Top extra rule decks         Not run at the top. On top-21 they marked 925 minim
                              extra rules. The 663 markers of the recommended pad rule, where bond
                              pads meet their I/O cells, lie inside the kit's cells and are not
                              counted.
-Standard cell views          Every level, its views and its sign-off are made with the kit's         top-30,
+Standard cell views          Every level, its views and its sign-off are made with the kit's         top-31,
                              standard cell views, revision 0.1.4 (flow/lib/kit.mk). Release 1.1      flow-16
                              (top-27, flow-14) was made with the flow platform's 0.1.3.
-Top setup                    -0.747 ns in func and mbist at the slow corner (top-30), from           top-30
-                             u_rule_evaluator's record registers through the reject decision
-                             into u_event_output's pad registers. The top is not signed off.
+Top setup                    -0.310 ns in func and mbist at the slow corner (top-31), on paths       top-31
+                             that carry hold delay cells of the flow and of the ECO's shift-mode
+                             hold pass. The top is not signed off.
 Antenna ratios               signoff's antenna check passes, but the band LEF has no gate areas.     top-27,
                              The kit's deck with diodes counted only from the layer that joins       flow-14
                              them marks no gate shape over 220 at any level, and 4 in
@@ -530,6 +531,6 @@ Parasitic corners            The kit's extraction rules are nominal only. signof
 Stuck-at coverage            86.36% test coverage with the capture patterns alone, against the usual top-27
                              95%. The credit for faults that only the chain flush shows is an
                              estimate.
-Timing exceptions            Six exceptions have no proof or testbench assertion (doc/exceptions.rst top-30
+Timing exceptions            Six exceptions have no proof or testbench assertion (doc/exceptions.rst top-31
                              section 6).
 ============================ ======================================================================= ===============

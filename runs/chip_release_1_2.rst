@@ -1,5 +1,5 @@
 =====================================================================
-flow-16 and top-30: release 1.2 on the kit's 0.1.4 cell views
+flow-16 and top-31: release 1.2 on the kit's 0.1.4 cell views
 =====================================================================
 
 1. What was run
@@ -9,74 +9,60 @@ Release 1.2 re-closes every level on the standard cell views that the kit
 in PDK_ROOT carries (revision 0.1.4), where release 1.1 had read the flow
 platform's copy (0.1.3). The views of every reader are listed in section 2.
 
-The record run is rel12b. It was started by ``make signoff THREADS=7`` on
-commit 32b5fb6 in a fresh clone with an empty build folder at 23:38:42 UTC,
-and it did not run to the end as one command on one commit:
-
-* 00:10 UTC: the clone's checkout moved to 6464431 (the ECO's gated branch
-  step) while the top's clock tree step of top-29 ran. Only the ECO's files
-  changed.
-* 00:50 UTC: after top-29's ECO estimate (section 3), the run was stopped,
-  the checkout moved to 34c02fa (the event queue count) and ``make
-  signoff`` was started again in the same build folder. The partitions'
-  stages passed on their content stamps, and the top was built again from
-  synthesis (top-30).
-* 01:56 UTC: top-30's first ECO had stopped on GRT-0703 in the new unhold
-  step, and ``make signoff`` had gone on to signoff of object_labeler
-  (which passed) and of defect_labeler. The run was stopped there, the
-  checkout moved to 6da2456, and the remaining steps of ``make signoff``
-  were run as their own targets through ``scripts/steps/step.sh``: the
-  ECO, the seal ring and fill, signoff of defect_labeler and of the top,
-  and every own check. In that driver the steps' STEP_NEEDS
-  were not passed on, so each step ran whatever the one before gave.
-* 03:04 UTC: the checkout moved to 304c9b4 for the hand-off rule fix
-  (``make handoff``).
-
-The partitions' files equal those of 32b5fb6 in every later commit, so
-flow-16 is the run's own from the empty folder. The steps and their wall
-times are listed below, from the step table.
+The record run is rel12d: ``make signoff THREADS=7`` on commit eeec4b5 in
+a fresh clone with an empty build folder and an empty HOME, from 05:59:46
+to 08:57:42 UTC, one command on one commit. It built flow-16 and top-31.
+The checkout moved to 84a7a8c at 08:47, during the last own check (the
+top's strict antenna deck); that commit changes the pending list, two
+hand-off report scripts and the review table, which nothing of the run
+reads. ``signoff run --release`` on each level, signoff of the top again
+with that pending list, and the hand-off package followed on 84a7a8c in
+the same build folder. Later commits change records and documents only.
 
 ================================ ======= ======== ==========================================
 Step                             Verdict Minutes  Detail
 ================================ ======= ======== ==========================================
-object_labeler-final             PASS    24       23:38 to 00:02, beside defect_labeler
-defect_labeler-final             PASS    17       23:38 to 23:55
-ccl_chip-final (top-30)          PASS    48       00:51 to 01:39, from synthesis
-ccl_chip-eco                     FAIL    32       exit status 0; see below
-ccl_chip-sealed                  PASS    6
-signoff-object_labeler           PASS    10       SIGNOFF PASS, 27 passed
-signoff-defect_labeler           OPEN    11       open: mutants
-signoff-ccl_chip                 FAIL    20       failed: slack, clocks; open: routing, levels
-own checks, 18 steps             FAIL    about 25 17 pass, flat-timing fails; run in three
-                                                  groups side by side
+object_labeler-final             PASS    25       beside defect_labeler
+defect_labeler-final             PASS    18
+ccl_chip-final (top-31)          PASS    41       from synthesis
+ccl_chip-eco                     PASS    35
+ccl_chip-sealed                  PASS    7
+signoff-object_labeler           PASS    11       SIGNOFF PASS, 27 passed
+signoff-defect_labeler           OPEN    10       open: mutants
+signoff-ccl_chip                 FAIL    21       failed: clocks; open: routing, slack, levels
+own checks, 19 steps             FAIL             18 pass, flat-timing fails
 ================================ ======= ======== ==========================================
 
-The ECO step's verdict reads FAIL with an exit status of 0: the ECO prints
-the clock lead check of its routed source, which was out of range before
-the trim (0.890 to 1.011 ns), and the step table takes the last PASS or
-FAIL line of a step. Under ``make signoff`` that verdict would have held
-back the seal ring and the top's sign-off. Commit 2bf71a4 prefixes that
-line with ``eco: source``.
+The top's clocks check failed only on the three pending rows of top-30's
+lockup latch slew, which signoff wants removed once nothing fails under
+them (the slew is now 118 ps). With those rows gone, signoff of the same
+build reads OPEN on slack, routing and levels (section 7).
 
-.. image:: images/ccl_chip_top30.png
+.. image:: images/ccl_chip_top31.png
 
 (``flow/lib/layout_image.tcl`` with IMAGE_ROUTING set, on the ECO's final
 database.)
 
-Two earlier runs decided what went into the record run:
+Three earlier runs decided what went into the record run:
 
-* rel12a (commit ba39ef4, from 22:37 UTC, its own empty build folder) built
-  flow-15 and top-28 with the kit's views and the two clock gate enable
-  changes (section 3). object_labeler missed setup by 0.077 ns (signoff,
-  func, slow) on its FOLD search into the run buffer's A_MEN, and top-28's
-  base missed setup by 1.208 ns and hold by 0.206 ns, on gated registers
-  that captured up to 0.77 ns early once extracted. The run was stopped
-  during the top's ECO.
-* rel12b (commit 32b5fb6, from 23:38 UTC, an empty build folder) built
-  flow-16, with the FOLD search fix, and top-29. Its checkout moved to
-  6464431 (the ECO's gated branch step) while the top's clock tree step
-  ran. Its ECO of top-29 left -0.364 ns of setup in its own estimate at
-  u_event_output's count, and the run was stopped there.
+* rel12a (commit ba39ef4) built flow-15 and top-28. object_labeler missed
+  setup by 0.077 ns on its FOLD search, and top-28's base missed setup by
+  1.208 ns on gated registers that captured up to 0.77 ns early once
+  extracted.
+* rel12b (commits 32b5fb6 to 304c9b4, stopped and resumed, its last steps
+  run as their own targets) built flow-16, top-29 and top-30. top-30
+  missed setup by 0.747 ns behind the reject decision, and one lockup
+  latch read 230 ps of clock slew (section 5).
+* rel12c (commit e8e46fd, from 04:33 UTC, an empty build folder, its
+  checkout moved to eeec4b5 at 05:40 while the top was placed) built the
+  same flow-16 and top-31 as rel12d. The move changed signoff/ccl_chip.toml,
+  an input of the ECO's content stamp, so its ECO ran twice. Its signoff
+  figures equal rel12d's.
+
+flow-16's 6_final.odb of both partitions has the same SHA-256 in rel12b,
+rel12c and rel12d (88fea64f... and a8364109...), and their GDS files are
+equal record for record once the library and structure dates are set
+aside, so the partitions repeat exactly at seven threads.
 
 2. Views read
 =============
@@ -220,12 +206,84 @@ whose bypass would move it far more; it was kept. u_object and u_severe
 were shifted within 0.009 ns of what they wanted. The chip-wide SRAM clock
 lead after the ECO is 1.015 to 1.091 ns (limits 0.9 to 1.1).
 
+Reject decision (commit 568e45a). top-30 missed setup by 0.747 ns in func
+and mbist on 24 endpoints, all behind the reject decision::
+
+   Startpoint: u_rule_evaluator/record_area[0]$_DFF_PN0_
+   Endpoint: u_event_output/held_xmax[3]$_DFFE_PN0P_
+     3.5098 ^ u_rule_evaluator/record_area[0]$_DFF_PN0_/CLK (sg13g2_sdfrbpq_1)
+     9.8172 ^ u_rule_evaluator/_7667_/Y (sg13g2_nor2_2)
+    12.0726 v u_event_output/held_xmax[3]$_DFFE_PN0P_/D (sg13g2_sdfrbpq_1)
+    -0.7472   slack (VIOLATED)
+
+The record registers fed each rule unit's Booth products, their carry-save
+sum and a 26-bit compare, 6.0 ns from the record's clock to the reject
+decision. In u_event_output synthesis had then folded event_valid into the
+start decision and the enables of held_xmax, ed and estb, eight gates and
+two fanout trees (2.3 ns). u_rule_evaluator's reject counter, one gate
+behind the decision, missed by 0.435 ns. The record's own inputs arrive
+from the object band with 5.7 ns to spare.
+
+Each rule unit now sums V x A in carry-save form in the cycle the record
+arrives and keeps the two upper rows and the carry out of their low byte
+(33 flip-flops a rule). The evaluation cycle holds one carry-save sum of
+the child area and the two rows and a compare, since child_area x 256 >
+V x A holds exactly when child_area exceeds floor(V x A / 256). The rule
+register is sampled in the same cycle, so every vote uses one version of
+the rule. In u_event_output every register that event_valid reaches takes
+its next state from event_output_select, a multiplexer kept through
+synthesis, whose two inputs are formed from early signals. held_xmax is
+loaded at every edge where a start may happen, because it is read only in
+the first beat. On the top's early synthesis with ideal clocks and no
+wires, the path through the decision fell from 5.06 to 3.28 ns and the
+record's inputs rose from 0.76 to 3.23 ns. The rule arithmetic was compared
+with child_area x 256 > V x A on 400,000 random records in a scratch
+simulation, which a changed carry bit failed.
+
+Lockup latch clock (commit 568e45a). The latch scan_lockup_3_11 at the end
+of chain 3's top segment runs on SCK, since its launching flip-flop is the
+SPI port's request_data[5], and the scan stitch had placed it at
+u_defect's scan_in[3] pin on the band's north edge, 1.1 mm from the SPI
+port. The SCK tree's bounding box then spanned u_defect, and the tree
+builder's buffers, legalized out of the band, lay in a row along the
+channel below it from x = 1,245 to 2,123 um, with leaf nets up to 975 um
+long. The latch's own net (clknet_4_9_0_sck) ran about 1.5 mm around the
+band and read 230 ps of slew. A latch behind a flip-flop of the SPI or
+camera tree now sits beside that flip-flop. The half cycle from the latch
+into the band had 16.6 ns to spare in shift on top-30.
+
+Test-mode hold cells on func paths (not fixed). top-31 misses setup by
+0.310 ns in func and mbist on 22 endpoints::
+
+   Startpoint: u_pixel_input/u_fifo.read_binary[0]$_DFFE_PN0P_
+   Endpoint: u_run_coder/compare_class[2]$_DFFE_PN0P_
+     7.8887 ^ u_pixel_input/hold10454/X (sg13g2_dlygate4sd3_1)
+     9.0803 ^ u_pixel_input/hold10455/X (sg13g2_dlygate4sd3_1)
+    11.4472 ^ u_run_coder/_3094_/Y (sg13g2_xnor2_1)    (111.7 fF, 1.150 ns)
+    12.8498 v u_run_coder/hold8308/X (sg13g2_dlygate4sd3_1)
+    -0.3100   slack (VIOLATED)
+
+hold10454 and hold10455 (1.5 ns at the slow corner) came from the ECO's
+second pass, which repairs hold against eco_shift.sdc with SCAN_EN free,
+so that it also pads test-mode paths from the FIFO's storage (on the PCLK
+tree through its test mux) into u_run_coder. That pass sees no func setup,
+and the cells sit after the FIFO's read multiplexer, where the read
+pointer's func path joins. The other misses carry the flow's own hold
+cells: u_object/rec_area[1] into the third rule's product_low (-0.133 ns,
+five dlygate4sd3_1, 4.0 ns) and u_tree_manager's defect queue count into
+fold_area (-0.109 ns, one). On signoff's fast-corner parasitics the shift
+hold slack through hold10455 is about 0.38 ns and through hold10454 about
+0.59 ns (an own timing session on top-31's sign-off netlist), so the fix
+is to keep the shift pass off nets that func setup needs, or to remove the
+flow's hold cells on every path under the setup margin and not only on
+failing ones. Neither was tried in this release.
+
 4. Partitions (flow-16)
 =======================
 
 Both partitions were built from the record run's empty build folder on
-commit 32b5fb6, whose partition files equal those of every later commit of
-the run. signoff gave::
+commit eeec4b5, bit for bit the databases of rel12b's flow-16 (section 1).
+signoff gave::
 
    SIGNOFF PASS object_labeler: 27 passed; not applicable: lock, frozen, rebuilt, levels, goals, faults, record
    SIGNOFF OPEN defect_labeler (not signed off): 26 passed; open: mutants; not applicable: lock, frozen, ...
@@ -270,79 +328,62 @@ tolerance and their causes:
   its own bench), since each run draws its mutants afresh from the changed
   RTL. defect_labeler still misses 85%.
 * defect_labeler's power rises by 9% (13.50 to 14.72 mW) on the same
-  workload; the 0.1.4 typical views were not compared cell by cell.
+  workload, traced in section 6.4.
 
-5. Top (top-30)
+5. Top (top-31)
 ===============
 
-top-30 was synthesized from commit 34c02fa in the record run's build
-folder (the partitions' stages passed on their stamps) and routed. Its
-ECO ran on commit 6da2456. On its routed source, with sign-off's
-parasitics, 62 gated branches arrived 0.10 ns or more before the register
-tree (mean 3.594 ns) and got 85 delay cells. The band clock trim shifted
-u_object by -0.164 ns (-0.157 wanted) and u_severe by -0.104 ns (-0.095
-wanted), and kept u_defect (-0.064 wanted; bypassing its one delay cell
-overshoots). The unhold step took 4 of the flow's hold buffers off paths
-that missed setup::
+top-31 was synthesized from commit eeec4b5 in the record run's build
+folder and routed. The scan stitch now puts chain 3's lockup latch beside
+the SPI port, and the SCK tree stays there (its picture in the flow's
+cts_slow_SCK_layout report). The ECO's first pass, on sign-off's
+parasitics of its source::
 
-   eco: before                         worst slack max -1.47   min 0.13   (func, source, sign-off's parasitics)
-   eco: register tree at 3.594 ns, 62 gated branches delayed with 85 cells
-   eco: 4 hold buffers of the flow taken off paths that miss setup
-   eco: 1011 new or resized cells legalized
-   eco: 1101 nets to route again
-   eco: after repair, estimated        worst slack max -0.12   min 0.10
+   eco: before                         worst slack max -1.48   min -0.14   (func, source)
+   eco: register tree at 4.206 ns, 37 gated branches delayed with 44 cells
+   eco: band clock of u_defect shifted -0.066 ns (-0.137 wanted)
+   eco: band clock of u_object shifted -0.116 ns (-0.089 wanted)
+   eco: band clock of u_severe shifted -0.137 ns (-0.127 wanted)
+   eco: 35 hold buffers of the flow taken off paths that miss setup
+   eco: 1074 new or resized cells legalized
+   eco: after repair, estimated        worst slack max 0.15    min 0.10
 
-signoff on the sealed database gave::
+Its second pass (shift hold) inserted 15 hold cells. signoff on the sealed
+database gave::
 
-   SIGNOFF FAIL ccl_chip (not signed off): 25 passed; failed: slack, clocks; open: routing, levels; not applicable: ...
-   fail setup/func/slow_1p08V_125C: -0.74715 ns (at least 0), u_rule_evaluator/record_area[0]$_DFF_PN0_/Q to
-        u_event_output/held_xmax[3]$_DFFE_PN0P_/D; 24 of 7434 endpoints miss, by 10.31 ns in all
-   fail setup/mbist/slow_1p08V_125C: the same path
-   fail slew/func/typ_1p20V_25C: 230.21 ps (at most 150), scan_lockup_3_11/GATE_N; 1 of 3555 pins over
-        (the same pin in shift and mbist)
+   SIGNOFF FAIL ccl_chip (not signed off): 25 passed; failed: clocks; open: routing, slack, levels
+   fail setup/func/slow_1p08V_125C: -0.31004 ns (at least 0), u_pixel_input/u_fifo.read_binary[0]$_DFFE_PN0P_/Q to
+        u_run_coder/compare_class[2]$_DFFE_PN0P_/D; 22 of 7650 endpoints miss, by 3.081 ns in all
+   fail clocks: nothing fails under the pending row ccl_chip:clocks:slew/func/typ_1p20V_25C: remove the row
 
-The worst setup path runs from a record register of u_rule_evaluator
-through a rule unit's compare (a chain of about 30 gates, 6.0 ns) and the
-reject decision into u_event_output's bypass into its pad register
-held_xmax (2.3 ns, with its fanout buffers). The record registers' branch,
-delayed by the ECO's branch step, is clocked at 3.510 ns, and the capture
-register at 3.140 ns, so 0.37 ns of the miss is skew between a gated
-branch and the register tree that the branch step does not balance (it
-balances means, not pairs). The ECO's own estimate read -0.12 ns; its
-rerouted nets carry no extracted parasitics in its session, so its
-estimate is optimistic, as noted since top-23. The 24 failing endpoints
-are u_event_output's held_xmax bits, its bypass registers and
-u_rule_evaluator's reject counter, all behind the same reject decision.
+The reject decision no longer appears among the failing endpoints; its
+worst endpoint is now u_rule_evaluator's product_low, on the record's
+arrival cycle, behind the flow's hold cells (section 3). The lockup latch
+slew is gone: the worst clock pin reads 118 ps (150 allowed).
 
-The next fix is at that cause: the reject decision must reach
-u_event_output earlier, for example with the rule units' compare split
-ahead of the record register (the compare's operands are known a cycle
-before the decision), or with the pad register's bypass selected as the
-count now is. The close latency of 24 cycles against 24 leaves no cycle
-to add. None of this was tried in this release.
+The figures of the top against top-27 and top-30 are listed below.
 
-The lockup latch scan_lockup_3_11 sits at the end of chain 3's top
-segment; its GATE_N net reads 230 ps of slew at the typical corner. It
-passed on top-27 and was not traced.
+=============================== =============== =============== ===============
+Figure                          top-27          top-30          top-31
+=============================== =============== =============== ===============
+setup slack, func, slow (ns)    +0.011          -0.747          -0.310
+setup slack, shift, slow (ns)   +2.000          +1.933          +2.479
+hold slack, func, fast (ns)     +0.100          +0.104          +0.078
+hold slack, shift (ns)          +0.087 (slow)   +0.103          +0.025 (slow)
+clock slew, worst pin (ps)      n/r             230             118
+synthesis cells                 19,068          19,190          19,081
+cell area (um2)                 523,090         541,838         553,532
+wire length (um)                1,550,540       1,644,477       1,658,256
+power, typical (mW)             73.51           75.66           76.32
+excepted / timed endpoints      3,544 / 29,708  3,538 / 29,699  3,746 / 30,802
+mutants all / control (%)       86.7 / 75       90 / 75         86.7 / 75
+IR drop, worst rail (%)         0.768           0.993           0.861
+=============================== =============== =============== ===============
 
-The figures of the top against top-27 are listed below.
-
-=============================== =============== ===============
-Figure                          top-27          top-30
-=============================== =============== ===============
-setup slack, func, slow (ns)    +0.011          -0.747
-setup slack, shift, slow (ns)   +2.000          +1.933
-hold slack, func, fast (ns)     +0.100          +0.104
-hold slack, shift, fast (ns)    +0.087 (slow)   +0.103
-synthesis cells                 19,068          19,190
-cell area (um2)                 523,090         541,838
-wire length (um)                1,550,540       1,644,477
-power, typical (mW)             73.51           75.66
-excepted / timed endpoints      3,544 / 29,708  3,538 / 29,699
-mutants all / control (%)       86.7 / 75       90 / 75
-clock skew (ns)                 n/r             1.480
-IR drop, worst rail (%)         0.768           0.993
-=============================== =============== ===============
+Cell area rises by 2% with the rule units' 132 row flip-flops and the
+event port's multiplexer, and timed endpoints by 1,103 with them. The top
+mutant draw changed with the rule units' RTL: 25 of 30 by the chip bench
+alone (83.3%), 26 of 30 with the rule_slots case as an extra bench.
 
 The own checks of the run are listed below.
 
@@ -350,20 +391,20 @@ The own checks of the run are listed below.
 Check                            Verdict Figure
 ================================ ======= =================================================================
 xprop                            PASS    498 signals known 400 CLK cycles after reset, port rules active
-scan-shift, three levels         PASS    chains of 543 to 544 (object), 491 (defect), 2,410 to 2,412
+scan-shift, three levels         PASS    chains of 543 to 544 (object), 491 (defect), 2,438 to 2,439
                                          (chip) flip-flops shift a pattern unchanged
-scan-balance                     PASS    0.08% between the longest and shortest chain (limit 2%)
-target-utilization               PASS    51.5% (limit 52%)
+scan-balance                     PASS    0.04% between the longest and shortest chain (limit 2%)
+target-utilization               PASS    51.6% (limit 52%)
 target-aspect-ratio              PASS    1.038:1 (limit 1.30:1)
 target-clock-lead, partitions    PASS    1.011 to 1.057 ns (object), 1.025 to 1.035 ns (defect)
-target-clock-lead-ccl_chip       PASS    1.015 to 1.091 ns against the chip's register mean
-target-pad-current               PASS    worst supply pad at 1.87% of its DC limit (VSS west, 51.0 mA)
-target-top-layer                 PASS    none of 29,268 signal nets above Metal5
+target-clock-lead-ccl_chip       PASS    1.007 to 1.060 ns against the chip's register mean
+target-pad-current               PASS    worst supply pad at 1.89% of its DC limit
+target-top-layer                 PASS    none of 29,906 signal nets above Metal5
 partition-gds                    PASS    each partition in 6_sealed.gds equals its own signed-off GDS
-flat-timing                      FAIL    setup -0.747 ns, hold +0.040 ns over 6 mode and corner sessions
+flat-timing                      FAIL    setup -0.310 ns, hold +0.025 ns over 6 mode and corner sessions
 antenna-strict, partitions       PASS    object_labeler none over 200; defect_labeler 2 shapes between
                                          200 and 220 (worst 201)
-antenna-strict-ccl_chip          PASS    no gate shape over 220; 6 between 200 and 220 (worst 203)
+antenna-strict-ccl_chip          PASS    no gate shape over 220; 2 between 200 and 220 (worst 200)
 ================================ ======= =================================================================
 
 6. What release 1.1 left untraced
@@ -404,125 +445,120 @@ endpoint.
 6.2 The disabled arcs of func.sdc line 42
 -----------------------------------------
 
-``make mux-arc-trace`` (scripts/handoff/mux_arc_trace.tcl) reads func.sdc
-on top-30's signoff netlist and slow-corner parasitics, checks that the
-select pin of each test clock mux is held at 0 by TEST_MODE's case
-analysis, takes out line 42's ``set_disable_timing -from A1 -to X`` and
-lists every endpoint whose worst slack moves. With the line taken out, the
-timer's own list of disabled edges still holds both arcs::
+``make mux-arc-trace`` (scripts/handoff/mux_arc_trace.tcl) and the
+exception table (scripts/handoff/exception_endpoints.tcl) both read
+func.sdc once, with TEST_MODE's case analysis, take line 42's
+``set_disable_timing -from A1 -to X`` out by ``unset_disable_timing`` in
+the same session and compare every endpoint's worst setup and hold slack
+on the slow-corner parasitics. Each had its own fault in the compare. The
+trace formatted the timer's slack, which is in seconds, to four places,
+so every slack read 0.0000 and no change could show. The table compared
+slacks rounded to 0.1 ps, so a move of a few thousandths of a ps counted
+whenever it crossed a rounding step. Both now keep slack in ps and count a
+change from 0.1 ps (commit a5e61b1).
 
-   u_pclk_mux.u_mux A1 X constant S=0
-   u_sck_mux.u_mux A1 X constant S=0
-
-and no endpoint moves (``changed 0 endpoints, 0 endpoint sides``). On
-top-30, then, every path that line 42 removes is one that TEST_MODE held low
-removes already. The exception table's own script counts 8 endpoints (5 by
-setup, 3 by hold) changed by the same line in func and mbist on the same
-build. The two scripts disagree, and the cause was not found in this
-session; it is listed as a weakness. top-25, top-26 and top-27 were not
-built again, so their counts of 0, 16 and 11 were not traced.
+With line 42 out, the timer still lists both arcs as disabled by the
+constant S=0, but it computes their delays, and the A1 arc's slew (A1 is
+fed by a CLK branch with a 38 ps edge) lowers the early slew at
+u_sck_mux.u_mux/X from 121.647 to 121.507 ps. The SCK tree's early
+arrivals and the reconvergence pessimism move by that much. On top-30, 147
+endpoint sides behind the SCK tree moved, by at most 0.064 ps, and none by
+0.1 ps or more. The 8 endpoints that the table counted were 8 of them, all
+in u_spi_port, in func and in mbist (which sources func.sdc). The trace
+passes with 0 changes of 0.1 ps or more and fails with its threshold at 0
+(147 sides with no path through A1). Every path that line 42 removes is
+one that TEST_MODE held low removes already; the line keeps the A1 slew
+out of the mux output. top-25, top-26 and top-27 were not built again, so
+their counts of 0, 16 and 11, which came from the table's rounding compare,
+were not traced further.
 
 6.3 Shift hold on SCAN_IN[0], top-26 against top-27
 ---------------------------------------------------
 
 Not traced (section 8).
 
+6.4 defect_labeler's power
+--------------------------
+
+defect_labeler's typical power rose from 13.50 mW (flow-14) to 14.72 mW
+(flow-16). signoff's own power script (build/signoff/defect_labeler/power)
+was run again on flow-16's netlist, parasitics and activity, once as
+signoff ran it and once with only the cell Liberty pointed at the flow
+platform's 0.1.3 copy. The first reproduced 14.725 mW exactly.
+
+=========================== ========== ========== ==========
+Power (mW)                  0.1.4      0.1.3      Difference
+=========================== ========== ========== ==========
+total                       14.725     14.570     +0.154
+internal                    11.223     11.222     +0.001
+switching                   3.497      3.344      +0.154
+registers (1,964)           5.641      5.634      +0.008
+clock buffers (605)         6.281      6.192      +0.089
+SRAM macros (4)             1.136      1.136      0
+other logic                 1.611      1.554      +0.057
+=========================== ========== ========== ==========
+
+The views explain 0.15 mW, all of it switching power, since 0.1.4 gives
+the input pins capacitance ranges whose upper ends lie above 0.1.3's
+values. The remaining 1.07 mW comes from commit a658b81: the run queue's
+item clock gates now open whenever the queue holds or is offered an item.
+On the defect_workload case the two item gates of 1.1's RTL were open in
+43.4% and 16.6% of the cycles, and those of 1.2's in 95.8%, as signoff's
+activity also shows. Those two branches (60 clock buffers and 166
+flip-flops) draw 1.81 mW in flow-16, and scaled to 1.1's open share they
+would draw about 1.2 mW less. This last figure is an estimate from the
+RTL duty, since no 1.1 activity or parasitics were at hand. Cell count,
+register count (1,964) and clock gates (17) are as in flow-14.
+
 7. Release runs, own checks and hand-off
 ========================================
 
-``signoff run --release`` on each level of the build, each into a folder
-of its own at four threads (the top's from 02:56 to 03:27 UTC, beside the
-own checks), gave::
+``signoff run --release`` on each level of rel12d's build, each into a
+folder of its own at four threads on 84a7a8c, gave::
 
    SIGNOFF PASS object_labeler: 28 passed; not applicable: lock, frozen, rebuilt, levels, goals, faults
-   SIGNOFF FAIL defect_labeler (not signed off): 27 passed; failed: mutants; not applicable: lock, ...
-   SIGNOFF FAIL ccl_chip (not signed off): 26 passed; failed: routing, slack, clocks, levels; not applicable: lock, ...
+   SIGNOFF FAIL defect_labeler (not signed off): 27 passed; failed: mutants; not applicable: ...
+   SIGNOFF FAIL ccl_chip (not signed off): 26 passed; failed: mutants, routing, slack, levels; not applicable: ...
 
-``make exception-table`` (EXCEPTION_RUNS naming top-30 and flow-16)
-counted 3,538 excepted of 29,699 timed endpoints at the top and none in
-the partitions, as signoff does. ``make bist-report`` read the test=bist
-logs of the RTL bench and of the four gate-level starts: 5 of 5
-simulations pass, 10,365 cycles each, and STATUS and BIST_FAIL read after
-each of the case's 16 runs.
+At a release only the chip bench counts, which catches 25 of the top's 30
+mutants (83.3%). The rule_slots case runs as an extra bench, since the
+locked chip bench already has the twelve runs that signoff allows.
+signoff of the top on the same build with 84a7a8c's pending list, in which
+top-30's slew rows are gone, gave::
 
-``make atpg`` on the final netlists (top-30 and flow-16)::
+   SIGNOFF FAIL ccl_chip (not signed off): 27 passed; failed: levels; open: routing, slack
 
-   all collapsed faults                268,502
-   detected by the capture patterns    209,717
-   detected in shift only               32,897
-   untestable, asynchronous resets       8,774
-   untestable, macro shadow              8,575
-   untestable, tied logic                6,266
-   untestable, other                     1,687
-   aborted                                   1
-   test coverage of the capture patterns alone         86.44 %
-   patterns                                             2,923
-   tester time at 25 MHz                              282.224 ms
+Its levels check reads defect_labeler's OPEN verdict as a failure, which
+the record run's signoff had listed as open. This was not looked into.
 
-Its first run stopped on the 0.1.4 Liberty's latch enable (!GATE_N, where
-0.1.3 wrote GATE_N'), which the model's parser read as the pin name '!'.
-Commit 2f8577e takes the first pin name, and the run above followed. The
-faults detected in shift only are credited to the chain flush without a
-simulation of their own, so the test coverage of 100.00% with them is an
-estimate. Eight sample patterns passed a gate-level simulation of the
-final netlists (71,296 compared bits). python-sat was installed on this machine for the run (the
-README lists it).
-
-The first ``make handoff`` on this build found the ECO's stamp stale,
-because commit 2bf71a4 had changed eco.mk after the ECO ran, and started
-the ECO again. It was stopped within a minute, but the ECO's first act is
-to empty its results folder, so top-30's 6_final.odb, 6_final.gds and
-6_sealed.gds were gone. signoff had already read them (its report keeps
-their SHA-256: e0bfe8e9... for 6_final.odb, 6f073c92... for 6_sealed.gds),
-and the own checks and the release runs had loaded them before. Only the
-antenna check, which had the GDS loaded, ran on across the deletion.
-
-``make ccl_chip-sealed`` was then run again on commit 304c9b4 (03:09 to
-03:46 UTC), so that the ECO and the seal ring and fill were made anew from
-the same routed base. Its 6_final.odb has the SHA-256 that signoff
-recorded (e0bfe8e9...), so the ECO gave the same database bit for bit.
-The new 6_sealed.gds has another SHA-256 (8fcba966... against
-6f073c92...); whether only the GDS header's dates differ was not checked,
-so the delivered chip GDS is the regenerated one, not byte for byte the
-file that signoff's DRC and LVS read. ``make handoff`` and the pad list
-and manifest then ran on that build (section 7.1).
-
-7.1 Hand-off package
---------------------
-
-``make handoff`` wrote the GDS, LEF, Liberty views of three corners,
-netlist, SPEF of three corners and delivered SDC of three modes of every
-level into build/handoff. Every partition view was written from the 0.1.4
-cells, one corner a session. ``make pad-list`` matched the 55 pads to the
-pinout, and ``make manifest`` listed the package with checksums; both are
-copied to runs/release. The delivered SDC files of every level were
-resolved and read back (``make delivered-sdc``): each mode's worst setup and hold slack at each
-corner, over all paths, from the inputs and to the outputs, equals that of
-the committed file. object_labeler's func.sdc, for example, now reads::
-
-   set outside [list -clock CLK -reference_pin [get_pins {u_core.u_prefetch.fetch_index[1]$_DFFE_PN0P_/CLK}]]
-
-in place of ``source /opt/signoff/sdc.tcl`` and ``[at_mean_arrival CLK]``.
+The hand-off package (``make handoff`` and ``make handoff-reports`` with
+EXCEPTION_RUNS naming top-31 and flow-16) was made from rel12d's build on
+84a7a8c. The ECO's content stamp was unchanged, so ``make handoff`` did
+not run the ECO again, and the chip GDS is the sealed file that signoff
+read. Its pad list, manifest and reports are in runs/release. ``make
+atpg`` on the final netlists gave 2,782 patterns, 86.24% test coverage
+from the capture patterns alone (100.00% with the faults that only the
+chain flush shows, none aborted). ``make bist-report`` read the test=bist
+runs of the RTL bench and the gate-level starts. ``make exception-table``
+counted 3,746 excepted endpoints at the top, as signoff does.
 
 8. Not done
 ===========
 
-The top is not closed. Its setup miss (section 5) needs a change at the
-reject decision's path, and no top run was left for it in this session.
-
-The record run is not one ``make signoff`` on one commit (section 1). The
-partitions are the run's own from an empty build folder, and the top was
-built from synthesis on 34c02fa; the ECO, the seal ring and fill, signoff
-and the own checks ran as their own targets on 6da2456.
+The top is not closed. Its setup miss of 0.310 ns (section 3) needs the
+ECO's shift pass kept off func-critical nets and the flow's hold cells
+taken off every path under the setup margin, and no top run was left for
+it in this session.
 
 The shift hold drop of release 1.1 (SCAN_IN[0] into u_pixel_input's
-capture register, top-26 against top-27) was not traced. Both tops would
-have had to be built again on this machine (top-26's base, then the ECO of
-each commit on it); the rebuild of top-26 was started beside the release
-run and stopped for machine time before its ECO.
+capture register, top-26 against top-27) was not traced, since both tops
+would have to be built again.
 
 Nothing was closed against any view other than the kit's 0.1.4 cells at
 1.08, 1.20 and 1.32 V. The kit's extra rule decks were not run on the top,
 as in release 1.1. Six exceptions still have no proof or assertion. The
-power rise of defect_labeler (13.50 to 14.72 mW on the same workload) was
-not traced cell by cell.
+rule units' arithmetic was compared with child_area x 256 > V x A in a
+scratch simulation of 400,000 random records, and defect_labeler's fifth
+mutant survivor in a scratch side-by-side simulation of the RTL and the
+mutant over 20 seeds of 4,000 random legal lines (no port difference);
+neither harness is in the repository.
