@@ -21,6 +21,11 @@ ECO_SETUP_MARGIN      ?= 0.3
 ECO_HOLD_MARGIN       ?= 0.1
 ECO_SHIFT_HOLD_MARGIN ?= 0.1
 
+# The shift pass puts no hold cell on a net with less func setup slack than
+# this: the setup margin and one dlygate4sd3_1 (1.5 ns at the slow corner)
+# with 0.2 ns to spare.
+ECO_SHIFT_GUARD       ?= 2.0
+
 # The bands' clocks are trimmed so that each band's SRAM clock leads come
 # out centred in the limits of 0.9 to 1.1 ns, from flat timing of the
 # source; a band whose shift would be under the tolerance is left alone.
@@ -57,7 +62,7 @@ $(eco_stamp): $(CHIP)-final FORCE
 	  flow/$(CHIP)/fastroute.tcl \
 	  flow/$(CHIP)/config.mk signoff/$(CHIP).toml signoff/$(CHIP).limits.toml > $@.new
 	@echo "ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)" \
-	  "ECO_SHIFT_HOLD_MARGIN=$(ECO_SHIFT_HOLD_MARGIN) ECO_LEAD_CENTRE=$(ECO_LEAD_CENTRE)" \
+	  "ECO_SHIFT_HOLD_MARGIN=$(ECO_SHIFT_HOLD_MARGIN) ECO_SHIFT_GUARD=$(ECO_SHIFT_GUARD) ECO_LEAD_CENTRE=$(ECO_LEAD_CENTRE)" \
 	  "ECO_LEAD_TOLERANCE=$(ECO_LEAD_TOLERANCE)" \
 	  "ECO_UPSIZE_SLACK=$(ECO_UPSIZE_SLACK) ECO_LONG_NET=$(ECO_LONG_NET)" >> $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: eco inputs changed"; fi
@@ -82,16 +87,18 @@ $(eco_results)/6_final.gds: $(eco_stamp)
 	grep -h "^PASS clock_lead\|^FAIL clock_lead" $(eco_logs)/6_eco_lead.log | sed 's/^/eco: source /'
 	test -s $(eco_work)/lead/levels.tsv && test -s $(eco_work)/lead/macro_pins.tsv
 	ECO_PASS=func ECO_SOURCE=eco_source.odb ECO_SDC=$(CURDIR)/flow/$(CHIP)/flow.sdc \
-	  ECO_REPAIR="clock branches lead design upsize weak unhold setup long hold diodes" ECO_SPEF="$(call eco_spef,$(eco_work)/source_parasitics)" \
+	  ECO_REPAIR="clock branches lead design upsize weak unhold setup long hold guard diodes" ECO_SPEF="$(call eco_spef,$(eco_work)/source_parasitics)" \
 	  ECO_LEAD=$(CURDIR)/$(eco_work)/lead ECO_LEAD_CENTRE=$(ECO_LEAD_CENTRE) ECO_LEAD_TOLERANCE=$(ECO_LEAD_TOLERANCE) \
 	  ECO_UPSIZE_SLACK=$(ECO_UPSIZE_SLACK) ECO_LONG_NET=$(ECO_LONG_NET) \
+	  ECO_GUARD_FILE=$(CURDIR)/$(eco_work)/func_guard.txt ECO_SHIFT_GUARD=$(ECO_SHIFT_GUARD) \
 	  ECO_TARGET=6_eco_func.odb ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	  $(eco_orfs) RUN_SCRIPT=$(CURDIR)/flow/$(CHIP)/eco.tcl run > $(eco_logs)/6_eco_func.log 2>&1
 	cp $(eco_results)/6_eco_func.odb $(eco_work)/func/6_final.odb
 	signoff run signoff/$(CHIP).toml --only parasitics -D chip=$(eco_work)/func \
 	  --out $(eco_work)/func_parasitics -j $(THREADS) > $(eco_logs)/6_eco_func_parasitics.log 2>&1
 	ECO_PASS=shift ECO_SOURCE=6_eco_func.odb ECO_SDC=$(CURDIR)/flow/$(CHIP)/eco_shift.sdc \
-	  ECO_REPAIR="hold diodes" ECO_SPEF="$(call eco_spef,$(eco_work)/func_parasitics)" \
+	  ECO_REPAIR="guarded hold diodes" ECO_SPEF="$(call eco_spef,$(eco_work)/func_parasitics)" \
+	  ECO_GUARD_FILE=$(CURDIR)/$(eco_work)/func_guard.txt ECO_SHIFT_GUARD=$(ECO_SHIFT_GUARD) \
 	  ECO_TARGET=6_1_fill.odb ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_SHIFT_HOLD_MARGIN) \
 	  $(eco_orfs) RUN_SCRIPT=$(CURDIR)/flow/$(CHIP)/eco.tcl run > $(eco_logs)/6_eco_shift.log 2>&1
 	cp $(call results,$(CHIP))/6_final.sdc $(eco_results)/6_1_fill.sdc

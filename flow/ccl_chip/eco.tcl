@@ -472,12 +472,13 @@ if {"weak" in $::env(ECO_REPAIR)} {
 # The flow repairs hold on its own estimates, and on the first 0.1.4 top it
 # left two dlygate4sd3_1 (1.4 ns at the slow corner) between u_defect's
 # close_line output and u_tree_manager, on a path that then missed setup by
-# 0.95 ns. The flow's hold buffers on every path that misses setup here are
-# taken out before the setup repair, and the hold repair below puts back
-# only what sign-off's parasitics call for, within the setup margin.
+# 0.95 ns. The flow's hold buffers on every path under the setup margin here
+# are taken out before the setup repair, and the hold repair below puts back
+# only what sign-off's parasitics call for, within that margin. Taken only off
+# failing paths, they left top-31 at -0.133 ns on rec_area into the rule units.
 if {"unhold" in $::env(ECO_REPAIR)} {
   set unhold {}
-  foreach path [find_timing_paths -path_delay max -slack_max 0.0 -group_path_count 10000 -endpoint_path_count 1] {
+  foreach path [find_timing_paths -path_delay max -slack_max $::env(ECO_SETUP_MARGIN) -group_path_count 10000 -endpoint_path_count 1] {
     foreach point [get_property $path points] {
       set pin [get_property $point pin]
       if {[get_property $pin is_port]} {
@@ -510,7 +511,7 @@ if {"unhold" in $::env(ECO_REPAIR)} {
     [$inst findITerm X] disconnect
     lappend ::unheld [list $name [$output getName]]
   }
-  puts "eco: [llength $::unheld] hold buffers of the flow taken off paths that miss setup"
+  puts "eco: [llength $::unheld] hold buffers of the flow taken off paths under the setup margin"
 }
 
 if {"setup" in $::env(ECO_REPAIR)} {
@@ -572,8 +573,58 @@ if {"long" in $::env(ECO_REPAIR)} {
   puts "eco: $long long nets buffered at their drivers"
 }
 
+# ---- Func setup guard -------------------------------------------------------------
+
+# The shift pass repairs hold against shift constraints alone and sees no
+# func setup. On top-31 it put two dlygate4sd3_1 (1.5 ns) behind the pixel
+# FIFO's read multiplexer, on the func path from read_binary into
+# u_run_coder, which then missed setup by 0.310 ns. The func pass lists every
+# net whose driver has less func setup slack than ECO_SHIFT_GUARD, and the
+# shift pass marks them don't-touch, so that its hold cells go elsewhere on
+# the path.
+set guarded {}
+if {"guarded" in $::env(ECO_REPAIR)} {
+  set file [open $::env(ECO_GUARD_FILE) r]
+  foreach name [split [string trim [read $file]] "\n"] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "eco: guarded net $name is not in the database"
+    }
+    $net setDoNotTouch 1
+    lappend guarded $net
+  }
+  close $file
+  puts "eco: [llength $guarded] nets under $::env(ECO_SHIFT_GUARD) ns of func setup slack kept free of hold cells"
+}
+
 if {"hold" in $::env(ECO_REPAIR)} {
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_pin_swap
+}
+
+foreach net $guarded {
+  $net setDoNotTouch 0
+}
+
+if {"guard" in $::env(ECO_REPAIR)} {
+  set file [open $::env(ECO_GUARD_FILE) w]
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      if {$pin ne "NULL" && [get_property $pin slack_max] < $::env(ECO_SHIFT_GUARD)} {
+        puts $file [$net getName]
+        incr count
+      }
+    }
+  }
+  close $file
+  puts "eco: $count nets under $::env(ECO_SHIFT_GUARD) ns of func setup slack listed for the shift pass"
 }
 
 # ---- Band diodes ------------------------------------------------------------------
