@@ -25,6 +25,8 @@ module spi_port
   // SCK domain
   // ==========================================================================
 
+  logic        reset_seen;
+  logic        reset_seen_clear_n;
   logic        frame_reset_n;
   logic [5:0]  bit_count;
   logic [14:0] shift_in;
@@ -47,11 +49,36 @@ module spi_port
   logic [15:0] read_capture;
   logic [15:0] read_hold;
 
+  // ---- Frame reset --------------------------------------------------------
+  // RSTN sets reset_seen and only CSN high clears it, so a frame that RSTN
+  // cuts, or that starts while RSTN is low, stays in reset until CSN rises.
+  // The frame logic is then released by CSN falling alone, while SCK is low,
+  // and never by RSTN. The flag is a kit flip-flop with both set and clear,
+  // because synthesis builds that function from a latch and two flip-flops.
+  assign reset_seen_clear_n = test_mode | ~csn;
+
+  sg13g2_sdfbbp_1 u_reset_seen (
+    .CLK     (sck),
+    .D       (reset_seen),
+    .SCD     (1'b0),
+    .SCE     (1'b0),
+    .SET_B   (pin_reset_n),
+    .RESET_B (reset_seen_clear_n),
+    .Q       (reset_seen),
+    .Q_N     ()
+  );
+
+  // In test mode only RSTN resets the frame, so the chains through it do not
+  // depend on CSN.
+  assign frame_reset_n = test_mode ? pin_reset_n : ~(csn | reset_seen);
+
+  // RSTN may rise next to an SCK edge. The registers that it releases keep
+  // their reset values only while the frame logic and the CLK side are held.
+  always_ff @(posedge pin_reset_n) begin
+    assert (test_mode || ((csn || reset_seen) && !ack_toggle));
+  end
+
   // ---- Frame shifter ------------------------------------------------------
-  // SCK is low whenever CSN changes, so CSN high can clear the frame at once
-  // and release it without a synchronizer. In test mode only RSTN resets the
-  // frame, so the chains through it do not depend on CSN.
-  assign frame_reset_n = test_mode ? pin_reset_n : pin_reset_n & ~csn;
   assign command       = {shift_in[6:0], mosi};
   assign command_done  = bit_count == 6'(SPI_COMMAND_BITS - 1);
   assign frame_done    = bit_count == 6'(SPI_FRAME_BITS - 1);
