@@ -15,10 +15,12 @@ module pixel_fifo #(
   // ---- Read side (CLK) -----------------------------------------------------
   input  logic             read_clk,
   input  logic             read_rst_n,
+  input  logic             read_stop,
   input  logic             read_enable,
   output logic [WIDTH-1:0] read_data,
   output logic             read_empty,
   output logic             read_running,
+  output logic             read_draining,
   output logic             read_lost
 );
 
@@ -27,17 +29,17 @@ module pixel_fifo #(
   localparam int POINTER_BITS = ADDRESS_BITS + 1;
 
   typedef enum logic [1:0] {
-    WRITE_DOWN,
-    WRITE_ARMED,
-    WRITE_SETTLE,
-    WRITE_UP
+    WRITE_IDLE,
+    WRITE_CLEAR,
+    WRITE_OPEN
   } write_state_t;
 
-  typedef enum logic [1:0] {
-    READ_DOWN,
-    READ_FLUSH,
-    READ_WAIT,
-    READ_RUN
+  typedef enum logic [2:0] {
+    READ_IDLE,
+    READ_REQUEST,
+    READ_RUN,
+    READ_LOST,
+    READ_DRAIN
   } read_state_t;
 
   logic [WIDTH-1:0]        storage [DEPTH];
@@ -59,9 +61,13 @@ module pixel_fifo #(
   logic [POINTER_BITS-1:0] read_binary_next;
   logic [POINTER_BITS-1:0] read_gray;
   logic [POINTER_BITS-1:0] write_gray_synced;
-  logic                    writer_up_synced;
+  logic                    writer_open_synced;
+  logic                    writer_open_last;
+  logic                    writer_closed;
+  logic                    drained;
   logic                    reader_up;
   logic                    reader_waiting;
+  logic                    read_popping;
   logic                    read_pop;
   logic                    read_clear;
 
@@ -69,27 +75,25 @@ module pixel_fifo #(
   // Session handshake
   // ==========================================================================
 
-  // The reader flushes as soon as the writer drops and then waits. The
-  // writer clears its pointer when it sees the reader wait and opens two
-  // cycles later, so a reset of either side clears both pointers. The two
-  // cycles let the cleared pointer pass its synchronizer before the open
-  // state does, even when a bit of either resolves a cycle late.
+  // Four phases: the reader raises reader_waiting with its pointer cleared,
+  // the writer clears its own pointer and opens one edge later, the reader
+  // drops reader_up to end the session, and the writer closes. The reader
+  // raises reader_waiting again only after it has seen write_open low and
+  // has read every word up to the writer's final pointer, so the writer
+  // clears its pointer only while nobody reads.
   always_comb begin
     write_next = write_state;
     case (write_state)
-      WRITE_DOWN: begin
+      WRITE_IDLE: begin
         if (reader_waiting_synced)
-          write_next = WRITE_ARMED;
+          write_next = WRITE_CLEAR;
       end
-      WRITE_ARMED: begin
-        write_next = WRITE_SETTLE;
-      end
-      WRITE_SETTLE: begin
-        write_next = WRITE_UP;
+      WRITE_CLEAR: begin
+        write_next = WRITE_OPEN;
       end
       default: begin
         if (!reader_up_synced)
-          write_next = WRITE_DOWN;
+          write_next = WRITE_IDLE;
       end
     endcase
   end
@@ -97,50 +101,82 @@ module pixel_fifo #(
   // Every signal that crosses is a flop of its own, never a state decode.
   always_ff @(posedge write_clk or negedge write_rst_n) begin
     if (!write_rst_n) begin
-      write_state <= WRITE_DOWN;
+      write_state <= WRITE_IDLE;
       write_open  <= 1'b0;
     end else begin
       write_state <= write_next;
-      write_open  <= write_next == WRITE_UP;
+      write_open  <= write_next == WRITE_OPEN;
     end
   end
+
+  // The read side is reset only when both sides are (read_rst_n), so that
+  // it never forgets a session that the writer may still hold open. A
+  // datapath reset comes in as read_stop. It ends the session, and the words
+  // still to come from the writer are read and discarded until write_open
+  // has been low for two cycles, which covers a last write on the closing
+  // edge whose pointer bit resolves a cycle late. When a writer reset closes
+  // the session instead, the words already written are delivered and the
+  // line is then cut (READ_LOST).
+  assign writer_closed = !writer_open_synced && !writer_open_last;
+  assign drained       = writer_closed && read_empty;
 
   always_comb begin
     read_next = read_state;
     case (read_state)
-      READ_DOWN: begin
-        if (!writer_up_synced)
-          read_next = READ_WAIT;
+      READ_IDLE: begin
+        if (!read_stop && writer_closed)
+          read_next = READ_REQUEST;
       end
-      READ_FLUSH: begin
-        read_next = READ_WAIT;
-      end
-      READ_WAIT: begin
-        if (writer_up_synced)
+      // READ_RUN lasts at least a cycle even under read_stop, so that
+      // reader_waiting falls before reader_up and the writer, once closed,
+      // never takes a stale request.
+      READ_REQUEST: begin
+        if (writer_open_synced)
           read_next = READ_RUN;
       end
+      READ_RUN: begin
+        if (read_stop)
+          read_next = READ_DRAIN;
+        else if (drained)
+          read_next = READ_LOST;
+      end
+      READ_LOST: begin
+        read_next = READ_IDLE;
+      end
       default: begin
-        if (!writer_up_synced)
-          read_next = READ_FLUSH;
+        if (drained)
+          read_next = READ_IDLE;
       end
     endcase
   end
 
   always_ff @(posedge read_clk or negedge read_rst_n) begin
     if (!read_rst_n) begin
-      read_state     <= READ_DOWN;
-      reader_up      <= 1'b0;
-      reader_waiting <= 1'b0;
+      read_state       <= READ_IDLE;
+      reader_up        <= 1'b0;
+      reader_waiting   <= 1'b0;
+      read_running     <= 1'b0;
+      read_draining    <= 1'b0;
+      read_popping     <= 1'b0;
+      writer_open_last <= 1'b0;
     end else begin
-      read_state     <= read_next;
-      reader_up      <= read_next != READ_DOWN;
-      reader_waiting <= read_next == READ_WAIT;
+      read_state       <= read_next;
+      reader_up        <= read_next == READ_REQUEST || read_next == READ_RUN;
+      reader_waiting   <= read_next == READ_REQUEST;
+      read_running     <= read_next == READ_RUN;
+      read_draining    <= read_next == READ_DRAIN;
+      read_popping     <= read_next == READ_RUN || read_next == READ_DRAIN;
+      writer_open_last <= writer_open_synced;
     end
   end
 
-  assign read_running = read_state == READ_RUN;
-  assign read_lost    = read_state == READ_FLUSH;
+  // read_stop comes from the datapath reset tree, so it only steers the next
+  // state, and a word read in the first cycle of the reset is counted by the
+  // intake.
+  assign read_lost = read_state == READ_LOST;
 
+  // A writer reset alone leaves the writer idle until it sees a fresh
+  // request, so it never clears its pointer under a reader that still reads.
   sync_2ff #(.WIDTH(2)) u_sync_reader (
     .clk   (write_clk),
     .rst_n (write_rst_n),
@@ -152,7 +188,7 @@ module pixel_fifo #(
     .clk   (read_clk),
     .rst_n (read_rst_n),
     .d     (write_open),
-    .q     (writer_up_synced)
+    .q     (writer_open_synced)
   );
 
   // ==========================================================================
@@ -160,9 +196,9 @@ module pixel_fifo #(
   // ==========================================================================
 
   // The write pointer has no reset of its own. A reset of the PCLK side only
-  // closes the session, and the pointer is cleared once the reader has
-  // flushed, so the reader never sees it jump while it is still reading.
-  assign write_clear = write_state == WRITE_DOWN && reader_waiting_synced;
+  // closes the session, and the pointer is cleared on a request, when the
+  // reader has read out the old session and cleared its own pointer.
+  assign write_clear = write_next == WRITE_CLEAR;
   assign write_full  = write_gray == {~read_gray_synced[POINTER_BITS-1:POINTER_BITS-2],
                                      read_gray_synced[POINTER_BITS-3:0]};
   assign write_push = write_open && write_enable && !write_full;
@@ -194,9 +230,9 @@ module pixel_fifo #(
   // Read pointer
   // ==========================================================================
 
-  assign read_clear       = read_lost || (read_running && !writer_up_synced);
+  assign read_clear       = read_next == READ_IDLE;
   assign read_empty       = read_gray == write_gray_synced;
-  assign read_pop         = read_running && read_enable && !read_empty;
+  assign read_pop         = read_popping && read_enable && !read_empty;
   assign read_binary_next = read_binary + POINTER_BITS'(1);
   assign read_data        = storage[read_binary[ADDRESS_BITS-1:0]];
 

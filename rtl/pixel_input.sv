@@ -13,6 +13,9 @@ module pixel_input
   // ---- Core domain (CLK) ---------------------------------------------------
   input  logic              clk,
   input  logic              rst_n,
+  // RSTN alone, so that a datapath reset still closes and counts the
+  // FIFO session that the writer holds
+  input  logic              session_rst_n,
 
   // ---- Intake stop for BIST ------------------------------------------------
   input  logic              intake_stop,
@@ -42,6 +45,7 @@ module pixel_input
   logic [9:0] fifo_read_data;
   logic       fifo_empty;
   logic       fifo_running;
+  logic       fifo_draining;
   logic       fifo_lost;
 
   pixel_input_capture u_capture (
@@ -56,27 +60,31 @@ module pixel_input
   );
 
   pixel_fifo #(.WIDTH(10)) u_fifo (
-    .write_clk    (pclk),
-    .write_rst_n  (pclk_rst_n),
-    .write_enable (fifo_write),
-    .write_data   (fifo_write_data),
-    .write_full   (fifo_full),
-    .write_open   (fifo_open),
-    .read_clk     (clk),
-    .read_rst_n   (rst_n),
-    .read_enable  (1'b1),
-    .read_data    (fifo_read_data),
-    .read_empty   (fifo_empty),
-    .read_running (fifo_running),
-    .read_lost    (fifo_lost)
+    .write_clk     (pclk),
+    .write_rst_n   (pclk_rst_n),
+    .write_enable  (fifo_write),
+    .write_data    (fifo_write_data),
+    .write_full    (fifo_full),
+    .write_open    (fifo_open),
+    .read_clk      (clk),
+    .read_rst_n    (session_rst_n),
+    .read_stop     (!rst_n),
+    .read_enable   (1'b1),
+    .read_data     (fifo_read_data),
+    .read_empty    (fifo_empty),
+    .read_running  (fifo_running),
+    .read_draining (fifo_draining),
+    .read_lost     (fifo_lost)
   );
 
   pixel_input_intake u_intake (
     .clk                 (clk),
     .rst_n               (rst_n),
+    .count_rst_n         (session_rst_n),
     .fifo_data           (fifo_read_data),
     .fifo_empty          (fifo_empty),
     .fifo_running        (fifo_running),
+    .fifo_draining       (fifo_draining),
     .fifo_lost           (fifo_lost),
     .intake_stop         (intake_stop),
     .intake_stopped      (intake_stopped),

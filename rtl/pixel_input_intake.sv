@@ -6,11 +6,13 @@ module pixel_input_intake
 (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              count_rst_n,
 
   // ---- Pixel FIFO read side ------------------------------------------------
   input  logic [9:0]        fifo_data,
   input  logic              fifo_empty,
   input  logic              fifo_running,
+  input  logic              fifo_draining,
   input  logic              fifo_lost,
 
   // ---- Intake stop for BIST ------------------------------------------------
@@ -45,6 +47,11 @@ module pixel_input_intake
   logic                    is_pixel;
   logic                    is_control;
   logic                    is_first;
+  logic                    drain_pop;
+  logic                    drain_pixel;
+  logic                    drain_control;
+  logic                    any_control;
+  logic                    reset_pixel;
   logic                    in_line;
   logic                    accept_first;
   logic                    deliver;
@@ -67,6 +74,11 @@ module pixel_input_intake
   assign is_pixel   = pop && tag != TAG_CONTROL;
   assign is_control = pop && tag == TAG_CONTROL;
   assign is_first   = is_pixel && tag == TAG_FIRST;
+
+  assign drain_pop     = fifo_draining && !fifo_empty;
+  assign drain_pixel   = drain_pop && tag != TAG_CONTROL;
+  assign drain_control = drain_pop && tag == TAG_CONTROL;
+  assign any_control   = is_control || drain_control;
 
   // ==========================================================================
   // Line tracking
@@ -107,18 +119,26 @@ module pixel_input_intake
   // Drop count
   // ==========================================================================
 
-  assign drops_reported = is_control ? fifo_data[5:0] : '0;
+  // Words read out of a session that a datapath reset has ended are dropped
+  // here, with the drop counts that their control words carry. The count
+  // has the FIFO session's reset, so a datapath reset does not lose it. A
+  // first pixel read in the first cycle of a datapath reset goes to units in
+  // reset and is counted a cycle later (reset_pixel).
+  assign drops_reported = any_control ? fifo_data[5:0] : '0;
   assign drop_sum       = {1'b0, drop_pending} + (PENDING_BITS + 1)'(drops_reported)
-                          + (PENDING_BITS + 1)'(discard);
+                          + (PENDING_BITS + 1)'(discard || drain_pixel)
+                          + (PENDING_BITS + 1)'(reset_pixel);
   assign drop_total     = drop_sum[PENDING_BITS] ? '1 : drop_sum[PENDING_BITS-1:0];
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge count_rst_n) begin
+    if (!count_rst_n) begin
       drop_pending       <= '0;
       cnt_pixels_dropped <= 1'b0;
+      reset_pixel        <= 1'b0;
     end else begin
       cnt_pixels_dropped <= drop_total != '0;
       drop_pending       <= drop_total - PENDING_BITS'(drop_total != '0);
+      reset_pixel        <= accept_first && !rst_n;
     end
   end
 
@@ -126,20 +146,25 @@ module pixel_input_intake
   // Counting pulses and status
   // ==========================================================================
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge count_rst_n) begin
+    if (!count_rst_n) begin
       cnt_lines           <= 1'b0;
       cnt_lines_cut       <= 1'b0;
       cnt_queue_full      <= 1'b0;
       cnt_bist_lines_lost <= 1'b0;
-      intake_stopped      <= 1'b0;
     end else begin
       cnt_lines           <= end_full || end_cut;
       cnt_lines_cut       <= end_cut;
-      cnt_queue_full      <= is_control && fifo_data[6];
+      cnt_queue_full      <= any_control && fifo_data[6];
       cnt_bist_lines_lost <= is_first && !in_line && intake_stop;
-      intake_stopped      <= intake_stop && !in_line;
     end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      intake_stopped <= 1'b0;
+    else
+      intake_stopped <= intake_stop && !in_line;
   end
 
   assign idle = !in_line;

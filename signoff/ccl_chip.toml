@@ -107,7 +107,7 @@ reason = "Gray pointers of the pixel FIFO, each bit through its own two-flop syn
 scheme = "synchroniser"
 from   = ["u_pixel_input.u_fifo.write_open", "u_pixel_input.u_fifo.reader_up",
           "u_pixel_input.u_fifo.reader_waiting"]
-reason = "state flags of the FIFO's start handshake, each held for many cycles of either clock"
+reason = "flags of the FIFO's four-phase session handshake, each read through its own two-flop synchronizer; the reader raises reader_waiting only with its pointer cleared and write_open seen low for two cycles, the writer clears its pointer on it and raises write_open an edge later, and each side changes its flag only after it has seen the other's, so the order holds with PCLK slow or stopped"
 
 [[crossing]]
 scheme = "qualified"
@@ -147,9 +147,11 @@ reason = "a partition's scan input is read only while SCAN_EN is high, and SCAN_
 [[crossing]]
 scheme = "other"
 from   = ["RSTN"]
-to     = ["u_spi_port.*"]
+to     = ["u_spi_port.u_reset_seen", "u_spi_port.request_toggle", "u_spi_port.request_write",
+          "u_spi_port.request_address", "u_spi_port.request_data", "u_spi_port.u_ack_sync.*",
+          "u_spi_port.ack_seen", "u_spi_port.read_hold", "u_spi_port.miso_rise"]
 modes  = ["func", "mbist"]
-reason = "the SCK domain has no clock while the host holds CSN high, so RSTN resets it directly; it is released before the host's first frame and no SCK edge meets the release"
+reason = "SCK registers that RSTN resets directly; RSTN also sets reset_seen, which holds the frame logic in reset until CSN has been high, and the CLK side is still in reset when RSTN rises, so each register listed has its reset value at its input and an SCK edge at the release cannot change it (an assertion in spi_port checks the held state at every RSTN rise); the frame logic is released only by CSN falling, which is timed against SCK"
 
 [[crossing]]
 scheme = "reset"
