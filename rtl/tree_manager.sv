@@ -139,12 +139,47 @@ module tree_manager
   assign {object_label, object_line, object_x} = object_data;
 
   // ==========================================================================
+  // Parent line release
+  // ==========================================================================
+
+  // A child close of line L names a parent run of line L - 1, which the fold
+  // channel translates only once the object level has finished that line.
+  // The child waits at its queue head until then, since a FOLD stalled in
+  // the in-order channel blocks the EVALs that the object level needs to
+  // finish the line. An object close of line L also shows line L - 1
+  // finished, and is used because prog_ can lag behind closes that wait for
+  // their EVAL.
+  logic [LINE_BITS-1:0] prog_release;
+  logic [LINE_BITS-1:0] close_release;
+  logic [LINE_BITS-1:0] release_ahead;
+  logic [LINE_BITS-1:0] release_line;
+
+  assign prog_release  = object_prog_x == WHOLE_LINE ? object_prog_line + LINE_BITS'(1)
+                                                     : object_prog_line;
+  assign close_release = object_close_valid && object_close_ready ? object_close_line
+                                                                  : release_line;
+  assign release_ahead = prog_release - close_release;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      release_line <= '0;
+    end else if (release_ahead[LINE_BITS-1]) begin
+      release_line <= close_release;
+    end else begin
+      release_line <= prog_release;
+    end
+  end
+
+  // ==========================================================================
   // Order decision
   // ==========================================================================
 
   logic                   out_free;
   logic                   severe_same;
   logic                   severe_bypass;
+  logic [1:0]             child_waiting;
+  logic [1:0]             child_released;
+  logic [1:0]             child_held;
   logic [1:0]             child_foldable;
   logic [1:0]             child_early;
   logic [1:0]             child_done;
@@ -172,36 +207,49 @@ module tree_manager
   assign severe_same    = child_valid[1] && object_valid
                           && child_line[1] == object_line && child_x[1] == object_x;
   assign severe_bypass  = severe_same && severe_close_ready && eval_severe_ready;
-  assign child_foldable = {child_valid[1] && !severe_bypass, child_valid[0]};
+  assign child_waiting  = {child_valid[1] && !severe_bypass, child_valid[0]};
+  assign child_foldable = child_waiting & child_released;
 
   for (genvar child = 0; child < 2; child++) begin : g_child
-    assign child_early[child] = child_foldable[child]
-                                && reached(object_line, object_x_wide,
-                                           child_line[child], {1'b0, child_x[child]});
-    assign child_done[child]  = child_valid[child]
-                                && reached(done_line, WHOLE_LINE,
-                                           child_line[child], {1'b0, child_x[child]});
+    logic [LINE_BITS-1:0] lines_left;
+
+    assign lines_left            = release_line - child_line[child];
+    assign child_released[child] = !lines_left[LINE_BITS-1];
+    assign child_early[child]    = child_waiting[child]
+                                   && reached(object_line, object_x_wide,
+                                              child_line[child], {1'b0, child_x[child]});
+    assign child_done[child]     = child_valid[child]
+                                   && reached(done_line, WHOLE_LINE,
+                                              child_line[child], {1'b0, child_x[child]});
   end
 
   // An EVAL goes once both child levels have passed its proving pixel and
   // every child close up to that pixel has been sent as a fold or goes with
   // the EVAL. A partition moves prog_ at the clock edge that hands over the
   // last close it covers, so that close is already at a queue head or sent
-  // when prog_ is seen.
+  // when prog_ is seen. A held close at a queue head counts as passing,
+  // because closes arrive in proving-pixel order, and prog_ can stay behind
+  // it until the object level finishes a line, which may need this EVAL.
+  assign child_held = child_valid & ~child_released;
+
   assign eval_ready = object_valid
-                      && reached(defect_prog_line, defect_prog_x, object_line, object_x_wide)
-                      && reached(severe_prog_line, severe_prog_x, object_line, object_x_wide)
+                      && (reached(defect_prog_line, defect_prog_x, object_line, object_x_wide)
+                          || child_held[0])
+                      && (reached(severe_prog_line, severe_prog_x, object_line, object_x_wide)
+                          || child_held[1])
                       && child_early == '0;
 
   // LINE_DONE(L) follows every fold and EVAL proved on line L or earlier.
-  assign done_ready = reached(defect_prog_line, defect_prog_x, done_line, WHOLE_LINE)
-                      && reached(severe_prog_line, severe_prog_x, done_line, WHOLE_LINE)
+  assign done_ready = (reached(defect_prog_line, defect_prog_x, done_line, WHOLE_LINE)
+                       || child_held[0])
+                      && (reached(severe_prog_line, severe_prog_x, done_line, WHOLE_LINE)
+                          || child_held[1])
                       && reached(object_prog_line, object_prog_x, done_line, WHOLE_LINE)
                       && !(object_valid && reached(done_line, WHOLE_LINE, object_line, object_x_wide))
                       && child_done == '0;
 
   assign severe_first = child_foldable[1]
-                        && (!child_valid[0]
+                        && (!child_foldable[0]
                             || reached(child_line[0], {1'b0, child_x[0]},
                                        child_line[1], {1'b0, child_x[1]}));
 
@@ -210,7 +258,7 @@ module tree_manager
   assign send_done   = out_free && !eval_ready && done_ready;
   assign send_severe = out_free && !eval_ready && !done_ready && severe_first;
   assign send_defect = out_free && !eval_ready && !done_ready && !severe_first
-                       && child_valid[0];
+                       && child_foldable[0];
 
   assign child_pop[0] = send_defect;
   assign child_pop[1] = send_severe || (send_eval && severe_bypass);
