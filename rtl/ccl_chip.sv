@@ -543,7 +543,6 @@ module ccl_chip (
     .data                (d_pin),
     .clk                 (clk),
     .rst_n               (datapath_rst_n),
-    .session_rst_n       (clk_rst_n),
     .intake_stop         (intake_stop),
     .intake_stopped      (intake_stopped),
     .idle                (pixel_idle),

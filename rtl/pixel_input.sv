@@ -13,9 +13,6 @@ module pixel_input
   // ---- Core domain (CLK) ---------------------------------------------------
   input  logic              clk,
   input  logic              rst_n,
-  // RSTN alone, so that a datapath reset still closes and counts the
-  // FIFO session that the writer holds
-  input  logic              session_rst_n,
 
   // ---- Intake stop for BIST ------------------------------------------------
   input  logic              intake_stop,
@@ -38,6 +35,7 @@ module pixel_input
   output logic              cnt_bist_lines_lost
 );
 
+  logic       session_rst_n;
   logic       fifo_open;
   logic       fifo_full;
   logic       fifo_write;
@@ -47,6 +45,11 @@ module pixel_input
   logic       fifo_running;
   logic       fifo_draining;
   logic       fifo_lost;
+
+  // The FIFO session and the drop count are reset only while both domains
+  // are, because either side alone must still close and count the session
+  // that the other holds. RSTN asserts both.
+  assign session_rst_n = rst_n | pclk_rst_n;
 
   pixel_input_capture u_capture (
     .clk        (pclk),

@@ -3,11 +3,11 @@
 # run.sh : build and run one control-unit testbench
 # ============================================================================
 # Usage, from the repository root:
-#   CELL_MODELS=<folder> tests/unit/control/run.sh control_tb | spi_reset_tb | chip_smoke_tb
+#   CELL_MODELS=<folder> tests/unit/control/run.sh control_tb | chip_smoke_tb
 # CELL_MODELS holds simulation models of the kit cells that the RTL instantiates
-# (pads, sg13g2_mux2_1, sg13g2_slgcp_1, sg13g2_buf_4, sg13g2_sdfbbp_1), because
-# the PDK's own cell models do not build in Verilator. The SRAMs use the
-# project's models, which check the kit's port rules.
+# (pads, sg13g2_mux2_1, sg13g2_slgcp_1, sg13g2_buf_4), because the PDK's own
+# cell models do not build in Verilator. The SRAMs use the project's models,
+# which check the kit's port rules.
 set -euo pipefail
 
 bench=${1:-}
@@ -17,8 +17,6 @@ sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 case $bench in
   control_tb)
     sources="rtl/sync_2ff.sv rtl/reset_sync.sv rtl/clock_gate.sv rtl/spi_port.sv rtl/register_file.sv rtl/bist_controller.sv" ;;
-  spi_reset_tb)
-    sources="rtl/sync_2ff.sv rtl/reset_sync.sv rtl/spi_port.sv" ;;
   chip_smoke_tb)
     sources=$(ls rtl/*.sv | grep -v '_pkg\.sv$') ;;
   *)

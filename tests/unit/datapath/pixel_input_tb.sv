@@ -28,11 +28,6 @@ module pixel_input_tb;
   logic              cnt_queue_full;
   logic              cnt_bist_lines_lost;
 
-  // RSTN is modelled as both resets low together
-  logic              session_rst_n;
-
-  assign session_rst_n = rst_n | pclk_rst_n;
-
   pixel_input dut (.*);
 
   // ---- Clocks ------------------------------------------------------------------

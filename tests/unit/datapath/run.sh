@@ -18,7 +18,6 @@ sources[event_output_tb]="clock_gate.sv event_output_clock_buffer.sv event_outpu
 sources[tree_manager_tb]="clock_gate.sv tree_manager_queue.sv tree_manager.sv"
 sources[run_coder_tb]="clock_gate.sv run_coder.sv run_dispatch_queue.sv run_dispatch.sv"
 sources[pixel_input_tb]="sync_2ff.sv pixel_fifo.sv pixel_input_capture.sv pixel_input_intake.sv pixel_input.sv"
-sources[pixel_fifo_restart_tb]="sync_2ff.sv pixel_fifo.sv pixel_input_capture.sv pixel_input_intake.sv pixel_input.sv"
 sources[x_check_tb]="sync_2ff.sv pixel_fifo.sv pixel_input_capture.sv pixel_input_intake.sv pixel_input.sv
   run_coder.sv run_dispatch_queue.sv run_dispatch.sv tree_manager_queue.sv tree_manager.sv
   clock_gate.sv rule_unit.sv rule_evaluator.sv event_output_clock_buffer.sv event_output.sv"

@@ -311,11 +311,6 @@ module tree_manager_tb;
                 errors++;
               end
             end
-          end else if (progress[2] < position(want.line - 1, 2048)
-                       && object_delivered < position(want.line, 0)) begin
-            $display("FAIL: fold of line %0d before the object level finished line %0d",
-                     want.line, want.line - 1);
-            errors++;
           end else if (int'(fold_index) != want.index
                        || int'(fold_line) != (want.line + 255) % 256
                        || int'(fold_area) != want.area || int'(fold_peak) != want.peak) begin

@@ -55,8 +55,8 @@ module x_check_tb;
   logic                         dispatch_idle;
 
   pixel_input u_pixel_input (
-    .pclk, .pclk_rst_n, .lval, .data, .clk, .rst_n, .session_rst_n (port_rst_n), .intake_stop,
-    .intake_stopped, .idle (pixel_idle), .pixel_valid, .pixel_first, .pixel_last, .pixel_x, .pixel_value,
+    .pclk, .pclk_rst_n, .lval, .data, .clk, .rst_n, .intake_stop, .intake_stopped,
+    .idle (pixel_idle), .pixel_valid, .pixel_first, .pixel_last, .pixel_x, .pixel_value,
     .line_cut, .cnt_lines (pixel_counts[0]), .cnt_lines_cut (pixel_counts[1]),
     .cnt_pixels_dropped (pixel_counts[2]), .cnt_queue_full (pixel_counts[3]),
     .cnt_bist_lines_lost (pixel_counts[4])
