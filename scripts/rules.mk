@@ -60,13 +60,13 @@ io_slow       = $(own_kit)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
 # ============================================================================
 # own-checks runs every check even when one fails, and ends with a table of
 # the verdicts. Each check can also be made alone.
-OWN_CHECKS := xprop \
+OWN_CHECKS := xprop pin-bench \
               $(addprefix scan-shift-,$(own_levels) ccl_chip) scan-balance \
               target-utilization target-aspect-ratio \
               $(addprefix target-clock-lead-,$(own_levels) ccl_chip) \
               target-pad-current target-top-layer partition-gds flat-timing \
               $(addprefix antenna-strict-,$(own_levels) ccl_chip)
-OWN_SELFTESTS := xprop-selftest scan-shift-selftest scan-balance-selftest \
+OWN_SELFTESTS := xprop-selftest pin-bench-selftest scan-shift-selftest scan-balance-selftest \
                  target-utilization-selftest target-aspect-ratio-selftest \
                  target-clock-lead-selftest target-pad-current-selftest \
                  target-top-layer-selftest partition-gds-selftest flat-timing-selftest \
@@ -112,6 +112,30 @@ xprop-selftest:
 	grep -q "^xprop: ECLK unknown" $(xprop_scratch)/run.log
 	grep "^FAIL xprop" $(xprop_scratch)/run.log
 	@echo "PASS xprop_selftest: the check fails on the divider without reset"
+
+# ============================================================================
+# Pin testbench, every run (RTL)
+# ============================================================================
+# signoff's bench check runs the pin testbench's passing runs as an extra
+# bench. This target runs all of them, the dense texture runs included.
+
+.PHONY: pin-bench pin-bench-selftest
+pin-bench:
+	PIN_OUT=$(OWN_BUILD)/pin_bench tests/unit/control/pin_tb.sh rtl
+
+# A scratch copy releases the SPI frame logic with RSTN again, so the frame
+# that RSTN cut writes its tail and spi_rstn must fail.
+pin_scratch := $(OWN_BUILD)/pin_bench_selftest
+pin-bench-selftest:
+	rm -rf $(pin_scratch)
+	mkdir -p $(pin_scratch)/rtl
+	cp rtl/*.sv $(pin_scratch)/rtl/
+	sed -i 's/: ~(csn | reset_seen);/: pin_reset_n \& ~csn;/' $(pin_scratch)/rtl/spi_port.sv
+	! cmp -s rtl/spi_port.sv $(pin_scratch)/rtl/spi_port.sv
+	if PIN_OUT=$(pin_scratch) tests/unit/control/pin_tb.sh $(pin_scratch)/rtl test=spi_rstn > $(pin_scratch)/run.log 2>&1; then \
+	  echo "FAIL pin-bench-selftest: spi_rstn passed with the frame released by RSTN"; exit 1; fi
+	grep -q "address 08 reads 0155" $(pin_scratch)/test_spi_rstn.log
+	@echo "PASS pin-bench-selftest: spi_rstn fails on the frame released by RSTN"
 
 # ============================================================================
 # Scan shift through every chain (final netlists)
