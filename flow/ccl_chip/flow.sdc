@@ -22,9 +22,12 @@ set_false_path -to [get_ports {ED[*] ESTB}]
 # reset tree directly within the 8.696 ns bound of the shift constraints.
 # The flow repairs with test mode off, where those trees hang off the
 # synchronizers, so it holds each tree to 5 ns here to leave room for the
-# path from the RSTN pad to the bypass.
+# path from the RSTN pad to the bypass. The SPI port's reset_seen flag is
+# cleared from CSN, not from a synchronizer, and is left out: the scan swap
+# replaces every other cell here, and write_sdc then keeps the exception on
+# that pin alone with an empty -from, which no later stage can read.
 set_max_delay 5.0 -ignore_clock_latency -from [get_cells *_reset.stage_last*] \
-  -to [get_pins -hierarchical */RESET_B]
+  -to [get_pins -hierarchical */RESET_B -filter "full_name !~ u_spi_port/u_reset_seen/*"]
 
 # In test mode the PCLK and SCK domains take CLK through the test clock
 # muxes, balanced to the CLK tree only within about 0.15 ns
