@@ -35,11 +35,13 @@ DR-05 BIST starts with a close in flight, the EVAL  medium Drain before MEN fall
 DR-06 Thresholds rewritten one at a time make a     high   Nesting by construction, shadow            bench run
       defect pixel outside every object, and the           thresholds, dropped and unlabeled parents  test=thresholds
       defect levels stop.                                  counted (2.1, 8).
-DR-07 CAM_EN cleared mid-line leaves the FIFO       high   Both pointers reset by handshake, intake   bench run test=resets
-      pointers apart, stale pixels are read and the        at the next LVAL rise, cut line delivered
-      line never ends.                                     and counted (9.3).
-DR-08 The first SPI write after RSTN loses two bits high   Frame logic reset by RSTN low or CSN high, bench run test=resets
-      to an SCK reset synchronizer.                        no SCK synchronizer (9.3).
+DR-07 CAM_EN cleared mid-line leaves the FIFO       high   A four-phase session handshake clears both bench run test=resets,
+      pointers apart, stale pixels are read and the        pointers, intake restarts at a later LVAL  pin bench fifo_stop
+      line never ends.                                     rise, and the cut line is delivered and
+                                                           counted (9.3).
+DR-08 The first SPI write after RSTN loses two bits high   Frame logic reset by CSN high, or by RSTN  bench run test=resets,
+      to an SCK reset synchronizer.                        until CSN has been high, with no SCK       pin bench spi_rstn
+                                                           synchronizer (9.3).
 DR-09 BIST stops intake while ``u_severe`` is       high   Drain and refusal as DR-05.                bench run
       behind, so EVAL(17) waits forever or reads a                                                    test=bist_traffic
       reused label.
@@ -161,20 +163,41 @@ IM-13 The flow's hold buffers on partition output   medium The ECO removes the f
 IM-14 The event queue's count took event_valid      medium Both next counts are formed ahead and      signoff slack on
       through its adder (-0.364 ns after the ECO,          event_valid selects one.                   ccl_chip
       top-29).
-IM-15 The reject decision took each rule's Booth   high   Each rule unit sums V x A in carry-save    signoff slack on
+IM-15 The reject decision took each rule's Booth    high   Each rule unit sums V x A in carry-save    signoff slack on
       products, their sum and a 26-bit compare in          form as the record arrives and keeps two   ccl_chip
       the evaluation cycle, and u_event_output             rows; every event register behind
       folded event_valid into its start decision           event_valid takes its next state through
       (-0.747 ns, top-30).                                 one kept multiplexer.
 IM-16 A lockup latch behind an SPI port flip-flop   medium A latch behind a flip-flop of the SPI or   signoff clocks on
       sat at u_defect's scan input, 1.1 mm away,           camera tree sits beside that flip-flop.    ccl_chip
-      and stretched the SCK tree over the band
-      (230 ps of clock slew, top-30).
-IM-17 No chip case held a peak or ratio rule in     medium Bench case rule_slots judges the third    signoff mutants on
-      the third rule slot, so a mutant of that             slot alone, as a peak rule and then as a   ccl_chip (extra
-      slot's kind or product survived.                     ratio rule at its edge.                    bench)
-IM-18 The run queue's item gates open whenever      low    None. No power target binds it, and the    signoff power on
-      the queue holds an item, so defect_labeler           the trace is in section 6.4 of the         defect_labeler
-      draws 1.07 mW more than with 1.1's gates             release 1.2 record.
-      (13.50 to 14.72 mW with the 0.1.4 views).
+      and stretched the SCK tree over the band (230
+      ps of clock slew, top-30).
+IM-17 No chip case held a peak or ratio rule in the medium Bench case rule_slots judges the third     signoff mutants on
+      third rule slot, so a mutant of that slot's          slot alone, as a peak rule and then as a   ccl_chip (extra bench)
+      kind or product survived.                            ratio rule at its edge.
+IM-18 The run queue's item gates open whenever the  low    None. No power target binds it, and the    signoff power on
+      queue holds an item, so defect_labeler draws         trace is in section 6.4 of the release 1.2 defect_labeler
+      1.07 mW more than with 1.1's gates (13.50 to         record.
+      14.72 mW with the 0.1.4 views).
+IM-19 After a short line, u_severe proved closes on high   A child close of line L waits at its queue pin bench short_line,
+      the next line whose FOLDs stalled the object         head until the object level has finished   short_line_random
+      level's in-order fold channel, the waiting           line L - 1, and a held head counts as its
+      EVALs held u_object's close queue, and all           level's progress (5.6).
+      levels stopped (OBJECTS 124 of 256).
+IM-20 After a datapath reset with PCLK stopped or   high   The read side keeps its session through a  pin bench fifo_stop,
+      slow, the reader ran against the writer's old        datapath reset, drains it in order, and    fifo_idle_reset; unit
+      pointer and popped stale words (an object and        clears its pointer only after the writer   bench
+      an event from pixels that came after the             has closed (9.3).                          pixel_fifo_restart_tb
+      reset).
+IM-21 Words in flight at a datapath reset were      medium The reader counts every word that it       pin bench
+      discarded uncounted (PIXELS_DROPPED 2,043 for        discards, and a first pixel read in the    inflight_bist,
+      2,048 across a BIST reset).                          reset's first cycle.                       inflight_reset
+IM-22 RSTN released the SPI frame shifter while CSN high   A flag set by RSTN and cleared only by CSN pin bench spi_rstn;
+      stayed low, so the tail of an aborted frame          high holds the frame logic (9.3).          unit bench
+      was written.                                                                                    spi_reset_tb
+IM-23 A dense object texture with child closes      high   None in this release. The limit is stated  make pin-bench
+      overflows the object stream queue at the             in section 6.1.                            (dense_texture, a
+      camera's rate, because FOLDs of an absorbed                                                     listed miss)
+      parent are redirected and take the matcher's
+      slots.
 ===== ============================================= ====== ========================================== ======================

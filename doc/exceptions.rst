@@ -59,10 +59,15 @@ func.sdc line 86  func,      ``set_multicycle_path -hold      ED and ESTB change
                                                               period earlier.
 func.sdc line 92  func,      ``set_max_delay 8.6955           RSTN enters the reset synchronizers,     Signoff's crossings check finds RSTN
                   mbist      -ignore_clock_latency`` from     so only a bound on its skew is kept.     entering the CLK and PCLK domains through
-                             RSTN                                                                      their synchronizers (reset/RSTN). The
-                                                                                                       direct reset of the SPI frame logic rests
-                                                                                                       on SCK being low whenever CSN changes.
-                                                                                                       No assertion checks that.
+                             RSTN                                                                      their synchronizers (reset/RSTN). RSTN
+                                                                                                       never releases the SPI frame logic, which
+                                                                                                       stays in reset until CSN has been high,
+                                                                                                       and an assertion in ``rtl/spi_port.sv``
+                                                                                                       checks at every RSTN rise that the frame
+                                                                                                       logic is held and the CLK side has not
+                                                                                                       acknowledged. The release by CSN falling
+                                                                                                       rests on SCK being low whenever CSN
+                                                                                                       changes, which no assertion checks.
 func.sdc line 94  func,      ``set_false_path -hold`` from    RSTN has no hold requirement at the      Same as line 92.
                   mbist      RSTN                             synchronizers.
 func.sdc line 97  func,      ``set_max_delay 8.6955           IRQ is a level for the host and has no   None. The bench checks IRQ's level, not
@@ -75,7 +80,7 @@ func.sdc line 103 func,      ``set_max_delay 8.6955           SCAN_IN reaches on
 func.sdc line 105 func,      ``set_false_path -hold`` from    SCAN_IN has no hold requirement while    Same as line 103.
                   mbist      SCAN_IN[*]                       SCAN_EN is low.
 func.sdc line 113 func,      ``set_max_delay 8.6955           FIFO words, the Gray write pointer, the  Signoff's crossings check finds the
-                  mbist      -ignore_clock_latency`` from     pointer reset handshake and the PCLK     pointer bits and handshake flags behind
+                  mbist      -ignore_clock_latency`` from     session handshake flag and the PCLK      pointer bits and handshake flags behind
                              PCLK to CLK                      status bits cross through                two-flop synchronizers and the words
                                                               synchronizers. One core period keeps     read only behind the synchronized
                                                               the Gray bits and the words within one   pointer. The pointers are Gray by
@@ -317,8 +322,11 @@ No.  Exception                                   What is missing
      line 19                                     requires.
 5    ``func.sdc`` line 42                        A timing report or test that shows the clock check which the
                                                  disabled arcs are meant to correct.
-6    ``func.sdc`` lines 92 and 94, ``shift.sdc`` An assertion that SCK is low whenever CSN or RSTN changes, on
-     lines 55 and 57 (RSTN)                      which the unsynchronized reset of the SPI frame logic rests.
+6    ``func.sdc`` lines 92 and 94, ``shift.sdc`` An assertion that SCK is low whenever CSN changes, on which
+     lines 55 and 57 (RSTN)                      the release of the SPI frame logic by CSN falling rests. RSTN
+                                                 rising is covered by the assertion in ``rtl/spi_port.sv``,
+                                                 which checks that the frame logic is still held, in
+                                                 functional mode only.
 7    ``func.sdc`` lines 97 and 99, ``shift.sdc`` Nothing beyond the reason. IRQ is a level with no board
      lines 60 and 62 (IRQ)                       clock, and the bound is the specification's.
 ==== =========================================== ==============================================================

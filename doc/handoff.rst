@@ -357,7 +357,8 @@ CLK and to PCLK, so each side leaves reset only on its own clock edges after
 RSTN rises. The testbench holds RSTN low for 16 CLK cycles with CLK running.
 An SPI frame may start in the first CLK cycle after RSTN rises. CAM_EN resets
 to 0, so no pixel is taken until the host sets it, and pixel intake then
-starts at the next LVAL rise. TEST_MODE and SCAN_EN must be held low in
+starts at the first LVAL rise that the interface specification, section 7.2,
+allows after that write. TEST_MODE and SCAN_EN must be held low in
 functional use, and SCAN_OUT is then driven low. The soft reset, CAM_EN and
 the outcome of each reset at the ports are given in the interface
 specification, section 7.

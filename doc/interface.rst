@@ -82,10 +82,10 @@ exactly 2,048 pixels of 8 bits on D[7:0]. Lines must be separated by at least
 52 PCLK cycles with LVAL low.
 
 Pixels beyond x = 2047 in one LVAL interval are dropped and counted in
-PIXELS_DROPPED. A line that ends before its 2,048th pixel, or is cut by a
-reset, is labeled as if its missing pixels were background, and it is counted
-in LINES_CUT. Each line that reaches the labelers, cut or not, is counted in
-LINES.
+PIXELS_DROPPED. A line that ends before its 2,048th pixel, or is cut by
+CAM_EN = 0, is labeled as if its missing pixels were background, and it is
+counted in LINES_CUT. A datapath reset loses the line in progress (section
+7.2). Each line that reaches the labelers, cut or not, is counted in LINES.
 
 2.2 Timing
 ----------
@@ -166,9 +166,20 @@ the measured figure are given in the specification (doc/plan.rst), section
 3.4 Throughput
 --------------
 
-The chip labels a sustained stream of full lines at one pixel per CLK cycle,
-so that a line with its blanking takes at most 2,100 CLK cycles
-(FIGURE line_cycles) and nothing is dropped.
+The chip takes one pixel per CLK cycle. On the sustained workload and the
+alternating speckle (specification, section 6.1), a line with its blanking
+takes at most 2,100 CLK cycles (FIGURE line_cycles) and QUEUE_FULL does not
+count.
+
+This release does not meet that target on dense texture. Child closes that
+fold into an object whose regions merged on the same line, and runs that
+continue regions absorbed by a merge on the line before, each cost extra
+pipeline cycles at the object level. A long stretch of such content fills a
+queue and counts in QUEUE_FULL. The texture of single-pixel object runs on
+alternate pixels, shifted by one pixel from line to line, with a severe pixel
+every eight pixels, is one such input, with PCLK at 80 MHz and at the CLK
+frequency alike. Labeling after a QUEUE_FULL count is not specified until the
+next datapath reset.
 
 ===========================================
 4. SPI port
@@ -201,7 +212,10 @@ A write takes effect in the CLK domain within 8 CLK cycles after the 32nd SCK
 rising edge. A read returns the register value sampled within 8 CLK cycles
 after the 8th SCK rising edge. A frame that ends (CSN rises) before its 32nd
 SCK cycle writes nothing. SCK cycles after the 32nd are ignored until CSN
-rises. CSN high resets the frame logic at once.
+rises. CSN high resets the frame logic at once. RSTN low also resets it, and
+the frame logic then stays in reset until CSN has been high, so a frame that
+RSTN cuts, or that starts before RSTN rises, writes nothing up to its CSN
+rise.
 
 4.2 Timing
 ----------
@@ -216,8 +230,9 @@ MOSI, CSN valid after SCK falling (delay)                18 ns
 MISO valid before SCK rising                   18 ns
 ============================================== ========= =========
 
-A frame may start with CSN falling in the first CLK cycle after RSTN rises, or
-in the first CLK cycle after CSN rose at the end of the previous frame.
+A frame may start with CSN falling in the first CLK cycle after RSTN rises,
+when CSN was high as RSTN rose, or in the first CLK cycle after CSN rose at
+the end of the previous frame.
 
 ===========================================
 5. Registers
@@ -264,7 +279,8 @@ running.
 Bit  Name         Function
 ==== ============ ==========================================================
 0    CAM_EN       1 runs the camera input. 0 holds the PCLK domain in reset.
-1    SOFT_RESET   Writing 1 resets the CLK datapath for 16 cycles. Reads 0.
+1    SOFT_RESET   Writing 1 holds the CLK datapath in reset for 18 cycles,
+                  from the cycle after the write takes effect. Reads 0.
 2    BIST_START   Writing 1 requests a memory BIST run. Reads 0.
 ==== ============ ==========================================================
 
@@ -328,15 +344,18 @@ n  Name               Incremented by one for each
 4  RUNS_DROPPED       run dropped as the 257th or later of its level and line
 5  LABELS_EXHAUSTED   run that needs a new label and finds none free
 6  QUEUE_FULL         pixel or stream item that finds its queue full
+                      (section 3.4)
 7  SATURATED          record write that saturates a field (specification,
                       section 2.3)
-8  PIXELS_DROPPED     pixel beyond x = 2047, or arriving while the CLK
-                      datapath is in reset or intake is stopped for BIST
+8  PIXELS_DROPPED     pixel beyond x = 2047, or dropped at a reset, before
+                      intake resumes after it, or while intake is stopped
+                      for BIST (sections 7.2 and 8)
 9  LINES_CUT          line ended before its 2,048th pixel or cut by a reset
 10 CHILDREN_DROPPED   child run whose object run index is 256 or more, and
                       child close whose object is unlabeled
 11 BIST_LINES_LOST    line whose LVAL rise arrives while intake is stopped
-                      for BIST
+                      for BIST, outside a datapath reset and the restart
+                      after it (section 7.2)
 12 BIST_OBJECTS_LOST  labeled object region with runs on the last line taken
                       before a BIST run
 == ================== =======================================================
@@ -346,12 +365,6 @@ Increments from several sources in one cycle add, so two levels dropping a run
 in the same cycle add 2. A clear and increments in the same cycle leave the
 number of that cycle's increments (1 for one increment). While CAM_EN is 0
 nothing is captured and nothing is counted on the camera side.
-
-QUEUE_FULL does not count on full lines of the sustained workload or of the
-alternating speckle at one pixel per CLK cycle. Long dense stretches of
-object runs with many child closes can still fill a queue (specification,
-section 6.1). Labeling after a QUEUE_FULL count is not specified until the
-next datapath reset.
 
 ===========================================
 7. Resets
@@ -367,19 +380,22 @@ Reset         Asserted by                    Resets
 ============= ============================== ==================================
 RSTN          pad low, asynchronous          everything, with release
                                              synchronized to CLK and PCLK
-SOFT_RESET    CONTROL bit 1, or the end of   the CLK datapath for 16 cycles
+SOFT_RESET    CONTROL bit 1, or the end of   the CLK datapath for 18 cycles
               a BIST run
 CAM_EN = 0    CONTROL bit 0                  the PCLK domain (camera capture)
 ============= ============================== ==================================
 
-The CLK datapath holds the pixel FIFO read side, the run coder, the dispatch
-queues, the three labelers, the tree manager, the rule evaluator and the event
-queue. The register file, the counters and the SPI port are reset by RSTN
-alone. The SPI frame logic is also reset, asynchronously, whenever CSN is
-high. In test mode (TEST_MODE 1) every asynchronous reset comes from RSTN
-alone. The reset synchronizers then pass RSTN straight through, and CSN no
-longer resets the SPI frame logic. The reset nets are listed in the
-specification (doc/plan.rst), section 9.3.
+The CLK datapath holds the line intake behind the pixel FIFO, the run coder,
+the dispatch queues, the three labelers, the tree manager, the rule evaluator
+and the event queue. The register file, the counters and the SPI port are
+reset by RSTN alone. The read side of the pixel FIFO is reset only while the
+CLK datapath and the PCLK domain are both in reset. A datapath reset alone
+stops it, and it then reads out and counts the pixels still in the FIFO. The
+SPI frame logic is also reset, asynchronously, whenever CSN is high, and after
+RSTN it stays in reset until CSN has been high. In test mode (TEST_MODE 1)
+every asynchronous reset comes from RSTN alone. The reset synchronizers then
+pass RSTN straight through, and CSN no longer resets the SPI frame logic. The
+reset nets are listed in the specification (doc/plan.rst), section 9.3.
 
 7.2 Behaviour in and after reset
 --------------------------------
@@ -408,15 +424,36 @@ CAM_EN is set again, and label the two as neighbouring lines.
 
 Any reset of the CLK datapath loses the open regions and the queued events
 without counting them, except at a BIST run (section 8). A half-sent event is
-cut, and ESTB falls at the next ECLK falling edge. Pixels that arrive from the
-start of a datapath reset until the next LVAL rise are dropped and counted in
-PIXELS_DROPPED. STATUS.DP_RESET is 1 while the datapath is in reset, and
-STATUS.CAM_ACTIVE is 0 while the PCLK domain is.
+cut, and ESTB falls at the next ECLK falling edge. STATUS.DP_RESET is 1 while
+the datapath is in reset, and STATUS.CAM_ACTIVE is 0 while the PCLK domain is.
 
-After any reset ends the first access works. An SPI frame may start in the
-first CLK cycle after RSTN rises, and pixel intake resumes at the first LVAL
-rise after both sides of the pixel FIFO are out of reset, never in the middle
-of a line.
+A datapath reset drops the pixels of the line in progress that have not
+reached the labelers when it starts, which can include pixels that arrived up
+to 1 PCLK cycle plus 2 cycles earlier. It also drops every pixel that arrives
+from its start until intake resumes, with every pixel of a line whose LVAL
+rises in that time. All of these count in PIXELS_DROPPED. Pixels of the line
+in progress that reached the labelers before the reset are lost with the open
+regions.
+
+After any reset ends the first access works. An SPI frame may start as given
+in section 4.2. Pixel intake resumes at the start of a line, never in the
+middle of one. Whether a line is taken depends on the PCLK rising edge that
+takes its first pixel, counted from the end of the datapath reset, or from
+the CLK edge at which the write that sets CAM_EN takes effect, as listed
+below. Edge 1 is the first PCLK rising edge after that point. A line that is
+not taken is dropped whole.
+
+=============================== ============== ===================== ==============
+Case                            Line taken     Line dropped, counted Not counted
+                                from edge      in PIXELS_DROPPED
+=============================== ============== ===================== ==============
+Datapath reset, PCLK at 10 MHz  5              up to edge 3, either  none
+or faster throughout                           way at edge 4
+Datapath reset, any other PCLK  11             up to edge 3, either  none
+(slower, or stopped when the                   way from edge 4 to 10
+reset ends)
+CAM_EN set                      6              edges 4 and 5         up to edge 3
+=============================== ============== ===================== ==============
 
 ===========================================
 8. Memory BIST
@@ -424,25 +461,33 @@ of a line.
 
 One controller tests all twelve SRAM macros with March C-. A write of
 CONTROL.BIST_START requests a run. The controller stops pixel intake at the
-end of the line in which the write takes effect, or at once when it takes
-effect in the line blanking. It then waits until all units of the datapath are
-idle and the event port has finished its last event, and the drain ends when
-they have stayed so for 16 consecutive cycles. A request that cannot drain
-within 8,192 cycles is refused. STATUS.BIST_REFUSED and IRQ bit 8 are then
-set, intake resumes at the next LVAL rise, and nothing else changes. Lines
-that arrive while intake is stopped are not delivered to the labelers. They
-count in BIST_LINES_LOST and their pixels in PIXELS_DROPPED. After a refusal
-the next delivered line follows the last delivered one as its neighbour.
+end of the line in which the write takes effect (its 2,048th pixel, or LVAL
+fall when that comes first), or at once when it takes effect in the line
+blanking. A line whose first pixel arrives less than 1 PCLK cycle plus 1 cycle
+before the write takes effect is lost to the run, as one that starts in the
+blanking. A line whose first pixel arrives more than 1 PCLK cycle plus 2
+cycles before it is delivered, and between the two either outcome is correct.
 
-After a drain the March run takes all macros in parallel. When it ends, the CLK
-datapath is reset as by SOFT_RESET, STATUS.BIST_DONE is set, STATUS.BIST_PASS
-shows whether all macros passed, BIST_FAIL holds the per-macro results, and
-IRQ bit 7 is set. Intake restarts at the next LVAL rise. The run must end
-within 16,000 cycles of the BIST_START write taking effect, with no traffic
-(FIGURE bist_cycles). The labeled object regions that have runs on the last
-line taken before the stop are lost with the run, because their closes would
-be proved on a line that is never delivered, and they count in
-BIST_OBJECTS_LOST.
+The controller then waits until all units of the datapath are idle and the
+event port has finished its last event, and the drain ends when they have
+stayed so for 16 consecutive cycles. A request that cannot drain within 8,192
+cycles is refused. STATUS.BIST_REFUSED and IRQ bit 8 are then set, intake
+resumes at the next LVAL rise, and nothing else changes. Lines that arrive
+while intake is stopped are not delivered to the labelers. They count in
+BIST_LINES_LOST and their pixels in PIXELS_DROPPED, except lines that start
+in the datapath reset at the end of a run or before intake resumes after it,
+which count in PIXELS_DROPPED alone. After a refusal the next delivered line
+follows the last delivered one as its neighbour.
+
+After a drain the March run takes all macros in parallel. When it ends, the
+CLK datapath is reset as by SOFT_RESET, STATUS.BIST_DONE is set,
+STATUS.BIST_PASS shows whether all macros passed, BIST_FAIL holds the
+per-macro results, and IRQ bit 7 is set. Intake then restarts as after any
+datapath reset (section 7.2). The run must end within 16,000 cycles of the
+BIST_START write taking effect, with no traffic (FIGURE bist_cycles). The
+labeled object regions that have runs on the last line taken before the stop
+are lost with the run, because their closes would be proved on a line that is
+never delivered, and they count in BIST_OBJECTS_LOST.
 
 The BIST_FAIL bits follow the macro order below.
 
@@ -482,7 +527,11 @@ evaluation                              (with its blanking) or on the line befor
                                         value and later ones the new value.
 IRQ_ENABLE write                        Acts at once on the IRQ pin.
 BIST_INJECT write during BIST_BUSY      Order free from the next March operation.
-CAM_EN cleared during a line            The line is cut (LINES, LINES_CUT).
+CAM_EN cleared during a line            The line is cut (LINES, LINES_CUT) at a
+                                        pixel that arrives at most 1 PCLK cycle
+                                        before the write takes effect. The
+                                        pixels from the cut on are neither
+                                        labeled nor counted.
 BIST request and traffic                Intake stops at the line end, the drain
                                         or the refusal follows (section 8).
 BIST_START while BIST_BUSY              Ignored.
@@ -493,7 +542,12 @@ SOFT_RESET while BIST_BUSY              Acts during the drain, which then counts
                                         after the March, because the run ends
                                         with its own datapath reset.
 SOFT_RESET and BIST_START in one write  Both act. The datapath is reset and the
-                                        drain then finds every unit idle.
+                                        drain then finds every unit idle. A
+                                        line whose first pixel arrives after
+                                        the write takes effect and before
+                                        intake would resume after that reset
+                                        (section 7.2) counts in PIXELS_DROPPED
+                                        alone.
 Counter write and increment             The counter holds the number of
                                         increments of that cycle.
 Two increments in one cycle             They add.
@@ -501,7 +555,8 @@ Counter read and increment              Order free within the read's sampling
                                         window (section 4.1).
 IRQ source and W1C of the same bit      The set wins and the bit stays 1.
 SOFT_RESET during an SPI frame          The frame completes normally.
-RSTN during an SPI frame                The frame is aborted and writes nothing.
+RSTN during an SPI frame                The frame is aborted up to its CSN rise
+                                        and writes nothing.
 CSN cut before the 32nd SCK cycle       Nothing is written. A frame with CSN
                                         falling in the next CLK cycle works.
 ======================================= ============================================

@@ -33,7 +33,9 @@ the interface specification (doc/interface.rst).
 Target                         Value                               Shown by
 ============================== =================================== ==========================
 Clock                          115 MHz at slow, 1.08 V, 125 C      sign-off timing, all modes
-Throughput                     2,100 CLK cycles per line at most   FIGURE line_cycles
+Throughput                     2,100 CLK cycles per line at most,  FIGURE line_cycles
+                               not met on dense texture
+                               (section 6.1)
 Close latency                  24 CLK cycles at most               FIGURE close_latency
 Memory BIST                    16,000 CLK cycles at most           FIGURE bist_cycles
 Size                           about 31,000 cells, 12 SRAM macros  synthesis (section 10.1)
@@ -109,7 +111,9 @@ Every record write in which at least one field's true value exceeds its width
 counts once in SATURATED, however many fields saturate in it, and every later
 write that adds to a saturated field counts again. A current run together with
 all the merges it makes is one record write, and each fold of a child into an
-object is one.
+object is one. The order of a fold and a merge that reach one object on
+neighbouring lines is free, and so is which of their writes counts in
+SATURATED.
 
 2.4 Close and proving pixel
 ---------------------------
@@ -466,10 +470,15 @@ LINE_DONE                                   line L
 ============= ============================= ================================
 
 A child close becomes a FOLD with the child's parent index and the line before
-its proving line, which is the child's last line. The channel is one queue of
-four items. An EVAL or LINE_DONE is ready when it arrives. A FOLD waits until
-the object labeler has finished its line (that line's LINE_END), then reads
-the run-buffer entry {parity, index} on port A, and two cycles later the label
+its proving line, which is the child's last line. A child close proved on line
+L waits at the head of its close queue in ``tree_manager`` until the object
+level has finished line L - 1, shown by its ``prog_`` covering that line or by
+an accepted object close of line L (``release_line``). A FOLD therefore never
+waits for its translation inside the channel, where it would stop the EVALs
+that free the object level's close queue. The channel is one queue of four
+items. An EVAL or LINE_DONE is ready when it arrives. A FOLD waits until the
+object labeler has finished its line (that line's LINE_END), then reads the
+run-buffer entry {parity, index} on port A, and two cycles later the label
 found there replaces the index in place. Only the head item goes on to the
 core, so the channel keeps its order, and a FOLD at the head goes on in the
 cycle in which its translation arrives. An EVAL with nothing ahead of it
@@ -480,28 +489,30 @@ Otherwise the label is resolved through its alias chain (a redirect when it
 is stale), and the root's record is updated. FOLD_DEFECT adds the area to
 defect_area, adds 1 to defect_count and keeps the larger peak. FOLD_SEVERE
 adds the area to severe_area. Tree operations take the pipeline slots that
-the matcher leaves free, so a burst of folds never holds back the run stream,
-and at the latest they go in the line blanking.
+the matcher leaves free. A redirected FOLD takes further issue cycles
+(section 5.3), so a burst of stale folds can hold back the run stream
+(section 6.1).
 
-``tree_manager`` issues an object's EVAL once both defect levels report
-progress past its proving pixel and no child close at or before that pixel
-is still waiting. By then every child close with the same or an earlier
-proving pixel has been put on the channel ahead of the EVAL, with one
-exception. A severe close proved by the same pixel as the object at the
-head of its queue takes no place in the channel. It leaves ``tree_manager``
-together with the EVAL, and ``rule_evaluator`` adds its area to the
-record's severe_area as the record arrives (section 6.2). It is folded as
-usual when ``rule_evaluator`` still holds an earlier area or the severe close
-queue is full. A FOLD that is
-redirected in the pipeline is issued again with the EVAL behind it, so the
-EVAL reads a record that holds all folds ahead of it. An EVAL goes to the
-pipeline only while the two-entry record queue has room. The EVAL's record
-enters that queue, whose head drives ``rec_``, and the object's label is then
-given up (section 5.5).
+``tree_manager`` issues an object's EVAL once each defect level has handed
+over every close up to its proving pixel and no child close at or before that
+pixel is still waiting. A level has done so when its ``prog_`` has passed the
+pixel, or when a held close of that level stands at its queue head, because
+closes arrive in order of their proving pixels. By then every child close with
+the same or an earlier proving pixel has been put on the channel ahead of the
+EVAL, with one exception. A severe close proved by the same pixel as the
+object at the head of its queue takes no place in the channel. It leaves
+``tree_manager`` together with the EVAL, and ``rule_evaluator`` adds its area
+to the record's severe_area as the record arrives (section 6.2). It is folded
+as usual when ``rule_evaluator`` still holds an earlier area or the severe
+close queue is full. A FOLD that is redirected in the pipeline is issued again
+with the EVAL behind it, so the EVAL reads a record that holds all folds ahead
+of it. An EVAL goes to the pipeline only while the two-entry record queue has
+room. The EVAL's record enters that queue, whose head drives ``rec_``, and the
+object's label is then given up (section 5.5).
 
-LINE_DONE(L) is sent once all three levels report progress past the whole of
-line L and every fold and EVAL proved on line L or earlier has been sent
-ahead of it.
+LINE_DONE(L) is sent once the object level reports progress past the whole
+of line L, each defect level does so or holds a close at its queue head, and
+every fold and EVAL proved on line L or earlier has been sent ahead of it.
 
 5.7 Line-start stall
 --------------------
@@ -544,12 +555,17 @@ The object level also carries the fold channel. Per line and level at most
 256 regions can close, since each close ends a region that had a run on the
 previous line. A line at the object level therefore costs at most 512 run
 operations, 512 FOLDs and 256 EVALs, 1,280 slots in all, against 2,100
-cycles. Folds that arrive while a dense stretch of runs fills all slots
-must wait. A full fold queue holds back ``tree_manager``, which holds back the
-``close_`` outputs of the defect partitions. A stalled defect labeler keeps
-its pending work in its run buffer, as previous-line runs not yet retired,
-and only new items of its stream queue up. The line-start stall of section
-5.7 limits how far any level can lag.
+cycles. A run or FOLD whose label is stale is redirected, and each redirect
+adds two issue cycles (section 5.3), so 512 redirected folds bring a line to
+1,280 + 2 x 512 = 2,304 cycles. Folds that arrive while a dense stretch of
+runs fills all slots must wait. A full fold queue holds back
+``tree_manager``, which holds back the ``close_`` outputs of the defect
+partitions. A child close held at its queue head until the object level has
+finished the line before (section 5.6) stops its level's ``close_`` output in
+the same way. A stalled defect labeler keeps its pending work in its run
+buffer, as previous-line runs not yet retired, and only new items of its
+stream queue up. The line-start stall of section 5.7 limits how far any level
+can lag.
 
 The queues on the way and their depths in this release are listed below.
 
@@ -572,19 +588,25 @@ Events                         ``event_output``      32
 
 A dispatch queue fills only while its labeler holds ``run_ready`` low, and
 marks coalesce, so its fill stays near the number of runs in such a stall.
-The densest input tried filled three entries. Two of the eight
-entries are kept for line items, so an overflow loses runs and marks but
-keeps the line structure.
+Two of the eight entries are kept for line items, so an overflow loses runs
+and marks but keeps the line structure.
 
-These depths cover the alternating speckle itself, in which each labeler
-keeps up item by item. They do not cover folds that arrive during a long
-dense stretch at the object level, because its runs then take every slot. An
-object speckle over 512 pixels, with a defect and a severe close and a new
-defect run every eight pixels, brings 128 folds in 512 cycles, while the
-queues between the defect labelers and the object pipeline hold a few tens of
-items. On this count such input overflows a queue and is counted in
-QUEUE_FULL. The sustained workload and the speckle run of the testbench
-check that no queue overflows at one pixel per cycle.
+These depths cover the alternating speckle itself, in which each labeler keeps
+up item by item, and the sustained workload and the speckle run of the
+testbench check that no queue overflows on them at one pixel per cycle. They
+do not cover dense texture at the object level, and this release does not meet
+the throughput target there. A FOLD whose parent region was absorbed by a
+merge on the same line, and a run that continues a region absorbed on the line
+before, carry stale labels. Their redirects take the slots that the run stream
+needs, and a long stretch of them overflows a dispatch queue and counts in
+QUEUE_FULL. One such input is 16 lines of single-pixel object runs on
+alternate pixels over 512 pixels, shifted by one pixel from line to line,
+with a severe pixel every eight pixels. It counts in QUEUE_FULL with PCLK at
+80 MHz and at the CLK frequency alike.
+
+Labeling after a QUEUE_FULL count is not specified until the next datapath
+reset. After a long overflow the node tables' port rule can also be broken
+(section 5.2), which the wrapper assertion reports in simulation.
 
 6.2 Close latency
 -----------------
@@ -694,7 +716,7 @@ second port that is 2 x 10 x 512 = 10,240 cycles. The 256-word macros act on
 addresses 0 to 255 and idle above. With no traffic the drain needs only its
 16 idle cycles. The bench run ``test=bist`` reports FIGURE bist_cycles 10365,
 so the drain, the entry, the command register stages, the exit, the settle
-cycles and the 16-cycle datapath reset add 125 cycles. This leaves 5,635
+cycles and the datapath reset add 125 cycles. This leaves 5,635
 cycles of margin against 16,000.
 
 ===========================================
@@ -708,7 +730,9 @@ the phases below.
 Phase        Action
 ============ ==================================================================
 Stop         Pixel intake stops at the end of the line in progress when the
-             BIST_START write lands, or at once in the line blanking.
+             BIST_START write lands (its 2,048th pixel, or LVAL fall when
+             that comes first), or at once in the line blanking. A line is
+             in progress once its first pixel has left the pixel FIFO.
 Drain        The controller waits until the run queues, the dispatch, the three
              labelers, the tree manager, the rule evaluator and the event queue
              are idle and the event port has sent its last beat, and stay so
@@ -723,7 +747,8 @@ Exit         BIST_EN falls under the same MEN rule, the last compares reach
              as by SOFT_RESET.
 Report       BIST_OBJECTS_LOST and BIST_LINES_LOST are counted, BIST_FAIL and
              BIST_PASS are set, BIST_DONE and IRQ bit 7 are raised, and intake
-             restarts at the next LVAL rise.
+             restarts as after any datapath reset (interface specification,
+             section 7.2).
 ============ ==================================================================
 
 A drain that takes more than 8,192 cycles refuses the request.
@@ -765,9 +790,12 @@ Fold into an unlabeled     fold dropped, the object gives no event           CHI
 object
 Field beyond its width     field held at its maximum                         SATURATED
 Full event queue           event dropped, REJECTS still counts it            EVENTS_DROPPED
-Full pixel FIFO or run     pixel or item dropped, labeling not specified     QUEUE_FULL
-queue                      until the next datapath reset
+Full pixel FIFO or         pixel or item dropped, labeling not specified     QUEUE_FULL
+dispatch queue (dense      until the next datapath reset
+texture, section 6.1)
 Pixel beyond x = 2047      pixel dropped                                     PIXELS_DROPPED
+Pixel at a reset or        pixel dropped (interface specification, section   PIXELS_DROPPED
+before intake resumes      7.2)
 Line shorter than 2,048    rest of the line taken as background              LINES_CUT
 BIST drain over 8,192      request refused, traffic goes on                  IRQ bit 8
 cycles
@@ -824,14 +852,21 @@ Each domain has a reset that can act alone.
 
 * RSTN resets all domains. It asserts asynchronously, and its release is
   synchronized separately to CLK and to PCLK.
-* The SPI frame logic is reset asynchronously by RSTN low or CSN high, with no
-  SCK synchronizer. SCK is low whenever CSN changes in mode 0, so the first
-  SCK edge of a frame always finds the logic out of reset, and a frame works
-  from the first CLK cycle after RSTN rises. CSN is timed against SCK by
-  recovery and removal checks.
+* The SPI frame logic is reset asynchronously by CSN high, with no SCK
+  synchronizer. RSTN low sets a flag (``u_reset_seen``, the kit cell
+  sg13g2_sdfbbp_1) that only CSN high clears, and the flag also holds the
+  frame logic in reset. The frame logic is therefore held from RSTN low
+  until CSN has been high, and only CSN falling releases it, never RSTN. SCK
+  is low whenever CSN changes in mode 0, so the first SCK edge of a frame
+  always finds the logic out of reset, and a frame works from the first CLK
+  cycle after RSTN rises when CSN was high as RSTN rose. CSN is timed against
+  SCK by recovery and removal checks. An assertion in ``spi_port`` checks at
+  every RSTN rise that the frame logic is held and the CLK side has not
+  acknowledged a request.
 * SOFT_RESET is a one-cycle pulse from CONTROL that holds the CLK datapath in
-  reset for 16 cycles. The register file, the counters and the SPI port stay
-  reachable, so a host cannot lock itself out.
+  reset for 18 cycles, 16 of hold and 2 of synchronized release. The register
+  file, the counters and the SPI port stay reachable, so a host cannot lock
+  itself out.
 * CAM_EN = 0 holds the PCLK domain alone in reset. It resets to 0, so the
   camera side stays quiet until the host has set up the thresholds.
 
@@ -841,16 +876,20 @@ The reset nets that these sources drive are listed below.
 Net                 Source                                    Resets
 =================== ========================================= =============================================
 RSTN pad, direct    pad                                       SPI request registers and the read data
-                                                              return on the SCK side
-``frame_reset_n``   RSTN low or CSN high, RSTN alone in test  SPI frame shifter and MISO register
-                    mode
+                                                              return on the SCK side, ``u_reset_seen``
+                                                              (set)
+``frame_reset_n``   CSN high, or RSTN until CSN has been      SPI frame shifter and MISO register
+                    high. RSTN alone in test mode
 ``clk_rst_n``       RSTN through ``u_clk_reset``              register file, BIST controller, SPI CLK
                                                               side, ECLK divider, ED and ESTB registers
-``datapath_rst_n``  RSTN, SOFT_RESET or the end of a BIST     the three partitions, pixel input read side,
-                    run, through ``u_datapath_reset``         run coder, dispatch, tree manager, rule
+``datapath_rst_n``  RSTN, SOFT_RESET or the end of a BIST     the three partitions, line intake of the
+                    run, through ``u_datapath_reset``         pixel input (and the FIFO reader's stop),
+                                                              run coder, dispatch, tree manager, rule
                                                               evaluator, event queue
 ``pclk_rst_n``      RSTN and CAM_EN, through                  PCLK side of the pixel input, FIFO write
                     ``u_pclk_reset``                          side
+``session_rst_n``   ``datapath_rst_n`` and ``pclk_rst_n``     pixel FIFO read side and the drop count
+                    both low                                  of the pixel input
 =================== ========================================= =============================================
 
 In test mode (TEST_MODE 1) every asynchronous reset comes from RSTN alone.
@@ -860,11 +899,31 @@ hold and CAM_EN) that must not reset anything while they shift. The SPI frame
 logic ignores CSN in test mode, so the scan chains through it do not depend
 on CSN.
 
-A reset of either side of the pixel FIFO resets both pointers through a
-handshake. Writing resumes at the first LVAL rise after both sides are out of
-reset, so no stale pointer pair can survive, and a line cut short reaches the
-labelers as an ended line. The behaviour seen at the ports in and after each
-reset is given in the interface specification, section 7.
+The pixel FIFO carries pixels in sessions, which a four-phase handshake opens
+and closes. Three flags cross, each a flip-flop of its own behind a two-flop
+synchronizer: ``reader_waiting`` and ``reader_up`` from the reader, and
+``write_open`` from the writer. The reader clears its read pointer and then
+raises ``reader_waiting`` and ``reader_up``. The writer sees
+``reader_waiting``, clears its write pointer and raises ``write_open`` one
+PCLK edge later, and the reader runs once it sees ``write_open``. To end a
+session the reader drops ``reader_up`` and the writer then drops
+``write_open``.
+
+The read side and the drop count are reset only while both domains are in
+reset (``session_rst_n``), as under RSTN, because either side alone must still
+close and count the session that the other holds. A datapath reset alone
+reaches the reader as a synchronous stop (``read_stop``). The reader then
+drops ``reader_up``, and it reads out every word and counts its pixels until
+``write_open`` has been low for two cycles and the FIFO is empty
+(``READ_DRAIN``). Only then does it clear its pointer and ask for a new
+session. While PCLK is stopped it stays in ``READ_DRAIN``. A PCLK reset alone
+(CAM_EN = 0) drops ``write_open``. The reader delivers the words already
+written, cuts the line (``READ_LOST``) and asks for a new session, and the
+writer stays idle until it sees ``reader_waiting``. The writer therefore
+clears its pointer only while nobody reads, no stale pointer pair can survive
+at any PCLK rate, and a line cut short reaches the labelers as an ended line.
+The behaviour seen at the ports in and after each reset is given in the
+interface specification, section 7.
 
 ===========================================
 10. Floorplan and clocking
