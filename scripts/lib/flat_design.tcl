@@ -20,9 +20,10 @@ proc bond_net {net} {
 
 # Drivers without parasitics, as a dict of open_outputs, bonds and
 # unexplained, or of error when the report does not read. Two kinds of
-# driver carry no parasitics by design: an output left open (the clock
-# tree's dummy loads), and the bond between a pad cell and its port, which
-# has no routed wire.
+# driver carry no parasitics by design: an output that drives no input or
+# port (the clock tree's dummy loads, and the ties of the SPI port's
+# reset_seen scan cell, whose SCE and SCD the scan flow takes over), and the
+# bond between a pad cell and its port, which has no routed wire.
 proc unannotated_drivers {report} {
   report_parasitic_annotation -report_unannotated > $report
   set handle [open $report]
@@ -54,7 +55,9 @@ proc unannotated_drivers {report} {
     set pin [get_pins -quiet $name]
     if {$pin ne ""} {
       set net [get_nets -quiet -of_objects $pin]
-      if {$net in {"" NULL}} {
+      if {$net in {"" NULL}
+          || ([get_pins -quiet -of_objects $net -filter "direction == input"] eq ""
+              && [get_ports -quiet -of_objects $net] eq "")} {
         incr open_outputs
         continue
       }
