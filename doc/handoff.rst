@@ -497,41 +497,40 @@ The open items and known weaknesses are listed below with their figures.
 ============================ ======================================================================= ===============
 Item                         State                                                                   Run
 ============================ ======================================================================= ===============
-Mutants of defect_labeler    24 of 30 caught with its own bench, which binds at a release, alone    flow-14
-                             and with the chip bench beside it (85% needed). The six survivors
-                             change no port under legal input.
-Routing top_layer            signoff counts the 41 signal ports, which are bond pads on TopMetal2.   top-27
-                             The own check finds none of 28,391 signal nets wired above Metal5.
+Dense texture                A dense object texture with child closes overflows the object level's   pin bench
+                             stream queue at the camera's rate (QUEUE_FULL 1,866 in the pin
+                             testbench), and after a long overflow a free-map link read can meet a
+                             port B write of one node-table address. Throughput is met on the
+                             sustained workload and the alternating speckle only (interface
+                             specification, section 3.4).
+Mutants of defect_labeler    25 of 30 caught with its own bench, which binds at a release (85%       flow-16
+                             needed). The five survivors change no port under legal input.
+Routing top_layer            signoff counts the 41 signal ports, which are bond pads on TopMetal2.   top-32
+                             The own check finds no signal net of the top wired above Metal5.
 Top extra rule decks         Not run at the top. On top-21 they marked 925 minimum-area stubs in     top-21
                              signoff's flattened copy of the chip, which keeps no partition vias,
                              and none in the sealed GDS. The own partition GDS check holds each
-                             partition in the chip to the GDS that passed its own DRC with the
-                             extra rules. The 663 markers of the recommended pad rule, where bond
-                             pads meet their I/O cells, lie inside the kit's cells and are not
-                             counted.
-Standard cell views          Every level, its views and its sign-off are made with the kit's         top-31,
-                             standard cell views, revision 0.1.4 (flow/lib/kit.mk). Release 1.1      flow-16
-                             (top-27, flow-14) was made with the flow platform's 0.1.3.
-Top setup                    -0.310 ns in func and mbist at the slow corner (top-31), on paths       top-31
-                             that carry hold delay cells of the flow and of the ECO's shift-mode
-                             hold pass. The top is not signed off.
-Antenna ratios               signoff's antenna check passes, but the band LEF has no gate areas.     top-27,
-                             The kit's deck with diodes counted only from the layer that joins       flow-14
-                             them marks no gate shape over 220 at any level, and 4 in
-                             defect_labeler at ratios of 200 and 201. The limit is 200, and up to
-                             220 may stand.
+                             partition in the chip to the GDS that passed its own DRC with the extra
+                             rules. The 663 markers of the recommended pad rule, where bond pads
+                             meet their I/O cells, lie inside the kit's cells and are not counted.
+Standard cell views          Every level, its views and its sign-off are made with the kit's         top-32, flow-16
+                             standard cell views, revision 0.1.4 (flow/lib/kit.mk).
+Top timing                   @TOP_TIMING@                                                            top-32
+Antenna ratios               signoff's antenna check passes, but the band LEF has no gate areas. The flow-16
+                             kit's deck with diodes counted only from the layer that joins them
+                             (make antenna-strict-LEVEL) marks no gate shape over 220 in either
+                             partition, and 2 in defect_labeler between 200 and 220. The limit is
+                             200, and up to 220 may stand.
 Density                      Metal2 density passed by 0.5 points on top-25 (not read again since).   top-25
                              The partitions' fill is laid at the top over the bands.
-Setup margin                 +0.011 ns in func at the slow corner. The ECO's timing estimates read   top-27,
-                             up to 0.3 ns better than sign-off, and its long-net rule covers only    top-23
-                             the nets that it changes.
-Close latency                24 CLK cycles against 24, with no margin for a further register on the  bench, top-27
+Close latency                24 CLK cycles against 24, with no margin for a further register on the  bench
                              path.
 Parasitic corners            The kit's extraction rules are nominal only. signoff takes the slow and top-27
                              fast corners as their capacitance times 1.12 and 0.88.
-Stuck-at coverage            86.36% test coverage with the capture patterns alone, against the usual top-27
+Stuck-at coverage            86.24% test coverage with the capture patterns alone, against the usual top-31
                              95%. The credit for faults that only the chain flush shows is an
                              estimate.
-Timing exceptions            Six exceptions have no proof or testbench assertion (doc/exceptions.rst top-31
-                             section 6).
+Timing exceptions            Six exceptions have no proof or testbench assertion (doc/exceptions.rst top-32
+                             section 6). The reset crossing into the FIFO's read side is waived on
+                             its reason.
 ============================ ======================================================================= ===============

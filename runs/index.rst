@@ -77,11 +77,14 @@ top-27       ccl_chip       sign-off      +0.011    0.00      +0.087    0       
 top-28       ccl_chip       routed base   -1.208    -16.29    -1.188    0         n/r   n/r            chip_release_1_2.rst
 top-29       ccl_chip       ECO estimate  -0.364    -12.4     n/r       n/r       n/r   n/r            chip_release_1_2.rst
 top-30       ccl_chip       sign-off      -0.747    -10.31    +0.103    0         0     541,838        chip_release_1_2.rst
+top-31       ccl_chip       sign-off      -0.310    n/r       +0.025    0         0     553,532        chip_release_1_2.rst
+top-32       ccl_chip       sign-off      +0.153    0.00      -0.155    0         0     557,369        chip_release_1_3.rst
 ============ ============== ============= ========= ========= ========= ========= ===== ============== =========================
 
-The hand-off reports of release 1.2's run (top-30, flow-16) are kept in runs/release,
+The hand-off reports of release 1.2's run (top-31, flow-16) are kept in runs/release,
 as their generators wrote them: the pad list (pads.rst and pads.csv, by
 scripts/handoff/pad_check.py), the BIST results (bist.rst, by
 scripts/handoff/bist_report.py), the stuck-at coverage (scan.rst, by
 scripts/atpg/atpg.py) and the manifest of build/handoff with checksums
 (manifest.rst and manifest.csv, by scripts/handoff/manifest.py).
+They were not made again for release 1.3's run (top-32).

@@ -8,17 +8,12 @@ leaves the east pads as a two-beat event with its x-extent. A mode 0 SPI port se
 and runs a March C- memory BIST over all twelve two-port SRAMs. The chip has three levels: the top `ccl_chip` with the
 pad ring, and the hardened labeler partitions `object_labeler` (u_object) and `defect_labeler` (u_defect, u_severe).
 
-The chip is not signed off. Release 1.2 (section below) re-closes the levels on the kit's own standard cell views
-(revision 0.1.4), which every flow stage, the ECO, the partition views, the own checks and signoff now read in place
-of the flow platform's 0.1.3 copy. Its record run is one `make signoff THREADS=7` on commit eeec4b5 from an empty
-build folder (rel12d, runs/chip_release_1_2.rst), which built flow-16 for the partitions and top-31 for the top.
-object_labeler signs off (SIGNOFF PASS, also with `--release`), with +0.049 ns of setup slack. defect_labeler ends
-SIGNOFF OPEN with mutant coverage its only miss, with +0.142 ns of setup slack. The top fails setup by 0.310 ns in func
-and mbist, on paths that carry hold delay cells, two of them added by the ECO's shift-mode hold pass after the FIFO's
-read multiplexer (u_pixel_input/u_fifo.read_binary[0] into u_run_coder/compare_class[2]). top-30's miss behind the
-reject decision (-0.747 ns) and its lockup latch clock slew are fixed. Hold is positive in every mode at every level.
-18 of the project's 19 own checks pass, and flat timing misses with the top. Release 1.1 (commit e221637, top-27 and
-flow-14) remains the last release with positive setup slack at every level, measured with the 0.1.3 views.
+The chip is not signed off. Release 1.3 (section below) mends four defects that were found at the chip's pins after
+release 1.2 and lays the top out again (top-32), with the partitions of release 1.2 (flow-16). Its record run is rel13a
+(runs/chip_release_1_3.rst), `make signoff THREADS=7` on commit e9df6ec whose last steps ran as their own targets on
+commit c0311a9. object_labeler signs off (SIGNOFF PASS) with +0.049 ns of setup slack, and defect_labeler ends SIGNOFF
+OPEN with mutant coverage its only miss (25 of 30). The top (top-32) now meets setup in func and mbist (+0.153 ns, from -0.310 ns on top-31), but it misses hold in shift mode by 0.155 ns on six synchronizer first stages of the pixel FIFO, which the ECO's new guard kept its shift-mode hold cells away from, and its strict antenna check finds 6 gate shapes over a ratio of 220. The fifth defect, a queue overflow under dense object
+texture at the camera's rate, is not mended, and the specifications state it as a limit of this release.
 
 RTL freeze: the RTL was frozen at commit 88a7617. Two changes followed, each for a reason from a report or a failing
 check. In commit d573e2d MISO leaves a rising-edge copy of its falling-edge register in test mode, since it missed its
@@ -32,47 +27,47 @@ shifted, since object_labeler's worst path at the tree (-0.48 ns before repair, 
 through pop into those gates. In commit da1e249 object_labeler's tree channel compares every item's line with the
 finished line beside its FOLD search, since flow-15 missed setup by 0.077 ns from head_ptr through the search and
 one compare into the run buffer's A_MEN. In commit 34c02fa the event queue's count is selected by event_valid,
-since top-29's ECO left -0.364 ns at u_event_output/count[5] through the count's adder. In commit 568e45a each rule unit sums its ratio product V x A in carry-save form in the cycle the record arrives and keeps the two rows, so that the evaluation cycle holds one carry-save sum and one compare, and every register of the event port that event_valid reaches takes its next state through one kept multiplexer, since top-30 missed setup by 0.747 ns from u_rule_evaluator/record_area through the product's compare and the reject decision into u_event_output/held_xmax (the record's inputs had 5.7 ns to spare). Cells from the flow's synthesis (flow-16, top-31): ccl_chip 19,081, object_labeler 11,770, defect_labeler
+since top-29's ECO left -0.364 ns at u_event_output/count[5] through the count's adder. In commit 568e45a each rule unit sums its ratio product V x A in carry-save form in the cycle the record arrives and keeps the two rows, so that the evaluation cycle holds one carry-save sum and one compare, and every register of the event port that event_valid reaches takes its next state through one kept multiplexer, since top-30 missed setup by 0.747 ns from u_rule_evaluator/record_area through the product's compare and the reject decision into u_event_output/held_xmax (the record's inputs had 5.7 ns to spare). Release 1.3 changes the top's RTL for four defects found at the chip's pins: in commit 0fe4290 the tree manager holds a child close at its queue head until the object level has finished the parent line, in commits e9a26d3 and ae2bd12 the pixel FIFO ends a session by a four-phase handshake and counts every word that it discards at a datapath reset, and in commit a8c419a the SPI frame logic stays in reset after RSTN until CSN has been high. Cells from the flow's synthesis (flow-16, top-31): ccl_chip 19,081, object_labeler 11,770, defect_labeler
 10,533 (used twice), 51,917 in all, with 12 SRAMs. The outline fixed at RTL freeze, now a goal of the locked limits:
 die 2,781 x 2,886 um (8,025,966 um2), core 2,060.64 x 2,162.16 um, aspect ratio 1.04:1, utilization 51.5%
 (`make target-utilization`, top-31: 51.6%).
 
-![ccl_chip routed (top-31)](doc/images/ccl_chip.png)
+![ccl_chip routed (top-32)](doc/images/ccl_chip.png)
 
 ## Targets and results
 
-The targets of the specification are listed below against the measured figures of the release 1.2 run (flow-16 and
-top-31, see runs/chip_release_1_2.rst, with the kit's 0.1.4 cell views). Bench figures are signoff's bench check in
-that run.
+The targets of the specification are listed below against the measured figures of the release 1.3 run (flow-16 and
+top-32, see runs/chip_release_1_3.rst, with the kit's 0.1.4 cell views). Bench figures are signoff's bench check in
+that run. Figures marked top-31 were not measured again on top-32.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, slow corner (1.08 V, 125 C) | 115 MHz (8.696 ns) in every mode | routed and extracted setup slack: object_labeler +0.049 ns, defect_labeler +0.142 ns (func); ccl_chip **-0.310 ns** in func and mbist (**miss**), +2.479 ns in shift; flat across the hierarchy: see the own checks in the run record | flow-16, top-31 |
-| Hold, fast corner | no violation | object_labeler +0.027 ns, defect_labeler +0.045 ns; ccl_chip +0.078 ns in func and mbist, +0.025 ns in shift | flow-16, top-31 |
-| Throughput | at most 2,100 CLK cycles per line | 2,100 with no loss counter moved | top-31, bench test=workload |
-| Close latency | at most 24 CLK cycles | 24, with the worst case of 18 objects closing at x = 2047 in the bench | top-31, bench test=latency |
-| Memory BIST | at most 16,000 CLK cycles, every macro clean | 10,365 cycles, all 12 macros clean, on the RTL and the final netlist (signoff bench and gatesim) | top-31 |
-| Size | about 31,000 cells, RULE_COUNT 4 to 12 | 52,026 cells from the flow's synthesis with RULE_COUNT = 4 | flow-16, top-31 |
-| Macro clock lead | 0.9 to 1.1 ns at the slow corner | against the registers of their own level: 1.011 to 1.057 ns (object), 1.025 to 1.035 ns (defect); against all register leaves of the chip: 1.007 to 1.060 ns (`make target-clock-lead-ccl_chip`) | flow-16, top-31 |
+| Clock, slow corner (1.08 V, 125 C) | 115 MHz (8.696 ns) in every mode | routed and extracted setup slack: object_labeler +0.049 ns, defect_labeler +0.142 ns (func); ccl_chip +0.153 ns in func and mbist, +0.993 ns in shift; flat across the hierarchy: see the own checks in the run record | flow-16, top-32 |
+| Hold, fast corner | no violation | object_labeler +0.027 ns, defect_labeler +0.045 ns; ccl_chip +0.107 ns in func and mbist, **-0.155 ns** in shift (**miss**) | flow-16, top-32 |
+| Throughput | at most 2,100 CLK cycles per line | 2,100 with no loss counter moved on the sustained workload; **missed** on dense object texture with child closes (QUEUE_FULL counts, pin bench dense_texture) | top-32, bench test=workload |
+| Close latency | at most 24 CLK cycles | 24, with the worst case of 18 objects closing at x = 2047 in the bench | top-32, bench test=latency |
+| Memory BIST | at most 16,000 CLK cycles, every macro clean | 10,365 cycles, all 12 macros clean, on the RTL and the final netlist (signoff bench and gatesim) | top-32 |
+| Size | about 31,000 cells, RULE_COUNT 4 to 12 | 52,252 cells from the flow's synthesis with RULE_COUNT = 4 | flow-16, top-32 |
+| Macro clock lead | 0.9 to 1.1 ns at the slow corner | against the registers of their own level: 1.011 to 1.057 ns (object), 1.025 to 1.035 ns (defect); against all register leaves of the chip: 1.022 to 1.074 ns (`make target-clock-lead-ccl_chip`) | flow-16, top-32 |
 | Static IR drop, sustained workload | 3% per rail, shared as 1% in each partition and 2% at the top | VDD: top 0.693%, object_labeler 0.106%, defect_labeler 0.093%; VSS: top 0.993%, object_labeler 0.103%, defect_labeler 0.107%; worst rail with its partition 1.100% (VSS) | flow-16, top-31 |
-| Supply pads | within DC electromigration limits | worst supply pad at 1.89% of its DC limit; I/O pads 5 mA each from the output load estimate (`make target-pad-current`) | top-31 |
-| DRC and LVS | clean | both partitions clean, extra rules included; top clean with the main rules, the extra rules left out as at a release (see below) | flow-16, top-31 |
-| Antenna, kit deck counting a diode from the layer that joins it | ratio 200, up to 220 may stand | object_labeler none over 200, defect_labeler 2 gate shapes between 200 and 220 (worst 201); top: see the run record (`make antenna-strict-LEVEL`) | flow-16, top-31 |
+| Supply pads | within DC electromigration limits | worst supply pad at 1.88% of its DC limit; I/O pads 5 mA each from the output load estimate (`make target-pad-current`) | top-32 |
+| DRC and LVS | clean | both partitions clean, extra rules included; top clean with the main rules, the extra rules left out as at a release (see below) | flow-16, top-32 |
+| Antenna, kit deck counting a diode from the layer that joins it | ratio 200, up to 220 may stand | object_labeler none over 200, defect_labeler 2 gate shapes between 200 and 220 (worst 201); top: **6 gate shapes over 220** (worst 307), 2 between 200 and 220 (`make antenna-strict-LEVEL`) | flow-16, top-32 |
 | Scan | four chains within 2% | 543 or 544 flip-flops (object), 491 (defect); chip: 2,438 to 2,439 flip-flops (0.04% spread), every chain flushes in simulation with the SRAM port rules | flow-16, top-31 |
-| Coverage | 90% of lines and branches | ccl_chip 99.3% / 98.5%, object_labeler 99.8% / 99.2%, defect_labeler 99.7% / 99.1% (lines / branches) | flow-16, top-31 |
-| Mutants | 85% over all modules, 70% in control | see the table below | flow-16, top-31 |
+| Coverage | 90% of lines and branches | ccl_chip 99.2% / 98.5% (chip bench alone), object_labeler 99.8% / 99.2%, defect_labeler 99.7% / 99.1% (lines / branches) | flow-16, top-32 |
+| Mutants | 85% over all modules, 70% in control | see the table below | flow-16, top-32 |
 
-The mutant figures of each level are listed below, from signoff's record run of each level (flow-16, top-31). At a
+The mutant figures of each level are listed below, from signoff's record run of each level (flow-16, top-32). At a
 release only a level's own design bench counts. Each partition's design bench is the partition testbench
 (tests/bench/labeler_tb.sv), with the chip bench as an extra bench.
 
 | Level | Binding bench alone, all | Binding bench alone, control |
 |---|---|---|
-| ccl_chip | 25 of 30 (83.3%, **miss**; 26 of 30 with the rule_slots extra bench) | 15 of 20 (75%) |
+| ccl_chip | 25 of 30 (83.3%, **miss**; 26 of 30 with the extra benches, rule_slots and the pin testbench) | 16 of 20 (80%) with the extra benches |
 | object_labeler | 27 of 30 (90%) | 18 of 20 (90%) |
 | defect_labeler | 25 of 30 (83.3%, **miss**) | 19 of 20 (95%) |
 
-Power with the chip bench's sustained workload (test=workload, typical corner, func) is 76.3 mW for the chip, of
+Power with the chip bench's sustained workload (test=workload, typical corner, func) is 76.3 mW for the chip (top-32), of
 which the pads take 7.2 mW and the partitions are counted with their own workload runs: object_labeler 17.7 mW and
 defect_labeler 14.7 mW, each from the chip's workload scene at its ports with no stall (+test=object_workload and
 +test=defect_workload of the partition testbench).
@@ -83,99 +78,94 @@ the figures above. Each rule costs about 670 cells, so RULE_COUNT = 4 is the cou
 the design is still about 20,000 cells over it. The queues and the node-record forwarding network of the labelers, and
 the scan flip-flops that every register becomes, take most of the difference (specification, section 10.1).
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 re-closes the levels on the kit's own standard cell views (revision 0.1.4, about 3% slower at the slow
-corner than the platform's 0.1.3 that release 1.1 was timed with). flow/lib/kit.mk points the flow, the ECO and the
-partition views at the kit's cell Liberty of every corner, its technology and cell LEF and its pad ring, and the own
-checks and signoff's corners (`lib` in each level's `[[corner]]`) read the same files. Its record run
-(rel12d, runs/chip_release_1_2.rst) was one `make signoff THREADS=7` on commit eeec4b5 from an empty build folder,
-from 05:59 to 08:57 UTC, which built flow-16 and top-31. `signoff run --release` and the hand-off package followed on
-commit 84a7a8c in the same folder, which changes only the pending list, two hand-off report scripts and the review
-table. signoff and `signoff run --release` on that build gave:
+Release 1.3 mends four defects that were found at the chip's pins on the RTL of release 1.2, with legal input at the
+rated clocks, and lays the top out again (top-32). The partitions keep release 1.2's RTL and databases (flow-16).
 
-| Level | signoff | `--release` | What keeps it open |
-|---|---|---|---|
-| object_labeler | SIGNOFF PASS, 27 passed | SIGNOFF PASS, 28 passed | nothing |
-| defect_labeler | SIGNOFF OPEN, mutants | SIGNOFF FAIL, mutants | 25 of 30 mutants caught by its own bench |
-| ccl_chip | SIGNOFF FAIL, 25 passed (clocks failed only on top-30's stale slew rows; again with the updated pending list: 27 passed, failed: levels, open: routing, slack) | SIGNOFF FAIL, 26 passed | setup -0.310 ns (func, mbist), routing top_layer (a tool row), defect_labeler's verdict; at a release also the chip bench's mutants (25 of 30) |
+| Defect | Mend | Test, before and after |
+|---|---|---|
+| A short line followed by a line at least blanking stopped every labeler (OBJECTS 124 of 256, then nothing) | A child close waits at its queue head in the tree manager until the object level has finished the parent line (commit 0fe4290) | pin bench short_line, short_line_random: fail on release 1.2, pass |
+| A datapath reset with PCLK stopped or slow restarted the pixel FIFO on stale pointers (an event from pixels that came after the reset) | Four-phase session handshake; the read side drains the old session in order (e9a26d3, ae2bd12) | pin bench fifo_stop, fifo_idle_reset, fifo_slow_reset; unit bench pixel_fifo_restart_tb |
+| Pixels in flight at a datapath reset were not counted (PIXELS_DROPPED 2,043 for 2,048) | Every word that the drain discards is counted (e9a26d3) | pin bench inflight_bist, inflight_reset |
+| RSTN during an SPI frame let the frame's tail be written | A flag set by RSTN and cleared by CSN high holds the frame logic (a8c419a); the RSTN crossing waiver names the registers and the reason, and an assertion covers it | pin bench spi_rstn; unit bench spi_reset_tb |
+| Dense object texture with child closes overflows a queue at the camera's rate | **not mended**: stale FOLDs are redirected and take the matcher's slots; the specifications state the limit | pin bench dense_texture, dense_random: fail on release 1.2 and on 1.3 (`make pin-bench`, a listed miss) |
 
-Slack against release 1.1, with signoff's extracted parasitics and 5% OCV (setup at the slow corner, hold at the
-fast one):
+The pin testbench (tb/ccl_chip_pin_tb.sv) drives only the chip's pins and checks every counter and event against a
+reference labeler of its own. Its passing runs are an extra bench of the top's coverage and mutant checks. The short
+line's 131 rejects are proved in one burst, and 17 of their events are dropped where the interface specification
+(section 3.1) lets more than 32 events in one line time drop. Each drop is counted in EVENTS_DROPPED and every reject
+in REJECTS. A datapath reset also counts the pixel that was held in the capture register when it started (interface
+specification, section 7.2).
 
-| Level and mode | Setup 1.1 | Setup 1.2 | Hold 1.1 | Hold 1.2 |
+The top's ECO was changed for the setup miss of release 1.2 (commit 644e746). Its func pass lists the nets with less
+than 2.0 ns of func setup slack, and the shift pass keeps its hold cells off them. The unhold step takes the flow's
+hold cells off every path under the 0.3 ns setup margin, not only off failing ones.
+
+rel13a gave the verdicts below (signoff 1.6d, `--record`). `signoff run --release` was not run on this build.
+
+| Level | signoff | What keeps it open |
+|---|---|---|
+| object_labeler | SIGNOFF PASS, 27 passed | nothing |
+| defect_labeler | SIGNOFF OPEN, 26 passed | 25 of 30 mutants caught by its own bench |
+| ccl_chip | SIGNOFF FAIL, 26 passed; failed: slack; open: routing, levels | shift hold -0.155 ns (listed in signoff/pending after the run), routing top_layer (a tool row), defect_labeler's verdict |
+
+Slack against release 1.2, with signoff's extracted parasitics and 5% OCV (setup at the slow corner, hold at the
+worse corner):
+
+| Level and mode | Setup 1.2 | Setup 1.3 | Hold 1.2 | Hold 1.3 |
 |---|---|---|---|---|
-| object_labeler, worst of func, mbist, shift | +0.080 | +0.049 (func) | +0.044 | +0.027 |
-| defect_labeler, worst | +0.441 | +0.142 (func) | +0.059 | +0.045 |
-| ccl_chip, func and mbist | +0.011 | **-0.310** | +0.100 | +0.078 |
-| ccl_chip, shift | +2.000 | +2.479 | +0.087 (slow) | +0.025 (slow) |
-| flat across the hierarchy (own check) | +0.011 | **-0.310** | +0.049 | +0.025 |
+| object_labeler, worst of func, mbist, shift | +0.049 | +0.049 | +0.027 | +0.027 |
+| defect_labeler, worst | +0.142 | +0.142 | +0.045 | +0.045 |
+| ccl_chip, func and mbist | **-0.310** | +0.153 | +0.078 | +0.107 (fast) |
+| ccl_chip, shift | +2.479 | +0.993 | +0.025 (slow) | **-0.155** (slow) |
 
-Closed in 1.2: every reader on the kit's 0.1.4 views, the partitions' timing on them, hold in every mode at every
-level and flat, the clock slew at every pin (118 ps at worst), the chip's SRAM clock lead (1.007 to 1.060 ns), DRC
-(main rules at the top, all rules in the partitions), LVS, static IR drop, supply pads, scan and BIST, delivered SDC
-files that stand alone (`make delivered-sdc`), and the hand-off package of this build with its manifest (`make
-handoff`). Five RTL changes and three ECO steps came from the worst paths (RTL freeze paragraph above, and section 3
-of the record). Open in 1.2: the top's setup, on paths that carry hold delay cells of the flow and of the ECO's
-shift-mode hold pass, and the items below.
+## Earlier releases
 
-## Release 1.1
-
-Release 1.1 is commit e221637 for the design, its benches, its flow and its sign-off configuration, with the records
-and documents that follow it. It differs from release 1.0 (commit 1413841, runs/chip_release.rst) in the top's ECO
-alone: the ECO measures its routed source flat with each band's netlist and parasitics, as the clock lead check does,
-and trims each band's tree-step delay cells so that the band's SRAM clock leads come out centred in their limits
-(section 2 of runs/chip_release_1_1.rst). Its figures are those of the table above, from one
-`make signoff THREADS=7` on an empty build folder, and `signoff run --release` on each level of that build gave:
-
-| Level | `--record` (make signoff) | `--release` | What keeps it open |
-|---|---|---|---|
-| object_labeler | SIGNOFF PASS, 27 passed | SIGNOFF PASS, 28 passed | nothing |
-| defect_labeler | SIGNOFF OPEN, mutants | SIGNOFF FAIL, mutants | 24 of 30 mutants caught by its own bench, six survivors that no legal input at its ports shows |
-| ccl_chip | SIGNOFF OPEN, 27 passed, routing and levels | SIGNOFF FAIL, 28 passed, routing and levels | routing top_layer (a tool row), defect_labeler's verdict |
-
-Closed in 1.1: timing in every mode and corner at every level with positive slack, flat timing across the hierarchy,
-the SRAM clock lead against the chip's register mean, DRC (main rules at the top, all rules in the partitions), LVS,
-static IR drop and supply pad currents, the strict antenna deck, scan chains and their flush, the BIST results on RTL
-and netlist, coverage, equivalence, crossings and the hand-off package (`make handoff`, `make handoff-reports`). Open
-in 1.1: defect_labeler's mutants, the routing top_layer row of signoff, the top's setup margin of 0.011 ns, and the
-items below.
+Release 1.2 (commit 84a7a8c, runs/chip_release_1_2.rst) re-closed every level on the kit's own standard cell views,
+revision 0.1.4, which every flow stage, the ECO, the partition views, the own checks and signoff read. Its top (top-31)
+missed setup by 0.310 ns on paths that carried hold delay cells. Release 1.1 (commit e221637,
+runs/chip_release_1_1.rst, top-27 and flow-14) is the last release with positive setup slack at every level, measured
+with the flow platform's 0.1.3 views. Release 1.0 is commit 1413841 (runs/chip_release.rst).
 
 ## Open items
 
-Every miss stands in `signoff/pending` with its figure. In short (top-31 and flow-16, runs/chip_release_1_2.rst):
+Every miss stands in `signoff/pending` with its figure. In short (top-32 and flow-16, runs/chip_release_1_3.rst):
 
+- Dense texture: a dense object texture with child closes overflows the object level's stream queue at the camera's
+  rate (QUEUE_FULL 1,866 in the pin bench's dense_texture), and after a long overflow a free-map link read in u_object
+  can meet a port B write of the same node-table address. Throughput is met on the sustained workload and the
+  alternating speckle only (interface specification, section 3.4; specification, section 6.1).
 - Mutants: defect_labeler catches 25 of 30 (85% needed) with its own bench. No port shows any of the five survivors
-  under legal input (the fifth, an op.y bit into max_run, only changes x_max, which no defect port carries). The top's
-  chip bench alone catches 25 of 30; the bench case rule_slots, an extra bench since the locked bench has signoff's
-  twelve runs, brings it to 26, which counts for the record but not at a release.
+  under legal input (the fifth, an op.y bit into max_run, only changes x_max, which no defect port carries).
+- Top shift hold: -0.155 ns at the slow corner (top-32), on the PCLK-to-CLK synchronizer first stages of the pixel
+  FIFO. The ECO's shift pass keeps its hold cells off every net under 2.0 ns of func setup slack, and these crossing
+  nets count as critical because func.sdc bounds them by set_max_delay. The guard should take only nets whose worst
+  func path starts and ends on one clock (runs/chip_release_1_3.rst, section 5).
+- Top antenna, strict deck: 6 gate shapes of the top's sealed GDS lie over a ratio of 220 (worst 307 at Metal2, top-32),
+  where top-31 had none. The nets were not traced.
 - Routing top_layer: signoff counts the chip's ports, which are the bond pads on TopMetal2, so the check cannot
-  pass on a pad-ring chip (tried again with signoff 1.6d on top-26, top-27, top-30 and top-31: the same 41 ports). The
-  row is a tool row, and the own check `make target-top-layer` stands in for it: none of 29,906 signal nets of the top
-  is wired above Metal5 (top-31).
+  pass on a pad-ring chip (tried again with signoff 1.6d on top-26, top-27, top-30, top-31 and top-32: the same 41
+  ports). The row is a tool row, and the own check `make target-top-layer` stands in for it.
 - Top DRC: signoff's flattened copy of the chip keeps a partition's metal but not its vias, and the kit's extra rule
   decks then mark the stubs left inside the partitions. The top's run therefore leaves the extra rules out, as signoff
   does at a release over 10,000 cells (`extra_rules = false` in signoff/ccl_chip.toml), and the own check
   `make partition-gds` stands in for the partitions: each partition in the chip's GDS must equal, shape for shape,
   the GDS that its own sign-off passed DRC on, extra rules included.
-- Top setup: -0.310 ns in func and mbist at the slow corner (top-31), 22 endpoints. The paths carry hold delay cells:
-  two from the ECO's shift-mode hold pass after the FIFO's read multiplexer, which sees no func setup, and the flow's
-  own on rec_area into the rule units and on the tree manager's queue count (runs/chip_release_1_2.rst, section 3).
-  Flat timing fails with it.
 - Stuck-at test: 2,782 patterns reach 86.24% test coverage with the capture patterns alone (95% is the usual aim,
-  top-31). Faults that only the chain flush shows are credited to it without a simulation of their own, which gives
-  100.00% (none aborted). Asynchronous resets (8,924 faults) and the SRAMs' shadow (8,575) are the largest
-  untestable classes (`make atpg`).
-- Known weaknesses: six timing exceptions have no proof or assertion (doc/exceptions.rst, section 6); the views target always
-  rewrites the views; `make ccl_chip-*` rebuilds stale partitions, so partition targets must not run beside it; the
-  partitions' fill is laid at the top over the bands; the ECO's timing estimates read up to 0.3 ns better than
-  sign-off, which its margins allow for; the ECO's shift-mode hold pass sees no func setup, and the unhold step takes
-  the flow's hold cells off failing paths only, not off those under the setup margin; the ECO's long-net rule covers only the nets that it changes; the ECO's band
-  clock trim has the steps of the delay cells that it may choose or bypass (u_defect's -0.137 ns wanted on top-31, -0.066 ns
-  reached), and it is measured on the ECO's source, before the repair that follows it; the ECO's gated
-  branch step balances each branch's mean against the register tree's, not the pairs of registers that a path joins;
-  `make handoff` reruns the ECO whenever the ECO's files have changed since the build, which deleted top-30's routed
-  database once in the release run (runs/chip_release_1_2.rst, section 7).
+  top-31, not run again on top-32). Asynchronous resets and the SRAMs' shadow are the largest untestable classes
+  (`make atpg`).
+- Known weaknesses: six timing exceptions have no proof or assertion (doc/exceptions.rst, section 6); the FIFO's read
+  side and the intake's counts take an OR of the datapath and PCLK resets, whose release from the PCLK side is waived
+  on its reason (signoff/ccl_chip.toml) and timed by no check; the two tie cells of the SPI port's reset_seen flag
+  drive nothing after the scan flow; flow.sdc's 5 ns reset tree bound reaches the flow only up to the floorplan;
+  the views target always rewrites the views; `make ccl_chip-*` rebuilds stale partitions, so partition targets must
+  not run beside it; the partitions' fill is laid at the top over the bands; the ECO's timing estimates read up to
+  0.3 ns better than sign-off, which its margins allow for; the ECO's shift-mode guard takes every net under 2.0 ns
+  of func setup slack, crossing paths under set_max_delay included (6,733 nets on top-32); the ECO's long-net rule
+  covers only the nets that it changes; the ECO's band clock trim has the steps of the delay cells that it may choose
+  or bypass; the ECO's gated branch step balances each branch's mean against the register tree's, not the pairs of
+  registers that a path joins; `make handoff` reruns the ECO whenever the ECO's files have changed since the build.
 
 ## Using the repository
 
@@ -189,7 +179,9 @@ The commands below are the ones that a user of this repository needs.
 | `make early-LEVEL` | `signoff run --early` on a level |
 | `make ccl_chip-final`, `make ccl_chip-eco`, `make ccl_chip-sealed` | The top to GDS, its timing ECO on the routed database, and its seal ring and fill |
 | `make signoff` | Every level from a clean checkout to GDS, `signoff run --record` on each level, and the own checks |
-| `make own-checks`, `make own-selftests` | The project's own checks (four-state reset check, scan shift, targets, top routing layer, partitions in the chip GDS, flat timing, strict antenna deck), and each check failing on a bad input |
+| `make pin-bench` | The pin testbench of the chip, every run (short lines, pixel FIFO restarts, in-flight pixels, SPI frames cut by RSTN, dense texture); the runs that pass are also an extra bench of signoff's coverage and mutant checks |
+| `tests/unit/resets/run.sh` | The unit testbenches of the pixel FIFO restart and the SPI frame reset (`RTL=folder` runs them on another copy of `rtl/`) |
+| `make own-checks`, `make own-selftests` | The project's own checks (four-state reset check, pin testbench, scan shift, targets, top routing layer, partitions in the chip GDS, flat timing, strict antenna deck), and each check failing on a bad input |
 | `make handoff` | GDS, LEF, Liberty (slow, typical, fast), netlist, SPEF and delivered SDC of every level in build/handoff |
 | `make delivered-sdc`, `make delivered-sdc-selftest` | Each level's SDC of each mode made to stand alone on the routed netlist and read back against the committed slacks (part of `make handoff`), and the read-back failing on a bad file |
 | `make mux-arc-trace` | The endpoints that func.sdc's disabled test clock mux arcs change on the top's signoff netlist |
