@@ -23,8 +23,8 @@ placed once (``u_object``) and ``defect_labeler`` twice (``u_defect`` and
 2,060.64 x 2,162.16 um, in a 64-lead QFN with 55 pads.
 
 The chip is not signed off. The verdicts and timing below come from the
-release 1.2 run, which built the partitions as run flow-16 and the top as
-run top-31 with the kit's 0.1.4 cell views (runs/chip_release_1_2.rst). The
+release 1.3 run, with the partitions of run flow-16 and the top as run
+top-32, on the kit's 0.1.4 cell views (runs/chip_release_1_3.rst). The
 other results (section 4.3) are those of release 1.1 (run flow-14 and
 top-27, runs/chip_release_1_1.rst, 0.1.3 views) where their row names that
 run. Each figure names the run that gave it.
@@ -191,13 +191,15 @@ Level            Verdict        Open                                            
 ================ ============== ========================================================= ==========
 object_labeler   SIGNOFF PASS   none, also at the release bars                            flow-16
 defect_labeler   SIGNOFF OPEN   mutants, 25 of 30 caught against 26 needed                flow-16
-ccl_chip         SIGNOFF FAIL   slack (setup, func and mbist), open with the pending      top-31
-                                list; routing top_layer (a tool row) and levels
-                                (defect_labeler's verdict)
+ccl_chip         SIGNOFF FAIL   slack (hold, shift), open with the pending list; routing  top-32
+                                top_layer (a tool row) and levels (defect_labeler's
+                                verdict)
 ================ ============== ========================================================= ==========
 
-18 of the project's 19 own checks pass on the release build. Flat timing
-fails with the top's setup miss.
+15 of the project's 18 own checks pass on the release build. Flat timing
+fails with the top's shift hold miss, the top's strict antenna deck finds 6
+gate shapes over a ratio of 220, and the pin testbench fails on its dense
+texture runs.
 
 4.2 Timing
 ----------
@@ -213,21 +215,21 @@ object_labeler   func            +0.049           +0.027          flow-16
 object_labeler   mbist           +0.291           +0.027          flow-16
 defect_labeler   func            +0.142           +0.045          flow-16
 defect_labeler   mbist           +0.540           +0.045          flow-16
-ccl_chip         func            -0.310           +0.078          top-31
-ccl_chip         mbist           -0.310           +0.078          top-31
-ccl_chip         shift           +2.479           +0.025 (slow)   top-31
-flat, all levels func, shift,    -0.310           +0.025          top-31,
+ccl_chip         func            +0.153           +0.107          top-32
+ccl_chip         mbist           +0.153           +0.107          top-32
+ccl_chip         shift           +0.993           -0.155 (slow)   top-32
+flat, all levels func, shift,    +0.058           -0.155          top-32,
 (own check)      mbist                                            own check
 ================ =============== ================ =============== ==========
 
 The mbist mode of the top reads the functional constraints, so it gives the
-functional figures. The top's worst setup path runs from the pixel FIFO's
-read pointer through its read multiplexer into ``u_run_coder``, on hold
-delay cells of the ECO's shift-mode hold pass (runs/chip_release_1_2.rst,
-section 3).
+functional figures. The top's worst setup path runs from ``u_defect`` into
+``u_tree_manager``. The shift hold misses are the first stages of the pixel
+FIFO's synchronizers, which the ECO's shift pass left unrepaired
+(runs/chip_release_1_3.rst, section 5).
 The SRAM clock pins lead the registers of their own level by 1.011 to
-1.057 ns, and the chip's register mean by 1.007 to 1.060 ns (0.9 to 1.1 ns
-required, top-31).
+1.057 ns, and the chip's register leaves by 1.022 to 1.074 ns (0.9 to 1.1 ns
+required, top-32).
 
 4.3 Other results
 -----------------
@@ -515,7 +517,10 @@ Top extra rule decks         Not run at the top. On top-21 they marked 925 minim
                              meet their I/O cells, lie inside the kit's cells and are not counted.
 Standard cell views          Every level, its views and its sign-off are made with the kit's         top-32, flow-16
                              standard cell views, revision 0.1.4 (flow/lib/kit.mk).
-Top timing                   @TOP_TIMING@                                                            top-32
+Top timing                   Setup is met in every mode (+0.153 ns in func and mbist at the slow     top-32
+                             corner). Hold in shift misses by 0.155 ns on six first stages of the
+                             pixel FIFO's synchronizers, which the ECO's shift pass left unrepaired.
+                             The top is not signed off.
 Antenna ratios               signoff's antenna check passes, but the band LEF has no gate areas. The flow-16
                              kit's deck with diodes counted only from the layer that joins them
                              (make antenna-strict-LEVEL) marks no gate shape over 220 in either

@@ -30,7 +30,7 @@ one compare into the run buffer's A_MEN. In commit 34c02fa the event queue's cou
 since top-29's ECO left -0.364 ns at u_event_output/count[5] through the count's adder. In commit 568e45a each rule unit sums its ratio product V x A in carry-save form in the cycle the record arrives and keeps the two rows, so that the evaluation cycle holds one carry-save sum and one compare, and every register of the event port that event_valid reaches takes its next state through one kept multiplexer, since top-30 missed setup by 0.747 ns from u_rule_evaluator/record_area through the product's compare and the reject decision into u_event_output/held_xmax (the record's inputs had 5.7 ns to spare). Release 1.3 changes the top's RTL for four defects found at the chip's pins: in commit 0fe4290 the tree manager holds a child close at its queue head until the object level has finished the parent line, in commits e9a26d3 and ae2bd12 the pixel FIFO ends a session by a four-phase handshake and counts every word that it discards at a datapath reset, and in commit a8c419a the SPI frame logic stays in reset after RSTN until CSN has been high. Cells from the flow's synthesis (flow-16, top-31): ccl_chip 19,081, object_labeler 11,770, defect_labeler
 10,533 (used twice), 51,917 in all, with 12 SRAMs. The outline fixed at RTL freeze, now a goal of the locked limits:
 die 2,781 x 2,886 um (8,025,966 um2), core 2,060.64 x 2,162.16 um, aspect ratio 1.04:1, utilization 51.5%
-(`make target-utilization`, top-31: 51.6%).
+(`make target-utilization`, top-32: 51.7%).
 
 ![ccl_chip routed (top-32)](doc/images/ccl_chip.png)
 
@@ -53,7 +53,7 @@ that run. Figures marked top-31 were not measured again on top-32.
 | Supply pads | within DC electromigration limits | worst supply pad at 1.88% of its DC limit; I/O pads 5 mA each from the output load estimate (`make target-pad-current`) | top-32 |
 | DRC and LVS | clean | both partitions clean, extra rules included; top clean with the main rules, the extra rules left out as at a release (see below) | flow-16, top-32 |
 | Antenna, kit deck counting a diode from the layer that joins it | ratio 200, up to 220 may stand | object_labeler none over 200, defect_labeler 2 gate shapes between 200 and 220 (worst 201); top: **6 gate shapes over 220** (worst 307), 2 between 200 and 220 (`make antenna-strict-LEVEL`) | flow-16, top-32 |
-| Scan | four chains within 2% | 543 or 544 flip-flops (object), 491 (defect); chip: 2,438 to 2,439 flip-flops (0.04% spread), every chain flushes in simulation with the SRAM port rules | flow-16, top-31 |
+| Scan | four chains within 2% | 543 or 544 flip-flops (object), 491 (defect); chip: 2,441 to 2,443 flip-flops (0.08% spread), every chain flushes in simulation with the SRAM port rules | flow-16, top-32 |
 | Coverage | 90% of lines and branches | ccl_chip 99.2% / 98.5% (chip bench alone), object_labeler 99.8% / 99.2%, defect_labeler 99.7% / 99.1% (lines / branches) | flow-16, top-32 |
 | Mutants | 85% over all modules, 70% in control | see the table below | flow-16, top-32 |
 
