@@ -91,14 +91,16 @@ $(eco_results)/6_final.gds: $(eco_stamp)
 	  ECO_LEAD=$(CURDIR)/$(eco_work)/lead ECO_LEAD_CENTRE=$(ECO_LEAD_CENTRE) ECO_LEAD_TOLERANCE=$(ECO_LEAD_TOLERANCE) \
 	  ECO_UPSIZE_SLACK=$(ECO_UPSIZE_SLACK) ECO_LONG_NET=$(ECO_LONG_NET) \
 	  ECO_GUARD_FILE=$(CURDIR)/$(eco_work)/func_guard.txt ECO_SHIFT_GUARD=$(ECO_SHIFT_GUARD) \
+	  ECO_ENDPOINT_FILE=$(CURDIR)/$(eco_work)/func_endpoints.txt \
 	  ECO_TARGET=6_eco_func.odb ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	  $(eco_orfs) RUN_SCRIPT=$(CURDIR)/flow/$(CHIP)/eco.tcl run > $(eco_logs)/6_eco_func.log 2>&1
 	cp $(eco_results)/6_eco_func.odb $(eco_work)/func/6_final.odb
 	signoff run signoff/$(CHIP).toml --only parasitics -D chip=$(eco_work)/func \
 	  --out $(eco_work)/func_parasitics -j $(THREADS) > $(eco_logs)/6_eco_func_parasitics.log 2>&1
 	ECO_PASS=shift ECO_SOURCE=6_eco_func.odb ECO_SDC=$(CURDIR)/flow/$(CHIP)/eco_shift.sdc \
-	  ECO_REPAIR="guarded hold diodes" ECO_SPEF="$(call eco_spef,$(eco_work)/func_parasitics)" \
+	  ECO_REPAIR="guarded hold endpoints diodes" ECO_SPEF="$(call eco_spef,$(eco_work)/func_parasitics)" \
 	  ECO_GUARD_FILE=$(CURDIR)/$(eco_work)/func_guard.txt ECO_SHIFT_GUARD=$(ECO_SHIFT_GUARD) \
+	  ECO_ENDPOINT_FILE=$(CURDIR)/$(eco_work)/func_endpoints.txt \
 	  ECO_TARGET=6_1_fill.odb ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_SHIFT_HOLD_MARGIN) \
 	  $(eco_orfs) RUN_SCRIPT=$(CURDIR)/flow/$(CHIP)/eco.tcl run > $(eco_logs)/6_eco_shift.log 2>&1
 	cp $(call results,$(CHIP))/6_final.sdc $(eco_results)/6_1_fill.sdc

@@ -605,6 +605,54 @@ foreach net $guarded {
   $net setDoNotTouch 0
 }
 
+# ---- Hold cells at guarded endpoints -------------------------------------------
+
+# A guarded net can end at a flip-flop whose own func paths have slack to
+# spare, such as the pixel FIFO's write pointer into its synchronizer's
+# first stage (a PCLK-to-CLK crossing bounded by set_max_delay in func, but
+# one clock in shift). The net stays guarded for its other loads, and such
+# an endpoint gets delay cells on its own input pin instead, which lengthen
+# only the paths that end there (top-32: -0.155 ns of shift hold left on
+# six of them).
+if {"endpoints" in $::env(ECO_REPAIR)} {
+  set func_slack [dict create]
+  set file [open $::env(ECO_ENDPOINT_FILE) r]
+  foreach line [split [string trim [read $file]] "\n"] {
+    lassign $line name slack
+    dict set func_slack $name $slack
+  }
+  close $file
+  set endpoint_cells 0
+  set endpoint_pins 0
+
+  # The path ends go stale once a cell is inserted, so their pins are read first.
+  set names {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+                  -slack_max $::env(ECO_HOLD_MARGIN)] {
+    lappend names [get_full_name [get_property $path endpoint]]
+  }
+  foreach name $names {
+    set pin [get_pins $name]
+    if {![dict exists $func_slack $name] || [dict get $func_slack $name] < $::env(ECO_SHIFT_GUARD)} {
+      continue
+    }
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    lassign [$inst getLocation] x y
+    set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    set cells 0
+    while {[get_property $pin slack_min] < $::env(ECO_HOLD_MARGIN) && $cells < 3} {
+      insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins [get_pins $name] -location $location \
+        -buffer_name eco_endpoint_hold_$endpoint_cells -net_name eco_endpoint_hold_net_$endpoint_cells
+      incr endpoint_cells
+      incr cells
+    }
+    puts [format "eco: %s, func setup slack %.3f ns, %d delay cells, shift hold slack %.3f ns" \
+            $name [dict get $func_slack $name] $cells [get_property $pin slack_min]]
+    incr endpoint_pins
+  }
+  puts "eco: $endpoint_cells delay cells on $endpoint_pins guarded endpoints"
+}
+
 if {"guard" in $::env(ECO_REPAIR)} {
   set file [open $::env(ECO_GUARD_FILE) w]
   set count 0
@@ -625,6 +673,23 @@ if {"guard" in $::env(ECO_REPAIR)} {
   }
   close $file
   puts "eco: $count nets under $::env(ECO_SHIFT_GUARD) ns of func setup slack listed for the shift pass"
+
+  # Func setup slack of each load on a guarded net
+  set file [open $::env(ECO_ENDPOINT_FILE) w]
+  set guard_file [open $::env(ECO_GUARD_FILE) r]
+  foreach name [split [string trim [read $guard_file]] "\n"] {
+    foreach iterm [[$block findNet $name] getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      if {$pin ne "NULL"} {
+        puts $file [list [get_full_name $pin] [get_property $pin slack_max]]
+      }
+    }
+  }
+  close $guard_file
+  close $file
 }
 
 # ---- Band diodes ------------------------------------------------------------------
