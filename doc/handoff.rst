@@ -23,8 +23,8 @@ placed once (``u_object``) and ``defect_labeler`` twice (``u_defect`` and
 2,060.64 x 2,162.16 um, in a 64-lead QFN with 55 pads.
 
 The chip is not signed off. The verdicts and timing below come from the
-release 1.3 run, with the partitions of run flow-16 and the top as run
-top-32, on the kit's 0.1.4 cell views (runs/chip_release_1_3.rst). The
+release 1.3 runs, with the partitions of run flow-16 and the top as run
+top-33, on the kit's 0.1.4 cell views (runs/chip_top33.rst). The
 other results (section 4.3) are those of release 1.1 (run flow-14 and
 top-27, runs/chip_release_1_1.rst, 0.1.3 views) where their row names that
 run. Each figure names the run that gave it.
@@ -191,15 +191,13 @@ Level            Verdict        Open                                            
 ================ ============== ========================================================= ==========
 object_labeler   SIGNOFF PASS   none, also at the release bars                            flow-16
 defect_labeler   SIGNOFF OPEN   mutants, 25 of 30 caught against 26 needed                flow-16
-ccl_chip         SIGNOFF FAIL   slack (hold, shift), open with the pending list; routing  top-32
-                                top_layer (a tool row) and levels (defect_labeler's
-                                verdict)
+ccl_chip         SIGNOFF OPEN   routing top_layer (a tool row) and levels                 top-33
+                                (defect_labeler's verdict)
 ================ ============== ========================================================= ==========
 
-15 of the project's 18 own checks pass on the release build. Flat timing
-fails with the top's shift hold miss, the top's strict antenna deck finds 6
-gate shapes over a ratio of 220, and the pin testbench fails on its dense
-texture runs.
+16 of the project's 18 own checks pass on the release build. The top's
+strict antenna deck finds 6 gate shapes over a ratio of 220, and the pin
+testbench fails on its dense texture runs.
 
 4.2 Timing
 ----------
@@ -215,21 +213,20 @@ object_labeler   func            +0.049           +0.027          flow-16
 object_labeler   mbist           +0.291           +0.027          flow-16
 defect_labeler   func            +0.142           +0.045          flow-16
 defect_labeler   mbist           +0.540           +0.045          flow-16
-ccl_chip         func            +0.153           +0.107          top-32
-ccl_chip         mbist           +0.153           +0.107          top-32
-ccl_chip         shift           +0.993           -0.155 (slow)   top-32
-flat, all levels func, shift,    +0.058           -0.155          top-32,
+ccl_chip         func            +0.153           +0.107          top-33
+ccl_chip         mbist           +0.153           +0.107          top-33
+ccl_chip         shift           +0.978           +0.076 (slow)   top-33
+flat, all levels func, shift,    +0.043           +0.040          top-33,
 (own check)      mbist                                            own check
 ================ =============== ================ =============== ==========
 
 The mbist mode of the top reads the functional constraints, so it gives the
 functional figures. The top's worst setup path runs from ``u_defect`` into
-``u_tree_manager``. The shift hold misses are the first stages of the pixel
-FIFO's synchronizers, which the ECO's shift pass left unrepaired
-(runs/chip_release_1_3.rst, section 5).
+``u_tree_manager``. The worst shift hold path runs from the D pads into the
+capture registers.
 The SRAM clock pins lead the registers of their own level by 1.011 to
 1.057 ns, and the chip's register leaves by 1.022 to 1.074 ns (0.9 to 1.1 ns
-required, top-32).
+required, top-33).
 
 4.3 Other results
 -----------------
@@ -507,7 +504,7 @@ Dense texture                A dense object texture with child closes overflows 
                              specification, section 3.4).
 Mutants of defect_labeler    25 of 30 caught with its own bench, which binds at a release (85%       flow-16
                              needed). The five survivors change no port under legal input.
-Routing top_layer            signoff counts the 41 signal ports, which are bond pads on TopMetal2.   top-32
+Routing top_layer            signoff counts the 41 signal ports, which are bond pads on TopMetal2.   top-33
                              The own check finds no signal net of the top wired above Metal5.
 Top extra rule decks         Not run at the top. On top-21 they marked 925 minimum-area stubs in     top-21
                              signoff's flattened copy of the chip, which keeps no partition vias,
@@ -515,17 +512,18 @@ Top extra rule decks         Not run at the top. On top-21 they marked 925 minim
                              partition in the chip to the GDS that passed its own DRC with the extra
                              rules. The 663 markers of the recommended pad rule, where bond pads
                              meet their I/O cells, lie inside the kit's cells and are not counted.
-Standard cell views          Every level, its views and its sign-off are made with the kit's         top-32, flow-16
+Standard cell views          Every level, its views and its sign-off are made with the kit's         top-33, flow-16
                              standard cell views, revision 0.1.4 (flow/lib/kit.mk).
-Top timing                   Setup is met in every mode (+0.153 ns in func and mbist at the slow     top-32
-                             corner). Hold in shift misses by 0.155 ns on six first stages of the
-                             pixel FIFO's synchronizers, which the ECO's shift pass left unrepaired.
-                             The top is not signed off.
-Antenna ratios               signoff's antenna check passes, but the band LEF has no gate areas. The flow-16
+Top timing                   Setup and hold are met in every mode (+0.153 ns setup in func and mbist top-33
+                             at the slow corner, +0.076 ns hold in shift). The top is not signed
+                             off, since defect_labeler is not and a tool row stays open.
+Antenna ratios               signoff's antenna check passes, but the band LEF has no gate areas. The flow-16, top-33
                              kit's deck with diodes counted only from the layer that joins them
                              (make antenna-strict-LEVEL) marks no gate shape over 220 in either
-                             partition, and 2 in defect_labeler between 200 and 220. The limit is
-                             200, and up to 220 may stand.
+                             partition, and 2 in defect_labeler between 200 and 220. At the top it
+                             marks 6 gate shapes over 220 (worst 307), behind three band diodes that
+                             join their nets above the layer at risk (runs/chip_top33.rst,
+                             section 5). The limit is 200, and up to 220 may stand.
 Density                      Metal2 density passed by 0.5 points on top-25 (not read again since).   top-25
                              The partitions' fill is laid at the top over the bands.
 Close latency                24 CLK cycles against 24, with no margin for a further register on the  bench
@@ -535,7 +533,7 @@ Parasitic corners            The kit's extraction rules are nominal only. signof
 Stuck-at coverage            86.24% test coverage with the capture patterns alone, against the usual top-31
                              95%. The credit for faults that only the chain flush shows is an
                              estimate.
-Timing exceptions            Six exceptions have no proof or testbench assertion (doc/exceptions.rst top-32
+Timing exceptions            Six exceptions have no proof or testbench assertion (doc/exceptions.rst top-33
                              section 6). The reset crossing into the FIFO's read side is waived on
                              its reason.
 ============================ ======================================================================= ===============

@@ -271,5 +271,8 @@ u_sync_write_pointer.stage[2] (6 endpoints). The next step is to guard only
 nets whose worst func path starts and ends on one clock, and to read the D
 pad paths (data_pad, -0.223 ns by the ECO's estimate against data 0.3 ns
 earlier than the tester's) at sign-off again. That needs another ECO and
-sign-off of the top, which this session had no time left for.
+sign-off of the top, which were not run for this release.
 
+The cause given here was wrong. The crossings had 7.8 ns of func slack, and
+the nets were guarded for their other loads in the PCLK domain. top-33
+(runs/chip_top33.rst) gives the cause and the fix.

@@ -79,6 +79,7 @@ top-29       ccl_chip       ECO estimate  -0.364    -12.4     n/r       n/r     
 top-30       ccl_chip       sign-off      -0.747    -10.31    +0.103    0         0     541,838        chip_release_1_2.rst
 top-31       ccl_chip       sign-off      -0.310    n/r       +0.025    0         0     553,532        chip_release_1_2.rst
 top-32       ccl_chip       sign-off      +0.153    0.00      -0.155    0         0     557,369        chip_release_1_3.rst
+top-33       ccl_chip       sign-off      +0.153    0.00      +0.076    0         0     557,467        chip_top33.rst
 ============ ============== ============= ========= ========= ========= ========= ===== ============== =========================
 
 The hand-off reports of release 1.2's run (top-31, flow-16) are kept in runs/release,

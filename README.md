@@ -9,11 +9,14 @@ and runs a March C- memory BIST over all twelve two-port SRAMs. The chip has thr
 pad ring, and the hardened labeler partitions `object_labeler` (u_object) and `defect_labeler` (u_defect, u_severe).
 
 The chip is not signed off. Release 1.3 (section below) mends four defects that were found at the chip's pins after
-release 1.2 and lays the top out again (top-32), with the partitions of release 1.2 (flow-16). Its record run is rel13a
-(runs/chip_release_1_3.rst), `make signoff THREADS=7` on commit e9df6ec whose last steps ran as their own targets on
-commit c0311a9. object_labeler signs off (SIGNOFF PASS) with +0.049 ns of setup slack, and defect_labeler ends SIGNOFF
-OPEN with mutant coverage its only miss (25 of 30). The top (top-32) now meets setup in func and mbist (+0.153 ns, from -0.310 ns on top-31), but it misses hold in shift mode by 0.155 ns on six synchronizer first stages of the pixel FIFO, which the ECO's new guard kept its shift-mode hold cells away from, and its strict antenna check finds 6 gate shapes over a ratio of 220. The fifth defect, a queue overflow under dense object
-texture at the camera's rate, is not mended, and the specifications state it as a limit of this release.
+release 1.2 and lays the top out again, with the partitions of release 1.2 (flow-16). Its top is top-33, top-32's
+routed database with the ECO of commit 8c24502 (runs/chip_top33.rst, record run rel14a), after the first record run
+rel13a (runs/chip_release_1_3.rst). object_labeler signs off (SIGNOFF PASS) with +0.049 ns of setup slack, and
+defect_labeler ends SIGNOFF OPEN with mutant coverage its only miss (25 of 30). The top ends SIGNOFF OPEN: it meets
+setup and hold in every mode (+0.153 ns and +0.076 ns), and only the tool row of routing top_layer and defect_labeler's
+verdict keep it open. Its strict antenna check still finds 6 gate shapes over a ratio of 220. The fifth defect, a queue
+overflow under dense object texture at the camera's rate, is not mended, and the specifications state it as a limit of
+this release.
 
 RTL freeze: the RTL was frozen at commit 88a7617. Two changes followed, each for a reason from a report or a failing
 check. In commit d573e2d MISO leaves a rising-edge copy of its falling-edge register in test mode, since it missed its
@@ -30,34 +33,34 @@ one compare into the run buffer's A_MEN. In commit 34c02fa the event queue's cou
 since top-29's ECO left -0.364 ns at u_event_output/count[5] through the count's adder. In commit 568e45a each rule unit sums its ratio product V x A in carry-save form in the cycle the record arrives and keeps the two rows, so that the evaluation cycle holds one carry-save sum and one compare, and every register of the event port that event_valid reaches takes its next state through one kept multiplexer, since top-30 missed setup by 0.747 ns from u_rule_evaluator/record_area through the product's compare and the reject decision into u_event_output/held_xmax (the record's inputs had 5.7 ns to spare). Release 1.3 changes the top's RTL for four defects found at the chip's pins: in commit 0fe4290 the tree manager holds a child close at its queue head until the object level has finished the parent line, in commits e9a26d3 and ae2bd12 the pixel FIFO ends a session by a four-phase handshake and counts every word that it discards at a datapath reset, and in commit a8c419a the SPI frame logic stays in reset after RSTN until CSN has been high. Cells from the flow's synthesis (flow-16, top-31): ccl_chip 19,081, object_labeler 11,770, defect_labeler
 10,533 (used twice), 51,917 in all, with 12 SRAMs. The outline fixed at RTL freeze, now a goal of the locked limits:
 die 2,781 x 2,886 um (8,025,966 um2), core 2,060.64 x 2,162.16 um, aspect ratio 1.04:1, utilization 51.5%
-(`make target-utilization`, top-32: 51.7%).
+(`make target-utilization`, top-33: 51.7%).
 
-![ccl_chip routed (top-32)](doc/images/ccl_chip.png)
+![ccl_chip routed (top-33)](doc/images/ccl_chip.png)
 
 ## Targets and results
 
 The targets of the specification are listed below against the measured figures of the release 1.3 run (flow-16 and
-top-32, see runs/chip_release_1_3.rst, with the kit's 0.1.4 cell views). Bench figures are signoff's bench check in
-that run. Figures marked top-31 were not measured again on top-32.
+top-33, see runs/chip_top33.rst, with the kit's 0.1.4 cell views). Bench figures are signoff's bench check in
+that run. Figures marked top-31 were not measured again on top-33.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, slow corner (1.08 V, 125 C) | 115 MHz (8.696 ns) in every mode | routed and extracted setup slack: object_labeler +0.049 ns, defect_labeler +0.142 ns (func); ccl_chip +0.153 ns in func and mbist, +0.993 ns in shift; flat across the hierarchy: see the own checks in the run record | flow-16, top-32 |
-| Hold, fast corner | no violation | object_labeler +0.027 ns, defect_labeler +0.045 ns; ccl_chip +0.107 ns in func and mbist, **-0.155 ns** in shift (**miss**) | flow-16, top-32 |
-| Throughput | at most 2,100 CLK cycles per line | 2,100 with no loss counter moved on the sustained workload; **missed** on dense object texture with child closes (QUEUE_FULL counts, pin bench dense_texture) | top-32, bench test=workload |
-| Close latency | at most 24 CLK cycles | 24, with the worst case of 18 objects closing at x = 2047 in the bench | top-32, bench test=latency |
-| Memory BIST | at most 16,000 CLK cycles, every macro clean | 10,365 cycles, all 12 macros clean, on the RTL and the final netlist (signoff bench and gatesim) | top-32 |
-| Size | about 31,000 cells, RULE_COUNT 4 to 12 | 52,252 cells from the flow's synthesis with RULE_COUNT = 4 | flow-16, top-32 |
-| Macro clock lead | 0.9 to 1.1 ns at the slow corner | against the registers of their own level: 1.011 to 1.057 ns (object), 1.025 to 1.035 ns (defect); against all register leaves of the chip: 1.022 to 1.074 ns (`make target-clock-lead-ccl_chip`) | flow-16, top-32 |
-| Static IR drop, sustained workload | 3% per rail, shared as 1% in each partition and 2% at the top | VDD: top 0.693%, object_labeler 0.106%, defect_labeler 0.093%; VSS: top 0.993%, object_labeler 0.103%, defect_labeler 0.107%; worst rail with its partition 1.100% (VSS) | flow-16, top-31 |
-| Supply pads | within DC electromigration limits | worst supply pad at 1.88% of its DC limit; I/O pads 5 mA each from the output load estimate (`make target-pad-current`) | top-32 |
-| DRC and LVS | clean | both partitions clean, extra rules included; top clean with the main rules, the extra rules left out as at a release (see below) | flow-16, top-32 |
-| Antenna, kit deck counting a diode from the layer that joins it | ratio 200, up to 220 may stand | object_labeler none over 200, defect_labeler 2 gate shapes between 200 and 220 (worst 201); top: **6 gate shapes over 220** (worst 307), 2 between 200 and 220 (`make antenna-strict-LEVEL`) | flow-16, top-32 |
-| Scan | four chains within 2% | 543 or 544 flip-flops (object), 491 (defect); chip: 2,441 to 2,443 flip-flops (0.08% spread), every chain flushes in simulation with the SRAM port rules | flow-16, top-32 |
-| Coverage | 90% of lines and branches | ccl_chip 99.2% / 98.5% (chip bench alone), object_labeler 99.8% / 99.2%, defect_labeler 99.7% / 99.1% (lines / branches) | flow-16, top-32 |
-| Mutants | 85% over all modules, 70% in control | see the table below | flow-16, top-32 |
+| Clock, slow corner (1.08 V, 125 C) | 115 MHz (8.696 ns) in every mode | routed and extracted setup slack: object_labeler +0.049 ns, defect_labeler +0.142 ns (func); ccl_chip +0.153 ns in func and mbist, +0.978 ns in shift; flat across the hierarchy +0.043 ns (`make flat-timing`) | flow-16, top-33 |
+| Hold, fast corner | no violation | object_labeler +0.027 ns, defect_labeler +0.045 ns; ccl_chip +0.107 ns in func and mbist, +0.076 ns in shift (slow corner); flat across the hierarchy +0.040 ns | flow-16, top-33 |
+| Throughput | at most 2,100 CLK cycles per line | 2,100 with no loss counter moved on the sustained workload; **missed** on dense object texture with child closes (QUEUE_FULL counts, pin bench dense_texture) | top-33, bench test=workload |
+| Close latency | at most 24 CLK cycles | 24, with the worst case of 18 objects closing at x = 2047 in the bench | top-33, bench test=latency |
+| Memory BIST | at most 16,000 CLK cycles, every macro clean | 10,365 cycles, all 12 macros clean, on the RTL and the final netlist (signoff bench and gatesim) | top-33 |
+| Size | about 31,000 cells, RULE_COUNT 4 to 12 | 52,252 cells from the flow's synthesis with RULE_COUNT = 4 | flow-16, top-33 |
+| Macro clock lead | 0.9 to 1.1 ns at the slow corner | against the registers of their own level: 1.011 to 1.057 ns (object), 1.025 to 1.035 ns (defect); against all register leaves of the chip: 1.022 to 1.074 ns (`make target-clock-lead-ccl_chip`) | flow-16, top-33 |
+| Static IR drop, sustained workload | 3% per rail, shared as 1% in each partition and 2% at the top | VDD: top 0.696%, object_labeler 0.106%, defect_labeler 0.093%; VSS: top 0.813%, object_labeler 0.103%, defect_labeler 0.107%; worst rail with its partition 0.920% (VSS) | flow-16, top-33 |
+| Supply pads | within DC electromigration limits | worst supply pad at 1.88% of its DC limit; I/O pads 5 mA each from the output load estimate (`make target-pad-current`) | top-33 |
+| DRC and LVS | clean | both partitions clean, extra rules included; top clean with the main rules, the extra rules left out as at a release (see below) | flow-16, top-33 |
+| Antenna, kit deck counting a diode from the layer that joins it | ratio 200, up to 220 may stand | object_labeler none over 200, defect_labeler 2 gate shapes between 200 and 220 (worst 201); top: **6 gate shapes over 220** (worst 307), 2 between 200 and 220 (`make antenna-strict-LEVEL`) | flow-16, top-33 |
+| Scan | four chains within 2% | 543 or 544 flip-flops (object), 491 (defect); chip: 2,441 to 2,443 flip-flops (0.08% spread), every chain flushes in simulation with the SRAM port rules | flow-16, top-33 |
+| Coverage | 90% of lines and branches | ccl_chip 99.2% / 98.5% (chip bench alone), object_labeler 99.8% / 99.2%, defect_labeler 99.7% / 99.1% (lines / branches) | flow-16, top-33 |
+| Mutants | 85% over all modules, 70% in control | see the table below | flow-16, top-33 |
 
-The mutant figures of each level are listed below, from signoff's record run of each level (flow-16, top-32). At a
+The mutant figures of each level are listed below, from signoff's record run of each level (flow-16, top-33). At a
 release only a level's own design bench counts. Each partition's design bench is the partition testbench
 (tests/bench/labeler_tb.sv), with the chip bench as an extra bench.
 
@@ -67,7 +70,7 @@ release only a level's own design bench counts. Each partition's design bench is
 | object_labeler | 27 of 30 (90%) | 18 of 20 (90%) |
 | defect_labeler | 25 of 30 (83.3%, **miss**) | 19 of 20 (95%) |
 
-Power with the chip bench's sustained workload (test=workload, typical corner, func) is 76.3 mW for the chip (top-32), of
+Power with the chip bench's sustained workload (test=workload, typical corner, func) is 76.3 mW for the chip (top-33), of
 which the pads take 7.2 mW and the partitions are counted with their own workload runs: object_labeler 17.7 mW and
 defect_labeler 14.7 mW, each from the chip's workload scene at its ports with no stall (+test=object_workload and
 +test=defect_workload of the partition testbench).
@@ -81,7 +84,7 @@ the scan flip-flops that every register becomes, take most of the difference (sp
 ## Release 1.3
 
 Release 1.3 mends four defects that were found at the chip's pins on the RTL of release 1.2, with legal input at the
-rated clocks, and lays the top out again (top-32). The partitions keep release 1.2's RTL and databases (flow-16).
+rated clocks, and lays the top out again (top-32, and top-33 with its ECO made again). The partitions keep release 1.2's RTL and databases (flow-16).
 
 | Defect | Mend | Test, before and after |
 |---|---|---|
@@ -100,15 +103,19 @@ specification, section 7.2).
 
 The top's ECO was changed for the setup miss of release 1.2 (commit 644e746). Its func pass lists the nets with less
 than 2.0 ns of func setup slack, and the shift pass keeps its hold cells off them. The unhold step takes the flow's
-hold cells off every path under the 0.3 ns setup margin, not only off failing ones.
+hold cells off every path under the 0.3 ns setup margin, not only off failing ones. On top-32 that guard left six
+synchronizer first stages of the pixel FIFO 0.155 ns short of shift hold, because their nets also feed func critical
+logic of the write side. Since commit 8c24502 the shift pass puts delay cells on the input pin of each endpoint that
+still misses and has func slack to spare (7 cells on those six endpoints in top-33).
 
-rel13a gave the verdicts below (signoff 1.6d, `--record`). `signoff run --release` was not run on this build.
+rel14a gave the top's verdict below, and rel13a the partitions' (signoff 1.6d, `--record`). `signoff run --release`
+was not run on these builds.
 
 | Level | signoff | What keeps it open |
 |---|---|---|
 | object_labeler | SIGNOFF PASS, 27 passed | nothing |
 | defect_labeler | SIGNOFF OPEN, 26 passed | 25 of 30 mutants caught by its own bench |
-| ccl_chip | SIGNOFF FAIL, 26 passed; failed: slack; open: routing, levels | shift hold -0.155 ns (listed in signoff/pending after the run), routing top_layer (a tool row), defect_labeler's verdict |
+| ccl_chip (top-33) | SIGNOFF OPEN, 27 passed; open: routing, levels | routing top_layer (a tool row), defect_labeler's verdict |
 
 Slack against release 1.2, with signoff's extracted parasitics and 5% OCV (setup at the slow corner, hold at the
 worse corner):
@@ -118,7 +125,7 @@ worse corner):
 | object_labeler, worst of func, mbist, shift | +0.049 | +0.049 | +0.027 | +0.027 |
 | defect_labeler, worst | +0.142 | +0.142 | +0.045 | +0.045 |
 | ccl_chip, func and mbist | **-0.310** | +0.153 | +0.078 | +0.107 (fast) |
-| ccl_chip, shift | +2.479 | +0.993 | +0.025 (slow) | **-0.155** (slow) |
+| ccl_chip, shift | +2.479 | +0.978 | +0.025 (slow) | +0.076 (slow) |
 
 ## Earlier releases
 
@@ -130,7 +137,7 @@ with the flow platform's 0.1.3 views. Release 1.0 is commit 1413841 (runs/chip_r
 
 ## Open items
 
-Every miss stands in `signoff/pending` with its figure. In short (top-32 and flow-16, runs/chip_release_1_3.rst):
+Every miss stands in `signoff/pending` with its figure. In short (top-33 and flow-16, runs/chip_top33.rst):
 
 - Dense texture: a dense object texture with child closes overflows the object level's stream queue at the camera's
   rate (QUEUE_FULL 1,866 in the pin bench's dense_texture), and after a long overflow a free-map link read in u_object
@@ -138,14 +145,13 @@ Every miss stands in `signoff/pending` with its figure. In short (top-32 and flo
   alternating speckle only (interface specification, section 3.4; specification, section 6.1).
 - Mutants: defect_labeler catches 25 of 30 (85% needed) with its own bench. No port shows any of the five survivors
   under legal input (the fifth, an op.y bit into max_run, only changes x_max, which no defect port carries).
-- Top shift hold: -0.155 ns at the slow corner (top-32), on the PCLK-to-CLK synchronizer first stages of the pixel
-  FIFO. The ECO's shift pass keeps its hold cells off every net under 2.0 ns of func setup slack, and these crossing
-  nets count as critical because func.sdc bounds them by set_max_delay. The guard should take only nets whose worst
-  func path starts and ends on one clock (runs/chip_release_1_3.rst, section 5).
-- Top antenna, strict deck: 6 gate shapes of the top's sealed GDS lie over a ratio of 220 (worst 307 at Metal2, top-32),
-  where top-31 had none. The nets were not traced.
+- Top antenna, strict deck: 6 gate shapes of the top's sealed GDS lie over a ratio of 220 (worst 307 at Metal2,
+  top-32 and top-33), where top-31 had none. Three band diodes do not protect their gates: one joins its net only
+  through Metal3, and two were legalized 76 to 98 um from their band pins into the crowded channel west of u_severe
+  (runs/chip_top33.rst, section 5). Space kept beside the band pins, or diodes inside the partitions, needs a new
+  layout.
 - Routing top_layer: signoff counts the chip's ports, which are the bond pads on TopMetal2, so the check cannot
-  pass on a pad-ring chip (tried again with signoff 1.6d on top-26, top-27, top-30, top-31 and top-32: the same 41
+  pass on a pad-ring chip (tried again with signoff 1.6d on top-26, top-27, top-30, top-31, top-32 and top-33: the same 41
   ports). The row is a tool row, and the own check `make target-top-layer` stands in for it.
 - Top DRC: signoff's flattened copy of the chip keeps a partition's metal but not its vias, and the kit's extra rule
   decks then mark the stubs left inside the partitions. The top's run therefore leaves the extra rules out, as signoff
@@ -155,14 +161,23 @@ Every miss stands in `signoff/pending` with its figure. In short (top-32 and flo
 - Stuck-at test: 2,782 patterns reach 86.24% test coverage with the capture patterns alone (95% is the usual aim,
   top-31, not run again on top-32). Asynchronous resets and the SRAMs' shadow are the largest untestable classes
   (`make atpg`).
+- Top mutant 26 (u_spi_port.u_ack_sync.q inverted) survives every bench. It only changes one load of the SPI read
+  register after RSTN, which the next read frame overwrites before MISO shows it. A model check of spi_port against the
+  mutant with TEST_MODE tied low (Yosys clk2fflogic and ABC pdr, from the all-zero state, not part of `make test`) found
+  no difference at its outputs, and 5 random simulations with RSTN pulses at random times found none at MISO. signoff's own
+  equivalence proof of the mutant stopped at its time limit.
+- A short RSTN: the SPI port's request synchronizer has no reset, so an RSTN pulse under about 3 CLK cycles after an odd
+  number of register accesses makes the CLK side read register 0 once after the release. Reads have no side effects,
+  and the interface specification gives no minimum RSTN width.
 - Known weaknesses: six timing exceptions have no proof or assertion (doc/exceptions.rst, section 6); the FIFO's read
   side and the intake's counts take an OR of the datapath and PCLK resets, whose release from the PCLK side is waived
   on its reason (signoff/ccl_chip.toml) and timed by no check; the two tie cells of the SPI port's reset_seen flag
   drive nothing after the scan flow; flow.sdc's 5 ns reset tree bound reaches the flow only up to the floorplan;
   the views target always rewrites the views; `make ccl_chip-*` rebuilds stale partitions, so partition targets must
   not run beside it; the partitions' fill is laid at the top over the bands; the ECO's timing estimates read up to
-  0.3 ns better than sign-off, which its margins allow for; the ECO's shift-mode guard takes every net under 2.0 ns
-  of func setup slack, crossing paths under set_max_delay included (6,733 nets on top-32); the ECO's long-net rule
+  0.3 ns better than sign-off, which its margins allow for; the ECO's shift-mode guard closes every net under 2.0 ns
+  of func setup slack to hold cells for all its loads (6,733 nets on top-33), and only endpoints with func slack to
+  spare get delay cells of their own; the ECO's long-net rule
   covers only the nets that it changes; the ECO's band clock trim has the steps of the delay cells that it may choose
   or bypass; the ECO's gated branch step balances each branch's mean against the register tree's, not the pairs of
   registers that a path joins; `make handoff` reruns the ECO whenever the ECO's files have changed since the build.
