@@ -132,41 +132,41 @@ not part of the delivered constraints and are not counted here.
 
 .. Counts of ccl_chip from here on are written by make exception-table.
 
-The counts of ccl_chip come from the top-31 netlist (final.v, SHA-256 b38ebeffd882) and its
+The counts of ccl_chip come from the top-33 netlist (final.v, SHA-256 f81d807386c4) and its
 slow-corner parasitics. They are listed below.
 
 ================= =================== =========== ======= ======= ===== ====
 SDC line          Command             Modes       Matched Changed Setup Hold
 ================= =================== =========== ======= ======= ===== ====
-func.sdc line 35  set_case_analysis   func, mbist -       1323    1322  1
-func.sdc line 38  set_case_analysis   func, mbist -       1440    1434  6
+func.sdc line 35  set_case_analysis   func, mbist -       1380    1379  1
+func.sdc line 38  set_case_analysis   func, mbist -       1302    1297  5
 func.sdc line 42  set_disable_timing  func, mbist -       0       0     0
 func.sdc line 86  set_multicycle_path func, mbist 13      13      0     13
-func.sdc line 92  set_max_delay       func, mbist 71      67      67    0
-func.sdc line 94  set_false_path      func, mbist 71      0       0     0
+func.sdc line 92  set_max_delay       func, mbist 50      48      48    0
+func.sdc line 94  set_false_path      func, mbist 50      0       0     0
 func.sdc line 97  set_max_delay       func, mbist 1       1       1     0
 func.sdc line 99  set_false_path      func, mbist 1       0       0     0
-func.sdc line 103 set_max_delay       func, mbist 10      10      10    0
-func.sdc line 105 set_false_path      func, mbist 10      0       0     0
-func.sdc line 113 set_max_delay       func, mbist 99      8       8     0
-func.sdc line 115 set_false_path      func, mbist 99      81      0     81
+func.sdc line 103 set_max_delay       func, mbist 19      19      19    0
+func.sdc line 105 set_false_path      func, mbist 19      0       0     0
+func.sdc line 113 set_max_delay       func, mbist 150     8       8     0
+func.sdc line 115 set_false_path      func, mbist 150     132     0     132
 func.sdc line 119 set_max_delay       func, mbist 9       9       9     0
 func.sdc line 121 set_false_path      func, mbist 9       9       0     9
 func.sdc line 125 set_max_delay       func, mbist 23      23      23    0
 func.sdc line 127 set_false_path      func, mbist 23      23      0     23
 func.sdc line 131 set_max_delay       func, mbist 18      18      18    0
 func.sdc line 133 set_false_path      func, mbist 18      2       0     2
-shift.sdc line 23 set_case_analysis   shift       -       1344    1     1343
-shift.sdc line 55 set_max_delay       shift       1397    1397    1397  0
-shift.sdc line 57 set_false_path      shift       1397    0       0     0
+shift.sdc line 23 set_case_analysis   shift       -       1357    2     1356
+shift.sdc line 55 set_max_delay       shift       1431    1431    1431  0
+shift.sdc line 57 set_false_path      shift       1431    0       0     0
 shift.sdc line 60 set_max_delay       shift       1       1       1     0
 shift.sdc line 62 set_false_path      shift       1       0       0     0
 ================= =================== =========== ======= ======= ===== ====
 
-Over the three modes 30,802 endpoints are timed for setup, and signoff's run reports 30,802. The
-path exceptions match 3,746 endpoints, counted once for each exception and mode, and signoff's run
-reports 3,746 excepted endpoints. Summed in the same way, the exceptions of every kind change the
-worst slack of 8,796 endpoints.
+Over the three modes 30,964 endpoints are timed for setup, and signoff's run reports 30,964. The
+path exceptions match 3,970 endpoints, counted once for each exception and mode, and signoff's run
+reports 3,970 excepted endpoints. Summed in the same way, the exceptions of every kind change the
+worst slack of 8,763 endpoints.
 
 .. End of the counts of ccl_chip.
 

@@ -530,7 +530,7 @@ Close latency                24 CLK cycles against 24, with no margin for a furt
                              path.
 Parasitic corners            The kit's extraction rules are nominal only. signoff takes the slow and top-27
                              fast corners as their capacitance times 1.12 and 0.88.
-Stuck-at coverage            86.24% test coverage with the capture patterns alone, against the usual top-31
+Stuck-at coverage            86.27% test coverage with the capture patterns alone, against the usual top-33
                              95%. The credit for faults that only the chain flush shows is an
                              estimate.
 Timing exceptions            Six exceptions have no proof or testbench assertion (doc/exceptions.rst top-33

@@ -82,10 +82,11 @@ top-32       ccl_chip       sign-off      +0.153    0.00      -0.155    0       
 top-33       ccl_chip       sign-off      +0.153    0.00      +0.076    0         0     557,467        chip_top33.rst
 ============ ============== ============= ========= ========= ========= ========= ===== ============== =========================
 
-The hand-off reports of release 1.2's run (top-31, flow-16) are kept in runs/release,
+The hand-off reports of top-33 (rel14a, with flow-16) are kept in runs/release,
 as their generators wrote them: the pad list (pads.rst and pads.csv, by
 scripts/handoff/pad_check.py), the BIST results (bist.rst, by
 scripts/handoff/bist_report.py), the stuck-at coverage (scan.rst, by
 scripts/atpg/atpg.py) and the manifest of build/handoff with checksums
-(manifest.rst and manifest.csv, by scripts/handoff/manifest.py).
-They were not made again for release 1.3's run (top-32).
+(manifest.rst and manifest.csv, by scripts/handoff/manifest.py). They were
+made by ``make handoff`` and ``make handoff-reports`` in rel14a's folder
+after its sign-off, which also wrote the counts of doc/exceptions.rst.

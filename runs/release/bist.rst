@@ -13,11 +13,11 @@ The simulations that were read are listed below. Each holds all of the case's BI
 ============= ===================================== ======= =========== ======== =============
 Design        Log                                   Verdict bist_cycles CLK (ns) Wall time (s)
 ============= ===================================== ======= =========== ======== =============
-RTL           bench/run.test=bist.log               PASS    10365       8.696    5.7
-netlist seed1 gatesim/final/run.test=bist.seed1.log PASS    10365       8.696    8.3
-netlist seed2 gatesim/final/run.test=bist.seed2.log PASS    10365       8.696    8.6
-netlist seed3 gatesim/final/run.test=bist.seed3.log PASS    10365       8.696    8.8
-netlist ones  gatesim/final/run.test=bist.ones.log  PASS    10365       8.696    8.0
+RTL           bench/run.test=bist.log               PASS    10365       8.696    11.0
+netlist seed1 gatesim/final/run.test=bist.seed1.log PASS    10365       8.696    15.8
+netlist seed2 gatesim/final/run.test=bist.seed2.log PASS    10365       8.696    15.3
+netlist seed3 gatesim/final/run.test=bist.seed3.log PASS    10365       8.696    14.7
+netlist ones  gatesim/final/run.test=bist.ones.log  PASS    10365       8.696    16.5
 ============= ===================================== ======= =========== ======== =============
 
 2. Cycle count

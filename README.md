@@ -158,8 +158,8 @@ Every miss stands in `signoff/pending` with its figure. In short (top-33 and flo
   does at a release over 10,000 cells (`extra_rules = false` in signoff/ccl_chip.toml), and the own check
   `make partition-gds` stands in for the partitions: each partition in the chip's GDS must equal, shape for shape,
   the GDS that its own sign-off passed DRC on, extra rules included.
-- Stuck-at test: 2,782 patterns reach 86.24% test coverage with the capture patterns alone (95% is the usual aim,
-  top-31, not run again on top-32). Asynchronous resets and the SRAMs' shadow are the largest untestable classes
+- Stuck-at test: 2,776 patterns reach 86.27% test coverage with the capture patterns alone (95% is the usual aim,
+  top-33). Asynchronous resets and the SRAMs' shadow are the largest untestable classes
   (`make atpg`).
 - Top mutant 26 (u_spi_port.u_ack_sync.q inverted) survives every bench. It only changes one load of the SPI read
   register after RSTN, which the next read frame overwrites before MISO shows it. A model check of spi_port against the
