@@ -985,6 +985,28 @@ module ccl_chip_pin_tb;
     zero_lines(3);
   endtask
 
+  // A short line after a line whose child regions all lie past the cut: one
+  // object over the whole line with a one-pixel severe region every eight
+  // pixels from x = 1,185, a line of 1,180 object pixels, then a line with a
+  // severe pixel every 36 pixels. Every child region closes at the short
+  // line's end, and the next line starts after the least blanking.
+  task automatic cut_children_image(input int child_step, input int next_step);
+    int line;
+    clear_image();
+    line = add_line(LINE_PIXELS);
+    for (int x = 0; x < LINE_PIXELS; x++)
+      image[line][x] = OBJECT_VALUE;
+    for (int x = 1185; x < LINE_PIXELS; x += child_step)
+      image[line][x] = SEVERE_VALUE;
+    line = add_line(1180);
+    for (int x = 0; x < 1180; x++)
+      image[line][x] = OBJECT_VALUE;
+    line = add_line(LINE_PIXELS);
+    for (int x = 20; x < LINE_PIXELS; x += next_step)
+      image[line][x] = SEVERE_VALUE;
+    zero_lines(2);
+  endtask
+
   task automatic dense_image(input bit random_image);
     int line;
     clear_image();
@@ -1007,6 +1029,58 @@ module ccl_chip_pin_tb;
           end
       end
     end
+    zero_lines(1);
+  endtask
+
+  // Limit cases of fold traffic at the object level, each within 256 runs and
+  // 256 labels per level and line. Pattern 0: 256 separate columns whose
+  // last line holds a severe pixel in every column, joined by one line on the
+  // odd pixels, so that 512 child closes fold into parents absorbed on their
+  // own line. Pattern 1: 128 single-pixel severe objects on x = 4k, then 128
+  // on x = 4k + 2, so that 128 objects and 256 children close on one line
+  // while 128 objects open. Pattern 2: the alternating texture with a severe
+  // pixel every six pixels, 170 child closes a line. Pattern 3: pattern 0
+  // with a severe pixel on every fourth joining run, so that the child levels
+  // receive runs while 256 of their closes fold. Pattern 4: the same with a
+  // severe pixel on every eighth joining run and 384 folds.
+  task automatic limit_image(input int pattern);
+    int line;
+    clear_image();
+    unique case (pattern)
+      0, 3, 4: begin
+        repeat (3) begin
+          for (int row = 0; row < 3; row++) begin
+            line = add_line(LINE_PIXELS);
+            for (int k = 0; k < 256; k++)
+              image[line][2 * k] = (row == 2) ? SEVERE_VALUE : OBJECT_VALUE;
+          end
+          line = add_line(LINE_PIXELS);
+          for (int k = 0; k < 256; k++)
+            image[line][2 * k + 1] = (pattern != 0 && k % (pattern == 3 ? 4 : 8) == 0) ? SEVERE_VALUE : OBJECT_VALUE;
+          zero_lines(2);
+        end
+      end
+      1: begin
+        repeat (4) begin
+          line = add_line(LINE_PIXELS);
+          for (int k = 0; k < 128; k++)
+            image[line][4 * k] = SEVERE_VALUE;
+          line = add_line(LINE_PIXELS);
+          for (int k = 0; k < 128; k++)
+            image[line][4 * k + 2] = SEVERE_VALUE;
+          zero_lines(2);
+        end
+      end
+      default: begin
+        for (int index = 0; index < 16; index++) begin
+          line = add_line(LINE_PIXELS);
+          for (int k = 0; k < 256; k++)
+            image[line][2 * k + index % 2] = OBJECT_VALUE;
+          for (int k = 0; k < 85; k++)
+            image[line][6 * k + ((index % 2 == 0) ? 0 : 3)] = SEVERE_VALUE;
+        end
+      end
+    endcase
     zero_lines(1);
   endtask
 
@@ -1065,6 +1139,35 @@ module ccl_chip_pin_tb;
     if (!random_image && (reference_counts[OBJECTS] != 1 || expected_min.size() != 1 || expected_min[0] != 0
                     || expected_max[0] != 511))
       report_failure("reference does not give one object [0, 511] for the texture");
+    drive_image();
+    wait_quiet(DRAIN_CYCLES);
+    read_counters();
+    compare_with_reference();
+  endtask
+
+  // Child closes left past the end of a short line, at the least blanking.
+  // The standard run leaves 108 child regions past the cut and puts a severe
+  // pixel every 36 pixels on the next line; +child_step and +next_step set
+  // those spacings to measure the limits.
+  task automatic test_cut_children(input int child_step, input int next_step);
+    configure_nested();
+    cut_children_image(child_step, next_step);
+    run_reference();
+    if (child_step == 8 && next_step == 36 && (reference_counts[OBJECTS] != 25 || expected_min.size() != 25))
+      report_failure("reference does not give 25 objects, each rejected");
+    drive_image();
+    wait_quiet(DRAIN_CYCLES);
+    read_counters();
+    compare_with_reference();
+  endtask
+
+  // Fold traffic at the limits, checked against the reference.
+  task automatic test_dense_limit(input int pattern);
+    configure_nested();
+    limit_image(pattern);
+    run_reference();
+    if (reference_counts[LABELS_EXHAUSTED] != 0 || reference_counts[RUNS_DROPPED] != 0)
+      report_failure("reference image leaves the label or run limits");
     drive_image();
     wait_quiet(DRAIN_CYCLES);
     read_counters();
@@ -1274,6 +1377,9 @@ module ccl_chip_pin_tb;
     int  only_stop;
     real only_period;
     int  seed;
+    int  pattern;
+    int  child_step;
+    int  next_step;
 
     if (!$value$plusargs("test=%s", test_name))
       abort("no +test= given");
@@ -1288,6 +1394,12 @@ module ccl_chip_pin_tb;
     if (only_period > 0.0)
       pclk_period = only_period;
     void'($value$plusargs("pclk_offset=%f", pclk_offset));
+    pattern = 0;
+    void'($value$plusargs("pattern=%d", pattern));
+    child_step = 8;
+    void'($value$plusargs("child_step=%d", child_step));
+    next_step = 36;
+    void'($value$plusargs("next_step=%d", next_step));
     $display("test %s: CLK %0.3f ns, seed %0d", test_name, clk_period, seed);
     bench_started = 1'b1;
 
@@ -1308,10 +1420,31 @@ module ccl_chip_pin_tb;
       "inflight_reset"    : test_inflight_reset(only_period);
       "dense_texture"     : test_dense(1'b0);
       "dense_random"      : test_dense(1'b1);
+      "dense_limit"       : test_dense_limit(pattern);
+      "cut_children"      : test_cut_children(child_step, next_step);
       "spi_rstn"          : test_spi_rstn();
       default             : abort({"unknown test ", test_name});
     endcase
     finish_bench();
   end
 
+
+`ifdef PIN_TRACE
+  // Trace of line starts, closes and folds, for reading a run by hand.
+  int trace_cycle = 0;
+  logic trace_lval;
+  always @(posedge CLK) begin
+    trace_cycle++;
+    trace_lval <= LVAL;
+    if (LVAL !== trace_lval) $display("T %0d LVAL %b", trace_cycle, LVAL);
+    if (dut.u_object.u_core.line_start_now) $display("T %0d object line_start", trace_cycle);
+    if (dut.u_defect.u_core.line_start_now) $display("T %0d defect line_start", trace_cycle);
+    if (dut.u_severe.u_core.line_start_now) $display("T %0d severe line_start", trace_cycle);
+    if (dut.defect_close_valid && dut.defect_close_ready) $display("T %0d defect close", trace_cycle);
+    if (dut.severe_close_valid && dut.severe_close_ready) $display("T %0d severe close", trace_cycle);
+    if (dut.object_close_valid && dut.object_close_ready) $display("T %0d object close", trace_cycle);
+    if (dut.fold_valid && dut.fold_ready) $display("T %0d fold %0d", trace_cycle, dut.fold_op);
+    if (|dut.cnt_dispatch_queue_full) $display("T %0d queue_full %b", trace_cycle, dut.cnt_dispatch_queue_full);
+  end
+`endif
 endmodule

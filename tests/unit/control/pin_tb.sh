@@ -43,7 +43,9 @@ if [ $# -eq 0 ]; then
   set -- test=plain test=short_line test=short_line,pclk_ns=8.696 test=short_line_random,seed=1 \
     test=short_line_random,seed=2 test=short_line_random,seed=3 test=fifo_stop test=fifo_idle_reset \
     test=fifo_slow_reset test=inflight_bist test=inflight_reset test=spi_rstn test=dense_texture \
-    test=dense_texture,pclk_offset=0.3 test=dense_random,seed=4
+    test=dense_texture,pclk_offset=0.3 test=dense_random,seed=4 test=dense_texture,pclk_ns=8.696 \
+    test=dense_limit,pattern=0 test=dense_limit,pattern=1 test=dense_limit,pattern=2 \
+    test=dense_limit,pattern=3 test=dense_limit,pattern=4 test=cut_children test=cut_children,pclk_ns=8.696
 fi
 
 status=0
