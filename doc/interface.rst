@@ -177,9 +177,19 @@ continue regions absorbed by a merge on the line before, each cost extra
 pipeline cycles at the object level. A long stretch of such content fills a
 queue and counts in QUEUE_FULL. The texture of single-pixel object runs on
 alternate pixels, shifted by one pixel from line to line, with a severe pixel
-every eight pixels, is one such input, with PCLK at 80 MHz and at the CLK
-frequency alike. Labeling after a QUEUE_FULL count is not specified until the
-next datapath reset.
+every eight pixels, is carried with PCLK at 80 MHz but is one such input with
+PCLK at the CLK frequency (specification, section 6.1).
+
+A line that ends before its 2,048th pixel leaves the labelers the previous
+line's regions past its end, which close at once. Their closes are handed
+over through the next line's blanking and its first runs, within limits that
+the specification (section 6.1) states with the cases that show them: 108
+child regions of each child level past the end, with a next line of one run
+in 36 pixels, pass at 80 MHz and at the CLK frequency. More child regions
+past the end, or a denser next line, can count in QUEUE_FULL.
+
+Labeling after a QUEUE_FULL count is not specified until the next datapath
+reset.
 
 ===========================================
 4. SPI port

@@ -573,8 +573,8 @@ The queues on the way and their depths in this release are listed below.
 Queue                          Unit                  Depth
 ============================== ===================== ==================================
 Pixel FIFO                     ``pixel_input``       16
-Object stream                  ``run_dispatch``      8, and the output register
-Defect and severe streams      ``run_dispatch``      8 each, and the output register
+Object stream                  ``run_dispatch``      16, and the output register
+Defect and severe streams      ``run_dispatch``      16 each, and the output register
 Stream input                   each labeler          2
 Previous-line prefetch         each labeler          4
 Operations                     each labeler          4
@@ -587,9 +587,12 @@ Events                         ``event_output``      32
 ============================== ===================== ==================================
 
 A dispatch queue fills only while its labeler holds ``run_ready`` low, and
-marks coalesce, so its fill stays near the number of runs in such a stall.
-Two of the eight entries are kept for line items, so an overflow loses runs
-and marks but keeps the line structure.
+marks coalesce, so its fill stays near twice the number of runs in such a
+stall, since a MARK ahead of each run is kept. Two of the sixteen entries are
+kept for line items, so an overflow loses runs and marks but keeps the line
+structure. A stalled level thus holds seven runs with their marks in
+``run_dispatch``, and about two more in its output register and its
+labeler's stream input.
 
 These depths cover the alternating speckle itself, in which each labeler keeps
 up item by item, and the sustained workload and the speckle run of the
@@ -601,8 +604,44 @@ before, carry stale labels. Their redirects take the slots that the run stream
 needs, and a long stretch of them overflows a dispatch queue and counts in
 QUEUE_FULL. One such input is 16 lines of single-pixel object runs on
 alternate pixels over 512 pixels, shifted by one pixel from line to line,
-with a severe pixel every eight pixels. It counts in QUEUE_FULL with PCLK at
-80 MHz and at the CLK frequency alike.
+with a severe pixel every eight pixels (pin testbench, ``dense_texture``).
+The sixteen-entry queues carry it with PCLK at 80 MHz, but not at the CLK
+frequency, and the fold limit patterns ``dense_limit`` 0, 2, 3 and 4 count
+in QUEUE_FULL at 80 MHz too.
+
+A line that ends before its 2,048th pixel leaves the previous line's runs past
+its end to each labeler, which retires them in one burst at its LINE_END. A
+child region among them closes, and its close is handed over at about one
+every two cycles per level and folds at the object level at one FOLD a cycle
+for both levels. The labelers take the next line's runs only after the
+burst, and that line may start 52 PCLK cycles after the short one. Its runs
+wait in the stream queues meanwhile, about nine for each level, so no run is
+lost while the next line holds no more runs than that in the pixels that
+arrive during the burst beyond the blanking. About 2N + 10 CLK cycles pass
+from the short line's end before the labelers take the next line, for N
+child closes a level. The pin testbench drives one object over a full line
+with one-pixel severe regions past x = 1,184, then a line of 1,180 object
+pixels and a line with a severe pixel every D pixels from x = 20
+(``cut_children``, with +child_step and +next_step), at the least blanking.
+Its results are listed below.
+
+======================================= ================== ==================
+Child regions past the end, next line   PCLK 80 MHz        PCLK = CLK
+======================================= ================== ==================
+108 (every 8 pixels), D = 36            pass               pass
+108, D = 24                             pass               QUEUE_FULL 16
+108, D = 16                             pass               QUEUE_FULL 151
+144 (every 6 pixels), D = 36            pass               QUEUE_FULL 16
+144, D = 24                             pass               QUEUE_FULL 223
+144, D = 16                             QUEUE_FULL 102     QUEUE_FULL 354
+216 (every 4 pixels), D = 36            QUEUE_FULL 48      QUEUE_FULL 436
+======================================= ================== ==================
+
+More child closes past the end, or a denser next line, fill the stream queues
+and count in QUEUE_FULL. The limit of 256 runs and 256 labels a level and line
+does not bound this work within the blanking, and the queues do not carry it
+in general. Carrying it would need the labelers to take the next line while
+they retire the cut line's runs, which this release does not do.
 
 Labeling after a QUEUE_FULL count is not specified until the next datapath
 reset. After a long overflow the node tables' port rule can also be broken

@@ -51,11 +51,12 @@ module run_dispatch
 );
 
   // A queue fills only while its labeler holds run_ready low, and marks
-  // coalesce, so the fill stays near the number of runs in such a stall. The
-  // densest input seen filled three entries, and eight leave six for runs and
-  // marks beside the two kept for line items.
-  localparam int OBJECT_DEPTH = 8;
-  localparam int CHILD_DEPTH  = 8;
+  // coalesce, so the fill stays near twice the number of runs in such a
+  // stall. Sixteen entries leave fourteen for runs and marks beside the two
+  // kept for line items, which carry the next line's first runs while the
+  // labelers retire a short line's previous runs (specification 6.1).
+  localparam int OBJECT_DEPTH = 16;
+  localparam int CHILD_DEPTH  = 16;
   localparam int OBJECT_WIDTH = 2 + 2 * X_BITS;
   localparam int CHILD_WIDTH  = OBJECT_WIDTH + RUN_SUM_BITS + PEAK_BITS + LABEL_BITS;
 
