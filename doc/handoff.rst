@@ -27,7 +27,9 @@ release 1.3 runs, with the partitions of run flow-16 and the top as run
 top-33, on the kit's 0.1.4 cell views (runs/chip_top33.rst). The
 other results (section 4.3) are those of release 1.1 (run flow-14 and
 top-27, runs/chip_release_1_1.rst, 0.1.3 views) where their row names that
-run. Each figure names the run that gave it.
+run. Each figure names the run that gave it. The databases carry the RTL of
+release 1.3, unchanged up to commit ea2e79b. The RTL after that commit
+(455faa8) deepens the top's dispatch queues and is not laid out.
 
 ===========================================
 2. Deliverables
@@ -501,7 +503,14 @@ Dense texture                A dense object texture with child closes overflows 
                              testbench), and after a long overflow a free-map link read can meet a
                              port B write of one node-table address. Throughput is met on the
                              sustained workload and the alternating speckle only (interface
-                             specification, section 3.4).
+                             specification, section 3.4). The RTL after this release (commit
+                             455faa8, not laid out) carries the testbench's texture at 80 MHz only.
+Short line burst             A short line after a line with many child regions past its end          pin bench
+                             overflows the stream queues (QUEUE_FULL 30 at 80 MHz in the pin
+                             testbench's cut_children), since the labelers retire those regions in
+                             one burst before they take the next line. The RTL after this release
+                             (commit 455faa8, not laid out) carries that input at both rates, with
+                             the limits of specification 6.1.
 Mutants of defect_labeler    25 of 30 caught with its own bench, which binds at a release (85%       flow-16
                              needed). The five survivors change no port under legal input.
 Routing top_layer            signoff counts the 41 signal ports, which are bond pads on TopMetal2.   top-33

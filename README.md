@@ -18,6 +18,11 @@ verdict keep it open. Its strict antenna check still finds 6 gate shapes over a 
 overflow under dense object texture at the camera's rate, is not mended, and the specifications state it as a limit of
 this release.
 
+The RTL after release 1.3 (section below) deepens the top's dispatch queues, which carries the runs that wait while
+the labelers retire a short line's leftover runs, within limits that the specification states (section 6.1). That
+change is in the top's RTL only, and the top has not been laid out with it. The layout figures in this README are
+therefore release 1.3's, whose RTL is unchanged up to commit ea2e79b.
+
 RTL freeze: the RTL was frozen at commit 88a7617. Two changes followed, each for a reason from a report or a failing
 check. In commit d573e2d MISO leaves a rising-edge copy of its falling-edge register in test mode, since it missed its
 shift budget by 0.212 ns on top-19. In commit 46ca947 every SRAM wrapper holds MEN and BIST_MEN low in test mode,
@@ -47,7 +52,7 @@ that run. Figures marked top-31 were not measured again on top-33.
 |---|---|---|---|
 | Clock, slow corner (1.08 V, 125 C) | 115 MHz (8.696 ns) in every mode | routed and extracted setup slack: object_labeler +0.049 ns, defect_labeler +0.142 ns (func); ccl_chip +0.153 ns in func and mbist, +0.978 ns in shift; flat across the hierarchy +0.043 ns (`make flat-timing`) | flow-16, top-33 |
 | Hold, fast corner | no violation | object_labeler +0.027 ns, defect_labeler +0.045 ns; ccl_chip +0.107 ns in func and mbist, +0.076 ns in shift (slow corner); flat across the hierarchy +0.040 ns | flow-16, top-33 |
-| Throughput | at most 2,100 CLK cycles per line | 2,100 with no loss counter moved on the sustained workload; **missed** on dense object texture with child closes (QUEUE_FULL counts, pin bench dense_texture) | top-33, bench test=workload |
+| Throughput | at most 2,100 CLK cycles per line | 2,100 with no loss counter moved on the sustained workload; **missed** on dense object texture with child closes (QUEUE_FULL counts, pin bench dense_texture) and after a short line with many child regions past its end (pin bench cut_children); the RTL after release 1.3 carries both within the limits of specification 6.1, but is not laid out | top-33, bench test=workload; pin bench on 455faa8 |
 | Close latency | at most 24 CLK cycles | 24, with the worst case of 18 objects closing at x = 2047 in the bench | top-33, bench test=latency |
 | Memory BIST | at most 16,000 CLK cycles, every macro clean | 10,365 cycles, all 12 macros clean, on the RTL and the final netlist (signoff bench and gatesim) | top-33 |
 | Size | about 31,000 cells, RULE_COUNT 4 to 12 | 52,252 cells from the flow's synthesis with RULE_COUNT = 4 | flow-16, top-33 |
@@ -127,6 +132,21 @@ worse corner):
 | ccl_chip, func and mbist | **-0.310** | +0.153 | +0.078 | +0.107 (fast) |
 | ccl_chip, shift | +2.479 | +0.978 | +0.025 (slow) | +0.076 (slow) |
 
+## After release 1.3
+
+One defect found at the chip's pins on release 1.3, with legal input at the rated clocks, is mended in the RTL. The
+top has not been laid out with it, and the partitions do not change.
+
+| Defect | Mend | Test, before and after |
+|---|---|---|
+| A short line after a line with 108 child regions past its end overflowed the stream queues (QUEUE_FULL 30 at 80 MHz, 226 at the CLK frequency), since the labelers retire those regions in one burst of about 227 cycles before they take the next line | run_dispatch holds 16 items a stream instead of 8 (commit 455faa8) | pin bench cut_children at both rates: fails on ea2e79b, passes |
+
+The burst itself remains: denser cases, with more child regions past the end or more runs early in the next line,
+still count in QUEUE_FULL (specification, section 6.1, lists them). The deeper queues also carry the pin bench's
+dense_texture at 80 MHz, but not at the CLK frequency, and the fold limit patterns dense_limit 0, 2, 3 and 4 fail at
+80 MHz as well (a listed miss of `make pin-bench`). The top gains about 1,140 flip-flops. The next layout of the top
+carries this change.
+
 ## Earlier releases
 
 Release 1.2 (commit 84a7a8c, runs/chip_release_1_2.rst) re-closed every level on the kit's own standard cell views,
@@ -140,9 +160,18 @@ with the flow platform's 0.1.3 views. Release 1.0 is commit 1413841 (runs/chip_r
 Every miss stands in `signoff/pending` with its figure. In short (top-33 and flow-16, runs/chip_top33.rst):
 
 - Dense texture: a dense object texture with child closes overflows the object level's stream queue at the camera's
-  rate (QUEUE_FULL 1,866 in the pin bench's dense_texture), and after a long overflow a free-map link read in u_object
-  can meet a port B write of the same node-table address. Throughput is met on the sustained workload and the
-  alternating speckle only (interface specification, section 3.4; specification, section 6.1).
+  rate (QUEUE_FULL 1,866 in the pin bench's dense_texture on release 1.3), and after a long overflow a free-map link
+  read in u_object can meet a port B write of the same node-table address. The RTL after release 1.3 carries that
+  input at 80 MHz only, and the fold limit patterns dense_limit 0, 2, 3 and 4 still overflow. Throughput is met on the
+  sustained workload and the alternating speckle (interface specification, section 3.4; specification, section 6.1).
+  A mend at the cause in the object level (a redirect register for stale folds, a recent-merge table and held-root
+  map, folds of one object carried as one operation) passes every dense run in simulation, but took object_labeler
+  from 11,770 to about 16,000 cells, 72% of its band's free area at placement against the 60% planned, and its trial
+  layouts missed setup by up to 1.9 ns; it is not in this repository.
+- Short line: the labelers retire a short line's leftover runs in one burst before they take the next line, so more
+  child regions past its end, or a denser next line, than specification 6.1 lists count in QUEUE_FULL. The 256-run
+  limit does not bound that work within the blanking.
+- Layout: the RTL after release 1.3 (commit 455faa8) is not laid out; the top must be laid out again for it.
 - Mutants: defect_labeler catches 25 of 30 (85% needed) with its own bench. No port shows any of the five survivors
   under legal input (the fifth, an op.y bit into max_run, only changes x_max, which no defect port carries).
 - Top antenna, strict deck: 6 gate shapes of the top's sealed GDS lie over a ratio of 220 (worst 307 at Metal2,
@@ -194,7 +223,7 @@ The commands below are the ones that a user of this repository needs.
 | `make early-LEVEL` | `signoff run --early` on a level |
 | `make ccl_chip-final`, `make ccl_chip-eco`, `make ccl_chip-sealed` | The top to GDS, its timing ECO on the routed database, and its seal ring and fill |
 | `make signoff` | Every level from a clean checkout to GDS, `signoff run --record` on each level, and the own checks |
-| `make pin-bench` | The pin testbench of the chip, every run (short lines, pixel FIFO restarts, in-flight pixels, SPI frames cut by RSTN, dense texture); the runs that pass are also an extra bench of signoff's coverage and mutant checks |
+| `make pin-bench` | The pin testbench of the chip, its standard set of runs (short lines, pixel FIFO restarts, in-flight pixels, SPI frames cut by RSTN, dense texture, fold traffic at the limits, child closes past a short line's end); the runs that pass are also an extra bench of signoff's coverage and mutant checks |
 | `tests/unit/resets/run.sh` | The unit testbenches of the pixel FIFO restart and the SPI frame reset (`RTL=folder` runs them on another copy of `rtl/`) |
 | `make own-checks`, `make own-selftests` | The project's own checks (four-state reset check, pin testbench, scan shift, targets, top routing layer, partitions in the chip GDS, flat timing, strict antenna deck), and each check failing on a bad input |
 | `make handoff` | GDS, LEF, Liberty (slow, typical, fast), netlist, SPEF and delivered SDC of every level in build/handoff |
