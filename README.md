@@ -52,7 +52,7 @@ that run. Figures marked top-31 were not measured again on top-33.
 |---|---|---|---|
 | Clock, slow corner (1.08 V, 125 C) | 115 MHz (8.696 ns) in every mode | routed and extracted setup slack: object_labeler +0.049 ns, defect_labeler +0.142 ns (func); ccl_chip +0.153 ns in func and mbist, +0.978 ns in shift; flat across the hierarchy +0.043 ns (`make flat-timing`) | flow-16, top-33 |
 | Hold, fast corner | no violation | object_labeler +0.027 ns, defect_labeler +0.045 ns; ccl_chip +0.107 ns in func and mbist, +0.076 ns in shift (slow corner); flat across the hierarchy +0.040 ns | flow-16, top-33 |
-| Throughput | at most 2,100 CLK cycles per line | 2,100 with no loss counter moved on the sustained workload; **missed** on dense object texture with child closes (QUEUE_FULL counts, pin bench dense_texture) and after a short line with many child regions past its end (pin bench cut_children); the RTL after release 1.3 carries both within the limits of specification 6.1, but is not laid out | top-33, bench test=workload; pin bench on 455faa8 |
+| Throughput | at most 2,100 CLK cycles per line | 2,100 with no loss counter moved on the sustained workload; **missed** on dense object texture with child closes (QUEUE_FULL counts, pin bench dense_texture) and after a short line with many child regions past its end (pin bench cut_children); the RTL after release 1.3 carries dense_texture at 80 MHz and cut_children at both rates, with the limits of specification 6.1, but is not laid out | top-33, bench test=workload; pin bench on 455faa8 |
 | Close latency | at most 24 CLK cycles | 24, with the worst case of 18 objects closing at x = 2047 in the bench | top-33, bench test=latency |
 | Memory BIST | at most 16,000 CLK cycles, every macro clean | 10,365 cycles, all 12 macros clean, on the RTL and the final netlist (signoff bench and gatesim) | top-33 |
 | Size | about 31,000 cells, RULE_COUNT 4 to 12 | 52,252 cells from the flow's synthesis with RULE_COUNT = 4 | flow-16, top-33 |
@@ -166,8 +166,9 @@ Every miss stands in `signoff/pending` with its figure. In short (top-33 and flo
   sustained workload and the alternating speckle (interface specification, section 3.4; specification, section 6.1).
   A mend at the cause in the object level (a redirect register for stale folds, a recent-merge table and held-root
   map, folds of one object carried as one operation) passes every dense run in simulation, but took object_labeler
-  from 11,770 to about 16,000 cells, 72% of its band's free area at placement against the 60% planned, and its trial
-  layouts missed setup by up to 1.9 ns; it is not in this repository.
+  from 11,770 to about 16,000 cells, 72% of its band's free area at placement against the 60% planned. Of its three
+  trial layouts one failed global routing and two missed setup at signoff's slack check by 1.94 and 3.03 ns, so it is
+  not in this repository.
 - Short line: the labelers retire a short line's leftover runs in one burst before they take the next line, so more
   child regions past its end, or a denser next line, than specification 6.1 lists count in QUEUE_FULL. The 256-run
   limit does not bound that work within the blanking.
