@@ -120,6 +120,7 @@ module defect_labeler
     .eval_peak            (),
     .side_request         (1'b0),
     .side_addr            ('0),
+    .side_grant           (),
     .side_data            (),
     .node_read_enable     (node_read_enable),
     .node_read_addr       (node_read_addr),

@@ -4,7 +4,8 @@
 module labeler_close_queue
   import labeler_pkg::*;
 #(
-  parameter int DEPTH = 4
+  parameter int DEPTH      = 4,
+  parameter bit LATE_STEP  = 1'b0
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
@@ -144,6 +145,20 @@ module labeler_close_queue
   assign first_left  = first_wait - (PTR_BITS+2)'(accepted && first_wait != 0);
   assign second_left = second_wait - (PTR_BITS+2)'(accepted && second_wait != 0);
 
+  // The first step is done when its count is spent, or spends its last close
+  // now. With LATE_STEP it is done only once its count is spent, a cycle
+  // later, so that close_ready, which arrives late at the object
+  // partition's port, does not select the step registers. The object
+  // level's prog_ gates no EVAL, so the cycle costs no close latency.
+  logic first_done;
+
+  if (LATE_STEP) begin : g_late_step
+    assign first_done = first_valid && first_wait == 0;
+  end else begin : g_early_step
+    assign first_done = first_valid && (first_wait == 0
+                                        || (first_wait == (PTR_BITS+2)'(1) && close_valid && close_ready));
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       first_valid  <= 1'b0;
@@ -159,7 +174,7 @@ module labeler_close_queue
     end else begin
       first_wait  <= first_left;
       second_wait <= second_left;
-      if (first_valid && first_left == 0) begin
+      if (first_done) begin
         prog_line    <= first_line;
         prog_x       <= first_x;
         first_valid  <= second_valid || progress;

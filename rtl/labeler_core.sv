@@ -41,6 +41,9 @@ module labeler_core
   input  logic [LINE_BITS-1:0]       tree_line,
   input  logic [AREA_BITS-1:0]       tree_area,
   input  logic [PEAK_BITS-1:0]       tree_peak,
+  input  logic                       tree_carry_defect,
+  input  logic                       tree_carry_severe,
+  input  logic [AREA_BITS-1:0]       tree_severe_area,
   input  logic                       line_done,
   input  logic [LINE_BITS-1:0]       line_done_line,
   output logic                       finished_any,
@@ -61,6 +64,7 @@ module labeler_core
   // ---- Side read of the run buffer ------------------------------------------------
   input  logic                       side_request,
   input  logic [8:0]                 side_addr,
+  output logic                       side_grant,
   output logic [31:0]                side_data,
 
   // ---- Node tables --------------------------------------------------------------
@@ -109,9 +113,13 @@ module labeler_core
     logic                    line_end;
     logic [LABEL_BITS-1:0]   origin;
     logic [1:0]              hops;
+    logic                    carry_defect;
+    logic                    carry_severe;
+    logic [AREA_BITS-1:0]    severe_area;
   } op_t;
 
   localparam int OPS          = 4;
+  localparam int RECENT       = 8;
   localparam int CLOSE_DEPTH  = 2;
   localparam logic [X_BITS-1:0]  X_LAST   = X_BITS'(LINE_PIXELS - 1);
   localparam logic [8:0]         RUNS_MAX = 9'(RUNS_PER_LINE);
@@ -220,6 +228,7 @@ module labeler_core
   logic                    fetch_request;
   logic [LABEL_BITS-1:0]   fetch_label;
   logic                    fetch_go;
+  logic                    fetch_meets_write;
   logic                    fetch_access;
 
   // ---- Operation queue -----------------------------------------------------------
@@ -241,6 +250,28 @@ module labeler_core
   logic                    issue_go;
   logic                    commit;
   logic                    replay;
+
+  // ---- Fold redirect ----------------------------------------------------------------
+  logic                    redirect_valid;
+  logic                    redirect_take;
+  logic                    redirect_clk;
+  logic                    redirect_defect;
+  logic                    redirect_pair;
+  logic [AREA_BITS-1:0]    redirect_severe_area;
+  logic [LABEL_BITS-1:0]   redirect_label;
+  logic [AREA_BITS-1:0]    redirect_area;
+  logic [PEAK_BITS-1:0]    redirect_peak;
+  logic [LINE_BITS-1:0]    redirect_line;
+  logic [LABEL_BITS-1:0]   redirect_origin;
+  logic [1:0]              redirect_hops;
+  op_t                     redirect_op;
+  logic [2:0]              evals_queued;
+
+  // ---- Labels merged into the held root and recent merges --------------------------
+  logic                    absorbed_hit;
+  logic                    absorbed_clear;
+  logic [LABEL_BITS-1:0]   prev_label;
+  logic [LABEL_BITS-1:0]   tree_label_resolved;
 
   // ---- Pipeline stages ------------------------------------------------------------
   logic                    issue_valid;
@@ -307,7 +338,9 @@ module labeler_core
   logic                    is_retire;
   logic                    is_fold;
   logic                    is_eval;
-  logic                    is_fold_defect;
+  logic                    adds_defect;
+  logic                    adds_severe;
+  logic                    is_carrier;
   logic                    run_labeled;
   logic                    op_first;
   logic                    op_carry;
@@ -349,6 +382,8 @@ module labeler_core
   logic [X_BITS-1:0]       extent_max;
   logic [EXTRA_BITS-1:0]   extra_next;
   logic                    payload_saturated;
+  logic                    defect_saturated;
+  logic                    severe_saturated;
   logic                    op_saturated;
   logic                    run_saturation;
   logic                    saturation;
@@ -356,6 +391,10 @@ module labeler_core
   logic                    counted_last;
   logic                    counted_fold;
   logic                    counted_saturated;
+  logic                    counted_defect_saturated;
+  logic                    counted_severe_saturated;
+  logic [1:0]              saturations;
+  logic [2:0]              saturations_owed;
   logic                    counted_open;
   logic                    counted_end;
   logic [SUM_BITS-1:0]     view_sum;
@@ -412,6 +451,7 @@ module labeler_core
     .captured     (side_data),
     .side_request (side_request),
     .side_addr    (side_addr),
+    .side_grant   (side_grant),
     .head_valid   (prev_valid),
     .head         (prev),
     .head_final   (prev_final),
@@ -441,6 +481,7 @@ module labeler_core
 
   assign line_start_now = drain_wait
                        && line_start_allowed
+                       && !redirect_valid
                        && op_count == 3'd0
                        && !issue_valid
                        && !read_valid
@@ -536,7 +577,7 @@ module labeler_core
         match_stall    = !retire_credit;
         match_push     = 1'b1;
         match_op.kind  = OP_RETIRE;
-        match_op.label = prev.label;
+        match_op.label = prev_label;
         match_op.labeled = 1'b1;
         match_op.x     = prev.run_end;
       end
@@ -584,7 +625,7 @@ module labeler_core
           match_stall = 1'b1;
         end else begin
           match_push       = 1'b1;
-          match_op.label   = prev.label;
+          match_op.label   = prev_label;
           match_op.labeled = prev.labeled;
           match_op.last    = reaches || prev_final || after_clear;
           match_op.fresh   = match_op.last && !match_rooted && !match_op.carry && !prev.labeled;
@@ -644,19 +685,30 @@ module labeler_core
   assign space      = op_count != 3'(OPS);
   // Runs keep priority, so a burst of folds never holds back the run stream.
   // Tree operations take the slots that the matcher leaves, at the latest in
-  // the line blanking.
-  assign tree_push  = OBJECT_LEVEL && tree_valid && space && !(drain_wait && line_start_allowed) && !(match_push && !match_stall);
-  assign tree_ready = tree_push;
+  // the line blanking. A redirected FOLD goes ahead of the channel, and also
+  // while a line start waits, because the line start waits for it.
+  // An EVAL also waits while a FOLD is in the modify stage, where the FOLD
+  // could be redirected behind it.
+  assign tree_push  = OBJECT_LEVEL && space && !(match_push && !match_stall)
+                   && (redirect_valid || (tree_valid && !(drain_wait && line_start_allowed)
+                                          && !(tree_op == OP_EVAL && modify_valid && is_fold)));
+  assign tree_ready = tree_push && !redirect_valid;
   assign match_go   = !match_stall && (!match_push || (space && !tree_push));
 
   always_comb begin
     tree_entry             = '0;
     tree_entry.kind        = tree_op;
-    tree_entry.label       = tree_label;
+    tree_entry.label       = absorbed_hit ? held_label : tree_label_resolved;
     tree_entry.origin      = tree_label;
     tree_entry.sum         = RUN_SUM_BITS'(tree_area);
     tree_entry.peak        = tree_peak;
     tree_entry.parent      = tree_line;
+    tree_entry.carry_defect = tree_carry_defect;
+    tree_entry.carry_severe = tree_carry_severe;
+    tree_entry.severe_area = tree_op == OP_FOLD_SEVERE ? tree_area : tree_severe_area;
+    if (redirect_valid) begin
+      tree_entry = redirect_op;
+    end
   end
 
   always_comb begin
@@ -785,13 +837,203 @@ module labeler_core
   // Operations stay queued until they commit in the modify stage. A stale
   // label found there sends the operation straight back to issue with its
   // alias, and the younger operations in issue and read are issued again.
+  // A stale FOLD leaves the queue instead and waits in the redirect register
+  // for a slot that the matcher leaves, so a burst of folds into merged
+  // objects costs the run stream nothing.
   assign issue_from_queue = unissued != 3'd0;
   assign issue_bypass     = unissued == 3'd0 && push;
   assign issue_slot       = issue_from_queue ? issue_ptr : tail_ptr;
   assign issue_op         = issue_from_queue ? ops[issue_ptr] : push_op;
   assign issue_go         = (issue_from_queue || issue_bypass) && !replay && !read_hold;
-  assign commit           = modify_valid && !stale;
-  assign replay           = modify_valid && stale;
+  assign commit           = modify_valid && (!stale || redirect_take);
+  assign replay           = modify_valid && stale && !redirect_take;
+
+  // ---- Fold redirect ----
+  // Operations reach the modify stage in queue order, so an EVAL already
+  // queued would pass the redirected FOLD. The FOLD is then replayed as
+  // before. Channel items wait while the register is full.
+  assign redirect_take = OBJECT_LEVEL && modify_valid && stale && is_fold && !redirect_valid
+                      && evals_queued == 3'd0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      redirect_valid <= 1'b0;
+      evals_queued   <= '0;
+    end else begin
+      if (redirect_take) begin
+        redirect_valid <= 1'b1;
+      end else if (tree_push) begin
+        redirect_valid <= 1'b0;
+      end
+      evals_queued <= evals_queued + 3'(tree_push && tree_entry.kind == OP_EVAL) - 3'(commit && is_eval);
+    end
+  end
+
+  clock_gate u_redirect_gate (
+    .clk         (clk),
+    .enable      (redirect_take),
+    .test_enable (test_mode),
+    .gated_clk   (redirect_clk)
+  );
+
+  always_ff @(posedge redirect_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      redirect_defect <= 1'b0;
+      redirect_pair   <= 1'b0;
+      redirect_severe_area <= '0;
+      redirect_label  <= '0;
+      redirect_area   <= '0;
+      redirect_peak   <= '0;
+      redirect_line   <= '0;
+      redirect_origin <= '0;
+      redirect_hops   <= '0;
+    end else begin
+      redirect_defect <= adds_defect;
+      redirect_pair   <= adds_defect && adds_severe;
+      redirect_severe_area <= op.severe_area;
+      redirect_label  <= operand.extra[EXTRA_BITS-1 -: LABEL_BITS];
+      redirect_area   <= op.sum[AREA_BITS-1:0];
+      redirect_peak   <= op.peak;
+      redirect_line   <= op.parent;
+      redirect_origin <= op.origin;
+      redirect_hops   <= op.hops == 2'd3 ? 2'd3 : op.hops + 1'b1;
+    end
+  end
+
+  always_comb begin
+    redirect_op        = '0;
+    redirect_op.kind   = redirect_defect ? OP_FOLD_DEFECT : OP_FOLD_SEVERE;
+    redirect_op.label  = redirect_label;
+    redirect_op.sum    = RUN_SUM_BITS'(redirect_area);
+    redirect_op.severe_area = redirect_severe_area;
+    redirect_op.carry_severe = redirect_pair;
+    redirect_op.peak   = redirect_peak;
+    redirect_op.parent = redirect_line;
+    redirect_op.origin = redirect_origin;
+    redirect_op.hops   = redirect_hops;
+  end
+
+  // ---- Labels merged into the held root ----
+  // In a dense stretch a FOLD often names a label that the current line has
+  // merged into the held root, long enough ago to have left the table below.
+  // Such a FOLD is sent to the held root at once. The map is cleared whenever
+  // the held root changes and at each line start, before any merged label can
+  // be freed.
+  assign absorbed_clear = line_start_now || held_drop || (held_load && (establish || fresh_ok));
+
+  if (OBJECT_LEVEL) begin : g_absorbed
+    logic [LABELS-1:0] absorbed;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        absorbed <= '0;
+      end else if (absorbed_clear) begin
+        absorbed <= '0;
+      end else if (active && merge) begin
+        absorbed[modify_label] <= 1'b1;
+      end
+    end
+
+    assign absorbed_hit = held_valid && absorbed[tree_label]
+                       && (tree_op == OP_FOLD_DEFECT || tree_op == OP_FOLD_SEVERE);
+  end else begin : g_no_absorbed
+    assign absorbed_hit = 1'b0;
+  end
+
+  // ---- Recent merges ----
+  // A label in the run buffer goes stale when its region is merged later on
+  // its own line or on the next, and each stale operation costs a replay.
+  // The last merges are kept with the label that absorbed each, and a
+  // previous run or a FOLD that names one of them is sent there at once.
+  // An entry lives through the line after its merge, because the absorbed
+  // label is freed only at the start of the line after that. A merge of a
+  // label that entries point to moves them on to its root. A stale label
+  // found in the modify stage is kept with its alias as well, but only to the
+  // end of the line, because its merge may be a line older. The defect levels
+  // carry no folds and keep no table.
+  if (OBJECT_LEVEL) begin : g_recent
+    logic [RECENT-1:0]         recent_valid;
+    logic [RECENT-1:0]         recent_parity;
+    logic [LABEL_BITS-1:0]     recent_from [RECENT];
+    logic [LABEL_BITS-1:0]     recent_to [RECENT];
+    logic [$clog2(RECENT)-1:0] recent_next;
+    logic [RECENT-1:0]         prev_recent;
+    logic [RECENT-1:0]         tree_recent;
+    logic [LABEL_BITS-1:0]     prev_recent_label;
+    logic [LABEL_BITS-1:0]     tree_recent_label;
+    logic                      recent_learn;
+    logic [LABEL_BITS-1:0]     recent_alias;
+    logic                      recent_known;
+
+    assign recent_learn = modify_valid && stale;
+    assign recent_alias = operand.extra[EXTRA_BITS-1 -: LABEL_BITS];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        recent_valid  <= '0;
+        recent_parity <= '0;
+        recent_next   <= '0;
+        for (int i = 0; i < RECENT; i++) begin
+          recent_from[i] <= '0;
+          recent_to[i]   <= '0;
+        end
+      end else if (line_start_now) begin
+        recent_valid <= recent_valid & (recent_parity ^ {RECENT{!parity}});
+      end else if (active && merge) begin
+        for (int i = 0; i < RECENT; i++) begin
+          if (recent_to[i] == modify_label) begin
+            recent_to[i] <= held_label;
+          end
+        end
+        recent_valid[recent_next]  <= 1'b1;
+        recent_parity[recent_next] <= parity;
+        recent_from[recent_next]   <= modify_label;
+        recent_to[recent_next]     <= held_label;
+        recent_next                <= recent_next + 1'b1;
+      end else if (recent_learn && !recent_known) begin
+        for (int i = 0; i < RECENT; i++) begin
+          if (recent_to[i] == modify_label) begin
+            recent_to[i] <= recent_alias;
+          end
+        end
+        recent_valid[recent_next]  <= 1'b1;
+        recent_parity[recent_next] <= !parity;
+        recent_from[recent_next]   <= modify_label;
+        recent_to[recent_next]     <= recent_alias;
+        recent_next                <= recent_next + 1'b1;
+      end
+    end
+
+    // A label is absorbed at most once before it is freed, and a stale label
+    // is kept only when no entry holds it, so at most one entry matches and the
+    // select is an AND-OR.
+    always_comb begin
+      recent_known = 1'b0;
+      for (int i = 0; i < RECENT; i++) begin
+        recent_known = recent_known || (recent_valid[i] && recent_from[i] == modify_label);
+      end
+    end
+
+    always_comb begin
+      prev_recent       = '0;
+      tree_recent       = '0;
+      prev_recent_label = '0;
+      tree_recent_label = '0;
+      for (int i = 0; i < RECENT; i++) begin
+        prev_recent[i]    = recent_valid[i] && recent_from[i] == prev.label;
+        tree_recent[i]    = recent_valid[i] && recent_from[i] == tree_label;
+        prev_recent_label = prev_recent_label | ({LABEL_BITS{prev_recent[i]}} & recent_to[i]);
+        tree_recent_label = tree_recent_label | ({LABEL_BITS{tree_recent[i]}} & recent_to[i]);
+      end
+    end
+
+    assign prev_label          = prev_recent != '0 ? prev_recent_label : prev.label;
+    assign tree_label_resolved = tree_recent != '0 && (tree_op == OP_FOLD_DEFECT || tree_op == OP_FOLD_SEVERE)
+                               ? tree_recent_label : tree_label;
+  end else begin : g_no_recent
+    assign prev_label          = prev.label;
+    assign tree_label_resolved = tree_label;
+  end
 
   // ---- Close credit ----
   // A labeled RETIRE takes a close-queue place when it is pushed, and gives it
@@ -936,7 +1178,9 @@ module labeler_core
       is_run         <= 1'b0;
       is_retire      <= 1'b0;
       is_fold        <= 1'b0;
-      is_fold_defect <= 1'b0;
+      adds_defect    <= 1'b0;
+      adds_severe    <= 1'b0;
+      is_carrier     <= 1'b0;
       is_eval        <= 1'b0;
       needs_root     <= 1'b0;
       run_labeled    <= 1'b0;
@@ -950,7 +1194,10 @@ module labeler_core
       is_run         <= read_op.kind == OP_RUN;
       is_retire      <= read_op.kind == OP_RETIRE;
       is_fold        <= read_op.kind == OP_FOLD_DEFECT || read_op.kind == OP_FOLD_SEVERE;
-      is_fold_defect <= read_op.kind == OP_FOLD_DEFECT;
+      adds_defect    <= read_op.kind == OP_FOLD_DEFECT || (read_op.kind == OP_EVAL && read_op.carry_defect);
+      adds_severe    <= read_op.kind == OP_FOLD_SEVERE
+                     || ((read_op.kind == OP_EVAL || read_op.kind == OP_FOLD_DEFECT) && read_op.carry_severe);
+      is_carrier     <= read_op.kind == OP_EVAL && (read_op.carry_defect || read_op.carry_severe);
       is_eval        <= read_op.kind == OP_EVAL;
       needs_root     <= needs_read(read_op.kind, read_op.labeled);
       run_labeled    <= read_op.kind == OP_RUN && read_op.labeled;
@@ -968,9 +1215,13 @@ module labeler_core
   // pipeline read, and not while a line start waits, so that no link read is
   // in flight when the line start splices a list onto the stack. The grant
   // depends on registers only, because it steers both macro ports.
-  assign fetch_go         = fetch_request && !read_request && !drain_wait;
-  assign node_read_enable = (read_request && !read_collide) || fetch_go;
-  assign node_read_addr   = fetch_go ? fetch_label : issue_label;
+  // A link read also waits for a port B write of its own label. A free label
+  // is written only after a stream queue has overflowed, and the macros allow
+  // no read and write of one address in one cycle.
+  assign fetch_meets_write = write_valid && write_label == fetch_label;
+  assign fetch_go          = fetch_request && !read_request && !drain_wait && !fetch_meets_write;
+  assign node_read_enable  = (read_request && !read_collide) || fetch_go;
+  assign node_read_addr    = fetch_go ? fetch_label : issue_label;
 
   // ---- Record registers on a gated clock ----
   assign data_enable = read_valid || modify_valid || write_valid || fetch_access || splice_valid;
@@ -1069,7 +1320,7 @@ module labeler_core
       if (compress_go) begin
         compress_valid <= 1'b0;
       end
-      if (commit && needs_root && op.hops >= 2'd2 && !compress_valid) begin
+      if (active && needs_root && op.hops >= 2'd2 && !compress_valid) begin
         compress_valid <= 1'b1;
         compress_label <= op.origin;
         compress_root  <= modify_label;
@@ -1180,18 +1431,21 @@ module labeler_core
       .base             (base.extra),
       .other            (other.extra),
       .merge            (merge),
-      .fold_defect      (is_fold_defect),
-      .fold_severe      (is_fold && !is_fold_defect),
-      .fold_area        (op.sum[AREA_BITS-1:0]),
+      .fold_defect      (adds_defect),
+      .fold_severe      (adds_severe),
+      .fold_defect_area (op.sum[AREA_BITS-1:0]),
+      .fold_severe_area (op.severe_area),
       .fold_peak        (op.peak),
       .result           (extra_next),
-      .saturated        (payload_saturated),
-      .view             (record.extra),
+      .saturated_defect (defect_saturated),
+      .saturated_severe (severe_saturated),
+      .view             (extra_next),
       .view_defect_area (view_defect_area),
       .view_severe_area (view_severe_area),
       .view_count       (view_count),
       .view_peak        (view_child_peak)
     );
+    assign payload_saturated = defect_saturated || severe_saturated;
     assign view_sum    = '0;
     assign view_peak   = '0;
     assign view_parent = '0;
@@ -1211,6 +1465,8 @@ module labeler_core
       .view_peak  (view_peak),
       .view_parent(view_parent)
     );
+    assign defect_saturated = 1'b0;
+    assign severe_saturated = 1'b0;
     assign view_defect_area = '0;
     assign view_severe_area = '0;
     assign view_count       = '0;
@@ -1321,7 +1577,7 @@ module labeler_core
   // ==========================================================================
   assign close_push = active && closes;
 
-  labeler_close_queue #(.DEPTH(CLOSE_DEPTH)) u_close_queue (
+  labeler_close_queue #(.DEPTH(CLOSE_DEPTH), .LATE_STEP(OBJECT_LEVEL)) u_close_queue (
     .clk             (clk),
     .rst_n           (rst_n),
     .test_mode       (test_mode),
@@ -1382,13 +1638,17 @@ module labeler_core
       counted_last      <= 1'b0;
       counted_fold      <= 1'b0;
       counted_saturated <= 1'b0;
+      counted_defect_saturated <= 1'b0;
+      counted_severe_saturated <= 1'b0;
       counted_open      <= 1'b0;
       counted_end       <= 1'b0;
     end else begin
       counted_run       <= active && is_run;
       counted_last      <= op_last;
-      counted_fold      <= active && is_fold;
+      counted_fold      <= active && (is_fold || is_carrier);
       counted_saturated <= op_saturated;
+      counted_defect_saturated <= defect_saturated;
+      counted_severe_saturated <= severe_saturated;
       counted_open      <= active && fresh_ok;
       counted_end       <= active && (closes || merge);
     end
@@ -1396,9 +1656,22 @@ module labeler_core
 
   // A current run and every merge it makes are one record update, so a
   // saturation seen by any of its operations counts once, at its last one.
-  // Each FOLD is an update of its own.
-  assign saturation = (counted_run && counted_last && (run_saturation || counted_saturated))
-                   || (counted_fold && counted_saturated);
+  // Each FOLD is an update of its own, also when an EVAL carries it, so an
+  // EVAL with two folds can count twice. The second count leaves a cycle
+  // later.
+  assign saturation  = counted_run && counted_last && (run_saturation || counted_saturated);
+  assign saturations = 2'(saturation)
+                     + 2'(counted_fold && counted_defect_saturated)
+                     + 2'(counted_fold && counted_severe_saturated);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      saturations_owed <= '0;
+    end else begin
+      saturations_owed <= saturations_owed + 3'(saturations)
+                        - 3'(saturations != 2'd0 || saturations_owed != 3'd0);
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -1434,11 +1707,12 @@ module labeler_core
       stat_label_exhausted <= 1'b0;
       idle                 <= 1'b0;
     end else begin
-      stat_saturated       <= saturation;
+      stat_saturated       <= saturations != 2'd0 || saturations_owed != 3'd0;
       stat_run_dropped     <= match_go && match_drop;
       stat_label_exhausted <= match_go && match_exhausted;
       idle                 <= items_empty
                            && !run_held
+                           && !redirect_valid
                            && op_count == 3'd0
                            && !issue_valid
                            && !read_valid
@@ -1453,6 +1727,7 @@ module labeler_core
                            && !fetch_request
                            && !counted_run
                            && !counted_fold
+                           && saturations_owed == 3'd0
                            && !counted_open
                            && !counted_end;
     end

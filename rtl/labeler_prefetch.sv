@@ -21,9 +21,10 @@ module labeler_prefetch
   input  logic [31:0]           read_data,
   output logic [31:0]           captured,
 
-  // ---- Side read, granted ahead of the prefetch -----------------------------------
+  // ---- Side read, granted ahead of a prefetch that is not short --------------------
   input  logic                  side_request,
   input  logic [8:0]            side_addr,
+  output logic                  side_grant,
 
   // ---- Queue head and the run behind it ------------------------------------------
   output logic                  head_valid,
@@ -49,17 +50,23 @@ module labeler_prefetch
   logic                access_q;
   logic                capture_q;
   logic                fetch;
+  logic                fetch_wanted;
+  logic                fetch_urgent;
   logic [PTR_BITS:0]   in_flight;
   logic                next_present;
 
   // ---- Fetch ---------------------------------------------------------------------
-  assign in_flight   = {{PTR_BITS{1'b0}}, access_q} + {{PTR_BITS{1'b0}}, capture_q};
-  assign fetch       = !side_request
-                    && !line_start
-                    && fetch_index != runs
-                    && count + in_flight < (PTR_BITS+1)'(DEPTH);
-  assign read_enable = fetch || side_request;
-  assign read_addr   = side_request ? side_addr : {parity, fetch_index[7:0]};
+  // A side read waits while fewer than three runs are queued or on their way,
+  // so that a burst of fold translations never starves the matcher.
+  assign in_flight    = {{PTR_BITS{1'b0}}, access_q} + {{PTR_BITS{1'b0}}, capture_q};
+  assign fetch_wanted = !line_start
+                     && fetch_index != runs
+                     && count + in_flight < (PTR_BITS+1)'(DEPTH);
+  assign fetch_urgent = fetch_wanted && count + in_flight < (PTR_BITS+1)'(3);
+  assign side_grant   = side_request && !fetch_urgent;
+  assign fetch        = fetch_wanted && !side_grant;
+  assign read_enable  = fetch || side_grant;
+  assign read_addr    = side_grant ? side_addr : {parity, fetch_index[7:0]};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -94,6 +94,7 @@ module object_labeler
   logic [PEAK_BITS-1:0]       eval_peak;
   logic                       side_request;
   logic [8:0]                 side_addr;
+  logic                       side_grant;
   logic [31:0]                side_data;
   logic [SUM_BITS-1:0]        unused_sum;
   logic [PEAK_BITS-1:0]       unused_peak;
@@ -140,7 +141,27 @@ module object_labeler
   logic                       head_ready;
   logic                       head_labeled;
   logic [LABEL_BITS-1:0]      head_label;
+  tree_item_t                 second;
+  tree_item_t                 third;
+  logic                       second_valid;
+  logic                       third_valid;
+  logic                       head_fold;
+  logic                       second_fold;
+  logic                       pair;
+  logic                       carry_one;
+  logic                       carry_two;
+  logic                       pair_hold;
+  tree_item_t                 carried_defect;
+  tree_item_t                 carried_severe;
+  logic [1:0]                 pop_count;
+  logic [LINE_BITS-1:0]       tree_line;
+  logic [AREA_BITS-1:0]       tree_area;
+  logic [PEAK_BITS-1:0]       tree_peak;
+  logic                       tree_carry_defect;
+  logic                       tree_carry_severe;
+  logic [AREA_BITS-1:0]       tree_severe_area;
   logic [TREE_DEPTH-1:0]      waiting;
+  logic [TREE_DEPTH-1:0]      shared;
   logic [TREE_DEPTH-1:0]      line_finished_at;
   logic                       ask_found;
   logic [1:0]                 ask_slot;
@@ -149,6 +170,13 @@ module object_labeler
   logic                       access_valid;
   logic [1:0]                 access_slot;
   logic                       capture_valid;
+  logic                       cache_valid;
+  logic [LINE_BITS-1:0]       cache_line;
+  logic [LABEL_BITS-1:0]      cache_index;
+  logic                       cache_labeled;
+  logic [LABEL_BITS-1:0]      cache_label;
+  logic                       push_fold;
+  logic                       push_cached;
   logic [1:0]                 capture_slot;
   logic                       eval_credit;
   logic [1:0]                 evals_out;
@@ -207,9 +235,12 @@ module object_labeler
     .tree_ready           (tree_ready),
     .tree_op              (tree_op),
     .tree_label           (head_label),
-    .tree_line            (head.line),
-    .tree_area            (head.area),
-    .tree_peak            (head.peak),
+    .tree_line            (tree_line),
+    .tree_area            (tree_area),
+    .tree_peak            (tree_peak),
+    .tree_carry_defect    (tree_carry_defect),
+    .tree_carry_severe    (tree_carry_severe),
+    .tree_severe_area     (tree_severe_area),
     .line_done            (line_done),
     .line_done_line       (head.line),
     .finished_any         (finished_any),
@@ -226,6 +257,7 @@ module object_labeler
     .eval_peak            (eval_peak),
     .side_request         (side_request),
     .side_addr            (side_addr),
+    .side_grant           (side_grant),
     .side_data            (side_data),
     .node_read_enable     (node_read_enable),
     .node_read_addr       (node_read_addr),
@@ -256,12 +288,22 @@ module object_labeler
   // object labeler has finished that line, then reads the run-buffer entry
   // there, and is ready two cycles later.
   assign item_push  = fold_valid && fold_ready;
+
+  // A FOLD that names the parent run of the last translation read takes
+  // that translation as it arrives.
+  assign push_fold   = fold_op == TREE_FOLD_DEFECT || fold_op == TREE_FOLD_SEVERE;
+  assign push_cached = push_fold && cache_valid && fold_line == cache_line && fold_index == cache_index;
   assign head       = items[head_ptr];
   assign head_valid = item_count != 3'd0;
 
+  // A FOLD that names the same parent run as the translation arriving, as
+  // the defect and severe closes of one spot do, takes that translation and
+  // needs no read of its own.
   always_comb begin
     for (int i = 0; i < TREE_DEPTH; i++) begin
-      waiting[i] = 3'(2'(i - head_ptr)) < item_count && !items[i].ready && !items[i].asked;
+      shared[i]  = capture_valid && 3'(2'(i - head_ptr)) < item_count && !items[i].ready && !items[i].asked
+                && items[i].line == items[capture_slot].line && items[i].label == items[capture_slot].label;
+      waiting[i] = 3'(2'(i - head_ptr)) < item_count && !items[i].ready && !items[i].asked && !shared[i];
     end
   end
 
@@ -301,52 +343,129 @@ module object_labeler
       access_slot   <= '0;
       capture_valid <= 1'b0;
       capture_slot  <= '0;
+      cache_valid   <= 1'b0;
+      cache_line    <= '0;
+      cache_index   <= '0;
+      cache_labeled <= 1'b0;
+      cache_label   <= '0;
       for (int i = 0; i < TREE_DEPTH; i++) begin
         items[i] <= '0;
       end
     end else begin
-      access_valid  <= side_request;
+      access_valid  <= side_grant;
       access_slot   <= ask_slot;
       capture_valid <= access_valid;
       capture_slot  <= access_slot;
       if (item_push) begin
         tail_ptr                <= tail_ptr + 1'b1;
         items[tail_ptr].op      <= fold_op;
-        items[tail_ptr].ready   <= !(fold_op == TREE_FOLD_DEFECT || fold_op == TREE_FOLD_SEVERE);
+        items[tail_ptr].ready   <= !push_fold || push_cached;
         items[tail_ptr].asked   <= 1'b0;
-        items[tail_ptr].labeled <= 1'b1;
-        items[tail_ptr].label   <= fold_index;
+        items[tail_ptr].labeled <= push_cached ? cache_labeled : 1'b1;
+        items[tail_ptr].label   <= push_cached ? cache_label : fold_index;
         items[tail_ptr].line    <= fold_line;
         items[tail_ptr].area    <= fold_area;
         items[tail_ptr].peak    <= fold_peak;
       end
-      if (side_request) begin
+      if (side_grant) begin
         items[ask_slot].asked <= 1'b1;
       end
+      for (int i = 0; i < TREE_DEPTH; i++) begin
+        if (shared[i] || (capture_valid && capture_slot == 2'(i))) begin
+          items[i].ready   <= 1'b1;
+          items[i].labeled <= side_data[30];
+          items[i].label   <= side_data[29:22];
+        end
+      end
       if (capture_valid) begin
-        items[capture_slot].ready   <= 1'b1;
-        items[capture_slot].labeled <= side_data[30];
-        items[capture_slot].label   <= side_data[29:22];
+        cache_valid   <= 1'b1;
+        cache_line    <= items[capture_slot].line;
+        cache_index   <= items[capture_slot].label;
+        cache_labeled <= side_data[30];
+        cache_label   <= side_data[29:22];
+      end else if (line_done) begin
+        cache_valid   <= 1'b0;
       end
       if (item_pop) begin
-        head_ptr <= head_ptr + 1'b1;
+        head_ptr <= head_ptr + pop_count;
       end
-      item_count <= item_count + 3'(item_push) - 3'(item_pop);
-      fold_ready <= item_count + 3'(item_push) - 3'(item_pop) < 3'(TREE_DEPTH);
+      item_count <= item_count + 3'(item_push) - (item_pop ? 3'(pop_count) : 3'd0);
+      fold_ready <= item_count + 3'(item_push) - (item_pop ? 3'(pop_count) : 3'd0) < 3'(TREE_DEPTH);
     end
   end
 
   // ---- Hand-over to the core ----
-  // A FOLD at the head goes on in the cycle its translation arrives.
-  assign head_ready   = head.ready || (capture_valid && capture_slot == head_ptr);
+  // A FOLD at the head goes on in the cycle its translation arrives, unless
+  // a FOLD or an EVAL stands behind it that could go along.
+  assign second       = items[2'(head_ptr + 2'd1)];
+  assign third        = items[2'(head_ptr + 2'd2)];
+  assign second_valid = item_count > 3'd1;
+  assign third_valid  = item_count > 3'd2;
+  assign head_fold    = head.op == TREE_FOLD_DEFECT || head.op == TREE_FOLD_SEVERE;
+  assign second_fold  = second.op == TREE_FOLD_DEFECT || second.op == TREE_FOLD_SEVERE;
+
+  assign head_ready   = head.ready
+                     || (capture_valid && capture_slot == head_ptr
+                         && !(second_valid && (second.op == TREE_EVAL || second_fold)));
   assign head_labeled = head.ready ? head.labeled : side_data[30];
   assign head_label   = head.ready ? head.label : side_data[29:22];
   assign eval_credit  = 3'(rec_used) + 3'(evals_out) < 3'(REC_DEPTH);
 
+  // ---- Folds that travel together ----
+  // Two translated FOLDs of different levels into one object go to the core
+  // as one operation, and so do the FOLDs into the object of the EVAL right
+  // behind them, one of each level, with that EVAL. A defect and its severe
+  // core then cost one slot, and so does the close of a small object with
+  // children at its last pixel. The labels of the operation's parts are
+  // equal, so the label needs no select. A FOLD waits while the translation
+  // of a second FOLD that could go along is on its way.
+  assign pair       = head_valid && head_fold && head.ready && head.labeled
+                   && second_valid && second_fold && second.op != head.op
+                   && second.ready && second.labeled && second.label == head.label;
+  assign carry_one  = head_valid && head_fold && head.ready && head.labeled
+                   && second_valid && second.op == TREE_EVAL && second.label == head.label;
+  assign carry_two  = pair && third_valid && third.op == TREE_EVAL && third.label == head.label;
+  assign pair_hold  = head_valid && head_fold && head.ready
+                   && second_valid && second_fold && second.op != head.op && second.asked && !second.ready;
+
+  assign carried_defect = head.op == TREE_FOLD_DEFECT ? head : second;
+  assign carried_severe = head.op == TREE_FOLD_SEVERE ? head : second;
+
   always_comb begin
-    tree_valid = 1'b0;
-    tree_op    = OP_EVAL;
-    if (head_valid && head_ready) begin
+    tree_valid        = 1'b0;
+    tree_op           = OP_EVAL;
+    tree_line         = head.line;
+    tree_area         = head.area;
+    tree_peak         = head.peak;
+    tree_carry_defect = 1'b0;
+    tree_carry_severe = 1'b0;
+    tree_severe_area  = '0;
+    pop_count         = 2'd1;
+    if (carry_two) begin
+      tree_valid        = eval_credit;
+      tree_line         = third.line;
+      tree_area         = carried_defect.area;
+      tree_peak         = carried_defect.peak;
+      tree_carry_defect = 1'b1;
+      tree_carry_severe = 1'b1;
+      tree_severe_area  = carried_severe.area;
+      pop_count         = 2'd3;
+    end else if (carry_one) begin
+      tree_valid        = eval_credit;
+      tree_line         = second.line;
+      tree_carry_defect = head.op == TREE_FOLD_DEFECT;
+      tree_carry_severe = head.op == TREE_FOLD_SEVERE;
+      tree_severe_area  = head.area;
+      pop_count         = 2'd2;
+    end else if (pair) begin
+      tree_valid        = 1'b1;
+      tree_op           = OP_FOLD_DEFECT;
+      tree_area         = carried_defect.area;
+      tree_peak         = carried_defect.peak;
+      tree_carry_severe = 1'b1;
+      tree_severe_area  = carried_severe.area;
+      pop_count         = 2'd2;
+    end else if (head_valid && head_ready && !pair_hold) begin
       unique case (head.op)
         TREE_FOLD_DEFECT: begin
           tree_valid = head_labeled;

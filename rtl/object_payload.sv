@@ -10,10 +10,12 @@ module object_payload
   input  logic                       merge,
   input  logic                       fold_defect,
   input  logic                       fold_severe,
-  input  logic [AREA_BITS-1:0]       fold_area,
+  input  logic [AREA_BITS-1:0]       fold_defect_area,
+  input  logic [AREA_BITS-1:0]       fold_severe_area,
   input  logic [PEAK_BITS-1:0]       fold_peak,
   output logic [EXTRA_BITS-1:0]      result,
-  output logic                       saturated,
+  output logic                       saturated_defect,
+  output logic                       saturated_severe,
 
   // ---- Field view of a record ----------------------------------------------------
   input  logic [EXTRA_BITS-1:0]      view,
@@ -52,6 +54,7 @@ module object_payload
   assign {view_defect_area, view_severe_area, view_count, view_peak, view_spare} = view;
 
   // ---- Addends -------------------------------------------------------------------
+  // An EVAL or a FOLD can carry a defect and a severe fold at once.
   always_comb begin
     add_defect = '0;
     add_severe = '0;
@@ -62,12 +65,15 @@ module object_payload
       add_severe = other_severe;
       add_count  = other_count;
       add_peak   = other_peak;
-    end else if (fold_defect) begin
-      add_defect = fold_area;
-      add_count  = COUNT_BITS'(1);
-      add_peak   = fold_peak;
-    end else if (fold_severe) begin
-      add_severe = fold_area;
+    end else begin
+      if (fold_defect) begin
+        add_defect = fold_defect_area;
+        add_count  = COUNT_BITS'(1);
+        add_peak   = fold_peak;
+      end
+      if (fold_severe) begin
+        add_severe = fold_severe_area;
+      end
     end
   end
 
@@ -83,6 +89,7 @@ module object_payload
                    new_peak,
                    1'b0};
 
-  assign saturated = sum_defect[CHILD_AREA_BITS] || sum_severe[CHILD_AREA_BITS] || sum_count[COUNT_BITS];
+  assign saturated_defect = sum_defect[CHILD_AREA_BITS] || sum_count[COUNT_BITS];
+  assign saturated_severe = sum_severe[CHILD_AREA_BITS];
 
 endmodule

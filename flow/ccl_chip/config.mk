@@ -94,13 +94,13 @@ export DONT_BUFFER_PORTS = 1
 # ============================================================================
 # Floorplan
 # ============================================================================
-# The core holds the three bands of 1480.32 x 589.68 um stacked with 40 um
+# The core holds the three bands, 1480.32 um wide, the two defect levels'
+# 589.68 um high and the object level's 684.18 um, stacked with 40 um
 # channels and centred, with a west strip of 240 um and an east strip of
-# 340 um. Standard cells of all levels after scan replacement (0.98 mm2) and
-# the twelve SRAMs (1.318 mm2) fill 51.6% of its 2060.64 x 2162.16 um. The
-# core starts about 360 um inside the die: 140 um of bond pad and seal ring
-# offset, 180 um of pad and 40 um for the core ring. Its corners lie on the
-# 0.48 x 3.78 um site grid, and the die is 2781 x 2886 um (1.04:1).
+# 340 um. The core is 2060.64 x 2162.16 um and starts about 360 um inside
+# the die: 140 um of bond pad and seal ring offset, 180 um of pad and 40 um
+# for the core ring. Its corners lie on the 0.48 x 3.78 um site grid, and
+# the die is 2781 x 2886 um (1.04:1).
 export DIE_AREA            = 0 0 2781 2886
 export CORE_AREA           = 360 362.88 2420.64 2525.04
 

@@ -32,21 +32,23 @@ set west_strip 240.0
 set channel    40.0
 set bands      {u_defect u_object u_severe}
 
-set band_height 0.0
-set band_width  0.0
+set stack_height [expr {([llength $bands] - 1) * $channel}]
+set band_width   0.0
 foreach name $bands {
   set master [[$block findInst $name] getMaster]
-  set band_height [expr {max($band_height, [to_microns [$master getHeight]])}]
-  set band_width  [expr {max($band_width,  [to_microns [$master getWidth]])}]
+  set stack_height [expr {$stack_height + [to_microns [$master getHeight]]}]
+  set band_width   [expr {max($band_width, [to_microns [$master getWidth]])}]
 }
 
-set stack_height [expr {3 * $band_height + 2 * $channel}]
 set band_left    [snap [expr {$core_left + $west_strip}] 0.48]
 set stack_top    [expr {($core_bottom + $core_top + $stack_height) / 2.0}]
 
 set band_top $stack_top
+set heights {}
 foreach name $bands {
-  set bottom [snap [expr {$band_top - $band_height}] 0.42]
+  set height [to_microns [[[$block findInst $name] getMaster] getHeight]]
+  lappend heights $height
+  set bottom [snap [expr {$band_top - $height}] 0.42]
   place_macro -macro_name $name -location [list $band_left $bottom] -orientation R0 -exact
   [$block findInst $name] setPlacementStatus LOCKED
   set band_top [expr {$bottom - $channel}]
@@ -54,7 +56,7 @@ foreach name $bands {
 
 set band_right [expr {$band_left + $band_width}]
 set east_strip [expr {$core_right - $band_right}]
-puts "Bands: [llength $bands] of $band_width x $band_height um from x = $band_left,\
+puts "Bands: [llength $bands] of $band_width um wide and $heights um high from x = $band_left,\
   west strip $west_strip um, east strip $east_strip um, channels $channel um"
 
 # ----------------------------------------------------------------------------

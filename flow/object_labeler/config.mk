@@ -40,13 +40,16 @@ export ABC_AREA               = 1
 # ============================================================================
 # Floorplan
 # ============================================================================
-# A band of 3084 sites by 156 rows, so core and die coincide on the row grid.
+# A band of 3084 sites by 181 rows, so core and die coincide on the row grid.
+# The object level's tree operations need 25 rows more than a defect band to
+# sit at 54% of the area beside the macros, and its close ports 10 um more
+# room on the east side.
 export BAND_WIDTH       = 1480.32
-export BAND_HEIGHT      = 589.68
+export BAND_HEIGHT      = 684.18
 export DIE_AREA         = 0 0 $(BAND_WIDTH) $(BAND_HEIGHT)
 export CORE_AREA        = $(DIE_AREA)
-export BAND_WEST_GAP    = 20.0
-export BAND_EAST_GAP    = 40.0
+export BAND_WEST_GAP    = 10.0
+export BAND_EAST_GAP    = 50.0
 export BAND_MACRO_HALO  = 10.0
 export BAND_MOUTH       = 15.0
 export BAND_RUN_BUFFER  = RM_IHPSG13_2P_512x32*
