@@ -195,14 +195,15 @@ IM-21 Words in flight at a datapath reset were      medium The reader counts eve
 IM-22 RSTN released the SPI frame shifter while CSN high   A flag set by RSTN and cleared only by CSN pin bench spi_rstn;
       stayed low, so the tail of an aborted frame          high holds the frame logic (9.3).          unit bench
       was written.                                                                                    spi_reset_tb
-IM-23 A dense object texture with child closes      high   None in this release beyond the deeper     make pin-bench
-      overflows the object stream queue at the             dispatch queues of IM-24, which carry it   (dense_texture at
-      camera's rate, because FOLDs of an absorbed          at 80 MHz. The limit is stated in section  the CLK frequency,
-      parent are redirected and take the matcher's         6.1.                                       dense_limit 0, 2, 3,
-      slots.                                                                                          4, listed misses)
-IM-24 After a short line, 108 child regions past    high   The dispatch queues hold 16 items each     pin bench
-      its end close in one burst before the                (6.1). Denser cases still overflow, and    cut_children; the
-      labelers take the next line, and the stream          the limits are stated in section 6.1.      limits it leaves are
-      queues overflow (QUEUE_FULL 30 at 80 MHz,                                                       listed in 6.1
-      226 at the CLK frequency).
+IM-23 A dense object texture with child closes      high   A stale FOLD waits in a redirect register, pin bench
+      overflows the object stream queue at the             recent merges and the held-root map send   dense_texture,
+      camera's rate, because FOLDs of an absorbed          folds to their root at issue, folds of one dense_random,
+      parent are redirected and take the matcher's         object travel as one operation, and a      dense_limit 0 to 4
+      slots.                                               link read waits for a same-label write
+                                                           (5.3, 5.6, 6.1).
+IM-24 After a short line, 108 child regions past    high   The dispatch queues hold 16 items each,    pin bench
+      its end close in one burst before the                and the fold channel keeps its last        cut_children; the
+      labelers take the next line, and the stream          translation (5.6, 6.1). Denser cases still limits it leaves are
+      queues overflow (QUEUE_FULL 30 at 80 MHz,            overflow, and the limits are stated in     listed in 6.1
+      226 at the CLK frequency).                           section 6.1.
 ===== ============================================= ====== ========================================== ======================

@@ -171,25 +171,24 @@ alternating speckle (specification, section 6.1), a line with its blanking
 takes at most 2,100 CLK cycles (FIGURE line_cycles) and QUEUE_FULL does not
 count.
 
-This release does not meet that target on dense texture. Child closes that
-fold into an object whose regions merged on the same line, and runs that
-continue regions absorbed by a merge on the line before, each cost extra
-pipeline cycles at the object level. A long stretch of such content fills a
-queue and counts in QUEUE_FULL. The texture of single-pixel object runs on
-alternate pixels, shifted by one pixel from line to line, with a severe pixel
-every eight pixels, is carried with PCLK at 80 MHz but is one such input with
-PCLK at the CLK frequency (specification, section 6.1).
+Dense texture with child closes is carried as well, within limits that the
+specification (section 6.1) states with the cases that show them. With PCLK at
+80 MHz every one of those cases passes with no QUEUE_FULL count. With PCLK at
+the CLK frequency the target is met while the child closes of a dense stretch
+need no more pipeline slots than its runs leave, and every case of that
+section passes there too. Content beyond that budget can fill a stream queue
+and count in QUEUE_FULL.
 
 A line that ends before its 2,048th pixel leaves the labelers the previous
 line's regions past its end, which close at once. Their closes are handed
-over through the next line's blanking and its first runs, within limits that
-the specification (section 6.1) states with the cases that show them: 108
-child regions of each child level past the end, with a next line of one run
-in 36 pixels, pass at 80 MHz and at the CLK frequency. More child regions
-past the end, or a denser next line, can count in QUEUE_FULL.
+over through the next line's blanking and its first runs, within limits that the
+specification (section 6.1) states with the cases that show them: 108 child
+regions of each child level past the end, with a next line of one run in 36
+pixels, pass at 80 MHz and at the CLK frequency. More child regions past the
+end, or a denser next line, can count in QUEUE_FULL.
 
 Labeling after a QUEUE_FULL count is not specified until the next datapath
-reset.
+reset, and no overflow breaks a macro port rule.
 
 ===========================================
 4. SPI port

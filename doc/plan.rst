@@ -34,8 +34,7 @@ Target                         Value                               Shown by
 ============================== =================================== ==========================
 Clock                          115 MHz at slow, 1.08 V, 125 C      sign-off timing, all modes
 Throughput                     2,100 CLK cycles per line at most,  FIGURE line_cycles
-                               not met on dense texture
-                               (section 6.1)
+                               limits in section 6.1
 Close latency                  24 CLK cycles at most               FIGURE close_latency
 Memory BIST                    16,000 CLK cycles at most           FIGURE bist_cycles
 Size                           about 31,000 cells, 12 SRAM macros  synthesis (section 10.1)
@@ -113,7 +112,9 @@ write that adds to a saturated field counts again. A current run together with
 all the merges it makes is one record write, and each fold of a child into an
 object is one. The order of a fold and a merge that reach one object on
 neighbouring lines is free, and so is which of their writes counts in
-SATURATED.
+SATURATED. Two folds into one object may also take effect in either order
+when the first names a region that a merge has absorbed, and their SATURATED
+counts follow the order taken.
 
 2.4 Close and proving pixel
 ---------------------------
@@ -240,8 +241,10 @@ The run buffer holds two lines of up to 256 runs, one half for each line
 parity, and the entry of run i on a line lies at address {parity, i}. Port B
 writes the current line's runs in order. Port A reads the previous line's
 runs ahead of need into a short prefetch queue. At the object level it also
-serves fold translations, which take the port ahead of the prefetch. An entry
-holds the fields below.
+serves fold translations, which take the port ahead of the prefetch while at
+least three previous runs are queued or on their way, and wait otherwise, so
+that a burst of translations never starves the matcher. An entry holds the
+fields below.
 
 =========== ======== =====================================================
 Field       Bits     Meaning
@@ -401,6 +404,29 @@ works on the held register itself. A FOLD or EVAL can therefore interleave
 with the run operations at any point, and the held record can never
 overwrite its update.
 
+Most stale labels at the object level are resolved before issue. Its core
+keeps the last eight label changes in a table of absorbed label and target.
+Each merge enters its absorbed node with the held root as target, and moves
+any entry that pointed to that node on to the held root. Each stale label found
+in the modify stage enters with its alias, unless the table already holds it.
+A previous-line run or a FOLD that names an entry is pushed with the target as
+its label, which saves the replay. A merge entry lives through the line after
+its merge, and an entry of a stale label ends with its line, so no entry
+outlives the label it names (section 5.5). A label is absorbed only once before
+it is freed, so at most one entry matches. A FOLD also goes straight to the
+held root when its label is marked in a map of the labels that the current
+line has merged into that root. The map is cleared whenever the held root
+changes and at each line start. The defect levels carry no folds and keep
+neither the table nor the map.
+
+A stale FOLD at the object level does not replay. It leaves the operation
+queue and waits in a redirect register with its alias until a slot that the
+matcher leaves, so the operations behind it go on. The channel waits while
+the register is full, an EVAL waits while a FOLD is in the modify stage, and a
+FOLD is replayed as before when an EVAL is already queued behind it. No EVAL
+can therefore pass a FOLD of its object. A later FOLD into the same object
+may pass the redirected one, which moves no total (section 2.3).
+
 5.4 Closes
 ----------
 
@@ -427,7 +453,11 @@ a place would block the FOLDs and EVALs that empty the close queue.
 
 Each partition reports on ``prog_`` the line and pixel up to which all its
 closes have been accepted on ``close_``. The report is monotonic, and
-prog_x = 2048 covers the whole line.
+prog_x = 2048 covers the whole line. A defect level moves ``prog_`` at the
+clock edge that hands over the last close it covers. The object level moves
+it one cycle later, so that ``close_ready`` does not select its progress
+registers at the partition port. Its ``prog_`` releases child folds and
+LINE_DONE, and no EVAL waits on it.
 
 5.5 Label release
 -----------------
@@ -489,9 +519,28 @@ Otherwise the label is resolved through its alias chain (a redirect when it
 is stale), and the root's record is updated. FOLD_DEFECT adds the area to
 defect_area, adds 1 to defect_count and keeps the larger peak. FOLD_SEVERE
 adds the area to severe_area. Tree operations take the pipeline slots that
-the matcher leaves free. A redirected FOLD takes further issue cycles
-(section 5.3), so a burst of stale folds can hold back the run stream
-(section 6.1).
+the matcher leaves free, and a stale FOLD waits for another such slot in the
+redirect register (section 5.3), so folds never hold back the run stream.
+
+Two translated FOLDs of different levels into one object go to the core as
+one operation, and so do the FOLDs into the object of the EVAL right behind
+them in the channel, at most one of each level, with that EVAL. The EVAL's
+record then holds their totals, and each FOLD counts in SATURATED as its own
+write. A FOLD at the head waits one cycle for its registered translation when
+a FOLD or an EVAL stands behind it, and while the translation of a FOLD of the
+other level behind it is on its way. A FOLD that names the same parent run as
+a translation that arrives takes that translation with no read of its own. A
+defect with its severe core, and the close of a small object with children at
+its last pixel, therefore cost one slot and one translation.
+
+The channel also keeps the last translation that it read, with the line and
+index it was read for. A FOLD that names the same line and index takes the
+kept label as it enters the channel, with no read, so a burst of folds into
+one parent run moves at one FOLD a cycle. The kept translation is dropped
+whenever a LINE_DONE leaves the channel. A translation of line L is read from
+the half that line L + 2 writes, and the object level starts line L + 2 only
+after LINE_DONE(L + 1) (section 5.7), so no FOLD takes a label that the run
+buffer no longer holds.
 
 ``tree_manager`` issues an object's EVAL once each defect level has handed
 over every close up to its proving pixel and no child close at or before that
@@ -504,10 +553,10 @@ object at the head of its queue takes no place in the channel. It leaves
 ``tree_manager`` together with the EVAL, and ``rule_evaluator`` adds its area
 to the record's severe_area as the record arrives (section 6.2). It is folded
 as usual when ``rule_evaluator`` still holds an earlier area or the severe
-close queue is full. A FOLD that is redirected in the pipeline is issued again
-with the EVAL behind it, so the EVAL reads a record that holds all folds ahead
-of it. An EVAL goes to the pipeline only while the two-entry record queue has
-room. The EVAL's record enters that queue, whose head drives ``rec_``, and the
+close queue is full. A FOLD that is redirected in the pipeline completes
+before the EVAL behind it issues (section 5.3), so the EVAL reads a record
+that holds all folds ahead of it. An EVAL goes to the pipeline only while the
+two-entry record queue has room. The EVAL's record enters that queue, whose head drives ``rec_``, and the
 object's label is then given up (section 5.5).
 
 LINE_DONE(L) is sent once the object level reports progress past the whole
@@ -555,17 +604,31 @@ The object level also carries the fold channel. Per line and level at most
 256 regions can close, since each close ends a region that had a run on the
 previous line. A line at the object level therefore costs at most 512 run
 operations, 512 FOLDs and 256 EVALs, 1,280 slots in all, against 2,100
-cycles. A run or FOLD whose label is stale is redirected, and each redirect
-adds two issue cycles (section 5.3), so 512 redirected folds bring a line to
-1,280 + 2 x 512 = 2,304 cycles. Folds that arrive while a dense stretch of
-runs fills all slots must wait. A full fold queue holds back
-``tree_manager``, which holds back the ``close_`` outputs of the defect
-partitions. A child close held at its queue head until the object level has
-finished the line before (section 5.6) stops its level's ``close_`` output in
-the same way. A stalled defect labeler keeps its pending work in its run
-buffer, as previous-line runs not yet retired, and only new items of its
-stream queue up. The line-start stall of section 5.7 limits how far any level
-can lag.
+cycles. The run operations keep priority, and in a dense stretch of object
+runs they leave one slot in two, so the FOLDs and EVALs of such a stretch are
+carried beside its runs and completed in the slots that follow. Four rules
+keep them from costing the run stream a cycle.
+
+* A stale FOLD waits in the redirect register for a free slot instead of
+  replaying the operations behind it (section 5.3).
+* The map of labels merged into the held root and the table of recent label
+  changes send most stale FOLDs and previous-line runs to their root at once,
+  so they take one slot and no replay.
+* FOLDs of both child levels into one object, and the FOLDs of an object
+  directly ahead of its EVAL, travel as one operation and share one
+  translation (section 5.6).
+* A fold translation waits for the run buffer while the prefetch queue runs
+  low (section 4.2).
+
+Tree work beyond the free slots is carried by the queues listed below and,
+once they are full, by the defect partitions themselves. A full fold channel
+holds back ``tree_manager``, which holds back the ``close_`` outputs of the
+defect partitions. A child close held at its queue head until the object
+level has finished the line before (section 5.6) stops its level's
+``close_`` output in the same way. A stalled defect labeler keeps its pending
+work in its run buffer, as previous-line runs not yet retired, and only new
+items of its stream queue up. The line-start stall of section 5.7 limits how
+far any level can lag.
 
 The queues on the way and their depths in this release are listed below.
 
@@ -596,18 +659,42 @@ labeler's stream input.
 
 These depths cover the alternating speckle itself, in which each labeler keeps
 up item by item, and the sustained workload and the speckle run of the
-testbench check that no queue overflows on them at one pixel per cycle. They
-do not cover dense texture at the object level, and this release does not meet
-the throughput target there. A FOLD whose parent region was absorbed by a
-merge on the same line, and a run that continues a region absorbed on the line
-before, carry stale labels. Their redirects take the slots that the run stream
-needs, and a long stretch of them overflows a dispatch queue and counts in
-QUEUE_FULL. One such input is 16 lines of single-pixel object runs on
-alternate pixels over 512 pixels, shifted by one pixel from line to line,
-with a severe pixel every eight pixels (pin testbench, ``dense_texture``).
-The sixteen-entry queues carry it with PCLK at 80 MHz, but not at the CLK
-frequency, and the fold limit patterns ``dense_limit`` 0, 2, 3 and 4 count
-in QUEUE_FULL at 80 MHz too.
+testbench check that no queue overflows on them at one pixel per cycle. The
+pin testbench drives the dense cases below at the least blanking, with PCLK
+at 80 MHz and at the CLK frequency, and compares every event and counter with
+its reference. Patterns 0 to 4 keep within 256 runs and 256 labels per level
+and line. The random texture does not, because it holds about 500 object runs
+a line.
+
+===================================================== ============== ==============
+Input                                                 PCLK 80 MHz    PCLK = CLK
+===================================================== ============== ==============
+Alternating texture, severe pixel every 8 pixels      pass           pass
+(``dense_texture``, 128 folds a line)
+256 columns, each with a severe pixel, joined by one  pass           pass
+line (``dense_limit`` 0, 512 folds into absorbed
+parents)
+128 small severe objects closing while 128 open       pass           pass
+(pattern 1)
+Alternating texture, severe pixel every 6 pixels      pass           pass
+(pattern 2, 170 folds a line)
+Pattern 0 with a severe pixel on every fourth         pass           pass
+joining run (pattern 3, 256 folds)
+Pattern 0 with a severe pixel on every eighth         pass           pass
+joining run (pattern 4, 384 folds)
+Random texture, seeds 1 to 12 (``dense_random``)      pass           pass
+===================================================== ============== ==============
+
+The throughput target is met at one pixel per CLK cycle while the operations
+that the FOLDs and EVALs of a dense stretch need fit in the slots that its
+runs leave, or while the child levels that hold back their closes receive no
+runs. A FOLD takes one slot when its parent was merged into the held root, or
+within the last eight label changes, and two slots otherwise, which can
+exceed that budget when the parents of many folds were merged into other
+roots earlier on the line. Stale previous-line runs that the table misses
+still cost a replay each. The random texture, with about 500 object runs a
+line, passes with the twelve seeds that were run, but has no bound of its
+own. With the camera's 80 MHz PCLK the object level has 1.44 cycles a pixel.
 
 A line that ends before its 2,048th pixel leaves the previous line's runs past
 its end to each labeler, which retires them in one burst at its LINE_END. A
@@ -623,7 +710,7 @@ child closes a level. The pin testbench drives one object over a full line
 with one-pixel severe regions past x = 1,184, then a line of 1,180 object
 pixels and a line with a severe pixel every D pixels from x = 20
 (``cut_children``, with +child_step and +next_step), at the least blanking.
-Its results are listed below.
+Its results on the RTL of this release are listed below.
 
 ======================================= ================== ==================
 Child regions past the end, next line   PCLK 80 MHz        PCLK = CLK
@@ -644,8 +731,9 @@ in general. Carrying it would need the labelers to take the next line while
 they retire the cut line's runs, which this release does not do.
 
 Labeling after a QUEUE_FULL count is not specified until the next datapath
-reset. After a long overflow the node tables' port rule can also be broken
-(section 5.2), which the wrapper assertion reports in simulation.
+reset. An overflow never breaks a macro port rule (section 5.2), because a
+link read of the free stack waits for a port B write of the same label, the
+only access that a label freed while still in use could add.
 
 6.2 Close latency
 -----------------
@@ -697,9 +785,11 @@ LINE_END item behind the line's last pixel, which adds 1 cycle in the
 labeler. Children proved by the same pixel as their object add 1 cycle
 together, whether there is one or two of them. Such a child moves its level's
 ``prog_`` one cycle later, and a same-pixel defect child puts its FOLD ahead
-of the EVAL in the fold channel, whose translation ends in the same cycle. A
-FOLD whose translated label is stale is issued again with the EVAL behind it,
-which costs up to 3 more cycles for each alias hop.
+of the EVAL in the fold channel. The FOLD goes to the core with the EVAL in
+the cycle after its translation arrives (section 5.6). A FOLD whose translated
+label is stale goes alone and waits in the redirect register, and the EVAL
+behind it waits until the redirected FOLD is back in the pipeline, which costs
+a few more cycles for each alias hop.
 
 A same-pixel severe child takes no place in the fold channel, because a
 second FOLD there would add a further cycle. ``tree_manager`` sends the EVAL
@@ -830,8 +920,8 @@ object
 Field beyond its width     field held at its maximum                         SATURATED
 Full event queue           event dropped, REJECTS still counts it            EVENTS_DROPPED
 Full pixel FIFO or         pixel or item dropped, labeling not specified     QUEUE_FULL
-dispatch queue (dense      until the next datapath reset
-texture, section 6.1)
+dispatch queue (beyond     until the next datapath reset
+the limits of section 6.1)
 Pixel beyond x = 2047      pixel dropped                                     PIXELS_DROPPED
 Pixel at a reset or        pixel dropped (interface specification, section   PIXELS_DROPPED
 before intake resumes      7.2)

@@ -211,10 +211,8 @@ timescale = "1ns/1ps"
 plusargs  = ["+test=rule_slots"]
 
 # Pin testbench: short lines, pixel FIFO restarts, in-flight pixels, SPI
-# frames cut by RSTN, dense texture at 80 MHz and child closes past a short
-# line's end. Its runs that fail (make pin-bench: dense texture at the CLK
-# frequency and four of the fold limit patterns) are left out here, so that
-# the bench and mutant checks run.
+# frames cut by RSTN, dense texture at both pixel rates, fold traffic at the
+# limits and child closes left past the end of a short line.
 [[extra_bench]]
 top       = "ccl_chip_pin_tb"
 files     = ["tb/ccl_chip_pin_tb.sv"]
@@ -225,7 +223,9 @@ plusargs  = ["+test=plain", "+test=short_line", "+test=short_line +pclk_ns=8.696
              "+test=short_line_random +seed=3", "+test=fifo_stop", "+test=fifo_idle_reset",
              "+test=fifo_slow_reset", "+test=inflight_bist", "+test=inflight_reset", "+test=spi_rstn",
              "+test=dense_texture", "+test=dense_texture +pclk_offset=0.3", "+test=dense_random +seed=4",
-             "+test=dense_limit +pattern=1", "+test=cut_children", "+test=cut_children +pclk_ns=8.696"]
+             "+test=dense_texture +pclk_ns=8.696", "+test=dense_limit +pattern=0",
+             "+test=dense_limit +pattern=1", "+test=dense_limit +pattern=2", "+test=dense_limit +pattern=3",
+             "+test=dense_limit +pattern=4", "+test=cut_children", "+test=cut_children +pclk_ns=8.696"]
 
 # Supply pads feed the core ring
 [power]
