@@ -96,9 +96,11 @@ export PRE_CTS_TCL            = $(FLOW_LIB)/macro_clock_split.tcl
 export POST_CTS_TCL           = $(FLOW_LIB)/band_cts.tcl
 export FLOW_SDC               = $(SDC_FILE)
 export HOLD_SLACK_MARGIN      = 0.05
-# Sign-off reads setup 0.35 to 0.5 ns worse than the flow's estimates, so
-# setup is repaired to 0.55 ns above zero.
-export SETUP_SLACK_MARGIN     = 0.55
+# Sign-off reads setup 0.35 to 0.6 ns worse than the flow's estimates (0.60
+# ns in the band of 181 rows: +0.559 ns after repair at global route, -0.044
+# ns at sign-off, through two _1 drivers of 111 and 174 fF), so setup is
+# repaired to 0.75 ns above zero.
+export SETUP_SLACK_MARGIN     = 0.75
 
 # ============================================================================
 # Routing
