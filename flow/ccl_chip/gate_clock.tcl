@@ -42,16 +42,33 @@ proc gate_delay_before {iterm name master} {
 # ---- Branches --------------------------------------------------------------
 
 # The register tree is the one that the builder names clkbuf_regs_*, and a
-# gated branch is everything below one clock gate cell on CLK.
+# gated branch is everything below one clock gate cell on CLK. The builder's
+# clock net repair may put repeaters (wire*) between the pad and the roots
+# of its trees, as it did once the object band grew to 181 rows, so the root
+# is sought through them.
 set pad_net [[[$::gate_block findInst u_pad_clk] findITerm p2c] getNet]
 set register_root ""
-foreach iterm [$pad_net getITerms] {
-  if {[string match clkbuf_regs_* [[$iterm getInst] getName]]} {
-    set register_root [$iterm getInst]
+set nets [list $pad_net]
+for {set depth 0} {$depth < 4 && $register_root eq "" && [llength $nets] > 0} {incr depth} {
+  set next {}
+  foreach net $nets {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[string match clkbuf_regs_* [$inst getName]]} {
+        set register_root $inst
+      } elseif {[string match wire* [$inst getName]]
+                && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        lappend next [[$inst findITerm X] getNet]
+      }
+    }
   }
+  set nets $next
 }
 if {$register_root eq ""} {
-  error "gate clock: no register tree on the CLK pad net"
+  error "gate clock: no register tree on the CLK pad net or behind its repeaters"
 }
 set register_sinks [clock_sinks [[$register_root findITerm X] getNet]]
 
