@@ -99,3 +99,11 @@ timescale = "1ns/1ps"
 plusargs  = ["+test=workload", "+test=latency", "+test=bist", "+test=resets",
              "+test=shapes", "+test=hazards", "+test=clean", "+test=bist_traffic",
              "+test=thresholds", "+test=speckle", "+test=limits", "+test=registers"]
+
+# A defect level's prog_ at the edge that hands over a held close
+[[extra_bench]]
+top       = "progress_handover_tb"
+files     = ["tests/unit/labeler/progress_handover_tb.sv"]
+defines   = ["FUNCTIONAL"]
+timescale = "1ns/1ps"
+plusargs  = ["+test=held", "+test=held_mark", "+test=held_two", "+test=held_steps"]
