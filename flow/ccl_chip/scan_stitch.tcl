@@ -319,10 +319,14 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   # band's pin it stretched the SCK tree over u_defect, whose buffers were
   # then legalized along the channel below it, and the latch's clock pin
   # read 230 ps of slew against 150 (top-30). The half cycle into the band
-  # had 16.6 ns to spare in shift there.
+  # had 16.6 ns to spare in shift there. A latch behind a flip-flop of a
+  # gated CLK branch takes CLK itself. On the gated clock it put the branch's
+  # wire to the band's pin on the half cycle (u_defect/scan_in[0] at -1.365 ns
+  # after repair at global route, behind a run_dispatch queue entry).
   set clock_net [pin_net $previous CLK]
   set location  [$previous getLocation]
   if {[dict get $source [$previous getName]] eq $clk_root} {
+    set clock_net [$block findNet $clk_root]
     set location ""
   }
   foreach band $bands {
