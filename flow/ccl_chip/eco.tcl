@@ -55,6 +55,38 @@ foreach inst [$block getInsts] {
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 
+# ---- CLK pad --------------------------------------------------------------------
+
+# The CLK pad falls slowly into a long net (1.02 ns against 0.27 ns rising
+# into 0.41 pF, and the tree's first repeater then took 1.24 ns from that
+# edge, top-34's source at global route). The lockup latches ahead of the
+# bands launch on the falling edge into the bands' early clock pins, on half
+# a cycle. A buf_16 at the core edge beside the pad takes all of the pad's
+# loads, so the pad drives a short stub and both edges leave it quickly.
+if {"clock" in $::env(ECO_REPAIR)} {
+  set pad_iterm [[$block findInst u_pad_clk] findITerm p2c]
+  set pad_loads {}
+  foreach iterm [[$pad_iterm getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend pad_loads [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+  }
+  set core   [$block getCoreArea]
+  set margin [ord::microns_to_dbu 5.0]
+  lassign [$pad_iterm getAvgXY] found x y
+  set x [expr {min(max($x, [$core xMin] + $margin), [$core xMax] - $margin)}]
+  set y [expr {min(max($y, [$core yMin] + $margin), [$core yMax] - $margin)}]
+  insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $pad_loads \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name eco_clock_pad -net_name eco_clock_pad_net
+  foreach iterm [[$pad_iterm getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      [[[$iterm getInst] findITerm X] getNet] setSigType CLOCK
+      puts "eco: CLK pad drives [[$iterm getInst] getName], which takes its [llength $pad_loads] loads"
+    }
+  }
+}
+
 # ---- Far clock sinks -------------------------------------------------------------
 
 # The tree builder and its long-wire repair can leave a flip-flop on a
