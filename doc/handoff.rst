@@ -23,13 +23,10 @@ placed once (``u_object``) and ``defect_labeler`` twice (``u_defect`` and
 2,060.64 x 2,162.16 um, in a 64-lead QFN with 55 pads.
 
 The chip is not signed off. The verdicts and timing below come from the
-release 1.3 runs, with the partitions of run flow-16 and the top as run
-top-33, on the kit's 0.1.4 cell views (runs/chip_top33.rst). The
-other results (section 4.3) are those of release 1.1 (run flow-14 and
-top-27, runs/chip_release_1_1.rst, 0.1.3 views) where their row names that
-run. Each figure names the run that gave it. The databases carry the RTL of
-release 1.3, unchanged up to commit ea2e79b. The RTL after that commit
-(455faa8) deepens the top's dispatch queues and is not laid out.
+release 1.4 runs, with the partitions as run flow-17 and the top as run
+top-34, on the kit's 0.1.4 cell views (runs/chip_release_1_4.rst). The
+other results (section 4.3) are those of earlier runs where their row names
+that run. Each figure names the run that gave it.
 
 ===========================================
 2. Deliverables
@@ -191,15 +188,17 @@ The verdict of each level is listed below.
 ================ ============== ========================================================= ==========
 Level            Verdict        Open                                                      Run
 ================ ============== ========================================================= ==========
-object_labeler   SIGNOFF PASS   none, also at the release bars                            flow-16
-defect_labeler   SIGNOFF OPEN   mutants, 25 of 30 caught against 26 needed                flow-16
-ccl_chip         SIGNOFF OPEN   routing top_layer (a tool row) and levels                 top-33
-                                (defect_labeler's verdict)
+object_labeler   SIGNOFF PASS   none                                                      flow-17
+defect_labeler   SIGNOFF OPEN   mutants, 24 of 30 caught against 26 needed                flow-17
+ccl_chip         not run        the routed top (top-34) had not finished its ECO,         top-34
+                                seal ring and sign-off
 ================ ============== ========================================================= ==========
 
-16 of the project's 18 own checks pass on the release build. The top's
-strict antenna deck finds 6 gate shapes over a ratio of 220, and the pin
-testbench fails on its dense texture runs.
+The own checks of the partitions and of the RTL pass on the release 1.4
+build (xprop, pin bench, scan shift, clock lead, strict antenna deck). The
+top's utilization at the floorplan is 55.4%, against the 52% at which the
+specification starts it. The top's own checks that read its routed or
+signed-off database were not run on top-34.
 
 4.2 Timing
 ----------
@@ -211,24 +210,17 @@ listed below per level and mode.
 ================ =============== ================ =============== ==========
 Level            Mode            Setup (ns)       Hold (ns)       Run
 ================ =============== ================ =============== ==========
-object_labeler   func            +0.049           +0.027          flow-16
-object_labeler   mbist           +0.291           +0.027          flow-16
-defect_labeler   func            +0.142           +0.045          flow-16
-defect_labeler   mbist           +0.540           +0.045          flow-16
-ccl_chip         func            +0.153           +0.107          top-33
-ccl_chip         mbist           +0.153           +0.107          top-33
-ccl_chip         shift           +0.978           +0.076 (slow)   top-33
-flat, all levels func, shift,    +0.043           +0.040          top-33,
-(own check)      mbist                                            own check
+object_labeler   func            +0.310           +0.024          flow-17
+object_labeler   mbist           +0.310           +0.024          flow-17
+defect_labeler   func            +0.326           +0.027          flow-17
+defect_labeler   mbist           +0.326           +0.027          flow-17
 ================ =============== ================ =============== ==========
 
-The mbist mode of the top reads the functional constraints, so it gives the
-functional figures. The top's worst setup path runs from ``u_defect`` into
-``u_tree_manager``. The worst shift hold path runs from the D pads into the
-capture registers.
-The SRAM clock pins lead the registers of their own level by 1.011 to
-1.057 ns, and the chip's register leaves by 1.022 to 1.074 ns (0.9 to 1.1 ns
-required, top-33).
+The top of release 1.4 (top-34) has no sign-off timing yet. The top of
+release 1.3 (top-33, of the RTL before these mends) met +0.153 ns of setup in
+func and mbist and +0.076 ns of hold in shift.
+The SRAM clock pins lead the registers of their own level by 1.023 to
+1.050 ns (0.9 to 1.1 ns required, flow-17).
 
 4.3 Other results
 -----------------
@@ -498,21 +490,18 @@ The open items and known weaknesses are listed below with their figures.
 ============================ ======================================================================= ===============
 Item                         State                                                                   Run
 ============================ ======================================================================= ===============
-Dense texture                A dense object texture with child closes overflows the object level's   pin bench
-                             stream queue at the camera's rate (QUEUE_FULL 1,866 in the pin
-                             testbench), and after a long overflow a free-map link read can meet a
-                             port B write of one node-table address. Throughput is met on the
-                             sustained workload and the alternating speckle only (interface
-                             specification, section 3.4). The RTL after this release (commit
-                             455faa8, not laid out) carries the testbench's texture at 80 MHz only.
-Short line burst             A short line after a line with many child regions past its end          pin bench
-                             overflows the stream queues (QUEUE_FULL 30 at 80 MHz in the pin
-                             testbench's cut_children), since the labelers retire those regions in
-                             one burst before they take the next line. The RTL after this release
-                             (commit 455faa8, not laid out) carries that input at both rates, with
-                             the limits of specification 6.1.
-Mutants of defect_labeler    25 of 30 caught with its own bench, which binds at a release (85%       flow-16
-                             needed). The five survivors change no port under legal input.
+Dense texture                Carried at one pixel a CLK cycle within the limits and cases of         pin bench
+                             specification 6.1. The random texture of about 500 object runs a line
+                             passes with the twelve seeds that were run, but has no bound of its
+                             own. Content whose folds need more pipeline slots than its runs leave
+                             can count in QUEUE_FULL.
+Short line burst             At a short line's end each labeler retires the leftover runs past the   pin bench
+                             cut in one burst before it takes the next line. 108 child regions past
+                             the end with a next line of one run in 36 pixels pass at both rates;
+                             denser cases count in QUEUE_FULL (specification 6.1). The limit of 256
+                             runs a level and line does not bound the burst within the blanking.
+Mutants of defect_labeler    24 of 30 caught with its own bench, which binds at a release (85%       flow-17
+                             needed). The six survivors change no port under legal input.
 Routing top_layer            signoff counts the 41 signal ports, which are bond pads on TopMetal2.   top-33
                              The own check finds no signal net of the top wired above Metal5.
 Top extra rule decks         Not run at the top. On top-21 they marked 925 minimum-area stubs in     top-21
@@ -521,18 +510,21 @@ Top extra rule decks         Not run at the top. On top-21 they marked 925 minim
                              partition in the chip to the GDS that passed its own DRC with the extra
                              rules. The 663 markers of the recommended pad rule, where bond pads
                              meet their I/O cells, lie inside the kit's cells and are not counted.
-Standard cell views          Every level, its views and its sign-off are made with the kit's         top-33, flow-16
+Standard cell views          Every level, its views and its sign-off are made with the kit's         top-34, flow-17
                              standard cell views, revision 0.1.4 (flow/lib/kit.mk).
-Top timing                   Setup and hold are met in every mode (+0.153 ns setup in func and mbist top-33
-                             at the slow corner, +0.076 ns hold in shift). The top is not signed
-                             off, since defect_labeler is not and a tool row stays open.
-Antenna ratios               signoff's antenna check passes, but the band LEF has no gate areas. The flow-16, top-33
+Top timing                   The top of release 1.4 (top-34) is routed with no violation of the      top-34
+                             router's checks. Its ECO, seal ring and sign-off had not finished, so
+                             it has no sign-off timing yet.
+Antenna ratios               signoff's antenna check passes, but the band LEF has no gate areas. The flow-17, top-33
                              kit's deck with diodes counted only from the layer that joins them
                              (make antenna-strict-LEVEL) marks no gate shape over 220 in either
-                             partition, and 2 in defect_labeler between 200 and 220. At the top it
-                             marks 6 gate shapes over 220 (worst 307), behind three band diodes that
-                             join their nets above the layer at risk (runs/chip_top33.rst,
-                             section 5). The limit is 200, and up to 220 may stand.
+                             partition, and 4 in defect_labeler between 200 and 220 (flow-17).
+                             At the top of release 1.3 it marked 6 gate shapes over 220 (worst
+                             307), behind three band diodes that join their nets above the layer
+                             at risk (runs/chip_top33.rst, section 5); top-34 was not checked. The
+                             limit is 200, and up to 220 may stand.
+Core utilization             55.4% of the core at the top's floorplan, against the 52% at which the  top-34
+                             specification starts it, with the outline fixed at RTL freeze.
 Density                      Metal2 density passed by 0.5 points on top-25 (not read again since).   top-25
                              The partitions' fill is laid at the top over the bands.
 Close latency                24 CLK cycles against 24, with no margin for a further register on the  bench

@@ -1122,6 +1122,12 @@ has 0.330 mm2 outside its macros. The object level's 5,000 cells take about
 (0.11 mm2), so the band's size is set by its macros and not by its logic. The top's
 own 17,000 cells take about 0.40 mm2, a third of the two strips.
 
+The built bands are 1,480.32 um wide. Each defect band is 156 rows high
+(589.68 um). The object band is 181 rows high (684.18 um), because the fold
+handling of sections 5.3 and 5.6 brings the object level to about 16,000
+cells, which fill 54% of its area beside the macros at placement. The bands
+stay centred in the core with 40 um channels between them.
+
 Runs enter each band on its west edge. Closes, progress, folds, records,
 status and BIST signals leave on its east edge. Top-level signals cannot cross
 a band below TopMetal1, so they run in the strips and in the channels between

@@ -44,6 +44,9 @@ flow-14      defect_labeler sign-off      +0.441    0.00      +0.059    0       
 flow-15      object_labeler sign-off      -0.077    -0.106    +0.041    0        n/r   n/r            chip_release_1_2.rst
 flow-16      object_labeler sign-off      +0.049    0.00      +0.027    0        0     264,589 (61%)  chip_release_1_2.rst
 flow-16      defect_labeler sign-off      +0.142    0.00      +0.045    0        0     241,001 (56%)  chip_release_1_2.rst
+flow-17a     object_labeler sign-off      -0.044    -0.044    +0.023    0        n/r   n/r            chip_release_1_4.rst
+flow-17      object_labeler sign-off      +0.310    0.00      +0.024    0        0     346,273 (60%)  chip_release_1_4.rst
+flow-17      defect_labeler sign-off      +0.326    0.00      +0.027    0        0     238,995 (55%)  chip_release_1_4.rst
 ============ ============== ============= ========= ========= ========= ======== ===== ============== =========================
 
 The runs of the chip top are listed below. WNS and TNS are at the slow
@@ -80,6 +83,8 @@ top-30       ccl_chip       sign-off      -0.747    -10.31    +0.103    0       
 top-31       ccl_chip       sign-off      -0.310    n/r       +0.025    0         0     553,532        chip_release_1_2.rst
 top-32       ccl_chip       sign-off      +0.153    0.00      -0.155    0         0     557,369        chip_release_1_3.rst
 top-33       ccl_chip       sign-off      +0.153    0.00      +0.076    0         0     557,467        chip_top33.rst
+top-34a      ccl_chip       global route  -1.365    -1.8      n/r       n/r       n/a   n/r            chip_release_1_4.rst
+top-34       ccl_chip       global route  -0.383    -0.5      -0.503    0         n/a   n/r            chip_release_1_4.rst
 ============ ============== ============= ========= ========= ========= ========= ===== ============== =========================
 
 The hand-off reports of top-33 (rel14a, with flow-16) are kept in runs/release,

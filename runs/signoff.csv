@@ -16,27 +16,27 @@ ccl_chip,setup_slack_ns,0.152994
 ccl_chip,synth_cells,19416
 ccl_chip,timed_endpoints,30964
 ccl_chip,wire_length_um,1.69851e+06
-defect_labeler,cell_area_um2,241001
+defect_labeler,cell_area_um2,238995
 defect_labeler,core_area_um2,872915
 defect_labeler,die_area_um2,872915
 defect_labeler,excepted_endpoints,0
 defect_labeler,exceptions,4
-defect_labeler,hold_slack_ns,0.045192
+defect_labeler,hold_slack_ns,0.02716
 defect_labeler,period_ns,8.696
-defect_labeler,power_mw,14.7246
-defect_labeler,setup_slack_ns,0.142227
-defect_labeler,synth_cells,10533
-defect_labeler,timed_endpoints,20994
-defect_labeler,wire_length_um,696950
-object_labeler,cell_area_um2,264589
-object_labeler,core_area_um2,872915
-object_labeler,die_area_um2,872915
+defect_labeler,power_mw,14.7709
+defect_labeler,setup_slack_ns,0.326361
+defect_labeler,synth_cells,10495
+defect_labeler,timed_endpoints,21024
+defect_labeler,wire_length_um,693366
+object_labeler,cell_area_um2,346273
+object_labeler,core_area_um2,1.01281e+06
+object_labeler,die_area_um2,1.01281e+06
 object_labeler,excepted_endpoints,0
 object_labeler,exceptions,4
-object_labeler,hold_slack_ns,0.027043
+object_labeler,hold_slack_ns,0.024402
 object_labeler,period_ns,8.696
-object_labeler,power_mw,17.6532
-object_labeler,setup_slack_ns,0.049106
-object_labeler,synth_cells,11770
-object_labeler,timed_endpoints,23307
-object_labeler,wire_length_um,805945
+object_labeler,power_mw,23.1933
+object_labeler,setup_slack_ns,0.31044
+object_labeler,synth_cells,15954
+object_labeler,timed_endpoints,29110
+object_labeler,wire_length_um,1.04455e+06

@@ -8,20 +8,10 @@ leaves the east pads as a two-beat event with its x-extent. A mode 0 SPI port se
 and runs a March C- memory BIST over all twelve two-port SRAMs. The chip has three levels: the top `ccl_chip` with the
 pad ring, and the hardened labeler partitions `object_labeler` (u_object) and `defect_labeler` (u_defect, u_severe).
 
-The chip is not signed off. Release 1.3 (section below) mends four defects that were found at the chip's pins after
-release 1.2 and lays the top out again, with the partitions of release 1.2 (flow-16). Its top is top-33, top-32's
-routed database with the ECO of commit 8c24502 (runs/chip_top33.rst, record run rel14a), after the first record run
-rel13a (runs/chip_release_1_3.rst). object_labeler signs off (SIGNOFF PASS) with +0.049 ns of setup slack, and
-defect_labeler ends SIGNOFF OPEN with mutant coverage its only miss (25 of 30). The top ends SIGNOFF OPEN: it meets
-setup and hold in every mode (+0.153 ns and +0.076 ns), and only the tool row of routing top_layer and defect_labeler's
-verdict keep it open. Its strict antenna check still finds 6 gate shapes over a ratio of 220. The fifth defect, a queue
-overflow under dense object texture at the camera's rate, is not mended, and the specifications state it as a limit of
-this release.
-
-The RTL after release 1.3 (section below) deepens the top's dispatch queues, which carries the runs that wait while
-the labelers retire a short line's leftover runs, within limits that the specification states (section 6.1). That
-change is in the top's RTL only, and the top has not been laid out with it. The layout figures in this README are
-therefore release 1.3's, whose RTL is unchanged up to commit ea2e79b.
+The chip is not signed off. Release 1.4 (section below) mends the two losses at the chip's pins that release 1.3 left,
+under dense object texture with child closes and after a short line with many child regions past its end, and lays out
+every level again: the partitions as flow-17 and the top as top-34 (runs/chip_release_1_4.rst, record run rel17b).
+object_labeler, whose band is now 181 rows high, signs off (SIGNOFF PASS) with +0.310 ns of setup slack. defect_labeler ends SIGNOFF OPEN with mutant coverage its only miss (24 of 30 caught by its own bench, six survivors that change no port). The top of release 1.4 (top-34) is placed and routed with no DRC violation, but its ECO, seal ring and sign-off had not finished when this revision was made, so it has no sign-off figures yet. The top's figures below are therefore release 1.3's (top-33, runs/chip_top33.rst), from the RTL before the release 1.4 mends, and are marked so.
 
 RTL freeze: the RTL was frozen at commit 88a7617. Two changes followed, each for a reason from a report or a failing
 check. In commit d573e2d MISO leaves a rising-edge copy of its falling-edge register in test mode, since it missed its
@@ -35,50 +25,54 @@ shifted, since object_labeler's worst path at the tree (-0.48 ns before repair, 
 through pop into those gates. In commit da1e249 object_labeler's tree channel compares every item's line with the
 finished line beside its FOLD search, since flow-15 missed setup by 0.077 ns from head_ptr through the search and
 one compare into the run buffer's A_MEN. In commit 34c02fa the event queue's count is selected by event_valid,
-since top-29's ECO left -0.364 ns at u_event_output/count[5] through the count's adder. In commit 568e45a each rule unit sums its ratio product V x A in carry-save form in the cycle the record arrives and keeps the two rows, so that the evaluation cycle holds one carry-save sum and one compare, and every register of the event port that event_valid reaches takes its next state through one kept multiplexer, since top-30 missed setup by 0.747 ns from u_rule_evaluator/record_area through the product's compare and the reject decision into u_event_output/held_xmax (the record's inputs had 5.7 ns to spare). Release 1.3 changes the top's RTL for four defects found at the chip's pins: in commit 0fe4290 the tree manager holds a child close at its queue head until the object level has finished the parent line, in commits e9a26d3 and ae2bd12 the pixel FIFO ends a session by a four-phase handshake and counts every word that it discards at a datapath reset, and in commit a8c419a the SPI frame logic stays in reset after RSTN until CSN has been high. Cells from the flow's synthesis (flow-16, top-31): ccl_chip 19,081, object_labeler 11,770, defect_labeler
-10,533 (used twice), 51,917 in all, with 12 SRAMs. The outline fixed at RTL freeze, now a goal of the locked limits:
+since top-29's ECO left -0.364 ns at u_event_output/count[5] through the count's adder. In commit 568e45a each rule unit sums its ratio product V x A in carry-save form in the cycle the record arrives and keeps the two rows, so that the evaluation cycle holds one carry-save sum and one compare, and every register of the event port that event_valid reaches takes its next state through one kept multiplexer, since top-30 missed setup by 0.747 ns from u_rule_evaluator/record_area through the product's compare and the reject decision into u_event_output/held_xmax (the record's inputs had 5.7 ns to spare). Release 1.3 changes the top's RTL for four defects found at the chip's pins: in commit 0fe4290 the tree manager holds a child close at its queue head until the object level has finished the parent line, in commits e9a26d3 and ae2bd12 the pixel FIFO ends a session by a four-phase handshake and counts every word that it discards at a datapath reset, and in commit a8c419a the SPI frame logic stays in reset after RSTN until CSN has been high. Release 1.4 changes the RTL for two losses found at the chip's pins: in commit 455faa8 run_dispatch's stream queues hold 16 items, and in commit 3ba00b1 the object level carries folds beside its runs (specification, sections 5.3, 5.6 and 6.1). Cells from the flow's synthesis (flow-17, top-34): ccl_chip 22,790, object_labeler 15,958, defect_labeler 10,499 (used twice), 59,746 in all, with 12 SRAMs. The outline fixed at RTL freeze, now a goal of the locked limits:
 die 2,781 x 2,886 um (8,025,966 um2), core 2,060.64 x 2,162.16 um, aspect ratio 1.04:1, utilization 51.5%
-(`make target-utilization`, top-33: 51.7%).
+(`make target-utilization`, top-34: 55.4%, a miss listed below).
 
-![ccl_chip routed (top-33)](doc/images/ccl_chip.png)
+![ccl_chip routed (top-33, release 1.3)](doc/images/ccl_chip.png)
+
+![object_labeler of release 1.4 routed (flow-17)](runs/images/object_labeler_flow17.png)
 
 ## Targets and results
 
-The targets of the specification are listed below against the measured figures of the release 1.3 run (flow-16 and
-top-33, see runs/chip_top33.rst, with the kit's 0.1.4 cell views). Bench figures are signoff's bench check in
-that run. Figures marked top-31 were not measured again on top-33.
+The targets of the specification are listed below against the measured figures of the release 1.4 run (flow-17 and
+top-34, see runs/chip_release_1_4.rst, with the kit's 0.1.4 cell views). Bench figures are signoff's bench check in
+`make test` on the committed RTL.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, slow corner (1.08 V, 125 C) | 115 MHz (8.696 ns) in every mode | routed and extracted setup slack: object_labeler +0.049 ns, defect_labeler +0.142 ns (func); ccl_chip +0.153 ns in func and mbist, +0.978 ns in shift; flat across the hierarchy +0.043 ns (`make flat-timing`) | flow-16, top-33 |
-| Hold, fast corner | no violation | object_labeler +0.027 ns, defect_labeler +0.045 ns; ccl_chip +0.107 ns in func and mbist, +0.076 ns in shift (slow corner); flat across the hierarchy +0.040 ns | flow-16, top-33 |
-| Throughput | at most 2,100 CLK cycles per line | 2,100 with no loss counter moved on the sustained workload; **missed** on dense object texture with child closes (QUEUE_FULL counts, pin bench dense_texture) and after a short line with many child regions past its end (pin bench cut_children); the RTL after release 1.3 carries dense_texture at 80 MHz and cut_children at both rates, with the limits of specification 6.1, but is not laid out | top-33, bench test=workload; pin bench on 455faa8 |
-| Close latency | at most 24 CLK cycles | 24, with the worst case of 18 objects closing at x = 2047 in the bench | top-33, bench test=latency |
-| Memory BIST | at most 16,000 CLK cycles, every macro clean | 10,365 cycles, all 12 macros clean, on the RTL and the final netlist (signoff bench and gatesim) | top-33 |
-| Size | about 31,000 cells, RULE_COUNT 4 to 12 | 52,252 cells from the flow's synthesis with RULE_COUNT = 4 | flow-16, top-33 |
-| Macro clock lead | 0.9 to 1.1 ns at the slow corner | against the registers of their own level: 1.011 to 1.057 ns (object), 1.025 to 1.035 ns (defect); against all register leaves of the chip: 1.022 to 1.074 ns (`make target-clock-lead-ccl_chip`) | flow-16, top-33 |
-| Static IR drop, sustained workload | 3% per rail, shared as 1% in each partition and 2% at the top | VDD: top 0.696%, object_labeler 0.106%, defect_labeler 0.093%; VSS: top 0.813%, object_labeler 0.103%, defect_labeler 0.107%; worst rail with its partition 0.920% (VSS) | flow-16, top-33 |
-| Supply pads | within DC electromigration limits | worst supply pad at 1.88% of its DC limit; I/O pads 5 mA each from the output load estimate (`make target-pad-current`) | top-33 |
-| DRC and LVS | clean | both partitions clean, extra rules included; top clean with the main rules, the extra rules left out as at a release (see below) | flow-16, top-33 |
-| Antenna, kit deck counting a diode from the layer that joins it | ratio 200, up to 220 may stand | object_labeler none over 200, defect_labeler 2 gate shapes between 200 and 220 (worst 201); top: **6 gate shapes over 220** (worst 307), 2 between 200 and 220 (`make antenna-strict-LEVEL`) | flow-16, top-33 |
-| Scan | four chains within 2% | 543 or 544 flip-flops (object), 491 (defect); chip: 2,441 to 2,443 flip-flops (0.08% spread), every chain flushes in simulation with the SRAM port rules | flow-16, top-33 |
-| Coverage | 90% of lines and branches | ccl_chip 99.2% / 98.5% (chip bench alone), object_labeler 99.8% / 99.2%, defect_labeler 99.7% / 99.1% (lines / branches) | flow-16, top-33 |
-| Mutants | 85% over all modules, 70% in control | see the table below | flow-16, top-33 |
+| Clock, slow corner (1.08 V, 125 C) | 115 MHz (8.696 ns) in every mode | routed and extracted setup slack: object_labeler +0.310 ns, defect_labeler +0.326 ns (func and mbist); ccl_chip not measured on top-34 (top-33 of release 1.3: +0.153 ns in func and mbist, +0.978 ns in shift) | flow-17, top-34 |
+| Hold, fast corner | no violation | object_labeler +0.024 ns, defect_labeler +0.027 ns; ccl_chip not measured on top-34 (top-33: +0.107 ns in func and mbist, +0.076 ns in shift at the slow corner) | flow-17, top-34 |
+| Throughput | at most 2,100 CLK cycles per line | 2,100 with no loss counter moved on the sustained workload; dense object texture with child closes and the short line cases of the pin bench with no QUEUE_FULL at 80 MHz and at the CLK frequency, within the limits that specification 6.1 states | `make test` on 21987f9 (bench test=workload); pin bench |
+| Close latency | at most 24 CLK cycles | 24, with the worst case of 18 objects closing at x = 2047 in the bench | `make test` on 21987f9 (bench test=latency) |
+| Memory BIST | at most 16,000 CLK cycles, every macro clean | 10,365 cycles, all 12 macros clean, on the RTL (`make test` on 21987f9); on the final netlist for top-33 only (signoff gatesim) | 21987f9, top-33 |
+| Size | about 31,000 cells, RULE_COUNT 4 to 12 | 59,746 cells from the flow's synthesis with RULE_COUNT = 4 | flow-17, top-34 |
+| Core utilization | 52% at the start, outline fixed at RTL freeze | 55.4% at the top's floorplan (`make target-utilization`, **miss**) | top-34 |
+| Macro clock lead | 0.9 to 1.1 ns at the slow corner | against the registers of their own level: 1.023 to 1.034 ns (object), 1.038 to 1.050 ns (defect); against all register leaves of the chip: not measured on top-34 (top-33: 1.022 to 1.074 ns) (`make target-clock-lead-ccl_chip`) | flow-17, top-34 |
+| Static IR drop, sustained workload | 3% per rail, shared as 1% in each partition and 2% at the top | object_labeler 0.101% (VDD) and 0.089% (VSS), defect_labeler 0.105% and 0.101%; the top not measured on top-34 (top-33: VDD 0.696%, VSS 0.813%) | flow-17, top-34 |
+| Supply pads | within DC electromigration limits | not measured on top-34 (top-33: worst supply pad at 1.88% of its DC limit) (`make target-pad-current`) | top-34 |
+| DRC and LVS | clean | both partitions clean, extra rules included; the top routed with no violation of the router's checks; the top's sign-off DRC and LVS not run on top-34 (top-33 clean with the main rules) | flow-17, top-34 |
+| Antenna, kit deck counting a diode from the layer that joins it | ratio 200, up to 220 may stand | object_labeler none over 200, defect_labeler 4 gate shapes between 200 and 220 (worst 201); top: not measured on top-34 (top-33: **6 gate shapes over 220**, worst 307) (`make antenna-strict-LEVEL`) | flow-17, top-34 |
+| Scan | four chains within 2% | 688 or 689 flip-flops (object), 491 or 492 flip-flops (defect); chip: 1,203 top stages a chain on top-34, whose chip chains are not yet traced (top-33: 2,441 to 2,443 flip-flops), every chain flushes in simulation with the SRAM port rules | flow-17, top-34 |
+| Coverage | 90% of lines and branches | ccl_chip 99.1% / 98.1% (chip bench alone, `make test` on commit 21987f9), object_labeler 99.4% / 98.5%, defect_labeler 96.8% / 94.6% (lines / branches, each partition by its own bench alone) | flow-17; `make test` on 21987f9 |
+| Mutants | 85% over all modules, 70% in control | see the table below | flow-17; `make test` on 21987f9 |
 
-The mutant figures of each level are listed below, from signoff's record run of each level (flow-16, top-33). At a
+The mutant figures of each level are listed below, from signoff's record run of each partition (flow-17) and from
+`make test` on commit 21987f9 for the top, whose record run had not finished. At a
 release only a level's own design bench counts. Each partition's design bench is the partition testbench
-(tests/bench/labeler_tb.sv), with the chip bench as an extra bench.
+(tests/bench/labeler_tb.sv), with the chip bench (and for defect_labeler the progress handover testbench) as extra
+benches.
 
 | Level | Binding bench alone, all | Binding bench alone, control |
 |---|---|---|
-| ccl_chip | 25 of 30 (83.3%, **miss**; 26 of 30 with the extra benches, rule_slots and the pin testbench) | 16 of 20 (80%) with the extra benches |
-| object_labeler | 27 of 30 (90%) | 18 of 20 (90%) |
-| defect_labeler | 25 of 30 (83.3%, **miss**) | 19 of 20 (95%) |
+| ccl_chip | 24 of 30 (80%, **miss**; 26 of 30 with the extra benches, rule_slots and the pin testbench) | 16 of 20 (80%; 17 with the extra benches) |
+| object_labeler | 26 of 30 (86.7%) | 16 of 20 (80%; 17 with the extra benches) |
+| defect_labeler | 24 of 30 (80%, **miss**) | 16 of 20 (80%; 19 with the extra benches) |
 
-Power with the chip bench's sustained workload (test=workload, typical corner, func) is 76.3 mW for the chip (top-33), of
-which the pads take 7.2 mW and the partitions are counted with their own workload runs: object_labeler 17.7 mW and
-defect_labeler 14.7 mW, each from the chip's workload scene at its ports with no stall (+test=object_workload and
-+test=defect_workload of the partition testbench).
+Power with the sustained workload of each partition's own testbench (+test=object_workload and +test=defect_workload,
+the chip's workload scene at its ports with no stall, typical corner, func) is 23.2 mW for object_labeler and 14.8 mW
+for defect_labeler (flow-17). The chip's power was not measured on top-34 (76.3 mW on top-33, with 17.7 and 14.7 mW in
+the partitions of release 1.3).
 
 Cells at the first synthesis of each level were 18,399 (object_labeler), 14,586 (defect_labeler) and 29,743 (top,
 RULE_COUNT = 8). A free list linked through the node records, smaller queues and a shared rule datapath brought them to
@@ -86,69 +80,57 @@ the figures above. Each rule costs about 670 cells, so RULE_COUNT = 4 is the cou
 the design is still about 20,000 cells over it. The queues and the node-record forwarding network of the labelers, and
 the scan flip-flops that every register becomes, take most of the difference (specification, section 10.1).
 
-## Release 1.3
+## Release 1.4
 
-Release 1.3 mends four defects that were found at the chip's pins on the RTL of release 1.2, with legal input at the
-rated clocks, and lays the top out again (top-32, and top-33 with its ECO made again). The partitions keep release 1.2's RTL and databases (flow-16).
+Release 1.4 mends the two losses at the chip's pins that release 1.3 left, and lays out every level again (flow-17 and
+top-34). Both losses came from work that a labeler could not carry beside its run stream, and both counted QUEUE_FULL
+with legal input at the rated clocks.
 
 | Defect | Mend | Test, before and after |
 |---|---|---|
-| A short line followed by a line at least blanking stopped every labeler (OBJECTS 124 of 256, then nothing) | A child close waits at its queue head in the tree manager until the object level has finished the parent line (commit 0fe4290) | pin bench short_line, short_line_random: fail on release 1.2, pass |
-| A datapath reset with PCLK stopped or slow restarted the pixel FIFO on stale pointers (an event from pixels that came after the reset) | Four-phase session handshake; the read side drains the old session in order (e9a26d3, ae2bd12) | pin bench fifo_stop, fifo_idle_reset, fifo_slow_reset; unit bench pixel_fifo_restart_tb |
-| Pixels in flight at a datapath reset were not counted (PIXELS_DROPPED 2,043 for 2,048) | Every word that the drain discards is counted (e9a26d3) | pin bench inflight_bist, inflight_reset |
-| RSTN during an SPI frame let the frame's tail be written | A flag set by RSTN and cleared by CSN high holds the frame logic (a8c419a); the RSTN crossing waiver names the registers and the reason, and an assertion covers it | pin bench spi_rstn; unit bench spi_reset_tb |
-| Dense object texture with child closes overflows a queue at the camera's rate | **not mended**: stale FOLDs are redirected and take the matcher's slots; the specifications state the limit | pin bench dense_texture, dense_random: fail on release 1.2 and on 1.3 (`make pin-bench`, a listed miss) |
+| Dense object texture with child closes overflowed the object level's stream queue (QUEUE_FULL 1,866 in dense_texture at 80 MHz on release 1.3) | The object level carries folds beside its runs: a stale FOLD waits in a redirect register for a free slot, recent merges and the held-root map send most stale labels to their root at issue, folds of one object travel as one operation with one translation, and the fold channel keeps its last translation (commit 3ba00b1; specification 5.3, 5.6 and 6.1) | pin bench dense_texture at both rates, dense_random seed 4, dense_limit 0, 2, 3 and 4: fail on ea2e79b (QUEUE_FULL 4 to 4,243, and at the CLK frequency a node table's port rule broken), pass |
+| A short line after a line with 108 child regions past its end overflowed the stream queues (QUEUE_FULL 30 at 80 MHz, 226 at the CLK frequency) | run_dispatch holds 16 items a stream instead of 8 (commit 455faa8), and the fold channel's kept translation moves a burst of folds into one parent run at one a cycle | pin bench cut_children at both rates: fails on ea2e79b, passes |
 
-The pin testbench (tb/ccl_chip_pin_tb.sv) drives only the chip's pins and checks every counter and event against a
-reference labeler of its own. Its passing runs are an extra bench of the top's coverage and mutant checks. The short
-line's 131 rejects are proved in one burst, and 17 of their events are dropped where the interface specification
-(section 3.1) lets more than 32 events in one line time drop. Each drop is counted in EVENTS_DROPPED and every reject
-in REJECTS. A datapath reset also counts the pixel that was held in the capture register when it started (interface
-specification, section 7.2).
+The labelers still retire a short line's leftover runs in one burst before they take the next line. Specification 6.1
+lists, with the pin bench's cut_children cases, the child regions past the end and next-line densities that still count
+in QUEUE_FULL. The limit of 256 runs a level and line does not bound that burst within the blanking.
 
-The top's ECO was changed for the setup miss of release 1.2 (commit 644e746). Its func pass lists the nets with less
-than 2.0 ns of func setup slack, and the shift pass keeps its hold cells off them. The unhold step takes the flow's
-hold cells off every path under the 0.3 ns setup margin, not only off failing ones. On top-32 that guard left six
-synchronizer first stages of the pixel FIFO 0.155 ns short of shift hold, because their nets also feed func critical
-logic of the write side. Since commit 8c24502 the shift pass puts delay cells on the input pin of each endpoint that
-still misses and has func slack to spare (7 cells on those six endpoints in top-33).
+The layout changes with the RTL:
 
-rel14a gave the top's verdict below, and rel13a the partitions' (signoff 1.6d, `--record`). `signoff run --release`
-was not run on these builds.
+- object_labeler grows from 11,770 to 15,954 cells (signoff's synthesis), and its band from 156 to 181 rows (684.18 um),
+  where the mend filled 71.7% of the old band's area beside the macros at placement (50 to 60% planned) and left long
+  detoured wires on weak drivers after routing. At 181 rows it places at 54.1%. Its west and east gaps are 10 and 50 um,
+  and its flow repairs setup to 0.75 ns above zero, since signoff read a first layout of the taller band 0.60 ns worse
+  than the flow on one path (-0.044 ns, flow-17a). The top stacks the bands at their own heights in the same core.
+- The top's clock tree stage finds the register tree's root behind the repeaters that the tree builder's clock net
+  repair put after the CLK pad (commit 8cecfda).
+- A lockup latch ahead of a band takes CLK itself, not the gated branch of the flip-flop before it, whose wire to the
+  band's pin had cost the half cycle into the band 1.2 ns (commit ea9c3c9).
+- The ECO puts a buf_16 beside the CLK pad, which falls slowly into a long net, ahead of the latches that launch on that
+  edge (commit 21987f9).
+
+rel17b gave the partitions' verdicts below (signoff 1.6d, `--record`). `signoff run --release` was not run.
 
 | Level | signoff | What keeps it open |
 |---|---|---|
-| object_labeler | SIGNOFF PASS, 27 passed | nothing |
-| defect_labeler | SIGNOFF OPEN, 26 passed | 25 of 30 mutants caught by its own bench |
-| ccl_chip (top-33) | SIGNOFF OPEN, 27 passed; open: routing, levels | routing top_layer (a tool row), defect_labeler's verdict |
+| object_labeler | SIGNOFF PASS, 28 passed | nothing |
+| defect_labeler | SIGNOFF OPEN, 27 passed | 24 of 30 mutants caught by its own bench |
+| ccl_chip (top-34) | not run | the ECO, seal ring and sign-off of the routed top had not finished |
 
-Slack against release 1.2, with signoff's extracted parasitics and 5% OCV (setup at the slow corner, hold at the
-worse corner):
+Setup and hold slack of the partitions at sign-off, against release 1.3 (ns, signoff's extraction and 5% OCV, setup at
+the slow corner in func and mbist, hold at the fast corner):
 
-| Level and mode | Setup 1.2 | Setup 1.3 | Hold 1.2 | Hold 1.3 |
+| Level | Setup 1.3 | Setup 1.4 | Hold 1.3 | Hold 1.4 |
 |---|---|---|---|---|
-| object_labeler, worst of func, mbist, shift | +0.049 | +0.049 | +0.027 | +0.027 |
-| defect_labeler, worst | +0.142 | +0.142 | +0.045 | +0.045 |
-| ccl_chip, func and mbist | **-0.310** | +0.153 | +0.078 | +0.107 (fast) |
-| ccl_chip, shift | +2.479 | +0.978 | +0.025 (slow) | +0.076 (slow) |
-
-## After release 1.3
-
-One defect found at the chip's pins on release 1.3, with legal input at the rated clocks, is mended in the RTL. The
-top has not been laid out with it, and the partitions do not change.
-
-| Defect | Mend | Test, before and after |
-|---|---|---|
-| A short line after a line with 108 child regions past its end overflowed the stream queues (QUEUE_FULL 30 at 80 MHz, 226 at the CLK frequency), since the labelers retire those regions in one burst of about 227 cycles before they take the next line | run_dispatch holds 16 items a stream instead of 8 (commit 455faa8) | pin bench cut_children at both rates: fails on ea2e79b, passes |
-
-The burst itself remains: denser cases, with more child regions past the end or more runs early in the next line,
-still count in QUEUE_FULL (specification, section 6.1, lists them). The deeper queues also carry the pin bench's
-dense_texture at 80 MHz, but not at the CLK frequency, and the fold limit patterns dense_limit 0, 2, 3 and 4 fail at
-80 MHz as well (a listed miss of `make pin-bench`). The top gains about 1,140 flip-flops. The next layout of the top
-carries this change.
+| object_labeler | +0.049 | +0.310 | +0.027 | +0.024 |
+| defect_labeler | +0.142 | +0.326 | +0.045 | +0.027 |
 
 ## Earlier releases
 
+Release 1.3 (commit ea2e79b, runs/chip_release_1_3.rst and runs/chip_top33.rst, flow-16 and top-33) mended four defects
+found at the chip's pins: the hang after a short line, the pixel FIFO restart on stale pointers, the pixels in flight at
+a datapath reset and RSTN during an SPI frame. It laid out the top only. object_labeler signed off there with +0.049 ns
+of setup slack, and the top met setup and hold in every mode (+0.153 ns and +0.076 ns).
 Release 1.2 (commit 84a7a8c, runs/chip_release_1_2.rst) re-closed every level on the kit's own standard cell views,
 revision 0.1.4, which every flow stage, the ECO, the partition views, the own checks and signoff read. Its top (top-31)
 missed setup by 0.310 ns on paths that carried hold delay cells. Release 1.1 (commit e221637,
@@ -157,26 +139,27 @@ with the flow platform's 0.1.3 views. Release 1.0 is commit 1413841 (runs/chip_r
 
 ## Open items
 
-Every miss stands in `signoff/pending` with its figure. In short (top-33 and flow-16, runs/chip_top33.rst):
+Every miss stands in `signoff/pending` with its figure. In short (top-34 and flow-17, runs/chip_release_1_4.rst):
 
-- Dense texture: a dense object texture with child closes overflows the object level's stream queue at the camera's
-  rate (QUEUE_FULL 1,866 in the pin bench's dense_texture on release 1.3), and after a long overflow a free-map link
-  read in u_object can meet a port B write of the same node-table address. The RTL after release 1.3 carries that
-  input at 80 MHz only, and the fold limit patterns dense_limit 0, 2, 3 and 4 still overflow. Throughput is met on the
-  sustained workload and the alternating speckle (interface specification, section 3.4; specification, section 6.1).
-  A mend at the cause in the object level (a redirect register for stale folds, a recent-merge table and held-root
-  map, folds of one object carried as one operation) passes every dense run in simulation, but took object_labeler
-  from 11,770 to about 16,000 cells, 72% of its band's free area at placement against the 60% planned. Of its three
-  trial layouts one failed global routing and two missed setup at signoff's slack check by 1.94 and 3.03 ns, so it is
-  not in this repository.
+- Dense texture limits: one pixel a CLK cycle is carried within the limits and cases of specification 6.1. The
+  random texture of about 500 object runs a line passes with the twelve seeds that were run, but has no bound of its
+  own, and content whose folds need more pipeline slots than its runs leave can still count in QUEUE_FULL.
 - Short line: the labelers retire a short line's leftover runs in one burst before they take the next line, so more
   child regions past its end, or a denser next line, than specification 6.1 lists count in QUEUE_FULL. The 256-run
-  limit does not bound that work within the blanking.
-- Layout: the RTL after release 1.3 (commit 455faa8) is not laid out; the top must be laid out again for it.
-- Mutants: defect_labeler catches 25 of 30 (85% needed) with its own bench. No port shows any of the five survivors
-  under legal input (the fifth, an op.y bit into max_run, only changes x_max, which no defect port carries).
-- Top antenna, strict deck: 6 gate shapes of the top's sealed GDS lie over a ratio of 220 (worst 307 at Metal2,
-  top-32 and top-33), where top-31 had none. Three band diodes do not protect their gates: one joins its net only
+  limit does not bound that work within the blanking. Carrying it in general needs the labelers to take the next line
+  while they retire the cut line's runs.
+- Core utilization: the top's floorplan holds 55.4% of its core in cells and SRAMs (`make target-utilization`,
+  top-34), against the 52% at which the specification starts it. The outline was fixed at RTL freeze, and the mends
+  since then added about 4,200 cells to object_labeler and about 1,140 flip-flops to run_dispatch.
+- Top of release 1.4: top-34 is placed and routed, but its ECO (with the new CLK pad buffer of commit 21987f9), seal
+  ring, sign-off and the own checks that read it had not run when this revision was made. At global route the flow's
+  repair left -0.383 ns on the half cycle from a lockup latch into u_defect/scan_in[0] (runs/chip_release_1_4.rst,
+  section 4.3). `make signoff` builds and judges it from the committed files.
+- Mutants: defect_labeler catches 24 of 30 (85% needed) with its own bench. No port shows any of the six survivors
+  under legal input (one, store_index[1] of the two-item run queue, is never read as 1 in a reachable state). The
+  top catches 24 of 30 with the chip bench alone and 26 of 30 with its extra benches (`make test` on commit 21987f9).
+- Top antenna, strict deck: 6 gate shapes of the top's sealed GDS lay over a ratio of 220 (worst 307 at Metal2,
+  top-32 and top-33), where top-31 had none; top-34 was not checked. Three band diodes do not protect their gates: one joins its net only
   through Metal3, and two were legalized 76 to 98 um from their band pins into the crowded channel west of u_severe
   (runs/chip_top33.rst, section 5). Space kept beside the band pins, or diodes inside the partitions, needs a new
   layout.
