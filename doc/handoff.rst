@@ -216,8 +216,8 @@ defect_labeler   func            +0.326           +0.027          flow-17
 defect_labeler   mbist           +0.326           +0.027          flow-17
 ================ =============== ================ =============== ==========
 
-The top of release 1.4 (top-34) has no sign-off timing yet. The top of
-release 1.3 (top-33, of the RTL before these mends) met +0.153 ns of setup in
+The top of release 1.4 (top-34) has no sign-off timing yet
+(runs/chip_release_1_4.rst, section 4.5). The top of release 1.3 (top-33, of the RTL before these mends) met +0.153 ns of setup in
 func and mbist and +0.076 ns of hold in shift.
 The SRAM clock pins lead the registers of their own level by 1.023 to
 1.050 ns (0.9 to 1.1 ns required, flow-17).
@@ -513,8 +513,10 @@ Top extra rule decks         Not run at the top. On top-21 they marked 925 minim
 Standard cell views          Every level, its views and its sign-off are made with the kit's         top-34, flow-17
                              standard cell views, revision 0.1.4 (flow/lib/kit.mk).
 Top timing                   The top of release 1.4 (top-34) is routed with no violation of the      top-34
-                             router's checks. Its ECO, seal ring and sign-off had not finished, so
-                             it has no sign-off timing yet.
+                             router's checks. Before its ECO, signoff's slack check reads -2.105 ns
+                             of setup (388 endpoints, most in run_dispatch's 16-entry queues, on
+                             paths that carry the flow's hold cells) and -1.537 ns of shift hold.
+                             Its ECO, seal ring and sign-off had not finished.
 Antenna ratios               signoff's antenna check passes, but the band LEF has no gate areas. The flow-17, top-33
                              kit's deck with diodes counted only from the layer that joins them
                              (make antenna-strict-LEVEL) marks no gate shape over 220 in either

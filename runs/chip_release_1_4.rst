@@ -32,11 +32,10 @@ object_labeler-final              PASS    55       commit fd5eeef, six threads
 defect_labeler-final              PASS    1        content stamps matched (rel17, 28 minutes)
 object_labeler-views              PASS    2
 defect_labeler-views              PASS    1
-ccl_chip-final (top-34)           running          from placement, commit ea9c3c9; detailed
-                                                   routing ended with no violation after 70
-                                                   minutes, and the antenna repair was
-                                                   routing again at this revision
-ccl_chip-eco, ccl_chip-sealed     not run          commit 21987f9 holds the ECO's CLK pad step
+ccl_chip-final (top-34)           PASS    136      from placement, commit ea9c3c9 (the step
+                                                   counts from the first start, 8cecfda)
+ccl_chip-eco, ccl_chip-sealed     running          commit 21987f9, with the ECO's CLK pad
+                                                   step; not finished at this revision
 signoff-object_labeler            PASS    43       SIGNOFF PASS, 28 passed
 signoff-defect_labeler            OPEN    29       open: mutants
 signoff-ccl_chip                  not run
@@ -51,12 +50,17 @@ antenna-strict, partitions        PASS    6, 7     none over 220; defect_labeler
                                                    shapes between 200 and 220 (worst 201)
 ================================= ======= ======== ==========================================
 
-Not run on this build: the top's ECO, seal and sign-off, the own checks that
+Not run on this build: the top's sign-off (its ECO and seal were running), the own checks that
 read the top's routed or signed-off database (scan-shift-ccl_chip,
 scan-balance, target-aspect-ratio, target-clock-lead-ccl_chip,
 target-pad-current, target-top-layer, partition-gds, flat-timing,
 antenna-strict-ccl_chip), ``signoff run --release``, ``make handoff``,
 ``make handoff-reports`` and ``make atpg``.
+
+.. image:: images/ccl_chip_top34_base.png
+
+(top-34 routed, before its ECO, ``flow/lib/layout_image.tcl`` with
+IMAGE_ROUTING set. The object band is the middle one.)
 
 .. image:: images/object_labeler_flow17.png
 
@@ -223,3 +227,28 @@ iterations. Most markers of its report at iteration 5 were Metal2 spacing
 and shorts among the nets of u_run_dispatch, whose stream queues now hold 16 items each in the 240 um
 west strip, before it ended with none.
 
+4.5 The routed top before its ECO
+---------------------------------
+
+signoff's slack check on top-34's routed database before the ECO
+(``--only parasitics,slack -D chip=`` the base results, its own folder) reads::
+
+    FAIL  slack        52 of 63 items passed
+      fail setup/func/slow_1p08V_125C: -2.1054 ns (at least 0),
+      u_run_coder/g_level[2].carry$_DFF_PN0_/Q to
+      u_run_dispatch/g_child[1].u_queue.out_data[34]$_DFFE_PN0P_/D;
+      388 of 9995 endpoints miss, by 257.4 ns in all
+      fail hold/func/slow_1p08V_125C: -0.25909 ns ... 61 of 9960 endpoints miss
+      fail hold/shift/slow_1p08V_125C: -1.5366 ns (at least 0),
+      SCAN_IN[0] to u_pixel_input/u_capture.drop_pending[8]$_DFF_PN0_/SCD;
+      94 of 14794 endpoints miss
+
+The worst setup path carries five of the flow's hold cells (dlygate4sd3_1,
+3.80 ns in all) between run_coder's carry and a dispatch queue's output
+register. Of the 388 failing endpoints, 212 lie in run_dispatch's queues
+(output registers, entries and entry clock gates), 64 in the rule units'
+carry-save rows and 24 in the register file's counters. The ECO's unhold
+step takes the flow's hold cells off paths under its setup margin, and its
+shift pass repairs shift hold, so these figures are the ECO's input, not the
+top's result. Whether the ECO closes the dispatch queues' read and write
+paths was not known at this revision.

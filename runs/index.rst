@@ -85,6 +85,7 @@ top-32       ccl_chip       sign-off      +0.153    0.00      -0.155    0       
 top-33       ccl_chip       sign-off      +0.153    0.00      +0.076    0         0     557,467        chip_top33.rst
 top-34a      ccl_chip       global route  -1.365    -1.8      n/r       n/r       n/a   n/r            chip_release_1_4.rst
 top-34       ccl_chip       global route  -0.383    -0.5      -0.503    0         n/a   n/r            chip_release_1_4.rst
+top-34       ccl_chip       routed base   -2.105    -257.4    -1.537    0         n/r   n/r            chip_release_1_4.rst
 ============ ============== ============= ========= ========= ========= ========= ===== ============== =========================
 
 The hand-off reports of top-33 (rel14a, with flow-16) are kept in runs/release,

@@ -11,7 +11,7 @@ pad ring, and the hardened labeler partitions `object_labeler` (u_object) and `d
 The chip is not signed off. Release 1.4 (section below) mends the two losses at the chip's pins that release 1.3 left,
 under dense object texture with child closes and after a short line with many child regions past its end, and lays out
 every level again: the partitions as flow-17 and the top as top-34 (runs/chip_release_1_4.rst, record run rel17b).
-object_labeler, whose band is now 181 rows high, signs off (SIGNOFF PASS) with +0.310 ns of setup slack. defect_labeler ends SIGNOFF OPEN with mutant coverage its only miss (24 of 30 caught by its own bench, six survivors that change no port). The top of release 1.4 (top-34) is placed and routed with no DRC violation, but its ECO, seal ring and sign-off had not finished when this revision was made, so it has no sign-off figures yet. The top's figures below are therefore release 1.3's (top-33, runs/chip_top33.rst), from the RTL before the release 1.4 mends, and are marked so.
+object_labeler, whose band is now 181 rows high, signs off (SIGNOFF PASS) with +0.310 ns of setup slack. defect_labeler ends SIGNOFF OPEN with mutant coverage its only miss (24 of 30 caught by its own bench, six survivors that change no port). The top of release 1.4 (top-34) is placed and routed with no violation of the router's checks, but its ECO, seal ring and sign-off had not finished when this revision was made. Before the ECO, signoff's slack check reads -2.105 ns of setup on it, mostly in run_dispatch's deeper queues. The top's figures below are therefore release 1.3's (top-33, runs/chip_top33.rst), from the RTL before the release 1.4 mends, and are marked so.
 
 RTL freeze: the RTL was frozen at commit 88a7617. Two changes followed, each for a reason from a report or a failing
 check. In commit d573e2d MISO leaves a rising-edge copy of its falling-edge register in test mode, since it missed its
@@ -152,9 +152,11 @@ Every miss stands in `signoff/pending` with its figure. In short (top-34 and flo
   top-34), against the 52% at which the specification starts it. The outline was fixed at RTL freeze, and the mends
   since then added about 4,200 cells to object_labeler and about 1,140 flip-flops to run_dispatch.
 - Top of release 1.4: top-34 is placed and routed, but its ECO (with the new CLK pad buffer of commit 21987f9), seal
-  ring, sign-off and the own checks that read it had not run when this revision was made. At global route the flow's
-  repair left -0.383 ns on the half cycle from a lockup latch into u_defect/scan_in[0] (runs/chip_release_1_4.rst,
-  section 4.3). `make signoff` builds and judges it from the committed files.
+  ring, sign-off and the own checks that read it had not finished when this revision was made. signoff's slack check
+  on the routed database before the ECO reads -2.105 ns of setup (388 endpoints, 212 of them in run_dispatch's
+  16-entry queues, on paths that carry the flow's hold cells) and -1.537 ns of shift hold (runs/chip_release_1_4.rst,
+  sections 4.3 to 4.5). The ECO takes hold cells off setup paths and repairs shift hold, but whether the dispatch
+  queues close after it is not known. `make signoff` builds and judges the top from the committed files.
 - Mutants: defect_labeler catches 24 of 30 (85% needed) with its own bench. No port shows any of the six survivors
   under legal input (one, store_index[1] of the two-item run queue, is never read as 1 in a reachable state). The
   top catches 24 of 30 with the chip bench alone and 26 of 30 with its extra benches (`make test` on commit 21987f9).
