@@ -250,5 +250,16 @@ register. Of the 388 failing endpoints, 212 lie in run_dispatch's queues
 carry-save rows and 24 in the register file's counters. The ECO's unhold
 step takes the flow's hold cells off paths under its setup margin, and its
 shift pass repairs shift hold, so these figures are the ECO's input, not the
-top's result. Whether the ECO closes the dispatch queues' read and write
-paths was not known at this revision.
+top's result. The ECO's func pass, reading signoff's extraction of this
+database, started from -2.11 ns setup and -0.26 ns hold (its own report),
+took 168 of the flow's hold cells off paths under the setup margin, and
+ended its repair with this estimate::
+
+    eco: 168 hold buffers of the flow taken off paths under the setup margin
+    eco: after repair, estimated
+    worst slack max -0.04
+    worst slack min 0.10
+
+Its routing, shift pass, seal and the top's sign-off had not finished at this
+revision. The ECO's estimates have read up to 0.3 ns better than sign-off on
+earlier tops, so the dispatch queues' paths may still miss after it.

@@ -155,8 +155,8 @@ Every miss stands in `signoff/pending` with its figure. In short (top-34 and flo
   ring, sign-off and the own checks that read it had not finished when this revision was made. signoff's slack check
   on the routed database before the ECO reads -2.105 ns of setup (388 endpoints, 212 of them in run_dispatch's
   16-entry queues, on paths that carry the flow's hold cells) and -1.537 ns of shift hold (runs/chip_release_1_4.rst,
-  sections 4.3 to 4.5). The ECO takes hold cells off setup paths and repairs shift hold, but whether the dispatch
-  queues close after it is not known. `make signoff` builds and judges the top from the committed files.
+  sections 4.3 to 4.5). The ECO's func pass took 168 of those hold cells off and estimated -0.04 ns of setup and
+  +0.10 ns of hold after its repair; its estimates have read up to 0.3 ns better than sign-off before. `make signoff` builds and judges the top from the committed files.
 - Mutants: defect_labeler catches 24 of 30 (85% needed) with its own bench. No port shows any of the six survivors
   under legal input (one, store_index[1] of the two-item run queue, is never read as 1 in a reachable state). The
   top catches 24 of 30 with the chip bench alone and 26 of 30 with its extra benches (`make test` on commit 21987f9).
