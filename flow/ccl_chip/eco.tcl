@@ -509,39 +509,51 @@ if {"weak" in $::env(ECO_REPAIR)} {
 # only what sign-off's parasitics call for, within that margin. Taken only off
 # failing paths, they left top-31 at -0.133 ns on rec_area into the rule units.
 if {"unhold" in $::env(ECO_REPAIR)} {
-  set unhold {}
-  foreach path [find_timing_paths -path_delay max -slack_max $::env(ECO_SETUP_MARGIN) -group_path_count 10000 -endpoint_path_count 1] {
-    foreach point [get_property $path points] {
-      set pin [get_property $point pin]
-      if {[get_property $pin is_port]} {
-        continue
-      }
-      set cell [get_cells -of_objects $pin]
-      set name [get_full_name $cell]
-      set master [get_property $cell ref_name]
-      if {[regexp {(^|/)hold[0-9]+$} $name]
-          && ([string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master])} {
-        dict set unhold $name 1
-      }
-    }
-  }
-  # The buffers are bypassed by moving their loads to their input nets, as
-  # remove_buffers stops inside the incremental global route (GRT-0703,
-  # top-30). The empty cells and nets go once that route has ended.
+  # The search sees one path an endpoint, so a hold cell on the next worst
+  # path into the same endpoint shows only once the first are gone. On top-34
+  # (rel18) three of them, 2.1 ns at the slow corner, were left between
+  # run_dispatch's read pointer and a queue's output register (-0.314 ns),
+  # so the search runs again until it finds no more.
   set ::unheld {}
-  foreach name [dict keys $unhold] {
-    set inst [$block findInst $name]
-    set input [[$inst findITerm A] getNet]
-    set output [[$inst findITerm X] getNet]
-    foreach iterm [$output getITerms] {
-      if {[$iterm isInputSignal]} {
-        $iterm disconnect
-        $iterm connect $input
+  for {set round 0} {$round < 6} {incr round} {
+    set unhold {}
+    foreach path [find_timing_paths -path_delay max -slack_max $::env(ECO_SETUP_MARGIN) -group_path_count 10000 -endpoint_path_count 1] {
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin is_port]} {
+          continue
+        }
+        set cell [get_cells -of_objects $pin]
+        set name [get_full_name $cell]
+        set master [get_property $cell ref_name]
+        if {[regexp {(^|/)hold[0-9]+$} $name]
+            && ([string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master])} {
+          dict set unhold $name 1
+        }
       }
     }
-    [$inst findITerm A] disconnect
-    [$inst findITerm X] disconnect
-    lappend ::unheld [list $name [$output getName]]
+    if {[dict size $unhold] == 0} {
+      break
+    }
+
+    # The buffers are bypassed by moving their loads to their input nets, as
+    # remove_buffers stops inside the incremental global route (GRT-0703,
+    # top-30). The empty cells and nets go once that route has ended.
+    foreach name [dict keys $unhold] {
+      set inst [$block findInst $name]
+      set input [[$inst findITerm A] getNet]
+      set output [[$inst findITerm X] getNet]
+      foreach iterm [$output getITerms] {
+        if {[$iterm isInputSignal]} {
+          $iterm disconnect
+          $iterm connect $input
+        }
+      }
+      [$inst findITerm A] disconnect
+      [$inst findITerm X] disconnect
+      lappend ::unheld [list $name [$output getName]]
+    }
+    puts "eco: round [expr {$round + 1}], [dict size $unhold] hold buffers of the flow taken off paths under the setup margin"
   }
   puts "eco: [llength $::unheld] hold buffers of the flow taken off paths under the setup margin"
 }
