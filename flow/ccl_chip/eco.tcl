@@ -132,6 +132,46 @@ if {"clock" in $::env(ECO_REPAIR)} {
   puts "eco: $far far clock sinks buffered"
 }
 
+# A lockup latch hangs on the clock net of the chain's previous flip-flop,
+# which can be a trunk net across the die: scan_lockup_0_0 sat 280 um from
+# the driver of a 1,600 um PCLK trunk on top-34 (rel18), and its GATE_N saw
+# 156 ps of slew at the typical corner, against 150. A buffer beside the
+# driver takes such a latch on a wire of its own.
+if {"clock" in $::env(ECO_REPAIR)} {
+  set latch_limit [ord::microns_to_dbu 200.0]
+  set latches 0
+  foreach inst [$block getInsts] {
+    if {![string match sg13g2_dllrq* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set gate [$inst findITerm GATE_N]
+    set net [$gate getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      continue
+    }
+    lassign [$driver getLocation] driver_x driver_y
+    lassign [$inst getLocation] x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) > $latch_limit} {
+      insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins "[$inst getName]/GATE_N"] \
+        -location [list [ord::dbu_to_microns $driver_x] [ord::dbu_to_microns $driver_y]] \
+        -buffer_name eco_latch_clock_$latches -net_name eco_latch_clock_net_$latches
+      [[$inst findITerm GATE_N] getNet] setSigType CLOCK
+      puts "eco: [$inst getName] takes its clock from a buffer beside [$driver getName]"
+      incr latches
+    }
+  }
+  puts "eco: $latches lockup latches given a clock buffer"
+}
+
 # ---- Gated branches --------------------------------------------------------------
 
 # The tree step balances every clock gate's branch to the register tree on
@@ -509,51 +549,41 @@ if {"weak" in $::env(ECO_REPAIR)} {
 # only what sign-off's parasitics call for, within that margin. Taken only off
 # failing paths, they left top-31 at -0.133 ns on rec_area into the rule units.
 if {"unhold" in $::env(ECO_REPAIR)} {
-  # The search sees one path an endpoint, so a hold cell on the next worst
-  # path into the same endpoint shows only once the first are gone. On top-34
-  # (rel18) three of them, 2.1 ns at the slow corner, were left between
-  # run_dispatch's read pointer and a queue's output register (-0.314 ns),
-  # so the search runs again until it finds no more.
-  set ::unheld {}
-  for {set round 0} {$round < 6} {incr round} {
-    set unhold {}
-    foreach path [find_timing_paths -path_delay max -slack_max $::env(ECO_SETUP_MARGIN) -group_path_count 10000 -endpoint_path_count 1] {
-      foreach point [get_property $path points] {
-        set pin [get_property $point pin]
-        if {[get_property $pin is_port]} {
-          continue
-        }
-        set cell [get_cells -of_objects $pin]
-        set name [get_full_name $cell]
-        set master [get_property $cell ref_name]
-        if {[regexp {(^|/)hold[0-9]+$} $name]
-            && ([string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master])} {
-          dict set unhold $name 1
-        }
-      }
+  # Each hold cell is judged by the worst setup path through it. A search of
+  # the failing paths sees one path an endpoint and missed hold cells on the
+  # next worst ones: on top-34 (rel18) three of them, 2.1 ns at the slow
+  # corner, stayed between run_dispatch's read pointer and a queue's output
+  # register, which then missed setup by 0.314 ns.
+  set unhold {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {![regexp {(^|/)hold[0-9]+$} $name]
+        || !([string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master])} {
+      continue
     }
-    if {[dict size $unhold] == 0} {
-      break
+    set pin [sta::find_pin "$name/X"]
+    if {$pin ne "NULL" && [get_property $pin slack_max] < $::env(ECO_SETUP_MARGIN)} {
+      lappend unhold $inst
     }
+  }
 
-    # The buffers are bypassed by moving their loads to their input nets, as
-    # remove_buffers stops inside the incremental global route (GRT-0703,
-    # top-30). The empty cells and nets go once that route has ended.
-    foreach name [dict keys $unhold] {
-      set inst [$block findInst $name]
-      set input [[$inst findITerm A] getNet]
-      set output [[$inst findITerm X] getNet]
-      foreach iterm [$output getITerms] {
-        if {[$iterm isInputSignal]} {
-          $iterm disconnect
-          $iterm connect $input
-        }
+  # The buffers are bypassed by moving their loads to their input nets, as
+  # remove_buffers stops inside the incremental global route (GRT-0703,
+  # top-30). The empty cells and nets go once that route has ended.
+  set ::unheld {}
+  foreach inst $unhold {
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm X] getNet]
+    foreach iterm [$output getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm disconnect
+        $iterm connect $input
       }
-      [$inst findITerm A] disconnect
-      [$inst findITerm X] disconnect
-      lappend ::unheld [list $name [$output getName]]
     }
-    puts "eco: round [expr {$round + 1}], [dict size $unhold] hold buffers of the flow taken off paths under the setup margin"
+    [$inst findITerm A] disconnect
+    [$inst findITerm X] disconnect
+    lappend ::unheld [list [$inst getName] [$output getName]]
   }
   puts "eco: [llength $::unheld] hold buffers of the flow taken off paths under the setup margin"
 }
@@ -675,20 +705,31 @@ if {"endpoints" in $::env(ECO_REPAIR)} {
                   -slack_max $::env(ECO_HOLD_MARGIN)] {
     lappend names [get_full_name [get_property $path endpoint]]
   }
+  # Each delay cell is charged 0.8 ns of the endpoint's func setup slack
+  # (a dlygate4sd3_1 with its wire at the slow corner), and the slack over the
+  # setup margin pays for at most three. The pad inputs D and LVAL, whose
+  # capture clock comes through the PCLK test mux in shift, had 1.8 ns of func
+  # slack and missed shift hold by 0.604 ns on top-34 (rel18).
+  set cell_delay 0.8
   foreach name $names {
     set pin [get_pins $name]
-    if {![dict exists $func_slack $name] || [dict get $func_slack $name] < $::env(ECO_SHIFT_GUARD)} {
+    if {![dict exists $func_slack $name]} {
+      continue
+    }
+    set spare [expr {[dict get $func_slack $name] - $::env(ECO_SETUP_MARGIN)}]
+    if {$spare < $cell_delay} {
       continue
     }
     set inst [sta::sta_to_db_inst [$pin instance]]
     lassign [$inst getLocation] x y
     set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
     set cells 0
-    while {[get_property $pin slack_min] < $::env(ECO_HOLD_MARGIN) && $cells < 3} {
+    while {[get_property $pin slack_min] < $::env(ECO_HOLD_MARGIN) && $cells < 3 && $spare >= $cell_delay} {
       insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins [get_pins $name] -location $location \
         -buffer_name eco_endpoint_hold_$endpoint_cells -net_name eco_endpoint_hold_net_$endpoint_cells
       incr endpoint_cells
       incr cells
+      set spare [expr {$spare - $cell_delay}]
     }
     puts [format "eco: %s, func setup slack %.3f ns, %d delay cells, shift hold slack %.3f ns" \
             $name [dict get $func_slack $name] $cells [get_property $pin slack_min]]
