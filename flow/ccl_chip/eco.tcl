@@ -544,48 +544,29 @@ if {"weak" in $::env(ECO_REPAIR)} {
 # The flow repairs hold on its own estimates, and on the first 0.1.4 top it
 # left two dlygate4sd3_1 (1.4 ns at the slow corner) between u_defect's
 # close_line output and u_tree_manager, on a path that then missed setup by
-# 0.95 ns. The flow's hold buffers on every path under the setup margin here
-# are taken out before the setup repair, and the hold repair below puts back
-# only what sign-off's parasitics call for, within that margin. Taken only off
-# failing paths, they left top-31 at -0.133 ns on rec_area into the rule units.
+# 0.95 ns. Each of the flow's delay cells with less setup slack through its
+# output than the margin becomes a buf_2 in place, and the hold repair below
+# puts back only what sign-off's parasitics call for. A search of the failing
+# paths, one path an endpoint, had missed three of them (2.1 ns) between
+# run_dispatch's read pointer and a queue's output register (top-34, rel18,
+# -0.461 ns). The cells stay as buffers because they also isolate loads:
+# bypassed instead, those on the close_line outputs left 442 fF on the band's
+# pin (-0.734 ns, rel18f).
 if {"unhold" in $::env(ECO_REPAIR)} {
-  # Each hold cell is judged by the worst setup path through it. A search of
-  # the failing paths sees one path an endpoint and missed hold cells on the
-  # next worst ones: on top-34 (rel18) three of them, 2.1 ns at the slow
-  # corner, stayed between run_dispatch's read pointer and a queue's output
-  # register, which then missed setup by 0.314 ns.
-  set unhold {}
+  set fast [[ord::get_db] findMaster sg13g2_buf_2]
+  set unhold 0
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    set master [[$inst getMaster] getName]
-    if {![regexp {(^|/)hold[0-9]+$} $name]
-        || !([string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master])} {
+    if {![regexp {(^|/)hold[0-9]+$} $name] || ![string match sg13g2_dlygate* [[$inst getMaster] getName]]} {
       continue
     }
     set pin [sta::find_pin "$name/X"]
     if {$pin ne "NULL" && [get_property $pin slack_max] < $::env(ECO_SETUP_MARGIN)} {
-      lappend unhold $inst
+      $inst swapMaster $fast
+      incr unhold
     }
   }
-
-  # The buffers are bypassed by moving their loads to their input nets, as
-  # remove_buffers stops inside the incremental global route (GRT-0703,
-  # top-30). The empty cells and nets go once that route has ended.
-  set ::unheld {}
-  foreach inst $unhold {
-    set input [[$inst findITerm A] getNet]
-    set output [[$inst findITerm X] getNet]
-    foreach iterm [$output getITerms] {
-      if {[$iterm isInputSignal]} {
-        $iterm disconnect
-        $iterm connect $input
-      }
-    }
-    [$inst findITerm A] disconnect
-    [$inst findITerm X] disconnect
-    lappend ::unheld [list [$inst getName] [$output getName]]
-  }
-  puts "eco: [llength $::unheld] hold buffers of the flow taken off paths under the setup margin"
+  puts "eco: $unhold delay cells of the flow made buf_2 on paths under the setup margin"
 }
 
 if {"setup" in $::env(ECO_REPAIR)} {
@@ -918,14 +899,6 @@ foreach net [$block getNets] {
 }
 puts "eco: $changed nets to route again"
 global_route -end_incremental
-
-if {[info exists ::unheld]} {
-  foreach pair $::unheld {
-    lassign $pair name net
-    odb::dbInst_destroy [$block findInst $name]
-    odb::dbNet_destroy [$block findNet $net]
-  }
-}
 
 puts "eco: after repair, estimated"
 report_worst_slack -max
