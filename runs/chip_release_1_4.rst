@@ -263,3 +263,195 @@ ended its repair with this estimate::
 Its routing, shift pass, seal and the top's sign-off had not finished at this
 revision. The ECO's estimates have read up to 0.3 ns better than sign-off on
 earlier tops, so the dispatch queues' paths may still miss after it.
+
+5. The top's ECO and sign-off (rel18)
+=====================================
+
+5.1 The build again
+-------------------
+
+rel17b's folder was lost with its machine, so rel18 built every level again
+from commit b333899 in a fresh clone on a new machine, through the steps of
+``make signoff`` run one by one (scripts/steps/step.sh, eight threads for
+object_labeler and the top, five for defect_labeler). Both partitions gave
+exactly the figures of flow-17 at sign-off (object_labeler SIGNOFF PASS,
++0.310 ns setup and +0.024 ns hold; defect_labeler +0.326 ns and +0.027 ns),
+and the top's ECO read the same slack on its source as in rel17b (-2.11 ns
+setup, -0.26 ns hold), so the routed top is top-34 again. On this machine
+object_labeler took 23 minutes to GDS, defect_labeler 14 and the top 96.
+
+defect_labeler stays SIGNOFF OPEN on its mutants. signoff proved survivor 6
+(labeler_run_queue's store_index[1] stuck at 0) equivalent this time, where
+its proof had stopped at the conflict limit in rel17b, so the check reads
+25 of 30 (83.3%). By the partition's own bench, which binds at a release,
+it is 24 of 30 (80%).
+
+5.2 Sign-off of the top after the ECO of commit 21987f9
+-------------------------------------------------------
+
+The ECO of commit 21987f9 (with the CLK pad buffer) ran in 52 minutes, and
+the seal ring and fill followed. signoff gave::
+
+    SIGNOFF FAIL ccl_chip (not signed off): 25 passed; failed: drc, slack,
+    clocks; open: routing, levels
+
+    fail setup/func/slow_1p08V_125C: -0.46119 ns (at least 0),
+    u_run_dispatch/g_child[1].u_queue.read_pointer[0]$_DFFE_PN0P_/Q to
+    u_run_dispatch/g_child[1].u_queue.out_data[42]$_DFFE_PN0P_/D;
+    4 of 10000 endpoints miss, by 0.7106 ns in all
+    fail hold/shift/slow_1p08V_125C: -0.60423 ns (at least 0), D[7] to
+    u_pixel_input/u_capture.data_pad[7]$_DFF_PN0_/D; 7 of 14794 endpoints miss
+    fail slew/func/typ_1p20V_25C: 155.78 ps (at most 150),
+    scan_lockup_0_0/GATE_N; 1 of 4825 pins over
+    fail rule/M2.j: 1 of '5.17. M2.j: Min. global Metal2 density [%]: 35.00.'
+    fail rule/NW.b1: 264 of '5.1.NW.b1 : Min. PWell width between NWell
+    regions (different net) is 1.8 um' at (2029.93, 1101.23) ... and 261 more
+
+The other checks passed, among them LVS, equivalence, gate-level simulation,
+crossings, antenna, the power grid and the bench (line_cycles 2,100,
+close_latency 24, bist_cycles 10,365). The top's mutants read 26 of 30 and
+17 of 20 in control, with its extra benches, and its coverage 99.3% of lines
+and 98.6% of branches. Power with the sustained workload is 84.2 mW, and
+static IR drop 1.69% (20.3 mV, 2% allowed at the top). ``levels`` is open on
+defect_labeler's verdict, and ``routing`` on the top_layer row of
+signoff/pending, tried again here with the same 41 bond pads.
+
+Each miss was traced in the database:
+
+* Setup. The worst path still carries three of the flow's hold cells
+  (hold8044 to hold8046, 2.1 ns at the slow corner) after the 16:1 read
+  multiplexer of a dispatch queue. At the fast corner the path through them
+  has 0.64 ns of hold slack. The ECO's unhold step had taken 168 hold cells
+  off, but it searches the failing paths with one path an endpoint, and these
+  lay on the next worst path into the same endpoints.
+* Shift hold. In shift mode the D and LVAL pads are captured by CLK through
+  the PCLK test mux, 4.6 ns after the CLK pad at the slow corner, while their
+  data may change 2.0 ns after it. The endpoints had 1.4 to 1.8 ns of func
+  setup slack, under the 2.0 ns below which the shift pass gives an endpoint
+  no delay cell.
+* Clock slew. scan_lockup_0_0 hangs 280 um from the driver of a PCLK trunk
+  net that spans 1,600 um.
+* NW.b1. The 264 markers lie in one line at y = 1101.2 um, between the top's
+  row of fill cells under u_object (1,096.20 to 1,099.98 um) and the band's
+  lower edge at 1,102.08 um. The floorplan snaps each band's lower edge to
+  0.42 um, not to the 3.78 um row pitch, so the top's last row ends 2.1 um
+  below the band, and its N-well faces the band's own across less than
+  1.8 um of P-well where the band's lower row has N-well (x = 1,942 to
+  2,030 um). top-33's bands, of equal heights, did not meet it. Bands on the
+  row pitch need a new floorplan of the top.
+* M2.j. The fill reaches 33.9% of Metal2 over the die (15.9% drawn, 18.0%
+  fill), against 35%, at the kit's least filler space.
+
+The own checks on this database gave:
+
+================================ ======= ======================================================
+Check                            Verdict Detail
+================================ ======= ======================================================
+scan-shift-ccl_chip              PASS    4 chains of 2,872 to 2,876 flip-flops shift unchanged
+scan-balance                     PASS    0.14% between the longest and shortest chain
+target-aspect-ratio              PASS    1.038:1
+target-pad-current               PASS    worst supply pad at 2.08% of its DC limit
+target-top-layer                 PASS    none of 37,430 signal nets above Metal5
+partition-gds                    PASS    each partition in the chip equals the GDS of its
+                                         own sign-off
+flat-timing                      FAIL    setup -0.461 ns, hold -0.604 ns (the misses above)
+target-clock-lead-ccl_chip       FAIL    1.106 to 1.259 ns against the chip's register
+                                         leaves, limits 0.9 to 1.1 ns
+antenna-strict-ccl_chip          FAIL    12 gate shapes over 220 (worst 392 at Metal3, at
+                                         2107.40, 1915.44 um), 10 between 200 and 220
+================================ ======= ======================================================
+
+The SRAM leads against their own band's registers are 1.024 to 1.051 ns,
+inside the limits. Against every register leaf of the chip they moved from
+0.868 to 1.112 ns on the ECO's source to 1.106 to 1.259 ns. The ECO sizes its
+band clock trim on the source, before its own clock steps. After the ECO the
+mean latency of the bands' registers was 3.88, 3.84 and 3.74 ns (u_defect,
+u_object, u_severe; 4.09, 4.30 and 4.29 ns on the source) and that of the
+top's registers 4.14 ns (4.02 ns), where the trim had asked for +0.032,
+-0.199 and -0.171 ns and its delay cell steps gave +0.050, -0.227 and
+-0.327 ns. The CLK pad buffer, put in ahead of the trim, feeds the bands'
+clock root directly and the register tree through a further repeater. The
+strict antenna markers over 220 lie at the east edge of the bands
+(x = 2,055 to 2,124 um) and inside u_defect and u_severe near their west
+pins, and were not traced on this database.
+
+5.3 Three ECO rules, and their runs
+-----------------------------------
+
+The ECO was changed for the three timing misses, one run after another on a
+copy of rel18's routed top (rel18e to rel18g, signoff's slack check on each
+func pass with its own folder):
+
+============ ======================================== ============================== ==========
+Run, commit  Unhold rule                              Slack check of the func pass   Outcome
+============ ======================================== ============================== ==========
+rel18,       search of the failing paths, one round,  (after the whole ECO) -0.461   signed, FAIL
+21987f9      168 hold cells bypassed                  ns, read pointer path
+rel18e,      the same search repeated, six rounds,    -0.433 ns, the same path and   stopped
+711ad3b      223 bypassed                             cells
+rel18f,      every flow delay cell with less setup    -0.734 ns on 52 endpoints,     stopped
+152fa9e      slack through it than 0.3 ns, 352        u_defect/close_line[5] into    before seal
+             bypassed                                 u_tree_manager; after the
+                                                      shift pass the same, hold
+                                                      +0.019 ns in every mode,
+                                                      clocks pass
+rel18g,      the same cells made buf_2 in place, 193  -0.191 ns on 12 endpoints,     seal and
+18b9cd7                                               u_defect/close_x[10] into      sign-off
+                                                      u_tree_manager; after the      not
+                                                      shift pass the same, shift     finished
+                                                      hold -0.007 ns, clocks pass
+============ ======================================== ============================== ==========
+
+Bypassing a hold cell moves its loads onto its driver. In rel18f the
+close_line pins of u_defect then drove 442 fF (2.8 ns of slew, 3.74 ns into
+u_tree_manager), because those hold cells had also been the net's fanout
+buffers, and the ECO's estimate (+0.06 ns) did not see it, since the moved
+loads had no wire in the parasitics that it read. Commit 18b9cd7 keeps each
+such cell as a buf_2 in place.
+
+Commit 152fa9e also gives each endpoint delay cell of the shift pass a cost
+of 0.8 ns of that endpoint's own func slack over the margin, in place of
+the 2.0 ns guard, and a buffer beside the driver to a lockup latch more than
+200 um away from its clock driver. In rel18f the shift pass put one delay
+cell on each of the seven D and LVAL endpoints (its own estimate left
+-0.241 ns at data_pad[7]), and signoff's slack and clock checks of rel18f's
+whole ECO (``--only parasitics,slack,clocks``) then read hold met in every
+mode and corner (worst +0.019 ns) and no clock pin over its slew limit.
+
+5.4 The ECO as committed (rel18g)
+---------------------------------
+
+The ECO of commit 18b9cd7 made 193 of the flow's delay cells buf_2 in its
+func pass and estimated +0.03 ns of setup and +0.10 ns of hold after its
+repair. Its shift pass gave the seven D and LVAL endpoints one delay cell
+each. signoff's slack and clock checks of the whole ECO (``--only
+parasitics,slack,clocks``, its own folder) read::
+
+    FAIL  slack        60 of 63 items passed
+      fail setup/func/slow_1p08V_125C: -0.19086 ns (at least 0),
+      u_defect/close_x[10] to u_tree_manager/fold_line[6]$_DFFE_PN0P_/D;
+      12 of 10001 endpoints miss, by 0.8311 ns in all
+      fail hold/shift/slow_1p08V_125C: -0.007402 ns (at least 0), D[7] to
+      u_pixel_input/u_capture.data_pad[7]$_DFF_PN0_/D; 1 of 14794 endpoints miss
+    PASS  clocks       27 of 27 items passed
+
+The worst path leaves u_defect's close_x[10] pin into 424 fF of wire and pins
+(2.67 ns of slew, 3.67 ns after the band's clock pin) before one of the
+flow's hold cells, now a buf_2 (0.69 ns), and a long-net buffer of the ECO.
+The ECO's long-net rule buffers only nets that a top cell drives, so a band's
+output pin keeps its whole net. A buffer beside each band output pin on a
+long net is the next step. The other failing endpoints are u_tree_manager's
+fold_index bits from u_defect (-0.140 and -0.125 ns), a rule unit's
+product_sum from u_object (-0.065 ns) and the intake's drop_pending from the
+pixel FIFO's read pointer (-0.079 ns). The picture below is of this
+database.
+
+.. image:: images/ccl_chip_top34.png
+
+(top-34 with the ECO of commit 18b9cd7, rel18g, routed, ``flow/lib/layout_image.tcl``
+with IMAGE_ROUTING set.)
+
+The seal ring and full sign-off of this database were started but had not
+finished when this record was written, and the own checks were not run on
+it. ``signoff run --release``, ``make handoff``, ``make handoff-reports``
+and ``make atpg`` were not run on top-34.

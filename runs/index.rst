@@ -86,6 +86,14 @@ top-33       ccl_chip       sign-off      +0.153    0.00      +0.076    0       
 top-34a      ccl_chip       global route  -1.365    -1.8      n/r       n/r       n/a   n/r            chip_release_1_4.rst
 top-34       ccl_chip       global route  -0.383    -0.5      -0.503    0         n/a   n/r            chip_release_1_4.rst
 top-34       ccl_chip       routed base   -2.105    -257.4    -1.537    0         n/r   n/r            chip_release_1_4.rst
+top-34       ccl_chip       sign-off, ECO -0.461    -0.71     -0.604    0         265   718,530        chip_release_1_4.rst
+                            of 21987f9
+top-34       ccl_chip       ECO func pass -0.433    -0.57     n/r       n/r       n/r   n/r            chip_release_1_4.rst
+                            of 711ad3b
+top-34       ccl_chip       ECO func pass -0.734    -19.76    n/r       n/r       n/r   n/r            chip_release_1_4.rst
+                            of 152fa9e
+top-34       ccl_chip       ECO of        -0.191    -0.83     -0.007    n/r       n/r   n/r            chip_release_1_4.rst
+                            18b9cd7
 ============ ============== ============= ========= ========= ========= ========= ===== ============== =========================
 
 The hand-off reports of top-33 (rel14a, with flow-16) are kept in runs/release,
