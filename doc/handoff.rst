@@ -24,9 +24,10 @@ placed once (``u_object``) and ``defect_labeler`` twice (``u_defect`` and
 
 The chip is not signed off. The verdicts and timing below come from the
 release 1.4 runs, with the partitions as run flow-17 and the top as run
-top-34, on the kit's 0.1.4 cell views (runs/chip_release_1_4.rst). The
-other results (section 4.3) are those of earlier runs where their row names
-that run. Each figure names the run that gave it.
+top-34 with the ECO of commit 21987f9 (record run rel18), on the kit's 0.1.4
+cell views (runs/chip_release_1_4.rst). The other results (section 4.3) are
+those of earlier runs where their row names that run. Each figure names the
+run that gave it.
 
 ===========================================
 2. Deliverables
@@ -190,15 +191,18 @@ Level            Verdict        Open                                            
 ================ ============== ========================================================= ==========
 object_labeler   SIGNOFF PASS   none                                                      flow-17
 defect_labeler   SIGNOFF OPEN   mutants, 24 of 30 caught against 26 needed                flow-17
-ccl_chip         not run        the routed top (top-34) had not finished its ECO,         top-34
-                                seal ring and sign-off
+ccl_chip         SIGNOFF FAIL   failed: drc, slack, clocks; open: routing (tool row),     top-34,
+                                levels (defect_labeler)                                   rel18
 ================ ============== ========================================================= ==========
 
 The own checks of the partitions and of the RTL pass on the release 1.4
-build (xprop, pin bench, scan shift, clock lead, strict antenna deck). The
-top's utilization at the floorplan is 55.4%, against the 52% at which the
-specification starts it. The top's own checks that read its routed or
-signed-off database were not run on top-34.
+build (xprop, pin bench, scan shift, clock lead, strict antenna deck). Of the
+top's own checks on top-34 (rel18), scan shift, scan balance, aspect ratio,
+pad current, top routing layer and the partitions in the chip's GDS pass,
+and flat timing (the slack misses below), the chip-level clock lead
+(1.106 to 1.259 ns) and the strict antenna deck (12 gate shapes over 220)
+fail. The top's utilization at the floorplan is 55.4%, against the 52% at
+which the specification starts it.
 
 4.2 Timing
 ----------
@@ -214,11 +218,19 @@ object_labeler   func            +0.310           +0.024          flow-17
 object_labeler   mbist           +0.310           +0.024          flow-17
 defect_labeler   func            +0.326           +0.027          flow-17
 defect_labeler   mbist           +0.326           +0.027          flow-17
+ccl_chip         func            -0.461           +0.102          top-34
+ccl_chip         mbist           -0.461           +0.102          top-34
+ccl_chip         shift           +0.725           -0.604 (slow)   top-34
 ================ =============== ================ =============== ==========
 
-The top of release 1.4 (top-34) has no sign-off timing yet
-(runs/chip_release_1_4.rst, section 4.5). The top of release 1.3 (top-33, of the RTL before these mends) met +0.153 ns of setup in
-func and mbist and +0.076 ns of hold in shift.
+The top's figures are of the ECO of commit 21987f9 (rel18). Its setup miss
+lies on four output registers of a dispatch queue, through three of the
+flow's hold cells, and its shift hold miss on the D and LVAL pad inputs
+(runs/chip_release_1_4.rst, section 5.2). The ECO as committed (18b9cd7) was run in rel18g.
+signoff's slack and clock checks alone read -0.191 ns of setup on 12
+endpoints, the worst from u_defect's close_x[10] into u_tree_manager, and -0.007 ns of
+shift hold at D[7], with hold in func and mbist and every clock slew met.
+Its seal ring and full sign-off had not finished.
 The SRAM clock pins lead the registers of their own level by 1.023 to
 1.050 ns (0.9 to 1.1 ns required, flow-17).
 
@@ -502,7 +514,7 @@ Short line burst             At a short line's end each labeler retires the left
                              runs a level and line does not bound the burst within the blanking.
 Mutants of defect_labeler    24 of 30 caught with its own bench, which binds at a release (85%       flow-17
                              needed). The six survivors change no port under legal input.
-Routing top_layer            signoff counts the 41 signal ports, which are bond pads on TopMetal2.   top-33
+Routing top_layer            signoff counts the 41 signal ports, which are bond pads on TopMetal2.   top-34
                              The own check finds no signal net of the top wired above Metal5.
 Top extra rule decks         Not run at the top. On top-21 they marked 925 minimum-area stubs in     top-21
                              signoff's flattened copy of the chip, which keeps no partition vias,
@@ -512,18 +524,25 @@ Top extra rule decks         Not run at the top. On top-21 they marked 925 minim
                              meet their I/O cells, lie inside the kit's cells and are not counted.
 Standard cell views          Every level, its views and its sign-off are made with the kit's         top-34, flow-17
                              standard cell views, revision 0.1.4 (flow/lib/kit.mk).
-Top timing                   The top of release 1.4 (top-34) is routed with no violation of the      top-34
-                             router's checks. Before its ECO, signoff's slack check reads -2.105 ns
-                             of setup (388 endpoints, most in run_dispatch's 16-entry queues, on
-                             paths that carry the flow's hold cells) and -1.537 ns of shift hold.
-                             Its ECO, seal ring and sign-off had not finished.
-Antenna ratios               signoff's antenna check passes, but the band LEF has no gate areas. The flow-17, top-33
+Top timing                   With the ECO of commit 21987f9, setup misses by 0.461 ns on four        top-34
+                             endpoints and shift hold by 0.604 ns on the D and LVAL pad inputs.
+                             The committed ECO (18b9cd7) turns the flow's delay cells under its
+                             setup margin into buffers and gives those endpoints delay cells
+                             within their own func slack (section 5.3 of the run record).
+Top DRC                      264 markers of NW.b1 along the lower edge of u_object, whose band is    top-34
+                             placed off the row pitch, and global Metal2 density 33.9% against
+                             35% (M2.j). LVS is clean.
+Chip clock lead              The SRAM clocks lead every register leaf of the chip by 1.106 to        top-34
+                             1.259 ns (0.9 to 1.1 ns required), and their own band's registers
+                             by 1.024 to 1.051 ns.
+Antenna ratios               signoff's antenna check passes, but the band LEF has no gate areas. The flow-17, top-34
                              kit's deck with diodes counted only from the layer that joins them
                              (make antenna-strict-LEVEL) marks no gate shape over 220 in either
                              partition, and 4 in defect_labeler between 200 and 220 (flow-17).
-                             At the top of release 1.3 it marked 6 gate shapes over 220 (worst
-                             307), behind three band diodes that join their nets above the layer
-                             at risk (runs/chip_top33.rst, section 5); top-34 was not checked. The
+                             At the top it marks 12 gate shapes over 220 (worst 392) on top-34,
+                             not traced; on top-33 (6 over 220) they lay behind three band
+                             diodes that join their nets above the layer at risk
+                             (runs/chip_top33.rst, section 5). The
                              limit is 200, and up to 220 may stand.
 Core utilization             55.4% of the core at the top's floorplan, against the 52% at which the  top-34
                              specification starts it, with the outline fixed at RTL freeze.

@@ -10,8 +10,18 @@ pad ring, and the hardened labeler partitions `object_labeler` (u_object) and `d
 
 The chip is not signed off. Release 1.4 (section below) mends the two losses at the chip's pins that release 1.3 left,
 under dense object texture with child closes and after a short line with many child regions past its end, and lays out
-every level again: the partitions as flow-17 and the top as top-34 (runs/chip_release_1_4.rst, record run rel17b).
-object_labeler, whose band is now 181 rows high, signs off (SIGNOFF PASS) with +0.310 ns of setup slack. defect_labeler ends SIGNOFF OPEN with mutant coverage its only miss (24 of 30 caught by its own bench, six survivors that change no port). The top of release 1.4 (top-34) is placed and routed with no violation of the router's checks, but its ECO, seal ring and sign-off had not finished when this revision was made. Before the ECO, signoff's slack check reads -2.105 ns of setup on it, mostly in run_dispatch's deeper queues. The top's figures below are therefore release 1.3's (top-33, runs/chip_top33.rst), from the RTL before the release 1.4 mends, and are marked so.
+every level again: the partitions as flow-17 and the top as top-34 (runs/chip_release_1_4.rst, record runs rel17b and
+rel18). object_labeler, whose band is now 181 rows high, signs off (SIGNOFF PASS) with +0.310 ns of setup slack.
+defect_labeler ends SIGNOFF OPEN with mutant coverage its only miss (24 of 30 caught by its own bench; of the six
+survivors signoff proves one equivalent, and the other five change no port). The top (top-34), repaired by the ECO of
+commit 21987f9 and sealed, ends SIGNOFF FAIL in rel18: setup -0.461 ns on four endpoints of a dispatch queue, shift hold
+-0.604 ns on the D and LVAL pad inputs, 156 ps of clock slew at one lockup latch, and two DRC rules (N-well spacing
+along the object band's lower edge, global Metal2 density). The ECO was changed three times since for those timing
+misses, and the ECO as committed (commit 18b9cd7,
+rel18g) leaves -0.191 ns of setup on 12 endpoints, the worst from u_defect's close_x[10] into u_tree_manager, and -0.007 ns of
+shift hold at one pad input, with hold met in func and mbist and every clock pin within its slew limit (signoff's
+slack and clock checks). Its seal ring and full sign-off had not finished when this revision was made, so the top's
+figures below are those of rel18's full sign-off unless marked rel18g.
 
 RTL freeze: the RTL was frozen at commit 88a7617. Two changes followed, each for a reason from a report or a failing
 check. In commit d573e2d MISO leaves a rising-edge copy of its falling-edge register in test mode, since it missed its
@@ -29,37 +39,37 @@ since top-29's ECO left -0.364 ns at u_event_output/count[5] through the count's
 die 2,781 x 2,886 um (8,025,966 um2), core 2,060.64 x 2,162.16 um, aspect ratio 1.04:1, utilization 51.5%
 (`make target-utilization`, top-34: 55.4%, a miss listed below).
 
-![ccl_chip routed (top-33, release 1.3)](doc/images/ccl_chip.png)
+![ccl_chip routed (top-34, release 1.4, ECO of commit 18b9cd7)](doc/images/ccl_chip.png)
 
 ![object_labeler of release 1.4 routed (flow-17)](runs/images/object_labeler_flow17.png)
 
 ## Targets and results
 
-The targets of the specification are listed below against the measured figures of the release 1.4 run (flow-17 and
-top-34, see runs/chip_release_1_4.rst, with the kit's 0.1.4 cell views). Bench figures are signoff's bench check in
-`make test` on the committed RTL.
+The targets of the specification are listed below against the measured figures of the release 1.4 runs (flow-17, and
+top-34 with the ECO of commit 21987f9 in rel18, see runs/chip_release_1_4.rst, with the kit's 0.1.4 cell views). Bench
+figures are signoff's bench check in `make test` on the committed RTL.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, slow corner (1.08 V, 125 C) | 115 MHz (8.696 ns) in every mode | routed and extracted setup slack: object_labeler +0.310 ns, defect_labeler +0.326 ns (func and mbist); ccl_chip not measured on top-34 (top-33 of release 1.3: +0.153 ns in func and mbist, +0.978 ns in shift) | flow-17, top-34 |
-| Hold, fast corner | no violation | object_labeler +0.024 ns, defect_labeler +0.027 ns; ccl_chip not measured on top-34 (top-33: +0.107 ns in func and mbist, +0.076 ns in shift at the slow corner) | flow-17, top-34 |
+| Clock, slow corner (1.08 V, 125 C) | 115 MHz (8.696 ns) in every mode | routed and extracted setup slack: object_labeler +0.310 ns, defect_labeler +0.326 ns (func and mbist); ccl_chip **-0.461 ns** in func and mbist (four endpoints of a dispatch queue), +0.725 ns in shift; with the ECO as committed (rel18g) -0.191 ns in func and mbist (12 endpoints, the worst from u_defect's close_x[10] into u_tree_manager) | flow-17, top-34 (rel18, rel18g) |
+| Hold, fast corner | no violation | object_labeler +0.024 ns, defect_labeler +0.027 ns; ccl_chip +0.102 ns in func and mbist, **-0.604 ns** in shift at the slow corner (the D and LVAL pad inputs); with the ECO as committed (rel18g) met in func and mbist, -0.007 ns in shift at D[7] | flow-17, top-34 (rel18, rel18g) |
 | Throughput | at most 2,100 CLK cycles per line | 2,100 with no loss counter moved on the sustained workload; dense object texture with child closes and the short line cases of the pin bench with no QUEUE_FULL at 80 MHz and at the CLK frequency, within the limits that specification 6.1 states | `make test` on 21987f9 (bench test=workload); pin bench |
 | Close latency | at most 24 CLK cycles | 24, with the worst case of 18 objects closing at x = 2047 in the bench | `make test` on 21987f9 (bench test=latency) |
-| Memory BIST | at most 16,000 CLK cycles, every macro clean | 10,365 cycles, all 12 macros clean, on the RTL (`make test` on 21987f9); on the final netlist for top-33 only (signoff gatesim) | 21987f9, top-33 |
+| Memory BIST | at most 16,000 CLK cycles, every macro clean | 10,365 cycles, all 12 macros clean, on the RTL (`make test` on 21987f9) and on top-34's final netlist (signoff gatesim) | 21987f9, top-34 (rel18) |
 | Size | about 31,000 cells, RULE_COUNT 4 to 12 | 59,746 cells from the flow's synthesis with RULE_COUNT = 4 | flow-17, top-34 |
 | Core utilization | 52% at the start, outline fixed at RTL freeze | 55.4% at the top's floorplan (`make target-utilization`, **miss**) | top-34 |
-| Macro clock lead | 0.9 to 1.1 ns at the slow corner | against the registers of their own level: 1.023 to 1.034 ns (object), 1.038 to 1.050 ns (defect); against all register leaves of the chip: not measured on top-34 (top-33: 1.022 to 1.074 ns) (`make target-clock-lead-ccl_chip`) | flow-17, top-34 |
-| Static IR drop, sustained workload | 3% per rail, shared as 1% in each partition and 2% at the top | object_labeler 0.101% (VDD) and 0.089% (VSS), defect_labeler 0.105% and 0.101%; the top not measured on top-34 (top-33: VDD 0.696%, VSS 0.813%) | flow-17, top-34 |
-| Supply pads | within DC electromigration limits | not measured on top-34 (top-33: worst supply pad at 1.88% of its DC limit) (`make target-pad-current`) | top-34 |
-| DRC and LVS | clean | both partitions clean, extra rules included; the top routed with no violation of the router's checks; the top's sign-off DRC and LVS not run on top-34 (top-33 clean with the main rules) | flow-17, top-34 |
-| Antenna, kit deck counting a diode from the layer that joins it | ratio 200, up to 220 may stand | object_labeler none over 200, defect_labeler 4 gate shapes between 200 and 220 (worst 201); top: not measured on top-34 (top-33: **6 gate shapes over 220**, worst 307) (`make antenna-strict-LEVEL`) | flow-17, top-34 |
-| Scan | four chains within 2% | 688 or 689 flip-flops (object), 491 or 492 flip-flops (defect); chip: 1,203 top stages a chain on top-34, whose chip chains are not yet traced (top-33: 2,441 to 2,443 flip-flops), every chain flushes in simulation with the SRAM port rules | flow-17, top-34 |
+| Macro clock lead | 0.9 to 1.1 ns at the slow corner | against the registers of their own level: 1.023 to 1.034 ns (object), 1.038 to 1.050 ns (defect); against their own band's registers on top-34 1.024 to 1.051 ns; against all register leaves of the chip **1.106 to 1.259 ns** (`make target-clock-lead-ccl_chip`) | flow-17, top-34 (rel18) |
+| Static IR drop, sustained workload | 3% per rail, shared as 1% in each partition and 2% at the top | object_labeler 0.101% (VDD) and 0.089% (VSS), defect_labeler 0.105% and 0.101%; the top 1.69% (20.3 mV, signoff's worst rail) | flow-17, top-34 (rel18) |
+| Supply pads | within DC electromigration limits | worst supply pad at 2.08% of its DC limit (`make target-pad-current`) | top-34 (rel18) |
+| DRC and LVS | clean | both partitions clean, extra rules included; the top's LVS clean, its DRC (main rules) **265 markers**: 264 of NW.b1 along the object band's lower edge and global Metal2 density 33.9% against 35% (M2.j) | flow-17, top-34 (rel18) |
+| Antenna, kit deck counting a diode from the layer that joins it | ratio 200, up to 220 may stand | object_labeler none over 200, defect_labeler 4 gate shapes between 200 and 220 (worst 201); top: **12 gate shapes over 220** (worst 392) and 10 between 200 and 220 (`make antenna-strict-LEVEL`) | flow-17, top-34 (rel18) |
+| Scan | four chains within 2% | 688 or 689 flip-flops (object), 491 or 492 flip-flops (defect); chip: 2,872 to 2,876 flip-flops a chain (0.14%); every chain flushes in simulation with the SRAM port rules | flow-17, top-34 (rel18) |
 | Coverage | 90% of lines and branches | ccl_chip 99.1% / 98.1% (chip bench alone, `make test` on commit 21987f9), object_labeler 99.4% / 98.5%, defect_labeler 96.8% / 94.6% (lines / branches, each partition by its own bench alone) | flow-17; `make test` on 21987f9 |
 | Mutants | 85% over all modules, 70% in control | see the table below | flow-17; `make test` on 21987f9 |
 
-The mutant figures of each level are listed below, from signoff's record run of each partition (flow-17) and from
-`make test` on commit 21987f9 for the top, whose record run had not finished. At a
-release only a level's own design bench counts. Each partition's design bench is the partition testbench
+The mutant figures of each level are listed below, from signoff's record run of each partition (flow-17) and of the
+top (rel18), whose binding bench alone is counted by `make test` (commit 21987f9). At a release only a level's own
+design bench counts. Each partition's design bench is the partition testbench
 (tests/bench/labeler_tb.sv), with the chip bench (and for defect_labeler the progress handover testbench) as extra
 benches.
 
@@ -67,12 +77,13 @@ benches.
 |---|---|---|
 | ccl_chip | 24 of 30 (80%, **miss**; 26 of 30 with the extra benches, rule_slots and the pin testbench) | 16 of 20 (80%; 17 with the extra benches) |
 | object_labeler | 26 of 30 (86.7%) | 16 of 20 (80%; 17 with the extra benches) |
-| defect_labeler | 24 of 30 (80%, **miss**) | 16 of 20 (80%; 19 with the extra benches) |
+| defect_labeler | 24 of 30 (80%, **miss**; 25 of 30 with the survivor that signoff proves equivalent, rel18) | 16 of 20 (80%; 19 with the extra benches) |
 
 Power with the sustained workload of each partition's own testbench (+test=object_workload and +test=defect_workload,
 the chip's workload scene at its ports with no stall, typical corner, func) is 23.2 mW for object_labeler and 14.8 mW
-for defect_labeler (flow-17). The chip's power was not measured on top-34 (76.3 mW on top-33, with 17.7 and 14.7 mW in
-the partitions of release 1.3).
+for defect_labeler (flow-17). The chip's power with the chip bench's sustained workload is 84.2 mW (top-34, rel18), of
+which 52.7 mW is in the three partitions (each counted with its own run's figure) and 16.4 mW in the top's clock
+network.
 
 Cells at the first synthesis of each level were 18,399 (object_labeler), 14,586 (defect_labeler) and 29,743 (top,
 RULE_COUNT = 8). A free list linked through the node records, smaller queues and a shared rule datapath brought them to
@@ -109,13 +120,15 @@ The layout changes with the RTL:
 - The ECO puts a buf_16 beside the CLK pad, which falls slowly into a long net, ahead of the latches that launch on that
   edge (commit 21987f9).
 
-rel17b gave the partitions' verdicts below (signoff 1.6d, `--record`). `signoff run --release` was not run.
+rel17b and rel18 gave the verdicts below (signoff 1.6d, `--record`; rel18 gave the partitions the same figures as
+rel17b). `signoff run --release` was not run.
 
 | Level | signoff | What keeps it open |
 |---|---|---|
 | object_labeler | SIGNOFF PASS, 28 passed | nothing |
 | defect_labeler | SIGNOFF OPEN, 27 passed | 24 of 30 mutants caught by its own bench |
-| ccl_chip (top-34) | not run | the ECO, seal ring and sign-off of the routed top had not finished |
+| ccl_chip (top-34, ECO of 21987f9, rel18) | SIGNOFF FAIL, 25 passed | failed: drc, slack, clocks; open: routing (tool row), levels (defect_labeler) |
+| ccl_chip (top-34, ECO of 18b9cd7, rel18g) | not finished | signoff's slack and clock checks alone: setup -0.191 ns, shift hold -0.007 ns, clocks pass; the seal ring and full sign-off had not finished |
 
 Setup and hold slack of the partitions at sign-off, against release 1.3 (ns, signoff's extraction and 5% OCV, setup at
 the slow corner in func and mbist, hold at the fast corner):
@@ -151,23 +164,38 @@ Every miss stands in `signoff/pending` with its figure. In short (top-34 and flo
 - Core utilization: the top's floorplan holds 55.4% of its core in cells and SRAMs (`make target-utilization`,
   top-34), against the 52% at which the specification starts it. The outline was fixed at RTL freeze, and the mends
   since then added about 4,200 cells to object_labeler and about 1,140 flip-flops to run_dispatch.
-- Top of release 1.4: top-34 is placed and routed, but its ECO (with the new CLK pad buffer of commit 21987f9), seal
-  ring, sign-off and the own checks that read it had not finished when this revision was made. signoff's slack check
-  on the routed database before the ECO reads -2.105 ns of setup (388 endpoints, 212 of them in run_dispatch's
-  16-entry queues, on paths that carry the flow's hold cells) and -1.537 ns of shift hold (runs/chip_release_1_4.rst,
-  sections 4.3 to 4.5). The ECO's func pass took 168 of those hold cells off and estimated -0.04 ns of setup and
-  +0.10 ns of hold after its repair; its estimates have read up to 0.3 ns better than sign-off before. `make signoff` builds and judges the top from the committed files.
+- Top timing (top-34): with the ECO of commit 21987f9 (rel18), signoff reads -0.461 ns of setup on four output
+  registers of a dispatch queue, through three of the flow's hold cells that the ECO's path search had missed, and
+  -0.604 ns of shift hold at the slow corner on the D and LVAL pad inputs, whose capture clock comes through the PCLK
+  test mux 4.6 ns after the CLK pad. The ECO now turns every flow delay cell under its setup margin into a buf_2, gives
+  endpoint delay cells within each endpoint's own func slack, and buffers a lockup latch far from its clock driver
+  (commits 152fa9e and 18b9cd7, runs/chip_release_1_4.rst, section 5.3). With it
+  (rel18g), signoff's slack check reads -0.191 ns of setup on 12 endpoints, the worst from u_defect's close_x[10] into
+  u_tree_manager's fold registers, whose band pin drives 424 fF that no ECO step buffers, and -0.007 ns of shift
+  hold at D[7]. Hold in func and mbist and every clock slew pass. Its seal ring and full sign-off had not finished at
+  this revision.
+- Clock slew: scan_lockup_0_0's GATE_N saw 156 ps (150 allowed, typical corner) on a 1,600 um PCLK trunk net in rel18;
+  rel18f's ECO, with the latch buffer of commit 152fa9e, passed signoff's clock checks.
+- Top DRC, main rules (rel18): 264 markers of NW.b1 in one line along the lower edge of u_object, where the floorplan
+  snaps the band to 0.42 um instead of the 3.78 um row pitch, so the top's last row of fill cells ends 2.1 um below
+  it; and global Metal2 density 33.9% against 35% (M2.j) after the fill at the kit's least filler space. The first
+  needs the bands on the row pitch, which is a new floorplan of the top.
+- Macro clock lead against every register leaf of the chip: 1.106 to 1.259 ns on top-34 (rel18), against 0.9 to
+  1.1 ns. The ECO sizes its band clock trim on its source, before its own clock steps moved the bands' registers
+  about 0.2 to 0.55 ns earlier and the top's 0.12 ns later. Against their own band's registers the leads are 1.024 to
+  1.051 ns.
 - Mutants: defect_labeler catches 24 of 30 (85% needed) with its own bench. No port shows any of the six survivors
-  under legal input (one, store_index[1] of the two-item run queue, is never read as 1 in a reachable state). The
-  top catches 24 of 30 with the chip bench alone and 26 of 30 with its extra benches (`make test` on commit 21987f9).
-- Top antenna, strict deck: 6 gate shapes of the top's sealed GDS lay over a ratio of 220 (worst 307 at Metal2,
-  top-32 and top-33), where top-31 had none; top-34 was not checked. Three band diodes do not protect their gates: one joins its net only
-  through Metal3, and two were legalized 76 to 98 um from their band pins into the crowded channel west of u_severe
-  (runs/chip_top33.rst, section 5). Space kept beside the band pins, or diodes inside the partitions, needs a new
-  layout.
+  under legal input, and signoff proves one of them (store_index[1] of the two-item run queue) equivalent (rel18). The
+  top catches 24 of 30 with the chip bench alone and 26 of 30 with its extra benches (rel18).
+- Top antenna, strict deck: 12 gate shapes of top-34's sealed GDS lie over a ratio of 220 (worst 392 at Metal3) and
+  10 between 200 and 220 (rel18), at the bands' east edge and inside u_defect and u_severe near their west pins; they
+  were not traced on top-34. On top-33 (6 over 220) three band diodes did not protect their gates: one joined its net
+  only through Metal3, and two were legalized 76 to 98 um from their band pins into the crowded channel west of
+  u_severe (runs/chip_top33.rst, section 5). Space kept beside the band pins, or diodes inside the partitions, needs a
+  new layout.
 - Routing top_layer: signoff counts the chip's ports, which are the bond pads on TopMetal2, so the check cannot
-  pass on a pad-ring chip (tried again with signoff 1.6d on top-26, top-27, top-30, top-31, top-32 and top-33: the same 41
-  ports). The row is a tool row, and the own check `make target-top-layer` stands in for it.
+  pass on a pad-ring chip (tried again with signoff 1.6d on top-26, top-27, top-30, top-31, top-32, top-33 and top-34: the
+  same 41 ports). The row is a tool row, and the own check `make target-top-layer` stands in for it.
 - Top DRC: signoff's flattened copy of the chip keeps a partition's metal but not its vias, and the kit's extra rule
   decks then mark the stubs left inside the partitions. The top's run therefore leaves the extra rules out, as signoff
   does at a release over 10,000 cells (`extra_rules = false` in signoff/ccl_chip.toml), and the own check
@@ -191,10 +219,11 @@ Every miss stands in `signoff/pending` with its figure. In short (top-34 and flo
   the views target always rewrites the views; `make ccl_chip-*` rebuilds stale partitions, so partition targets must
   not run beside it; the partitions' fill is laid at the top over the bands; the ECO's timing estimates read up to
   0.3 ns better than sign-off, which its margins allow for; the ECO's shift-mode guard closes every net under 2.0 ns
-  of func setup slack to hold cells for all its loads (6,733 nets on top-33), and only endpoints with func slack to
-  spare get delay cells of their own; the ECO's long-net rule
-  covers only the nets that it changes; the ECO's band clock trim has the steps of the delay cells that it may choose
-  or bypass; the ECO's gated branch step balances each branch's mean against the register tree's, not the pairs of
+  of func setup slack to hold cells for all its loads (10,327 nets on top-34, rel18f), and an endpoint gets delay
+  cells of its own only where each, counted as 0.8 ns, fits in its func slack over the margin; the ECO's long-net rule
+  covers only the nets that it changes and that a top cell of strength 1 or 2 drives, not a band's output pin; the ECO's
+  band clock trim has the steps of the delay cells that it may choose or bypass, and is sized before the ECO's other
+  clock steps; the ECO's gated branch step balances each branch's mean against the register tree's, not the pairs of
   registers that a path joins; `make handoff` reruns the ECO whenever the ECO's files have changed since the build.
 
 ## Using the repository
@@ -216,7 +245,7 @@ The commands below are the ones that a user of this repository needs.
 | `make delivered-sdc`, `make delivered-sdc-selftest` | Each level's SDC of each mode made to stand alone on the routed netlist and read back against the committed slacks (part of `make handoff`), and the read-back failing on a bad file |
 | `make mux-arc-trace` | The endpoints that func.sdc's disabled test clock mux arcs change on the top's signoff netlist |
 | `make handoff-reports` | The pad list (`make pad-list`), the excepted endpoints (`make exception-table`), the BIST results (`make bist-report`), the stuck-at patterns and coverage (`make atpg`) and the manifest with checksums (`make manifest`), in build/scripts |
-| `bash .ci/run` | Continuous integration (about 15 minutes) |
+| `bash .ci/run` | Continuous integration (about 25 minutes; it installs make, PyYAML and pytest from Debian's packages where they are missing) |
 
 Required tools, as installed on the build machine: `signoff`, the project's sign-off, configured in `signoff/`;
 OpenROAD with OpenROAD-flow-scripts (`$FLOW_HOME`); Yosys 0.69 with read_slang; Verilator 5; Icarus Verilog 13;
