@@ -230,7 +230,9 @@ flow's hold cells, and its shift hold miss on the D and LVAL pad inputs
 signoff's slack and clock checks alone read -0.191 ns of setup on 12
 endpoints, the worst from u_defect's close_x[10] into u_tree_manager, and -0.007 ns of
 shift hold at D[7], with hold in func and mbist and every clock slew met.
-Its seal ring and full sign-off had not finished.
+Its full sign-off ends SIGNOFF FAIL on drc, slack, electrical, the
+electrical miss being 11 loads of u_defect's close_x[10] and close_x[3]
+over the slew limit (2.743 ns against 2.507 ns).
 The SRAM clock pins lead the registers of their own level by 1.023 to
 1.050 ns (0.9 to 1.1 ns required, flow-17).
 

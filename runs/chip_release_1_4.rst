@@ -395,10 +395,10 @@ rel18f,      every flow delay cell with less setup    -0.734 ns on 52 endpoints,
                                                       shift pass the same, hold
                                                       +0.019 ns in every mode,
                                                       clocks pass
-rel18g,      the same cells made buf_2 in place, 193  -0.191 ns on 12 endpoints,     seal and
-18b9cd7                                               u_defect/close_x[10] into      sign-off
-                                                      u_tree_manager; after the      not
-                                                      shift pass the same, shift     finished
+rel18g,      the same cells made buf_2 in place, 193  -0.191 ns on 12 endpoints,     sealed and
+18b9cd7                                               u_defect/close_x[10] into      sign-off,
+                                                      u_tree_manager; after the      FAIL
+                                                      shift pass the same, shift
                                                       hold -0.007 ns, clocks pass
 ============ ======================================== ============================== ==========
 
@@ -451,7 +451,14 @@ database.
 (top-34 with the ECO of commit 18b9cd7, rel18g, routed, ``flow/lib/layout_image.tcl``
 with IMAGE_ROUTING set.)
 
-The seal ring and full sign-off of this database were started but had not
-finished when this record was written, and the own checks were not run on
-it. ``signoff run --release``, ``make handoff``, ``make handoff-reports``
+The seal ring and signoff's full run followed::
+
+    SIGNOFF FAIL ccl_chip (not signed off): 25 passed;
+    failed: drc, slack, electrical; open: routing, levels
+    fail slew/func/slow_1p08V_125C: 11 pins over; worst ANTENNA_17/A
+    2.743 ns (at most 2.507)
+
+The 11 pins are loads of u_defect's close_x[10] and close_x[3], the nets
+of the worst setup path. DRC gave 265 markers. The own checks were not run
+on this database. ``signoff run --release``, ``make handoff``, ``make handoff-reports``
 and ``make atpg`` were not run on top-34.

@@ -92,8 +92,8 @@ top-34       ccl_chip       ECO func pass -0.433    -0.57     n/r       n/r     
                             of 711ad3b
 top-34       ccl_chip       ECO func pass -0.734    -19.76    n/r       n/r       n/r   n/r            chip_release_1_4.rst
                             of 152fa9e
-top-34       ccl_chip       ECO of        -0.191    -0.83     -0.007    n/r       n/r   n/r            chip_release_1_4.rst
-                            18b9cd7
+top-34       ccl_chip       sign-off, ECO -0.191    -0.83     -0.007    0         265   720,046        chip_release_1_4.rst
+                            of 18b9cd7
 ============ ============== ============= ========= ========= ========= ========= ===== ============== =========================
 
 The hand-off reports of top-33 (rel14a, with flow-16) are kept in runs/release,

@@ -2,20 +2,20 @@ name,figure,value
 ccl_chip,bench_bist_cycles,10365
 ccl_chip,bench_close_latency,24
 ccl_chip,bench_line_cycles,2100
-ccl_chip,cell_area_um2,718530
+ccl_chip,cell_area_um2,720046
 ccl_chip,core_area_um2,4.45543e+06
 ccl_chip,die_area_um2,8.02597e+06
-ccl_chip,excepted_endpoints,3976
+ccl_chip,excepted_endpoints,3978
 ccl_chip,exceptions,23
-ccl_chip,hold_slack_ns,-0.604226
+ccl_chip,hold_slack_ns,-0.007402
 ccl_chip,max_delays_ns,17.3915
 ccl_chip,multicycles,1
 ccl_chip,period_ns,8.6955
-ccl_chip,power_mw,84.2014
-ccl_chip,setup_slack_ns,-0.461193
+ccl_chip,power_mw,84.2272
+ccl_chip,setup_slack_ns,-0.190856
 ccl_chip,synth_cells,22773
-ccl_chip,timed_endpoints,39072
-ccl_chip,wire_length_um,2.27011e+06
+ccl_chip,timed_endpoints,39073
+ccl_chip,wire_length_um,2.27928e+06
 defect_labeler,cell_area_um2,238995
 defect_labeler,core_area_um2,872915
 defect_labeler,die_area_um2,872915

@@ -20,8 +20,9 @@ along the object band's lower edge, global Metal2 density). The ECO was changed 
 misses, and the ECO as committed (commit 18b9cd7,
 rel18g) leaves -0.191 ns of setup on 12 endpoints, the worst from u_defect's close_x[10] into u_tree_manager, and -0.007 ns of
 shift hold at one pad input, with hold met in func and mbist and every clock pin within its slew limit (signoff's
-slack and clock checks). Its seal ring and full sign-off had not finished when this revision was made, so the top's
-figures below are those of rel18's full sign-off unless marked rel18g.
+slack and clock checks). Its full sign-off (rel18g) ends SIGNOFF FAIL on drc, slack and electrical. In the last, 11 loads
+of two of u_defect's close_x outputs, which the band's pins drive unbuffered, exceed the slew limit. The top's figures below are
+those of rel18's full sign-off unless marked rel18g.
 
 RTL freeze: the RTL was frozen at commit 88a7617. Two changes followed, each for a reason from a report or a failing
 check. In commit d573e2d MISO leaves a rising-edge copy of its falling-edge register in test mode, since it missed its
@@ -128,7 +129,7 @@ rel17b). `signoff run --release` was not run.
 | object_labeler | SIGNOFF PASS, 28 passed | nothing |
 | defect_labeler | SIGNOFF OPEN, 27 passed | 24 of 30 mutants caught by its own bench |
 | ccl_chip (top-34, ECO of 21987f9, rel18) | SIGNOFF FAIL, 25 passed | failed: drc, slack, clocks; open: routing (tool row), levels (defect_labeler) |
-| ccl_chip (top-34, ECO of 18b9cd7, rel18g) | not finished | signoff's slack and clock checks alone: setup -0.191 ns, shift hold -0.007 ns, clocks pass; the seal ring and full sign-off had not finished |
+| ccl_chip (top-34, ECO of 18b9cd7, rel18g) | SIGNOFF FAIL, 25 passed | failed: drc, slack, electrical; open: routing, levels; setup -0.191 ns, shift hold -0.007 ns, clocks pass |
 
 Setup and hold slack of the partitions at sign-off, against release 1.3 (ns, signoff's extraction and 5% OCV, setup at
 the slow corner in func and mbist, hold at the fast corner):
@@ -172,10 +173,8 @@ Every miss stands in `signoff/pending` with its figure. In short (top-34 and flo
   (commits 152fa9e and 18b9cd7, runs/chip_release_1_4.rst, section 5.3). With it
   (rel18g), signoff's slack check reads -0.191 ns of setup on 12 endpoints, the worst from u_defect's close_x[10] into
   u_tree_manager's fold registers, whose band pin drives 424 fF that no ECO step buffers, and -0.007 ns of shift
-  hold at D[7]. Hold in func and mbist and every clock slew pass. Its seal ring and full sign-off had not finished at
-  this revision.
-- Clock slew: scan_lockup_0_0's GATE_N saw 156 ps (150 allowed, typical corner) on a 1,600 um PCLK trunk net in rel18;
-  rel18f's ECO, with the latch buffer of commit 152fa9e, passed signoff's clock checks.
+  hold at D[7]. Hold in func and mbist and every clock slew pass. Its full sign-off also finds 11 loads of u_defect's
+  close_x[10] and close_x[3] over the slew limit (2.743 ns against 2.507 ns).
 - Top DRC, main rules (rel18): 264 markers of NW.b1 in one line along the lower edge of u_object, where the floorplan
   snaps the band to 0.42 um instead of the 3.78 um row pitch, so the top's last row of fill cells ends 2.1 um below
   it; and global Metal2 density 33.9% against 35% (M2.j) after the fill at the kit's least filler space. The first
