@@ -764,7 +764,10 @@ if {"guard" in $::env(ECO_REPAIR)} {
 # the gates at either end of a net that crosses a band edge. The kit's deck,
 # with a diode counted only from the layer that joins it, read ratios of up
 # to 1,159 there on top-23 (limit 200). Each band input gets a diode just
-# outside its pin, and each top gate that a band drives gets one beside it.
+# outside its pin, and each top gate that a band drives gets one of its own
+# beside it, whatever other diodes the net has, since a diode counts only
+# from the layer that joins it and one beside the gate is joined low. The
+# bands also put a diode inside each of their own pins.
 # A band output on the north or south edge leaves between two SRAMs, where
 # the band's own wire can run far on a lower metal (140 um of Metal2 behind
 # u_defect/scan_out[2], ratio 275 on top-25), so it gets one outside its pin
@@ -850,11 +853,9 @@ if {"diodes" in $::env(ECO_REPAIR)} {
           if {[covered $load]} {
             continue
           }
-          lassign [$inst getLocation] x y
-          if {![has_diode $net $x $y $near]} {
-            add_diode $block $diode_master $net $x $y
-            incr added
-          }
+          set gate [$inst getBBox]
+          add_diode $block $diode_master $net [$gate xMax] [$gate yMin]
+          incr added
           odb::dbBoolProperty_create $load eco_diode 1
         }
       }

@@ -18,11 +18,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ----------------------------------------------------------------------------
 # The ring takes the core supply pads on TopMetal1 and TopMetal2. TopMetal2
 # straps cross the whole core, bands included, and TopMetal1 straps feed the
-# Metal1 rails in the strips and channels.
+# Metal1 rails in the strips and channels. The ring's two 12 um conductors
+# lie 5 um apart, the kit's recommended least space beside a TopMetal2 line
+# wider than 5 um over a run of more than 50 um (rule TM2.bR).
 define_pdn_grid -name core_grid -voltage_domains CORE
 
 add_pdn_ring -grid core_grid -layers {TopMetal1 TopMetal2} \
-  -widths 12.0 -spacings 3.0 -core_offsets 4.5 -connect_to_pads
+  -widths 12.0 -spacings 5.0 -core_offsets 4.5 -connect_to_pads
 
 add_pdn_stripe -grid core_grid -layer Metal1 -width 0.44 -followpins \
   -extend_to_core_ring

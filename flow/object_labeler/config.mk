@@ -109,7 +109,7 @@ export SETUP_SLACK_MARGIN     = 0.75
 # after detailed routing, are not clean.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_LIB)/macro_diodes.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_LIB)/band_diodes.tcl
 
 # ============================================================================
 # Checks
