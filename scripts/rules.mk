@@ -65,12 +65,13 @@ OWN_CHECKS := xprop pin-bench \
               target-utilization target-aspect-ratio \
               $(addprefix target-clock-lead-,$(own_levels) ccl_chip) \
               target-pad-current target-top-layer partition-gds flat-timing \
-              $(addprefix antenna-strict-,$(own_levels) ccl_chip)
+              $(addprefix antenna-strict-,$(own_levels) ccl_chip) \
+              $(addprefix drc-recommended-,$(own_levels) ccl_chip)
 OWN_SELFTESTS := xprop-selftest pin-bench-selftest scan-shift-selftest scan-balance-selftest \
                  target-utilization-selftest target-aspect-ratio-selftest \
                  target-clock-lead-selftest target-pad-current-selftest \
                  target-top-layer-selftest partition-gds-selftest flat-timing-selftest \
-                 antenna-strict-selftest
+                 antenna-strict-selftest drc-recommended-selftest
 
 own_steps     := $(OWN_BUILD)/steps
 own_selfsteps := $(OWN_BUILD)/selftest_steps
@@ -456,3 +457,33 @@ antenna-strict-selftest:
 	grep -q "^antenna_strict: between gate shape .*ratio 212 at Metal1" $(antenna_scratch)/run.log
 	grep "^FAIL antenna_strict selftest: 1 gate shapes over a ratio of 220 (worst 308)" $(antenna_scratch)/run.log
 	@echo "PASS antenna_strict_selftest: the check fails on a gate with a ratio of 308"
+
+# ============================================================================
+# The kit's recommended rules
+# ============================================================================
+# signoff's DRC leaves out the kit's recommended rules (names ending in R,
+# such as TM2.bR, the least space beside a wide TopMetal2 line). Each level's
+# final GDS is read with every table of the kit's deck that holds one, with
+# those rules on, and any marker fails.
+
+.PHONY: $(addprefix drc-recommended-,$(own_levels) ccl_chip) drc-recommended-selftest
+define drc_recommended_rules
+drc-recommended-$(1):
+	scripts/drc_recommended/run.sh $(1) $(call own_results,$(1))/6_final.gds $(1) $(OWN_BUILD)/drc_recommended/$(1)
+endef
+$(foreach level,$(own_levels),$(eval $(call drc_recommended_rules,$(level))))
+
+drc-recommended-ccl_chip:
+	scripts/drc_recommended/run.sh ccl_chip $(CHIP_GDS) ccl_chip $(OWN_BUILD)/drc_recommended/ccl_chip
+
+# A 2 um TopMetal2 line 3 um beside a 12 um one over 60 um must fail TM2.bR.
+drc_recommended_scratch := $(OWN_BUILD)/drc_recommended_selftest
+drc-recommended-selftest:
+	rm -rf $(drc_recommended_scratch)
+	mkdir -p $(drc_recommended_scratch)
+	$(PYTHON) scripts/drc_recommended/selftest_gds.py $(drc_recommended_scratch)/selftest.gds
+	if scripts/drc_recommended/run.sh selftest $(drc_recommended_scratch)/selftest.gds drc_recommended_selftest \
+	   $(drc_recommended_scratch)/work > $(drc_recommended_scratch)/run.log 2>&1; then \
+	  echo "FAIL drc-recommended-selftest: the check passed a TopMetal2 line 3 um beside a 12 um one"; exit 1; fi
+	grep "^FAIL drc_recommended selftest: 1 markers of TM2.bR" $(drc_recommended_scratch)/run.log
+	@echo "PASS drc_recommended_selftest: the check fails on a TopMetal2 line 3 um beside a 12 um one"
