@@ -33,11 +33,19 @@ def main():
         fail(level, f"{args.log} cannot be read: {error}")
     if "RECOMMENDED enabled: true" not in text:
         fail(level, f"the run did not enable the recommended rules, see {args.log}")
+    # One line for each table when the run is split over processes, one line
+    # for all of them when it is not.
+    completed = set()
+    for names in re.findall(r"KLayout DRC run for tables '([^']*)' completed", text):
+        completed.update(names.split())
     for table in args.tables.split():
-        if not re.search(rf"KLayout DRC run for tables '{re.escape(table)}' completed", text):
+        if table not in completed:
             fail(level, f"table {table} did not complete, see {args.log}")
 
-    reports = glob.glob(os.path.join(args.run_dir, "*_full.lyrdb"))
+    # A run over several processes merges its tables' reports into one
+    # *_full.lyrdb, and a run in one process writes a single report.
+    reports = glob.glob(os.path.join(args.run_dir, "*_full.lyrdb")) \
+        or glob.glob(os.path.join(args.run_dir, "*.lyrdb"))
     if len(reports) != 1:
         fail(level, f"expected one merged report in {args.run_dir}, found {len(reports)}")
     try:
