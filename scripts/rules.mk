@@ -464,7 +464,9 @@ antenna-strict-selftest:
 # signoff's DRC leaves out the kit's recommended rules (names ending in R,
 # such as TM2.bR, the least space beside a wide TopMetal2 line). Each level's
 # final GDS is read with every table of the kit's deck that holds one, with
-# those rules on, and any marker fails.
+# those rules on, and any marker fails. At the top, markers inside the pad
+# ring's own cells (the kit's I/O cells, corners, fillers and bond pads) are
+# listed and not counted.
 
 .PHONY: $(addprefix drc-recommended-,$(own_levels) ccl_chip) drc-recommended-selftest
 define drc_recommended_rules
@@ -474,7 +476,8 @@ endef
 $(foreach level,$(own_levels),$(eval $(call drc_recommended_rules,$(level))))
 
 drc-recommended-ccl_chip:
-	scripts/drc_recommended/run.sh ccl_chip $(CHIP_GDS) ccl_chip $(OWN_BUILD)/drc_recommended/ccl_chip
+	scripts/drc_recommended/run.sh ccl_chip $(CHIP_GDS) ccl_chip $(OWN_BUILD)/drc_recommended/ccl_chip \
+	  "sg13g2_IOPad* sg13g2_Corner sg13g2_Filler[0-9]* bondpad_*"
 
 # A 2 um TopMetal2 line 3 um beside a 12 um one over 60 um must fail TM2.bR.
 drc_recommended_scratch := $(OWN_BUILD)/drc_recommended_selftest

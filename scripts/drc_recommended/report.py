@@ -3,6 +3,7 @@
 # report.py : markers of a run of the kit's recommended rules
 # ============================================================================
 import argparse
+import fnmatch
 import glob
 import os
 import re
@@ -17,14 +18,44 @@ def fail(level, text):
     sys.exit(1)
 
 
+def pad_cell_boxes(gds, topcell, patterns):
+    """Outlines in um of the top cell's instances of the pad ring cells."""
+    import klayout.db as db
+
+    layout = db.Layout()
+    layout.read(gds)
+    top = layout.cell(topcell)
+    if top is None:
+        return None
+    boxes = []
+    for instance in top.each_inst():
+        name = layout.cell(instance.cell_index).name
+        if any(fnmatch.fnmatchcase(name, pattern) for pattern in patterns):
+            boxes.append(instance.dbbox())
+    return boxes
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--level", required=True)
     parser.add_argument("--log", required=True)
     parser.add_argument("--tables", required=True)
+    parser.add_argument("--gds")
+    parser.add_argument("--topcell")
+    parser.add_argument("--pad-cells", default="",
+                        help="cell name patterns of the kit's pad ring, whose own markers are not counted")
     parser.add_argument("run_dir")
     args = parser.parse_args()
     level = args.level
+
+    boxes = []
+    patterns = args.pad_cells.split()
+    if patterns:
+        boxes = pad_cell_boxes(args.gds, args.topcell, patterns)
+        if boxes is None:
+            fail(level, f"{args.gds} has no cell {args.topcell}")
+        if not boxes:
+            fail(level, f"no instance of {' '.join(patterns)} in {args.topcell}")
 
     try:
         with open(args.log, errors="replace") as log:
@@ -56,6 +87,7 @@ def main():
         fail(level, f"{reports[0]} has no items section")
 
     markers = {}
+    inside = {}
     for item in root.iter("item"):
         category = (item.findtext("category") or "").strip("'")
         values = [value.text or "" for value in item.find("values")]
@@ -64,8 +96,18 @@ def main():
             fail(level, f"a {category} marker has no shape")
         x = sum(point[0] for point in points) / len(points)
         y = sum(point[1] for point in points) / len(points)
-        markers.setdefault(category, []).append((x, y))
+        # A marker found inside a cell is given in that cell's own frame.
+        cell = (item.findtext("cell") or "").strip()
+        in_pad_cell = any(fnmatch.fnmatchcase(cell, pattern) for pattern in patterns)
+        in_pad_box = cell == args.topcell and any(
+            box.left <= x <= box.right and box.bottom <= y <= box.top for box in boxes)
+        if in_pad_cell or in_pad_box:
+            inside[category] = inside.get(category, 0) + 1
+        else:
+            markers.setdefault(category, []).append((x, y))
 
+    for category, count in sorted(inside.items()):
+        print(f"drc_recommended: {count} markers of {category} inside the kit's pad ring cells, not counted")
     for category, places in sorted(markers.items()):
         shown = ", ".join(f"({x:.2f}, {y:.2f})" for x, y in places[:5])
         more = f" and {len(places) - 5} more" if len(places) > 5 else ""

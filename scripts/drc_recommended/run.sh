@@ -2,11 +2,14 @@
 # ============================================================================
 # run.sh : the kit's recommended rules on one layout
 # ============================================================================
-# Usage: scripts/drc_recommended/run.sh LEVEL GDS TOPCELL WORK_FOLDER
+# Usage: scripts/drc_recommended/run.sh LEVEL GDS TOPCELL WORK_FOLDER [PAD_CELLS]
 #
 # signoff's DRC leaves the kit's recommended rules out. This check runs every
 # table of the kit's deck that holds a recommended rule (rule names ending in
-# R, such as TM2.bR), with those rules on, and fails on any marker.
+# R, such as TM2.bR), with those rules on, and fails on any marker. Markers
+# inside the pad ring cells that PAD_CELLS names (patterns of cell names) are
+# listed and not counted, as signoff counts none inside the kit's cells: the
+# kit's bond pad meets its I/O cell with a short metal exit (Pad.fR).
 set -euo pipefail
 
 level=$1
@@ -49,5 +52,5 @@ done
 python3 "$drc/run_drc.py" --path="$gds" --topcell="$topcell" --run_dir="$work/run" \
   --mp="${DRC_THREADS:-4}" "${args[@]}" > "$work/run.log" 2>&1 || true
 
-python3 "$here/report.py" --level "$level" --log "$work/run.log" --tables "${tables[*]}" "$work/run" \
-  | tee "$work/report.txt"
+python3 "$here/report.py" --level "$level" --log "$work/run.log" --tables "${tables[*]}" \
+  --gds "$gds" --topcell "$topcell" --pad-cells "${5:-}" "$work/run" | tee "$work/report.txt"
