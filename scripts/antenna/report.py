@@ -3,9 +3,12 @@
 # report.py : gates over the antenna ratio in a strict-deck report
 # ============================================================================
 import argparse
+import os
 import re
 import sys
-import xml.etree.ElementTree as ElementTree
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "lib"))
+from lyrdb import ReportError, read_markers  # noqa: E402
 
 LIMIT = 200.0
 STANDING = 220.0
@@ -19,7 +22,6 @@ CUMULATIVE = {
     "TopMetal1": "sum_m1_tm1",
     "TopMetal2": "sum_m1_tm2",
 }
-POINT = re.compile(r"(-?[\d.]+),(-?[\d.]+)")
 PROPERTY = re.compile(r"^\[#(\w+)\] float: (\S+)$")
 
 
@@ -40,22 +42,15 @@ def main():
         if LAST_RULE not in log.read():
             fail(level, f"the deck did not reach its last rule, see {args.log}")
     try:
-        root = ElementTree.parse(args.report).getroot()
-    except (OSError, ElementTree.ParseError) as error:
-        fail(level, f"{args.report} cannot be read: {error}")
-    if root.find("items") is None:
-        fail(level, f"{args.report} has no items section")
+        markers = read_markers(args.report)
+    except ReportError as error:
+        fail(level, str(error))
 
     # Worst ratio of each gate shape
     gates = {}
     others = {}
-    for item in root.iter("item"):
-        category = (item.findtext("category") or "").strip("'")
-        cell = item.findtext("cell") or "?"
-        values = [value.text or "" for value in item.find("values")]
-        points = [(float(x), float(y)) for x, y in POINT.findall(values[0] if values else "")]
-        if not points:
-            fail(level, f"a {category} marker has no shape")
+    for category, cell, points, values in markers:
+        cell = cell or "?"
         if not category.startswith("Ant.b_"):
             others[category] = others.get(category, 0) + 1
             continue
@@ -63,7 +58,7 @@ def main():
         if layer not in CUMULATIVE:
             fail(level, f"unknown antenna layer {layer}")
         found = {}
-        for value in values[1:]:
+        for value in values:
             match = PROPERTY.match(value.strip())
             if match:
                 found[match.group(1)] = float(match.group(2))

@@ -8,9 +8,9 @@ import glob
 import os
 import re
 import sys
-import xml.etree.ElementTree as ElementTree
 
-POINT = re.compile(r"(-?[\d.]+),(-?[\d.]+)")
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "lib"))
+from lyrdb import ReportError, read_markers  # noqa: E402
 
 
 def fail(level, text):
@@ -80,24 +80,16 @@ def main():
     if len(reports) != 1:
         fail(level, f"expected one merged report in {args.run_dir}, found {len(reports)}")
     try:
-        root = ElementTree.parse(reports[0]).getroot()
-    except (OSError, ElementTree.ParseError) as error:
-        fail(level, f"{reports[0]} cannot be read: {error}")
-    if root.find("items") is None:
-        fail(level, f"{reports[0]} has no items section")
+        found = read_markers(reports[0])
+    except ReportError as error:
+        fail(level, str(error))
 
     markers = {}
     inside = {}
-    for item in root.iter("item"):
-        category = (item.findtext("category") or "").strip("'")
-        values = [value.text or "" for value in item.find("values")]
-        points = [(float(x), float(y)) for x, y in POINT.findall(values[0] if values else "")]
-        if not points:
-            fail(level, f"a {category} marker has no shape")
+    for category, cell, points, _ in found:
         x = sum(point[0] for point in points) / len(points)
         y = sum(point[1] for point in points) / len(points)
         # A marker found inside a cell is given in that cell's own frame.
-        cell = (item.findtext("cell") or "").strip()
         in_pad_cell = any(fnmatch.fnmatchcase(cell, pattern) for pattern in patterns)
         in_pad_box = cell == args.topcell and any(
             box.left <= x <= box.right and box.bottom <= y <= box.top for box in boxes)
