@@ -47,6 +47,8 @@ flow-16      defect_labeler sign-off      +0.142    0.00      +0.045    0       
 flow-17a     object_labeler sign-off      -0.044    -0.044    +0.023    0        n/r   n/r            chip_release_1_4.rst
 flow-17      object_labeler sign-off      +0.310    0.00      +0.024    0        0     346,273 (60%)  chip_release_1_4.rst
 flow-17      defect_labeler sign-off      +0.326    0.00      +0.027    0        0     238,995 (55%)  chip_release_1_4.rst
+flow-18      object_labeler sign-off      +0.326    0.00      +0.025    0        0     352,168 (61%)  chip_antenna_ring.rst
+flow-18      defect_labeler sign-off      +0.520    0.00      +0.025    0        0     243,981 (56%)  chip_antenna_ring.rst
 ============ ============== ============= ========= ========= ========= ======== ===== ============== =========================
 
 The runs of the chip top are listed below. WNS and TNS are at the slow
@@ -94,6 +96,7 @@ top-34       ccl_chip       ECO func pass -0.734    -19.76    n/r       n/r     
                             of 152fa9e
 top-34       ccl_chip       sign-off, ECO -0.191    -0.83     -0.007    0         265   720,046        chip_release_1_4.rst
                             of 18b9cd7
+top-35       ccl_chip       sign-off, ECO -0.013    -0.01     +0.101    0         265   710,490        chip_antenna_ring.rst
 ============ ============== ============= ========= ========= ========= ========= ===== ============== =========================
 
 The hand-off reports of top-33 (rel14a, with flow-16) are kept in runs/release,

@@ -2,41 +2,41 @@ name,figure,value
 ccl_chip,bench_bist_cycles,10365
 ccl_chip,bench_close_latency,24
 ccl_chip,bench_line_cycles,2100
-ccl_chip,cell_area_um2,720046
+ccl_chip,cell_area_um2,710490
 ccl_chip,core_area_um2,4.45543e+06
 ccl_chip,die_area_um2,8.02597e+06
-ccl_chip,excepted_endpoints,3978
+ccl_chip,excepted_endpoints,3972
 ccl_chip,exceptions,23
-ccl_chip,hold_slack_ns,-0.007402
+ccl_chip,hold_slack_ns,0.100538
 ccl_chip,max_delays_ns,17.3915
 ccl_chip,multicycles,1
 ccl_chip,period_ns,8.6955
-ccl_chip,power_mw,84.2272
-ccl_chip,setup_slack_ns,-0.190856
+ccl_chip,power_mw,83.7924
+ccl_chip,setup_slack_ns,-0.013082
 ccl_chip,synth_cells,22773
-ccl_chip,timed_endpoints,39073
-ccl_chip,wire_length_um,2.27928e+06
-defect_labeler,cell_area_um2,238995
+ccl_chip,timed_endpoints,39070
+ccl_chip,wire_length_um,2.19428e+06
+defect_labeler,cell_area_um2,243981
 defect_labeler,core_area_um2,872915
 defect_labeler,die_area_um2,872915
 defect_labeler,excepted_endpoints,0
 defect_labeler,exceptions,4
-defect_labeler,hold_slack_ns,0.02716
+defect_labeler,hold_slack_ns,0.024639
 defect_labeler,period_ns,8.696
-defect_labeler,power_mw,14.7709
-defect_labeler,setup_slack_ns,0.326361
+defect_labeler,power_mw,14.7846
+defect_labeler,setup_slack_ns,0.520414
 defect_labeler,synth_cells,10495
 defect_labeler,timed_endpoints,21024
-defect_labeler,wire_length_um,693366
-object_labeler,cell_area_um2,346273
+defect_labeler,wire_length_um,698957
+object_labeler,cell_area_um2,352168
 object_labeler,core_area_um2,1.01281e+06
 object_labeler,die_area_um2,1.01281e+06
 object_labeler,excepted_endpoints,0
 object_labeler,exceptions,4
-object_labeler,hold_slack_ns,0.024402
+object_labeler,hold_slack_ns,0.02469
 object_labeler,period_ns,8.696
-object_labeler,power_mw,23.1933
-object_labeler,setup_slack_ns,0.31044
+object_labeler,power_mw,23.2173
+object_labeler,setup_slack_ns,0.326308
 object_labeler,synth_cells,15954
 object_labeler,timed_endpoints,29110
-object_labeler,wire_length_um,1.04455e+06
+object_labeler,wire_length_um,1.05026e+06
