@@ -107,9 +107,9 @@ IM-1  While the chains shift, the collar's enable   high   Each SRAM wrapper hol
       MEN follows the shifted data, which the kit
       forbids (1,144, 835 and 5,135 port-rule
       errors in the flow-13 and top-25 netlists).
-IM-2  Node tables 0 and 2 share their address and   medium A diode in front of each SRAM pin of such  own check
-      enable nets across the band on about 285 um          a net before global routing.               antenna-strict-LEVEL
-      of Metal4. The strict antenna deck reads
+IM-2  Node tables 0 and 2 share their address and   medium A diode in front of each SRAM input        own check
+      enable nets across the band on about 285 um          whose net reaches beyond 40 um, before     antenna-strict-LEVEL
+      of Metal4. The strict antenna deck reads             global routing.
       ratios up to 244 and 269 at the SRAM gates,
       which signoff's antenna check passes.
 IM-3  A band output between two SRAMs leaves the    medium The ECO puts a diode outside each band     own check antenna-stri
@@ -206,4 +206,15 @@ IM-24 After a short line, 108 child regions past    high   The dispatch queues h
       labelers take the next line, and the stream          translation (5.6, 6.1). Denser cases still limits it leaves are
       queues overflow (QUEUE_FULL 30 at 80 MHz,            overflow, and the limits are stated in     listed in 6.1
       226 at the CLK frequency).                           section 6.1.
+IM-25 The top's wire into a band pin meets gates    high   Each band puts a diode inside each port    own check
+      inside the band that the top's antenna               with a row within 10 um, beside each gate  antenna-strict-LEVEL
+      repair cannot see, and a band output's pin           of its input ports and in front of each
+      can join the band's driver only on a higher          SRAM input on a net longer than 40 um; the
+      layer. Read on the GDS with the bands' own           ECO puts a diode beside each top gate
+      gates and metal, four nets were over 200             that a band drives.
+      (up to 281 at u_defect/run_sum[12], top-34).
+IM-26 The core ring's TopMetal2 conductors, 12 um   low    The ring's conductors lie 5 um apart.      own check drc-recomm
+      wide, lay 3 um apart over 2 mm, against the                                                     ended-ccl_chip
+      kit's recommended 5 um (TM2.bR, top-34),
+      which signoff's DRC leaves out.
 ===== ============================================= ====== ========================================== ======================

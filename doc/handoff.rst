@@ -23,9 +23,10 @@ placed once (``u_object``) and ``defect_labeler`` twice (``u_defect`` and
 2,060.64 x 2,162.16 um, in a 64-lead QFN with 55 pads.
 
 The chip is not signed off. The verdicts and timing below come from the
-release 1.4 runs, with the partitions as run flow-17 and the top as run
-top-34 with the ECO of commit 21987f9 (record run rel18), on the kit's 0.1.4
-cell views (runs/chip_release_1_4.rst). The other results (section 4.3) are
+latest layouts of release 1.4, with the partitions as run flow-18 and the top
+as run top-35 with its ECO (record run rel19, commit 759a449), on the kit's
+0.1.4 cell views (runs/chip_antenna_ring.rst; release 1.4's own runs in
+runs/chip_release_1_4.rst). The other results (section 4.3) are
 those of earlier runs where their row names that run. Each figure names the
 run that gave it.
 
@@ -189,20 +190,22 @@ The verdict of each level is listed below.
 ================ ============== ========================================================= ==========
 Level            Verdict        Open                                                      Run
 ================ ============== ========================================================= ==========
-object_labeler   SIGNOFF PASS   none                                                      flow-17
-defect_labeler   SIGNOFF OPEN   mutants, 24 of 30 caught against 26 needed                flow-17
-ccl_chip         SIGNOFF FAIL   failed: drc, slack, clocks; open: routing (tool row),     top-34,
-                                levels (defect_labeler)                                   rel18
+object_labeler   SIGNOFF PASS   none                                                      flow-18
+defect_labeler   SIGNOFF OPEN   mutants, 24 of 30 caught against 26 needed                flow-18
+ccl_chip         SIGNOFF OPEN   routing (tool row), drc (NW.b1, M2.j), slack (setup       top-35,
+                                -0.013 ns), electrical (slew at 7 pins), levels           rel19
+                                (defect_labeler)
 ================ ============== ========================================================= ==========
 
-The own checks of the partitions and of the RTL pass on the release 1.4
-build (xprop, pin bench, scan shift, clock lead, strict antenna deck). Of the
-top's own checks on top-34 (rel18), scan shift, scan balance, aspect ratio,
-pad current, top routing layer and the partitions in the chip's GDS pass,
-and flat timing (the slack misses below), the chip-level clock lead
-(1.106 to 1.259 ns) and the strict antenna deck (12 gate shapes over 220)
-fail. The top's utilization at the floorplan is 55.4%, against the 52% at
-which the specification starts it.
+The own checks of the RTL pass on the release 1.4 build (xprop, pin bench),
+and those of the partitions on flow-18 (scan shift, clock lead, strict
+antenna deck, the kit's recommended rules). Of the top's own checks on
+top-35 (rel19), scan shift, scan balance, aspect ratio, pad current, top
+routing layer, the partitions in the chip's GDS, the strict antenna deck and
+the kit's recommended rules pass, and flat timing (setup -0.099 ns) and the
+chip-level clock lead (0.994 to 1.160 ns) fail. The top's utilization at
+the floorplan is 55.4%, against the 52% at which the specification starts
+it.
 
 4.2 Timing
 ----------
@@ -214,27 +217,23 @@ listed below per level and mode.
 ================ =============== ================ =============== ==========
 Level            Mode            Setup (ns)       Hold (ns)       Run
 ================ =============== ================ =============== ==========
-object_labeler   func            +0.310           +0.024          flow-17
-object_labeler   mbist           +0.310           +0.024          flow-17
-defect_labeler   func            +0.326           +0.027          flow-17
-defect_labeler   mbist           +0.326           +0.027          flow-17
-ccl_chip         func            -0.461           +0.102          top-34
-ccl_chip         mbist           -0.461           +0.102          top-34
-ccl_chip         shift           +0.725           -0.604 (slow)   top-34
+object_labeler   func            +0.326           +0.025          flow-18
+object_labeler   mbist           +0.326           +0.025          flow-18
+defect_labeler   func            +0.520           +0.025          flow-18
+defect_labeler   mbist           +0.520           +0.025          flow-18
+ccl_chip         func            -0.013           +0.101          top-35
+ccl_chip         mbist           -0.013           +0.101          top-35
+ccl_chip         shift           +0.567           +0.101          top-35
 ================ =============== ================ =============== ==========
 
-The top's figures are of the ECO of commit 21987f9 (rel18). Its setup miss
-lies on four output registers of a dispatch queue, through three of the
-flow's hold cells, and its shift hold miss on the D and LVAL pad inputs
-(runs/chip_release_1_4.rst, section 5.2). The ECO as committed (18b9cd7) was run in rel18g.
-signoff's slack and clock checks alone read -0.191 ns of setup on 12
-endpoints, the worst from u_defect's close_x[10] into u_tree_manager, and -0.007 ns of
-shift hold at D[7], with hold in func and mbist and every clock slew met.
-Its full sign-off ends SIGNOFF FAIL on drc, slack, electrical, the
-electrical miss being 11 loads of u_defect's close_x[10] and close_x[3]
-over the slew limit (2.743 ns against 2.507 ns).
-The SRAM clock pins lead the registers of their own level by 1.023 to
-1.050 ns (0.9 to 1.1 ns required, flow-17).
+The top's figures are of top-35 with the ECO as committed (rel19). Its
+setup miss lies on one endpoint, from u_defect's prog_line[3], whose band
+pin drives 368 fF unbuffered, into u_tree_manager's fold_peak[1]
+(runs/chip_antenna_ring.rst, section 4). Seven loads of u_defect's
+close_x[0], another band output driven unbuffered, are over the slew limit
+(2.552 ns against 2.507 ns). Every clock pin is within its slew limit.
+The SRAM clock pins lead the registers of their own level by 1.026 to
+1.050 ns (0.9 to 1.1 ns required, flow-18).
 
 4.3 Other results
 -----------------
@@ -516,7 +515,7 @@ Short line burst             At a short line's end each labeler retires the left
                              runs a level and line does not bound the burst within the blanking.
 Mutants of defect_labeler    24 of 30 caught with its own bench, which binds at a release (85%       flow-17
                              needed). The six survivors change no port under legal input.
-Routing top_layer            signoff counts the 41 signal ports, which are bond pads on TopMetal2.   top-34
+Routing top_layer            signoff counts the 41 signal ports, which are bond pads on TopMetal2.   top-35
                              The own check finds no signal net of the top wired above Metal5.
 Top extra rule decks         Not run at the top. On top-21 they marked 925 minimum-area stubs in     top-21
                              signoff's flattened copy of the chip, which keeps no partition vias,
@@ -524,29 +523,29 @@ Top extra rule decks         Not run at the top. On top-21 they marked 925 minim
                              partition in the chip to the GDS that passed its own DRC with the extra
                              rules. The 663 markers of the recommended pad rule, where bond pads
                              meet their I/O cells, lie inside the kit's cells and are not counted.
-Standard cell views          Every level, its views and its sign-off are made with the kit's         top-34, flow-17
+Standard cell views          Every level, its views and its sign-off are made with the kit's         top-35, flow-18
                              standard cell views, revision 0.1.4 (flow/lib/kit.mk).
-Top timing                   With the ECO of commit 21987f9, setup misses by 0.461 ns on four        top-34
-                             endpoints and shift hold by 0.604 ns on the D and LVAL pad inputs.
-                             The committed ECO (18b9cd7) turns the flow's delay cells under its
-                             setup margin into buffers and gives those endpoints delay cells
-                             within their own func slack (section 5.3 of the run record).
-Top DRC                      264 markers of NW.b1 along the lower edge of u_object, whose band is    top-34
+Top timing                   Setup misses by 0.013 ns at one endpoint behind a band output pin that  top-35
+                             drives its long net unbuffered, and seven loads of another such pin
+                             are over the slew limit. No ECO step buffers a band output pin.
+Top DRC                      264 markers of NW.b1 along the lower edge of u_object, whose band is    top-35
                              placed off the row pitch, and global Metal2 density 33.9% against
-                             35% (M2.j). LVS is clean.
-Chip clock lead              The SRAM clocks lead every register leaf of the chip by 1.106 to        top-34
-                             1.259 ns (0.9 to 1.1 ns required), and their own band's registers
-                             by 1.024 to 1.051 ns.
-Antenna ratios               signoff's antenna check passes, but the band LEF has no gate areas. The flow-17, top-34
+                             35% (M2.j). LVS is clean. The kit's recommended rules, which signoff
+                             leaves out, mark nothing outside the pad ring's own cells
+                             (make drc-recommended-LEVEL); the core ring's TopMetal2 conductors
+                             lie 5 um apart (TM2.bR).
+Chip clock lead              The SRAM clocks lead every register leaf of the chip by 0.994 to        top-35
+                             1.160 ns (0.9 to 1.1 ns required), and their own band's registers
+                             by 1.027 to 1.051 ns.
+Antenna ratios               signoff's antenna check passes, but the band LEF has no gate areas. The flow-18, top-35
                              kit's deck with diodes counted only from the layer that joins them
-                             (make antenna-strict-LEVEL) marks no gate shape over 220 in either
-                             partition, and 4 in defect_labeler between 200 and 220 (flow-17).
-                             At the top it marks 12 gate shapes over 220 (worst 392) on top-34,
-                             not traced; on top-33 (6 over 220) they lay behind three band
-                             diodes that join their nets above the layer at risk
-                             (runs/chip_top33.rst, section 5). The
-                             limit is 200, and up to 220 may stand.
-Core utilization             55.4% of the core at the top's floorplan, against the 52% at which the  top-34
+                             (make antenna-strict-LEVEL) marks no gate shape over 200 in either
+                             partition or in the sealed top. Each band has a diode inside each
+                             port with a row near it, beside each gate of its input ports and in
+                             front of each SRAM input on a net longer than 40 um; the top has
+                             one outside each band input and beside each gate that a band drives.
+                             The limit is 200, and up to 220 may stand.
+Core utilization             55.4% of the core at the top's floorplan, against the 52% at which the  top-35
                              specification starts it, with the outline fixed at RTL freeze.
 Density                      Metal2 density passed by 0.5 points on top-25 (not read again since).   top-25
                              The partitions' fill is laid at the top over the bands.

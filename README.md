@@ -9,20 +9,20 @@ and runs a March C- memory BIST over all twelve two-port SRAMs. The chip has thr
 pad ring, and the hardened labeler partitions `object_labeler` (u_object) and `defect_labeler` (u_defect, u_severe).
 
 The chip is not signed off. Release 1.4 (section below) mends the two losses at the chip's pins that release 1.3 left,
-under dense object texture with child closes and after a short line with many child regions past its end, and lays out
-every level again: the partitions as flow-17 and the top as top-34 (runs/chip_release_1_4.rst, record runs rel17b and
-rel18). object_labeler, whose band is now 181 rows high, signs off (SIGNOFF PASS) with +0.310 ns of setup slack.
-defect_labeler ends SIGNOFF OPEN with mutant coverage its only miss (24 of 30 caught by its own bench; of the six
-survivors signoff proves one equivalent, and the other five change no port). The top (top-34), repaired by the ECO of
-commit 21987f9 and sealed, ends SIGNOFF FAIL in rel18: setup -0.461 ns on four endpoints of a dispatch queue, shift hold
--0.604 ns on the D and LVAL pad inputs, 156 ps of clock slew at one lockup latch, and two DRC rules (N-well spacing
-along the object band's lower edge, global Metal2 density). The ECO was changed three times since for those timing
-misses, and the ECO as committed (commit 18b9cd7,
-rel18g) leaves -0.191 ns of setup on 12 endpoints, the worst from u_defect's close_x[10] into u_tree_manager, and -0.007 ns of
-shift hold at one pad input, with hold met in func and mbist and every clock pin within its slew limit (signoff's
-slack and clock checks). Its full sign-off (rel18g) ends SIGNOFF FAIL on drc, slack and electrical. In the last, 11 loads
-of two of u_defect's close_x outputs, which the band's pins drive unbuffered, exceed the slew limit. The top's figures below are
-those of rel18's full sign-off unless marked rel18g.
+under dense object texture with child closes and after a short line with many child regions past its end. Its layouts
+were then made again, with no RTL change, with antenna diodes at every band port, beside the gates behind them and at
+the SRAM inputs on long nets, and with 5 um between the core ring's TopMetal2 conductors: the partitions as flow-18 and
+the top as top-35 (runs/chip_antenna_ring.rst, record run rel19). object_labeler, whose band is 181 rows high, signs off
+(SIGNOFF PASS) with +0.326 ns of setup slack. defect_labeler ends SIGNOFF OPEN with mutant coverage its only miss (24
+of 30 caught by its own bench; of the six survivors signoff proves one equivalent, and the other five change no port).
+The top (top-35), repaired by the ECO and sealed, ends SIGNOFF OPEN in rel19, with every miss on a pending row: setup
+-0.013 ns at one endpoint, from u_defect's prog_line[3], whose band pin drives 368 fF unbuffered, into u_tree_manager;
+seven loads of u_defect's close_x[0] over the slew limit (2.552 ns against 2.507 ns); two DRC rules (N-well spacing
+along the object band's lower edge, global Metal2 density); the tool row of the routing check; and defect_labeler's
+verdict. Hold is met in every mode and every clock pin is within its slew limit. The kit's antenna deck with a
+diode counted only from the layer that joins it, and the kit's recommended rules, which signoff does not run, find
+nothing on any level (`make antenna-strict-LEVEL`, `make drc-recommended-LEVEL`). The top's figures below are those of
+rel19 unless marked.
 
 RTL freeze: the RTL was frozen at commit 88a7617. Two changes followed, each for a reason from a report or a failing
 check. In commit d573e2d MISO leaves a rising-edge copy of its falling-edge register in test mode, since it missed its
@@ -38,38 +38,39 @@ finished line beside its FOLD search, since flow-15 missed setup by 0.077 ns fro
 one compare into the run buffer's A_MEN. In commit 34c02fa the event queue's count is selected by event_valid,
 since top-29's ECO left -0.364 ns at u_event_output/count[5] through the count's adder. In commit 568e45a each rule unit sums its ratio product V x A in carry-save form in the cycle the record arrives and keeps the two rows, so that the evaluation cycle holds one carry-save sum and one compare, and every register of the event port that event_valid reaches takes its next state through one kept multiplexer, since top-30 missed setup by 0.747 ns from u_rule_evaluator/record_area through the product's compare and the reject decision into u_event_output/held_xmax (the record's inputs had 5.7 ns to spare). Release 1.3 changes the top's RTL for four defects found at the chip's pins: in commit 0fe4290 the tree manager holds a child close at its queue head until the object level has finished the parent line, in commits e9a26d3 and ae2bd12 the pixel FIFO ends a session by a four-phase handshake and counts every word that it discards at a datapath reset, and in commit a8c419a the SPI frame logic stays in reset after RSTN until CSN has been high. Release 1.4 changes the RTL for two losses found at the chip's pins: in commit 455faa8 run_dispatch's stream queues hold 16 items, and in commit 3ba00b1 the object level carries folds beside its runs (specification, sections 5.3, 5.6 and 6.1). Cells from the flow's synthesis (flow-17, top-34): ccl_chip 22,790, object_labeler 15,958, defect_labeler 10,499 (used twice), 59,746 in all, with 12 SRAMs. The outline fixed at RTL freeze, now a goal of the locked limits:
 die 2,781 x 2,886 um (8,025,966 um2), core 2,060.64 x 2,162.16 um, aspect ratio 1.04:1, utilization 51.5%
-(`make target-utilization`, top-34: 55.4%, a miss listed below).
+(`make target-utilization`, top-35: 55.4%, a miss listed below).
 
-![ccl_chip routed (top-34, release 1.4, ECO of commit 18b9cd7)](doc/images/ccl_chip.png)
+![ccl_chip routed (top-35, with the ECO, rel19)](doc/images/ccl_chip.png)
 
-![object_labeler of release 1.4 routed (flow-17)](runs/images/object_labeler_flow17.png)
+![object_labeler routed (flow-18)](runs/images/object_labeler_flow18.png)
 
 ## Targets and results
 
-The targets of the specification are listed below against the measured figures of the release 1.4 runs (flow-17, and
-top-34 with the ECO of commit 21987f9 in rel18, see runs/chip_release_1_4.rst, with the kit's 0.1.4 cell views). Bench
-figures are signoff's bench check in `make test` on the committed RTL.
+The targets of the specification are listed below against the measured figures of the latest layouts (flow-18 and
+top-35 in rel19, see runs/chip_antenna_ring.rst; release 1.4's runs in runs/chip_release_1_4.rst), with the kit's 0.1.4
+cell views. Bench figures are signoff's bench check in `make test` on the committed RTL.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, slow corner (1.08 V, 125 C) | 115 MHz (8.696 ns) in every mode | routed and extracted setup slack: object_labeler +0.310 ns, defect_labeler +0.326 ns (func and mbist); ccl_chip **-0.461 ns** in func and mbist (four endpoints of a dispatch queue), +0.725 ns in shift; with the ECO as committed (rel18g) -0.191 ns in func and mbist (12 endpoints, the worst from u_defect's close_x[10] into u_tree_manager) | flow-17, top-34 (rel18, rel18g) |
-| Hold, fast corner | no violation | object_labeler +0.024 ns, defect_labeler +0.027 ns; ccl_chip +0.102 ns in func and mbist, **-0.604 ns** in shift at the slow corner (the D and LVAL pad inputs); with the ECO as committed (rel18g) met in func and mbist, -0.007 ns in shift at D[7] | flow-17, top-34 (rel18, rel18g) |
+| Clock, slow corner (1.08 V, 125 C) | 115 MHz (8.696 ns) in every mode | routed and extracted setup slack: object_labeler +0.326 ns, defect_labeler +0.520 ns (func and mbist); ccl_chip **-0.013 ns** in func and mbist (one endpoint, from u_defect's prog_line[3] into u_tree_manager), +0.567 ns in shift | flow-18, top-35 (rel19) |
+| Hold, fast corner | no violation | object_labeler +0.025 ns, defect_labeler +0.025 ns; ccl_chip +0.101 ns in every mode (+0.186 ns in shift at the slow corner) | flow-18, top-35 (rel19) |
 | Throughput | at most 2,100 CLK cycles per line | 2,100 with no loss counter moved on the sustained workload; dense object texture with child closes and the short line cases of the pin bench with no QUEUE_FULL at 80 MHz and at the CLK frequency, within the limits that specification 6.1 states | `make test` on 21987f9 (bench test=workload); pin bench |
 | Close latency | at most 24 CLK cycles | 24, with the worst case of 18 objects closing at x = 2047 in the bench | `make test` on 21987f9 (bench test=latency) |
-| Memory BIST | at most 16,000 CLK cycles, every macro clean | 10,365 cycles, all 12 macros clean, on the RTL (`make test` on 21987f9) and on top-34's final netlist (signoff gatesim) | 21987f9, top-34 (rel18) |
+| Memory BIST | at most 16,000 CLK cycles, every macro clean | 10,365 cycles, all 12 macros clean, on the RTL (`make test` on 21987f9) and on top-35's final netlist (signoff gatesim) | 21987f9, top-35 (rel19) |
 | Size | about 31,000 cells, RULE_COUNT 4 to 12 | 59,746 cells from the flow's synthesis with RULE_COUNT = 4 | flow-17, top-34 |
-| Core utilization | 52% at the start, outline fixed at RTL freeze | 55.4% at the top's floorplan (`make target-utilization`, **miss**) | top-34 |
-| Macro clock lead | 0.9 to 1.1 ns at the slow corner | against the registers of their own level: 1.023 to 1.034 ns (object), 1.038 to 1.050 ns (defect); against their own band's registers on top-34 1.024 to 1.051 ns; against all register leaves of the chip **1.106 to 1.259 ns** (`make target-clock-lead-ccl_chip`) | flow-17, top-34 (rel18) |
-| Static IR drop, sustained workload | 3% per rail, shared as 1% in each partition and 2% at the top | object_labeler 0.101% (VDD) and 0.089% (VSS), defect_labeler 0.105% and 0.101%; the top 1.69% (20.3 mV, signoff's worst rail) | flow-17, top-34 (rel18) |
-| Supply pads | within DC electromigration limits | worst supply pad at 2.08% of its DC limit (`make target-pad-current`) | top-34 (rel18) |
-| DRC and LVS | clean | both partitions clean, extra rules included; the top's LVS clean, its DRC (main rules) **265 markers**: 264 of NW.b1 along the object band's lower edge and global Metal2 density 33.9% against 35% (M2.j) | flow-17, top-34 (rel18) |
-| Antenna, kit deck counting a diode from the layer that joins it | ratio 200, up to 220 may stand | object_labeler none over 200, defect_labeler 4 gate shapes between 200 and 220 (worst 201); top: **12 gate shapes over 220** (worst 392) and 10 between 200 and 220 (`make antenna-strict-LEVEL`) | flow-17, top-34 (rel18) |
-| Scan | four chains within 2% | 688 or 689 flip-flops (object), 491 or 492 flip-flops (defect); chip: 2,872 to 2,876 flip-flops a chain (0.14%); every chain flushes in simulation with the SRAM port rules | flow-17, top-34 (rel18) |
-| Coverage | 90% of lines and branches | ccl_chip 99.1% / 98.1% (chip bench alone, `make test` on commit 21987f9), object_labeler 99.4% / 98.5%, defect_labeler 96.8% / 94.6% (lines / branches, each partition by its own bench alone) | flow-17; `make test` on 21987f9 |
+| Core utilization | 52% at the start, outline fixed at RTL freeze | 55.4% at the top's floorplan (`make target-utilization`, **miss**; top-35 keeps top-34's floorplan) | top-35 (rel19) |
+| Macro clock lead | 0.9 to 1.1 ns at the slow corner | against the registers of their own level: 1.026 to 1.039 ns (object), 1.031 to 1.050 ns (defect); against their own band's registers on top-35 1.027 to 1.051 ns; against all register leaves of the chip **0.994 to 1.160 ns** (`make target-clock-lead-ccl_chip`) | flow-18, top-35 (rel19) |
+| Static IR drop, sustained workload | 3% per rail, shared as 1% in each partition and 2% at the top | object_labeler 0.102% (VDD) and 0.089% (VSS), defect_labeler 0.106% and 0.103%; the top 1.77% (21.2 mV, signoff's worst rail) | flow-18, top-35 (rel19) |
+| Supply pads | within DC electromigration limits | worst supply pad at 2.07% of its DC limit (`make target-pad-current`) | top-35 (rel19) |
+| DRC and LVS | clean | both partitions clean, extra rules included; the top's LVS clean, its DRC (main rules) **265 markers**: 264 of NW.b1 along the object band's lower edge and global Metal2 density 33.9% against 35% (M2.j); the kit's recommended rules, which signoff leaves out, mark nothing on any level outside the pad ring's own cells (`make drc-recommended-LEVEL`; TM2.bR at the core ring on top-34) | flow-18, top-35 (rel19) |
+| Antenna, kit deck counting a diode from the layer that joins it | ratio 200, up to 220 may stand | no gate shape over 200 in object_labeler, defect_labeler or the sealed top (`make antenna-strict-LEVEL`; top-34 had 12 over 220) | flow-18, top-35 (rel19) |
+| Scan | four chains within 2% | 688 or 689 flip-flops (object), 491 or 492 flip-flops (defect); chip: 2,872 to 2,876 flip-flops a chain (0.14%); every chain flushes in simulation with the SRAM port rules | flow-18, top-35 (rel19) |
+| Coverage | 90% of lines and branches | ccl_chip 99.1% / 98.1% (chip bench alone, `make test` on commit 21987f9; 99.3% / 98.6% with its extra benches, top-35), object_labeler 99.4% / 98.5%, defect_labeler 96.8% / 94.6% (lines / branches, each partition by its own bench alone) | flow-17; `make test` on 21987f9; top-35 (rel19) |
 | Mutants | 85% over all modules, 70% in control | see the table below | flow-17; `make test` on 21987f9 |
 
 The mutant figures of each level are listed below, from signoff's record run of each partition (flow-17) and of the
-top (rel18), whose binding bench alone is counted by `make test` (commit 21987f9). At a release only a level's own
+top (rel18), whose binding bench alone is counted by `make test` (commit 21987f9). signoff's runs on flow-18 and top-35
+(rel19) gave the same counts. At a release only a level's own
 design bench counts. Each partition's design bench is the partition testbench
 (tests/bench/labeler_tb.sv), with the chip bench (and for defect_labeler the progress handover testbench) as extra
 benches.
@@ -82,9 +83,9 @@ benches.
 
 Power with the sustained workload of each partition's own testbench (+test=object_workload and +test=defect_workload,
 the chip's workload scene at its ports with no stall, typical corner, func) is 23.2 mW for object_labeler and 14.8 mW
-for defect_labeler (flow-17). The chip's power with the chip bench's sustained workload is 84.2 mW (top-34, rel18), of
-which 52.7 mW is in the three partitions (each counted with its own run's figure) and 16.4 mW in the top's clock
-network.
+for defect_labeler (flow-18; 23.2 and 14.8 mW on flow-17). The chip's power with the chip bench's sustained workload
+is 83.8 mW (top-35, rel19; 84.2 mW on top-34, of which 52.7 mW was in the three partitions, each counted with its own
+run's figure, and 16.4 mW in the top's clock network).
 
 Cells at the first synthesis of each level were 18,399 (object_labeler), 14,586 (defect_labeler) and 29,743 (top,
 RULE_COUNT = 8). A free list linked through the node records, smaller queues and a shared rule datapath brought them to
@@ -131,6 +132,17 @@ rel17b). `signoff run --release` was not run.
 | ccl_chip (top-34, ECO of 21987f9, rel18) | SIGNOFF FAIL, 25 passed | failed: drc, slack, clocks; open: routing (tool row), levels (defect_labeler) |
 | ccl_chip (top-34, ECO of 18b9cd7, rel18g) | SIGNOFF FAIL, 25 passed | failed: drc, slack, electrical; open: routing, levels; setup -0.191 ns, shift hold -0.007 ns, clocks pass |
 
+The layouts were made again after the release for antenna diodes and the core ring's space (runs/chip_antenna_ring.rst,
+rel19, commit 759a449), with the verdicts below. signoff's first run on top-35 read the pending rows of top-34 and
+ended SIGNOFF FAIL, on the slack check alone: the shift hold row had nothing left under it, which signoff fails. With
+signoff/pending rewritten for top-35's figures, a second full run on the same build ended SIGNOFF OPEN.
+
+| Level | signoff | What keeps it open |
+|---|---|---|
+| object_labeler (flow-18) | SIGNOFF PASS, 27 passed | nothing |
+| defect_labeler (flow-18) | SIGNOFF OPEN, 26 passed | mutants, as flow-17 |
+| ccl_chip (top-35) | SIGNOFF OPEN, 24 passed | open: routing (tool row), drc, slack (setup -0.013 ns at one endpoint), electrical, levels (defect_labeler) |
+
 Setup and hold slack of the partitions at sign-off, against release 1.3 (ns, signoff's extraction and 5% OCV, setup at
 the slow corner in func and mbist, hold at the fast corner):
 
@@ -153,7 +165,10 @@ with the flow platform's 0.1.3 views. Release 1.0 is commit 1413841 (runs/chip_r
 
 ## Open items
 
-Every miss stands in `signoff/pending` with its figure. In short (top-34 and flow-17, runs/chip_release_1_4.rst):
+Every miss of signoff's checks stands in `signoff/pending` with its figure. The checks of the kit that signoff does not
+run (the antenna deck counting a diode from the layer that joins it, and the recommended rules) find nothing on rel19; a
+miss of theirs would be listed here by its own name and not in `signoff/pending`. In short (top-35 and flow-18,
+runs/chip_antenna_ring.rst):
 
 - Dense texture limits: one pixel a CLK cycle is carried within the limits and cases of specification 6.1. The
   random texture of about 500 object runs a line passes with the twelve seeds that were run, but has no bound of its
@@ -163,37 +178,28 @@ Every miss stands in `signoff/pending` with its figure. In short (top-34 and flo
   limit does not bound that work within the blanking. Carrying it in general needs the labelers to take the next line
   while they retire the cut line's runs.
 - Core utilization: the top's floorplan holds 55.4% of its core in cells and SRAMs (`make target-utilization`,
-  top-34), against the 52% at which the specification starts it. The outline was fixed at RTL freeze, and the mends
-  since then added about 4,200 cells to object_labeler and about 1,140 flip-flops to run_dispatch.
-- Top timing (top-34): with the ECO of commit 21987f9 (rel18), signoff reads -0.461 ns of setup on four output
-  registers of a dispatch queue, through three of the flow's hold cells that the ECO's path search had missed, and
-  -0.604 ns of shift hold at the slow corner on the D and LVAL pad inputs, whose capture clock comes through the PCLK
-  test mux 4.6 ns after the CLK pad. The ECO now turns every flow delay cell under its setup margin into a buf_2, gives
-  endpoint delay cells within each endpoint's own func slack, and buffers a lockup latch far from its clock driver
-  (commits 152fa9e and 18b9cd7, runs/chip_release_1_4.rst, section 5.3). With it
-  (rel18g), signoff's slack check reads -0.191 ns of setup on 12 endpoints, the worst from u_defect's close_x[10] into
-  u_tree_manager's fold registers, whose band pin drives 424 fF that no ECO step buffers, and -0.007 ns of shift
-  hold at D[7]. Hold in func and mbist and every clock slew pass. Its full sign-off also finds 11 loads of u_defect's
-  close_x[10] and close_x[3] over the slew limit (2.743 ns against 2.507 ns).
-- Top DRC, main rules (rel18): 264 markers of NW.b1 in one line along the lower edge of u_object, where the floorplan
-  snaps the band to 0.42 um instead of the 3.78 um row pitch, so the top's last row of fill cells ends 2.1 um below
-  it; and global Metal2 density 33.9% against 35% (M2.j) after the fill at the kit's least filler space. The first
-  needs the bands on the row pitch, which is a new floorplan of the top.
-- Macro clock lead against every register leaf of the chip: 1.106 to 1.259 ns on top-34 (rel18), against 0.9 to
-  1.1 ns. The ECO sizes its band clock trim on its source, before its own clock steps moved the bands' registers
-  about 0.2 to 0.55 ns earlier and the top's 0.12 ns later. Against their own band's registers the leads are 1.024 to
-  1.051 ns.
+  top-35, whose floorplan is top-34's), against the 52% at which the specification starts it. The outline was fixed at
+  RTL freeze, and the mends since then added about 4,200 cells to object_labeler and about 1,140 flip-flops to
+  run_dispatch.
+- Top timing (top-35, rel19): signoff reads -0.013 ns of setup at one endpoint in func and mbist, from u_defect's
+  prog_line[3], whose band pin drives 368 fF through eight loads with a slew of 2.32 ns, into u_tree_manager's
+  fold_peak[1]. Hold is met in every mode (+0.101 ns), and every clock pin is within its slew limit. Seven loads of
+  u_defect's close_x[0] exceed the slew limit (2.552 ns against 2.507 ns). Both come from band output pins that drive
+  long nets unbuffered, which no ECO step buffers (top-34 had the same kind of miss, -0.191 ns from close_x[10], with
+  the ECO of commit 18b9cd7). The flat check of every level together reads -0.099 ns of setup and +0.037 ns of hold
+  (`make flat-timing`).
+- Top DRC, main rules (top-35, as top-34): 264 markers of NW.b1 in one line along the lower edge of u_object, where the
+  floorplan snaps the band to 0.42 um instead of the 3.78 um row pitch, so the top's last row of fill cells ends 2.1 um
+  below it; and global Metal2 density 33.9% against 35% (M2.j) after the fill at the kit's least filler space. The
+  first needs the bands on the row pitch, which is a new floorplan of the top.
+- Macro clock lead against every register leaf of the chip: 0.994 to 1.160 ns on top-35 (rel19), against 0.9 to
+  1.1 ns (32 of 48 SRAM clock pins out of range). The ECO sizes its band clock trim on its source, before its own clock
+  steps move the bands' and the top's registers. Against their own band's registers the leads are 1.027 to 1.051 ns.
 - Mutants: defect_labeler catches 24 of 30 (85% needed) with its own bench. No port shows any of the six survivors
   under legal input, and signoff proves one of them (store_index[1] of the two-item run queue) equivalent (rel18). The
   top catches 24 of 30 with the chip bench alone and 26 of 30 with its extra benches (rel18).
-- Top antenna, strict deck: 12 gate shapes of top-34's sealed GDS lie over a ratio of 220 (worst 392 at Metal3) and
-  10 between 200 and 220 (rel18), at the bands' east edge and inside u_defect and u_severe near their west pins; they
-  were not traced on top-34. On top-33 (6 over 220) three band diodes did not protect their gates: one joined its net
-  only through Metal3, and two were legalized 76 to 98 um from their band pins into the crowded channel west of
-  u_severe (runs/chip_top33.rst, section 5). Space kept beside the band pins, or diodes inside the partitions, needs a
-  new layout.
 - Routing top_layer: signoff counts the chip's ports, which are the bond pads on TopMetal2, so the check cannot
-  pass on a pad-ring chip (tried again with signoff 1.6d on top-26, top-27, top-30, top-31, top-32, top-33 and top-34: the
+  pass on a pad-ring chip (tried again with signoff 1.6d on top-26, top-27, top-30, top-31, top-32, top-33, top-34 and top-35: the
   same 41 ports). The row is a tool row, and the own check `make target-top-layer` stands in for it.
 - Top DRC: signoff's flattened copy of the chip keeps a partition's metal but not its vias, and the kit's extra rule
   decks then mark the stubs left inside the partitions. The top's run therefore leaves the extra rules out, as signoff
@@ -223,7 +229,12 @@ Every miss stands in `signoff/pending` with its figure. In short (top-34 and flo
   covers only the nets that it changes and that a top cell of strength 1 or 2 drives, not a band's output pin; the ECO's
   band clock trim has the steps of the delay cells that it may choose or bypass, and is sized before the ECO's other
   clock steps; the ECO's gated branch step balances each branch's mean against the register tree's, not the pairs of
-  registers that a path joins; `make handoff` reruns the ECO whenever the ECO's files have changed since the build.
+  registers that a path joins; `make handoff` reruns the ECO whenever the ECO's files have changed since the build. Each band's twelve
+  ports in the gaps between two SRAMs (clk, rst_n, test_mode, scan_en, scan_in, scan_out) have no row near them and get
+  no diode of their own; the diodes beside the gates that they drive stand for them. A diode beside a gate protects it
+  only where the router joins the two on a low layer, which no flow step checks; the strict antenna deck is the check.
+  The ECO's diode outside a band input pin can be legalized about 45 um away, into the crowded channel west of the
+  bands (rel19).
 
 ## Using the repository
 
@@ -239,12 +250,12 @@ The commands below are the ones that a user of this repository needs.
 | `make signoff` | Every level from a clean checkout to GDS, `signoff run --record` on each level, and the own checks |
 | `make pin-bench` | The pin testbench of the chip, its standard set of runs (short lines, pixel FIFO restarts, in-flight pixels, SPI frames cut by RSTN, dense texture, fold traffic at the limits, child closes past a short line's end); the runs that pass are also an extra bench of signoff's coverage and mutant checks |
 | `tests/unit/resets/run.sh` | The unit testbenches of the pixel FIFO restart and the SPI frame reset (`RTL=folder` runs them on another copy of `rtl/`) |
-| `make own-checks`, `make own-selftests` | The project's own checks (four-state reset check, pin testbench, scan shift, targets, top routing layer, partitions in the chip GDS, flat timing, strict antenna deck), and each check failing on a bad input |
+| `make own-checks`, `make own-selftests` | The project's own checks (four-state reset check, pin testbench, scan shift, targets, top routing layer, partitions in the chip GDS, flat timing, strict antenna deck, the kit's recommended rules), and each check failing on a bad input |
 | `make handoff` | GDS, LEF, Liberty (slow, typical, fast), netlist, SPEF and delivered SDC of every level in build/handoff |
 | `make delivered-sdc`, `make delivered-sdc-selftest` | Each level's SDC of each mode made to stand alone on the routed netlist and read back against the committed slacks (part of `make handoff`), and the read-back failing on a bad file |
 | `make mux-arc-trace` | The endpoints that func.sdc's disabled test clock mux arcs change on the top's signoff netlist |
 | `make handoff-reports` | The pad list (`make pad-list`), the excepted endpoints (`make exception-table`), the BIST results (`make bist-report`), the stuck-at patterns and coverage (`make atpg`) and the manifest with checksums (`make manifest`), in build/scripts |
-| `bash .ci/run` | Continuous integration (about 25 minutes; it installs make, PyYAML and pytest from Debian's packages where they are missing) |
+| `bash .ci/run` | Continuous integration (about 21 minutes; it installs make, PyYAML and pytest from Debian's packages where they are missing) |
 
 Required tools, as installed on the build machine: `signoff`, the project's sign-off, configured in `signoff/`;
 OpenROAD with OpenROAD-flow-scripts (`$FLOW_HOME`); Yosys 0.69 with read_slang; Verilator 5; Icarus Verilog 13;
