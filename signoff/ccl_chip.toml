@@ -212,7 +212,8 @@ plusargs  = ["+test=rule_slots"]
 
 # Pin testbench: short lines, pixel FIFO restarts, in-flight pixels, SPI
 # frames cut by RSTN, dense texture at both pixel rates, fold traffic at the
-# limits and child closes left past the end of a short line.
+# limits, child closes left past the end of a short line and rows of arches
+# whose labels were absorbed long before.
 [[extra_bench]]
 top       = "ccl_chip_pin_tb"
 files     = ["tb/ccl_chip_pin_tb.sv"]
@@ -225,7 +226,19 @@ plusargs  = ["+test=plain", "+test=short_line", "+test=short_line +pclk_ns=8.696
              "+test=dense_texture", "+test=dense_texture +pclk_offset=0.3", "+test=dense_random +seed=4",
              "+test=dense_texture +pclk_ns=8.696", "+test=dense_limit +pattern=0",
              "+test=dense_limit +pattern=1", "+test=dense_limit +pattern=2", "+test=dense_limit +pattern=3",
-             "+test=dense_limit +pattern=4", "+test=cut_children", "+test=cut_children +pclk_ns=8.696"]
+             "+test=dense_limit +pattern=4", "+test=cut_children", "+test=cut_children +next_step=24",
+             "+test=cut_children +next_step=16", "+test=cut_children +child_step=6",
+             "+test=cut_children +child_step=6 +next_step=24", "+test=cut_children +child_step=6 +next_step=16",
+             "+test=cut_children +child_step=4",
+             "+test=cut_children +cut_length=1325 +child_start=1330 +child_step=3",
+             "+test=cut_children +pclk_ns=8.696", "+test=cut_children +next_step=24 +pclk_ns=8.696",
+             "+test=cut_children +next_step=16 +pclk_ns=8.696", "+test=cut_children +child_step=6 +pclk_ns=8.696",
+             "+test=cut_children +child_step=6 +next_step=24 +pclk_ns=8.696",
+             "+test=cut_children +child_step=6 +next_step=16 +pclk_ns=8.696",
+             "+test=cut_children +child_step=4 +pclk_ns=8.696", "+test=arches +arch_variant=a",
+             "+test=arches +arch_variant=b", "+test=arches +arch_variant=b +pclk_offset=0.3",
+             "+test=arches +arch_variant=c +pclk_ns=8.696", "+test=arches +arch_variant=a +repeat=3",
+             "+test=arches +arch_variant=b +repeat=3", "+test=arches +arch_variant=c +repeat=3 +pclk_ns=8.696"]
 
 # Supply pads feed the core ring
 [power]

@@ -19,6 +19,9 @@ module ccl_chip_pin_tb;
   localparam int  COUNTERS        = 13;
   localparam int  AREA_MAX        = 65535;
   localparam int  COUNT_MAX       = 15;
+  localparam int  ARCHES          = 85;
+  localparam int  ARCH_PITCH      = 6;
+  localparam int  ARCH_LINES      = 8;
 
   // port timing, ns
   localparam real SCK_HALF        = 40.0;
@@ -986,25 +989,63 @@ module ccl_chip_pin_tb;
   endtask
 
   // A short line after a line whose child regions all lie past the cut: one
-  // object over the whole line with a one-pixel severe region every eight
-  // pixels from x = 1,185, a line of 1,180 object pixels, then a line with a
-  // severe pixel every 36 pixels. Every child region closes at the short
-  // line's end, and the next line starts after the least blanking.
-  task automatic cut_children_image(input int child_step, input int next_step);
+  // object over the whole line with a one-pixel severe region every
+  // child_step pixels from child_start, a line of cut_length object pixels,
+  // then a line with a severe pixel every next_step pixels from x = 20. Every
+  // child region closes at the short line's end, and the next line starts
+  // after the least blanking.
+  task automatic cut_children_image(input int cut_length, input int child_start, input int child_step,
+                                    input int next_step);
     int line;
     clear_image();
     line = add_line(LINE_PIXELS);
     for (int x = 0; x < LINE_PIXELS; x++)
       image[line][x] = OBJECT_VALUE;
-    for (int x = 1185; x < LINE_PIXELS; x += child_step)
+    for (int x = child_start; x < LINE_PIXELS; x += child_step)
       image[line][x] = SEVERE_VALUE;
-    line = add_line(1180);
-    for (int x = 0; x < 1180; x++)
+    line = add_line(cut_length);
+    for (int x = 0; x < cut_length; x++)
       image[line][x] = OBJECT_VALUE;
     line = add_line(LINE_PIXELS);
     for (int x = 20; x < LINE_PIXELS; x += next_step)
       image[line][x] = SEVERE_VALUE;
     zero_lines(2);
+  endtask
+
+  // Rows of arches, arch k at x = 6k. Each arch opens one label for its top
+  // and one for a middle leg from line 2, and line 3 merges the two, so the
+  // previous-line runs and child folds of line 4 name labels absorbed more
+  // than eight label changes before. Variant b joins every arch into one
+  // object on line 5, and variant c has no child pixels. The eight lines are
+  // sent repeat_count times.
+  task automatic arches_image(input string variant, input int repeat_count);
+    logic [7:0] shape [0:ARCH_LINES-1][0:ARCH_PITCH-1];
+    logic [7:0] object;
+    logic [7:0] defect;
+    logic [7:0] severe;
+    int         line;
+    object = OBJECT_VALUE;
+    defect = (variant == "c") ? OBJECT_VALUE : DEFECT_VALUE;
+    severe = (variant == "c") ? OBJECT_VALUE : SEVERE_VALUE;
+    for (int row = 0; row < ARCH_LINES; row++)
+      for (int offset = 0; offset < ARCH_PITCH; offset++)
+        shape[row][offset] = 8'h00;
+    shape[0] = '{object, object, object, object, object, 8'h00};
+    shape[1] = '{object, 8'h00, 8'h00, 8'h00, object, 8'h00};
+    shape[2] = '{object, 8'h00, object, 8'h00, severe, 8'h00};
+    shape[3] = '{severe, 8'h00, object, defect, object, 8'h00};
+    shape[4] = '{object, 8'h00, object, 8'h00, object, 8'h00};
+    if (variant == "b")
+      shape[5] = '{8'h00, object, 8'h00, object, 8'h00, object};
+
+    clear_image();
+    repeat (repeat_count)
+      for (int row = 0; row < ARCH_LINES; row++) begin
+        line = add_line(LINE_PIXELS);
+        for (int k = 0; k < ARCHES; k++)
+          for (int offset = 0; offset < ARCH_PITCH; offset++)
+            image[line][ARCH_PITCH * k + offset] = shape[row][offset];
+      end
   endtask
 
   task automatic dense_image(input bit random_image);
@@ -1146,15 +1187,77 @@ module ccl_chip_pin_tb;
   endtask
 
   // Child closes left past the end of a short line, at the least blanking.
-  // The standard run leaves 108 child regions past the cut and puts a severe
-  // pixel every 36 pixels on the next line; +child_step and +next_step set
-  // those spacings to measure the limits.
-  task automatic test_cut_children(input int child_step, input int next_step);
+  // The standard run cuts the line at 1,180 pixels, leaves 108 child regions
+  // from x = 1,185 and puts a severe pixel every 36 pixels on the next line.
+  // +cut_length, +child_start, +child_step and +next_step move the limits.
+  task automatic test_cut_children(input int cut_length, input int child_start, input int child_step,
+                                   input int next_step);
+    int child_labels;
+    int next_runs;
+    int objects;
+    int rejects;
     configure_nested();
-    cut_children_image(child_step, next_step);
+    cut_children_image(cut_length, child_start, child_step, next_step);
+
+    // The severe pixels of the next line past the cut are objects of their
+    // own, and the rest join the object of the first two lines. The child
+    // labels given up at the cut are not free again on the next line, so
+    // only its leftmost severe pixels get child labels, and an object whose
+    // pixel got none is not rejected.
+    child_labels = LABELS;
+    for (int x = child_start; x < LINE_PIXELS; x += child_step)
+      child_labels--;
+    next_runs = 0;
+    objects   = 1;
+    rejects   = 1;
+    for (int x = 20; x < LINE_PIXELS; x += next_step) begin
+      if (x > cut_length) begin
+        objects++;
+        if (next_runs < child_labels)
+          rejects++;
+      end
+      next_runs++;
+    end
     run_reference();
-    if (child_step == 8 && next_step == 36 && (reference_counts[OBJECTS] != 25 || expected_min.size() != 25))
-      report_failure("reference does not give 25 objects, each rejected");
+    if (reference_counts[OBJECTS] != objects || expected_min.size() != rejects
+        || reference_counts[LABELS_EXHAUSTED] != 2 * ((next_runs > child_labels) ? next_runs - child_labels : 0))
+      report_failure($sformatf("reference does not give %0d objects, %0d of them rejected, with %0d free child labels",
+                               objects, rejects, child_labels));
+    drive_image();
+    wait_quiet(DRAIN_CYCLES);
+    read_counters();
+    compare_with_reference();
+  endtask
+
+  // Arches whose stale labels were absorbed many label changes before.
+  task automatic test_arches(input string variant, input int repeat_count);
+    int objects;
+    int events;
+    bit listed;
+    if (variant != "a" && variant != "b" && variant != "c")
+      bench_error({"unknown arch variant ", variant});
+    configure_nested();
+    arches_image(variant, repeat_count);
+
+    // Each arch is one rejected object, or one clean object in variant c,
+    // and variant b gives one object over all of them.
+    objects = repeat_count * ((variant == "b") ? 1 : ARCHES);
+    events  = (variant == "c") ? 0 : objects;
+    run_reference();
+    listed = reference_counts[OBJECTS] == objects && expected_min.size() == events
+             && reference_counts[LABELS_EXHAUSTED] == 0 && reference_counts[RUNS_DROPPED] == 0
+             && reference_counts[CHILDREN_DROPPED] == 0;
+    for (int index = 0; index < expected_min.size() && listed; index++) begin
+      int first;
+      int last;
+      first = (variant == "b") ? 0 : ARCH_PITCH * (index % ARCHES);
+      last  = (variant == "b") ? ARCH_PITCH * ARCHES - 1 : first + 4;
+      if (expected_min[index] != first || expected_max[index] != last)
+        listed = 1'b0;
+    end
+    if (!listed)
+      report_failure($sformatf("reference does not give %0d objects and %0d events with the arch extents", objects,
+                               events));
     drive_image();
     wait_quiet(DRAIN_CYCLES);
     read_counters();
@@ -1374,12 +1477,16 @@ module ccl_chip_pin_tb;
   // Main sequence
   // ==========================================================================
   initial begin : main_sequence
-    int  only_stop;
-    real only_period;
-    int  seed;
-    int  pattern;
-    int  child_step;
-    int  next_step;
+    int    only_stop;
+    real   only_period;
+    int    seed;
+    int    pattern;
+    int    cut_length;
+    int    child_start;
+    int    child_step;
+    int    next_step;
+    string arch_variant;
+    int    repeat_count;
 
     if (!$value$plusargs("test=%s", test_name))
       abort("no +test= given");
@@ -1396,10 +1503,18 @@ module ccl_chip_pin_tb;
     void'($value$plusargs("pclk_offset=%f", pclk_offset));
     pattern = 0;
     void'($value$plusargs("pattern=%d", pattern));
+    cut_length = 1180;
+    void'($value$plusargs("cut_length=%d", cut_length));
+    child_start = 1185;
+    void'($value$plusargs("child_start=%d", child_start));
     child_step = 8;
     void'($value$plusargs("child_step=%d", child_step));
     next_step = 36;
     void'($value$plusargs("next_step=%d", next_step));
+    arch_variant = "a";
+    void'($value$plusargs("arch_variant=%s", arch_variant));
+    repeat_count = 1;
+    void'($value$plusargs("repeat=%d", repeat_count));
     $display("test %s: CLK %0.3f ns, seed %0d", test_name, clk_period, seed);
     bench_started = 1'b1;
 
@@ -1421,7 +1536,8 @@ module ccl_chip_pin_tb;
       "dense_texture"     : test_dense(1'b0);
       "dense_random"      : test_dense(1'b1);
       "dense_limit"       : test_dense_limit(pattern);
-      "cut_children"      : test_cut_children(child_step, next_step);
+      "cut_children"      : test_cut_children(cut_length, child_start, child_step, next_step);
+      "arches"            : test_arches(arch_variant, repeat_count);
       "spi_rstn"          : test_spi_rstn();
       default             : abort({"unknown test ", test_name});
     endcase
