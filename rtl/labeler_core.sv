@@ -158,6 +158,18 @@ module labeler_core
   logic                    prev_done;
   logic                    prev_pop;
   logic                    prefetch_idle;
+  logic                    captured_stale;
+  logic                    relabel_valid;
+  logic [LABEL_BITS-1:0]   relabel_from;
+  logic [LABEL_BITS-1:0]   relabel_to;
+  logic                    relabel_stale;
+  logic                    probe_request;
+  logic [LABEL_BITS-1:0]   probe_label;
+  logic                    probe_go;
+  logic                    probe_access;
+  logic                    probe_result;
+  logic [LABEL_BITS-1:0]   probe_asked;
+  logic                    probe_idle;
 
   // ---- Line state ---------------------------------------------------------------
   logic [LINE_BITS-1:0]    line_tag;
@@ -452,6 +464,14 @@ module labeler_core
     .side_request (side_request),
     .side_addr    (side_addr),
     .side_grant   (side_grant),
+    .captured_stale (captured_stale),
+    .relabel_valid  (relabel_valid),
+    .relabel_from   (relabel_from),
+    .relabel_to     (relabel_to),
+    .relabel_stale  (relabel_stale),
+    .probe_request  (probe_request),
+    .probe_label    (probe_label),
+    .probe_take     (probe_go),
     .head_valid   (prev_valid),
     .head         (prev),
     .head_final   (prev_final),
@@ -489,6 +509,7 @@ module labeler_core
                        && !write_valid
                        && !compress_valid
                        && free_idle
+                       && probe_idle
                        && !pending_progress
                        && !pending_line_end
                        && prefetch_idle;
@@ -1035,6 +1056,67 @@ module labeler_core
     assign tree_label_resolved = tree_label;
   end
 
+  // ---- Absorbed labels and probes ----
+  // A previous-line run whose label was absorbed more than a few merges ago
+  // would be found stale in the modify stage and replayed with the younger
+  // operations behind it. The object level marks every absorbed label until
+  // it opens a region again, and the prefetch queue probes the alias of a
+  // marked label on node table port A in a cycle without a pipeline read,
+  // ahead of the run's turn in the matcher. A merge moves the queued runs of
+  // the absorbed label on to the held root, so a resolved label stays a root.
+  // A probe and a merge never share a cycle, because both read port A two
+  // cycles before.
+  if (OBJECT_LEVEL) begin : g_probe
+    logic [LABELS-1:0]     absorbed_mark;
+    logic [LABEL_BITS-1:0] probe_alias;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        absorbed_mark <= '0;
+      end else if (active && merge) begin
+        absorbed_mark[modify_label] <= 1'b1;
+      end else if (active && fresh_ok) begin
+        absorbed_mark[modify_label] <= 1'b0;
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        probe_access <= 1'b0;
+        probe_result <= 1'b0;
+        probe_asked  <= '0;
+      end else begin
+        probe_access <= probe_go;
+        probe_result <= probe_access;
+        if (probe_go) begin
+          probe_asked <= probe_label;
+        end
+      end
+    end
+
+    assign probe_alias    = captured.extra[EXTRA_BITS-1 -: LABEL_BITS];
+    assign captured_stale = absorbed_mark[side_data[29:22]];
+    assign probe_idle     = !probe_access && !probe_result;
+    assign relabel_valid  = (active && merge) || probe_result;
+    assign relabel_from   = probe_result ? probe_asked : modify_label;
+    assign relabel_to     = probe_result ? (captured.root ? probe_asked : probe_alias) : held_label;
+    assign relabel_stale  = probe_result && !captured.root && absorbed_mark[probe_alias];
+
+    always_ff @(posedge clk) begin
+      assert (!(active && merge && probe_result));
+    end
+  end else begin : g_no_probe
+    assign captured_stale = 1'b0;
+    assign probe_access   = 1'b0;
+    assign probe_result   = 1'b0;
+    assign probe_asked    = '0;
+    assign probe_idle     = 1'b1;
+    assign relabel_valid  = 1'b0;
+    assign relabel_from   = '0;
+    assign relabel_to     = '0;
+    assign relabel_stale  = 1'b0;
+  end
+
   // ---- Close credit ----
   // A labeled RETIRE takes a close-queue place when it is pushed, and gives it
   // back at commit unless it closed. A RETIRE that waited in the queue for a
@@ -1220,11 +1302,13 @@ module labeler_core
   // no read and write of one address in one cycle.
   assign fetch_meets_write = write_valid && write_label == fetch_label;
   assign fetch_go          = fetch_request && !read_request && !drain_wait && !fetch_meets_write;
-  assign node_read_enable  = (read_request && !read_collide) || fetch_go;
-  assign node_read_addr    = fetch_go ? fetch_label : issue_label;
+  assign probe_go          = probe_request && !read_request && !fetch_go
+                          && !(write_valid && write_label == probe_label);
+  assign node_read_enable  = (read_request && !read_collide) || fetch_go || probe_go;
+  assign node_read_addr    = fetch_go ? fetch_label : (probe_go ? probe_label : issue_label);
 
   // ---- Record registers on a gated clock ----
-  assign data_enable = read_valid || modify_valid || write_valid || fetch_access || splice_valid;
+  assign data_enable = read_valid || modify_valid || write_valid || fetch_access || probe_access || splice_valid;
 
   clock_gate u_data_gate (
     .clk         (clk),
@@ -1722,6 +1806,7 @@ module labeler_core
                            && !pending_progress
                            && !pending_line_end
                            && prefetch_idle
+                           && probe_idle
                            && closes_empty
                            && free_idle
                            && !fetch_request

@@ -26,6 +26,16 @@ module labeler_prefetch
   input  logic [8:0]            side_addr,
   output logic                  side_grant,
 
+  // ---- Labels of absorbed regions, object level -----------------------------------
+  input  logic                  captured_stale,
+  input  logic                  relabel_valid,
+  input  logic [LABEL_BITS-1:0] relabel_from,
+  input  logic [LABEL_BITS-1:0] relabel_to,
+  input  logic                  relabel_stale,
+  output logic                  probe_request,
+  output logic [LABEL_BITS-1:0] probe_label,
+  input  logic                  probe_take,
+
   // ---- Queue head and the run behind it ------------------------------------------
   output logic                  head_valid,
   output run_entry_t            head,
@@ -41,6 +51,9 @@ module labeler_prefetch
   localparam int PTR_BITS = $clog2(DEPTH);
 
   run_entry_t          entries [DEPTH];
+  logic [DEPTH-1:0]    stale;
+  logic [DEPTH-1:0]    asked;
+  logic [DEPTH-1:0]    wanted;
   logic [PTR_BITS:0]   count;
   logic [PTR_BITS:0]   store_index;
   logic [8:0]          fetch_index;
@@ -115,17 +128,45 @@ module labeler_prefetch
     end
   end
 
+  // Each entry takes every relabel on its way in: the root that a merge
+  // gives its label, or the alias that a probe of its stale label returns.
+  // A stale entry asks for one probe, and all entries of that label wait
+  // for its answer.
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
-    logic entry_clk;
-    logic entry_store;
-    logic entry_shift;
+    logic       entry_clk;
+    logic       entry_store;
+    logic       entry_shift;
+    logic       entry_relabel;
+    logic       entry_ask;
+    run_entry_t source;
+    logic       source_stale;
+    logic       source_asked;
 
     assign entry_store = capture_q && store_index == (PTR_BITS+1)'(i);
     assign entry_shift = pop && i < DEPTH - 1;
 
+    always_comb begin
+      if (entry_store) begin
+        source       = captured;
+        source_stale = captured_stale && captured[30];
+        source_asked = 1'b0;
+      end else if (entry_shift) begin
+        source       = entries[(i + 1) % DEPTH];
+        source_stale = stale[(i + 1) % DEPTH];
+        source_asked = asked[(i + 1) % DEPTH];
+      end else begin
+        source       = entries[i];
+        source_stale = stale[i];
+        source_asked = asked[i];
+      end
+    end
+
+    assign entry_relabel = relabel_valid && source.labeled && source.label == relabel_from;
+    assign entry_ask     = probe_take && source_stale && source.label == probe_label;
+
     clock_gate u_gate (
       .clk         (clk),
-      .enable      (entry_store || entry_shift),
+      .enable      (entry_store || entry_shift || entry_relabel || entry_ask),
       .test_enable (test_mode),
       .gated_clk   (entry_clk)
     );
@@ -134,15 +175,35 @@ module labeler_prefetch
 
     always_ff @(posedge entry_clk or negedge rst_n) begin
       if (!rst_n) begin
-        entry <= '0;
-      end else if (entry_store) begin
-        entry <= captured;
+        entry    <= '0;
+        stale[i] <= 1'b0;
+        asked[i] <= 1'b0;
       end else begin
-        entry <= entries[(i + 1) % DEPTH];
+        entry    <= source;
+        stale[i] <= source_stale;
+        asked[i] <= source_asked || entry_ask;
+        if (entry_relabel) begin
+          entry.label <= relabel_to;
+          stale[i]    <= relabel_stale;
+          asked[i]    <= 1'b0;
+        end
       end
     end
 
     assign entries[i] = entry;
+    assign wanted[i]  = (PTR_BITS+1)'(i) < count && stale[i] && !asked[i];
+  end
+
+  // ---- Probe of the first stale label ----------------------------------------------
+  always_comb begin
+    probe_request = 1'b0;
+    probe_label   = '0;
+    for (int i = DEPTH - 1; i >= 0; i--) begin
+      if (wanted[i]) begin
+        probe_request = 1'b1;
+        probe_label   = entries[i].label;
+      end
+    end
   end
 
   // ---- Head view -------------------------------------------------------------------
