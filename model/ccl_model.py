@@ -217,9 +217,11 @@ class LevelLabeler:
     def free_labels(self):
         return LABELS - self.open_labels - sum(self.given_up.values())
 
-    def give_up(self):
+    def give_up(self, close=False):
+        # A child region's label is free again one line after its close
+        line = self.line - 1 if close and self.level != "object" else self.line
         self.open_labels -= 1
-        self.given_up[self.line] = self.given_up.get(self.line, 0) + 1
+        self.given_up[line] = self.given_up.get(line, 0) + 1
 
     def start_line(self):
         self.line += 1
@@ -267,7 +269,7 @@ class LevelLabeler:
                 closes[root] = max(closes.get(root, -1), previous_run.end)
         result = []
         for region, reach in closes.items():
-            self.give_up()
+            self.give_up(close=True)
             x = min(reach + 1, LINE_PIXELS - 1)
             result.append(Close(self.level, region, bench_line, x, reach))
         self.previous = current

@@ -1605,9 +1605,12 @@ module labeler_core
         // The proving x is kept in the reach field for the EVAL read.
         store_data.reach = prove_x;
       end else begin
-        store_kind = WRITE_LINK;
+        // No entry names a closed child region after its last run has
+        // passed, so its label joins the list that the next line start frees.
+        store_kind     = WRITE_LINK;
         store_data[LINK_LSB +: LINK_BITS] = give_up_link;
-        give_up    = 1'b1;
+        give_up        = 1'b1;
+        give_up_parity = !parity;
       end
     end
 

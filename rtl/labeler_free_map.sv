@@ -45,7 +45,8 @@ module labeler_free_map
   // Labels never used since reset come from a counter. A label given up on
   // line M joins the list of M's parity, linked through the link field of its
   // own record, and the whole list is pushed onto the free stack at the start
-  // of line M + 2 with one write. The stack is popped by reading the link of
+  // of line M + 2 with one write. A child level's close joins the other list,
+  // which the start of line M + 1 pushes. The stack is popped by reading the link of
   // its top, and the link that arrives addresses the next read at once, so it
   // yields a label every second cycle, the densest rate of NEW runs.
   logic [LABEL_BITS:0]   fresh_next;

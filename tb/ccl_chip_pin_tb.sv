@@ -708,7 +708,7 @@ module ccl_chip_pin_tb;
         close_reach[close_count]  = previous_end[level][previous];
         close_count++;
         open_labels[level]--;
-        given_up[level][line]++;
+        given_up[level][(level == 0) ? line : line - 1]++;
       end else if (previous_end[level][previous] > close_reach[found]) begin
         close_reach[found] = previous_end[level][previous];
       end
@@ -1201,12 +1201,9 @@ module ccl_chip_pin_tb;
 
     // The severe pixels of the next line past the cut are objects of their
     // own, and the rest join the object of the first two lines. The child
-    // labels given up at the cut are not free again on the next line, so
-    // only its leftmost severe pixels get child labels, and an object whose
-    // pixel got none is not rejected.
+    // labels given up at the cut are free again on the next line, so every
+    // severe pixel there gets a child label and every object is rejected.
     child_labels = LABELS;
-    for (int x = child_start; x < LINE_PIXELS; x += child_step)
-      child_labels--;
     next_runs = 0;
     objects   = 1;
     rejects   = 1;

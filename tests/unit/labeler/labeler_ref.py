@@ -68,7 +68,9 @@ class Level:
     def _in_use(self, line):
         return self.open + self.given_up.get(line - 1, 0) + self.given_up.get(line, 0)
 
-    def _give_up(self, line):
+    def _give_up(self, line, close=False):
+        if close and not self.object_level:
+            line -= 1
         self.open -= 1
         self.given_up[line] = self.given_up.get(line, 0) + 1
 
@@ -161,7 +163,7 @@ class Level:
         closes = []
         for root in closing:
             x = X_LAST if root.reach == X_LAST else root.reach + 1
-            self._give_up(line)
+            self._give_up(line, close=True)
             closes.append((line, x, root))
         self.closes.extend(closes)
         self.prev = current
