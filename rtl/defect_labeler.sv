@@ -122,6 +122,7 @@ module defect_labeler
     .side_addr            ('0),
     .side_grant           (),
     .side_data            (),
+    .line_base            (),
     .node_read_enable     (node_read_enable),
     .node_read_addr       (node_read_addr),
     .node_read_data       (node_read_data),

@@ -66,6 +66,7 @@ module labeler_core
   input  logic [8:0]                 side_addr,
   output logic                       side_grant,
   output logic [31:0]                side_data,
+  output logic [3:0][8:0]            line_base,
 
   // ---- Node tables --------------------------------------------------------------
   output logic                       node_read_enable,
@@ -111,6 +112,7 @@ module labeler_core
     logic                    progress;
     logic [PROG_X_BITS-1:0]  progress_x;
     logic                    line_end;
+    logic                    early;
     logic [LABEL_BITS-1:0]   origin;
     logic [1:0]              hops;
     logic                    carry_defect;
@@ -163,12 +165,60 @@ module labeler_core
   logic [LINE_BITS-1:0]    line_tag;
   logic                    parity;
   logic                    started;
+  logic                    restarted;
   logic [8:0]              line_runs;
   logic                    done_any;
   logic [LINE_BITS-1:0]    done_line;
+  logic                    done_current;
+  logic                    done_previous;
   logic                    line_start_allowed;
+  logic                    line_start_ready;
   logic                    line_start_now;
   logic                    drain_wait;
+  logic                    release_hold;
+  logic [1:0]              list_merged;
+  logic                    merges_released;
+  logic                    hold_q;
+  logic [1:0]              line_before;
+  logic [1:0]              line_two_before;
+
+  // ---- Run-buffer addressing --------------------------------------------------------
+  logic [9:0]              current_base;
+  logic [9:0]              previous_base;
+  logic [9:0]              back_base;
+  logic [8:0]              previous_runs;
+  logic [9:0]              keep_seq;
+  logic [9:0]              room_now;
+  logic [9:0]              room_after;
+  logic                    room_now_q;
+  logic                    room_after_q;
+  logic                    took_q;
+  logic                    room;
+
+  // ---- Late retires -----------------------------------------------------------------
+  logic [8:0]              previous_taken;
+  logic [8:0]              previous_left;
+  logic [8:0]              retire_limit;
+  logic [8:0]              retire_limit_next;
+  logic                    run_held_next;
+  logic                    take_over;
+  logic                    late_active;
+  logic                    late_early;
+  logic [9:0]              late_seq;
+  logic                    late_idle;
+  logic                    late_read_request;
+  logic [8:0]              late_read_addr;
+  logic                    late_read_grant;
+  logic                    late_request;
+  logic                    late_final;
+  logic [LABEL_BITS-1:0]   late_label;
+  logic [X_BITS-1:0]       late_end;
+  logic                    late_push_early;
+  logic                    late_push;
+  logic                    late_blocked;
+  op_t                     late_entry;
+  logic                    progress_open;
+  logic                    matcher_push;
 
   // ---- Current run --------------------------------------------------------------
   logic                    run_held;
@@ -444,7 +494,8 @@ module labeler_core
     .test_mode    (test_mode),
     .line_start   (line_start_now),
     .line_runs    (line_runs),
-    .line_parity  (parity),
+    .line_base    (current_base[8:0]),
+    .flush        (match_go && take_over),
     .read_enable  (buffer_read_enable),
     .read_addr    (buffer_read_addr),
     .read_data    (buffer_read_data),
@@ -452,6 +503,9 @@ module labeler_core
     .side_request (side_request),
     .side_addr    (side_addr),
     .side_grant   (side_grant),
+    .late_request (late_read_request),
+    .late_addr    (late_read_addr),
+    .late_grant   (late_read_grant),
     .head_valid   (prev_valid),
     .head         (prev),
     .head_final   (prev_final),
@@ -462,25 +516,67 @@ module labeler_core
     .idle         (prefetch_idle)
   );
 
+  labeler_late_retire u_late_retire (
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .line_start        (line_start_now),
+    .take_over         (match_go && take_over),
+    .retire_limit      (retire_limit),
+    .retire_limit_next (retire_limit_next),
+    .previous_base     (previous_base),
+    .read_request      (late_read_request),
+    .read_addr         (late_read_addr),
+    .read_grant        (late_read_grant),
+    .read_data         (side_data),
+    .push_request      (late_request),
+    .push_final        (late_final),
+    .push_label        (late_label),
+    .push_end          (late_end),
+    .push_early        (late_push_early),
+    .push_grant        (late_push),
+    .active            (late_active),
+    .early             (late_early),
+    .read_seq          (late_seq),
+    .idle              (late_idle)
+  );
+
   // ==========================================================================
   // Line control
   // ==========================================================================
   // A line start waits until every operation of the ending line has left the
-  // pipeline, because parity and the run-buffer halves change with it. At the
-  // object level it also waits for LINE_DONE of the line before, so the folds
-  // that translate through the half about to be overwritten have all arrived.
-  assign parity = line_tag[0];
-  assign drain_wait = !run_held && item_valid && item_type == ITEM_LINE_START;
+  // pipeline, because the line tag and parity change with it, and until the
+  // late retires of the line two back are done. At the object level it also
+  // waits for LINE_DONE of the line two back, whose EVALs give up labels to
+  // the list that the start releases, and for LINE_DONE of the ending line
+  // too while that list holds labels given up by merges, which the folds of
+  // the ending line's children can still name.
+  assign parity          = line_tag[0];
+  assign line_before     = line_tag[1:0] - 2'd1;
+  assign line_two_before = line_tag[1:0] - 2'd2;
+  assign drain_wait      = !run_held && item_valid && item_type == ITEM_LINE_START;
+  assign done_current    = done_any && !(LINE_BITS'(done_line - line_tag) >= LINE_BITS'(128));
+  assign done_previous   = done_any && !(LINE_BITS'(done_line - line_tag + 1'b1) >= LINE_BITS'(128));
+
+  assign merges_released = list_merged[!parity];
 
   always_comb begin
     line_start_allowed = 1'b1;
-    if (OBJECT_LEVEL && started) begin
-      line_start_allowed = done_any && !(LINE_BITS'(done_line - line_tag) >= LINE_BITS'(128));
+    if (OBJECT_LEVEL && restarted) begin
+      line_start_allowed = done_previous && (done_current || !merges_released);
     end
   end
 
-  assign line_start_now = drain_wait
-                       && line_start_allowed
+  // The start then waits only for the pipeline to drain, and the tree
+  // operations and the late retires of the ending line hold back meanwhile.
+  assign line_start_ready = drain_wait && line_start_allowed && !late_early;
+
+  // Labels absorbed on the line two back stay in use while late retires
+  // still read that line's runs. Their list then joins the ending line's list
+  // and is released a line later.
+  assign release_hold = late_active && merges_released;
+
+  assign line_start_now = line_start_ready
+                       && (late_active || (!pending_progress && !pending_line_end))
                        && !redirect_valid
                        && op_count == 3'd0
                        && !issue_valid
@@ -489,14 +585,13 @@ module labeler_core
                        && !write_valid
                        && !compress_valid
                        && free_idle
-                       && !pending_progress
-                       && !pending_line_end
                        && prefetch_idle;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       line_tag  <= '1;
       started   <= 1'b0;
+      restarted <= 1'b0;
       line_runs <= '0;
       done_any  <= 1'b0;
       done_line <= '0;
@@ -504,6 +599,7 @@ module labeler_core
       if (line_start_now) begin
         line_tag  <= line_tag + 1'b1;
         started   <= 1'b1;
+        restarted <= started;
         line_runs <= '0;
       end else if (match_go && match_load) begin
         line_runs <= line_runs + 1'b1;
@@ -516,6 +612,103 @@ module labeler_core
       end
     end
   end
+
+  // ---- Run-buffer addressing ----
+  // Lines follow each other around the 512 entries of the run buffer, each
+  // starting where the line before ended. The entries from keep_seq on are
+  // still needed: the previous line's, and the line two back's while late
+  // retires read it or, at the object level, until LINE_DONE of the previous
+  // line ends its folds' translations. Addresses are counted with a wrap bit,
+  // so a current run is taken only while its entry lies less than 512 ahead
+  // of keep_seq.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      current_base  <= '0;
+      previous_base <= '0;
+      back_base     <= '0;
+      previous_runs <= '0;
+      line_base     <= '0;
+    end else if (line_start_now) begin
+      back_base     <= previous_base;
+      previous_base <= current_base;
+      current_base  <= current_base + 10'(line_runs);
+      previous_runs <= line_runs;
+      line_base[2'(line_tag + 1'b1)] <= current_base[8:0] + line_runs;
+    end
+  end
+
+  always_comb begin
+    keep_seq = previous_base;
+    if (OBJECT_LEVEL && restarted && !done_previous) begin
+      keep_seq = back_base;
+    end else if (!OBJECT_LEVEL && late_early) begin
+      keep_seq = late_seq;
+    end
+  end
+
+  // The room check is registered for the run count before and after one more
+  // take, and keep_seq only moves on, so the check is never too generous.
+  assign room_now   = current_base + 10'(line_runs) - keep_seq;
+  assign room_after = room_now + 1'b1;
+  assign room       = took_q ? room_after_q : room_now_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      room_now_q   <= 1'b0;
+      room_after_q <= 1'b0;
+      took_q       <= 1'b0;
+    end else begin
+      room_now_q   <= !room_now[9];
+      room_after_q <= !room_after[9];
+      took_q       <= !line_start_now && match_go && (match_load || (match_done && !run_held));
+    end
+  end
+
+  // ---- Late retires ----
+  // The matcher leaves to the late retire unit the previous runs that remain
+  // at a line end, except a lone last run, which it retires at once so that a
+  // close at x = 2047 keeps its latency. While the unit is active, the matcher
+  // passes previous runs without a RETIRE and the unit retires them behind it,
+  // up to the runs that no held current run can still join.
+  assign previous_left = previous_runs - previous_taken;
+  assign take_over     = !run_held && item_valid && item_type == ITEM_LINE_END
+                      && previous_left != '0 && (late_active || previous_left != 9'd1);
+
+  always_comb begin
+    run_held_next = run_held;
+    if (match_go && match_load) begin
+      run_held_next = 1'b1;
+    end else if (match_go && match_done) begin
+      run_held_next = 1'b0;
+    end
+    retire_limit_next = retire_limit;
+    if (line_start_now) begin
+      retire_limit_next = '0;
+    end else if (match_go && take_over) begin
+      retire_limit_next = previous_runs;
+    end else if (!run_held_next) begin
+      retire_limit_next = previous_taken + 9'(prev_pop);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      previous_taken <= '0;
+      retire_limit   <= '0;
+    end else begin
+      retire_limit <= retire_limit_next;
+      if (line_start_now) begin
+        previous_taken <= '0;
+      end else if (match_go && take_over) begin
+        previous_taken <= previous_runs;
+      end else if (prev_pop) begin
+        previous_taken <= previous_taken + 1'b1;
+      end
+    end
+  end
+
+  // No progress step goes down while the unit holds retires that it covers.
+  assign progress_open = !late_active;
 
   // ==========================================================================
   // Matcher
@@ -570,10 +763,16 @@ module labeler_core
       match_stall = 1'b1;
     end else if (!run_held && item_type == ITEM_LINE_START) begin
       match_stall = 1'b1;
+    end else if (take_over) begin
+      // ---- Leave the remaining previous runs to the late retire unit ----
+      match_pop_item     = 1'b1;
+      match_set_progress = 1'b1;
+      match_progress_x   = PROG_X_BITS'(LINE_PIXELS);
+      match_set_line_end = 1'b1;
     end else if (!run_held && passable) begin
       // ---- Pass a previous run ----
       match_pop_prev = 1'b1;
-      if (prev.labeled && !head_joined) begin
+      if (prev.labeled && !head_joined && !late_active) begin
         match_stall    = !retire_credit;
         match_push     = 1'b1;
         match_op.kind  = OP_RETIRE;
@@ -597,6 +796,8 @@ module labeler_core
       match_drop         = 1'b1;
       match_set_progress = item_start != '0;
       match_progress_x   = PROG_X_BITS'(item_start_gap[X_BITS-1:0]);
+    end else if (!run_held && !room) begin
+      match_stall = 1'b1;
     end else begin
       // ---- Match the current run ----
       if (!run_held) begin
@@ -673,13 +874,13 @@ module labeler_core
     end
 
     match_op.origin     = match_op.label;
-    match_op.progress   = pending_progress;
+    match_op.progress   = pending_progress && progress_open;
     match_op.progress_x = pending_progress_x;
-    match_op.line_end   = pending_line_end;
+    match_op.line_end   = pending_line_end && progress_open;
   end
 
   // A progress step with no operation to ride on goes down as a null operation.
-  assign null_push   = !match_push && (pending_progress || pending_line_end);
+  assign null_push   = !match_push && (pending_progress || pending_line_end) && progress_open;
 
   // ---- Arbitration with the tree operations ----
   assign space      = op_count != 3'(OPS);
@@ -689,11 +890,29 @@ module labeler_core
   // while a line start waits, because the line start waits for it.
   // An EVAL also waits while a FOLD is in the modify stage, where the FOLD
   // could be redirected behind it.
-  assign tree_push  = OBJECT_LEVEL && space && !(match_push && !match_stall)
-                   && (redirect_valid || (tree_valid && !(drain_wait && line_start_allowed)
+  // Late retires go ahead of the tree operations. A RETIRE among them needs a
+  // close-queue place like the matcher's.
+  assign late_blocked = !late_early && line_start_ready;
+  assign late_push    = late_request && space && !(match_push && !match_stall) && !late_blocked
+                     && (late_final || retire_credit);
+  assign tree_push  = OBJECT_LEVEL && space && !(match_push && !match_stall) && !late_push
+                   && (redirect_valid || (tree_valid && !line_start_ready
                                           && !(tree_op == OP_EVAL && modify_valid && is_fold)));
   assign tree_ready = tree_push && !redirect_valid;
   assign match_go   = !match_stall && (!match_push || (space && !tree_push));
+
+  always_comb begin
+    late_entry            = '0;
+    late_entry.kind       = late_final ? OP_NULL : OP_RETIRE;
+    late_entry.label      = late_label;
+    late_entry.origin     = late_label;
+    late_entry.labeled    = !late_final;
+    late_entry.x          = late_end;
+    late_entry.early      = late_push_early;
+    late_entry.progress   = late_final;
+    late_entry.progress_x = PROG_X_BITS'(LINE_PIXELS);
+    late_entry.line_end   = late_final;
+  end
 
   always_comb begin
     tree_entry             = '0;
@@ -725,6 +944,9 @@ module labeler_core
     if (tree_push) begin
       push    = 1'b1;
       push_op = tree_entry;
+    end else if (late_push) begin
+      push    = 1'b1;
+      push_op = late_entry;
     end else if (match_go && match_push) begin
       push    = 1'b1;
     end else if (space && null_push) begin
@@ -733,7 +955,8 @@ module labeler_core
     end
   end
 
-  assign item_pop = (match_go && match_pop_item) || line_start_now;
+  assign item_pop     = (match_go && match_pop_item) || line_start_now;
+  assign matcher_push = push && !tree_push && !late_push;
   assign prev_pop = match_go && match_pop_prev;
 
   // ---- Matcher state ----
@@ -751,7 +974,7 @@ module labeler_core
       held_carry    <= 1'b0;
       head_joined   <= 1'b0;
     end else begin
-      if (line_start_now) begin
+      if (line_start_now || (match_go && take_over)) begin
         head_joined <= 1'b0;
       end else if (match_go) begin
         if (match_pop_prev) begin
@@ -789,7 +1012,9 @@ module labeler_core
       pending_progress_x <= '0;
       pending_line_end   <= 1'b0;
     end else begin
-      if (push && !tree_push) begin
+      // At a line start with late retires pending, the step of the line end
+      // passes to the late retire unit.
+      if ((matcher_push && progress_open) || line_start_now) begin
         pending_progress <= 1'b0;
         pending_line_end <= 1'b0;
       end
@@ -814,12 +1039,15 @@ module labeler_core
     .idle           (free_idle),
     .release_lines  (release_q),
     .release_parity (parity),
+    .release_hold   (hold_q),
+    .merged         (list_merged),
     .splice_valid   (splice_valid),
     .splice_label   (splice_label),
     .splice_link    (splice_link),
     .give_up        (active && give_up),
     .give_up_label  (modify_label),
     .give_up_parity (give_up_parity),
+    .give_up_merge  (merge),
     .give_up_link   (give_up_link),
     .fetch_request  (fetch_request),
     .fetch_label    (fetch_label),
@@ -1039,7 +1267,7 @@ module labeler_core
   // A labeled RETIRE takes a close-queue place when it is pushed, and gives it
   // back at commit unless it closed. A RETIRE that waited in the queue for a
   // place would block the FOLDs and EVALs that free the close queue.
-  assign retire_push   = match_go && match_push && match_op.kind == OP_RETIRE;
+  assign retire_push   = (match_go && match_push && match_op.kind == OP_RETIRE) || (late_push && !late_final);
   assign retire_commit = active && is_retire;
   assign retire_credit = 3'(close_used) + 3'(retires_pending) < 3'(CLOSE_DEPTH);
 
@@ -1352,7 +1580,12 @@ module labeler_core
   assign evict      = held_valid && ((establish && !held_hit) || fresh_ok);
 
   // ---- Close check ----
-  assign closes  = is_retire && record.seen != parity && record.reach == op.x;
+  // A region closes at the RETIRE of its rightmost run on its last line, so
+  // the line last seen must be the passed run's own line. It is kept in two
+  // bits, because a late RETIRE of the line two back can meet a region that
+  // a current run has already extended.
+  assign closes  = is_retire && {record[SEEN_HIGH], record.seen} == (op.early ? line_two_before : line_before)
+                && record.reach == op.x;
   assign prove_x = op.x == X_LAST ? X_LAST : op.x + 1'b1;
 
   // ---- Record update ----
@@ -1417,9 +1650,11 @@ module labeler_core
     updated.x_min = extent_min;
     updated.x_max = extent_max;
     updated.extra = extra_next;
+    updated[SEEN_HIGH] = base[SEEN_HIGH];
     if (contribute) begin
-      updated.reach = op.y;
-      updated.seen  = parity;
+      updated.reach      = op.y;
+      updated.seen       = parity;
+      updated[SEEN_HIGH] = line_tag[1];
     end
   end
 
@@ -1487,7 +1722,7 @@ module labeler_core
     store_label     = modify_label;
     store_data      = evict ? held_data : updated;
     give_up         = 1'b0;
-    give_up_parity  = parity;
+    give_up_parity  = parity ^ op.early;
 
     if (active && is_run) begin
       if (establish || merge || carry_in || fresh_ok) begin
@@ -1567,7 +1802,7 @@ module labeler_core
       buffer_write_data   <= '0;
     end else begin
       buffer_write_enable <= active && is_run && op_last;
-      buffer_write_addr   <= {parity, written_runs};
+      buffer_write_addr   <= current_base[8:0] + 9'(written_runs);
       buffer_write_data   <= {1'b0, rooted_after, rooted_after ? label_after : 8'd0, op.y, op.x};
     end
   end
@@ -1583,7 +1818,7 @@ module labeler_core
     .test_mode       (test_mode),
     .push            (close_push),
     .push_label      (modify_label),
-    .push_line       (line_tag),
+    .push_line       (line_tag - LINE_BITS'(op.early)),
     .push_x          (prove_x),
     .push_area       (OBJECT_LEVEL ? '0 : record.area),
     .push_sum        (view_sum),
@@ -1612,7 +1847,7 @@ module labeler_core
       finished_line <= '0;
     end else if (active && op.line_end) begin
       finished_any  <= 1'b1;
-      finished_line <= line_tag;
+      finished_line <= line_tag - LINE_BITS'(op.early);
     end
   end
 
@@ -1695,8 +1930,10 @@ module labeler_core
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       release_q <= 1'b0;
+      hold_q    <= 1'b0;
     end else begin
       release_q <= line_start_now;
+      hold_q    <= release_hold;
     end
   end
 
@@ -1722,6 +1959,7 @@ module labeler_core
                            && !pending_progress
                            && !pending_line_end
                            && prefetch_idle
+                           && late_idle
                            && closes_empty
                            && free_idle
                            && !fetch_request

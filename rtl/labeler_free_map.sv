@@ -14,6 +14,8 @@ module labeler_free_map
   output logic                  idle,
   input  logic                  release_lines,
   input  logic                  release_parity,
+  input  logic                  release_hold,
+  output logic [1:0]            merged,
   output logic                  splice_valid,
   output logic [LABEL_BITS-1:0] splice_label,
   output logic [LINK_BITS-1:0]  splice_link,
@@ -22,6 +24,7 @@ module labeler_free_map
   input  logic                  give_up,
   input  logic [LABEL_BITS-1:0] give_up_label,
   input  logic                  give_up_parity,
+  input  logic                  give_up_merge,
   output logic [LINK_BITS-1:0]  give_up_link,
 
   // ---- Link read of the stack top on node table port A ---------------------------
@@ -53,6 +56,7 @@ module labeler_free_map
   logic                  stack_valid;
   logic [LABEL_BITS-1:0] stack_top;
   logic [1:0]            list_valid;
+  logic [1:0]            list_merged;
   logic [LABEL_BITS-1:0] list_head [2];
   logic [LABEL_BITS-1:0] list_tail [2];
   logic                  fetch_access;
@@ -76,27 +80,51 @@ module labeler_free_map
 
   // ---- Line start ------------------------------------------------------------------
   // The list's last label is linked to the old top, unless the stack was empty,
-  // in which case its own end mark already closes the stack.
-  assign splice_valid = release_lines && list_valid[release_parity] && stack_valid;
-  assign splice_label = list_tail[release_parity];
-  assign splice_link  = {1'b0, stack_top};
+  // in which case its own end mark already closes the stack. A held list is
+  // appended instead to the list of the line before, whose last label is
+  // then linked to it, and is released with that list a line later.
+  logic                  join_valid;
+  logic                  join_write;
+
+  assign join_valid   = release_lines && release_hold && list_valid[release_parity];
+  assign join_write   = join_valid && list_valid[!release_parity];
+  assign splice_valid = (release_lines && !release_hold && list_valid[release_parity] && stack_valid)
+                     || join_write;
+  assign splice_label = join_write ? list_tail[!release_parity] : list_tail[release_parity];
+  assign splice_link  = join_write ? {1'b0, list_head[release_parity]} : {1'b0, stack_top};
 
   // ---- Give-up ---------------------------------------------------------------------
+  // A list is marked while it holds a label given up by a merge, the only
+  // kind of label that an older run-buffer entry can still name.
   assign give_up_link = {!list_valid[give_up_parity], list_head[give_up_parity]};
+  assign merged       = list_merged;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       list_valid   <= '0;
+      list_merged  <= '0;
       list_head[0] <= '0;
       list_head[1] <= '0;
       list_tail[0] <= '0;
       list_tail[1] <= '0;
     end else begin
       if (release_lines) begin
-        list_valid[release_parity] <= 1'b0;
+        list_valid[release_parity]  <= 1'b0;
+        list_merged[release_parity] <= 1'b0;
+      end
+      if (join_valid) begin
+        list_valid[!release_parity]  <= 1'b1;
+        list_merged[!release_parity] <= list_merged[!release_parity] || list_merged[release_parity];
+        list_tail[!release_parity]  <= list_tail[release_parity];
+        if (!list_valid[!release_parity]) begin
+          list_head[!release_parity] <= list_head[release_parity];
+        end
       end
       if (give_up) begin
         list_valid[give_up_parity] <= 1'b1;
+        if (give_up_merge) begin
+          list_merged[give_up_parity] <= 1'b1;
+        end
         list_head[give_up_parity]  <= give_up_label;
         if (!list_valid[give_up_parity]) begin
           list_tail[give_up_parity] <= give_up_label;
@@ -134,7 +162,7 @@ module labeler_free_map
         stack_valid <= !fetch_link[LINK_BITS-1];
         stack_top   <= fetch_link[LABEL_BITS-1:0];
       end
-      if (release_lines && list_valid[release_parity]) begin
+      if (release_lines && !release_hold && list_valid[release_parity]) begin
         stack_valid <= 1'b1;
         stack_top   <= list_head[release_parity];
       end

@@ -43,6 +43,7 @@ package labeler_pkg;
   localparam int ALIAS_LSB    = 87;   // alias of an absorbed node, over extra[44:37]
   localparam int LINK_BITS    = 9;    // end mark and next label of a given-up or free node
   localparam int LINK_LSB     = 78;   // link, over extra[36:28]
+  localparam int SEEN_HIGH    = 50;   // high bit of the line last seen, over extra[0]
 
   typedef struct packed {
     logic                  root;

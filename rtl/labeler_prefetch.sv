@@ -13,7 +13,8 @@ module labeler_prefetch
   // ---- Line control --------------------------------------------------------------
   input  logic                  line_start,
   input  logic [8:0]            line_runs,
-  input  logic                  line_parity,
+  input  logic [8:0]            line_base,
+  input  logic                  flush,
 
   // ---- Run buffer port A ---------------------------------------------------------
   output logic                  read_enable,
@@ -25,6 +26,11 @@ module labeler_prefetch
   input  logic                  side_request,
   input  logic [8:0]            side_addr,
   output logic                  side_grant,
+
+  // ---- Late retire read, granted ahead of a prefetch that is not short -------------
+  input  logic                  late_request,
+  input  logic [8:0]            late_addr,
+  output logic                  late_grant,
 
   // ---- Queue head and the run behind it ------------------------------------------
   output logic                  head_valid,
@@ -46,8 +52,9 @@ module labeler_prefetch
   logic [8:0]          fetch_index;
   logic [8:0]          taken;
   logic [8:0]          runs;
-  logic                parity;
+  logic [8:0]          fetch_addr;
   logic                access_q;
+  logic                flushed_q;
   logic                capture_q;
   logic                fetch;
   logic                fetch_wanted;
@@ -56,17 +63,19 @@ module labeler_prefetch
   logic                next_present;
 
   // ---- Fetch ---------------------------------------------------------------------
-  // A side read waits while fewer than three runs are queued or on their way,
-  // so that a burst of fold translations never starves the matcher.
+  // A side or late read waits while fewer than three runs are queued or on
+  // their way, so that a burst of fold translations or late retires never
+  // starves the matcher.
   assign in_flight    = {{PTR_BITS{1'b0}}, access_q} + {{PTR_BITS{1'b0}}, capture_q};
   assign fetch_wanted = !line_start
                      && fetch_index != runs
                      && count + in_flight < (PTR_BITS+1)'(DEPTH);
   assign fetch_urgent = fetch_wanted && count + in_flight < (PTR_BITS+1)'(3);
   assign side_grant   = side_request && !fetch_urgent;
-  assign fetch        = fetch_wanted && !side_grant;
-  assign read_enable  = fetch || side_grant;
-  assign read_addr    = side_grant ? side_addr : {parity, fetch_index[7:0]};
+  assign late_grant   = late_request && !fetch_urgent && !side_request;
+  assign fetch        = fetch_wanted && !side_grant && !late_grant;
+  assign read_enable  = fetch || side_grant || late_grant;
+  assign read_addr    = side_grant ? side_addr : (late_grant ? late_addr : fetch_addr);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -79,22 +88,29 @@ module labeler_prefetch
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fetch_index <= '0;
+      fetch_addr  <= '0;
       taken       <= '0;
       runs        <= '0;
-      parity      <= 1'b0;
       access_q    <= 1'b0;
+      flushed_q   <= 1'b0;
       capture_q   <= 1'b0;
     end else begin
+      // A flush drops the runs read in its cycle and the one before.
       access_q  <= fetch;
-      capture_q <= access_q;
+      flushed_q <= flush;
+      capture_q <= access_q && !flush && !flushed_q;
       if (line_start) begin
         fetch_index <= '0;
+        fetch_addr  <= line_base;
         taken       <= '0;
         runs        <= line_runs;
-        parity      <= line_parity;
+      end else if (flush) begin
+        fetch_index <= runs;
+        taken       <= runs;
       end else begin
         if (fetch) begin
           fetch_index <= fetch_index + 1'b1;
+          fetch_addr  <= fetch_addr + 1'b1;
         end
         if (pop) begin
           taken <= taken + 1'b1;
@@ -111,7 +127,11 @@ module labeler_prefetch
     if (!rst_n) begin
       count <= '0;
     end else begin
-      count <= count + (PTR_BITS+1)'(capture_q) - (PTR_BITS+1)'(pop);
+      if (flush) begin
+        count <= '0;
+      end else begin
+        count <= count + (PTR_BITS+1)'(capture_q) - (PTR_BITS+1)'(pop);
+      end
     end
   end
 

@@ -96,6 +96,7 @@ module object_labeler
   logic [8:0]                 side_addr;
   logic                       side_grant;
   logic [31:0]                side_data;
+  logic [3:0][8:0]            line_base;
   logic [SUM_BITS-1:0]        unused_sum;
   logic [PEAK_BITS-1:0]       unused_peak;
   logic [LABEL_BITS-1:0]      unused_parent;
@@ -124,6 +125,7 @@ module object_labeler
     logic                  ready;
     logic                  asked;
     logic                  labeled;
+    logic [8:0]            address;
     logic [LABEL_BITS-1:0] label;
     logic [LINE_BITS-1:0]  line;
     logic [AREA_BITS-1:0]  area;
@@ -259,6 +261,7 @@ module object_labeler
     .side_addr            (side_addr),
     .side_grant           (side_grant),
     .side_data            (side_data),
+    .line_base            (line_base),
     .node_read_enable     (node_read_enable),
     .node_read_addr       (node_read_addr),
     .node_read_data       (node_read_data),
@@ -286,7 +289,8 @@ module object_labeler
   // arrives, so with nothing ahead of it an EVAL reaches the core in the next
   // cycle. A FOLD names its parent by object run index, so it waits until the
   // object labeler has finished that line, then reads the run-buffer entry
-  // there, and is ready two cycles later.
+  // there, and is ready two cycles later. The entry's address is formed as the
+  // item arrives, from where its line starts in the run buffer.
   assign item_push  = fold_valid && fold_ready;
 
   // A FOLD that names the parent run of the last translation read takes
@@ -331,7 +335,7 @@ module object_labeler
   assign ask_item      = items[ask_slot];
   assign line_finished = finished_any && line_finished_at[ask_slot];
   assign side_request  = ask_found && line_finished;
-  assign side_addr     = {ask_item.line[0], ask_item.label};
+  assign side_addr     = ask_item.address;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -362,6 +366,7 @@ module object_labeler
         items[tail_ptr].ready   <= !push_fold || push_cached;
         items[tail_ptr].asked   <= 1'b0;
         items[tail_ptr].labeled <= push_cached ? cache_labeled : 1'b1;
+        items[tail_ptr].address <= line_base[fold_line[1:0]] + 9'(fold_index);
         items[tail_ptr].label   <= push_cached ? cache_label : fold_index;
         items[tail_ptr].line    <= fold_line;
         items[tail_ptr].area    <= fold_area;

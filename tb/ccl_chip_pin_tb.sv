@@ -990,16 +990,17 @@ module ccl_chip_pin_tb;
   // pixels from x = 1,185, a line of 1,180 object pixels, then a line with a
   // severe pixel every 36 pixels. Every child region closes at the short
   // line's end, and the next line starts after the least blanking.
-  task automatic cut_children_image(input int child_step, input int next_step);
+  task automatic cut_children_image(input int child_step, input int next_step,
+                                    input int cut_length, input int child_start);
     int line;
     clear_image();
     line = add_line(LINE_PIXELS);
     for (int x = 0; x < LINE_PIXELS; x++)
       image[line][x] = OBJECT_VALUE;
-    for (int x = 1185; x < LINE_PIXELS; x += child_step)
+    for (int x = child_start; x < LINE_PIXELS; x += child_step)
       image[line][x] = SEVERE_VALUE;
-    line = add_line(1180);
-    for (int x = 0; x < 1180; x++)
+    line = add_line(cut_length);
+    for (int x = 0; x < cut_length; x++)
       image[line][x] = OBJECT_VALUE;
     line = add_line(LINE_PIXELS);
     for (int x = 20; x < LINE_PIXELS; x += next_step)
@@ -1148,12 +1149,15 @@ module ccl_chip_pin_tb;
   // Child closes left past the end of a short line, at the least blanking.
   // The standard run leaves 108 child regions past the cut and puts a severe
   // pixel every 36 pixels on the next line; +child_step and +next_step set
-  // those spacings to measure the limits.
-  task automatic test_cut_children(input int child_step, input int next_step);
+  // those spacings, and +cut_length and +child_start the short line's length
+  // and the first child's x, to measure the limits.
+  task automatic test_cut_children(input int child_step, input int next_step,
+                                   input int cut_length, input int child_start);
     configure_nested();
-    cut_children_image(child_step, next_step);
+    cut_children_image(child_step, next_step, cut_length, child_start);
     run_reference();
-    if (child_step == 8 && next_step == 36 && (reference_counts[OBJECTS] != 25 || expected_min.size() != 25))
+    if (child_step == 8 && next_step == 36 && cut_length == 1180 && child_start == 1185
+        && (reference_counts[OBJECTS] != 25 || expected_min.size() != 25))
       report_failure("reference does not give 25 objects, each rejected");
     drive_image();
     wait_quiet(DRAIN_CYCLES);
@@ -1380,6 +1384,8 @@ module ccl_chip_pin_tb;
     int  pattern;
     int  child_step;
     int  next_step;
+    int  cut_length;
+    int  child_start;
 
     if (!$value$plusargs("test=%s", test_name))
       abort("no +test= given");
@@ -1400,6 +1406,10 @@ module ccl_chip_pin_tb;
     void'($value$plusargs("child_step=%d", child_step));
     next_step = 36;
     void'($value$plusargs("next_step=%d", next_step));
+    cut_length = 1180;
+    void'($value$plusargs("cut_length=%d", cut_length));
+    child_start = 1185;
+    void'($value$plusargs("child_start=%d", child_start));
     $display("test %s: CLK %0.3f ns, seed %0d", test_name, clk_period, seed);
     bench_started = 1'b1;
 
@@ -1421,7 +1431,7 @@ module ccl_chip_pin_tb;
       "dense_texture"     : test_dense(1'b0);
       "dense_random"      : test_dense(1'b1);
       "dense_limit"       : test_dense_limit(pattern);
-      "cut_children"      : test_cut_children(child_step, next_step);
+      "cut_children"      : test_cut_children(child_step, next_step, cut_length, child_start);
       "spi_rstn"          : test_spi_rstn();
       default             : abort({"unknown test ", test_name});
     endcase

@@ -13,7 +13,7 @@ mkdir -p "$out"
 
 rtl=""
 for file in labeler_pkg clock_gate sram_2p_256x32 sram_2p_512x32 bist_collar labeler_memories \
-            labeler_run_queue labeler_prefetch labeler_free_map labeler_close_queue \
+            labeler_run_queue labeler_prefetch labeler_late_retire labeler_free_map labeler_close_queue \
             object_payload defect_payload labeler_core object_labeler defect_labeler; do
   rtl="$rtl $root/rtl/$file.sv"
 done
