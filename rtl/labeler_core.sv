@@ -549,7 +549,8 @@ module labeler_core
   // waits for LINE_DONE of the line two back, whose EVALs give up labels to
   // the list that the start releases, and for LINE_DONE of the ending line
   // too while that list holds labels given up by merges, which the folds of
-  // the ending line's children can still name.
+  // the ending line's children can still name, unless the list is held back
+  // anyway for late retires.
   assign parity          = line_tag[0];
   assign line_before     = line_tag[1:0] - 2'd1;
   assign line_two_before = line_tag[1:0] - 2'd2;
@@ -562,7 +563,7 @@ module labeler_core
   always_comb begin
     line_start_allowed = 1'b1;
     if (OBJECT_LEVEL && restarted) begin
-      line_start_allowed = done_previous && (done_current || !merges_released);
+      line_start_allowed = done_previous && (done_current || !merges_released || late_active);
     end
   end
 

@@ -14,6 +14,7 @@ X_LAST = LINE_PIXELS - 1
 RUNS_MAX = 256
 LABELS = 256
 LINE_CYCLES = 2100
+BLANKING = 52
 AREA_MAX = 65535
 CHILD_MAX = 65535
 COUNT_MAX = 15
@@ -171,16 +172,21 @@ class Level:
 # ----------------------------------------------------------------------------
 # Streams
 # ----------------------------------------------------------------------------
-def stream_items(lines, mark_every=16):
-    """Item list [(time, type, start, end, sum, peak, parent)] as a run coder sends it."""
+def stream_items(lines, mark_every=16, lengths=None):
+    """Item list [(time, type, start, end, sum, peak, parent)] as a run coder sends it.
+
+    A line shorter than LINE_PIXELS ends early, and the next line follows it
+    after the least blanking.
+    """
     items = []
+    base = 0
     for line, runs in enumerate(lines):
-        base = line * LINE_CYCLES
+        length = lengths[line] if lengths else LINE_PIXELS
         items.append((base, ITEM_LINE_START, 0, 0, 0, 0, 0))
         ends = {run[1]: run for run in runs}
         starts = {run[0] for run in runs}
         open_run = False
-        for x in range(LINE_PIXELS):
+        for x in range(length):
             if x in starts:
                 open_run = True
             if x - 1 in ends:
@@ -192,10 +198,11 @@ def stream_items(lines, mark_every=16):
                 items.append((base + x + 2, ITEM_MARK, 0, x, 0, 0, 0))
             if x in ends:
                 open_run = False
-        if X_LAST in ends:
-            s, e, total, peak, parent = ends[X_LAST]
-            items.append((base + LINE_PIXELS + 1, ITEM_RUN, s, e, total, peak, parent))
-        items.append((base + LINE_PIXELS + 2, ITEM_LINE_END, 0, 0, 0, 0, 0))
+        if length - 1 in ends:
+            s, e, total, peak, parent = ends[length - 1]
+            items.append((base + length + 1, ITEM_RUN, s, e, total, peak, parent))
+        items.append((base + length + 2, ITEM_LINE_END, 0, 0, 0, 0, 0))
+        base += length + BLANKING
     return items
 
 
@@ -305,6 +312,32 @@ def shape_lines(name, rng):
             lines.append([(offset + 2 * k, offset + 2 * k) for k in range(256)])
         lines.append([])
         return lines
+    if name == "cut":
+        lines = [[] for _ in range(22)]
+        # A comb over a base, single specks past the cut at 1,100, and a U
+        # whose left arm past the cut is written before an island absorbs it
+        lines[0] = [(0, 500), (2010, 2030)]
+        lines[1] = [(8 * k, 8 * k) for k in range(63)] + [(2010, 2012), (2028, 2030)]
+        lines[2] = [(8 * k, 8 * k) for k in range(63)] + [(2010, 2012), (2019, 2021), (2028, 2030)]
+        lines[3] = ([(8 * k, 8 * k) for k in range(63)] + [(1105 + 8 * k, 1105 + 8 * k) for k in range(112)]
+                    + [(2010, 2012), (2018, 2030)])
+        # the short line, whose runs the next line passes while the specks retire
+        lines[4] = [(6 * j, 6 * j + 4) for j in range(183)]
+        lines[5] = [(2 * k, 2 * k) for k in range(101)]
+        # a full comb, a short line under part of it, and a dense line that
+        # needs run-buffer entries while the comb's entries are still kept
+        lines[8] = [(0, 1021)]
+        lines[9] = [(4 * k, 4 * k) for k in range(256)]
+        lines[10] = [(4 * k, 4 * k) for k in range(150)]
+        lines[11] = [(2 * k, 2 * k) for k in range(256)]
+        # short lines in a row, then a lone last run at a line end
+        lines[14] = [(0, 20)] + [(40 + 8 * k, 40 + 8 * k) for k in range(200)]
+        lines[15] = [(0, 20)] + [(40 + 8 * k, 40 + 8 * k) for k in range(83)]
+        lines[16] = [(6 * k, 6 * k) for k in range(50)]
+        lines[18] = [(2040, 2047)]
+        for line in lines:
+            line.sort()
+        return [merge_touching(line) for line in lines]
     if name == "recycle":
         # a second field of 256 specks takes only labels freed by the first,
         # one NEW every second pixel
@@ -369,7 +402,16 @@ def pack(fields, total):
     return value << (total - used)
 
 
-def write_case(outdir, name, lines, object_level, rng, mark_every=16, fold_share=0.3, late_bound=0):
+CUT_LENGTHS = {"cut": {4: 1100, 10: 600, 15: 700, 16: 300}}
+
+
+def line_lengths(name, count):
+    cuts = CUT_LENGTHS.get(name, {})
+    return [cuts.get(line, LINE_PIXELS) for line in range(count)]
+
+
+def write_case(outdir, name, lines, object_level, rng, mark_every=16, fold_share=0.3, late_bound=0,
+               lengths=None):
     level = Level(object_level)
     runs_per_line = [make_runs(spans, rng, [0] * len(spans)) for spans in lines]
     if not object_level:
@@ -406,7 +448,7 @@ def write_case(outdir, name, lines, object_level, rng, mark_every=16, fold_share
                 events.append((close_line, x, root.area, root.x_min, root.x_max, 0, 0, 0, 0,
                                root.parent, root.sum, root.peak))
 
-    items = stream_items(runs_per_line, mark_every)
+    items = stream_items(runs_per_line, mark_every, lengths)
     item_words = [pack([(t, 32), (k, 2), (s, 11), (e, 11), (total, 19), (p, 8), (parent, 8)], 96)
                   for t, k, s, e, total, p, parent in items]
     event_words = [pack([(l % 256, 8), (x, 11), (area, 16), (xmin, 11), (xmax, 11), (da, 16), (sa, 16),
@@ -431,7 +473,7 @@ def main():
     outdir = Path(sys.argv[1])
     outdir.mkdir(parents=True, exist_ok=True)
     for level_name, object_level in (("object", True), ("defect", False)):
-        for shape in ("shapes", "random", "dense", "speckle", "exhaust", "limits", "recycle"):
+        for shape in ("shapes", "random", "dense", "speckle", "exhaust", "limits", "recycle", "cut"):
             rng = random.Random(f"{shape}-{level_name}")
             lines = shape_lines(shape, rng)
             mark_every = 2 if shape in ("speckle", "recycle") else 16
@@ -439,7 +481,7 @@ def main():
             # Paced runs of the recycle case must keep up with the stream
             late_bound = 16 if shape == "recycle" else 0
             write_case(outdir, f"{level_name}_{shape}", lines, object_level, rng, mark_every, fold_share,
-                       late_bound)
+                       late_bound, line_lengths(shape, len(lines)))
 
 
 if __name__ == "__main__":
