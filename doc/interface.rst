@@ -181,11 +181,11 @@ and count in QUEUE_FULL.
 
 A line that ends before its 2,048th pixel leaves the labelers the previous
 line's regions past its end, which close at once. Their closes are handed
-over through the next line's blanking and its first runs, within limits that the
-specification (section 6.1) states with the cases that show them: 108 child
-regions of each child level past the end, with a next line of one run in 36
-pixels, pass at 80 MHz and at the CLK frequency. More child regions past the
-end, or a denser next line, can count in QUEUE_FULL.
+over while the next line arrives, for up to 256 previous-line runs and closes
+a level, at 80 MHz and at the CLK frequency, and QUEUE_FULL does not count for
+them. The specification (section 6.1) lists the cases that show this. Two
+short lines in a row, or three lines that hold more than 512 runs of one level
+together, can still hold back the line after them and count in QUEUE_FULL.
 
 Labeling after a QUEUE_FULL count is not specified until the next datapath
 reset, and no overflow breaks a macro port rule.

@@ -148,6 +148,13 @@ M. The labels in use during line M are therefore those of the open regions
 plus those given up on lines M - 1 and M. Which label a region takes cannot be
 seen at the ports.
 
+A line M + 1 that ends before its 2,048th pixel can leave a level runs of line
+M to retire beside line M + 2 (section 5.8). While the level still reads
+those runs at the start of line M + 2, the labels that merges absorbed on
+line M at that level are free again only from the start of line M + 3, so
+LABELS_EXHAUSTED may count in line M + 2 where the rule above would find a
+label.
+
 2.6 Rules and rejects
 ---------------------
 
@@ -184,7 +191,8 @@ Unit                   Level        Function
 ``pixel_input``        top          pad capture, 16-entry FIFO to CLK, line framing
 ``run_coder``          top          compares, runs and marks per level, run indices
 ``run_dispatch``       top          one queue per level, drop of orphaned child runs
-``labeler_core``       partitions   matching, merges, aliases, closes, label release
+``labeler_core``       partitions   matching, merges, aliases, closes, late retires,
+                                    label release
 ``object_payload``,    partitions   level-specific record fields
 ``defect_payload``
 fold channel           ``u_object`` folds, index translation, EVAL record read
@@ -222,7 +230,8 @@ partition are listed below.
 Macro                           Count Size (um)        Use                  Port A          Port B
 =============================== ===== ================ ==================== =============== ============
 RM_IHPSG13_2P_512x32_c2_bm_bist 1     685.49 x 219.77  run buffer           previous-line   current-line
-                                                                            runs, fold      runs
+                                                                            runs, late      runs
+                                                                            retires, fold
                                                                             translation
 RM_IHPSG13_2P_256x32_c2_bm_bist 3     702.83 x 136.97  node tables, words   read            write
                                                        0 to 2
@@ -237,14 +246,30 @@ front, and nothing else hangs on DOUT in that cycle.
 4.2 Run buffer
 --------------
 
-The run buffer holds two lines of up to 256 runs, one half for each line
-parity, and the entry of run i on a line lies at address {parity, i}. Port B
-writes the current line's runs in order. Port A reads the previous line's
-runs ahead of need into a short prefetch queue. At the object level it also
-serves fold translations, which take the port ahead of the prefetch while at
-least three previous runs are queued or on their way, and wait otherwise, so
-that a burst of translations never starves the matcher. An entry holds the
-fields below.
+The run buffer holds the runs of the last lines in the order of their
+arrival, around its 512 entries. Each line starts at the entry after the
+previous line's last run, and the entry of run i on a line lies at that
+line's base address plus i, modulo 512. Port B writes the current line's runs
+in order. Port A reads the previous line's runs ahead of need into a short
+prefetch queue. It also serves the late retires of section 5.8 and, at the
+object level, fold translations. Both take the port ahead of the prefetch
+while at least three previous runs are queued or on their way, and wait
+otherwise, so that neither starves the matcher. A fold translation goes ahead
+of a late retire.
+
+The entries from a kept address up to the current line's end are still
+needed, and no write may reach them. They are the previous line's entries,
+and while the line two back is still read, that line's entries too, from the
+next entry of its late retires at the defect levels and from its first entry
+at the object level until LINE_DONE of the previous line has arrived (section
+5.6). A current run is taken only while its entry lies less than 512 entries
+beyond the kept address, so a write never meets an entry that a read still
+needs, and port A and port B never access one address in one cycle. The check
+is registered for the run count before and after one more take, and the kept
+address only moves on, so it is never too generous. While the three lines
+hold at most 512 runs together, no run waits for it.
+
+An entry holds the fields below.
 
 =========== ======== =====================================================
 Field       Bits     Meaning
@@ -263,8 +288,8 @@ merge. It is resolved through the alias chain when it is read (section 5.3).
 ----------------
 
 Each open region has a 96-bit record. Word w of the record holds bits
-32w + 31 to 32w and lies in node table w. The common fields take the low 50
-bits and the root flag the top bit. The 45 bits between them belong to the
+32w + 31 to 32w and lies in node table w. The common fields take the low 51
+bits and the root flag the top bit. The 44 bits between them belong to the
 level, as listed below.
 
 ============== ========== ========== ===============================================
@@ -274,8 +299,8 @@ area           [15:0]     [15:0]     pixels in the region
 x_min          [26:16]    [26:16]    leftmost pixel
 x_max          [37:27]    [37:27]    rightmost pixel
 reach          [48:38]    [48:38]    largest run end on the last line seen
-seen           [49]       [49]       parity of that line
-spare          [50]       [56:50]
+seen           [50], [49] [50], [49] low two bits of the tag of that line
+spare                     [56:51]
 peak           [58:51]    [64:57]    largest folded defect peak (object),
                                      largest contrast (defect)
 defect_count   [62:59]               folded defect regions
@@ -432,24 +457,31 @@ may pass the redirected one, which moves no total (section 2.3).
 
 RETIRE is the check made as each previous-line run [p, q] is passed. It runs
 when the progress mark passes q + 1, or at LINE_END when q = 2047, and it
-reads the resolved root of the run's label. When ``seen`` equals the current
-line's parity, the region has a run on this line and continues. Otherwise the
-region closes when q equals ``reach``.
+reads the resolved root of the run's label. When ``seen`` names a line after
+the run's own line, the region has a run on a later line and continues.
+Otherwise the region closes when q equals ``reach``. ``seen`` holds the low
+two bits of the line tag, because a late RETIRE (section 5.8) of a run two
+lines back can find its region already extended by the current line, whose
+parity equals the run's own.
 
 The proof is as follows. ``reach`` is the largest run end of the region on its
 last line, so the run ending at ``reach`` is its rightmost run there, and its
 other runs on that line were passed earlier. The mark has passed q + 1, so
 every current run that starts at or before q + 1 has been matched, and none
 joined the region. A later run starts at q + 2 or beyond and cannot touch the
-region. The pixel (L + 1, q + 1) therefore proves the close.
+region. The pixel (L + 1, q + 1) therefore proves the close. The proof holds
+for a RETIRE made later than the pass, as long as the region's label stays in
+use, since no later run can join the region.
 
 A close leaves on ``close_`` with its proving line and x through a two-entry
 close queue. A defect close also carries its parent index and totals, and
 gives up its label at once. An object close writes its proving x into
 ``reach`` and keeps its label until its EVAL. A labeled RETIRE takes a place
-in the close queue when the matcher pushes it, and gives the place back at
-commit unless it closed. A RETIRE that waited inside the operation queue for
-a place would block the FOLDs and EVALs that empty the close queue.
+in the close queue when it is pushed, and gives the place back at commit
+unless it closed. A RETIRE that waited inside the operation queue for a place
+would block the FOLDs and EVALs that empty the close queue. A close and a
+progress step carry their own line, which is the line before the current one
+for the late RETIREs of the line two back.
 
 Each partition reports on ``prog_`` the line and pixel up to which all its
 closes have been accepted on ``close_``. The report is monotonic, and
@@ -471,7 +503,12 @@ the list of the proving line, whichever line the EVAL falls in.
 
 At the LINE_START of line M + 2 the list of M's parity is pushed onto the free
 stack with one link write, which joins the list's last label to the old top of
-the stack. The stack is popped by reading the link of its top on node table
+the stack. Each list also notes whether it holds a label absorbed by a merge,
+the only kind of given-up label that a run-buffer entry of line M can still
+name. When such a list meets late RETIREs that still read line M (section
+5.8), it is not pushed but appended to the list of line M + 1, with one link
+write to that list's last label, and both are pushed at the start of line
+M + 3. The stack is popped by reading the link of its top on node table
 port A in a cycle without a pipeline read. The link that arrives addresses the
 next read at once, so the stack yields a label every second cycle, which is
 the densest rate of NEW runs. This implements the capacity rule of section
@@ -481,8 +518,8 @@ finds no label, and LABELS_EXHAUSTED counts, only when no spare is left, the
 counter is spent, the stack is empty and no link read or release is in flight.
 
 A label given up on line M must live through line M + 1, because line M's
-run-buffer half is read as the previous line during M + 1 and its entries may
-still name the label. From the LINE_START of M + 2 that half is overwritten.
+run-buffer entries are read as the previous line during M + 1 and may still
+name the label.
 
 5.6 Folds and evaluation
 ------------------------
@@ -508,7 +545,8 @@ waits for its translation inside the channel, where it would stop the EVALs
 that free the object level's close queue. The channel is one queue of four
 items. An EVAL or LINE_DONE is ready when it arrives. A FOLD waits until the
 object labeler has finished its line (that line's LINE_END), then reads the
-run-buffer entry {parity, index} on port A, and two cycles later the label
+parent run's run-buffer entry on port A, at the address formed from the line's
+base address as the FOLD enters the channel, and two cycles later the label
 found there replaces the index in place. Only the head item goes on to the
 core, so the channel keeps its order, and a FOLD at the head goes on in the
 cycle in which its translation arrives. An EVAL with nothing ahead of it
@@ -538,9 +576,8 @@ index it was read for. A FOLD that names the same line and index takes the
 kept label as it enters the channel, with no read, so a burst of folds into
 one parent run moves at one FOLD a cycle. The kept translation is dropped
 whenever a LINE_DONE leaves the channel. A translation of line L is read from
-the half that line L + 2 writes, and the object level starts line L + 2 only
-after LINE_DONE(L + 1) (section 5.7), so no FOLD takes a label that the run
-buffer no longer holds.
+entries that stay kept until LINE_DONE(L + 1) has left the channel (section
+4.2), so no FOLD takes a label that the run buffer no longer holds.
 
 ``tree_manager`` issues an object's EVAL once each defect level has handed
 over every close up to its proving pixel and no child close at or before that
@@ -568,14 +605,56 @@ every fold and EVAL proved on line L or earlier has been sent ahead of it.
 
 A LINE_START waits until the operation queue and the pipeline are empty,
 the last give-up has reached its list and no link read of the free stack is
-in flight, which costs a few cycles per line. The LINE_START of line M + 2
-overwrites line M's run-buffer half. At the object level the folds of
-children proved on line M + 1 still translate through that half, so the
-object labeler also waits until LINE_DONE(M + 1) has arrived on the fold
-channel. The EVALs of closes proved on line M have then completed, and the
-list of labels given up on line M is pushed onto the free stack in the cycle
-after that LINE_START. No fold in flight can name a label that is free
-again.
+in flight, which costs a few cycles per line. It also waits until the late
+RETIREs of the line two back are done (section 5.8). While it waits only for
+the pipeline to drain, the tree operations and the late RETIREs of the ending
+line hold back.
+
+At the object level the LINE_START of line M + 2 waits for LINE_DONE(M), so
+the EVALs of closes proved on line M have completed and the list of labels
+given up on line M is whole when it is pushed in the cycle after that start.
+The folds of children proved on line M + 1 can still be on their way. They
+translate through line M's entries, which stay kept (section 4.2), and they
+name a label given up on line M only when a merge on line M absorbed it. The
+object labeler therefore also waits for LINE_DONE(M + 1) while line M's list
+holds an absorbed label, unless its own late RETIREs hold that list back
+anyway (section 5.5). No fold in flight can name a label that is free again.
+
+5.8 Late retires
+----------------
+
+A line that ends before its 2,048th pixel leaves the runs of the line before
+that lie past its end. When two or more previous runs remain at a LINE_END,
+the labeler leaves them to its late retire unit (``labeler_late_retire``),
+empties its prefetch queue and goes on to the next LINE_START at once. A lone
+remaining run is retired at once as before, so that a close at x = 2047 keeps
+its latency (section 6.2).
+
+The unit reads the remaining runs again on run-buffer port A, with at most
+two read or waiting, and pushes a RETIRE for each labeled one into the
+operation queue, in a slot that the matcher leaves and ahead of the tree
+operations. Each takes a close-queue place like any RETIRE. After the line
+start these runs belong to the line two back. Their RETIREs check ``seen``
+against that line (section 5.4), close with the line before as proving line
+and give up labels to that line's list. After the last of them, the unit
+sends the progress step (line before, 2048) that the LINE_END left, which
+also marks that line finished for the fold channel.
+
+While the unit is active, the matcher passes previous runs with no RETIRE,
+and its progress steps wait. After the line two back, the unit goes on with
+the current previous line from its first run, up to the runs that no held
+current run can still join, so a late RETIRE never reads a region before the
+RUN that continues it. It stops once it has caught up with the matcher, and
+from the next cycle on the matcher retires and reports progress itself.
+Every close proved on the line before therefore leaves ahead of every close
+of the current line, closes keep the order of their proving pixels, and
+``prog_`` never passes a close that has not been handed over. A RETIRE of a
+run that a current run joined finds the region seen on the current line and
+changes nothing.
+
+A line start waits while the unit still holds runs of the line two back, so
+late work overlaps one line. A second short line in a row can wait at the
+start of the line after it.
 
 ===========================================
 6. Budgets
@@ -642,6 +721,7 @@ Stream input                   each labeler          2
 Previous-line prefetch         each labeler          4
 Operations                     each labeler          4
 Closes                         each labeler          2, and the ``close_`` register
+Late retires                   each labeler          2 entries read or on their way
 Closes per level               ``tree_manager``      2, bypassed when empty
 Fold channel                   ``u_object``          4, translated in place
 Records for EVAL               ``u_object``          2, the head driving ``rec_``
@@ -696,39 +776,44 @@ still cost a replay each. The random texture, with about 500 object runs a
 line, passes with the twelve seeds that were run, but has no bound of its
 own. With the camera's 80 MHz PCLK the object level has 1.44 cycles a pixel.
 
-A line that ends before its 2,048th pixel leaves the previous line's runs past
-its end to each labeler, which retires them in one burst at its LINE_END. A
-child region among them closes, and its close is handed over at about one
-every two cycles per level and folds at the object level at one FOLD a cycle
-for both levels. The labelers take the next line's runs only after the
-burst, and that line may start 52 PCLK cycles after the short one. Its runs
-wait in the stream queues meanwhile, about nine for each level, so no run is
-lost while the next line holds no more runs than that in the pixels that
-arrive during the burst beyond the blanking. About 2N + 10 CLK cycles pass
-from the short line's end before the labelers take the next line, for N
-child closes a level. The pin testbench drives one object over a full line
-with one-pixel severe regions past x = 1,184, then a line of 1,180 object
-pixels and a line with a severe pixel every D pixels from x = 20
-(``cut_children``, with +child_step and +next_step), at the least blanking.
-Its results on the RTL of this release are listed below.
+A line that ends before its 2,048th pixel leaves each labeler the previous
+line's runs past its end, up to 256 a level. Their RETIREs, and the closes of
+the child regions among them, are carried by the late retire units beside the
+next line's runs (section 5.8), which take the next line from its start. The
+closes are handed over at about one every two cycles per level and fold at
+the object level at one FOLD a cycle for both levels, so N child closes a
+level take about 2N cycles, at most about 520. Two limits remain. A current
+run waits for its run-buffer entry while the line two back is still kept and
+the three lines hold more than 512 runs together (section 4.2), and a second
+short line in a row waits at the next line start for the late RETIREs of the
+first.
 
-======================================= ================== ==================
-Child regions past the end, next line   PCLK 80 MHz        PCLK = CLK
-======================================= ================== ==================
-108 (every 8 pixels), D = 36            pass               pass
-108, D = 24                             pass               QUEUE_FULL 16
-108, D = 16                             pass               QUEUE_FULL 151
-144 (every 6 pixels), D = 36            pass               QUEUE_FULL 16
-144, D = 24                             pass               QUEUE_FULL 223
-144, D = 16                             QUEUE_FULL 102     QUEUE_FULL 354
-216 (every 4 pixels), D = 36            QUEUE_FULL 48      QUEUE_FULL 436
-======================================= ================== ==================
+The pin testbench drives one object over a full line with one-pixel severe
+regions every S pixels from x = F, then a line of C object pixels and a line
+with a severe pixel every D pixels from x = 20 (``cut_children``, with
++child_step, +next_step, +cut_length and +child_start), at the least
+blanking. Its results on the RTL of this release are listed below, with C =
+1,180 and F = 1,185 unless given. D = 8 gives the densest next line within
+256 runs a line. Every case also counts LABELS_EXHAUSTED as its reference
+does, because the labels of the child regions closed on the short line stay
+in use through the next line (section 2.5).
 
-More child closes past the end, or a denser next line, fill the stream queues
-and count in QUEUE_FULL. The limit of 256 runs and 256 labels a level and line
-does not bound this work within the blanking, and the queues do not carry it
-in general. Carrying it would need the labelers to take the next line while
-they retire the cut line's runs, which this release does not do.
+=========================================== ================== ==================
+Child regions past the end, next line       PCLK 80 MHz        PCLK = CLK
+=========================================== ================== ==================
+108 (S = 8), D = 36, 24, 16, 12 or 8        pass               pass
+144 (S = 6), D = 36, 24, 16, 12 or 8        pass               pass
+216 (S = 4), D = 36, 24, 16, 12 or 8        pass               pass
+240 (S = 3, C = 1,325, F = 1,330),          pass               pass
+D = 36, 24, 16, 12 or 8
+255 (S = 2, C = 1,533, F = 1,538), D = 8    pass               pass
+255 (S = 8, C = 1, F = 2), D = 8            pass               pass
+=========================================== ================== ==================
+
+The release before carried this work in one burst at the short line's LINE_END
+and took the next line only after it, which filled the stream queues from 108
+child regions and D = 24 at the CLK frequency (QUEUE_FULL 16) up to 216 child
+regions and D = 36 (QUEUE_FULL 48 at 80 MHz, 436 at the CLK frequency).
 
 Labeling after a QUEUE_FULL count is not specified until the next datapath
 reset. An overflow never breaks a macro port rule (section 5.2), because a
