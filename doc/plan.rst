@@ -339,7 +339,8 @@ at or before x has been sent. While a run is open the marks stop at the pixel
 before its start. Runs and marks share one queue, so a labeler never passes a
 previous-line run ahead of a current run that could still touch it. The coder
 emits at most one item per level and cycle, and a new mark replaces an older
-mark at the tail of the queue, so marks never pile up.
+mark at the tail of the queue, so marks never pile up. The end field of a
+LINE_END is 1 when the line was cut short and 0 after a full line.
 
 Line tags are 8-bit counts of LINE_START items since reset and are compared
 modulo 256.
@@ -624,11 +625,13 @@ anyway (section 5.5). No fold in flight can name a label that is free again.
 ----------------
 
 A line that ends before its 2,048th pixel leaves the runs of the line before
-that lie past its end. When two or more previous runs remain at a LINE_END,
-the labeler leaves them to its late retire unit (``labeler_late_retire``),
-empties its prefetch queue and goes on to the next LINE_START at once. A lone
-remaining run is retired at once as before, so that a close at x = 2047 keeps
-its latency (section 6.2).
+that lie past its end. When two or more previous runs remain at the LINE_END
+of such a line, the labeler leaves them to its late retire unit
+(``labeler_late_retire``), empties its prefetch queue and goes on to the next
+LINE_START at once. A single remaining run is retired at once, as before. At
+the end of a full line the matcher retires the remaining runs itself, and the
+next LINE_START waits until the unit has caught up, so late retires cross a
+line start only after a line cut short.
 
 The unit reads the remaining runs again on run-buffer port A, with at most
 two read or waiting, and pushes a RETIRE for each labeled one into the
@@ -1303,7 +1306,8 @@ common          in, out both         ``clk``, ``rst_n`` (synchronized datapath r
                                      ``test_mode``, ``scan_en``, ``scan_in[3:0]``,
                                      ``scan_out[3:0]``
 ``run_``        in      both         ``run_type`` (RUN, MARK, LINE_START, LINE_END),
-                                     ``run_start``, ``run_end`` (last pixel, or x of a MARK),
+                                     ``run_start``, ``run_end`` (last pixel, x of a MARK,
+                                     or 1 for a LINE_END of a line cut short),
                                      defect levels also ``run_sum``, ``run_peak``,
                                      ``run_parent`` (object run index)
 ``close_``      out     both         object: ``close_label``, ``close_line``, ``close_x``.

@@ -202,6 +202,7 @@ module labeler_core
   logic [8:0]              retire_limit_next;
   logic                    run_held_next;
   logic                    take_over;
+  logic                    carried_over;
   logic                    late_active;
   logic                    late_early;
   logic [9:0]              late_seq;
@@ -567,9 +568,12 @@ module labeler_core
     end
   end
 
-  // The start then waits only for the pipeline to drain, and the tree
-  // operations and the late retires of the ending line hold back meanwhile.
-  assign line_start_ready = drain_wait && line_start_allowed && !late_early;
+  // Late retires cross a line start only when the ending line was cut short
+  // and left them. After a full line the start waits for the unit to catch
+  // up, so that no list is held back then. The start then waits only for the
+  // pipeline to drain, and the tree operations and the late retires of the
+  // ending line hold back meanwhile.
+  assign line_start_ready = drain_wait && line_start_allowed && !late_early && (!late_active || carried_over);
 
   // Labels absorbed on the line two back stay in use while late retires
   // still read that line's runs. Their list then joins the ending line's list
@@ -667,13 +671,22 @@ module labeler_core
 
   // ---- Late retires ----
   // The matcher leaves to the late retire unit the previous runs that remain
-  // at a line end, except a lone last run, which it retires at once so that a
-  // close at x = 2047 keeps its latency. While the unit is active, the matcher
-  // passes previous runs without a RETIRE and the unit retires them behind it,
-  // up to the runs that no held current run can still join.
-  assign previous_left = previous_runs - previous_taken;
-  assign take_over     = !run_held && item_valid && item_type == ITEM_LINE_END
-                      && previous_left != '0 && (late_active || previous_left != 9'd1);
+  // at the end of a line cut short. A single run left while the unit is idle
+  // is retired at once, as it costs one slot. While the unit is active, the
+  // matcher passes previous runs without a RETIRE and the unit retires them
+  // behind it, up to the runs that no held current run can still join.
+  assign take_over = !run_held && item_valid && item_type == ITEM_LINE_END && item_end[0]
+                  && previous_left != '0 && (late_active || previous_left != 9'd1);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      carried_over <= 1'b0;
+    end else if (line_start_now) begin
+      carried_over <= 1'b0;
+    end else if (match_go && take_over) begin
+      carried_over <= 1'b1;
+    end
+  end
 
   always_comb begin
     run_held_next = run_held;
@@ -692,18 +705,24 @@ module labeler_core
     end
   end
 
+  // The count of runs left is kept beside the count taken, to keep a
+  // subtraction out of the matcher's decision.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       previous_taken <= '0;
+      previous_left  <= '0;
       retire_limit   <= '0;
     end else begin
       retire_limit <= retire_limit_next;
       if (line_start_now) begin
         previous_taken <= '0;
+        previous_left  <= line_runs;
       end else if (match_go && take_over) begin
         previous_taken <= previous_runs;
+        previous_left  <= '0;
       end else if (prev_pop) begin
         previous_taken <= previous_taken + 1'b1;
+        previous_left  <= previous_left - 1'b1;
       end
     end
   end

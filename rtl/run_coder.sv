@@ -55,6 +55,7 @@ module run_coder
   logic [LEVELS-1:0][7:0]           compare_contrast;
 
   logic [X_BITS-1:0]                last_x;
+  logic                             line_was_cut;
   logic [INDEX_BITS-1:0]            object_count;
   logic [INDEX_BITS-1:0]            object_index;
   logic                             object_opens;
@@ -138,11 +139,16 @@ module run_coder
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       last_x       <= '0;
+      line_was_cut <= 1'b0;
       object_count <= '0;
       object_index <= '0;
     end else begin
       if (compare_valid)
         last_x <= compare_x;
+      if (compare_first)
+        line_was_cut <= 1'b0;
+      else if (compare_cut)
+        line_was_cut <= 1'b1;
       if (compare_first) begin
         object_count <= INDEX_BITS'(compare_class[0]);
         object_index <= '0;
@@ -262,8 +268,9 @@ module run_coder
       if (final_owed || ended) begin
         item_type[level] = ITEM_RUN;
       end else if (end_owed) begin
+        // The end field of a LINE_END is 1 for a line cut short.
         item_type[level] = ITEM_LINE_END;
-        item_end[level]  = '0;
+        item_end[level]  = X_BITS'(line_was_cut);
       end else if (compare_first) begin
         item_type[level] = ITEM_LINE_START;
         item_end[level]  = '0;

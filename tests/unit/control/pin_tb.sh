@@ -45,7 +45,11 @@ if [ $# -eq 0 ]; then
     test=fifo_slow_reset test=inflight_bist test=inflight_reset test=spi_rstn test=dense_texture \
     test=dense_texture,pclk_offset=0.3 test=dense_random,seed=4 test=dense_texture,pclk_ns=8.696 \
     test=dense_limit,pattern=0 test=dense_limit,pattern=1 test=dense_limit,pattern=2 \
-    test=dense_limit,pattern=3 test=dense_limit,pattern=4 test=cut_children test=cut_children,pclk_ns=8.696
+    test=dense_limit,pattern=3 test=dense_limit,pattern=4 test=cut_children test=cut_children,pclk_ns=8.696 \
+    test=cut_children,child_step=4 test=cut_children,child_step=4,pclk_ns=8.696 \
+    test=cut_children,child_step=4,next_step=8,pclk_ns=8.696 \
+    test=cut_children,child_step=3,cut_length=1325,child_start=1330 \
+    test=cut_children,child_step=2,cut_length=1533,child_start=1538,next_step=8,pclk_ns=8.696
 fi
 
 status=0

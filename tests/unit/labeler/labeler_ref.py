@@ -201,7 +201,8 @@ def stream_items(lines, mark_every=16, lengths=None):
         if length - 1 in ends:
             s, e, total, peak, parent = ends[length - 1]
             items.append((base + length + 1, ITEM_RUN, s, e, total, peak, parent))
-        items.append((base + length + 2, ITEM_LINE_END, 0, 0, 0, 0, 0))
+        # The end field of a LINE_END is 1 for a line cut short
+        items.append((base + length + 2, ITEM_LINE_END, 0, int(length < LINE_PIXELS), 0, 0, 0))
         base += length + BLANKING
     return items
 
