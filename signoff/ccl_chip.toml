@@ -212,7 +212,9 @@ plusargs  = ["+test=rule_slots"]
 
 # Pin testbench: short lines, pixel FIFO restarts, in-flight pixels, SPI
 # frames cut by RSTN, dense texture at both pixel rates, fold traffic at the
-# limits and child closes left past the end of a short line.
+# limits and child closes left past the end of a short line, with objects of
+# their own, under a next line that passes the short line's children, and
+# before a second short line.
 [[extra_bench]]
 top       = "ccl_chip_pin_tb"
 files     = ["tb/ccl_chip_pin_tb.sv"]
@@ -225,7 +227,10 @@ plusargs  = ["+test=plain", "+test=short_line", "+test=short_line +pclk_ns=8.696
              "+test=dense_texture", "+test=dense_texture +pclk_offset=0.3", "+test=dense_random +seed=4",
              "+test=dense_texture +pclk_ns=8.696", "+test=dense_limit +pattern=0",
              "+test=dense_limit +pattern=1", "+test=dense_limit +pattern=2", "+test=dense_limit +pattern=3",
-             "+test=dense_limit +pattern=4", "+test=cut_children", "+test=cut_children +pclk_ns=8.696"]
+             "+test=dense_limit +pattern=4", "+test=cut_children", "+test=cut_children +pclk_ns=8.696",
+             "+test=cut_children +child_step=4 +pclk_ns=8.696", "+test=cut_children +split=1 +pclk_ns=8.696",
+             "+test=cut_children +cut_child_step=36 +next_length=600 +pclk_ns=8.696",
+             "+test=cut_children +split=1 +cut_child_step=12 +next_step=8 +next_length=900 +pclk_ns=8.696"]
 
 # Supply pads feed the core ring
 [power]

@@ -989,21 +989,37 @@ module ccl_chip_pin_tb;
   // object over the whole line with a one-pixel severe region every eight
   // pixels from x = 1,185, a line of 1,180 object pixels, then a line with a
   // severe pixel every 36 pixels. Every child region closes at the short
-  // line's end, and the next line starts after the least blanking.
+  // line's end, and the next line starts after the least blanking. Split
+  // gives each child past the cut an object of its own (three pixels wide),
+  // so the object level has as many runs past the cut. A cut child step puts
+  // severe pixels on the short line from x = 38, which the next line passes
+  // while the children past the cut still retire, and the next line can be
+  // cut short in turn.
   task automatic cut_children_image(input int child_step, input int next_step,
-                                    input int cut_length, input int child_start);
+                                    input int cut_length, input int child_start,
+                                    input bit split, input int cut_child_step, input int next_length);
     int line;
     clear_image();
     line = add_line(LINE_PIXELS);
     for (int x = 0; x < LINE_PIXELS; x++)
-      image[line][x] = OBJECT_VALUE;
-    for (int x = child_start; x < LINE_PIXELS; x += child_step)
+      if (!split || x < child_start - 2)
+        image[line][x] = OBJECT_VALUE;
+    for (int x = child_start; x < LINE_PIXELS; x += child_step) begin
       image[line][x] = SEVERE_VALUE;
+      if (split) begin
+        image[line][x - 1] = OBJECT_VALUE;
+        if (x + 1 < LINE_PIXELS)
+          image[line][x + 1] = OBJECT_VALUE;
+      end
+    end
     line = add_line(cut_length);
     for (int x = 0; x < cut_length; x++)
       image[line][x] = OBJECT_VALUE;
-    line = add_line(LINE_PIXELS);
-    for (int x = 20; x < LINE_PIXELS; x += next_step)
+    if (cut_child_step > 0)
+      for (int x = 38; x < cut_length; x += cut_child_step)
+        image[line][x] = SEVERE_VALUE;
+    line = add_line(next_length);
+    for (int x = 20; x < next_length; x += next_step)
       image[line][x] = SEVERE_VALUE;
     zero_lines(2);
   endtask
@@ -1149,14 +1165,17 @@ module ccl_chip_pin_tb;
   // Child closes left past the end of a short line, at the least blanking.
   // The standard run leaves 108 child regions past the cut and puts a severe
   // pixel every 36 pixels on the next line; +child_step and +next_step set
-  // those spacings, and +cut_length and +child_start the short line's length
-  // and the first child's x, to measure the limits.
+  // those spacings, +cut_length and +child_start the short line's length and
+  // the first child's x, and +split, +cut_child_step and +next_length the
+  // variants of cut_children_image, to measure the limits.
   task automatic test_cut_children(input int child_step, input int next_step,
-                                   input int cut_length, input int child_start);
+                                   input int cut_length, input int child_start,
+                                   input bit split, input int cut_child_step, input int next_length);
     configure_nested();
-    cut_children_image(child_step, next_step, cut_length, child_start);
+    cut_children_image(child_step, next_step, cut_length, child_start, split, cut_child_step, next_length);
     run_reference();
-    if (child_step == 8 && next_step == 36 && cut_length == 1180 && child_start == 1185
+    if (child_step == 8 && next_step == 36 && cut_length == 1180 && child_start == 1185 && !split
+        && cut_child_step == 0 && next_length == LINE_PIXELS
         && (reference_counts[OBJECTS] != 25 || expected_min.size() != 25))
       report_failure("reference does not give 25 objects, each rejected");
     drive_image();
@@ -1386,6 +1405,9 @@ module ccl_chip_pin_tb;
     int  next_step;
     int  cut_length;
     int  child_start;
+    int  split;
+    int  cut_child_step;
+    int  next_length;
 
     if (!$value$plusargs("test=%s", test_name))
       abort("no +test= given");
@@ -1410,6 +1432,12 @@ module ccl_chip_pin_tb;
     void'($value$plusargs("cut_length=%d", cut_length));
     child_start = 1185;
     void'($value$plusargs("child_start=%d", child_start));
+    split = 0;
+    void'($value$plusargs("split=%d", split));
+    cut_child_step = 0;
+    void'($value$plusargs("cut_child_step=%d", cut_child_step));
+    next_length = LINE_PIXELS;
+    void'($value$plusargs("next_length=%d", next_length));
     $display("test %s: CLK %0.3f ns, seed %0d", test_name, clk_period, seed);
     bench_started = 1'b1;
 
@@ -1431,7 +1459,8 @@ module ccl_chip_pin_tb;
       "dense_texture"     : test_dense(1'b0);
       "dense_random"      : test_dense(1'b1);
       "dense_limit"       : test_dense_limit(pattern);
-      "cut_children"      : test_cut_children(child_step, next_step, cut_length, child_start);
+      "cut_children"      : test_cut_children(child_step, next_step, cut_length, child_start,
+                                              split != 0, cut_child_step, next_length);
       "spi_rstn"          : test_spi_rstn();
       default             : abort({"unknown test ", test_name});
     endcase
