@@ -1098,6 +1098,9 @@ def stream_item(rng, kind, end=None, run=None, gap=0):
         word.update(start=run.start, end=run.end, sum=run.total, peak=run.peak, parent=run.parent or 0)
     elif kind == ITEM_MARK:
         word["end"] = end
+    elif kind == ITEM_LINE_END:
+        # The end field of a LINE_END marks a line cut short, and these lines are full.
+        word["end"] = 0
     return word
 
 
