@@ -66,7 +66,8 @@ module labeler_core
   input  logic [8:0]                 side_addr,
   output logic                       side_grant,
   output logic [31:0]                side_data,
-  output logic [3:0][8:0]            line_base,
+  output logic [LINE_BITS-1:0]       side_line,
+  output logic [2:0][8:0]            side_bases,
 
   // ---- Node tables --------------------------------------------------------------
   output logic                       node_read_enable,
@@ -187,7 +188,9 @@ module labeler_core
   logic [9:0]              previous_base;
   logic [9:0]              back_base;
   logic [8:0]              previous_runs;
+  logic [8:0]              previous_taken;
   logic [9:0]              keep_seq;
+  logic [9:0]              take_seq;
   logic [9:0]              room_now;
   logic [9:0]              room_after;
   logic                    room_now_q;
@@ -196,8 +199,6 @@ module labeler_core
   logic                    room;
 
   // ---- Late retires -----------------------------------------------------------------
-  logic [8:0]              previous_taken;
-  logic [8:0]              previous_left;
   logic [8:0]              retire_limit;
   logic [8:0]              retire_limit_next;
   logic                    run_held_next;
@@ -416,7 +417,7 @@ module labeler_core
   node_record_t            store_data;
   logic                    rooted_after;
   logic [LABEL_BITS-1:0]   label_after;
-  logic [LABEL_BITS-1:0]   written_runs;
+  logic [8:0]              write_address;
   logic [X_BITS:0]         contribution;
   logic [AREA_BITS+1:0]    area_with_all;
   logic [X_BITS-1:0]       min_other;
@@ -513,6 +514,8 @@ module labeler_core
     .next_valid   (after_valid),
     .next_start   (after_start),
     .all_taken    (prev_done),
+    .taken_count  (previous_taken),
+    .run_count    (previous_runs),
     .pop          (prev_pop),
     .idle         (prefetch_idle)
   );
@@ -631,16 +634,16 @@ module labeler_core
       current_base  <= '0;
       previous_base <= '0;
       back_base     <= '0;
-      previous_runs <= '0;
-      line_base     <= '0;
     end else if (line_start_now) begin
       back_base     <= previous_base;
       previous_base <= current_base;
-      current_base  <= current_base + 10'(line_runs);
-      previous_runs <= line_runs;
-      line_base[2'(line_tag + 1'b1)] <= current_base[8:0] + line_runs;
+      current_base  <= take_seq;
     end
   end
+
+  // The fold channel forms a translation's address from these.
+  assign side_line  = line_tag;
+  assign side_bases = {back_base[8:0], previous_base[8:0], current_base[8:0]};
 
   always_comb begin
     keep_seq = previous_base;
@@ -651,9 +654,11 @@ module labeler_core
     end
   end
 
-  // The room check is registered for the run count before and after one more
-  // take, and keep_seq only moves on, so the check is never too generous.
-  assign room_now   = current_base + 10'(line_runs) - keep_seq;
+  // take_seq counts the runs taken since reset, so it addresses the entry of
+  // the next run. The room check is registered for the count before and
+  // after one more take, and keep_seq only moves on, so the check is never
+  // too generous.
+  assign room_now   = take_seq - keep_seq;
   assign room_after = room_now + 1'b1;
   assign room       = took_q ? room_after_q : room_now_q;
 
@@ -662,10 +667,14 @@ module labeler_core
       room_now_q   <= 1'b0;
       room_after_q <= 1'b0;
       took_q       <= 1'b0;
+      take_seq     <= '0;
     end else begin
       room_now_q   <= !room_now[9];
       room_after_q <= !room_after[9];
-      took_q       <= !line_start_now && match_go && (match_load || (match_done && !run_held));
+      took_q       <= match_go && (match_load || (match_done && !run_held));
+      if (match_go && (match_load || (match_done && !run_held))) begin
+        take_seq <= take_seq + 1'b1;
+      end
     end
   end
 
@@ -676,7 +685,7 @@ module labeler_core
   // matcher passes previous runs without a RETIRE and the unit retires them
   // behind it, up to the runs that no held current run can still join.
   assign take_over = !run_held && item_valid && item_type == ITEM_LINE_END && item_end[0]
-                  && previous_left != '0 && (late_active || previous_left != 9'd1);
+                  && !prev_done && (late_active || !prev_final);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -705,25 +714,11 @@ module labeler_core
     end
   end
 
-  // The count of runs left is kept beside the count taken, to keep a
-  // subtraction out of the matcher's decision.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      previous_taken <= '0;
-      previous_left  <= '0;
-      retire_limit   <= '0;
+      retire_limit <= '0;
     end else begin
       retire_limit <= retire_limit_next;
-      if (line_start_now) begin
-        previous_taken <= '0;
-        previous_left  <= line_runs;
-      end else if (match_go && take_over) begin
-        previous_taken <= previous_runs;
-        previous_left  <= '0;
-      end else if (prev_pop) begin
-        previous_taken <= previous_taken + 1'b1;
-        previous_left  <= previous_left - 1'b1;
-      end
     end
   end
 
@@ -1803,15 +1798,13 @@ module labeler_core
   assign rooted_after = root_known || establish || fresh_ok;
   assign label_after  = fresh_ok || establish ? modify_label : held_label;
 
-  // Current runs reach this stage in order, so a count of the ones written
-  // gives the run-buffer index.
+  // Current runs reach this stage in order, and each line starts where the
+  // one before ended, so a count of the runs written gives the address.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      written_runs <= '0;
-    end else if (line_start_now) begin
-      written_runs <= '0;
+      write_address <= '0;
     end else if (active && is_run && op_last) begin
-      written_runs <= written_runs + 1'b1;
+      write_address <= write_address + 1'b1;
     end
   end
 
@@ -1822,7 +1815,7 @@ module labeler_core
       buffer_write_data   <= '0;
     end else begin
       buffer_write_enable <= active && is_run && op_last;
-      buffer_write_addr   <= current_base[8:0] + 9'(written_runs);
+      buffer_write_addr   <= write_address;
       buffer_write_data   <= {1'b0, rooted_after, rooted_after ? label_after : 8'd0, op.y, op.x};
     end
   end

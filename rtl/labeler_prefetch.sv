@@ -39,6 +39,8 @@ module labeler_prefetch
   output logic                  next_valid,
   output logic [X_BITS-1:0]     next_start,
   output logic                  all_taken,
+  output logic [8:0]            taken_count,
+  output logic [8:0]            run_count,
   input  logic                  pop,
 
   output logic                  idle
@@ -173,6 +175,8 @@ module labeler_prefetch
   assign next_valid   = next_present;
   assign next_start   = entries[1].run_start;
   assign all_taken    = taken == runs;
+  assign taken_count  = taken;
+  assign run_count    = runs;
   assign idle         = count == 0 && !access_q && !capture_q;
 
 endmodule

@@ -96,7 +96,10 @@ module object_labeler
   logic [8:0]                 side_addr;
   logic                       side_grant;
   logic [31:0]                side_data;
-  logic [3:0][8:0]            line_base;
+  logic [LINE_BITS-1:0]       side_line;
+  logic [2:0][8:0]            side_bases;
+  logic [1:0]                 ask_back;
+  logic [8:0]                 ask_base;
   logic [SUM_BITS-1:0]        unused_sum;
   logic [PEAK_BITS-1:0]       unused_peak;
   logic [LABEL_BITS-1:0]      unused_parent;
@@ -125,7 +128,6 @@ module object_labeler
     logic                  ready;
     logic                  asked;
     logic                  labeled;
-    logic [8:0]            address;
     logic [LABEL_BITS-1:0] label;
     logic [LINE_BITS-1:0]  line;
     logic [AREA_BITS-1:0]  area;
@@ -261,7 +263,8 @@ module object_labeler
     .side_addr            (side_addr),
     .side_grant           (side_grant),
     .side_data            (side_data),
-    .line_base            (line_base),
+    .side_line            (side_line),
+    .side_bases           (side_bases),
     .node_read_enable     (node_read_enable),
     .node_read_addr       (node_read_addr),
     .node_read_data       (node_read_data),
@@ -289,8 +292,7 @@ module object_labeler
   // arrives, so with nothing ahead of it an EVAL reaches the core in the next
   // cycle. A FOLD names its parent by object run index, so it waits until the
   // object labeler has finished that line, then reads the run-buffer entry
-  // there, and is ready two cycles later. The entry's address is formed as the
-  // item arrives, from where its line starts in the run buffer.
+  // there, and is ready two cycles later.
   assign item_push  = fold_valid && fold_ready;
 
   // A FOLD that names the parent run of the last translation read takes
@@ -335,7 +337,20 @@ module object_labeler
   assign ask_item      = items[ask_slot];
   assign line_finished = finished_any && line_finished_at[ask_slot];
   assign side_request  = ask_found && line_finished;
-  assign side_addr     = ask_item.address;
+  assign side_addr     = ask_base + 9'(ask_item.label);
+
+  // A FOLD's parent line is the current line, once finished, or one of the
+  // two before it, whose run-buffer entries stay kept until its translation
+  // is read.
+  assign ask_back = side_line[1:0] - ask_item.line[1:0];
+
+  always_comb begin
+    unique case (ask_back)
+      2'd0:    ask_base = side_bases[0];
+      2'd1:    ask_base = side_bases[1];
+      default: ask_base = side_bases[2];
+    endcase
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -366,7 +381,6 @@ module object_labeler
         items[tail_ptr].ready   <= !push_fold || push_cached;
         items[tail_ptr].asked   <= 1'b0;
         items[tail_ptr].labeled <= push_cached ? cache_labeled : 1'b1;
-        items[tail_ptr].address <= line_base[fold_line[1:0]] + 9'(fold_index);
         items[tail_ptr].label   <= push_cached ? cache_label : fold_index;
         items[tail_ptr].line    <= fold_line;
         items[tail_ptr].area    <= fold_area;
