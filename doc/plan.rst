@@ -546,9 +546,9 @@ waits for its translation inside the channel, where it would stop the EVALs
 that free the object level's close queue. The channel is one queue of four
 items. An EVAL or LINE_DONE is ready when it arrives. A FOLD waits until the
 object labeler has finished its line (that line's LINE_END), then reads the
-parent run's run-buffer entry on port A, at the address formed from the line's
-base address as the FOLD enters the channel, and two cycles later the label
-found there replaces the index in place. Only the head item goes on to the
+parent run's run-buffer entry on port A, at its line's base address plus the
+index, and two cycles later the label found there replaces the index in
+place. Only the head item goes on to the
 core, so the channel keeps its order, and a FOLD at the head goes on in the
 cycle in which its translation arrives. An EVAL with nothing ahead of it
 therefore reaches the pipeline in the cycle after it arrives.
