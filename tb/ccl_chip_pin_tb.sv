@@ -994,10 +994,12 @@ module ccl_chip_pin_tb;
   // so the object level has as many runs past the cut. A cut child step puts
   // severe pixels on the short line from x = 38, which the next line passes
   // while the children past the cut still retire, and the next line can be
-  // cut short in turn.
+  // cut short in turn. Comb leaves the short line two object pixels in every
+  // four, so that it holds many runs.
   task automatic cut_children_image(input int child_step, input int next_step,
                                     input int cut_length, input int child_start,
-                                    input bit split, input int cut_child_step, input int next_length);
+                                    input bit split, input int cut_child_step, input int next_length,
+                                    input bit comb);
     int line;
     clear_image();
     line = add_line(LINE_PIXELS);
@@ -1014,7 +1016,8 @@ module ccl_chip_pin_tb;
     end
     line = add_line(cut_length);
     for (int x = 0; x < cut_length; x++)
-      image[line][x] = OBJECT_VALUE;
+      if (!comb || x % 4 < 2)
+        image[line][x] = OBJECT_VALUE;
     if (cut_child_step > 0)
       for (int x = 38; x < cut_length; x += cut_child_step)
         image[line][x] = SEVERE_VALUE;
@@ -1166,16 +1169,18 @@ module ccl_chip_pin_tb;
   // The standard run leaves 108 child regions past the cut and puts a severe
   // pixel every 36 pixels on the next line; +child_step and +next_step set
   // those spacings, +cut_length and +child_start the short line's length and
-  // the first child's x, and +split, +cut_child_step and +next_length the
-  // variants of cut_children_image, to measure the limits.
+  // the first child's x, and +split, +cut_child_step, +next_length and +comb
+  // the variants of cut_children_image, to measure the limits.
   task automatic test_cut_children(input int child_step, input int next_step,
                                    input int cut_length, input int child_start,
-                                   input bit split, input int cut_child_step, input int next_length);
+                                   input bit split, input int cut_child_step, input int next_length,
+                                   input bit comb);
     configure_nested();
-    cut_children_image(child_step, next_step, cut_length, child_start, split, cut_child_step, next_length);
+    cut_children_image(child_step, next_step, cut_length, child_start, split, cut_child_step, next_length,
+                       comb);
     run_reference();
     if (child_step == 8 && next_step == 36 && cut_length == 1180 && child_start == 1185 && !split
-        && cut_child_step == 0 && next_length == LINE_PIXELS
+        && cut_child_step == 0 && next_length == LINE_PIXELS && !comb
         && (reference_counts[OBJECTS] != 25 || expected_min.size() != 25))
       report_failure("reference does not give 25 objects, each rejected");
     drive_image();
@@ -1408,6 +1413,7 @@ module ccl_chip_pin_tb;
     int  split;
     int  cut_child_step;
     int  next_length;
+    int  comb;
 
     if (!$value$plusargs("test=%s", test_name))
       abort("no +test= given");
@@ -1438,6 +1444,8 @@ module ccl_chip_pin_tb;
     void'($value$plusargs("cut_child_step=%d", cut_child_step));
     next_length = LINE_PIXELS;
     void'($value$plusargs("next_length=%d", next_length));
+    comb = 0;
+    void'($value$plusargs("comb=%d", comb));
     $display("test %s: CLK %0.3f ns, seed %0d", test_name, clk_period, seed);
     bench_started = 1'b1;
 
@@ -1460,7 +1468,7 @@ module ccl_chip_pin_tb;
       "dense_random"      : test_dense(1'b1);
       "dense_limit"       : test_dense_limit(pattern);
       "cut_children"      : test_cut_children(child_step, next_step, cut_length, child_start,
-                                              split != 0, cut_child_step, next_length);
+                                              split != 0, cut_child_step, next_length, comb != 0);
       "spi_rstn"          : test_spi_rstn();
       default             : abort({"unknown test ", test_name});
     endcase

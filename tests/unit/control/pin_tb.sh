@@ -52,7 +52,8 @@ if [ $# -eq 0 ]; then
     test=cut_children,child_step=2,cut_length=1533,child_start=1538,next_step=8,pclk_ns=8.696 \
     test=cut_children,split=1 test=cut_children,split=1,pclk_ns=8.696 \
     test=cut_children,cut_child_step=36,next_length=600,pclk_ns=8.696 \
-    test=cut_children,split=1,cut_child_step=12,next_step=8,next_length=900,pclk_ns=8.696
+    test=cut_children,split=1,cut_child_step=12,next_step=8,next_length=900,pclk_ns=8.696 \
+    test=cut_children,split=1,child_start=1026,cut_length=1024,comb=1,next_step=8,pclk_ns=8.696
 fi
 
 status=0
