@@ -787,9 +787,14 @@ closes are handed over at about one every two cycles per level and fold at
 the object level at one FOLD a cycle for both levels, so N child closes a
 level take about 2N cycles, at most about 520. Two limits remain. A current
 run waits for its run-buffer entry while the line two back is still kept and
-the three lines hold more than 512 runs together (section 4.2), and a second
-short line in a row waits at the next line start for the late RETIREs of the
-first.
+the three lines hold more than 512 runs together (section 4.2). At the object
+level the line two back stays kept until LINE_DONE of the short line, which
+follows the last fold of its children. The labeler unit case ``cut`` puts 256
+object runs on the line before a short line of 150 runs, followed by a line
+of 256 runs, and the object stream waits there for up to about 170 cycles,
+which the stream queue does not carry when the next line brings a run every
+two pixels. A second short line in a row also waits at the next line start
+for the late RETIREs of the first.
 
 The pin testbench drives one object over a full line with one-pixel severe
 regions every S pixels from x = F, then a line of C object pixels and a line
@@ -811,6 +816,15 @@ Child regions past the end, next line       PCLK 80 MHz        PCLK = CLK
 D = 36, 24, 16, 12 or 8
 255 (S = 2, C = 1,533, F = 1,538), D = 8    pass               pass
 255 (S = 8, C = 1, F = 2), D = 8            pass               pass
+108 with an object each (+split)            pass               pass
+108, short-line children every 36 pixels    not run            pass
+(+cut_child_step), next line cut at 600
+108 with an object each, short-line         not run            pass
+children every 12, D = 8, next line cut
+at 900
+128 with an object each from F = 1,026,     not run            pass
+C = 1,024 with two object pixels in four
+(+comb, 256 runs), D = 8
 =========================================== ================== ==================
 
 The release before carried this work in one burst at the short line's LINE_END
