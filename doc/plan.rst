@@ -817,12 +817,12 @@ D = 36, 24, 16, 12 or 8
 255 (S = 2, C = 1,533, F = 1,538), D = 8    pass               pass
 255 (S = 8, C = 1, F = 2), D = 8            pass               pass
 108 with an object each (+split)            pass               pass
-108, short-line children every 36 pixels    not run            pass
+108, short-line children every 36 pixels    pass               pass
 (+cut_child_step), next line cut at 600
-108 with an object each, short-line         not run            pass
+108 with an object each, short-line         pass               pass
 children every 12, D = 8, next line cut
 at 900
-128 with an object each from F = 1,026,     not run            pass
+128 with an object each from F = 1,026,     pass               pass
 C = 1,024 with two object pixels in four
 (+comb, 256 runs), D = 8
 =========================================== ================== ==================
