@@ -53,8 +53,7 @@ module run_dispatch
   // A queue fills only while its labeler holds run_ready low, and marks
   // coalesce, so the fill stays near twice the number of runs in such a
   // stall. Sixteen entries leave fourteen for runs and marks beside the two
-  // kept for line items, which carry the next line's first runs while the
-  // labelers retire a short line's previous runs (specification 6.1).
+  // kept for line items.
   localparam int OBJECT_DEPTH = 16;
   localparam int CHILD_DEPTH  = 16;
   localparam int OBJECT_WIDTH = 2 + 2 * X_BITS;
