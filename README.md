@@ -173,10 +173,11 @@ runs/chip_antenna_ring.rst):
 - Dense texture limits: one pixel a CLK cycle is carried within the limits and cases of specification 6.1. The
   random texture of about 500 object runs a line passes with the twelve seeds that were run, but has no bound of its
   own, and content whose folds need more pipeline slots than its runs leave can still count in QUEUE_FULL.
-- Short line: the labelers retire a short line's leftover runs in one burst before they take the next line, so more
-  child regions past its end, or a denser next line, than specification 6.1 lists count in QUEUE_FULL. The 256-run
-  limit does not bound that work within the blanking. Carrying it in general needs the labelers to take the next line
-  while they retire the cut line's runs.
+- Short line: each labeler's late retire unit retires a short line's leftover runs beside the next line
+  (specification 5.8), and every cut_children case of specification 6.1 passes at both rates. A next line still waits
+  while three lines hold more than 512 runs of a level and the line two back is kept, and a second short line in a row
+  waits at the line start after it. The late retires bring object_labeler to 15,323 cells, over its size check's
+  15,000 (`signoff/pending`).
 - Core utilization: the top's floorplan holds 55.4% of its core in cells and SRAMs (`make target-utilization`,
   top-35, whose floorplan is top-34's), against the 52% at which the specification starts it. The outline was fixed at
   RTL freeze, and the mends since then added about 4,200 cells to object_labeler and about 1,140 flip-flops to
