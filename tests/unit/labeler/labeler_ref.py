@@ -286,10 +286,12 @@ def shape_lines(name, rng):
         for line in lines:
             line.sort()
         return [merge_touching(line) for line in lines]
-    if name in ("random", "dense"):
+    if name in ("random", "dense", "random_cut"):
         lines = []
-        new_runs, new_width, keep = (12, 60, 0.75) if name == "random" else (40, 25, 0.9)
-        for line in range(120 if name == "random" else 60):
+        new_runs, new_width, keep = (12, 60, 0.75) if name != "dense" else (40, 25, 0.9)
+        if name == "random_cut":
+            new_runs, new_width, keep = (40, 30, 0.9)
+        for line in range(60 if name == "dense" else 120):
             mask = [False] * LINE_PIXELS
             prev = lines[-1] if lines else []
             for s, e in prev:
@@ -304,6 +306,9 @@ def shape_lines(name, rng):
                 for x in range(s, e + 1):
                     mask[x] = True
             spans = spans_from_mask(mask)
+            if name == "random_cut" and line in CUT_LENGTHS["random_cut"]:
+                spans = [(a, min(b, CUT_LENGTHS["random_cut"][line] - 1)) for a, b in spans
+                         if a < CUT_LENGTHS["random_cut"][line]]
             lines.append(spans[:300])
         return lines
     if name == "speckle":
@@ -403,7 +408,9 @@ def pack(fields, total):
     return value << (total - used)
 
 
-CUT_LENGTHS = {"cut": {4: 1100, 10: 600, 15: 700, 16: 300}}
+CUT_LENGTHS = {"cut": {4: 1100, 10: 600, 15: 700, 16: 300},
+               "random_cut": {line: random.Random(f"cut-{line}").randint(1, 2047)
+                              for line in range(120) if random.Random(f"line-{line}").random() < 0.35}}
 
 
 def line_lengths(name, count):
@@ -474,7 +481,8 @@ def main():
     outdir = Path(sys.argv[1])
     outdir.mkdir(parents=True, exist_ok=True)
     for level_name, object_level in (("object", True), ("defect", False)):
-        for shape in ("shapes", "random", "dense", "speckle", "exhaust", "limits", "recycle", "cut"):
+        for shape in ("shapes", "random", "dense", "speckle", "exhaust", "limits", "recycle", "cut",
+                      "random_cut"):
             rng = random.Random(f"{shape}-{level_name}")
             lines = shape_lines(shape, rng)
             mark_every = 2 if shape in ("speckle", "recycle") else 16

@@ -23,7 +23,7 @@ models="$kit/sg13g2_stdcell/verilog/sg13g2_udp.v $kit/sg13g2_stdcell/verilog/sg1
   $root/tb/sram_port_rules.sv $root/tb/sram_macro_models.sv
   $kit/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
 
-cases="shapes random dense speckle exhaust limits recycle cut"
+cases="shapes random dense speckle exhaust limits recycle cut random_cut"
 modes=("" "+random_ready" "+burst +random_ready" "+burst +coupled")
 targets=${*:-object defect bist}
 
