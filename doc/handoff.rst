@@ -508,13 +508,13 @@ Dense texture                Carried at one pixel a CLK cycle within the limits 
                              passes with the twelve seeds that were run, but has no bound of its
                              own. Content whose folds need more pipeline slots than its runs leave
                              can count in QUEUE_FULL.
-Short line                   The leftover runs past a short line's end are retired by each          pin bench,
-                             labeler's late retire unit beside the next line (specification 5.8),   labeler unit
-                             and every cut_children case of specification 6.1 passes at both rates. case cut
-                             A next line still waits while three lines hold more than 512 runs of
-                             a level and the line two back is kept, and a second short line in a
-                             row waits at the line start after it. object_labeler synthesizes to
-                             15,323 cells, over its 15,000 (signoff/pending).
+Short line                   The leftover runs past a short line's end are retired by each labeler's pin bench,
+                             late retire unit beside the next line (specification 5.8), and every    labeler unit
+                             cut_children case of specification 6.1 passes at both rates. A next     cases cut and
+                             line still waits while three lines hold more than 512 runs of a level   random_cut
+                             and the line two back is kept, and a second short line in a row waits
+                             at the line start after it. object_labeler synthesizes to 15,323 cells,
+                             over its 15,000 (signoff/pending).
 Mutants of defect_labeler    24 of 30 caught with its own bench, which binds at a release (85%       flow-17
                              needed). The six survivors change no port under legal input.
 Routing top_layer            signoff counts the 41 signal ports, which are bond pads on TopMetal2.   top-35
