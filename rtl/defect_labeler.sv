@@ -122,6 +122,8 @@ module defect_labeler
     .side_addr            ('0),
     .side_grant           (),
     .side_data            (),
+    .side_line            (),
+    .side_bases           (),
     .node_read_enable     (node_read_enable),
     .node_read_addr       (node_read_addr),
     .node_read_data       (node_read_data),

@@ -96,6 +96,10 @@ module object_labeler
   logic [8:0]                 side_addr;
   logic                       side_grant;
   logic [31:0]                side_data;
+  logic [LINE_BITS-1:0]       side_line;
+  logic [2:0][8:0]            side_bases;
+  logic [1:0]                 ask_back;
+  logic [8:0]                 ask_base;
   logic [SUM_BITS-1:0]        unused_sum;
   logic [PEAK_BITS-1:0]       unused_peak;
   logic [LABEL_BITS-1:0]      unused_parent;
@@ -259,6 +263,8 @@ module object_labeler
     .side_addr            (side_addr),
     .side_grant           (side_grant),
     .side_data            (side_data),
+    .side_line            (side_line),
+    .side_bases           (side_bases),
     .node_read_enable     (node_read_enable),
     .node_read_addr       (node_read_addr),
     .node_read_data       (node_read_data),
@@ -331,7 +337,20 @@ module object_labeler
   assign ask_item      = items[ask_slot];
   assign line_finished = finished_any && line_finished_at[ask_slot];
   assign side_request  = ask_found && line_finished;
-  assign side_addr     = {ask_item.line[0], ask_item.label};
+  assign side_addr     = ask_base + 9'(ask_item.label);
+
+  // A FOLD's parent line is the current line, once finished, or one of the
+  // two before it, whose run-buffer entries stay kept until its translation
+  // is read.
+  assign ask_back = side_line[1:0] - ask_item.line[1:0];
+
+  always_comb begin
+    unique case (ask_back)
+      2'd0:    ask_base = side_bases[0];
+      2'd1:    ask_base = side_bases[1];
+      default: ask_base = side_bases[2];
+    endcase
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

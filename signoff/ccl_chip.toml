@@ -83,7 +83,7 @@ gds   = "$object_layout/6_final.gds"
 lib   = { slow = "$object/object_labeler_slow.lib", fast = "$object/object_labeler_fast.lib", typical = "$object/object_labeler_typ.lib" }
 model = ["rtl/labeler_pkg.sv", "rtl/object_labeler.sv", "rtl/object_payload.sv", "rtl/labeler_core.sv",
          "rtl/labeler_close_queue.sv", "rtl/labeler_free_map.sv", "rtl/labeler_memories.sv",
-         "rtl/labeler_prefetch.sv", "rtl/labeler_run_queue.sv", "rtl/bist_collar.sv", "rtl/clock_gate.sv",
+         "rtl/labeler_prefetch.sv", "rtl/labeler_late_retire.sv", "rtl/labeler_run_queue.sv", "rtl/bist_collar.sv", "rtl/clock_gate.sv",
          "rtl/sram_2p_512x32.sv", "rtl/sram_2p_256x32.sv"]
 
 [[macro]]
@@ -93,7 +93,7 @@ gds   = "$defect_layout/6_final.gds"
 lib   = { slow = "$defect/defect_labeler_slow.lib", fast = "$defect/defect_labeler_fast.lib", typical = "$defect/defect_labeler_typ.lib" }
 model = ["rtl/labeler_pkg.sv", "rtl/defect_labeler.sv", "rtl/defect_payload.sv", "rtl/labeler_core.sv",
          "rtl/labeler_close_queue.sv", "rtl/labeler_free_map.sv", "rtl/labeler_memories.sv",
-         "rtl/labeler_prefetch.sv", "rtl/labeler_run_queue.sv", "rtl/bist_collar.sv", "rtl/clock_gate.sv",
+         "rtl/labeler_prefetch.sv", "rtl/labeler_late_retire.sv", "rtl/labeler_run_queue.sv", "rtl/bist_collar.sv", "rtl/clock_gate.sv",
          "rtl/sram_2p_512x32.sv", "rtl/sram_2p_256x32.sv"]
 
 # Pixel FIFO between PCLK and CLK
@@ -212,8 +212,10 @@ plusargs  = ["+test=rule_slots"]
 
 # Pin testbench: short lines, pixel FIFO restarts, in-flight pixels, SPI
 # frames cut by RSTN, dense texture at both pixel rates, fold traffic at the
-# limits, child closes left past the end of a short line and rows of arches
-# whose labels were absorbed long before.
+# limits, child closes left past the end of a short line (with objects of
+# their own, under a next line that passes the short line's children, and
+# before a second short line) and rows of arches whose labels were absorbed
+# long before.
 [[extra_bench]]
 top       = "ccl_chip_pin_tb"
 files     = ["tb/ccl_chip_pin_tb.sv"]
@@ -235,7 +237,7 @@ plusargs  = ["+test=plain", "+test=short_line", "+test=short_line +pclk_ns=8.696
              "+test=cut_children +next_step=16 +pclk_ns=8.696", "+test=cut_children +child_step=6 +pclk_ns=8.696",
              "+test=cut_children +child_step=6 +next_step=24 +pclk_ns=8.696",
              "+test=cut_children +child_step=6 +next_step=16 +pclk_ns=8.696",
-             "+test=cut_children +child_step=4 +pclk_ns=8.696", "+test=arches +arch_variant=a",
+             "+test=cut_children +child_step=4 +pclk_ns=8.696", "+test=cut_children +child_step=4 +next_step=8 +pclk_ns=8.696", "+test=cut_children +child_step=2 +cut_length=1533 +child_start=1538 +next_step=8 +pclk_ns=8.696", "+test=cut_children +split=1", "+test=cut_children +split=1 +pclk_ns=8.696", "+test=cut_children +cut_child_step=36 +next_length=600 +pclk_ns=8.696", "+test=cut_children +split=1 +cut_child_step=12 +next_step=8 +next_length=900 +pclk_ns=8.696", "+test=arches +arch_variant=a",
              "+test=arches +arch_variant=b", "+test=arches +arch_variant=b +pclk_offset=0.3",
              "+test=arches +arch_variant=c +pclk_ns=8.696", "+test=arches +arch_variant=a +repeat=3",
              "+test=arches +arch_variant=b +repeat=3", "+test=arches +arch_variant=c +repeat=3 +pclk_ns=8.696"]

@@ -291,13 +291,16 @@ module ccl_chip_pin_tb;
   logic [15:0] thresholds  [0:LEVELS-1];
   logic [15:0] rules       [0:3];
   logic [15:0] reject_mask = 16'h0000;
+  int          rule0_setting = -1;
 
+  // A +rule0 value replaces RULE0, so that a run can let the severe totals
+  // decide the rejects.
   task automatic configure(input logic [15:0] object_threshold, input logic [15:0] defect_threshold,
                            input logic [15:0] severe_threshold);
     thresholds[0] = object_threshold;
     thresholds[1] = defect_threshold;
     thresholds[2] = severe_threshold;
-    rules[0]      = 16'h0000;
+    rules[0]      = rule0_setting < 0 ? 16'h0000 : 16'(rule0_setting);
     rules[1]      = 16'h80FF;
     rules[2]      = 16'h80FF;
     rules[3]      = 16'h80FF;
@@ -989,25 +992,43 @@ module ccl_chip_pin_tb;
   endtask
 
   // A short line after a line whose child regions all lie past the cut: one
-  // object over the whole line with a one-pixel severe region every
-  // child_step pixels from child_start, a line of cut_length object pixels,
-  // then a line with a severe pixel every next_step pixels from x = 20. Every
-  // child region closes at the short line's end, and the next line starts
-  // after the least blanking.
-  task automatic cut_children_image(input int cut_length, input int child_start, input int child_step,
-                                    input int next_step);
+  // object over the whole line with a one-pixel severe region every eight
+  // pixels from x = 1,185, a line of 1,180 object pixels, then a line with a
+  // severe pixel every 36 pixels. Every child region closes at the short
+  // line's end, and the next line starts after the least blanking. Split
+  // gives each child past the cut an object of its own (three pixels wide),
+  // so the object level has as many runs past the cut. A cut child step puts
+  // severe pixels on the short line from x = 38, which the next line passes
+  // while the children past the cut still retire, and the next line can be
+  // cut short in turn. Comb leaves the short line two object pixels in every
+  // four, so that it holds many runs.
+  task automatic cut_children_image(input int child_step, input int next_step,
+                                    input int cut_length, input int child_start,
+                                    input bit split, input int cut_child_step, input int next_length,
+                                    input bit comb);
     int line;
     clear_image();
     line = add_line(LINE_PIXELS);
     for (int x = 0; x < LINE_PIXELS; x++)
-      image[line][x] = OBJECT_VALUE;
-    for (int x = child_start; x < LINE_PIXELS; x += child_step)
+      if (!split || x < child_start - 2)
+        image[line][x] = OBJECT_VALUE;
+    for (int x = child_start; x < LINE_PIXELS; x += child_step) begin
       image[line][x] = SEVERE_VALUE;
+      if (split) begin
+        image[line][x - 1] = OBJECT_VALUE;
+        if (x + 1 < LINE_PIXELS)
+          image[line][x + 1] = OBJECT_VALUE;
+      end
+    end
     line = add_line(cut_length);
     for (int x = 0; x < cut_length; x++)
-      image[line][x] = OBJECT_VALUE;
-    line = add_line(LINE_PIXELS);
-    for (int x = 20; x < LINE_PIXELS; x += next_step)
+      if (!comb || x % 4 < 2)
+        image[line][x] = OBJECT_VALUE;
+    if (cut_child_step > 0)
+      for (int x = 38; x < cut_length; x += cut_child_step)
+        image[line][x] = SEVERE_VALUE;
+    line = add_line(next_length);
+    for (int x = 20; x < next_length; x += next_step)
       image[line][x] = SEVERE_VALUE;
     zero_lines(2);
   endtask
@@ -1187,39 +1208,47 @@ module ccl_chip_pin_tb;
   endtask
 
   // Child closes left past the end of a short line, at the least blanking.
-  // The standard run cuts the line at 1,180 pixels, leaves 108 child regions
-  // from x = 1,185 and puts a severe pixel every 36 pixels on the next line.
-  // +cut_length, +child_start, +child_step and +next_step move the limits.
-  task automatic test_cut_children(input int cut_length, input int child_start, input int child_step,
-                                   input int next_step);
+  // The standard run leaves 108 child regions past the cut and puts a severe
+  // pixel every 36 pixels on the next line; +child_step and +next_step set
+  // those spacings, +cut_length and +child_start the short line's length and
+  // the first child's x, and +split, +cut_child_step, +next_length and +comb
+  // the variants of cut_children_image, to measure the limits.
+  task automatic test_cut_children(input int child_step, input int next_step,
+                                   input int cut_length, input int child_start,
+                                   input bit split, input int cut_child_step, input int next_length,
+                                   input bit comb);
     int child_labels;
     int next_runs;
     int objects;
     int rejects;
     configure_nested();
-    cut_children_image(cut_length, child_start, child_step, next_step);
-
-    // The severe pixels of the next line past the cut are objects of their
-    // own, and the rest join the object of the first two lines. The child
-    // labels given up at the cut are free again on the next line, so every
-    // severe pixel there gets a child label and every object is rejected.
-    child_labels = LABELS;
-    next_runs = 0;
-    objects   = 1;
-    rejects   = 1;
-    for (int x = 20; x < LINE_PIXELS; x += next_step) begin
-      if (x > cut_length) begin
-        objects++;
-        if (next_runs < child_labels)
-          rejects++;
+    cut_children_image(child_step, next_step, cut_length, child_start, split, cut_child_step, next_length,
+                       comb);
+    if (!split && cut_child_step == 0 && next_length == LINE_PIXELS && !comb) begin
+      // The severe pixels of the next line past the cut are objects of their
+      // own, and the rest join the object of the first two lines. The child
+      // labels given up at the cut are free again on the next line, so every
+      // severe pixel there gets a child label and every object is rejected.
+      child_labels = LABELS;
+      next_runs = 0;
+      objects   = 1;
+      rejects   = 1;
+      for (int x = 20; x < LINE_PIXELS; x += next_step) begin
+        if (x > cut_length) begin
+          objects++;
+          if (next_runs < child_labels)
+            rejects++;
+        end
+        next_runs++;
       end
-      next_runs++;
+      run_reference();
+      if (reference_counts[OBJECTS] != objects || expected_min.size() != rejects
+          || reference_counts[LABELS_EXHAUSTED] != 2 * ((next_runs > child_labels) ? next_runs - child_labels : 0))
+        report_failure($sformatf("reference does not give %0d objects, %0d of them rejected, with %0d free child labels",
+                                 objects, rejects, child_labels));
+    end else begin
+      run_reference();
     end
-    run_reference();
-    if (reference_counts[OBJECTS] != objects || expected_min.size() != rejects
-        || reference_counts[LABELS_EXHAUSTED] != 2 * ((next_runs > child_labels) ? next_runs - child_labels : 0))
-      report_failure($sformatf("reference does not give %0d objects, %0d of them rejected, with %0d free child labels",
-                               objects, rejects, child_labels));
     drive_image();
     wait_quiet(DRAIN_CYCLES);
     read_counters();
@@ -1482,6 +1511,10 @@ module ccl_chip_pin_tb;
     int    child_start;
     int    child_step;
     int    next_step;
+    int    split;
+    int    cut_child_step;
+    int    next_length;
+    int    comb;
     string arch_variant;
     int    repeat_count;
 
@@ -1508,6 +1541,15 @@ module ccl_chip_pin_tb;
     void'($value$plusargs("child_step=%d", child_step));
     next_step = 36;
     void'($value$plusargs("next_step=%d", next_step));
+    split = 0;
+    void'($value$plusargs("split=%d", split));
+    cut_child_step = 0;
+    void'($value$plusargs("cut_child_step=%d", cut_child_step));
+    next_length = LINE_PIXELS;
+    void'($value$plusargs("next_length=%d", next_length));
+    comb = 0;
+    void'($value$plusargs("comb=%d", comb));
+    void'($value$plusargs("rule0=%d", rule0_setting));
     arch_variant = "a";
     void'($value$plusargs("arch_variant=%s", arch_variant));
     repeat_count = 1;
@@ -1533,14 +1575,14 @@ module ccl_chip_pin_tb;
       "dense_texture"     : test_dense(1'b0);
       "dense_random"      : test_dense(1'b1);
       "dense_limit"       : test_dense_limit(pattern);
-      "cut_children"      : test_cut_children(cut_length, child_start, child_step, next_step);
+      "cut_children"      : test_cut_children(child_step, next_step, cut_length, child_start,
+                                              split != 0, cut_child_step, next_length, comb != 0);
       "arches"            : test_arches(arch_variant, repeat_count);
       "spi_rstn"          : test_spi_rstn();
       default             : abort({"unknown test ", test_name});
     endcase
     finish_bench();
   end
-
 
 `ifdef PIN_TRACE
   // Trace of line starts, closes and folds, for reading a run by hand.
