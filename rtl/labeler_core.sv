@@ -284,6 +284,12 @@ module labeler_core
   logic                    labels_exhausted;
   logic                    give_up;
   logic                    give_up_parity;
+  logic                    give_up_recycle;
+  logic                    issue_late;
+  logic                    read_late;
+  logic                    modify_late;
+  logic                    late_tail;
+  logic                    recycle_pending;
   logic [LINK_BITS-1:0]    give_up_link;
   logic                    free_idle;
   logic                    splice_valid;
@@ -1084,6 +1090,8 @@ module labeler_core
     .give_up_label  (modify_label),
     .give_up_parity (give_up_parity),
     .give_up_merge  (merge),
+    .give_up_recycle (give_up_recycle),
+    .recycle_pending (recycle_pending),
     .give_up_link   (give_up_link),
     .fetch_request  (fetch_request),
     .fetch_label    (fetch_label),
@@ -1535,6 +1543,40 @@ module labeler_core
     end
   end
 
+  // ---- Late child closes ----
+  // A child level's late RETIRE may push its closed label onto the free
+  // stack from the modify stage, so no link read may be on its way while such
+  // an operation is in issue, read or modify. The flags are kept per stage and
+  // may stay high a cycle too long, which only delays a link read.
+  // Exhaustion waits until the late retires and their operations are done.
+  if (!OBJECT_LEVEL) begin : g_late_closes
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        issue_late  <= 1'b0;
+        read_late   <= 1'b0;
+        modify_late <= 1'b0;
+        late_tail   <= 1'b0;
+      end else begin
+        if (replay) begin
+          issue_late <= op.early;
+        end else if (!read_hold) begin
+          issue_late <= issue_go && issue_op.early;
+        end
+        read_late   <= issue_late;
+        modify_late <= read_late;
+        late_tail   <= late_active || (late_tail && (op_count != 3'd0 || issue_valid || read_valid || modify_valid));
+      end
+    end
+
+    assign recycle_pending = late_active || late_tail;
+  end else begin : g_no_late_closes
+    assign issue_late      = 1'b0;
+    assign read_late       = 1'b0;
+    assign modify_late     = 1'b0;
+    assign late_tail       = 1'b0;
+    assign recycle_pending = 1'b0;
+  end
+
   // ---- Node table port A ----
   // The free map reads the link of its top only in a cycle without a
   // pipeline read, and not while a line start waits, so that no link read is
@@ -1544,7 +1586,8 @@ module labeler_core
   // is written only after a stream queue has overflowed, and the macros allow
   // no read and write of one address in one cycle.
   assign fetch_meets_write = write_valid && write_label == fetch_label;
-  assign fetch_go          = fetch_request && !read_request && !drain_wait && !fetch_meets_write;
+  assign fetch_go          = fetch_request && !read_request && !drain_wait && !fetch_meets_write
+                          && !(issue_late || read_late || modify_late);
   assign probe_go          = probe_request && !read_request && !fetch_go
                           && !(write_valid && write_label == probe_label);
   assign node_read_enable  = (read_request && !read_collide) || fetch_go || probe_go;
@@ -1822,6 +1865,7 @@ module labeler_core
     store_data      = evict ? held_data : updated;
     give_up         = 1'b0;
     give_up_parity  = parity ^ op.early;
+    give_up_recycle = 1'b0;
 
     if (active && is_run) begin
       if (establish || merge || carry_in || fresh_ok) begin
@@ -1857,10 +1901,11 @@ module labeler_core
       end else begin
         // No entry names a closed child region after its last run has
         // passed, so its label joins the list that the next line start frees.
-        store_kind     = WRITE_LINK;
+        store_kind      = WRITE_LINK;
         store_data[LINK_LSB +: LINK_BITS] = give_up_link;
-        give_up        = 1'b1;
-        give_up_parity = !parity;
+        give_up         = 1'b1;
+        give_up_parity  = !parity;
+        give_up_recycle = op.early;
       end
     end
 

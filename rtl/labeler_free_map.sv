@@ -25,7 +25,9 @@ module labeler_free_map
   input  logic [LABEL_BITS-1:0] give_up_label,
   input  logic                  give_up_parity,
   input  logic                  give_up_merge,
+  input  logic                  give_up_recycle,
   output logic [LINK_BITS-1:0]  give_up_link,
+  input  logic                  recycle_pending,
 
   // ---- Link read of the stack top on node table port A ---------------------------
   output logic                  fetch_request,
@@ -68,6 +70,8 @@ module labeler_free_map
   logic                  refill;
   logic                  take_fresh;
   logic                  take_stack;
+  logic                  take_recycle;
+  logic                  push_recycle;
   logic [LABEL_BITS-1:0] spares [SPARES];
   logic                  spare_read;
   logic [2:0]            spare_count;
@@ -96,8 +100,16 @@ module labeler_free_map
 
   // ---- Give-up ---------------------------------------------------------------------
   // A list is marked while it holds a label given up by a merge, the only
-  // kind of label that an older run-buffer entry can still name.
-  assign give_up_link = {!list_valid[give_up_parity], list_head[give_up_parity]};
+  // kind of label that an older run-buffer entry can still name. A child
+  // region that a late retire closes after the next line has started is free
+  // at once, since its line start has passed. Its label goes straight to the
+  // spares when they have room, and onto the stack otherwise. The core
+  // grants no link read while such a close is on its way, and exhaustion
+  // waits for the late retires, which may still free labels.
+  assign take_recycle = give_up && give_up_recycle && refill && !take_fresh && !take_stack;
+  assign push_recycle = give_up && give_up_recycle && !take_recycle;
+  assign give_up_link = give_up_recycle ? {!stack_valid, stack_top}
+                                        : {!list_valid[give_up_parity], list_head[give_up_parity]};
   assign merged       = list_merged;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -121,7 +133,7 @@ module labeler_free_map
           list_head[!release_parity] <= list_head[release_parity];
         end
       end
-      if (give_up) begin
+      if (give_up && !give_up_recycle) begin
         list_valid[give_up_parity] <= 1'b1;
         if (give_up_merge) begin
           list_merged[give_up_parity] <= 1'b1;
@@ -167,6 +179,10 @@ module labeler_free_map
         stack_valid <= 1'b1;
         stack_top   <= list_head[release_parity];
       end
+      if (push_recycle) begin
+        stack_valid <= 1'b1;
+        stack_top   <= give_up_label;
+      end
     end
   end
 
@@ -177,11 +193,11 @@ module labeler_free_map
   assign spare_read  = spare_take && spare_count != 3'd0;
   assign spare_valid = spare_count != 3'd0;
   assign spare_label = spares[0];
-  assign spare_write = take_fresh || take_stack;
-  assign spare_in    = take_fresh ? fresh_next[LABEL_BITS-1:0] : fetch_label;
+  assign spare_write = take_fresh || take_stack || take_recycle;
+  assign spare_in    = take_fresh ? fresh_next[LABEL_BITS-1:0] : (take_stack ? fetch_label : give_up_label);
   assign spare_slot  = spare_count - 3'(spare_read);
   assign exhausted   = spare_count == 3'd0 && !fresh_left && !stack_valid && !fetch_busy
-                    && !release_lines && !settle_q;
+                    && !release_lines && !settle_q && !recycle_pending;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
