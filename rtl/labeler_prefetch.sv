@@ -66,6 +66,8 @@ module labeler_prefetch
   logic [PTR_BITS:0]   store_index;
   logic [8:0]          fetch_index;
   logic [8:0]          taken;
+  logic                final_q;
+  logic                done_q;
   logic [8:0]          runs;
   logic [8:0]          fetch_addr;
   logic                access_q;
@@ -106,6 +108,8 @@ module labeler_prefetch
       fetch_addr  <= '0;
       taken       <= '0;
       runs        <= '0;
+      final_q     <= 1'b0;
+      done_q      <= 1'b1;
       access_q    <= 1'b0;
       flushed_q   <= 1'b0;
       capture_q   <= 1'b0;
@@ -119,16 +123,22 @@ module labeler_prefetch
         fetch_addr  <= line_base;
         taken       <= '0;
         runs        <= line_runs;
+        final_q     <= line_runs == 9'd1;
+        done_q      <= line_runs == 9'd0;
       end else if (flush) begin
         fetch_index <= runs;
         taken       <= runs;
+        final_q     <= 1'b0;
+        done_q      <= 1'b1;
       end else begin
         if (fetch) begin
           fetch_index <= fetch_index + 1'b1;
           fetch_addr  <= fetch_addr + 1'b1;
         end
         if (pop) begin
-          taken <= taken + 1'b1;
+          taken   <= taken + 1'b1;
+          final_q <= taken + 9'd2 == runs;
+          done_q  <= final_q;
         end
       end
     end
@@ -153,7 +163,16 @@ module labeler_prefetch
   // Each entry takes every relabel on its way in: the root that a merge
   // gives its label, or the alias that a probe of its stale label returns.
   // A stale entry asks for one probe, and all entries of that label wait
-  // for its answer.
+  // for its answer. The label compares are made on every candidate source
+  // before the late pop selects one.
+  logic [DEPTH-1:0] names_relabel;
+  logic [DEPTH-1:0] names_probe;
+  logic             captured_relabel;
+  logic             captured_probe;
+
+  assign captured_relabel = captured[30] && captured[29:22] == relabel_from;
+  assign captured_probe   = captured_stale && captured[30] && captured[29:22] == probe_label;
+
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
     logic       entry_clk;
     logic       entry_store;
@@ -169,22 +188,27 @@ module labeler_prefetch
 
     always_comb begin
       if (entry_store) begin
-        source       = captured;
-        source_stale = captured_stale && captured[30];
-        source_asked = 1'b0;
+        source        = captured;
+        source_stale  = captured_stale && captured[30];
+        source_asked  = 1'b0;
+        entry_relabel = captured_relabel;
+        entry_ask     = captured_probe;
       end else if (entry_shift) begin
-        source       = entries[(i + 1) % DEPTH];
-        source_stale = stale[(i + 1) % DEPTH];
-        source_asked = asked[(i + 1) % DEPTH];
+        source        = entries[(i + 1) % DEPTH];
+        source_stale  = stale[(i + 1) % DEPTH];
+        source_asked  = asked[(i + 1) % DEPTH];
+        entry_relabel = names_relabel[(i + 1) % DEPTH];
+        entry_ask     = names_probe[(i + 1) % DEPTH];
       end else begin
-        source       = entries[i];
-        source_stale = stale[i];
-        source_asked = asked[i];
+        source        = entries[i];
+        source_stale  = stale[i];
+        source_asked  = asked[i];
+        entry_relabel = names_relabel[i];
+        entry_ask     = names_probe[i];
       end
+      entry_relabel = entry_relabel && relabel_valid;
+      entry_ask     = entry_ask && probe_take;
     end
-
-    assign entry_relabel = relabel_valid && source.labeled && source.label == relabel_from;
-    assign entry_ask     = probe_take && source_stale && source.label == probe_label;
 
     clock_gate u_gate (
       .clk         (clk),
@@ -212,8 +236,10 @@ module labeler_prefetch
       end
     end
 
-    assign entries[i] = entry;
-    assign wanted[i]  = (PTR_BITS+1)'(i) < count && stale[i] && !asked[i];
+    assign entries[i]       = entry;
+    assign names_relabel[i] = entry.labeled && entry.label == relabel_from;
+    assign names_probe[i]   = stale[i] && entry.label == probe_label;
+    assign wanted[i]        = (PTR_BITS+1)'(i) < count && stale[i] && !asked[i];
   end
 
   // ---- Probe of the first stale label ----------------------------------------------
@@ -232,10 +258,12 @@ module labeler_prefetch
   assign next_present = count > 1;
   assign head_valid   = count != 0;
   assign head         = entries[0];
-  assign head_final   = taken + 1'b1 == runs;
+  // The last-run and all-taken flags are kept as registers, off the
+  // matcher's decision path.
+  assign head_final   = final_q;
   assign next_valid   = next_present;
   assign next_start   = entries[1].run_start;
-  assign all_taken    = taken == runs;
+  assign all_taken    = done_q;
   assign taken_count  = taken;
   assign run_count    = runs;
   assign idle         = count == 0 && !access_q && !capture_q;
