@@ -141,19 +141,24 @@ joins the labeled region, and the unlabeled pixels stay lost. An unlabeled
 object gives no event and no OBJECTS count. Child closes that would be added
 to it are dropped and counted in CHILDREN_DROPPED.
 
-A label given up during line M is free again from the start of line M + 2, at
-every level. A label is given up on line M when its region closes with a
-proving pixel on line M, or when its region is absorbed by a merge during line
-M. The labels in use during line M are therefore those of the open regions
-plus those given up on lines M - 1 and M. Which label a region takes cannot be
-seen at the ports.
+A label is given up on line M when its region closes with a proving pixel on
+line M, or when its region is absorbed by a merge during line M. An absorbed
+label, and at the object level a closed one, is free again from the start of
+line M + 2. A defect or severe region that closes on line M is free again from
+the start of line M + 1, because no run-buffer entry can name it after its
+last run has been passed. The labels in use during line M are therefore those
+of the open regions, those absorbed on lines M - 1 and M, those of the child
+regions closed on line M and those of the objects closed on lines M - 1 and M.
+Which label a region takes cannot be seen at the ports.
 
 A line M + 1 that ends before its 2,048th pixel can leave a level runs of line
-M to retire beside line M + 2 (section 5.8). While the level still reads
-those runs at the start of line M + 2, the labels that merges absorbed on
-line M at that level are free again only from the start of line M + 3, so
-LABELS_EXHAUSTED may count in line M + 2 where the rule above would find a
-label.
+M to retire beside line M + 2 (section 5.8). Their child closes are proved on
+line M + 1, and their labels are free as they close, so the rule above holds
+for them. While the level still reads those runs at the start of line M + 2,
+the labels that merges absorbed on line M at that level, and the child
+regions closed on line M + 1 that share their list, are free again only from
+the start of line M + 3, so LABELS_EXHAUSTED may count in line M + 2 where the
+rule above would find a label.
 
 2.6 Rules and rejects
 ---------------------
@@ -430,8 +435,22 @@ works on the held register itself. A FOLD or EVAL can therefore interleave
 with the run operations at any point, and the held record can never
 overwrite its update.
 
-Most stale labels at the object level are resolved before issue. Its core
-keeps the last eight label changes in a table of absorbed label and target.
+Stale labels of previous-line runs at the object level are resolved before
+issue. The core marks every label that a merge absorbs, and clears the mark
+when the label opens a region again. A previous-line run whose label is marked
+is flagged as it enters the prefetch queue, and the first flagged run's label
+is probed: its record is read on node table port A in a cycle without a
+pipeline read or a link read, and two cycles later every queued run of that
+label takes the alias, flagged again when the alias is marked too. A merge
+moves the queued runs of the absorbed label on to the held root. A probe and a
+merge never share a cycle, because each comes from a port A read two cycles
+earlier. A run therefore reaches the matcher with its root and costs its
+probe one port A slot that the pipeline leaves, however many labels the lines
+have absorbed. Only when its probe has not returned by then does the modify
+stage find the label stale and replay it as above.
+
+The core also keeps the last eight label changes in a table of absorbed label
+and target.
 Each merge enters its absorbed node with the held root as target, and moves
 any entry that pointed to that node on to the held root. Each stale label found
 in the modify stage enters with its alias, unless the table already holds it.
@@ -498,9 +517,15 @@ LINE_DONE, and no EVAL waits on it.
 Labels never used since reset come from a counter. A label that is given up
 joins a list for the parity of its line, linked through the link field of its
 own record. An absorbed node is given up at its merge and joins the list of
-the merge's line. A defect or severe region is given up at its close, and an
-object at its EVAL, because the EVAL still reads the closed record. Both join
-the list of the proving line, whichever line the EVAL falls in.
+the merge's line. An object is given up at its EVAL, because the EVAL still
+reads the closed record, and joins the list of its proving line, whichever
+line the EVAL falls in. A defect or severe region is given up at its close and
+joins the other list, which the next line start pushes. A child region that a
+late RETIRE (section 5.8) closes after that line start is free at once: its
+label goes straight to the spares when they have room, and onto the top of the
+stack otherwise, with the link write of its close. No link read is granted
+while a late operation of a child level is in issue, read or modify, so the
+push never meets a pop in flight.
 
 At the LINE_START of line M + 2 the list of M's parity is pushed onto the free
 stack with one link write, which joins the list's last label to the old top of
@@ -516,11 +541,14 @@ the densest rate of NEW runs. This implements the capacity rule of section
 2.5. The label that a NEW run takes follows the order of the stack and is in
 general not the lowest free one (section 2.5). A run
 finds no label, and LABELS_EXHAUSTED counts, only when no spare is left, the
-counter is spent, the stack is empty and no link read or release is in flight.
+counter is spent, the stack is empty, no link read or release is in flight
+and, at a child level, no late RETIRE is left that could still free a label.
 
-A label given up on line M must live through line M + 1, because line M's
-run-buffer entries are read as the previous line during M + 1 and may still
-name the label.
+An absorbed label given up on line M must live through line M + 1, because
+line M's run-buffer entries are read as the previous line during M + 1 and may
+still name it. A child region closes only after its last run has been passed,
+and it has no run on the line that proves it, so no entry names it after its
+close.
 
 5.6 Folds and evaluation
 ------------------------
@@ -638,8 +666,9 @@ two read or waiting, and pushes a RETIRE for each labeled one into the
 operation queue, in a slot that the matcher leaves and ahead of the tree
 operations. Each takes a close-queue place like any RETIRE. After the line
 start these runs belong to the line two back. Their RETIREs check ``seen``
-against that line (section 5.4), close with the line before as proving line
-and give up labels to that line's list. After the last of them, the unit
+against that line (section 5.4) and close with the line before as proving
+line. An object close gives up its label at its EVAL as usual, and a child
+close frees its label at once (section 5.5). After the last of them, the unit
 sends the progress step (line before, 2048) that the LINE_END left, which
 also marks that line finished for the fold channel.
 
@@ -693,9 +722,12 @@ keep them from costing the run stream a cycle.
 
 * A stale FOLD waits in the redirect register for a free slot instead of
   replaying the operations behind it (section 5.3).
+* A previous-line run whose label was absorbed is probed ahead of its turn
+  in a port A slot that the pipeline leaves (section 5.3), so it reaches the
+  matcher with its root, takes one slot and no replay, however many labels
+  the lines have absorbed.
 * The map of labels merged into the held root and the table of recent label
-  changes send most stale FOLDs and previous-line runs to their root at once,
-  so they take one slot and no replay.
+  changes send most stale FOLDs to their root at once, so they take one slot.
 * FOLDs of both child levels into one object, and the FOLDs of an object
   directly ahead of its EVAL, travel as one operation and share one
   translation (section 5.6).
@@ -771,11 +803,12 @@ Random texture, seeds 1 to 12 (``dense_random``)      pass           pass
 The throughput target is met at one pixel per CLK cycle while the operations
 that the FOLDs and EVALs of a dense stretch need fit in the slots that its
 runs leave, or while the child levels that hold back their closes receive no
-runs. A FOLD takes one slot when its parent was merged into the held root, or
-within the last eight label changes, and two slots otherwise, which can
-exceed that budget when the parents of many folds were merged into other
-roots earlier on the line. Stale previous-line runs that the table misses
-still cost a replay each. The random texture, with about 500 object runs a
+runs. A previous-line run with an absorbed label costs one probe slot as well
+as its operation. A FOLD takes one slot when its parent was merged into the
+held root, or within the last eight label changes, and two slots otherwise,
+which can exceed that budget at the CLK frequency when the parents of many
+folds were merged into other roots earlier on the line. The random texture,
+with about 500 object runs a
 line, passes with the twelve seeds that were run, but has no bound of its
 own. With the camera's 80 MHz PCLK the object level has 1.44 cycles a pixel.
 
@@ -796,15 +829,39 @@ which the stream queue does not carry when the next line brings a run every
 two pixels. A second short line in a row also waits at the next line start
 for the late RETIREs of the first.
 
+The pin testbench also drives 85 arches, arch k at x = 6k, whose inner column
+merges the arch into its own label on line 3 after the left leg's run was
+written, so line 4 reads 85 previous-line runs whose labels were absorbed long
+before (``arches``, +arch_variant, +repeat). Variant a carries a severe and a
+defect pixel in each arch, b joins all arches into one object on line 5, and c
+has no child pixels. Its results on the RTL of this release are listed below.
+The cases at the CLK frequency with child pixels need about seven slots for
+the six cycles of each arch on line 4 (three runs, a probe, a FOLD and a
+stale FOLD pair), which is beyond the budget above.
+
+================================================ ================== ==================
+Arches, eight lines                              PCLK 80 MHz        PCLK = CLK
+================================================ ================== ==================
+a, once and three times in a row                 pass               QUEUE_FULL 151, 453
+b, once and three times in a row                 pass               QUEUE_FULL 195, 585
+c, once and three times in a row                 pass               pass
+================================================ ================== ==================
+
+The release before resolved a stale previous-line run before issue only from
+the table of the last eight label changes, and replayed the rest. There, a
+gave QUEUE_FULL 2 to 7 at 80 MHz depending on the phase of PCLK, b gave 2 to
+5 and at some phases three objects in place of one, and c gave QUEUE_FULL 146
+at the CLK frequency.
+
 The pin testbench drives one object over a full line with one-pixel severe
 regions every S pixels from x = F, then a line of C object pixels and a line
 with a severe pixel every D pixels from x = 20 (``cut_children``, with
 +child_step, +next_step, +cut_length and +child_start), at the least
 blanking. Its results on the RTL of this release are listed below, with C =
 1,180 and F = 1,185 unless given. D = 8 gives the densest next line within
-256 runs a line. Every case also counts LABELS_EXHAUSTED as its reference
-does, because the labels of the child regions closed on the short line stay
-in use through the next line (section 2.5).
+256 runs a line. No case counts LABELS_EXHAUSTED, because the labels of the
+child regions closed on the short line are free for the next line (section
+2.5).
 
 =========================================== ================== ==================
 Child regions past the end, next line       PCLK 80 MHz        PCLK = CLK
