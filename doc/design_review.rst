@@ -201,11 +201,12 @@ IM-23 A dense object texture with child closes      high   A stale FOLD waits in
       parent are redirected and take the matcher's         object travel as one operation, and a      dense_limit 0 to 4
       slots.                                               link read waits for a same-label write
                                                            (5.3, 5.6, 6.1).
-IM-24 After a short line, 108 child regions past    high   The dispatch queues hold 16 items each,    pin bench
-      its end close in one burst before the                and the fold channel keeps its last        cut_children; the
-      labelers take the next line, and the stream          translation (5.6, 6.1). Denser cases still limits it leaves are
-      queues overflow (QUEUE_FULL 30 at 80 MHz,            overflow, and the limits are stated in     listed in 6.1
-      226 at the CLK frequency).                           section 6.1.
+IM-24 After a short line, the child regions past    high   Each labeler's late retire unit retires    pin bench
+      its end close in one burst before the                the leftover runs beside the next line,    cut_children, every
+      labelers take the next line, and the stream          the run buffer keeps the entries still     case listed in 6.1
+      queues overflow (QUEUE_FULL 30 at 80 MHz and         needed, and a child label is free the line
+      226 at the CLK frequency with 108 regions, 48        after its close (2.5, 4.2, 5.5, 5.8, 6.1).
+      and 436 with 216).                                   The dispatch queues hold 16 items each.
 IM-25 The top's wire into a band pin meets gates    high   Each band puts a diode inside each port    own check
       inside the band that the top's antenna               with a row within 10 um, beside each gate  antenna-strict-LEVEL
       repair cannot see, and a band output's pin           of its input ports and in front of each
@@ -217,4 +218,11 @@ IM-26 The core ring's TopMetal2 conductors, 12 um   low    The ring's conductors
       wide, lay 3 um apart over 2 mm, against the                                                     ended-ccl_chip
       kit's recommended 5 um (TM2.bR, top-34),
       which signoff's DRC leaves out.
+IM-27 Previous-line runs whose labels were absorbed high   The object level marks every absorbed      pin bench arches a, b
+      more than eight label changes before are             label, and the prefetch queue probes the   and c
+      found stale in the modify stage and replayed,        alias of a marked label on port A in a
+      so 85 arches whose middle column absorbs each        slot that the pipeline leaves, ahead of
+      arch overflow the object stream (QUEUE_FULL          the run's turn (5.3, 6.1).
+      146 at the CLK frequency with no child
+      pixels).
 ===== ============================================= ====== ========================================== ======================

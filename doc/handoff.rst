@@ -507,7 +507,8 @@ Dense texture                Carried at one pixel a CLK cycle within the limits 
                              specification 6.1. The random texture of about 500 object runs a line
                              passes with the twelve seeds that were run, but has no bound of its
                              own. Content whose folds need more pipeline slots than its runs leave
-                             can count in QUEUE_FULL.
+                             can count in QUEUE_FULL: the arches of specification 6.1 with child
+                             pixels count 151 and 195 at the CLK frequency and pass at 80 MHz.
 Short line                   The leftover runs past a short line's end are retired by each labeler's pin bench,
                              late retire unit beside the next line (specification 5.8), and every    labeler unit
                              cut_children case of specification 6.1 passes at both rates. A next     cases cut and

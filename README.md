@@ -93,10 +93,24 @@ the figures above. Each rule costs about 670 cells, so RULE_COUNT = 4 is the cou
 the design is still about 20,000 cells over it. The queues and the node-record forwarding network of the labelers, and
 the scan flip-flops that every register becomes, take most of the difference (specification, section 10.1).
 
+## Release 1.5
+
+Release 1.5 mends the two losses at the chip's pins that release 1.4 mended only in part. Both counted QUEUE_FULL with
+legal input at the rated clocks, and both were traced to work that a labeler did in the run stream's cycles.
+
+| Defect | Mend | Test, before and after |
+|---|---|---|
+| A short line after a line with many child regions past its end: each labeler retired the leftover previous-line runs in one burst at the short line's LINE_END and took the next line only after it, and the object level waited for the short line's LINE_DONE, so the next line's runs overflowed the stream queues (216 child regions and a next line of one severe pixel in 36: QUEUE_FULL 48 at 80 MHz, 436 at the CLK frequency) | A late retire unit in each labeler retires the leftover runs in slots that the matcher leaves while the matcher takes the next line. Lines follow each other around the 512 run-buffer entries, a run is taken only while its entry stays clear of the entries still needed, and the object level starts a line on LINE_DONE of the line two back (commit cfb416e; specification 4.2, 5.4, 5.5, 5.7, 5.8 and 6.1). A child region's label is free from the line after its close, and a late close frees its label at once (commits f013602 and 2d220ce; specification 2.5 and 5.5) | pin bench cut_children, every spacing of specification 6.1 (child regions every 8, 6, 4, 3 and 2 pixels past the cut, next lines of one run in 36 to 8 pixels, +split, +cut_child_step, +next_length and +comb) at both rates: the cut runs added in commit 203cf60 fail on its RTL, that of release 1.4 (QUEUE_FULL 16 to 436, and 8 of 25 objects rejected with 216 regions and one pixel in 36, where the child labels were not yet free), all pass |
+| Previous-line runs whose labels were absorbed more than eight label changes earlier: each was found stale in the modify stage and replayed with the operations behind it, so 85 arches whose middle column absorbs each arch overflowed the object stream (QUEUE_FULL 2 to 7 at 80 MHz, 146 at the CLK frequency with no child pixels) | The object level marks every absorbed label, and the prefetch queue probes the alias of a marked label on node table port A in a slot that the pipeline leaves, ahead of the run's turn in the matcher (commit 09c9f30; specification 5.3 and 6.1) | pin bench arches a, b and c, once and three times: fail on the RTL of commit 203cf60 (QUEUE_FULL 2 to 438), pass at the rates of specification 6.1 |
+
+The tests were added ahead of the mends (commit 203cf60). At the CLK frequency the arches with child pixels still count
+QUEUE_FULL (151 and 195), since their folds into absorbed parents need about seven pipeline slots for every six
+pixels, beyond the budget that interface specification 3.4 states.
+
 ## Release 1.4
 
-Release 1.4 mends the two losses at the chip's pins that release 1.3 left, and lays out every level again (flow-17 and
-top-34). Both losses came from work that a labeler could not carry beside its run stream, and both counted QUEUE_FULL
+Release 1.4 mended, in part, the two losses at the chip's pins that release 1.3 left, and laid out every level again
+(flow-17 and top-34). Both losses came from work that a labeler could not carry beside its run stream, and both counted QUEUE_FULL
 with legal input at the rated clocks.
 
 | Defect | Mend | Test, before and after |
