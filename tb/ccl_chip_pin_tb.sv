@@ -1497,6 +1497,48 @@ module ccl_chip_pin_tb;
     spi_write(REG_THRESH_OBJECT, 16'h0123);
     expect_register(REG_THRESH_OBJECT, 16'h0123, "after a write that began in the first CLK cycle after RSTN");
     expect_register(REG_ID, 16'hCC10, "after RSTN");
+
+    // reads in test mode
+    test_mode_read(REG_ID, 16'hCC10);
+    test_mode_read(REG_THRESH_OBJECT, 16'h0000);
+    expect_register(REG_ID, 16'hCC10, "after leaving test mode");
+  endtask
+
+  // In test mode the SPI shifter runs on CLK from the RSTN rise, and MISO
+  // leaves a rising-edge copy of its falling-edge register. Each bit is
+  // therefore read a quarter period after the CLK edge that samples MOSI.
+  task automatic test_mode_read(input logic [6:0] address, input logic [15:0] expected);
+    logic [31:0] word;
+    logic [31:0] received;
+    word      = {1'b0, address, 8'h00, 16'h0000};
+    received  = '0;
+    TEST_MODE = 1'b1;
+    CSN       = 1'b0;
+    RSTN      = 1'b0;
+    repeat (RESET_CYCLES) @(posedge CLK);
+    MOSI = word[31];
+    #(clk_period / 4.0);
+    RSTN = 1'b1;
+
+    for (int position = 31; position >= 0; position--) begin
+      @(posedge CLK);
+      #(clk_period / 4.0);
+      received[position] = MISO;
+      #(clk_period / 4.0);
+      MOSI = (position > 0) ? word[position - 1] : 1'b0;
+    end
+
+    repeat (WRITE_WINDOW) @(posedge CLK);
+    #(clk_period / 4.0);
+    CSN = 1'b1;
+    @(posedge CLK);
+    #(clk_period / 4.0);
+    TEST_MODE = 1'b0;
+    @(posedge CLK);
+    #1;
+
+    if (received[31:16] != 16'h0000 || received[15:0] != expected)
+      report_failure($sformatf("test mode read of %02h gives MISO %08h, expected %04h", address, received, expected));
   endtask
 
   // ==========================================================================
