@@ -40,12 +40,12 @@ export ABC_AREA               = 1
 # ============================================================================
 # Floorplan
 # ============================================================================
-# A band of 3084 sites by 181 rows, so core and die coincide on the row grid.
-# The object level's tree operations need 25 rows more than a defect band to
-# sit at 54% of the area beside the macros, and its close ports 10 um more
-# room on the east side.
+# A band of 3084 sites by 200 rows, so core and die coincide on the row grid.
+# The object level's tree operations, late retires and label probes need 44
+# rows more than a defect band to sit near 55% of the area beside the macros,
+# and its close ports 10 um more room on the east side.
 export BAND_WIDTH       = 1480.32
-export BAND_HEIGHT      = 684.18
+export BAND_HEIGHT      = 756.00
 export DIE_AREA         = 0 0 $(BAND_WIDTH) $(BAND_HEIGHT)
 export CORE_AREA        = $(DIE_AREA)
 export BAND_WEST_GAP    = 10.0
