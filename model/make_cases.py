@@ -1084,13 +1084,19 @@ class Scene(Case):
         self.earliest = False
         self.ready_policy = READY_RANDOM
         self.resets = []
+        self.cuts = {}
+
+    def cut(self, line, pixels, background=BELT):
+        """Ends the line after its first pixels, as the run coder does when the camera stops early."""
+        self.cuts[line] = pixels
+        self.image[line, pixels:] = background
 
 
 def junk(rng, bits):
     return int(rng.integers(0, 1 << bits))
 
 
-def stream_item(rng, kind, end=None, run=None, gap=0):
+def stream_item(rng, kind, end=None, run=None, gap=0, cut=False):
     """One stream word, with random values in the fields the item does not use."""
     word = {"gap": gap, "type": kind, "start": junk(rng, 11), "end": junk(rng, 11), "sum": junk(rng, 19),
             "peak": junk(rng, 8), "parent": junk(rng, 8)}
@@ -1099,8 +1105,8 @@ def stream_item(rng, kind, end=None, run=None, gap=0):
     elif kind == ITEM_MARK:
         word["end"] = end
     elif kind == ITEM_LINE_END:
-        # The end field of a LINE_END marks a line cut short, and these lines are full.
-        word["end"] = 0
+        # The end field of a LINE_END is 1 for a line cut short and 0 after a full line.
+        word["end"] = int(cut)
     return word
 
 
@@ -1114,11 +1120,12 @@ def implied_progress(word):
     return -1
 
 
-def line_stream(scene, runs, pause_value=None):
+def line_stream(scene, runs, pause_value=None, length=LINE_PIXELS):
     """LINE_START, the runs in order with progress marks between them, and LINE_END.
 
     A mark never reaches the start of a run still to come, and follows a run no earlier than the pixel after
-    its end, as the run coder sends them. In a timed scene every item but LINE_START follows an idle gap."""
+    its end, as the run coder sends them. A line cut short gets no mark beyond its last pixel. In a timed
+    scene every item but LINE_START follows an idle gap."""
     rng = scene.rng
     gap = TIMED_GAP if scene.timed else 0
     items = [stream_item(rng, ITEM_LINE_START)]
@@ -1129,10 +1136,10 @@ def line_stream(scene, runs, pause_value=None):
             items.append(stream_item(rng, ITEM_MARK, end=x, gap=gap))
         items.append(stream_item(rng, ITEM_RUN, run=run, gap=gap))
         bound = run.end + 1
-    if bound <= LINE_PIXELS - 1 and (scene.timed or rng.random() < scene.marks):
-        x = LINE_PIXELS - 1 if scene.timed else int(rng.integers(bound, LINE_PIXELS))
+    if bound <= length - 1 and (scene.timed or rng.random() < scene.marks):
+        x = length - 1 if scene.timed else int(rng.integers(bound, length))
         items.append(stream_item(rng, ITEM_MARK, end=x, gap=gap))
-    items.append(stream_item(rng, ITEM_LINE_END, gap=gap))
+    items.append(stream_item(rng, ITEM_LINE_END, gap=gap, cut=length < LINE_PIXELS))
     if pause_value is not None:
         items.append(stream_item(rng, ITEM_PAUSE))
         items[-1]["sum"] = pause_value
@@ -1197,7 +1204,7 @@ def segment_run(scene, first, last, cut, out, tallies):
         for level, labeler in labelers.items():
             opened = len(labeler.open_regions()) if pause else None
             start = len(streams[level])
-            items = line_stream(scene, sent[level], opened)
+            items = line_stream(scene, sent[level], opened, scene.cuts.get(first + line, LINE_PIXELS))
             if cut is not None and line == last - first:
                 items = items[:max(1, int(len(items) * cut))]
             streams[level] += items
@@ -1556,6 +1563,82 @@ def scene_workload():
     return scene
 
 
+def scene_cut_nuts(name, seed, cuts):
+    """Nuts over lines cut short, some two in a row, so that runs past each cut are retired beside the next
+    line."""
+    scene = scene_nuts(name, seed)
+    for line, pixels in cuts:
+        scene.cut(line, pixels, 20)
+    return scene
+
+
+def arches(scene, top, variant, count=85):
+    """A row of arches, arch k at x = 6k, on eight lines from top.
+
+    Each arch opens a label for its top and one for a middle leg from line 2, and line 3 merges the arch
+    into its middle leg after the left leg's run was written. The next line therefore reads the left legs
+    with labels absorbed many label changes before, and its children fold into them. Variant "joined"
+    links every arch into one object on line 5."""
+    shape = [[BODY, BODY, BODY, BODY, BODY, BELT],
+             [BODY, BELT, BELT, BELT, BODY, BELT],
+             [BODY, BELT, BODY, BELT, CORE, BELT],
+             [CORE, BELT, BODY, SPOT, BODY, BELT],
+             [BODY, BELT, BODY, BELT, BODY, BELT]]
+    if variant == "joined":
+        shape.append([BELT, BODY, BELT, BODY, BELT, BODY])
+    for row, values in enumerate(shape):
+        scene.image[top + row, 0:6 * count] = np.tile(np.array(values, dtype=np.uint8), count)
+
+
+def scene_cut_labels():
+    """Child labels that lines cut short free while the next line needs them, and rows of arches whose
+    absorbed labels are probed, folded into and retired late."""
+    scene = Scene("cut_labels", 44, 3901)
+
+    # The wide object holds 34 defect columns, and line 2 adds 200 specks and 22 small objects with a
+    # defect each, so every defect label is in use
+    scene.box(1, 7, 0, 1800, BODY)
+    for column in range(34):
+        scene.box(1, 7, 300 + 8 * column, 300 + 8 * column, SPOT)
+    scene.image[2, 900:1700:4] = SPOT
+    for index in range(22):
+        left = 1820 + 10 * index
+        scene.box(2, 5, left, left + 4, BODY)
+        scene.box(2, 2, left + 2, left + 2, SPOT)
+
+    # Line 3 ends at x 700, so 222 defect regions close late, and line 4's 222 new specks need their labels
+    scene.cut(3, 700)
+    scene.image[4, 902:1790:4] = SPOT
+
+    # Two short lines in a row. Line 5 leaves three object runs and nine columns past the cut of line 6,
+    # which takes 70 new specks.
+    scene.box(5, 5, 600, 610, BELT)
+    scene.box(5, 5, 700, 710, BELT)
+    scene.cut(5, 1000)
+    scene.cut(6, 500)
+    scene.image[6, 10:290:4] = SPOT
+
+    # Arches, the second row cut after its merge line, the third joined into one object and cut on its
+    # joining line, the fourth cut on the line that opens the middle legs
+    for index, (variant, cut_row, pixels) in enumerate((("plain", None, None), ("plain", 4, 300),
+                                                        ("joined", 5, 250), ("plain", 2, 420))):
+        top = 10 + 8 * index
+        arches(scene, top, variant)
+        if cut_row is not None:
+            scene.cut(top + cut_row, pixels)
+    return scene
+
+
+def scene_cut_merge():
+    """Sixteen arches whose merge line ends within the last arch, so that the next line probes the left
+    legs' absorbed labels while the late retires of the line two back run."""
+    scene = Scene("cut_merge", 10, 3901)
+    arches(scene, 2, "plain", 16)
+    scene.cut(5, 90)
+    scene.stalls = {"run": 0, "close": 0, "rec": 0, "fold": 0}
+    return scene
+
+
 def partitions():
     """Partition cases, written from the same model passes as the chip cases."""
     both = (("object", "object"), ("defect", "defect"))
@@ -1575,6 +1658,18 @@ def partitions():
     partition_cases(scene_reset(), both)
     partition_cases(scene_early(), (("object", "object"),))
     partition_cases(scene_workload(), both)
+
+    cut = scene_cut_nuts("cut_nuts", 3801, ((6, 900), (19, 1400), (20, 700), (31, 1100), (32, 500)))
+    cut.ready_policy = READY_LAZY
+    partition_cases(cut, both)
+    cut = scene_cut_nuts("cut_stall", 3802, ((5, 1200), (8, 800), (9, 400), (21, 1000), (22, 600),
+                                             (23, 350), (30, 1700)))
+    cut.stalls = {"run": 0, "close": 70, "rec": 80, "fold": 60}
+    cut.ready_policy = READY_EAGER
+    cut.marks = 0.9
+    partition_cases(cut, both)
+    partition_cases(scene_cut_labels(), both)
+    partition_cases(scene_cut_merge(), both)
 
 
 def main():
