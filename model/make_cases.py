@@ -1591,9 +1591,8 @@ def arches(scene, top, variant, count=85):
 
 
 def scene_cut_labels():
-    """Child labels that lines cut short free while the next line needs them, and rows of arches whose
-    absorbed labels are probed, folded into and retired late."""
-    scene = Scene("cut_labels", 44, 3901)
+    """Child labels that lines cut short free while the next line needs them."""
+    scene = Scene("cut_labels", 24, 3901)
 
     # The wide object holds 34 defect columns, and line 2 adds 200 specks and 22 small objects with a
     # defect each, so every defect label is in use
@@ -1610,31 +1609,53 @@ def scene_cut_labels():
     scene.cut(3, 700)
     scene.image[4, 902:1790:4] = SPOT
 
-    # Two short lines in a row. Line 5 leaves three object runs and nine columns past the cut of line 6,
-    # which takes 70 new specks.
+    # Three short lines in a row. Line 5 leaves three object runs and nine columns past the cut of line 6,
+    # which takes 70 new specks. The empty full line 8 then ends while line 6's columns are still retired.
     scene.box(5, 5, 600, 610, BELT)
     scene.box(5, 5, 700, 710, BELT)
     scene.cut(5, 1000)
     scene.cut(6, 500)
     scene.image[6, 10:290:4] = SPOT
+    scene.cut(7, 200)
 
-    # Arches, the second row cut after its merge line, the third joined into one object and cut on its
-    # joining line, the fourth cut on the line that opens the middle legs
+    # Line 12 merges 64 pairs of specks and is cut, and the full line 13 has no run, so it ends while the
+    # late retires still read line 12. Line 14 takes every free label, 64 of them absorbed on line 12.
+    # Lines 18 to 21 repeat this at the defect level inside one object.
+    scene.box(17, 21, 0, 1800, BODY)
+    for top, value in ((11, BODY), (18, SPOT)):
+        scene.image[top, 0:256:2] = value
+        scene.image[top, 1500:1700:100] = value
+        for index in range(64):
+            scene.box(top + 1, top + 1, 4 * index, 4 * index + 2, value)
+        scene.image[top + 1, 400:600:2] = value
+        scene.cut(top + 1, 1000)
+    scene.image[14, 0:184:2] = BODY
+    scene.image[21, 0:512:2] = SPOT
+    return scene
+
+
+def scene_cut_arches():
+    """Rows of arches whose absorbed labels are probed, folded into and retired late.
+
+    The first row is whole, the second is cut after its merge line, the third is joined into one object
+    and cut on its joining line, and the fourth is cut on the line that opens the middle legs. Some mark
+    patterns make the object level join a left leg to the arch before it (see scene_arches), and this
+    scene's stream is one on which it does not."""
+    scene = Scene("cut_arches", 36, 3902)
     for index, (variant, cut_row, pixels) in enumerate((("plain", None, None), ("plain", 4, 300),
                                                         ("joined", 5, 250), ("plain", 2, 420))):
-        top = 10 + 8 * index
+        top = 2 + 8 * index
         arches(scene, top, variant)
         if cut_row is not None:
             scene.cut(top + cut_row, pixels)
     return scene
 
 
-def scene_cut_merge():
-    """Sixteen arches whose merge line ends within the last arch, so that the next line probes the left
-    legs' absorbed labels while the late retires of the line two back run."""
-    scene = Scene("cut_merge", 10, 3901)
+def scene_arches():
+    """Sixteen arches at full rate, whose marks make the object level join the left leg of arch 9 to
+    arch 8."""
+    scene = Scene("arches", 10, 3907)
     arches(scene, 2, "plain", 16)
-    scene.cut(5, 90)
     scene.stalls = {"run": 0, "close": 0, "rec": 0, "fold": 0}
     return scene
 
@@ -1669,7 +1690,8 @@ def partitions():
     cut.marks = 0.9
     partition_cases(cut, both)
     partition_cases(scene_cut_labels(), both)
-    partition_cases(scene_cut_merge(), both)
+    partition_cases(scene_cut_arches(), both)
+    partition_cases(scene_arches(), both)
 
 
 def main():
