@@ -107,3 +107,12 @@ files     = ["tests/unit/labeler/progress_handover_tb.sv"]
 defines   = ["FUNCTIONAL"]
 timescale = "1ns/1ps"
 plusargs  = ["+test=held", "+test=held_mark", "+test=held_two", "+test=held_steps"]
+
+# Partition bench on lines cut short, beyond the design's twelve runs
+[[extra_bench]]
+top       = "labeler_tb"
+files     = ["tests/bench/labeler_tb.sv"]
+defines   = ["FUNCTIONAL"]
+timescale = "1ns/1ps"
+plusargs  = ["+test=defect_cut_nuts", "+test=defect_cut_stall", "+test=defect_cut_labels",
+             "+test=defect_cut_arches", "+test=defect_arches"]

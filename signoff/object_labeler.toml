@@ -99,3 +99,12 @@ timescale = "1ns/1ps"
 plusargs  = ["+test=workload", "+test=latency", "+test=bist", "+test=resets",
              "+test=shapes", "+test=hazards", "+test=clean", "+test=bist_traffic",
              "+test=thresholds", "+test=speckle", "+test=limits", "+test=registers"]
+
+# Partition bench on lines cut short, beyond the design's twelve runs
+[[extra_bench]]
+top       = "labeler_tb"
+files     = ["tests/bench/labeler_tb.sv"]
+defines   = ["FUNCTIONAL", "OBJECT_LEVEL"]
+timescale = "1ns/1ps"
+plusargs  = ["+test=object_cut_nuts", "+test=object_cut_stall", "+test=object_cut_labels",
+             "+test=object_cut_arches"]
