@@ -1590,9 +1590,18 @@ def arches(scene, top, variant, count=85):
         scene.image[top + row, 0:6 * count] = np.tile(np.array(values, dtype=np.uint8), count)
 
 
+def merged_specks(scene, top, value):
+    """128 specks and two more past x 1000, then a line cut at x 1000 that merges the specks in pairs."""
+    scene.image[top, 0:256:2] = value
+    scene.image[top, 1500:1700:100] = value
+    for index in range(64):
+        scene.box(top + 1, top + 1, 4 * index, 4 * index + 2, value)
+    scene.cut(top + 1, 1000)
+
+
 def scene_cut_labels():
     """Child labels that lines cut short free while the next line needs them."""
-    scene = Scene("cut_labels", 24, 3901)
+    scene = Scene("cut_labels", 37, 3901)
 
     # The wide object holds 34 defect columns, and line 2 adds 200 specks and 22 small objects with a
     # defect each, so every defect label is in use
@@ -1623,14 +1632,21 @@ def scene_cut_labels():
     # Lines 18 to 21 repeat this at the defect level inside one object.
     scene.box(17, 21, 0, 1800, BODY)
     for top, value in ((11, BODY), (18, SPOT)):
-        scene.image[top, 0:256:2] = value
-        scene.image[top, 1500:1700:100] = value
-        for index in range(64):
-            scene.box(top + 1, top + 1, 4 * index, 4 * index + 2, value)
+        merged_specks(scene, top, value)
         scene.image[top + 1, 400:600:2] = value
-        scene.cut(top + 1, 1000)
     scene.image[14, 0:184:2] = BODY
     scene.image[21, 0:512:2] = SPOT
+
+    # The list that the start of line 27 releases holds the 100 objects closed on line 25 and no
+    # absorbed label, while the list of the cut line 26 holds 64. Line 27 needs the 100. Lines 31 to 34
+    # repeat this at the defect level, where the 100 close on the cut line itself.
+    scene.image[24, 600:800:2] = BODY
+    scene.box(30, 35, 0, 1800, BODY)
+    scene.image[31, 600:800:2] = SPOT
+    for top, value in ((25, BODY), (31, SPOT)):
+        merged_specks(scene, top, value)
+    scene.image[27, 300:552:2] = BODY
+    scene.image[33, 300:556:2] = SPOT
     return scene
 
 
