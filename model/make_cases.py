@@ -1601,7 +1601,7 @@ def merged_specks(scene, top, value):
 
 def scene_cut_labels():
     """Child labels that lines cut short free while the next line needs them."""
-    scene = Scene("cut_labels", 37, 3901)
+    scene = Scene("cut_labels", 43, 3901)
 
     # The wide object holds 34 defect columns, and line 2 adds 200 specks and 22 small objects with a
     # defect each, so every defect label is in use
@@ -1647,6 +1647,19 @@ def scene_cut_labels():
         merged_specks(scene, top, value)
     scene.image[27, 300:552:2] = BODY
     scene.image[33, 300:556:2] = SPOT
+
+    # A bar with 250 defect specks past the cut of line 39, which takes 200 runs of the bar's region.
+    # Line 40 takes 256 runs, so the run buffer has no room for them until the late retires of line 38
+    # have moved on.
+    scene.box(37, 41, 0, 2040, BODY)
+    scene.box(38, 38, 0, 800, SPOT)
+    scene.image[38, 1000:2000:4] = SPOT
+    scene.image[39, 0:400:2] = SPOT
+    scene.cut(39, 900)
+    scene.image[40, 0:512:2] = SPOT
+
+    # Closes wait often, so the late retires lag behind the runs that need their room
+    scene.stalls = {"run": 10, "close": 60, "rec": 60, "fold": 20}
     return scene
 
 
