@@ -107,4 +107,4 @@ files     = ["tests/bench/labeler_tb.sv"]
 defines   = ["FUNCTIONAL", "OBJECT_LEVEL"]
 timescale = "1ns/1ps"
 plusargs  = ["+test=object_cut_nuts", "+test=object_cut_stall", "+test=object_cut_labels",
-             "+test=object_cut_arches"]
+             "+test=object_cut_arches", "+test=object_arches"]
