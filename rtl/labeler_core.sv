@@ -1331,16 +1331,24 @@ module labeler_core
       end
     end
 
+    // Probes may go in consecutive cycles, so the label follows its read
+    // through both stages.
+    logic [LABEL_BITS-1:0] probe_sent;
+
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         probe_access <= 1'b0;
         probe_result <= 1'b0;
+        probe_sent   <= '0;
         probe_asked  <= '0;
       end else begin
         probe_access <= probe_go;
         probe_result <= probe_access;
         if (probe_go) begin
-          probe_asked <= probe_label;
+          probe_sent <= probe_label;
+        end
+        if (probe_access) begin
+          probe_asked <= probe_sent;
         end
       end
     end
