@@ -22,11 +22,12 @@ placed once (``u_object``) and ``defect_labeler`` twice (``u_defect`` and
 ``u_severe``). The die is 2,781 x 2,886 um with a core of
 2,060.64 x 2,162.16 um, in a 64-lead QFN with 55 pads.
 
-The chip is not signed off. The verdicts and timing below come from the
-latest layouts of release 1.4, with the partitions as run flow-18 and the top
-as run top-35 with its ECO (record run rel19, commit 759a449), on the kit's
-0.1.4 cell views (runs/chip_antenna_ring.rst; release 1.4's own runs in
-runs/chip_release_1_4.rst). The other results (section 4.3) are
+The chip is not signed off. Release 1.5 was laid out from commit 81f5d3f in
+record run rel20 (runs/chip_release_1_5.rst), with the partitions as run
+flow-19 and the top as run top-36. The verdicts and timing below come from
+the layouts of release 1.4 (flow-18 and top-35, record run rel19, commit
+759a449, runs/chip_antenna_ring.rst) where a row names them, on the kit's
+0.1.4 cell views. The other results (section 4.3) are
 those of earlier runs where their row names that run. Each figure names the
 run that gave it.
 
@@ -514,8 +515,15 @@ Short line                   The leftover runs past a short line's end are retir
                              cut_children case of specification 6.1 passes at both rates. A next     cases cut and
                              line still waits while three lines hold more than 512 runs of a level   random_cut
                              and the line two back is kept, and a second short line in a row waits
-                             at the line start after it. object_labeler synthesizes to 15,323 cells,
-                             over its 15,000 (signoff/pending).
+                             at the line start after it.
+object_labeler band          The late retires and the label probes bring object_labeler to 18,264    flow-19
+                             cells at signoff's synthesis, against its size check's 15,000. In its   (rel20), commit
+                             band of 181 rows they filled 65.8% of the area beside the macros (50%   4265184
+                             to 60% planned), and signoff reads -1.365 ns of setup (791 endpoints)
+                             from the matcher's decision into the clock gates of the prefetch and
+                             operation queue entries. The committed band of 200 rows places at 55.4%
+                             with no setup miss at placement, and has not been routed or laid out at
+                             the top.
 Mutants of defect_labeler    24 of 30 caught with its own bench, which binds at a release (85%       flow-17
                              needed). The six survivors change no port under legal input.
 Routing top_layer            signoff counts the 41 signal ports, which are bond pads on TopMetal2.   top-35

@@ -49,6 +49,8 @@ flow-17      object_labeler sign-off      +0.310    0.00      +0.024    0       
 flow-17      defect_labeler sign-off      +0.326    0.00      +0.027    0        0     238,995 (55%)  chip_release_1_4.rst
 flow-18      object_labeler sign-off      +0.326    0.00      +0.025    0        0     352,168 (61%)  chip_antenna_ring.rst
 flow-18      defect_labeler sign-off      +0.520    0.00      +0.025    0        0     243,981 (56%)  chip_antenna_ring.rst
+flow-19      object_labeler sign-off      -1.365    -369.9    +0.012    0        0     434,073 (76%)  chip_release_1_5.rst
+flow-19      defect_labeler sign-off      +0.306    0.00      +0.018    0        0     267,700 (62%)  chip_release_1_5.rst
 ============ ============== ============= ========= ========= ========= ======== ===== ============== =========================
 
 The runs of the chip top are listed below. WNS and TNS are at the slow

@@ -16,27 +16,27 @@ ccl_chip,setup_slack_ns,-0.013082
 ccl_chip,synth_cells,22773
 ccl_chip,timed_endpoints,39070
 ccl_chip,wire_length_um,2.19428e+06
-defect_labeler,cell_area_um2,243981
+defect_labeler,cell_area_um2,267700
 defect_labeler,core_area_um2,872915
 defect_labeler,die_area_um2,872915
 defect_labeler,excepted_endpoints,0
 defect_labeler,exceptions,4
-defect_labeler,hold_slack_ns,0.024639
+defect_labeler,hold_slack_ns,0.018382
 defect_labeler,period_ns,8.696
-defect_labeler,power_mw,14.7846
-defect_labeler,setup_slack_ns,0.520414
-defect_labeler,synth_cells,10495
-defect_labeler,timed_endpoints,21024
-defect_labeler,wire_length_um,698957
-object_labeler,cell_area_um2,352168
+defect_labeler,power_mw,16.1787
+defect_labeler,setup_slack_ns,0.306276
+defect_labeler,synth_cells,12005
+defect_labeler,timed_endpoints,22445
+defect_labeler,wire_length_um,766206
+object_labeler,cell_area_um2,434073
 object_labeler,core_area_um2,1.01281e+06
 object_labeler,die_area_um2,1.01281e+06
 object_labeler,excepted_endpoints,0
 object_labeler,exceptions,4
-object_labeler,hold_slack_ns,0.02469
+object_labeler,hold_slack_ns,0.011577
 object_labeler,period_ns,8.696
-object_labeler,power_mw,23.2173
-object_labeler,setup_slack_ns,0.326308
-object_labeler,synth_cells,15954
-object_labeler,timed_endpoints,29110
-object_labeler,wire_length_um,1.05026e+06
+object_labeler,power_mw,29.0196
+object_labeler,setup_slack_ns,-1.36529
+object_labeler,synth_cells,20437
+object_labeler,timed_endpoints,33331
+object_labeler,wire_length_um,1.33771e+06

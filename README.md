@@ -8,21 +8,27 @@ leaves the east pads as a two-beat event with its x-extent. A mode 0 SPI port se
 and runs a March C- memory BIST over all twelve two-port SRAMs. The chip has three levels: the top `ccl_chip` with the
 pad ring, and the hardened labeler partitions `object_labeler` (u_object) and `defect_labeler` (u_defect, u_severe).
 
-The chip is not signed off. Release 1.4 (section below) mends the two losses at the chip's pins that release 1.3 left,
-under dense object texture with child closes and after a short line with many child regions past its end. Its layouts
-were then made again, with no RTL change, with antenna diodes at every band port, beside the gates behind them and at
-the SRAM inputs on long nets, and with 5 um between the core ring's TopMetal2 conductors: the partitions as flow-18 and
-the top as top-35 (runs/chip_antenna_ring.rst, record run rel19). object_labeler, whose band is 181 rows high, signs off
-(SIGNOFF PASS) with +0.326 ns of setup slack. defect_labeler ends SIGNOFF OPEN with mutant coverage its only miss (24
-of 30 caught by its own bench; of the six survivors signoff proves one equivalent, and the other five change no port).
-The top (top-35), repaired by the ECO and sealed, ends SIGNOFF OPEN in rel19, with every miss on a pending row: setup
--0.013 ns at one endpoint, from u_defect's prog_line[3], whose band pin drives 368 fF unbuffered, into u_tree_manager;
-seven loads of u_defect's close_x[0] over the slew limit (2.552 ns against 2.507 ns); two DRC rules (N-well spacing
-along the object band's lower edge, global Metal2 density); the tool row of the routing check; and defect_labeler's
-verdict. Hold is met in every mode and every clock pin is within its slew limit. The kit's antenna deck with a
-diode counted only from the layer that joins it, and the kit's recommended rules, which signoff does not run, find
-nothing on any level (`make antenna-strict-LEVEL`, `make drc-recommended-LEVEL`). The top's figures below are those of
-rel19 unless marked.
+The chip is not signed off. Release 1.5 (section below) mends the two losses at the chip's pins that release 1.4
+mended only in part: a short line's leftover child closes, which overflowed the stream queues while the labelers
+retired them in one burst, and previous-line runs whose labels were absorbed more than eight label changes earlier,
+which the object level replayed. Every cut_children and arches case of specification 6.1 now passes at 80 MHz, and at
+the CLK frequency every one but the arches with child pixels, whose folds need more pipeline slots than their runs
+leave. The layouts were made again from commit 81f5d3f in record run rel20
+(runs/chip_release_1_5.rst), with no flow or floorplan change: the partitions as flow-19 and the top as top-36.
+object_labeler, whose band was still 181 rows high, filled 65.8% of the area beside its macros at placement against
+the 50% to 60% planned and ends SIGNOFF FAIL on flow-19: setup -1.365 ns in func and mbist (791 endpoints, the worst
+from the matcher's decision through the pop into the clock gates of the prefetch and operation queue entries), 20 of
+30 mutants caught, and its size (18,264 cells against 15,000); the slack and size rows are now in `signoff/pending`.
+defect_labeler ends SIGNOFF OPEN on its mutants (20 of 30). Commit 4265184 then grows the object band to 200 rows,
+where it places at 55.4% with no setup miss at placement; no layout of the top has that band yet. The top was routed as top-36, but its ECO, seal
+ring and sign-off had not finished when this release was recorded, so the last top with a finished layout and sign-off
+is top-35 of commit 0c4789a (record run rel19, release 1.4's RTL), and 115 MHz at the top is a miss: top-35 read
+setup -0.013 ns at one endpoint in func and mbist, and object_labeler now misses by 1.365 ns on flow-19. After the
+layouts, the partition cases of lines cut short found that two probes of absorbed labels in consecutive cycles gave
+the first alias to the second label's runs (commit 40e5069); commit 84af221 mends it, so flow-19 and top-36 carry that
+fault. The kit's antenna deck with a diode counted only from the layer that joins it, and the kit's recommended
+rules, which signoff does not run, find nothing on flow-19 (`make antenna-strict-LEVEL`, `make drc-recommended-LEVEL`).
+The figures below are those of rel20 for the partitions and rel19 for the top unless marked.
 
 RTL freeze: the RTL was frozen at commit 88a7617. Two changes followed, each for a reason from a report or a failing
 check. In commit d573e2d MISO leaves a rising-edge copy of its falling-edge register in test mode, since it missed its
@@ -36,7 +42,7 @@ shifted, since object_labeler's worst path at the tree (-0.48 ns before repair, 
 through pop into those gates. In commit da1e249 object_labeler's tree channel compares every item's line with the
 finished line beside its FOLD search, since flow-15 missed setup by 0.077 ns from head_ptr through the search and
 one compare into the run buffer's A_MEN. In commit 34c02fa the event queue's count is selected by event_valid,
-since top-29's ECO left -0.364 ns at u_event_output/count[5] through the count's adder. In commit 568e45a each rule unit sums its ratio product V x A in carry-save form in the cycle the record arrives and keeps the two rows, so that the evaluation cycle holds one carry-save sum and one compare, and every register of the event port that event_valid reaches takes its next state through one kept multiplexer, since top-30 missed setup by 0.747 ns from u_rule_evaluator/record_area through the product's compare and the reject decision into u_event_output/held_xmax (the record's inputs had 5.7 ns to spare). Release 1.3 changes the top's RTL for four defects found at the chip's pins: in commit 0fe4290 the tree manager holds a child close at its queue head until the object level has finished the parent line, in commits e9a26d3 and ae2bd12 the pixel FIFO ends a session by a four-phase handshake and counts every word that it discards at a datapath reset, and in commit a8c419a the SPI frame logic stays in reset after RSTN until CSN has been high. Release 1.4 changes the RTL for two losses found at the chip's pins: in commit 455faa8 run_dispatch's stream queues hold 16 items, and in commit 3ba00b1 the object level carries folds beside its runs (specification, sections 5.3, 5.6 and 6.1). Cells from the flow's synthesis (flow-17, top-34): ccl_chip 22,790, object_labeler 15,958, defect_labeler 10,499 (used twice), 59,746 in all, with 12 SRAMs. The outline fixed at RTL freeze, now a goal of the locked limits:
+since top-29's ECO left -0.364 ns at u_event_output/count[5] through the count's adder. In commit 568e45a each rule unit sums its ratio product V x A in carry-save form in the cycle the record arrives and keeps the two rows, so that the evaluation cycle holds one carry-save sum and one compare, and every register of the event port that event_valid reaches takes its next state through one kept multiplexer, since top-30 missed setup by 0.747 ns from u_rule_evaluator/record_area through the product's compare and the reject decision into u_event_output/held_xmax (the record's inputs had 5.7 ns to spare). Release 1.3 changes the top's RTL for four defects found at the chip's pins: in commit 0fe4290 the tree manager holds a child close at its queue head until the object level has finished the parent line, in commits e9a26d3 and ae2bd12 the pixel FIFO ends a session by a four-phase handshake and counts every word that it discards at a datapath reset, and in commit a8c419a the SPI frame logic stays in reset after RSTN until CSN has been high. Release 1.4 changes the RTL for two losses found at the chip's pins: in commit 455faa8 run_dispatch's stream queues hold 16 items, and in commit 3ba00b1 the object level carries folds beside its runs (specification, sections 5.3, 5.6 and 6.1). Release 1.5 changes the RTL for the two losses that release 1.4 left: in commit 09c9f30 the object level probes the alias of every absorbed label ahead of its previous-line runs, in commit cfb416e each labeler retires a short line's leftover runs beside the next line in a late retire unit, over a run buffer whose lines follow each other around its 512 entries, in commits f013602 and 2d220ce a child region's label is free from the line after its close and a late close frees its label at once, and in commit 81f5d3f the prefetch queue forms its label compares before the pop and keeps its last-run flags as registers, since a trial layout of the merged RTL missed setup by 0.89 ns at global route through them (specification, sections 2.5, 4.2, 5.3 to 5.8 and 6.1). Cells from the flow's synthesis (flow-19, top-36): ccl_chip 22,828, object_labeler 20,441, defect_labeler 12,009 (used twice), 67,287 in all, with 12 SRAMs (flow-17 and top-34: 59,746). The outline fixed at RTL freeze, now a goal of the locked limits:
 die 2,781 x 2,886 um (8,025,966 um2), core 2,060.64 x 2,162.16 um, aspect ratio 1.04:1, utilization 51.5%
 (`make target-utilization`, top-35: 55.4%, a miss listed below).
 
@@ -52,34 +58,34 @@ cell views. Bench figures are signoff's bench check in `make test` on the commit
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, slow corner (1.08 V, 125 C) | 115 MHz (8.696 ns) in every mode | routed and extracted setup slack: object_labeler +0.326 ns, defect_labeler +0.520 ns (func and mbist); ccl_chip **-0.013 ns** in func and mbist (one endpoint, from u_defect's prog_line[3] into u_tree_manager), +0.567 ns in shift | flow-18, top-35 (rel19) |
-| Hold, fast corner | no violation | object_labeler +0.025 ns, defect_labeler +0.025 ns; ccl_chip +0.101 ns in every mode (+0.186 ns in shift at the slow corner) | flow-18, top-35 (rel19) |
-| Throughput | at most 2,100 CLK cycles per line | 2,100 with no loss counter moved on the sustained workload; dense object texture with child closes and the short line cases of the pin bench with no QUEUE_FULL at 80 MHz and at the CLK frequency, within the limits that specification 6.1 states | `make test` on 21987f9 (bench test=workload); pin bench |
-| Close latency | at most 24 CLK cycles | 24, with the worst case of 18 objects closing at x = 2047 in the bench | `make test` on 21987f9 (bench test=latency) |
+| Clock, slow corner (1.08 V, 125 C) | 115 MHz (8.696 ns) in every mode | release 1.5: object_labeler **-1.365 ns** in func and mbist (791 endpoints, band of 181 rows), defect_labeler +0.306 ns; no signed top of release 1.5. Release 1.4: object_labeler +0.326 ns, defect_labeler +0.520 ns, ccl_chip **-0.013 ns** in func and mbist (one endpoint, from u_defect's prog_line[3] into u_tree_manager), +0.567 ns in shift | flow-19 (rel20); flow-18, top-35 (rel19) |
+| Hold, fast corner | no violation | release 1.5: object_labeler +0.012 ns, defect_labeler +0.018 ns. Release 1.4: object_labeler +0.025 ns, defect_labeler +0.025 ns; ccl_chip +0.101 ns in every mode (+0.186 ns in shift at the slow corner) | flow-19 (rel20); flow-18, top-35 (rel19) |
+| Throughput | at most 2,100 CLK cycles per line | 2,100 with no loss counter moved on the sustained workload; dense object texture with child closes, every short line (cut_children) case and the arches of the pin bench with no QUEUE_FULL at 80 MHz, and at the CLK frequency all but the arches with child pixels (QUEUE_FULL 151 and 195), within the limits that specification 6.1 states | CI's `make test` on 4265184 (bench test=workload); pin bench on 81f5d3f and 84af221 |
+| Close latency | at most 24 CLK cycles | 24, with the worst case of 18 objects closing at x = 2047 in the bench | signoff's bench on 81f5d3f (test=latency) |
 | Memory BIST | at most 16,000 CLK cycles, every macro clean | 10,365 cycles, all 12 macros clean, on the RTL (`make test` on 21987f9) and on top-35's final netlist (signoff gatesim) | 21987f9, top-35 (rel19) |
-| Size | about 31,000 cells, RULE_COUNT 4 to 12 | 59,746 cells from the flow's synthesis with RULE_COUNT = 4 | flow-17, top-34 |
+| Size | about 31,000 cells, RULE_COUNT 4 to 12 | 67,287 cells from the flow's synthesis with RULE_COUNT = 4 (59,746 on release 1.4) | flow-19, top-36 (rel20) |
 | Core utilization | 52% at the start, outline fixed at RTL freeze | 55.4% at the top's floorplan (`make target-utilization`, **miss**; top-35 keeps top-34's floorplan) | top-35 (rel19) |
-| Macro clock lead | 0.9 to 1.1 ns at the slow corner | against the registers of their own level: 1.026 to 1.039 ns (object), 1.031 to 1.050 ns (defect); against their own band's registers on top-35 1.027 to 1.051 ns; against all register leaves of the chip **0.994 to 1.160 ns** (`make target-clock-lead-ccl_chip`) | flow-18, top-35 (rel19) |
+| Macro clock lead | 0.9 to 1.1 ns at the slow corner | against the registers of their own level: 1.047 to 1.058 ns (object), 1.060 to 1.070 ns (defect) on flow-19 (1.026 to 1.039 and 1.031 to 1.050 ns on flow-18); against their own band's registers on top-35 1.027 to 1.051 ns; against all register leaves of the chip **0.994 to 1.160 ns** (`make target-clock-lead-ccl_chip`) | flow-18, top-35 (rel19) |
 | Static IR drop, sustained workload | 3% per rail, shared as 1% in each partition and 2% at the top | object_labeler 0.102% (VDD) and 0.089% (VSS), defect_labeler 0.106% and 0.103%; the top 1.77% (21.2 mV, signoff's worst rail) | flow-18, top-35 (rel19) |
 | Supply pads | within DC electromigration limits | worst supply pad at 2.07% of its DC limit (`make target-pad-current`) | top-35 (rel19) |
-| DRC and LVS | clean | both partitions clean, extra rules included; the top's LVS clean, its DRC (main rules) **265 markers**: 264 of NW.b1 along the object band's lower edge and global Metal2 density 33.9% against 35% (M2.j); the kit's recommended rules, which signoff leaves out, mark nothing on any level outside the pad ring's own cells (`make drc-recommended-LEVEL`; TM2.bR at the core ring on top-34) | flow-18, top-35 (rel19) |
-| Antenna, kit deck counting a diode from the layer that joins it | ratio 200, up to 220 may stand | no gate shape over 200 in object_labeler, defect_labeler or the sealed top (`make antenna-strict-LEVEL`; top-34 had 12 over 220) | flow-18, top-35 (rel19) |
-| Scan | four chains within 2% | 688 or 689 flip-flops (object), 491 or 492 flip-flops (defect); chip: 2,872 to 2,876 flip-flops a chain (0.14%); every chain flushes in simulation with the SRAM port rules | flow-18, top-35 (rel19) |
+| DRC and LVS | clean | both partitions clean, extra rules included, on flow-19 and flow-18; the top's LVS clean, its DRC (main rules) **265 markers**: 264 of NW.b1 along the object band's lower edge and global Metal2 density 33.9% against 35% (M2.j); the kit's recommended rules, which signoff leaves out, mark nothing on any level outside the pad ring's own cells (`make drc-recommended-LEVEL`; TM2.bR at the core ring on top-34) | flow-19 (rel20), flow-18, top-35 (rel19) |
+| Antenna, kit deck counting a diode from the layer that joins it | ratio 200, up to 220 may stand | no gate shape over 200 in object_labeler or defect_labeler on flow-19, nor in the sealed top-35 (`make antenna-strict-LEVEL`; top-34 had 12 over 220) | flow-19 (rel20), top-35 (rel19) |
+| Scan | four chains within 2% | 794 flip-flops (object), 527 or 528 flip-flops (defect) on flow-19 (688 or 689 and 491 or 492 on flow-18); chip: 2,872 to 2,876 flip-flops a chain (0.14%); every chain flushes in simulation with the SRAM port rules | flow-18, top-35 (rel19) |
 | Coverage | 90% of lines and branches | ccl_chip 99.1% / 98.1% (chip bench alone, `make test` on commit 21987f9; 99.3% / 98.6% with its extra benches, top-35), object_labeler 99.4% / 98.5%, defect_labeler 96.8% / 94.6% (lines / branches, each partition by its own bench alone) | flow-17; `make test` on 21987f9; top-35 (rel19) |
 | Mutants | 85% over all modules, 70% in control | see the table below | flow-17; `make test` on 21987f9 |
 
-The mutant figures of each level are listed below, from signoff's record run of each partition (flow-17) and of the
-top (rel18), whose binding bench alone is counted by `make test` (commit 21987f9). signoff's runs on flow-18 and top-35
-(rel19) gave the same counts. At a release only a level's own
-design bench counts. Each partition's design bench is the partition testbench
-(tests/bench/labeler_tb.sv), with the chip bench (and for defect_labeler the progress handover testbench) as extra
-benches.
+The mutant figures of each level on release 1.5's RTL are listed below: for the partitions from signoff's runs on
+flow-19 (rel20) and from its mutant runs with the partition cases of lines cut short (commits ff7c301 to 40e5069, run at
+commit 90ba7db's tree), and for the top from CI's `make test` on commit 4265184. At a release only a level's
+own design bench counts. Each partition's design bench is the partition testbench (tests/bench/labeler_tb.sv), with the
+cut-line cases, the chip bench (and for defect_labeler the progress handover testbench) as extra benches. Every survivor
+is listed with its reason in `signoff/pending`.
 
-| Level | Binding bench alone, all | Binding bench alone, control |
+| Level | All, with the extra benches | Control, with the extra benches |
 |---|---|---|
-| ccl_chip | 24 of 30 (80%, **miss**; 26 of 30 with the extra benches, rule_slots and the pin testbench) | 16 of 20 (80%; 17 with the extra benches) |
-| object_labeler | 26 of 30 (86.7%) | 16 of 20 (80%; 17 with the extra benches) |
-| defect_labeler | 24 of 30 (80%, **miss**; 25 of 30 with the survivor that signoff proves equivalent, rel18) | 16 of 20 (80%; 19 with the extra benches) |
+| ccl_chip | 24 of 30 (80%, **miss**; 70% by the chip bench alone) | 17 of 20 (85%) |
+| object_labeler | 20 of 30 on flow-19 (**miss**); 25 of 30 with the cut-line cases (**miss**) | 14 of 20; 18 of 20 |
+| defect_labeler | 20 of 30 on flow-19 (**miss**); 25 of 30 with the cut-line cases (**miss**) | 16 of 20; 18 of 20 |
 
 Power with the sustained workload of each partition's own testbench (+test=object_workload and +test=defect_workload,
 the chip's workload scene at its ports with no stall, typical corner, func) is 23.2 mW for object_labeler and 14.8 mW
@@ -103,7 +109,25 @@ legal input at the rated clocks, and both were traced to work that a labeler did
 | A short line after a line with many child regions past its end: each labeler retired the leftover previous-line runs in one burst at the short line's LINE_END and took the next line only after it, and the object level waited for the short line's LINE_DONE, so the next line's runs overflowed the stream queues (216 child regions and a next line of one severe pixel in 36: QUEUE_FULL 48 at 80 MHz, 436 at the CLK frequency) | A late retire unit in each labeler retires the leftover runs in slots that the matcher leaves while the matcher takes the next line. Lines follow each other around the 512 run-buffer entries, a run is taken only while its entry stays clear of the entries still needed, and the object level starts a line on LINE_DONE of the line two back (commit cfb416e; specification 4.2, 5.4, 5.5, 5.7, 5.8 and 6.1). A child region's label is free from the line after its close, and a late close frees its label at once (commits f013602 and 2d220ce; specification 2.5 and 5.5) | pin bench cut_children, every spacing of specification 6.1 (child regions every 8, 6, 4, 3 and 2 pixels past the cut, next lines of one run in 36 to 8 pixels, +split, +cut_child_step, +next_length and +comb) at both rates: the cut runs added in commit 203cf60 fail on its RTL, that of release 1.4 (QUEUE_FULL 16 to 436, and 8 of 25 objects rejected with 216 regions and one pixel in 36, where the child labels were not yet free), all pass |
 | Previous-line runs whose labels were absorbed more than eight label changes earlier: each was found stale in the modify stage and replayed with the operations behind it, so 85 arches whose middle column absorbs each arch overflowed the object stream (QUEUE_FULL 2 to 7 at 80 MHz, 146 at the CLK frequency with no child pixels) | The object level marks every absorbed label, and the prefetch queue probes the alias of a marked label on node table port A in a slot that the pipeline leaves, ahead of the run's turn in the matcher (commit 09c9f30; specification 5.3 and 6.1) | pin bench arches a, b and c, once and three times: fail on the RTL of commit 203cf60 (QUEUE_FULL 2 to 438), pass at the rates of specification 6.1 |
 
-The tests were added ahead of the mends (commit 203cf60). At the CLK frequency the arches with child pixels still count
+The tests were added ahead of the mends (commit 203cf60). The layouts of commit 81f5d3f (record run rel20) gave the
+verdicts below (signoff 1.6d). The top was routed as top-36, and its ECO, seal ring and sign-off had not finished when
+this release was recorded.
+
+| Level | signoff | What keeps it open |
+|---|---|---|
+| object_labeler (flow-19) | SIGNOFF FAIL, 24 passed | failed: slack (setup -1.365 ns in func and mbist), mutants (20 of 30); open: size (18,264 cells) |
+| defect_labeler (flow-19) | SIGNOFF OPEN, 26 passed | open: mutants (20 of 30) |
+| ccl_chip (top-36) | not run | its ECO, seal ring and sign-off had not finished |
+
+The slack and both partitions' mutants now stand in `signoff/pending`. object_labeler's band of 181 rows held 65.8% of
+the area beside its macros at placement, against the 50% to 60% planned, so commit 4265184 grows it to 200 rows, where
+it places at 55.4% with no setup miss at placement. That band has not been routed, and no top has been laid out with
+it. The object level's worst paths on flow-19 end at clock gates that take the matcher's decision: each prefetch
+entry's gate opens on the pop, and each operation queue entry's gate on the push. A gate opened for the free entry at
+the queue's tail whatever is pushed passed the pin testbench and the labeler unit testbenches in a trial, but is not
+in this release. The partition cases of lines cut short (commits ff7c301 to 40e5069) found, after the layouts, that two
+probes of absorbed labels granted in consecutive cycles gave the first alias to the second label's runs; commit
+84af221 mends it, and the layouts of rel20 carry the fault. At the CLK frequency the arches with child pixels still count
 QUEUE_FULL (151 and 195), since their folds into absorbed parents need about seven pipeline slots for every six
 pixels, beyond the budget that interface specification 3.4 states.
 
@@ -189,9 +213,18 @@ runs/chip_antenna_ring.rst):
   own, and content whose folds need more pipeline slots than its runs leave can still count in QUEUE_FULL.
 - Short line: each labeler's late retire unit retires a short line's leftover runs beside the next line
   (specification 5.8), and every cut_children case of specification 6.1 passes at both rates. A next line still waits
-  while three lines hold more than 512 runs of a level and the line two back is kept, and a second short line in a row
-  waits at the line start after it. The late retires bring object_labeler to 15,323 cells, over its size check's
-  15,000 (`signoff/pending`).
+  while three lines hold more than 512 runs of a level and the line two back is kept (the labeler unit case cut holds
+  the object stream for up to about 170 cycles), and a second short line in a row waits at the line start after it.
+  The object level's worst case after a short line (all 256 leftover RETIREs with their folds, beside a dense next line
+  with its own folds) needs about 2,300 slots in 2,100 cycles and is not shown to drain. After a short line, labels
+  absorbed on the line before it, and the child labels that share their list, can be free a line late (specification
+  2.5); the reference models of the benches do not hold that exception, and no test reaches it.
+- Absorbed labels: a previous-line run whose label was absorbed costs one probe on node table port A, one for each
+  hop of a chain of absorbed labels, and runs of one label that do not meet in the four-entry prefetch queue each take
+  their own probe. A probe that has not returned when its run reaches the matcher leaves that run to the modify
+  stage's replay. The arches with child pixels count QUEUE_FULL at the CLK frequency (specification 6.1).
+- Size: the probes and the late retires bring object_labeler to OBJECT_CELLS cells at signoff's synthesis, over its
+  size check's 15,000 (`signoff/pending`), and defect_labeler to DEFECT_CELLS, within its 13,500.
 - Core utilization: the top's floorplan holds 55.4% of its core in cells and SRAMs (`make target-utilization`,
   top-35, whose floorplan is top-34's), against the 52% at which the specification starts it. The outline was fixed at
   RTL freeze, and the mends since then added about 4,200 cells to object_labeler and about 1,140 flip-flops to
@@ -210,9 +243,10 @@ runs/chip_antenna_ring.rst):
 - Macro clock lead against every register leaf of the chip: 0.994 to 1.160 ns on top-35 (rel19), against 0.9 to
   1.1 ns (32 of 48 SRAM clock pins out of range). The ECO sizes its band clock trim on its source, before its own clock
   steps move the bands' and the top's registers. Against their own band's registers the leads are 1.027 to 1.051 ns.
-- Mutants: defect_labeler catches 24 of 30 (85% needed) with its own bench. No port shows any of the six survivors
-  under legal input, and signoff proves one of them (store_index[1] of the two-item run queue) equivalent (rel18). The
-  top catches 24 of 30 with the chip bench alone and 26 of 30 with its extra benches (rel18).
+- Mutants (release 1.5): the top catches 24 of 30 over all modules with its extra benches, and each partition 25 of 30
+  with the cut-line cases (20 of 30 on flow-19), against 26 needed. Of the new survivors, the late retire unit's start
+  index bit is always 0, and a relabel of an unlabeled prefetch entry changes a label that nothing reads;
+  `signoff/pending` gives every survivor with its reason.
 - Routing top_layer: signoff counts the chip's ports, which are the bond pads on TopMetal2, so the check cannot
   pass on a pad-ring chip (tried again with signoff 1.6d on top-26, top-27, top-30, top-31, top-32, top-33, top-34 and top-35: the
   same 41 ports). The row is a tool row, and the own check `make target-top-layer` stands in for it.
