@@ -524,8 +524,10 @@ object_labeler band          The late retires and the label probes bring object_
                              operation queue entries. The committed band of 200 rows places at 55.4%
                              with no setup miss at placement, and has not been routed or laid out at
                              the top.
-Mutants of defect_labeler    24 of 30 caught with its own bench, which binds at a release (85%       flow-17
-                             needed). The six survivors change no port under legal input.
+Mutants                      On release 1.5's RTL the top catches 24 of 30 with its extra benches,   flow-19
+                             and each partition 20 of 30 on flow-19 and 25 of 30 with the cut-line   (rel20), CI on
+                             cases, against 26 needed. signoff/pending gives every survivor with the 4265184
+                             reason it does not reach the ports.
 Routing top_layer            signoff counts the 41 signal ports, which are bond pads on TopMetal2.   top-35
                              The own check finds no signal net of the top wired above Metal5.
 Top extra rule decks         Not run at the top. On top-21 they marked 925 minimum-area stubs in     top-21
