@@ -132,7 +132,10 @@ IMAGE_ROUTING set.)
 ===================
 
 The top was placed, given its clock trees and routed as top-36 with the
-views of flow-19, in 94 minutes on eight threads. Its ECO, seal ring and fill,
+views of flow-19, in 94 minutes on eight threads. The ECO's own estimate of
+the routed top before its repair read -2.00 ns of setup and -0.05 ns of hold
+(top-35: -1.58 and -0.13 ns), and 1.085 to 1.127 ns of SRAM clock lead
+against every register leaf (32 of 48 pins out of 0.9 to 1.1 ns). Its ECO, seal ring and fill,
 sign-off, strict antenna reading and the own checks that read the top had not
 finished when this release was recorded, so no figure of top-36 is given here.
 The last top with a finished layout and sign-off is top-35 (record run rel19,
