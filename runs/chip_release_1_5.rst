@@ -141,6 +141,11 @@ finished when this release was recorded, so no figure of top-36 is given here.
 The last top with a finished layout and sign-off is top-35 (record run rel19,
 commit 0c4789a, release 1.4's RTL; runs/chip_antenna_ring.rst).
 
+.. image:: images/ccl_chip_top36.png
+
+(top-36 of rel20, routed before its ECO, ``flow/lib/layout_image.tcl`` with
+IMAGE_ROUTING set on the final database of the base flow.)
+
 5. Tests of the RTL
 ===================
 
