@@ -223,8 +223,8 @@ runs/chip_antenna_ring.rst):
   hop of a chain of absorbed labels, and runs of one label that do not meet in the four-entry prefetch queue each take
   their own probe. A probe that has not returned when its run reaches the matcher leaves that run to the modify
   stage's replay. The arches with child pixels count QUEUE_FULL at the CLK frequency (specification 6.1).
-- Size: the probes and the late retires bring object_labeler to OBJECT_CELLS cells at signoff's synthesis, over its
-  size check's 15,000 (`signoff/pending`), and defect_labeler to DEFECT_CELLS, within its 13,500.
+- Size: the probes and the late retires bring object_labeler to 18,264 cells at signoff's synthesis (flow-19), over its
+  size check's 15,000 (`signoff/pending`), and defect_labeler to 10,988, within its 13,500.
 - Core utilization: the top's floorplan holds 55.4% of its core in cells and SRAMs (`make target-utilization`,
   top-35, whose floorplan is top-34's), against the 52% at which the specification starts it. The outline was fixed at
   RTL freeze, and the mends since then added about 4,200 cells to object_labeler and about 1,140 flip-flops to
