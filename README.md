@@ -96,7 +96,7 @@ run's figure, and 16.4 mW in the top's clock network).
 Cells at the first synthesis of each level were 18,399 (object_labeler), 14,586 (defect_labeler) and 29,743 (top,
 RULE_COUNT = 8). A free list linked through the node records, smaller queues and a shared rule datapath brought them to
 the figures above. Each rule costs about 670 cells, so RULE_COUNT = 4 is the count nearest to 31,000 cells in all, and
-the design is still about 20,000 cells over it. The queues and the node-record forwarding network of the labelers, and
+the design is about 36,000 cells over it on release 1.5 (about 29,000 on release 1.4). The queues and the node-record forwarding network of the labelers, and
 the scan flip-flops that every register becomes, take most of the difference (specification, section 10.1).
 
 ## Release 1.5
