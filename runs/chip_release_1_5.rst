@@ -77,8 +77,10 @@ target-clock-lead, partitions     PASS    1, 1     1.047 to 1.058 ns (object), 1
 xprop                             PASS    1        524 signals known 400 CLK cycles after reset
 pin-bench                         PASS    4        all 50 runs of the default set
 ccl_chip-final (top-36)           PASS    94       routed, with the views of flow-19
-ccl_chip-eco                      --      --       not finished when the release was recorded
-ccl_chip-sealed, signoff-ccl_chip --      --       not run
+ccl_chip-eco                      FAIL    43       the router stopped at the ECO's global route:
+                                                   GRT-0183, heap underflow during 3D maze
+                                                   routing, on eco_clock_pad_net14645
+ccl_chip-sealed, signoff-ccl_chip FAIL    0        not run, since the ECO did not pass
 ================================= ======= ======== ================================================
 
 3. The partitions (flow-19)
@@ -135,9 +137,13 @@ The top was placed, given its clock trees and routed as top-36 with the
 views of flow-19, in 94 minutes on eight threads. The ECO's own estimate of
 the routed top before its repair read -2.00 ns of setup and -0.05 ns of hold
 (top-35: -1.58 and -0.13 ns), and 1.085 to 1.127 ns of SRAM clock lead
-against every register leaf (32 of 48 pins out of 0.9 to 1.1 ns). Its ECO, seal ring and fill,
-sign-off, strict antenna reading and the own checks that read the top had not
-finished when this release was recorded, so no figure of top-36 is given here.
+against every register leaf (32 of 48 pins out of 0.9 to 1.1 ns). The ECO
+legalized 1,923 new or resized cells and stopped when the global router
+failed on the net that it adds beside the CLK pad (``[ERROR GRT-0183] Net
+eco_clock_pad_net14645: heap underflow during 3D maze routing``), so the
+seal ring, sign-off, strict antenna reading and the own checks that read the
+top were not run, and no sign-off figure of top-36 is given here. The router
+error was not looked into further in this release.
 The last top with a finished layout and sign-off is top-35 (record run rel19,
 commit 0c4789a, release 1.4's RTL; runs/chip_antenna_ring.rst).
 

@@ -20,8 +20,9 @@ the 50% to 60% planned and ends SIGNOFF FAIL on flow-19: setup -1.365 ns in func
 from the matcher's decision through the pop into the clock gates of the prefetch and operation queue entries), 20 of
 30 mutants caught, and its size (18,264 cells against 15,000); the slack and size rows are now in `signoff/pending`.
 defect_labeler ends SIGNOFF OPEN on its mutants (20 of 30). Commit 4265184 then grows the object band to 200 rows,
-where it places at 55.4% with no setup miss at placement; no layout of the top has that band yet. The top was routed as top-36, but its ECO, seal
-ring and sign-off had not finished when this release was recorded, so the last top with a finished layout and sign-off
+where it places at 55.4% with no setup miss at placement; no layout of the top has that band yet. The top was routed as top-36, but its ECO stopped at
+its own global route with a router error (GRT-0183, heap underflow during 3D maze routing, on the net that the ECO
+adds beside the CLK pad), so top-36 has no seal ring or sign-off, and the last top with a finished layout and sign-off
 is top-35 of commit 0c4789a (record run rel19, release 1.4's RTL), and 115 MHz at the top is a miss: top-35 read
 setup -0.013 ns at one endpoint in func and mbist, and object_labeler now misses by 1.365 ns on flow-19. After the
 layouts, the partition cases of lines cut short found that two probes of absorbed labels in consecutive cycles gave
@@ -110,14 +111,14 @@ legal input at the rated clocks, and both were traced to work that a labeler did
 | Previous-line runs whose labels were absorbed more than eight label changes earlier: each was found stale in the modify stage and replayed with the operations behind it, so 85 arches whose middle column absorbs each arch overflowed the object stream (QUEUE_FULL 2 to 7 at 80 MHz, 146 at the CLK frequency with no child pixels) | The object level marks every absorbed label, and the prefetch queue probes the alias of a marked label on node table port A in a slot that the pipeline leaves, ahead of the run's turn in the matcher (commit 09c9f30; specification 5.3 and 6.1) | pin bench arches a, b and c, once and three times: fail on the RTL of commit 203cf60 (QUEUE_FULL 2 to 438), pass at the rates of specification 6.1 |
 
 The tests were added ahead of the mends (commit 203cf60). The layouts of commit 81f5d3f (record run rel20) gave the
-verdicts below (signoff 1.6d). The top was routed as top-36, and its ECO, seal ring and sign-off had not finished when
-this release was recorded.
+verdicts below (signoff 1.6d). The top was routed as top-36, and its ECO stopped at its global route with a router
+error (GRT-0183), so the seal ring and sign-off of top-36 were not run.
 
 | Level | signoff | What keeps it open |
 |---|---|---|
 | object_labeler (flow-19) | SIGNOFF FAIL, 24 passed | failed: slack (setup -1.365 ns in func and mbist), mutants (20 of 30); open: size (18,264 cells) |
 | defect_labeler (flow-19) | SIGNOFF OPEN, 26 passed | open: mutants (20 of 30) |
-| ccl_chip (top-36) | not run | its ECO, seal ring and sign-off had not finished |
+| ccl_chip (top-36) | not run | its ECO stopped with a router error (GRT-0183), so seal ring and sign-off were not run |
 
 The slack and both partitions' mutants now stand in `signoff/pending`. object_labeler's band of 181 rows held 65.8% of
 the area beside its macros at placement, against the 50% to 60% planned, so commit 4265184 grows it to 200 rows, where
