@@ -10,7 +10,6 @@
     "rtl/labeler_free_map.sv",
     "rtl/labeler_memories.sv",
     "rtl/labeler_prefetch.sv",
-    "rtl/labeler_late_retire.sv",
     "rtl/labeler_run_queue.sv",
     "rtl/labeler_core.sv",
     "rtl/defect_payload.sv",

@@ -83,7 +83,7 @@ gds   = "$object_layout/6_final.gds"
 lib   = { slow = "$object/object_labeler_slow.lib", fast = "$object/object_labeler_fast.lib", typical = "$object/object_labeler_typ.lib" }
 model = ["rtl/labeler_pkg.sv", "rtl/object_labeler.sv", "rtl/object_payload.sv", "rtl/labeler_core.sv",
          "rtl/labeler_close_queue.sv", "rtl/labeler_free_map.sv", "rtl/labeler_memories.sv",
-         "rtl/labeler_prefetch.sv", "rtl/labeler_late_retire.sv", "rtl/labeler_run_queue.sv", "rtl/bist_collar.sv", "rtl/clock_gate.sv",
+         "rtl/labeler_prefetch.sv", "rtl/labeler_run_queue.sv", "rtl/bist_collar.sv", "rtl/clock_gate.sv",
          "rtl/sram_2p_512x32.sv", "rtl/sram_2p_256x32.sv"]
 
 [[macro]]
@@ -93,7 +93,7 @@ gds   = "$defect_layout/6_final.gds"
 lib   = { slow = "$defect/defect_labeler_slow.lib", fast = "$defect/defect_labeler_fast.lib", typical = "$defect/defect_labeler_typ.lib" }
 model = ["rtl/labeler_pkg.sv", "rtl/defect_labeler.sv", "rtl/defect_payload.sv", "rtl/labeler_core.sv",
          "rtl/labeler_close_queue.sv", "rtl/labeler_free_map.sv", "rtl/labeler_memories.sv",
-         "rtl/labeler_prefetch.sv", "rtl/labeler_late_retire.sv", "rtl/labeler_run_queue.sv", "rtl/bist_collar.sv", "rtl/clock_gate.sv",
+         "rtl/labeler_prefetch.sv", "rtl/labeler_run_queue.sv", "rtl/bist_collar.sv", "rtl/clock_gate.sv",
          "rtl/sram_2p_512x32.sv", "rtl/sram_2p_256x32.sv"]
 
 # Pixel FIFO between PCLK and CLK

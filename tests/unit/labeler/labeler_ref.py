@@ -14,7 +14,6 @@ X_LAST = LINE_PIXELS - 1
 RUNS_MAX = 256
 LABELS = 256
 LINE_CYCLES = 2100
-BLANKING = 52
 AREA_MAX = 65535
 CHILD_MAX = 65535
 COUNT_MAX = 15
@@ -69,9 +68,7 @@ class Level:
     def _in_use(self, line):
         return self.open + self.given_up.get(line - 1, 0) + self.given_up.get(line, 0)
 
-    def _give_up(self, line, close=False):
-        if close and not self.object_level:
-            line -= 1
+    def _give_up(self, line):
         self.open -= 1
         self.given_up[line] = self.given_up.get(line, 0) + 1
 
@@ -164,7 +161,7 @@ class Level:
         closes = []
         for root in closing:
             x = X_LAST if root.reach == X_LAST else root.reach + 1
-            self._give_up(line, close=True)
+            self._give_up(line)
             closes.append((line, x, root))
         self.closes.extend(closes)
         self.prev = current
@@ -174,21 +171,16 @@ class Level:
 # ----------------------------------------------------------------------------
 # Streams
 # ----------------------------------------------------------------------------
-def stream_items(lines, mark_every=16, lengths=None):
-    """Item list [(time, type, start, end, sum, peak, parent)] as a run coder sends it.
-
-    A line shorter than LINE_PIXELS ends early, and the next line follows it
-    after the least blanking.
-    """
+def stream_items(lines, mark_every=16):
+    """Item list [(time, type, start, end, sum, peak, parent)] as a run coder sends it."""
     items = []
-    base = 0
     for line, runs in enumerate(lines):
-        length = lengths[line] if lengths else LINE_PIXELS
+        base = line * LINE_CYCLES
         items.append((base, ITEM_LINE_START, 0, 0, 0, 0, 0))
         ends = {run[1]: run for run in runs}
         starts = {run[0] for run in runs}
         open_run = False
-        for x in range(length):
+        for x in range(LINE_PIXELS):
             if x in starts:
                 open_run = True
             if x - 1 in ends:
@@ -200,12 +192,10 @@ def stream_items(lines, mark_every=16, lengths=None):
                 items.append((base + x + 2, ITEM_MARK, 0, x, 0, 0, 0))
             if x in ends:
                 open_run = False
-        if length - 1 in ends:
-            s, e, total, peak, parent = ends[length - 1]
-            items.append((base + length + 1, ITEM_RUN, s, e, total, peak, parent))
-        # The end field of a LINE_END is 1 for a line cut short
-        items.append((base + length + 2, ITEM_LINE_END, 0, int(length < LINE_PIXELS), 0, 0, 0))
-        base += length + BLANKING
+        if X_LAST in ends:
+            s, e, total, peak, parent = ends[X_LAST]
+            items.append((base + LINE_PIXELS + 1, ITEM_RUN, s, e, total, peak, parent))
+        items.append((base + LINE_PIXELS + 2, ITEM_LINE_END, 0, 0, 0, 0, 0))
     return items
 
 
@@ -288,12 +278,10 @@ def shape_lines(name, rng):
         for line in lines:
             line.sort()
         return [merge_touching(line) for line in lines]
-    if name in ("random", "dense", "random_cut"):
+    if name in ("random", "dense"):
         lines = []
-        new_runs, new_width, keep = (12, 60, 0.75) if name != "dense" else (40, 25, 0.9)
-        if name == "random_cut":
-            new_runs, new_width, keep = (40, 30, 0.9)
-        for line in range(60 if name == "dense" else 120):
+        new_runs, new_width, keep = (12, 60, 0.75) if name == "random" else (40, 25, 0.9)
+        for line in range(120 if name == "random" else 60):
             mask = [False] * LINE_PIXELS
             prev = lines[-1] if lines else []
             for s, e in prev:
@@ -308,9 +296,6 @@ def shape_lines(name, rng):
                 for x in range(s, e + 1):
                     mask[x] = True
             spans = spans_from_mask(mask)
-            if name == "random_cut" and line in CUT_LENGTHS["random_cut"]:
-                spans = [(a, min(b, CUT_LENGTHS["random_cut"][line] - 1)) for a, b in spans
-                         if a < CUT_LENGTHS["random_cut"][line]]
             lines.append(spans[:300])
         return lines
     if name == "speckle":
@@ -320,32 +305,6 @@ def shape_lines(name, rng):
             lines.append([(offset + 2 * k, offset + 2 * k) for k in range(256)])
         lines.append([])
         return lines
-    if name == "cut":
-        lines = [[] for _ in range(22)]
-        # A comb over a base, single specks past the cut at 1,100, and a U
-        # whose left arm past the cut is written before an island absorbs it
-        lines[0] = [(0, 500), (2010, 2030)]
-        lines[1] = [(8 * k, 8 * k) for k in range(63)] + [(2010, 2012), (2028, 2030)]
-        lines[2] = [(8 * k, 8 * k) for k in range(63)] + [(2010, 2012), (2019, 2021), (2028, 2030)]
-        lines[3] = ([(8 * k, 8 * k) for k in range(63)] + [(1105 + 8 * k, 1105 + 8 * k) for k in range(112)]
-                    + [(2010, 2012), (2018, 2030)])
-        # the short line, whose runs the next line passes while the specks retire
-        lines[4] = [(6 * j, 6 * j + 4) for j in range(183)]
-        lines[5] = [(2 * k, 2 * k) for k in range(101)]
-        # a full comb, a short line under part of it, and a dense line that
-        # needs run-buffer entries while the comb's entries are still kept
-        lines[8] = [(0, 1021)]
-        lines[9] = [(4 * k, 4 * k) for k in range(256)]
-        lines[10] = [(4 * k, 4 * k) for k in range(150)]
-        lines[11] = [(2 * k, 2 * k) for k in range(256)]
-        # short lines in a row, then a lone last run at a line end
-        lines[14] = [(0, 20)] + [(40 + 8 * k, 40 + 8 * k) for k in range(200)]
-        lines[15] = [(0, 20)] + [(40 + 8 * k, 40 + 8 * k) for k in range(83)]
-        lines[16] = [(6 * k, 6 * k) for k in range(50)]
-        lines[18] = [(2040, 2047)]
-        for line in lines:
-            line.sort()
-        return [merge_touching(line) for line in lines]
     if name == "recycle":
         # a second field of 256 specks takes only labels freed by the first,
         # one NEW every second pixel
@@ -410,18 +369,7 @@ def pack(fields, total):
     return value << (total - used)
 
 
-CUT_LENGTHS = {"cut": {4: 1100, 10: 600, 15: 700, 16: 300},
-               "random_cut": {line: random.Random(f"cut-{line}").randint(1, 2047)
-                              for line in range(120) if random.Random(f"line-{line}").random() < 0.35}}
-
-
-def line_lengths(name, count):
-    cuts = CUT_LENGTHS.get(name, {})
-    return [cuts.get(line, LINE_PIXELS) for line in range(count)]
-
-
-def write_case(outdir, name, lines, object_level, rng, mark_every=16, fold_share=0.3, late_bound=0,
-               lengths=None):
+def write_case(outdir, name, lines, object_level, rng, mark_every=16, fold_share=0.3, late_bound=0):
     level = Level(object_level)
     runs_per_line = [make_runs(spans, rng, [0] * len(spans)) for spans in lines]
     if not object_level:
@@ -458,7 +406,7 @@ def write_case(outdir, name, lines, object_level, rng, mark_every=16, fold_share
                 events.append((close_line, x, root.area, root.x_min, root.x_max, 0, 0, 0, 0,
                                root.parent, root.sum, root.peak))
 
-    items = stream_items(runs_per_line, mark_every, lengths)
+    items = stream_items(runs_per_line, mark_every)
     item_words = [pack([(t, 32), (k, 2), (s, 11), (e, 11), (total, 19), (p, 8), (parent, 8)], 96)
                   for t, k, s, e, total, p, parent in items]
     event_words = [pack([(l % 256, 8), (x, 11), (area, 16), (xmin, 11), (xmax, 11), (da, 16), (sa, 16),
@@ -483,8 +431,7 @@ def main():
     outdir = Path(sys.argv[1])
     outdir.mkdir(parents=True, exist_ok=True)
     for level_name, object_level in (("object", True), ("defect", False)):
-        for shape in ("shapes", "random", "dense", "speckle", "exhaust", "limits", "recycle", "cut",
-                      "random_cut"):
+        for shape in ("shapes", "random", "dense", "speckle", "exhaust", "limits", "recycle"):
             rng = random.Random(f"{shape}-{level_name}")
             lines = shape_lines(shape, rng)
             mark_every = 2 if shape in ("speckle", "recycle") else 16
@@ -492,7 +439,7 @@ def main():
             # Paced runs of the recycle case must keep up with the stream
             late_bound = 16 if shape == "recycle" else 0
             write_case(outdir, f"{level_name}_{shape}", lines, object_level, rng, mark_every, fold_share,
-                       late_bound, line_lengths(shape, len(lines)))
+                       late_bound)
 
 
 if __name__ == "__main__":

@@ -13,7 +13,7 @@ mkdir -p "$out"
 
 rtl=""
 for file in labeler_pkg clock_gate sram_2p_256x32 sram_2p_512x32 bist_collar labeler_memories \
-            labeler_run_queue labeler_prefetch labeler_late_retire labeler_free_map labeler_close_queue \
+            labeler_run_queue labeler_prefetch labeler_free_map labeler_close_queue \
             object_payload defect_payload labeler_core object_labeler defect_labeler; do
   rtl="$rtl $root/rtl/$file.sv"
 done
@@ -23,7 +23,7 @@ models="$kit/sg13g2_stdcell/verilog/sg13g2_udp.v $kit/sg13g2_stdcell/verilog/sg1
   $root/tb/sram_port_rules.sv $root/tb/sram_macro_models.sv
   $kit/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
 
-cases="shapes random dense speckle exhaust limits recycle cut random_cut"
+cases="shapes random dense speckle exhaust limits recycle"
 modes=("" "+random_ready" "+burst +random_ready" "+burst +coupled")
 targets=${*:-object defect bist}
 
