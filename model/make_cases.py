@@ -1690,7 +1690,12 @@ def scene_arches():
 
 
 def partitions():
-    """Partition cases, written from the same model passes as the chip cases."""
+    """The specification's partition cases, from the same model passes as the chip cases.
+
+    The committed copies were written before release 1.5, with every line full and a random end
+    field on each LINE_END, and before a child-level close freed its label at the next line start.
+    This generator now writes that field as the cut mark and follows the new rule, so it no longer
+    reproduces them: the speckle cases differ. It writes them only when asked by name."""
     both = (("object", "object"), ("defect", "defect"))
     partition_cases(scene_nuts("nuts", 3001), both + (("severe", "severe"),))
     partition_cases(scene_speckle(), both)
@@ -1709,6 +1714,10 @@ def partitions():
     partition_cases(scene_early(), (("object", "object"),))
     partition_cases(scene_workload(), both)
 
+
+def cut_partitions():
+    """Partition cases of lines cut short and of absorbed labels (release 1.5)."""
+    both = (("object", "object"), ("defect", "defect"))
     cut = scene_cut_nuts("cut_nuts", 3801, ((6, 900), (19, 1400), (20, 700), (31, 1100), (32, 500)))
     cut.ready_policy = READY_LAZY
     partition_cases(cut, both)
@@ -1732,8 +1741,10 @@ def main():
         if wanted and builder.__name__ not in wanted:
             continue
         write_case(builder())
-    if not wanted or "partitions" in wanted:
+    if "partitions" in wanted:
         partitions()
+    if not wanted or "cut_partitions" in wanted:
+        cut_partitions()
 
 
 if __name__ == "__main__":

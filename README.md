@@ -248,6 +248,13 @@ runs/chip_antenna_ring.rst):
   with the cut-line cases (20 of 30 on flow-19), against 26 needed. Of the new survivors, the late retire unit's start
   index bit is always 0, and a relabel of an unlabeled prefetch entry changes a label that nothing reads;
   `signoff/pending` gives every survivor with its reason.
+- Tests of the specification written before release 1.5: their partition cases and labeler unit reference hold a
+  closed child region's label until two lines after its close, and release 1.5 frees it at the next line start
+  (specification 2.5), which the limit of 256 open nodes a level needs after a short line. The partition case
+  defect_speckle therefore fails at its 258th close (`signoff/pending`), and the labeler unit case defect_exhaust
+  fails its 4 runs of `tests/unit/labeler/run.sh` (54 of 58 pass on release 1.5's RTL). The cut-line unit cases
+  of `run_cut.sh` pass, 16 of 16. The specification's partition cases also hold a random end field in each LINE_END,
+  which is now the cut mark; every other partition case passes with them.
 - Routing top_layer: signoff counts the chip's ports, which are the bond pads on TopMetal2, so the check cannot
   pass on a pad-ring chip (tried again with signoff 1.6d on top-26, top-27, top-30, top-31, top-32, top-33, top-34 and top-35: the
   same 41 ports). The row is a tool row, and the own check `make target-top-layer` stands in for it.
@@ -299,6 +306,7 @@ The commands below are the ones that a user of this repository needs.
 | `make ccl_chip-final`, `make ccl_chip-eco`, `make ccl_chip-sealed` | The top to GDS, its timing ECO on the routed database, and its seal ring and fill |
 | `make signoff` | Every level from a clean checkout to GDS, `signoff run --record` on each level, and the own checks |
 | `make pin-bench` | The pin testbench of the chip, its standard set of runs (short lines, pixel FIFO restarts, in-flight pixels, SPI frames cut by RSTN, dense texture, fold traffic at the limits, child closes past a short line's end); the runs that pass are also an extra bench of signoff's coverage and mutant checks |
+| `tests/unit/labeler/run.sh`, `tests/unit/labeler/run_cut.sh` | The labeler unit testbenches on the specification's unit cases (all lines full), and on the cases of lines cut short that `cut_ref.py` adds to the specification's reference |
 | `tests/unit/resets/run.sh` | The unit testbenches of the pixel FIFO restart and the SPI frame reset (`RTL=folder` runs them on another copy of `rtl/`) |
 | `make own-checks`, `make own-selftests` | The project's own checks (four-state reset check, pin testbench, scan shift, targets, top routing layer, partitions in the chip GDS, flat timing, strict antenna deck, the kit's recommended rules), and each check failing on a bad input |
 | `make handoff` | GDS, LEF, Liberty (slow, typical, fast), netlist, SPEF and delivered SDC of every level in build/handoff |
