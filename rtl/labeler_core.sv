@@ -1415,19 +1415,21 @@ module labeler_core
     end
   end
 
-  // Each entry has its own clock gate, opened for a push or for the label
-  // rewrite of a replay.
+  // Each entry has its own clock gate, opened while it is the free entry at
+  // the tail or for the label rewrite of a replay. The free entry takes the
+  // offered operation in every cycle, and one that is not pushed is never
+  // read, so the late push decision stays off the gate enable.
   for (genvar i = 0; i < OPS; i++) begin : g_op_entry
     logic entry_clk;
-    logic entry_push;
+    logic entry_free;
     logic entry_replay;
 
-    assign entry_push   = push && tail_ptr == 2'(i);
+    assign entry_free   = space && tail_ptr == 2'(i);
     assign entry_replay = replay && modify_slot == 2'(i);
 
     clock_gate u_gate (
       .clk         (clk),
-      .enable      (entry_push || entry_replay),
+      .enable      (entry_free || entry_replay),
       .test_enable (test_mode),
       .gated_clk   (entry_clk)
     );

@@ -210,9 +210,16 @@ module labeler_prefetch
       entry_ask     = entry_ask && probe_take;
     end
 
+    // The gate opens on every cycle that could change the entry, and the
+    // entry holds its value when nothing does, so the late pop drives only
+    // the data select and not the gate enable.
+    logic entry_open;
+
+    assign entry_open = capture_q || relabel_valid || probe_take || (head_valid && i < DEPTH - 1);
+
     clock_gate u_gate (
       .clk         (clk),
-      .enable      (entry_store || entry_shift || entry_relabel || entry_ask),
+      .enable      (entry_open),
       .test_enable (test_mode),
       .gated_clk   (entry_clk)
     );
