@@ -227,9 +227,12 @@ trim_leaves tree
 
 # ---- Repair ----------------------------------------------------------------
 
+source $::env(FLOW_LIB)/rebuffer_chains.tcl
+
 detailed_placement
 estimate_parasitics -placement
 repair_timing_helper
+remove_rebuffer_chains repair
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
@@ -243,6 +246,7 @@ if {abs($lead - 1.0) > $::lead_tolerance} {
   detailed_placement
   estimate_parasitics -placement
   repair_timing_helper
+  remove_rebuffer_chains "second repair"
   detailed_placement
   check_placement -verbose
   estimate_parasitics -placement
