@@ -81,6 +81,10 @@ if {"clock" in $::env(ECO_REPAIR)} {
     -buffer_name eco_clock_pad -net_name eco_clock_pad_net
   foreach iterm [[$pad_iterm getNet] getITerms] {
     if {[$iterm isInputSignal]} {
+      # The new net keeps no non-default rule: with the tree's rule on it the
+      # incremental global route stopped (GRT-0183, heap underflow in 3D
+      # maze routing, top-36).
+      [[[$iterm getInst] findITerm X] getNet] setNonDefaultRule NULL
       [[[$iterm getInst] findITerm X] getNet] setSigType CLOCK
       puts "eco: CLK pad drives [[$iterm getInst] getName], which takes its [llength $pad_loads] loads"
     }

@@ -43,12 +43,20 @@ foreach name $bands {
 set band_left    [snap [expr {$core_left + $west_strip}] 0.48]
 set stack_top    [expr {($core_bottom + $core_top + $stack_height) / 2.0}]
 
+# Each band's bottom lies on a row edge of the core, two rows at a time, so
+# that the band's first row (R0) takes the place of a core row of the same
+# orientation and the rows next to it abut it supply to supply. Bands a
+# fraction of a row off the grid left a gap of 2.1 um between wells (NW.b1,
+# top-34 and top-35).
+set row_height [to_microns [[[lindex [$block getRows] 0] getSite] getHeight]]
+set band_step  [expr {2 * $row_height}]
+
 set band_top $stack_top
 set heights {}
 foreach name $bands {
   set height [to_microns [[[$block findInst $name] getMaster] getHeight]]
   lappend heights $height
-  set bottom [snap [expr {$band_top - $height}] 0.42]
+  set bottom [expr {$core_bottom + [snap [expr {$band_top - $height - $core_bottom}] $band_step]}]
   place_macro -macro_name $name -location [list $band_left $bottom] -orientation R0 -exact
   [$block findInst $name] setPlacementStatus LOCKED
   set band_top [expr {$bottom - $channel}]
