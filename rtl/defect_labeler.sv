@@ -67,6 +67,7 @@ module defect_labeler
   logic                       buffer_write_enable;
   logic [8:0]                 buffer_write_addr;
   logic [31:0]                buffer_write_data;
+  logic [31:0]                buffer_write_mask;
   logic                       core_idle;
 
   assign scan_out = 4'b0000;
@@ -137,6 +138,7 @@ module defect_labeler
     .buffer_write_enable  (buffer_write_enable),
     .buffer_write_addr    (buffer_write_addr),
     .buffer_write_data    (buffer_write_data),
+    .buffer_write_mask    (buffer_write_mask),
     .stat_run_dropped     (stat_run_dropped),
     .stat_label_exhausted (stat_label_exhausted),
     .stat_saturated       (stat_saturated),
@@ -166,6 +168,7 @@ module defect_labeler
     .buffer_write_enable (buffer_write_enable),
     .buffer_write_addr   (buffer_write_addr),
     .buffer_write_data   (buffer_write_data),
+    .buffer_write_mask   (buffer_write_mask),
     .bist_en             (bist_en),
     .bist_op             (bist_op),
     .bist_port           (bist_port),

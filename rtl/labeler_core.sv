@@ -85,6 +85,7 @@ module labeler_core
   output logic                       buffer_write_enable,
   output logic [8:0]                 buffer_write_addr,
   output logic [31:0]                buffer_write_data,
+  output logic [31:0]                buffer_write_mask,
 
   // ---- Status ---------------------------------------------------------------------
   output logic                       stat_run_dropped,
@@ -171,6 +172,11 @@ module labeler_core
   logic                    probe_go;
   logic                    probe_access;
   logic                    probe_result;
+  logic                    run_written;
+  logic                    rewrite_now;
+  logic [8:0]              rewrite_addr;
+  logic [LABEL_BITS-1:0]   rewrite_label;
+  logic                    rewrite_busy;
   logic [LABEL_BITS-1:0]   probe_asked;
   logic                    probe_idle;
 
@@ -339,6 +345,7 @@ module labeler_core
 
   // ---- Labels merged into the held root and recent merges --------------------------
   logic                    absorbed_hit;
+  logic                    read_absorbed;
   logic                    absorbed_clear;
   logic [LABEL_BITS-1:0]   prev_label;
   logic [LABEL_BITS-1:0]   tree_label_resolved;
@@ -531,6 +538,8 @@ module labeler_core
     .probe_request  (probe_request),
     .probe_label    (probe_label),
     .probe_take     (probe_go),
+    .rewrite_busy   (rewrite_busy),
+    .rewrite_addr   (buffer_write_addr),
     .late_request (late_read_request),
     .late_addr    (late_read_addr),
     .late_grant   (late_read_grant),
@@ -1208,8 +1217,17 @@ module labeler_core
 
     assign absorbed_hit = held_valid && absorbed[tree_label]
                        && (tree_op == OP_FOLD_DEFECT || tree_op == OP_FOLD_SEVERE);
+
+    // A previous-line run or RETIRE in the read stage whose label is
+    // absorbed into the held root, before or by the operation ahead of it,
+    // goes on as if it named the held root, and takes the held record in
+    // place of a replay.
+    assign read_absorbed = read_valid && (read_op.kind == OP_RUN || read_op.kind == OP_RETIRE) && read_op.labeled
+                        && held_valid_after && !absorbed_clear
+                        && (absorbed[read_label] || (active && merge && modify_label == read_label));
   end else begin : g_no_absorbed
-    assign absorbed_hit = 1'b0;
+    assign absorbed_hit  = 1'b0;
+    assign read_absorbed = 1'b0;
   end
 
   // ---- Recent merges ----
@@ -1495,12 +1513,12 @@ module labeler_core
       read_label    <= issue_label;
       modify_valid  <= read_valid && !replay;
       modify_slot   <= read_slot;
-      modify_label  <= read_label;
+      modify_label  <= read_absorbed ? held_label_after : read_label;
 
       // Forwarding selects for the modify stage, youngest write first
       forward_write <= store && store_label == read_label;
       forward_last  <= write_valid && write_label == read_label;
-      forward_held  <= held_valid_after && held_label_after == read_label;
+      forward_held  <= held_valid_after && (held_label_after == read_label || read_absorbed);
 
       // The same selects for the root bit alone, kept apart from the wide
       // record multiplexers, so that the stale check starts early.
@@ -1950,15 +1968,113 @@ module labeler_core
     end
   end
 
+  assign run_written = active && is_run && op_last;
+
+  // ---- Rewrites of this line's runs ----
+  // A merge often absorbs the label of a run that this line wrote a few runs
+  // before (the left leg of an arch). The last runs written are kept with
+  // their label, and those of a label that a merge absorbs are written again
+  // with the root, label bits only, in cycles when port B writes no run. The
+  // next line then reads the root and needs no probe, and a FOLD into that
+  // run reads it in its translation. A rewrite still waiting at a line start
+  // is dropped.
+  if (OBJECT_LEVEL) begin : g_rewrite
+    localparam int KEPT = 4;
+
+    logic [KEPT-1:0]         kept_valid;
+    logic [KEPT-1:0]         kept_dirty;
+    logic [8:0]              kept_addr [KEPT];
+    logic [LABEL_BITS-1:0]   kept_label [KEPT];
+    logic [KEPT-1:0]         kept_valid_next;
+    logic [KEPT-1:0]         kept_dirty_next;
+    logic [8:0]              kept_addr_next [KEPT];
+    logic [LABEL_BITS-1:0]   kept_label_next [KEPT];
+    logic [$clog2(KEPT)-1:0] pick;
+
+    always_comb begin
+      pick = '0;
+      for (int i = KEPT - 1; i >= 0; i--) begin
+        if (kept_dirty[i]) begin
+          pick = $clog2(KEPT)'(i);
+        end
+      end
+    end
+
+    assign rewrite_now   = kept_dirty != '0 && !run_written && !line_start_now;
+    assign rewrite_addr  = kept_addr[pick];
+    assign rewrite_label = kept_label[pick];
+
+    always_comb begin
+      kept_valid_next = kept_valid;
+      kept_dirty_next = kept_dirty;
+      kept_addr_next  = kept_addr;
+      kept_label_next = kept_label;
+      if (rewrite_now) begin
+        kept_dirty_next[pick] = 1'b0;
+      end
+      if (active && merge) begin
+        for (int i = 0; i < KEPT; i++) begin
+          if (kept_valid[i] && kept_label[i] == modify_label) begin
+            kept_label_next[i] = held_label;
+            kept_dirty_next[i] = 1'b1;
+          end
+        end
+      end
+      if (run_written) begin
+        for (int i = KEPT - 1; i > 0; i--) begin
+          kept_valid_next[i] = kept_valid_next[i-1];
+          kept_dirty_next[i] = kept_dirty_next[i-1];
+          kept_addr_next[i]  = kept_addr_next[i-1];
+          kept_label_next[i] = kept_label_next[i-1];
+        end
+        kept_valid_next[0] = rooted_after;
+        kept_dirty_next[0] = 1'b0;
+        kept_addr_next[0]  = write_address;
+        kept_label_next[0] = label_after;
+      end
+      if (line_start_now) begin
+        kept_valid_next = '0;
+        kept_dirty_next = '0;
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        kept_valid <= '0;
+        kept_dirty <= '0;
+        for (int i = 0; i < KEPT; i++) begin
+          kept_addr[i]  <= '0;
+          kept_label[i] <= '0;
+        end
+      end else begin
+        kept_valid <= kept_valid_next;
+        kept_dirty <= kept_dirty_next;
+        kept_addr  <= kept_addr_next;
+        kept_label <= kept_label_next;
+      end
+    end
+  end else begin : g_no_rewrite
+    assign rewrite_now   = 1'b0;
+    assign rewrite_addr  = '0;
+    assign rewrite_label = '0;
+  end
+
+  localparam logic [31:0] LABEL_FIELD = 32'h7FC0_0000;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       buffer_write_enable <= 1'b0;
       buffer_write_addr   <= '0;
       buffer_write_data   <= '0;
+      buffer_write_mask   <= '1;
+      rewrite_busy        <= 1'b0;
     end else begin
-      buffer_write_enable <= active && is_run && op_last;
-      buffer_write_addr   <= write_address;
-      buffer_write_data   <= {1'b0, rooted_after, rooted_after ? label_after : 8'd0, op.y, op.x};
+      buffer_write_enable <= run_written || rewrite_now;
+      buffer_write_addr   <= rewrite_now ? rewrite_addr : write_address;
+      buffer_write_data   <= rewrite_now ? {2'b01, rewrite_label, 22'd0}
+                                         : {1'b0, rooted_after, rooted_after ? label_after : 8'd0, op.y, op.x};
+      buffer_write_mask   <= rewrite_now ? LABEL_FIELD : '1;
+      rewrite_busy        <= rewrite_now;
     end
   end
 

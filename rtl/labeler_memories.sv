@@ -24,6 +24,7 @@ module labeler_memories
   input  logic                   buffer_write_enable,
   input  logic [8:0]             buffer_write_addr,
   input  logic [31:0]            buffer_write_data,
+  input  logic [31:0]            buffer_write_mask,
 
   // ---- Memory BIST -----------------------------------------------------------------
   input  logic                   bist_en,
@@ -96,7 +97,7 @@ module labeler_memories
     .write_enable  (buffer_write_enable && functional),
     .write_addr    (buffer_write_addr),
     .write_data    (buffer_write_data),
-    .write_mask    (32'hFFFF_FFFF),
+    .write_mask    (buffer_write_mask),
     .bist_enable   (macro_bist_enable[0]),
     .bist_a_select (a_select[0]),
     .bist_a_write  (a_write[0]),

@@ -37,6 +37,10 @@ module labeler_prefetch
   output logic [LABEL_BITS-1:0] probe_label,
   input  logic                  probe_take,
 
+  // ---- Run-buffer entry rewritten on port B in this cycle ---------------------------
+  input  logic                  rewrite_busy,
+  input  logic [8:0]            rewrite_addr,
+
   // ---- Late retire read, granted ahead of a prefetch that is not short -------------
   input  logic                  late_request,
   input  logic [8:0]            late_addr,
@@ -88,8 +92,9 @@ module labeler_prefetch
                      && fetch_index != runs
                      && count + in_flight < (PTR_BITS+1)'(DEPTH);
   assign fetch_urgent = fetch_wanted && count + in_flight < (PTR_BITS+1)'(3);
-  assign side_grant   = side_request && !fetch_urgent;
-  assign late_grant   = late_request && !fetch_urgent && !side_request;
+  // A read of the entry that port B rewrites in the same cycle waits a cycle.
+  assign side_grant   = side_request && !fetch_urgent && !(rewrite_busy && side_addr == rewrite_addr);
+  assign late_grant   = late_request && !fetch_urgent && !side_request && !(rewrite_busy && late_addr == rewrite_addr);
   assign fetch        = fetch_wanted && !side_grant && !late_grant;
   assign read_enable  = fetch || side_grant || late_grant;
   assign read_addr    = side_grant ? side_addr : (late_grant ? late_addr : fetch_addr);
@@ -259,6 +264,10 @@ module labeler_prefetch
         probe_label   = entries[i].label;
       end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    assert (!(fetch && rewrite_busy && fetch_addr == rewrite_addr));
   end
 
   // ---- Head view -------------------------------------------------------------------

@@ -119,6 +119,7 @@ module object_labeler
   logic                       buffer_write_enable;
   logic [8:0]                 buffer_write_addr;
   logic [31:0]                buffer_write_data;
+  logic [31:0]                buffer_write_mask;
 
   // ---- Tree channel ----------------------------------------------------------------
   // fold_index is replaced by the translated label, and ready marks an item
@@ -278,6 +279,7 @@ module object_labeler
     .buffer_write_enable  (buffer_write_enable),
     .buffer_write_addr    (buffer_write_addr),
     .buffer_write_data    (buffer_write_data),
+    .buffer_write_mask    (buffer_write_mask),
     .stat_run_dropped     (stat_run_dropped),
     .stat_label_exhausted (stat_label_exhausted),
     .stat_saturated       (stat_saturated),
@@ -591,6 +593,7 @@ module object_labeler
     .buffer_write_enable (buffer_write_enable),
     .buffer_write_addr   (buffer_write_addr),
     .buffer_write_data   (buffer_write_data),
+    .buffer_write_mask   (buffer_write_mask),
     .bist_en             (bist_en),
     .bist_op             (bist_op),
     .bist_port           (bist_port),

@@ -240,7 +240,10 @@ plusargs  = ["+test=plain", "+test=short_line", "+test=short_line +pclk_ns=8.696
              "+test=cut_children +child_step=4 +pclk_ns=8.696", "+test=cut_children +child_step=4 +next_step=8 +pclk_ns=8.696", "+test=cut_children +child_step=2 +cut_length=1533 +child_start=1538 +next_step=8 +pclk_ns=8.696", "+test=cut_children +split=1", "+test=cut_children +split=1 +pclk_ns=8.696", "+test=cut_children +cut_child_step=36 +next_length=600 +pclk_ns=8.696", "+test=cut_children +split=1 +cut_child_step=12 +next_step=8 +next_length=900 +pclk_ns=8.696", "+test=arches +arch_variant=a",
              "+test=arches +arch_variant=b", "+test=arches +arch_variant=b +pclk_offset=0.3",
              "+test=arches +arch_variant=c +pclk_ns=8.696", "+test=arches +arch_variant=a +repeat=3",
-             "+test=arches +arch_variant=b +repeat=3", "+test=arches +arch_variant=c +repeat=3 +pclk_ns=8.696"]
+             "+test=arches +arch_variant=b +repeat=3", "+test=arches +arch_variant=c +repeat=3 +pclk_ns=8.696",
+             "+test=arches +arch_variant=a +pclk_ns=8.696", "+test=arches +arch_variant=b +pclk_ns=8.696",
+             "+test=arches +arch_variant=a +repeat=3 +pclk_ns=8.696",
+             "+test=arches +arch_variant=b +repeat=3 +pclk_ns=8.696"]
 
 # Supply pads feed the core ring
 [power]

@@ -62,9 +62,11 @@ if [ $# -eq 0 ]; then
     test=cut_children,split=1,cut_child_step=12,next_step=8,next_length=900,pclk_ns=8.696 \
     test=cut_children,split=1,child_start=1026,cut_length=1024,comb=1,next_step=8,pclk_ns=8.696 \
     test=arches,arch_variant=a test=arches,arch_variant=b test=arches,arch_variant=b,pclk_offset=0.3 \
-    test=arches,arch_variant=c,pclk_ns=8.696 \
+    test=arches,arch_variant=c,pclk_ns=8.696 test=arches,arch_variant=a,pclk_ns=8.696 \
+    test=arches,arch_variant=b,pclk_ns=8.696 \
     test=arches,arch_variant=a,repeat=3 test=arches,arch_variant=b,repeat=3 \
-    test=arches,arch_variant=c,repeat=3,pclk_ns=8.696
+    test=arches,arch_variant=c,repeat=3,pclk_ns=8.696 test=arches,arch_variant=a,repeat=3,pclk_ns=8.696 \
+    test=arches,arch_variant=b,repeat=3,pclk_ns=8.696
 fi
 
 status=0
