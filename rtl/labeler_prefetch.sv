@@ -92,9 +92,11 @@ module labeler_prefetch
                      && fetch_index != runs
                      && count + in_flight < (PTR_BITS+1)'(DEPTH);
   assign fetch_urgent = fetch_wanted && count + in_flight < (PTR_BITS+1)'(3);
-  // A read of the entry that port B rewrites in the same cycle waits a cycle.
-  assign side_grant   = side_request && !fetch_urgent && !(rewrite_busy && side_addr == rewrite_addr);
-  assign late_grant   = late_request && !fetch_urgent && !side_request && !(rewrite_busy && late_addr == rewrite_addr);
+  // Side and late reads wait while port B rewrites an entry of the line,
+  // which they could read. An address compare here would lie on the path
+  // into the run buffer's A_MEN (1.4 ns short on a trial layout).
+  assign side_grant   = side_request && !fetch_urgent && !rewrite_busy;
+  assign late_grant   = late_request && !fetch_urgent && !side_request && !rewrite_busy;
   assign fetch        = fetch_wanted && !side_grant && !late_grant;
   assign read_enable  = fetch || side_grant || late_grant;
   assign read_addr    = side_grant ? side_addr : (late_grant ? late_addr : fetch_addr);
