@@ -87,7 +87,7 @@ $(eco_results)/6_final.gds: $(eco_stamp)
 	grep -h "^PASS clock_lead\|^FAIL clock_lead" $(eco_logs)/6_eco_lead.log | sed 's/^/eco: source /'
 	test -s $(eco_work)/lead/levels.tsv && test -s $(eco_work)/lead/macro_pins.tsv
 	ECO_PASS=func ECO_SOURCE=eco_source.odb ECO_SDC=$(CURDIR)/flow/$(CHIP)/flow.sdc \
-	  ECO_REPAIR="clock branches lead design upsize weak unhold setup long hold guard diodes" ECO_SPEF="$(call eco_spef,$(eco_work)/source_parasitics)" \
+	  ECO_REPAIR="clock branches lead design upsize weak unhold bands setup long hold guard diodes" ECO_SPEF="$(call eco_spef,$(eco_work)/source_parasitics)" \
 	  ECO_LEAD=$(CURDIR)/$(eco_work)/lead ECO_LEAD_CENTRE=$(ECO_LEAD_CENTRE) ECO_LEAD_TOLERANCE=$(ECO_LEAD_TOLERANCE) \
 	  ECO_UPSIZE_SLACK=$(ECO_UPSIZE_SLACK) ECO_LONG_NET=$(ECO_LONG_NET) \
 	  ECO_GUARD_FILE=$(CURDIR)/$(eco_work)/func_guard.txt ECO_SHIFT_GUARD=$(ECO_SHIFT_GUARD) \

@@ -573,6 +573,72 @@ if {"unhold" in $::env(ECO_REPAIR)} {
   puts "eco: $unhold delay cells of the flow made buf_2 on paths under the setup margin"
 }
 
+# ---- Band outputs -----------------------------------------------------------------
+
+# A band output pin is driven by the band's own small output buffer, and a
+# long top net behind it gave the slowest paths of top-35 and top-37
+# (u_defect/close_line[5]: 346 fF over nine loads, a slew of 2.18 ns and
+# 3.66 ns from the band's clock pin, -0.310 ns). A buf_8 just outside each
+# pin whose net spans more than ECO_LONG_NET takes the net's loads, and the
+# band then drives a stub.
+if {"bands" in $::env(ECO_REPAIR)} {
+  set long_limit [ord::microns_to_dbu $::env(ECO_LONG_NET)]
+  set outside [ord::microns_to_dbu 3.0]
+  set buffered 0
+  foreach band [$block getInsts] {
+    if {[[$band getMaster] getType] ne "BLOCK"} {
+      continue
+    }
+    set box [$band getBBox]
+    foreach iterm [$band getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"
+          || [llength [$net getBTerms]] > 0} {
+        continue
+      }
+      set loads {}
+      set xs {}
+      set ys {}
+      foreach load [$net getITerms] {
+        lassign [$load getAvgXY] found x y
+        lappend xs $x
+        lappend ys $y
+        if {[$load isInputSignal] && [[[$load getInst] getMaster] getName] ne "sg13g2_antennanp"} {
+          lappend loads [sta::find_pin "[[$load getInst] getName]/[[$load getMTerm] getName]"]
+        }
+      }
+      if {[llength $loads] == 0} {
+        continue
+      }
+      set length [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                        + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+      if {$length <= $long_limit} {
+        continue
+      }
+      if {"NULL" in $loads} {
+        error "eco: a load of [$net getName] is not in the timing graph"
+      }
+      set pin [$iterm getBBox]
+      set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+      set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+      if {[$pin xMax] >= [$box xMax]} {
+        set x [expr {[$box xMax] + $outside}]
+      } elseif {[$pin xMin] <= [$box xMin]} {
+        set x [expr {[$box xMin] - $outside}]
+      } elseif {[$pin yMin] <= [$box yMin]} {
+        set y [expr {[$box yMin] - $outside}]
+      } else {
+        set y [expr {[$box yMax] + $outside}]
+      }
+      insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $loads \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name eco_band_$buffered -net_name eco_band_net_$buffered
+      incr buffered
+    }
+  }
+  puts "eco: $buffered band outputs buffered at their pins"
+}
+
 if {"setup" in $::env(ECO_REPAIR)} {
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap
 }
