@@ -139,8 +139,10 @@ if {"clock" in $::env(ECO_REPAIR)} {
 # A lockup latch hangs on the clock net of the chain's previous flip-flop,
 # which can be a trunk net across the die: scan_lockup_0_0 sat 280 um from
 # the driver of a 1,600 um PCLK trunk on top-34 (rel18), and its GATE_N saw
-# 156 ps of slew at the typical corner, against 150. A buffer beside the
-# driver takes such a latch on a wire of its own.
+# 156 ps of slew at the typical corner, against 150. A buffer takes such a
+# latch on a wire of its own, halfway between the driver and the latch: a
+# buf_4 beside the driver left scan_lockup_0_0 at the end of 1,000 um of
+# wire on top-37, with 475 ps of slew at the typical corner.
 if {"clock" in $::env(ECO_REPAIR)} {
   set latch_limit [ord::microns_to_dbu 200.0]
   set latches 0
@@ -165,11 +167,13 @@ if {"clock" in $::env(ECO_REPAIR)} {
     lassign [$driver getLocation] driver_x driver_y
     lassign [$inst getLocation] x y
     if {abs($x - $driver_x) + abs($y - $driver_y) > $latch_limit} {
-      insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins "[$inst getName]/GATE_N"] \
-        -location [list [ord::dbu_to_microns $driver_x] [ord::dbu_to_microns $driver_y]] \
+      set middle_x [expr {($x + $driver_x) / 2}]
+      set middle_y [expr {($y + $driver_y) / 2}]
+      insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins "[$inst getName]/GATE_N"] \
+        -location [list [ord::dbu_to_microns $middle_x] [ord::dbu_to_microns $middle_y]] \
         -buffer_name eco_latch_clock_$latches -net_name eco_latch_clock_net_$latches
       [[$inst findITerm GATE_N] getNet] setSigType CLOCK
-      puts "eco: [$inst getName] takes its clock from a buffer beside [$driver getName]"
+      puts "eco: [$inst getName] takes its clock from a buffer halfway to [$driver getName]"
       incr latches
     }
   }
