@@ -222,7 +222,9 @@ IM-27 Previous-line runs whose labels were absorbed high   The object level mark
       more than eight label changes before are             label, and the prefetch queue probes the   and c
       found stale in the modify stage and replayed,        alias of a marked label on port A in a
       so 85 arches whose middle column absorbs each        slot that the pipeline leaves, ahead of
-      arch overflow the object stream (QUEUE_FULL          the run's turn (5.3, 6.1).
-      146 at the CLK frequency with no child
-      pixels).
+      arch overflow the object stream (QUEUE_FULL          the run's turn. The entries of a line's
+      146 at the CLK frequency with no child               last four runs are rewritten with the
+      pixels).                                             root when a merge absorbs their label, and
+                                                           a run whose label the held root absorbed
+                                                           takes the held record (5.3, 6.1).
 ===== ============================================= ====== ========================================== ======================

@@ -176,13 +176,13 @@ specification (section 6.1) states with the cases that show them. With PCLK at
 80 MHz every one of those cases passes with no QUEUE_FULL count. With PCLK at
 the CLK frequency the target is met while the child closes of a dense stretch
 need no more pipeline slots than its runs leave. Content beyond that budget
-can fill a stream queue and count in QUEUE_FULL. The arches of section 6.1
-with child pixels are such content: 85 child folds into absorbed parents on
-one line of one run in two pixels count QUEUE_FULL at the CLK frequency, and
-pass at 80 MHz. A previous-line run whose label was absorbed is resolved in a
-port A slot that the pipeline leaves, one at most for each such run however
-many labels the lines have absorbed, so the same arches with no child pixels
-pass at the CLK frequency.
+can fill a stream queue and count in QUEUE_FULL. A previous-line run whose
+label was absorbed is resolved in a port A slot that the pipeline leaves, one
+at most for each such run however many labels the lines have absorbed, and
+needs none when the label was absorbed within four runs of it on its own line
+or into the held root. The arches of section 6.1, 85 regions whose labels
+are absorbed on one line and read on the next, pass at both rates, with and
+without child pixels.
 
 A line that ends before its 2,048th pixel leaves the labelers the previous
 line's regions past its end, which close at once. Their closes are handed

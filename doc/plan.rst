@@ -449,6 +449,19 @@ probe one port A slot that the pipeline leaves, however many labels the lines
 have absorbed. Only when its probe has not returned by then does the modify
 stage find the label stale and replay it as above.
 
+Two further rules keep most absorbed labels from needing a probe or a replay
+at all. The object level keeps the last four runs that it wrote on the line
+with their labels. When a merge absorbs the label of one of them, that run's
+run-buffer entry is written again with the root, in the label bits only (the
+run buffer's write mask), in a cycle in which port B writes no run. The next
+line then reads the root, and a FOLD into that run reads it in its
+translation. A port A read of the entry that port B rewrites in the same cycle
+waits one cycle, and a rewrite still waiting at a line start is dropped. A
+previous-line run or RETIRE in the read stage whose label is marked in the
+map of labels merged into the held root (below), or is absorbed by the
+operation ahead of it, goes on with the held root's label and record, so it is
+not replayed.
+
 The core also keeps the last eight label changes in a table of absorbed label
 and target.
 Each merge enters its absorbed node with the held root as target, and moves
@@ -804,10 +817,12 @@ The throughput target is met at one pixel per CLK cycle while the operations
 that the FOLDs and EVALs of a dense stretch need fit in the slots that its
 runs leave, or while the child levels that hold back their closes receive no
 runs. A previous-line run with an absorbed label costs one probe slot as well
-as its operation. A FOLD takes one slot when its parent was merged into the
-held root, or within the last eight label changes, and two slots otherwise,
-which can exceed that budget at the CLK frequency when the parents of many
-folds were merged into other roots earlier on the line. The random texture,
+as its operation, unless its entry was rewritten with the root or its label
+was merged into the held root (section 5.3). A FOLD takes one slot when its
+parent's entry names a root, when its parent was merged into the held root,
+or within the last eight label changes, and two slots otherwise, which can
+exceed that budget at the CLK frequency when the parents of many folds were
+merged into other roots earlier on the line and more than four runs back. The random texture,
 with about 500 object runs a
 line, passes with the twelve seeds that were run, but has no bound of its
 own. With the camera's 80 MHz PCLK the object level has 1.44 cycles a pixel.
@@ -835,23 +850,28 @@ written, so line 4 reads 85 previous-line runs whose labels were absorbed long
 before (``arches``, +arch_variant, +repeat). Variant a carries a severe and a
 defect pixel in each arch, b joins all arches into one object on line 5, and c
 has no child pixels. Its results on the RTL of this release are listed below.
-The cases at the CLK frequency with child pixels need about seven slots for
-the six cycles of each arch on line 4 (three runs, a probe, a FOLD and a
-stale FOLD pair), which is beyond the budget above.
+The left leg's label is absorbed one run after its entry was written, so the
+entry is rewritten with the root, and line 4 needs five slots for the six
+cycles of each arch (three runs and two FOLDs, no probe). On line 5 of b each
+run joins a run whose label the held root has just absorbed, which goes on
+with the held record instead of a replay.
 
 ================================================ ================== ==================
 Arches, eight lines                              PCLK 80 MHz        PCLK = CLK
 ================================================ ================== ==================
-a, once and three times in a row                 pass               QUEUE_FULL 151, 453
-b, once and three times in a row                 pass               QUEUE_FULL 195, 585
+a, once and three times in a row                 pass               pass
+b, once and three times in a row                 pass               pass
 c, once and three times in a row                 pass               pass
 ================================================ ================== ==================
 
-The release before resolved a stale previous-line run before issue only from
-the table of the last eight label changes, and replayed the rest. There, a
-gave QUEUE_FULL 2 to 7 at 80 MHz depending on the phase of PCLK, b gave 2 to
-5 and at some phases three objects in place of one, and c gave QUEUE_FULL 146
-at the CLK frequency.
+Release 1.4 resolved a stale previous-line run before issue only from the
+table of the last eight label changes, and replayed the rest. There, a gave
+QUEUE_FULL 2 to 7 at 80 MHz depending on the phase of PCLK, b gave 2 to 5 and
+at some phases three objects in place of one, and c gave QUEUE_FULL 146 at the
+CLK frequency. With the probes alone (commit 84af221), a and b still counted
+QUEUE_FULL 151 and 195 at the CLK frequency, where line 4 of a needed about
+519 slots in 510 cycles (46 redirected FOLDs, 64 replays and 36 probes
+besides its runs and FOLDs).
 
 The pin testbench drives one object over a full line with one-pixel severe
 regions every S pixels from x = F, then a line of C object pixels and a line
