@@ -51,6 +51,9 @@ flow-18      object_labeler sign-off      +0.326    0.00      +0.025    0       
 flow-18      defect_labeler sign-off      +0.520    0.00      +0.025    0        0     243,981 (56%)  chip_antenna_ring.rst
 flow-19      object_labeler sign-off      -1.365    -369.9    +0.012    0        0     434,073 (76%)  chip_release_1_5.rst
 flow-19      defect_labeler sign-off      +0.306    0.00      +0.018    0        0     267,700 (62%)  chip_release_1_5.rst
+flow-20      object_labeler sign-off      +0.300    0.00      +0.014    0        0     429,191 (63%)  chip_release_1_5_layout.rst
+flow-20      defect_labeler sign-off      +0.420    0.00      +0.006    0        0     269,106 (62%)  chip_release_1_5_layout.rst
+flow-21      object_labeler sign-off      -0.148    -0.255    +0.030    0        0     456,800 (67%)  chip_release_1_5_layout.rst
 ============ ============== ============= ========= ========= ========= ======== ===== ============== =========================
 
 The runs of the chip top are listed below. WNS and TNS are at the slow
@@ -99,6 +102,10 @@ top-34       ccl_chip       ECO func pass -0.734    -19.76    n/r       n/r     
 top-34       ccl_chip       sign-off, ECO -0.191    -0.83     -0.007    0         265   720,046        chip_release_1_4.rst
                             of 18b9cd7
 top-35       ccl_chip       sign-off, ECO -0.013    -0.01     +0.101    0         265   710,490        chip_antenna_ring.rst
+top-37       ccl_chip       sign-off, ECO -0.310    -2.651    +0.097    0         1     720,823        chip_release_1_5_layout.rst
+                            of 5f2f7ac
+top-37       ccl_chip       sign-off, ECO -0.259    -0.994    -0.015    0         1     722,623        chip_release_1_5_layout.rst
+                            of acc54db
 ============ ============== ============= ========= ========= ========= ========= ===== ============== =========================
 
 The hand-off reports of top-33 (rel14a, with flow-16) are kept in runs/release,
