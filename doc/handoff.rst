@@ -22,14 +22,15 @@ placed once (``u_object``) and ``defect_labeler`` twice (``u_defect`` and
 ``u_severe``). The die is 2,781 x 2,886 um with a core of
 2,060.64 x 2,162.16 um, in a 64-lead QFN with 55 pads.
 
-The chip is not signed off. Release 1.5 was laid out from commit 81f5d3f in
-record run rel20 (runs/chip_release_1_5.rst), with the partitions as run
-flow-19 and the top as run top-36. The verdicts and timing below come from
-the layouts of release 1.4 (flow-18 and top-35, record run rel19, commit
-759a449, runs/chip_antenna_ring.rst) where a row names them, on the kit's
-0.1.4 cell views. The other results (section 4.3) are
-those of earlier runs where their row names that run. Each figure names the
-run that gave it.
+The chip is not signed off. Release 1.5 was laid out in record run rel22
+(runs/chip_release_1_5_layout.rst) from the RTL of commit 2505c36, with the
+partitions as run flow-20 and the top as run top-37. The last two mends of
+the release (commits 20190f8 and 7d88885, the arches at the CLK frequency)
+are not laid out at the top; their object level alone is run flow-21
+(rel24). The verdicts and timing below come from rel22 where a row names it,
+on the kit's 0.1.4 cell views. The other results (section 4.3) are those of
+earlier runs where their row names that run. Each figure names the run that
+gave it.
 
 ===========================================
 2. Deliverables
@@ -191,22 +192,27 @@ The verdict of each level is listed below.
 ================ ============== ========================================================= ==========
 Level            Verdict        Open                                                      Run
 ================ ============== ========================================================= ==========
-object_labeler   SIGNOFF PASS   none                                                      flow-18
-defect_labeler   SIGNOFF OPEN   mutants, 24 of 30 caught against 26 needed                flow-18
-ccl_chip         SIGNOFF OPEN   routing (tool row), drc (NW.b1, M2.j), slack (setup       top-35,
-                                -0.013 ns), electrical (slew at 7 pins), levels           rel19
-                                (defect_labeler)
+object_labeler   SIGNOFF OPEN   mutants (25 of 30 caught against 26 needed), size         flow-20
+                                (18,304 cells against 15,000)
+defect_labeler   SIGNOFF OPEN   bench, coverage and gate-level runs of the                flow-20
+                                specification's speckle case, whose failure also stops
+                                the mutant run
+ccl_chip         SIGNOFF FAIL   failed: slack (setup -0.259 ns, hold -0.015 ns in shift), top-37,
+                                electrical (slew at 5 pins, capacitance at 2); open:      rel22
+                                mutants, routing (tool row), ir (VSS 2.40%), drc (M2.j),
+                                levels
 ================ ============== ========================================================= ==========
 
-The own checks of the RTL pass on the release 1.4 build (xprop, pin bench),
-and those of the partitions on flow-18 (scan shift, clock lead, strict
-antenna deck, the kit's recommended rules). Of the top's own checks on
-top-35 (rel19), scan shift, scan balance, aspect ratio, pad current, top
-routing layer, the partitions in the chip's GDS, the strict antenna deck and
-the kit's recommended rules pass, and flat timing (setup -0.099 ns) and the
-chip-level clock lead (0.994 to 1.160 ns) fail. The top's utilization at
-the floorplan is 55.4%, against the 52% at which the specification starts
-it.
+The own checks of the RTL pass in rel22 (xprop, pin bench), and those of
+the partitions on flow-20 (scan shift, clock lead, the kit's recommended
+rules) but for the strict antenna deck, which marks two gate shapes at 241
+inside object_labeler's node table g_node[2]. Of the top's own checks on
+top-37, aspect ratio, top routing layer, the partitions in the chip's GDS and
+the kit's recommended rules pass, and the chip-level clock lead (1.040 to
+1.129 ns) and the strict antenna deck (through object_labeler) fail. Scan shift, scan balance and pad current
+pass, and flat timing (setup -0.357 ns, hold -0.015 ns) fails.
+The top's utilization at the floorplan is 57.6%, against the 52% at which
+the specification starts it.
 
 4.2 Timing
 ----------
@@ -218,23 +224,26 @@ listed below per level and mode.
 ================ =============== ================ =============== ==========
 Level            Mode            Setup (ns)       Hold (ns)       Run
 ================ =============== ================ =============== ==========
-object_labeler   func            +0.326           +0.025          flow-18
-object_labeler   mbist           +0.326           +0.025          flow-18
-defect_labeler   func            +0.520           +0.025          flow-18
-defect_labeler   mbist           +0.520           +0.025          flow-18
-ccl_chip         func            -0.013           +0.101          top-35
-ccl_chip         mbist           -0.013           +0.101          top-35
-ccl_chip         shift           +0.567           +0.101          top-35
+object_labeler   func            +0.300           +0.014          flow-20
+object_labeler   mbist           +0.300           +0.014          flow-20
+defect_labeler   func            +0.420           +0.006          flow-20
+defect_labeler   mbist           +0.420           +0.006          flow-20
+ccl_chip         func            -0.259           +0.110          top-37
+ccl_chip         mbist           -0.259           +0.110          top-37
+ccl_chip         shift           +1.305           -0.015 (slow)   top-37
 ================ =============== ================ =============== ==========
 
-The top's figures are of top-35 with the ECO as committed (rel19). Its
-setup miss lies on one endpoint, from u_defect's prog_line[3], whose band
-pin drives 368 fF unbuffered, into u_tree_manager's fold_peak[1]
-(runs/chip_antenna_ring.rst, section 4). Seven loads of u_defect's
-close_x[0], another band output driven unbuffered, are over the slew limit
-(2.552 ns against 2.507 ns). Every clock pin is within its slew limit.
-The SRAM clock pins lead the registers of their own level by 1.026 to
-1.050 ns (0.9 to 1.1 ns required, flow-18).
+The top's figures are of top-37 with the ECO as committed (commit acc54db,
+rel22). Its setup misses lie on 9 endpoints, the worst from u_defect's
+close_line[2] into u_tree_manager's object queue count
+(runs/chip_release_1_5_layout.rst, section 4). The ECO buffers each long band
+output, but leaves the net's antenna diodes on the band's side, so five diode
+pins up to 900 um from the band are over the slew limit (2.712 ns against
+2.507 ns). Every clock pin is within its slew limit. The SRAM clock pins lead
+the registers of their own level by 1.020 to 1.063 ns (object) and 0.996 to
+1.018 ns (defect) on flow-20 (0.9 to 1.1 ns required). The object level of
+commit 7d88885, laid out alone as flow-21, misses setup by 0.148 ns at two
+endpoints from u_core.modify_slot into u_core.write_data.
 
 4.3 Other results
 -----------------
@@ -508,26 +517,29 @@ Dense texture                Carried at one pixel a CLK cycle within the limits 
                              specification 6.1. The random texture of about 500 object runs a line
                              passes with the twelve seeds that were run, but has no bound of its
                              own. Content whose folds need more pipeline slots than its runs leave
-                             can count in QUEUE_FULL: the arches of specification 6.1 with child
-                             pixels count 151 and 195 at the CLK frequency and pass at 80 MHz.
+                             can count in QUEUE_FULL. The arches of specification 6.1 pass at both
+                             rates on the RTL of commit 7d88885, which no top layout holds yet.
 Short line                   The leftover runs past a short line's end are retired by each labeler's pin bench,
                              late retire unit beside the next line (specification 5.8), and every    labeler unit
                              cut_children case of specification 6.1 passes at both rates. A next     cases cut and
                              line still waits while three lines hold more than 512 runs of a level   random_cut
                              and the line two back is kept, and a second short line in a row waits
                              at the line start after it.
-object_labeler band          The late retires and the label probes bring object_labeler to 18,264    flow-19
-                             cells at signoff's synthesis, against its size check's 15,000. In its   (rel20), commit
-                             band of 181 rows they filled 65.8% of the area beside the macros (50%   4265184
-                             to 60% planned), and signoff reads -1.365 ns of setup (791 endpoints)
-                             from the matcher's decision into the clock gates of the prefetch and
-                             operation queue entries. The committed band of 200 rows places at 55.4%
-                             with no setup miss at placement, and has not been routed or laid out at
-                             the top.
-Mutants                      On release 1.5's RTL the top catches 24 of 30 with its extra benches,   flow-19
-                             and each partition 20 of 30 on flow-19 and 25 of 30 with the cut-line   (rel20), CI on
-                             cases, against 26 needed. signoff/pending gives every survivor with the 4265184
-                             reason it does not reach the ports.
+Specification's tests        The locked partition case defect_speckle and the labeler unit case      flow-20, unit
+                             defect_exhaust expect the labels exhausted under the older rule, which  runs
+                             kept a closed defect region's label until two lines after its close.
+                             Both fail on release 1.5's RTL and stay in, listed (signoff/pending for
+                             the partition case, which also stops defect_labeler's mutant run).
+object_labeler band          The late retires, the label probes and the rewrites bring               flow-20,
+                             object_labeler to 18,304 cells at signoff's synthesis on flow-20 and    flow-21
+                             19,203 on flow-21, against its size check's 15,000. Its band of 200
+                             rows meets setup by 0.300 ns on flow-20; flow-21 (commit 7d88885)
+                             misses by 0.148 ns. The strict antenna deck marks two gate shapes at
+                             241 (246 on flow-21) inside node table g_node[2].
+Mutants                      On release 1.5's RTL the top catches 24 of 30 with its extra benches    flow-20,
+                             and object_labeler 25 of 30, against 26 needed; defect_labeler's mutant top-37 (rel22)
+                             run stops on the specification's speckle case. signoff/pending gives
+                             every survivor with the reason it does not reach the ports.
 Routing top_layer            signoff counts the 41 signal ports, which are bond pads on TopMetal2.   top-35
                              The own check finds no signal net of the top wired above Metal5.
 Top extra rule decks         Not run at the top. On top-21 they marked 925 minimum-area stubs in     top-21
@@ -538,27 +550,28 @@ Top extra rule decks         Not run at the top. On top-21 they marked 925 minim
                              meet their I/O cells, lie inside the kit's cells and are not counted.
 Standard cell views          Every level, its views and its sign-off are made with the kit's         top-35, flow-18
                              standard cell views, revision 0.1.4 (flow/lib/kit.mk).
-Top timing                   Setup misses by 0.013 ns at one endpoint behind a band output pin that  top-35
-                             drives its long net unbuffered, and seven loads of another such pin
-                             are over the slew limit. No ECO step buffers a band output pin.
-Top DRC                      264 markers of NW.b1 along the lower edge of u_object, whose band is    top-35
-                             placed off the row pitch, and global Metal2 density 33.9% against
-                             35% (M2.j). LVS is clean. The kit's recommended rules, which signoff
-                             leaves out, mark nothing outside the pad ring's own cells
-                             (make drc-recommended-LEVEL); the core ring's TopMetal2 conductors
-                             lie 5 um apart (TM2.bR).
-Chip clock lead              The SRAM clocks lead every register leaf of the chip by 0.994 to        top-35
-                             1.160 ns (0.9 to 1.1 ns required), and their own band's registers
-                             by 1.027 to 1.051 ns.
-Antenna ratios               signoff's antenna check passes, but the band LEF has no gate areas. The flow-18, top-35
+Top timing                   Setup misses by 0.259 ns at 9 endpoints behind band output pins, hold   top-37
+                             by 0.015 ns at 3 endpoints in shift. The ECO's band-output step leaves
+                             the net's antenna diodes on the band's side, so five diode pins are
+                             over the slew limit; two BIST broadcast outputs are over 300 fF. The
+                             static drop on VSS is 2.40% against the top's 2%.
+Top DRC                      Global Metal2 density 33.9% against 35% (M2.j). NW.b1 marks nothing     top-37
+                             now that the bands sit on the row grid. LVS is clean. The kit's
+                             recommended rules, which signoff leaves out, mark nothing outside the
+                             pad ring's own cells (make drc-recommended-LEVEL).
+Chip clock lead              The SRAM clocks lead every register leaf of the chip by 1.040 to        top-37
+                             1.129 ns (0.9 to 1.1 ns required).
+Antenna ratios               signoff's antenna check passes, but the band LEF has no gate areas. The flow-20, top-37
                              kit's deck with diodes counted only from the layer that joins them
-                             (make antenna-strict-LEVEL) marks no gate shape over 200 in either
-                             partition or in the sealed top. Each band has a diode inside each
+                             (make antenna-strict-LEVEL) marks two gate shapes at 241 inside
+                             object_labeler's node table g_node[2], in the band and in the sealed
+                             top, none over 200 in defect_labeler, and at most 201 in the top's own
+                             cells. Each band has a diode inside each
                              port with a row near it, beside each gate of its input ports and in
                              front of each SRAM input on a net longer than 40 um; the top has
                              one outside each band input and beside each gate that a band drives.
                              The limit is 200, and up to 220 may stand.
-Core utilization             55.4% of the core at the top's floorplan, against the 52% at which the  top-35
+Core utilization             57.6% of the core at the top's floorplan, against the 52% at which the  top-37
                              specification starts it, with the outline fixed at RTL freeze.
 Density                      Metal2 density passed by 0.5 points on top-25 (not read again since).   top-25
                              The partitions' fill is laid at the top over the bands.

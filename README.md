@@ -11,25 +11,24 @@ pad ring, and the hardened labeler partitions `object_labeler` (u_object) and `d
 The chip is not signed off. Release 1.5 (section below) mends the two losses at the chip's pins that release 1.4
 mended only in part: a short line's leftover child closes, which overflowed the stream queues while the labelers
 retired them in one burst, and previous-line runs whose labels were absorbed more than eight label changes earlier,
-which the object level replayed. Every cut_children and arches case of specification 6.1 now passes at 80 MHz, and at
-the CLK frequency every one but the arches with child pixels, whose folds need more pipeline slots than their runs
-leave. The layouts were made again from commit 81f5d3f in record run rel20
-(runs/chip_release_1_5.rst), with no flow or floorplan change: the partitions as flow-19 and the top as top-36.
-object_labeler, whose band was still 181 rows high, filled 65.8% of the area beside its macros at placement against
-the 50% to 60% planned and ends SIGNOFF FAIL on flow-19: setup -1.365 ns in func and mbist (791 endpoints, the worst
-from the matcher's decision through the pop into the clock gates of the prefetch and operation queue entries), 20 of
-30 mutants caught, and its size (18,264 cells against 15,000); the slack and size rows are now in `signoff/pending`.
-defect_labeler ends SIGNOFF OPEN on its mutants (20 of 30). Commit 4265184 then grows the object band to 200 rows,
-where it places at 55.4% with no setup miss at placement; no layout of the top has that band yet. The top was routed as top-36, but its ECO stopped at
-its own global route with a router error (GRT-0183, heap underflow during 3D maze routing, on the net that the ECO
-adds beside the CLK pad), so top-36 has no seal ring or sign-off, and the last top with a finished layout and sign-off
-is top-35 of commit 0c4789a (record run rel19, release 1.4's RTL), and 115 MHz at the top is a miss: top-35 read
-setup -0.013 ns at one endpoint in func and mbist, and object_labeler now misses by 1.365 ns on flow-19. After the
-layouts, the partition cases of lines cut short found that two probes of absorbed labels in consecutive cycles gave
-the first alias to the second label's runs (commit 40e5069); commit 84af221 mends it, so flow-19 and top-36 carry that
-fault. The kit's antenna deck with a diode counted only from the layer that joins it, and the kit's recommended
-rules, which signoff does not run, find nothing on flow-19 (`make antenna-strict-LEVEL`, `make drc-recommended-LEVEL`).
-The figures below are those of rel20 for the partitions and rel19 for the top unless marked.
+which the object level replayed. Every cut_children and arches case of specification 6.1 passes at 80 MHz and at the
+CLK frequency on the RTL of commit 7d88885. Two limits that specification 6.1 states remain: a next line waits while
+three lines hold more than 512 runs of a level, and a second short line in a row waits at the next line start.
+The layouts of record run rel22 (runs/chip_release_1_5_layout.rst) hold the RTL of commit 2505c36, which has every
+mend but the last two of the arches at the CLK frequency (commits 20190f8 and 7d88885), with the object band of 200
+rows, the flow's repair buffer chains cut back and the bands on the core's row grid. object_labeler (flow-20) meets
+setup by 0.300 ns, where flow-19 missed by 1.365 ns, and both partitions end SIGNOFF OPEN on listed items.
+The top was routed as top-37 and repaired by two ECOs, each sealed and signed off. The second (the committed ECO
+script, commit acc54db) ends SIGNOFF FAIL: setup -0.259 ns at 9 endpoints behind band output pins, hold -0.015 ns
+in shift at 3 endpoints, signal slew at 5 pins and capacitance at 2 outputs, with open rows for the mutants, the routing tool row, the static drop on VSS (2.40%
+against the top's 2%), M2.j and the levels. NW.b1 no longer marks anything, now that the bands sit on the row grid.
+The last top with a finished layout and sign-off is therefore top-37 of commit acc54db (RTL of commit 2505c36), and
+115 MHz at the top is a miss by 0.259 ns.
+The object level of commit 7d88885, laid out alone (flow-21, rel24), misses setup by 0.148 ns at two endpoints. The
+specification's locked tests are restored (commit 14432cd). Two of them were written when a closed defect region kept
+its label until two lines after its close, and fail under release 1.5's rule, which frees it at the next line start:
+the partition case defect_speckle and the labeler unit case defect_exhaust (listed below and in `signoff/pending`).
+The figures below are those of rel22 unless marked.
 
 RTL freeze: the RTL was frozen at commit 88a7617. Two changes followed, each for a reason from a report or a failing
 check. In commit d573e2d MISO leaves a rising-edge copy of its falling-edge register in test mode, since it missed its
@@ -43,50 +42,49 @@ shifted, since object_labeler's worst path at the tree (-0.48 ns before repair, 
 through pop into those gates. In commit da1e249 object_labeler's tree channel compares every item's line with the
 finished line beside its FOLD search, since flow-15 missed setup by 0.077 ns from head_ptr through the search and
 one compare into the run buffer's A_MEN. In commit 34c02fa the event queue's count is selected by event_valid,
-since top-29's ECO left -0.364 ns at u_event_output/count[5] through the count's adder. In commit 568e45a each rule unit sums its ratio product V x A in carry-save form in the cycle the record arrives and keeps the two rows, so that the evaluation cycle holds one carry-save sum and one compare, and every register of the event port that event_valid reaches takes its next state through one kept multiplexer, since top-30 missed setup by 0.747 ns from u_rule_evaluator/record_area through the product's compare and the reject decision into u_event_output/held_xmax (the record's inputs had 5.7 ns to spare). Release 1.3 changes the top's RTL for four defects found at the chip's pins: in commit 0fe4290 the tree manager holds a child close at its queue head until the object level has finished the parent line, in commits e9a26d3 and ae2bd12 the pixel FIFO ends a session by a four-phase handshake and counts every word that it discards at a datapath reset, and in commit a8c419a the SPI frame logic stays in reset after RSTN until CSN has been high. Release 1.4 changes the RTL for two losses found at the chip's pins: in commit 455faa8 run_dispatch's stream queues hold 16 items, and in commit 3ba00b1 the object level carries folds beside its runs (specification, sections 5.3, 5.6 and 6.1). Release 1.5 changes the RTL for the two losses that release 1.4 left: in commit 09c9f30 the object level probes the alias of every absorbed label ahead of its previous-line runs, in commit cfb416e each labeler retires a short line's leftover runs beside the next line in a late retire unit, over a run buffer whose lines follow each other around its 512 entries, in commits f013602 and 2d220ce a child region's label is free from the line after its close and a late close frees its label at once, and in commit 81f5d3f the prefetch queue forms its label compares before the pop and keeps its last-run flags as registers, since a trial layout of the merged RTL missed setup by 0.89 ns at global route through them (specification, sections 2.5, 4.2, 5.3 to 5.8 and 6.1). Cells from the flow's synthesis (flow-19, top-36): ccl_chip 22,828, object_labeler 20,441, defect_labeler 12,009 (used twice), 67,287 in all, with 12 SRAMs (flow-17 and top-34: 59,746). The outline fixed at RTL freeze, now a goal of the locked limits:
+since top-29's ECO left -0.364 ns at u_event_output/count[5] through the count's adder. In commit 568e45a each rule unit sums its ratio product V x A in carry-save form in the cycle the record arrives and keeps the two rows, so that the evaluation cycle holds one carry-save sum and one compare, and every register of the event port that event_valid reaches takes its next state through one kept multiplexer, since top-30 missed setup by 0.747 ns from u_rule_evaluator/record_area through the product's compare and the reject decision into u_event_output/held_xmax (the record's inputs had 5.7 ns to spare). Release 1.3 changes the top's RTL for four defects found at the chip's pins: in commit 0fe4290 the tree manager holds a child close at its queue head until the object level has finished the parent line, in commits e9a26d3 and ae2bd12 the pixel FIFO ends a session by a four-phase handshake and counts every word that it discards at a datapath reset, and in commit a8c419a the SPI frame logic stays in reset after RSTN until CSN has been high. Release 1.4 changes the RTL for two losses found at the chip's pins: in commit 455faa8 run_dispatch's stream queues hold 16 items, and in commit 3ba00b1 the object level carries folds beside its runs (specification, sections 5.3, 5.6 and 6.1). Release 1.5 changes the RTL for the two losses that release 1.4 left: in commit 09c9f30 the object level probes the alias of every absorbed label ahead of its previous-line runs, in commit cfb416e each labeler retires a short line's leftover runs beside the next line in a late retire unit, over a run buffer whose lines follow each other around its 512 entries, in commits f013602 and 2d220ce a child region's label is free from the line after its close and a late close frees its label at once, and in commit 81f5d3f the prefetch queue forms its label compares before the pop and keeps its last-run flags as registers, since a trial layout of the merged RTL missed setup by 0.89 ns at global route through them (specification, sections 2.5, 4.2, 5.3 to 5.8 and 6.1). In commit 2505c36 the entry clock gates of the object level's operation and prefetch queues open without the matcher's push and pop decision, since flow-19 missed setup by 1.365 ns through them. In commit 20190f8 the object level writes the run-buffer entries of a line's last four runs again when a merge absorbs their label, and lets a run or RETIRE whose label the held root has absorbed go on with the held record, since the arches with child pixels counted QUEUE_FULL at the CLK frequency. In commit 7d88885 the side and late reads of the run buffer wait on any such rewrite, since a trial layout of commit 20190f8's object level (rel23) missed setup by 1.395 ns through an address compare into the run buffer's A_MEN. Cells at signoff's synthesis (flow-20, top-37): ccl_chip 22,811, object_labeler 20,452, defect_labeler 12,111 (used twice), 67,485 in all, with 12 SRAMs (flow-19 and top-36: 67,287; flow-17 and top-34: 59,746). The outline fixed at RTL freeze, now a goal of the locked limits:
 die 2,781 x 2,886 um (8,025,966 um2), core 2,060.64 x 2,162.16 um, aspect ratio 1.04:1, utilization 51.5%
-(`make target-utilization`, top-35: 55.4%, a miss listed below).
+(`make target-utilization`, top-37: 57.6%, a miss listed below).
 
-![ccl_chip routed (top-35, with the ECO, rel19)](doc/images/ccl_chip.png)
+![ccl_chip routed (top-37, after the second ECO, rel22)](runs/images/ccl_chip_top37.png)
 
-![object_labeler routed (flow-18)](runs/images/object_labeler_flow18.png)
+![object_labeler routed (flow-20)](runs/images/object_labeler_flow20.png)
 
 ## Targets and results
 
-The targets of the specification are listed below against the measured figures of the latest layouts (flow-18 and
-top-35 in rel19, see runs/chip_antenna_ring.rst; release 1.4's runs in runs/chip_release_1_4.rst), with the kit's 0.1.4
-cell views. Bench figures are signoff's bench check in `make test` on the committed RTL.
+The targets of the specification are listed below against the measured figures of the latest layouts (flow-20 and
+top-37 in rel22, see runs/chip_release_1_5_layout.rst; release 1.4's top-35 in runs/chip_antenna_ring.rst), with the
+kit's 0.1.4 cell views. Bench figures are signoff's bench check in `make test` on the committed RTL.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, slow corner (1.08 V, 125 C) | 115 MHz (8.696 ns) in every mode | release 1.5: object_labeler **-1.365 ns** in func and mbist (791 endpoints, band of 181 rows), defect_labeler +0.306 ns; no signed top of release 1.5. Release 1.4: object_labeler +0.326 ns, defect_labeler +0.520 ns, ccl_chip **-0.013 ns** in func and mbist (one endpoint, from u_defect's prog_line[3] into u_tree_manager), +0.567 ns in shift | flow-19 (rel20); flow-18, top-35 (rel19) |
-| Hold, fast corner | no violation | release 1.5: object_labeler +0.012 ns, defect_labeler +0.018 ns. Release 1.4: object_labeler +0.025 ns, defect_labeler +0.025 ns; ccl_chip +0.101 ns in every mode (+0.186 ns in shift at the slow corner) | flow-19 (rel20); flow-18, top-35 (rel19) |
-| Throughput | at most 2,100 CLK cycles per line | 2,100 with no loss counter moved on the sustained workload; dense object texture with child closes, every short line (cut_children) case and the arches of the pin bench with no QUEUE_FULL at 80 MHz, and at the CLK frequency all but the arches with child pixels (QUEUE_FULL 151 and 195), within the limits that specification 6.1 states | CI's `make test` on 4265184 (bench test=workload); pin bench on 81f5d3f and 84af221 |
-| Close latency | at most 24 CLK cycles | 24, with the worst case of 18 objects closing at x = 2047 in the bench | signoff's bench on 81f5d3f (test=latency) |
+| Clock, slow corner (1.08 V, 125 C) | 115 MHz (8.696 ns) in every mode | object_labeler +0.300 ns, defect_labeler +0.420 ns; ccl_chip **-0.259 ns** in func and mbist (9 endpoints, behind band output pins), +1.305 ns in shift; object_labeler of commit 7d88885 alone **-0.148 ns** (2 endpoints, flow-21) | flow-20, top-37 (rel22); flow-21 (rel24) |
+| Hold, fast corner | no violation | object_labeler +0.014 ns, defect_labeler +0.006 ns; ccl_chip +0.110 ns in func and mbist, **-0.015 ns** in shift at the slow corner (3 endpoints, D[7] into u_capture) | flow-20, top-37 (rel22) |
+| Throughput | at most 2,100 CLK cycles per line | 2,100 with no loss counter moved on the sustained workload; dense object texture with child closes, every short line (cut_children) case and every arches case of the pin bench with no QUEUE_FULL at 80 MHz and at the CLK frequency, within the limits that specification 6.1 states | CI's `make test` on 3ffb24b (bench test=workload); pin bench on 7d88885 |
+| Close latency | at most 24 CLK cycles | 24, with the worst case of 18 objects closing at x = 2047 in the bench | signoff's bench on top-37 (test=latency) |
 | Memory BIST | at most 16,000 CLK cycles, every macro clean | 10,365 cycles, all 12 macros clean, on the RTL (`make test` on 21987f9) and on top-35's final netlist (signoff gatesim) | 21987f9, top-35 (rel19) |
-| Size | about 31,000 cells, RULE_COUNT 4 to 12 | 67,287 cells from the flow's synthesis with RULE_COUNT = 4 (59,746 on release 1.4) | flow-19, top-36 (rel20) |
-| Core utilization | 52% at the start, outline fixed at RTL freeze | 55.4% at the top's floorplan (`make target-utilization`, **miss**; top-35 keeps top-34's floorplan) | top-35 (rel19) |
-| Macro clock lead | 0.9 to 1.1 ns at the slow corner | against the registers of their own level: 1.047 to 1.058 ns (object), 1.060 to 1.070 ns (defect) on flow-19 (1.026 to 1.039 and 1.031 to 1.050 ns on flow-18); against their own band's registers on top-35 1.027 to 1.051 ns; against all register leaves of the chip **0.994 to 1.160 ns** (`make target-clock-lead-ccl_chip`) | flow-18, top-35 (rel19) |
-| Static IR drop, sustained workload | 3% per rail, shared as 1% in each partition and 2% at the top | object_labeler 0.102% (VDD) and 0.089% (VSS), defect_labeler 0.106% and 0.103%; the top 1.77% (21.2 mV, signoff's worst rail) | flow-18, top-35 (rel19) |
-| Supply pads | within DC electromigration limits | worst supply pad at 2.07% of its DC limit (`make target-pad-current`) | top-35 (rel19) |
-| DRC and LVS | clean | both partitions clean, extra rules included, on flow-19 and flow-18; the top's LVS clean, its DRC (main rules) **265 markers**: 264 of NW.b1 along the object band's lower edge and global Metal2 density 33.9% against 35% (M2.j); the kit's recommended rules, which signoff leaves out, mark nothing on any level outside the pad ring's own cells (`make drc-recommended-LEVEL`; TM2.bR at the core ring on top-34) | flow-19 (rel20), flow-18, top-35 (rel19) |
-| Antenna, kit deck counting a diode from the layer that joins it | ratio 200, up to 220 may stand | no gate shape over 200 in object_labeler or defect_labeler on flow-19, nor in the sealed top-35 (`make antenna-strict-LEVEL`; top-34 had 12 over 220) | flow-19 (rel20), top-35 (rel19) |
-| Scan | four chains within 2% | 794 flip-flops (object), 527 or 528 flip-flops (defect) on flow-19 (688 or 689 and 491 or 492 on flow-18); chip: 2,872 to 2,876 flip-flops a chain (0.14%); every chain flushes in simulation with the SRAM port rules | flow-18, top-35 (rel19) |
-| Coverage | 90% of lines and branches | ccl_chip 99.1% / 98.1% (chip bench alone, `make test` on commit 21987f9; 99.3% / 98.6% with its extra benches, top-35), object_labeler 99.4% / 98.5%, defect_labeler 96.8% / 94.6% (lines / branches, each partition by its own bench alone) | flow-17; `make test` on 21987f9; top-35 (rel19) |
-| Mutants | 85% over all modules, 70% in control | see the table below | flow-17; `make test` on 21987f9 |
+| Size | about 31,000 cells, RULE_COUNT 4 to 12 | 67,485 cells at signoff's synthesis with RULE_COUNT = 4 (59,746 on release 1.4) | flow-20, top-37 (rel22) |
+| Core utilization | 52% at the start, outline fixed at RTL freeze | 57.6% at the top's floorplan (`make target-utilization`, **miss**, with the object band of 200 rows) | top-37 (rel22) |
+| Macro clock lead | 0.9 to 1.1 ns at the slow corner | against the registers of their own level: 1.020 to 1.063 ns (object), 0.996 to 1.018 ns (defect) on flow-20; against all register leaves of the chip **1.040 to 1.129 ns** (`make target-clock-lead-ccl_chip`, 16 of 48 pins out of range) | flow-20, top-37 (rel22) |
+| Static IR drop, sustained workload | 3% per rail, shared as 1% in each partition and 2% at the top | partitions within 1% (signoff's ir check passes on flow-20); the top **2.40%** on VSS (28.8 mV, 1.77% on top-35) | flow-20, top-37 (rel22) |
+| Supply pads | within DC electromigration limits | worst supply pad at 2.40% of its DC limit (`make target-pad-current`) | top-37 (rel22) |
+| DRC and LVS | clean | both partitions clean, extra rules included, on flow-20; the top's LVS clean, its DRC (main rules) **1 marker**: global Metal2 density (M2.j); NW.b1 marks nothing now that the bands sit on the row grid; the kit's recommended rules, which signoff leaves out, mark nothing on any level outside the pad ring's own cells (`make drc-recommended-LEVEL`) | flow-20, top-37 (rel22) |
+| Antenna, kit deck counting a diode from the layer that joins it | ratio 200, up to 220 may stand | **2 gate shapes at 241** inside object_labeler's node table g_node[2] (flow-20 and in the chip; 246 on flow-21), none over 200 in defect_labeler, the top's own at most 201 (`make antenna-strict-LEVEL`) | flow-20, top-37 (rel22) |
+| Scan | four chains within 2% | 796 flip-flops (object), 527 or 528 flip-flops (defect) on flow-20; chip: 3,053 to 3,055 flip-flops a chain (0.07%); every chain flushes in simulation with the SRAM port rules | flow-20, top-37 (rel22) |
+| Coverage | 90% of lines and branches | ccl_chip 99.0% / 97.9% with its extra benches (top-37), object_labeler and defect_labeler pass their coverage check on flow-20 (defect_labeler's run of the specification's speckle case pending) | top-37, flow-20 (rel22) |
+| Mutants | 85% over all modules, 70% in control | see the table below | flow-20, top-37 (rel22); CI on 3ffb24b |
 
-The mutant figures of each level on release 1.5's RTL are listed below: for the partitions from signoff's runs on
-flow-19 (rel20) and from its mutant runs with the partition cases of lines cut short (commits ff7c301 to 40e5069, run at
-commit 90ba7db's tree), and for the top from CI's `make test` on commit 4265184. At a release only a level's
-own design bench counts. Each partition's design bench is the partition testbench (tests/bench/labeler_tb.sv), with the
-cut-line cases, the chip bench (and for defect_labeler the progress handover testbench) as extra benches. Every survivor
-is listed with its reason in `signoff/pending`.
+The mutant figures of each level on release 1.5's RTL are listed below, from signoff's runs in rel22 (RTL of commit
+2505c36) and CI's `make test` on commit 3ffb24b. At a release only a level's own design bench counts. Each partition's
+design bench is the partition testbench (tests/bench/labeler_tb.sv), with the cut-line cases, the chip bench (and for
+defect_labeler the progress handover testbench) as extra benches. Every survivor is listed with its reason in
+`signoff/pending`.
 
 | Level | All, with the extra benches | Control, with the extra benches |
 |---|---|---|
-| ccl_chip | 24 of 30 (80%, **miss**; 70% by the chip bench alone) | 17 of 20 (85%) |
-| object_labeler | 20 of 30 on flow-19 (**miss**); 25 of 30 with the cut-line cases (**miss**) | 14 of 20; 18 of 20 |
-| defect_labeler | 20 of 30 on flow-19 (**miss**); 25 of 30 with the cut-line cases (**miss**) | 16 of 20; 18 of 20 |
+| ccl_chip | 24 of 30 (80%, **miss**; 70% by the chip bench alone), the same six survivors in CI on 3ffb24b | 17 of 20 (85%) |
+| object_labeler | 25 of 30 on flow-20 (**miss**; 80% by its own bench alone), and on flow-21 | 75% by its own bench alone |
+| defect_labeler | not counted: the mutant run stops on the specification's speckle case, which fails with no mutant on (25 of 30 before the specification's cases were restored) | not counted |
 
 Power with the sustained workload of each partition's own testbench (+test=object_workload and +test=defect_workload,
 the chip's workload scene at its ports with no stall, typical corner, func) is 23.2 mW for object_labeler and 14.8 mW
@@ -108,29 +106,41 @@ legal input at the rated clocks, and both were traced to work that a labeler did
 | Defect | Mend | Test, before and after |
 |---|---|---|
 | A short line after a line with many child regions past its end: each labeler retired the leftover previous-line runs in one burst at the short line's LINE_END and took the next line only after it, and the object level waited for the short line's LINE_DONE, so the next line's runs overflowed the stream queues (216 child regions and a next line of one severe pixel in 36: QUEUE_FULL 48 at 80 MHz, 436 at the CLK frequency) | A late retire unit in each labeler retires the leftover runs in slots that the matcher leaves while the matcher takes the next line. Lines follow each other around the 512 run-buffer entries, a run is taken only while its entry stays clear of the entries still needed, and the object level starts a line on LINE_DONE of the line two back (commit cfb416e; specification 4.2, 5.4, 5.5, 5.7, 5.8 and 6.1). A child region's label is free from the line after its close, and a late close frees its label at once (commits f013602 and 2d220ce; specification 2.5 and 5.5) | pin bench cut_children, every spacing of specification 6.1 (child regions every 8, 6, 4, 3 and 2 pixels past the cut, next lines of one run in 36 to 8 pixels, +split, +cut_child_step, +next_length and +comb) at both rates: the cut runs added in commit 203cf60 fail on its RTL, that of release 1.4 (QUEUE_FULL 16 to 436, and 8 of 25 objects rejected with 216 regions and one pixel in 36, where the child labels were not yet free), all pass |
-| Previous-line runs whose labels were absorbed more than eight label changes earlier: each was found stale in the modify stage and replayed with the operations behind it, so 85 arches whose middle column absorbs each arch overflowed the object stream (QUEUE_FULL 2 to 7 at 80 MHz, 146 at the CLK frequency with no child pixels) | The object level marks every absorbed label, and the prefetch queue probes the alias of a marked label on node table port A in a slot that the pipeline leaves, ahead of the run's turn in the matcher (commit 09c9f30; specification 5.3 and 6.1) | pin bench arches a, b and c, once and three times: fail on the RTL of commit 203cf60 (QUEUE_FULL 2 to 438), pass at the rates of specification 6.1 |
+| Previous-line runs whose labels were absorbed more than eight label changes earlier: each was found stale in the modify stage and replayed with the operations behind it, so 85 arches whose middle column absorbs each arch overflowed the object stream (QUEUE_FULL 2 to 7 at 80 MHz, 146 at the CLK frequency with no child pixels) | The object level marks every absorbed label, and the prefetch queue probes the alias of a marked label on node table port A in a slot that the pipeline leaves, ahead of the run's turn in the matcher (commit 09c9f30). The run-buffer entries of a line's last four runs are written again with the root when a merge absorbs their label, and a run or RETIRE whose label the held root has absorbed goes on with the held record (commits 20190f8 and 7d88885; specification 5.3 and 6.1) | pin bench arches a, b and c, once and three times, at both rates: fail on the RTL of commit 203cf60 (QUEUE_FULL 2 to 438); with the probes alone a and b still counted 151 and 195 at the CLK frequency (commit 84af221); all pass on commit 7d88885 |
 
-The tests were added ahead of the mends (commit 203cf60). The layouts of commit 81f5d3f (record run rel20) gave the
-verdicts below (signoff 1.6d). The top was routed as top-36, and its ECO stopped at its global route with a router
-error (GRT-0183), so the seal ring and sign-off of top-36 were not run.
+The tests were added ahead of the mends (commit 203cf60), and the arches at the CLK frequency joined the pin bench's
+default set and signoff's extra bench with commit 20190f8 (54 runs in all, every one passing on commit 7d88885).
+
+The layouts of rel22 hold the RTL of commit 2505c36 and gave the verdicts below (signoff 1.6d). The partitions were
+signed off again after `signoff/pending` dropped object_labeler's setup rows, which had nothing under them, and listed
+the gate-level runs of the specification's speckle case (commit 7cfa518). The top is top-37 after the second ECO
+(runs/chip_release_1_5_layout.rst, section 4); its slack and electrical misses were listed in `signoff/pending` after
+that run.
 
 | Level | signoff | What keeps it open |
 |---|---|---|
-| object_labeler (flow-19) | SIGNOFF FAIL, 24 passed | failed: slack (setup -1.365 ns in func and mbist), mutants (20 of 30); open: size (18,264 cells) |
-| defect_labeler (flow-19) | SIGNOFF OPEN, 26 passed | open: mutants (20 of 30) |
-| ccl_chip (top-36) | not run | its ECO stopped with a router error (GRT-0183), so seal ring and sign-off were not run |
+| object_labeler (flow-20) | SIGNOFF OPEN, 25 passed | mutants (25 of 30), size (18,304 cells against 15,000) |
+| defect_labeler (flow-20) | SIGNOFF OPEN, 23 passed | the specification's speckle case in bench, coverage and gate-level runs, and the mutant run that it stops |
+| ccl_chip (top-37, ECO of acc54db) | SIGNOFF FAIL, 22 passed | failed: slack (setup -0.259 ns at 9 endpoints, hold -0.015 ns in shift at 3), electrical (slew at 5 pins, capacitance at 2); open: mutants (24 of 30), routing (tool row), ir (VSS 2.40%), drc (M2.j), levels |
 
-The slack and both partitions' mutants now stand in `signoff/pending`. object_labeler's band of 181 rows held 65.8% of
-the area beside its macros at placement, against the 50% to 60% planned, so commit 4265184 grows it to 200 rows, where
-it places at 55.4% with no setup miss at placement. That band has not been routed, and no top has been laid out with
-it. The object level's worst paths on flow-19 end at clock gates that take the matcher's decision: each prefetch
-entry's gate opens on the pop, and each operation queue entry's gate on the push. A gate opened for the free entry at
-the queue's tail whatever is pushed passed the pin testbench and the labeler unit testbenches in a trial, but is not
-in this release. The partition cases of lines cut short (commits ff7c301 to 40e5069) found, after the layouts, that two
-probes of absorbed labels granted in consecutive cycles gave the first alias to the second label's runs; commit
-84af221 mends it, and the layouts of rel20 carry the fault. At the CLK frequency the arches with child pixels still count
-QUEUE_FULL (151 and 195), since their folds into absorbed parents need about seven pipeline slots for every six
-pixels, beyond the budget that interface specification 3.4 states.
+The changes of the layouts are the object band of 200 rows (commit 4265184), the entry clock gates (commit 2505c36),
+the repair buffer chains cut back to their first buffer after the clock tree's repair (commit ea6eee3: up to eight
+buf_1 in a row stood on flow-19's worst paths), the bands on the core's row grid (commit 5f2f7ac, which clears NW.b1)
+and no non-default rule on the ECO's CLK pad net (commit 5f2f7ac). The first ECO of top-37 (commit 5f2f7ac's script) read setup -0.310 ns at
+24 endpoints and 475 ps of clock slew at a lockup latch. The second buffers band outputs and splits the latch's clock
+wire (commits e7db6b0 and acc54db): setup improves to -0.259 ns and the clock slew passes, but the band-output step
+leaves a net's antenna diodes on the band's side, so the band still drives wire to diodes up to 900 um away, which
+gives the new slew misses. The strict antenna deck marks two gate shapes at 241 inside one of object_labeler's node
+tables, on flow-20 and in the chip, and two at 246 on flow-21, so it is a miss of these layouts.
+
+The specification's locked tests came back with commit 14432cd: the partition cases, the labeler unit reference and
+its run script. Their partition case defect_speckle and their unit case defect_exhaust expect the labels exhausted
+as they were when a closed defect region kept its label until two lines after its close. Release 1.5 frees it at the
+next line start, which the limit of 256 open nodes a level needs after a short line (case 1a of the cut_children
+table, specification 6.1, rejects 8 of 25 objects under the older rule). Both fail on release 1.5's RTL and stay in:
+the first as pending rows of defect_labeler's bench, coverage, gate-level and mutant checks, the second as 4 failing
+runs of `tests/unit/labeler/run.sh`. The unit cases of lines cut short moved to `tests/unit/labeler/run_cut.sh` and
+`cut_ref.py`, which extends the specification's reference with release 1.5's rules.
 
 ## Release 1.4
 
@@ -204,10 +214,10 @@ with the flow platform's 0.1.3 views. Release 1.0 is commit 1413841 (runs/chip_r
 
 ## Open items
 
-Every miss of signoff's checks stands in `signoff/pending` with its figure. The checks of the kit that signoff does not
-run (the antenna deck counting a diode from the layer that joins it, and the recommended rules) find nothing on rel19; a
-miss of theirs would be listed here by its own name and not in `signoff/pending`. In short (top-35 and flow-18,
-runs/chip_antenna_ring.rst):
+Every miss of signoff's checks stands in `signoff/pending` with its figure. Of the checks of the kit that signoff does
+not run, the recommended rules find nothing on rel22, and the antenna deck counting a diode from the layer that joins
+it marks object_labeler (below); their misses are listed here by their own name and not in `signoff/pending`. In short
+(top-37 and flow-20, runs/chip_release_1_5_layout.rst):
 
 - Dense texture limits: one pixel a CLK cycle is carried within the limits and cases of specification 6.1. The
   random texture of about 500 object runs a line passes with the twelve seeds that were run, but has no bound of its
@@ -220,34 +230,37 @@ runs/chip_antenna_ring.rst):
   with its own folds) needs about 2,300 slots in 2,100 cycles and is not shown to drain. After a short line, labels
   absorbed on the line before it, and the child labels that share their list, can be free a line late (specification
   2.5); the reference models of the benches do not hold that exception, and no test reaches it.
-- Absorbed labels: a previous-line run whose label was absorbed costs one probe on node table port A, one for each
-  hop of a chain of absorbed labels, and runs of one label that do not meet in the four-entry prefetch queue each take
-  their own probe. A probe that has not returned when its run reaches the matcher leaves that run to the modify
-  stage's replay. The arches with child pixels count QUEUE_FULL at the CLK frequency (specification 6.1).
-- Size: the probes and the late retires bring object_labeler to 18,264 cells at signoff's synthesis (flow-19), over its
-  size check's 15,000 (`signoff/pending`), and defect_labeler to 10,988, within its 13,500.
-- Core utilization: the top's floorplan holds 55.4% of its core in cells and SRAMs (`make target-utilization`,
-  top-35, whose floorplan is top-34's), against the 52% at which the specification starts it. The outline was fixed at
-  RTL freeze, and the mends since then added about 4,200 cells to object_labeler and about 1,140 flip-flops to
-  run_dispatch.
-- Top timing (top-35, rel19): signoff reads -0.013 ns of setup at one endpoint in func and mbist, from u_defect's
-  prog_line[3], whose band pin drives 368 fF through eight loads with a slew of 2.32 ns, into u_tree_manager's
-  fold_peak[1]. Hold is met in every mode (+0.101 ns), and every clock pin is within its slew limit. Seven loads of
-  u_defect's close_x[0] exceed the slew limit (2.552 ns against 2.507 ns). Both come from band output pins that drive
-  long nets unbuffered, which no ECO step buffers (top-34 had the same kind of miss, -0.191 ns from close_x[10], with
-  the ECO of commit 18b9cd7). The flat check of every level together reads -0.099 ns of setup and +0.037 ns of hold
-  (`make flat-timing`).
-- Top DRC, main rules (top-35, as top-34): 264 markers of NW.b1 in one line along the lower edge of u_object, where the
-  floorplan snaps the band to 0.42 um instead of the 3.78 um row pitch, so the top's last row of fill cells ends 2.1 um
-  below it; and global Metal2 density 33.9% against 35% (M2.j) after the fill at the kit's least filler space. The
-  first needs the bands on the row pitch, which is a new floorplan of the top.
-- Macro clock lead against every register leaf of the chip: 0.994 to 1.160 ns on top-35 (rel19), against 0.9 to
-  1.1 ns (32 of 48 SRAM clock pins out of range). The ECO sizes its band clock trim on its source, before its own clock
-  steps move the bands' and the top's registers. Against their own band's registers the leads are 1.027 to 1.051 ns.
-- Mutants (release 1.5): the top catches 24 of 30 over all modules with its extra benches, and each partition 25 of 30
-  with the cut-line cases (20 of 30 on flow-19), against 26 needed. Of the new survivors, the late retire unit's start
-  index bit is always 0, and a relabel of an unlabeled prefetch entry changes a label that nothing reads;
-  `signoff/pending` gives every survivor with its reason.
+- Absorbed labels: a previous-line run whose label was absorbed more than four runs after its entry was written, and
+  not into the held root, costs one probe on node table port A, one for each hop of a chain of absorbed labels, and
+  runs of one label that do not meet in the four-entry prefetch queue each take their own probe. A probe that has not
+  returned when its run reaches the matcher leaves that run to the modify stage's replay, and a FOLD into such a run
+  still takes two slots. Every arches case of specification 6.1 passes at both rates on the RTL of commit 20190f8,
+  which no layout holds yet.
+- Size: the probes and the late retires bring object_labeler to 18,304 cells at signoff's synthesis (flow-20; 19,203
+  on flow-21 with the arches mends), over its size check's 15,000 (`signoff/pending`), and defect_labeler to 10,988
+  on flow-19, within its 13,500.
+- Core utilization: the top's floorplan holds 57.6% of its core in cells and SRAMs (`make target-utilization`,
+  top-37), against the 52% at which the specification starts it. The outline was fixed at RTL freeze, and the mends
+  since then added about 4,200 cells to object_labeler, whose band grew from 181 to 200 rows, and about 1,140
+  flip-flops to run_dispatch.
+- Top timing (top-37, rel22): signoff reads -0.259 ns of setup at 9 endpoints in func and mbist, the worst from
+  u_defect's close_line[2] into u_tree_manager's object queue count, and -0.015 ns of hold in shift at 3 endpoints
+  (D[7] into u_capture). The ECO's band-output step (commit e7db6b0) buffers a band output's loads but leaves the
+  net's antenna diodes on the band's side, up to 900 um away, so five diode pins are over the slew limit (2.712 ns
+  against 2.507 ns), and two BIST broadcast outputs carry 322.6 and 304 fF against 300 fF. The first ECO of top-37,
+  without that step, read -0.310 ns at 24 endpoints. The static drop on VSS is 2.40% against the top's 2%.
+- Top DRC, main rules (top-37): global Metal2 density 33.9% against 35% (M2.j) after the fill at the kit's least
+  filler space. NW.b1 marks nothing since the bands sit on the core's row grid (commit 5f2f7ac).
+- Macro clock lead against every register leaf of the chip: 1.040 to 1.129 ns on top-37 (rel22), against 0.9 to
+  1.1 ns (16 of 48 SRAM clock pins out of range). Against their own level's registers the leads are 1.020 to 1.063 ns
+  (object) and 0.996 to 1.018 ns (defect) on flow-20.
+- Mutants (release 1.5): the top catches 24 of 30 over all modules with its extra benches, and object_labeler 25 of
+  30 on flow-20, against 26 needed; defect_labeler's mutant run stops on the specification's speckle case. Of the new
+  survivors, the late retire unit's start index bit is always 0, and a relabel of an unlabeled prefetch entry changes
+  a label that nothing reads; `signoff/pending` gives every survivor with its reason.
+- Strict antenna deck: two gate shapes inside object_labeler's node table g_node[2] reach a ratio of 241 on flow-20
+  (246 on flow-21) at Metal4, near the address pins of both ports; the band's diode in front of each SRAM input does
+  not count for them. signoff's own antenna check passes.
 - Tests of the specification written before release 1.5: their partition cases and labeler unit reference hold a
   closed child region's label until two lines after its close, and release 1.5 frees it at the next line start
   (specification 2.5), which the limit of 256 open nodes a level needs after a short line. The partition case
@@ -256,7 +269,7 @@ runs/chip_antenna_ring.rst):
   of `run_cut.sh` pass, 16 of 16. The specification's partition cases also hold a random end field in each LINE_END,
   which is now the cut mark; every other partition case passes with them.
 - Routing top_layer: signoff counts the chip's ports, which are the bond pads on TopMetal2, so the check cannot
-  pass on a pad-ring chip (tried again with signoff 1.6d on top-26, top-27, top-30, top-31, top-32, top-33, top-34 and top-35: the
+  pass on a pad-ring chip (tried again with signoff 1.6d on top-26, top-27, top-30, top-31, top-32, top-33, top-34, top-35 and top-37: the
   same 41 ports). The row is a tool row, and the own check `make target-top-layer` stands in for it.
 - Top DRC: signoff's flattened copy of the chip keeps a partition's metal but not its vias, and the kit's extra rule
   decks then mark the stubs left inside the partitions. The top's run therefore leaves the extra rules out, as signoff
